@@ -11,6 +11,7 @@ package strg_pkg;
   localparam int TIME_BITS      = 26;
   localparam int LANE_CHAINS    = 12;
   localparam int TOP_CHAINS     = 16;
+  localparam int GEARBOX_BITS   = 205;
 
   // Lane modes
   localparam logic [1:0] MODE_OFF     = 2'd0;

@@ -1,0 +1,776 @@
+..
+   ============================================================================
+   specification.rst  Design plan, sizes, budgets and floorplan
+   ============================================================================
+
+==========================================
+Arenite-STRG Specification
+==========================================
+
+Arenite-STRG is the serial-pattern trigger of an oscilloscope acquisition
+ASIC. It recovers bits and blocks from eight sampled channels, deskews the
+lanes of one link, matches four masked block patterns on every lane in every
+core cycle, and signals an A-then-B trigger to the timebase. It is built in
+ASAP7 at 1.0 GHz as two hardened levels: the lane partition ``strg_lane``,
+placed eight times, and the top ``strg_top``, which holds the eight lanes,
+eight history SRAMs and the shared logic.
+
+What is seen at the ports and registers is given in the Arenite-STRG
+Interface Specification, which this document does not repeat. This document
+gives the structure, the sizes and margins and how they are derived, the
+clocking and resets, and the floorplan. Figures marked *(estimate)* rest on
+estimated cell data, an abstract or the typical-only SRAM model.
+
+1. Design
+=========
+
+1.1 Levels
+----------
+
+The design has two hardened levels, listed below.
+
+.. table:: Levels
+
+   ============== ======================== ============================ ===========================
+   Level          Contents                 Cells                        Signal layers
+   ============== ======================== ============================ ===========================
+   ``strg_lane``  One channel, samples     about 24,000 *(estimate)*    M2 to M6
+                  to elastic buffer
+   ``strg_top``   Eight lanes, eight       about 16,000 own cells       M2 to M7
+                  SRAMs, deskew, matcher,  *(estimate)*
+                  sequencer, history, AHB
+   ============== ======================== ============================ ===========================
+
+Both cell counts are restated from the first synthesis. M8 and M9 carry power
+only.
+
+1.2 Data flow
+-------------
+
+Each lane takes one channel's 128-bit word of sixteen 8-bit samples per
+``LANE_CLK`` cycle (16 GS/s). It finds threshold crossings, interpolates
+their sub-sample time, recovers the bit phase with a proportional-integral
+loop, slices 0 to 12 bits per cycle, finds block lock, descrambles where the
+coding allows it, classifies each block and writes it into an elastic buffer
+of ``EB_DEPTH`` entries. The buffer is read on ``CORE_CLK``.
+
+The top reads the eight buffers, deskews the member lanes of one link,
+descrambles a 40GBASE-R link in PCS lane order, matches four patterns on every
+lane, runs the A-then-B sequencer, records a 256-block history per lane in one
+``fakeram7_256x256`` each, and drives ``trig_valid`` and ``trig_fine`` toward
+the timebase. Configuration and history readout use a 32-bit AHB-Lite slave on
+``HCLK``.
+
+2. Clocks and Modes
+===================
+
+2.1 Clocks
+----------
+
+Every clock enters at its own pin. There is no divider, PLL or clock mux in
+the block. The clocks are listed below.
+
+.. table:: Clocks
+
+   ================ ================= ======== ========================================================
+   SDC clock        Port              Period   Domain
+   ================ ================= ======== ========================================================
+   ``CORE_CLK``     ``core_clk``      1.0 ns   Top, and the read side of every lane
+   ``LANE_CLKi``    ``lane<i>_clk``   1.0 ns   Front end, CDR, block decode and buffer write of lane i
+   ``HCLK``         ``hclk``          4.0 ns   AHB-Lite slave and HCLK registers
+   ``SCAN_CLK_*``   each of above     10.0 ns  Shift mode only
+   ================ ================= ======== ========================================================
+
+The lane clocks are mesochronous with ``CORE_CLK`` at an unknown, constant
+phase. They are timed as asynchronous to the core and to each other. Every
+crossing is a Gray-coded pointer or count, a synchronised toggle, or data
+qualified by one of these. Setup uncertainty is 30 ps and hold uncertainty
+8 ps in every domain.
+
+2.2 Modes
+---------
+
+The block has two modes, held by case analysis on ``scan_en`` and
+``test_mode``.
+
+.. table:: Modes
+
+   ========= =========== ============== ============================================================
+   Mode      ``scan_en`` ``test_mode``  Clocks
+   ========= =========== ============== ============================================================
+   ``func``  0           0              ``CORE_CLK``, ``LANE_CLK0`` to ``LANE_CLK7``, ``HCLK``
+   ``shift`` 1           1              ``SCAN_CLK_CORE``, ``SCAN_CLK_LANE0`` to ``7``, ``SCAN_CLK_H``
+   ========= =========== ============== ============================================================
+
+In shift mode the tester drives every clock port at 100 MHz, and the SDC
+creates one scan clock on each clock port. The scan clocks of different ports
+are asynchronous, with the same bounded crossings as in ``func``. One common
+scan clock is not used because the elastic-buffer read path would then be a
+same-clock path from a lane tree to the core tree, with about 305 ps of hold
+requirement against 60 to 100 ps of path on the 160 read bits of every lane,
+the Gray buses and the 1,040 pattern bits. Each scan
+chain stays inside one clock domain, so no lockup latch is needed. Chains hold
+at most 600 flops, with 12 chains per lane and 16 at the top.
+
+Clock gates are ASAP7 ICG cells behind ``strg_clock_gate``, with the test
+enable on ``scan_en``. They gate the elastic-buffer entries, the gearbox and
+decode registers, the pattern and configuration registers and the history
+write pipeline.
+
+3. Resets
+=========
+
+3.1 Reset of each domain
+------------------------
+
+Each domain has its own active-low reset. ``core_rst_n`` and
+``lane<i>_rst_n`` are asserted asynchronously and released through a
+two-flop synchroniser in ``strg_reset_sync``. ASAP7 has no scan flop with an
+asynchronous reset, so every functional flop takes a synchronous reset from
+its domain's synchroniser, and only the synchroniser flops are reset
+asynchronously and kept out of the chains. In ``test_mode`` the synchronised
+reset is bypassed from the pin.
+
+``hresetn`` is already released synchronously to ``HCLK`` by the AHB system.
+It is used directly as the synchronous reset of the HCLK domain and timed with
+the 2.0 ns AHB input delay. A synchroniser there would hold the registers in
+reset for two more cycles and lose a transfer sampled in the first cycle after
+``hresetn`` rises.
+
+A reset of one domain alone also clears the other side of every crossing it
+touches. The table below gives what each reset clears and how the other side
+learns of it.
+
+.. table:: Resets
+
+   ================== ===================================== ====================================================
+   Reset              Clears                                Other side
+   ================== ===================================== ====================================================
+   ``lane<i>_rst_n``  Front end, CDR, lock, lane cycle      Core side of the buffer clears after a request and
+                      count, buffer write side,             acknowledge handshake. The core re-measures the
+                      lane configuration registers          lane offset. A member lane takes the link out of
+                                                            alignment.
+   ``core_rst_n``     Top core domain, read side of every   Every lane's write side clears through the same
+                      buffer, offsets, deskew, sequencer,   handshake. Every lane offset is re-measured. A
+                      history pointers                      pending history read ends with ERROR.
+   ``hresetn``        HCLK registers, staging and applied   The next ``APPLY`` reloads the core and lanes.
+                      copies                                The core keeps its applied values until then.
+   ================== ===================================== ====================================================
+
+3.2 Elastic-buffer reset handshake
+----------------------------------
+
+The write pointer and the reset request cannot cross through separate
+synchronisers, because the core could then see the cleared pointer before the
+request, or the request after a stale pointer, and present a block written
+before the reset. The side that is reset therefore raises a request toggle,
+the other side clears its pointer and holds ``eb_valid`` at 0, returns an
+acknowledge, and only then does the reset side release its own pointer. The
+rule of the Arenite-STRG Interface Specification, section 3, follows: no block
+written before a lane or core reset is presented after it.
+
+3.3 Configuration after a reset
+-------------------------------
+
+The core keeps its applied configuration through a core reset, and only
+``hresetn`` returns it to the reset values. A lane reloads its configuration
+after its reset from the applied copies on the HCLK side, not from the staging
+registers, so a staging write made after the last ``APPLY`` never reaches a
+lane that reloads later. The load uses the ``cfg_load`` and ``cfg_load_ack``
+toggles of the Arenite-STRG Interface Specification, section 5.3.
+
+3.4 Minimum reset lengths
+-------------------------
+
+Each reset must be long enough for its own synchroniser, for the handshake
+that clears the other side of each crossing, and for every pipeline behind it.
+The minimum lengths are given below. The testbench applies each reset at this
+length, alone and together, from a random start state and in every cycle of a
+transfer between clocks.
+
+.. table:: Minimum reset lengths
+
+   ================== ============================================= ========================================
+   Reset              Must cover                                    Minimum length
+   ================== ============================================= ========================================
+   ``lane<i>_rst_n``  Lane synchroniser, buffer handshake both      **[placeholder: lane reset length,
+                      ways, configuration reload                    in LANE_CLK cycles]**
+   ``core_rst_n``     Core synchroniser, buffer handshake to every  **[placeholder: core reset length,
+                      lane, history read acknowledge                in CORE_CLK cycles]**
+   ``hresetn``        One HCLK edge (synchronous reset)             **[placeholder: hresetn length,
+                                                                    in HCLK cycles]**
+   ================== ============================================= ========================================
+
+4. Lane Partition
+=================
+
+4.1 Pipeline
+------------
+
+The lane pipeline is listed below. It sets both the trigger latency and the
+CDR loop delay.
+
+.. table:: Lane pipeline
+
+   ======= ======================== ================================================================ ========
+   Stage   Module                   Work                                                             Cycles
+   ======= ======================== ================================================================ ========
+   1       ``strg_lane_capture``    Input register on the falling edge, retimed to the rising edge   1.5
+   2       ``strg_crossing``        Threshold and hysteresis compare on 17 samples, crossing flags   1
+   3, 4    ``strg_interp``          Sub-sample time of each crossing, reciprocal table and multiply  2
+   5, 6    ``strg_cdr``             Phase error, PI loop filter, phase accumulator update            2
+   7       ``strg_slicer``          0 to 12 decisions at the recovered bit centres                   1
+   8       ``strg_gearbox``         Fill count and insert of up to 12 bits into the block window     1
+   9       ``strg_block_lock``      Header statistics on 66 offsets, ordered-set search on 130       1
+                                    offsets, block extract, alignment-marker match on the raw block
+   10      ``strg_descramble``      x^58 self-synchronous or per-lane additive LFSR                  1
+   11      ``strg_block_decode``    Block type, marker flag, status                                  1
+   12      ``strg_elastic_buffer``  Write side, Gray write pointer                                   1
+   ======= ======================== ================================================================ ========
+
+The total from the pins to the buffer write is 12.5 lane cycles. The phase
+accumulator update in stage 6 and the gearbox fill count in stage 8 are
+single-cycle recurrences. Both are kept narrow. The phase is a fixed-point
+sample position modulo 16, and the fill count is at most 8 bits, reduced
+modulo the block length by one compare and subtract. The bit count of each
+cycle is decoded from the phase in parallel with the add, not after it. These
+two paths and the worst transport paths are the only planned users of SLVT
+cells.
+
+4.2 Input capture and clock duty cycle
+--------------------------------------
+
+Lane samples are valid from 450 ps to 1,050 ps after a rising edge at the
+``lane<i>_clk`` pin (450 ps maximum delay, 50 ps minimum delay after the next
+edge). The window is timed against the pin, so the lane's clock insertion
+delay counts against it. A rising-edge capture would sit at the end of the
+window for any real insertion delay and need delay chains on 128 inputs. The
+capture register therefore takes the samples on the falling edge, which sits
+near the middle of the window, and a second register retimes them to the
+rising edge half a cycle later.
+
+The capture edge reaches the flop at ``D * T + I`` after the rising edge at the
+pin, where ``D`` is the duty cycle, ``T`` is 1,000 ps and ``I`` is the lane
+clock insertion delay. The figures used are the following *(estimate)*:
+insertion delay from 200 ps to 400 ps across corners, flop setup 25 ps and
+hold 10 ps, and an input path from pin to flop of 10 ps to 30 ps.
+
+- Setup at the smallest insertion delay needs
+  ``D * 1000 + 200 >= 450 + 30 + 25 + 30``, so ``D`` must be at least 33.5%.
+- Hold at the largest insertion delay needs
+  ``D * 1000 + 400 <= 1050 + 10 - 10 - 8``, so ``D`` must be at most 64.2%.
+
+The forwarded clock's duty cycle must therefore lie between 35% and 64% at
+the pin, including its jitter. At 50% the capture has 165 ps of setup slack
+and 142 ps of hold slack for these figures. The retiming path from the falling
+edge to the next rising edge gets at least 360 ps at the 64% bound and holds
+no logic. Timing analysis uses the nominal 50% waveform, so the duty-cycle
+bound is a requirement on the PHY and goes into the integration notes.
+
+4.3 Crossings and interpolation
+-------------------------------
+
+A code above ``cfg_threshold`` is a 1 bit. The comparator uses the hysteresis
+``cfg_hysteresis``: it changes to 1 when a code exceeds the threshold by more
+than half the hysteresis, and to 0 when a code falls below it by more than
+half. A crossing is timed on the pair of samples that straddles the threshold,
+by linear interpolation to the level ``threshold + 1/2`` code, which is the
+decision level between the codes. Compare and interpolation look at 17
+samples, the sixteen of the word and the last of the previous word.
+
+The error bound is one least significant bit of a 6-bit sample fraction,
+1/64 sample (2^-10 ns, about 0.98 ps), on every crossing time, against exact
+linear interpolation of the 8-bit samples. The interpolator and loop-filter
+word widths come from a worst-case range and error analysis that applies
+interval and affine arithmetic, as in *Automatic Accuracy-Guaranteed Bit-Width
+Optimization for Fixed and Floating-Point Systems* (Osborne, Cheung, Coutinho,
+Luk and Mencer), sections 4 and 5. The resulting widths are given below.
+
+**[placeholder: widths table from the range analysis in model/]**
+
+4.4 Clock and data recovery loop
+--------------------------------
+
+The CDR is a phase accumulator with a proportional-integral loop. The
+proportional and integral gains are right shifts of the phase error by
+``cfg_kp`` and ``cfg_ki``, and the nominal rate is ``cfg_rate`` bits per lane
+cycle in unsigned 4.16 format (A5000h for 10.3125 Gb/s, 80000h for 8 GT/s).
+
+The loop delay runs from the capture register of a sample to the phase
+updated from it, and must be at most 6 lane cycles for loop stability. A word
+is captured half a cycle after its launching edge, so the loop counts from
+there.
+
+.. table:: CDR loop delay
+
+   ===================================== ========
+   Step                                  Cycles
+   ===================================== ========
+   Falling-edge capture to retime        0.5
+   Crossing compare                      1
+   Interpolation                         2
+   Phase error and loop filter, update   2
+   Total                                 5.5
+   ===================================== ========
+
+This leaves half a lane cycle against the limit. No register may be added in
+stages 1 to 6 without removing one elsewhere in that span. The lane's own unit
+test measures the delay.
+
+4.5 Block lock and decoding
+---------------------------
+
+The lock and decoding rules are those of the Arenite-STRG Interface
+Specification, sections 4 and 5. The points below complete them.
+
+- The block at which lock is gained is the first block written and carries
+  ``eb_gap`` = 1. In modes 1 and 2 it is the 64th block with a valid header.
+  In mode 3 it is the EIEOS or SKP ordered set that was found.
+- The block at which lock is lost is not written.
+- In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
+  first 58 payload bits of that first block are not the transmitted data.
+- In mode 3 the LFSR also loads from the LFSR field of the SKP ordered set at
+  which lock is gained, because the block before it was not seen. This lets a
+  link that is already in L0 lock and descramble within one SKP interval.
+- A SKP ordered set shorter than 130 bits is presented with zeros above its
+  length.
+- ``eb_time`` is the recovered boundary before the block's first bit,
+  truncated to the 1/64-sample unit. Lane cycle 0 is the first lane cycle after
+  the lane reset synchroniser releases, and a lane word belongs to the cycle
+  whose rising edge launches it.
+
+The 40GBASE-R marker is matched on the raw block before any descrambling, and
+lanes in mode 2 do not descramble. The transmitter scrambles the aggregate
+stream before it deals blocks to the PCS lanes, so each PCS lane sees only
+every fourth block of the scrambler's input and a descrambler on one lane
+uses the wrong 58 bits of history. Section 5.3 describes the descrambler at
+the top.
+
+4.6 Elastic buffer
+------------------
+
+The elastic buffer holds ``EB_DEPTH`` entries (12, legal 8 to 14). An entry
+holds the 130 block bits, the type and marker flag, the gap flag and the
+26-bit start time, about 160 bits. Entries are written on ``LANE_CLK`` and read
+through a mux on ``CORE_CLK``. A write into a full buffer drops the incoming
+block, counts it in ``st_overflow_count`` and sets ``eb_gap`` on the next
+block written.
+
+The write and read pointers count ``2 * EB_DEPTH`` states, so that a full
+buffer and an empty one differ. They cross in Gray code, every bit through a
+two-flop synchroniser, as the 16 Gray pointer buses of the block (two per
+lane). Each bus must meet a bit-to-bit spread under 200 ps and a maximum delay
+of 800 ps, so that a sample never sees bits from two launches more than one
+step apart.
+
+The pointer codes are the 5-bit reflected Gray codes ``16 - EB_DEPTH`` to
+``15 + EB_DEPTH``. The reflected code satisfies
+``gray(31 - k) = gray(k) XOR 10000b``, so the first and last codes of this
+run differ in bit 4 only, and the wrap is a one-bit step like every other.
+At depth 12 the run starts at 00110b (4) and ends at 10110b (27). Pointers are
+compared in binary after subtracting ``16 - EB_DEPTH``.
+
+The plain run ``gray(0)`` to ``gray(2 * EB_DEPTH - 1)`` is not used. Its wrap
+returns to 00000b from a code with several bits set, for example from 11100b
+(23) at depth 12, which changes three bits. A core edge inside the bit spread
+can read 01100b, which is index 8, and send eight stale blocks on, while the
+write side can see a false full and drop blocks. Every depth from 9 to 14
+fails this way, and only depth 8, which uses the whole 4-bit cycle, does not.
+
+A free-running 16-bit lane cycle count crosses to the core in Gray code in the
+same way, for the offset of section 5.5.
+
+5. Top
+======
+
+5.1 Read and transport
+----------------------
+
+Each lane's read data is registered in ``strg_lane_port`` at the lane's north
+edge and carried to the matcher at the centre of the band. Eight lanes give
+1,040 aligned block bits. The transport has one register stage, with a second
+planned only if the far lanes need it, which the latency budget of section 6
+allows.
+
+5.2 Deskew and realignment
+--------------------------
+
+The deskew rules are those of the Arenite-STRG Interface Specification,
+section 8. A link is hunting or aligned.
+
+While hunting, each member lane is held at its first deskew marker and every
+block before the marker is removed and discarded. When every member holds a
+marker, the markers are removed together as link slot 0 and the link is
+aligned. ``eb_gap`` is ignored while hunting and on slot 0, because the first
+block after lock carries it. After the first member holds its marker, the top
+counts the blocks it discards on every other member. When a count exceeds
+``EB_DEPTH - 4``, the markers are more than the deskew range apart. The top
+then sets ``LINK_STAT`` bit 1, drops the held markers and hunts again, so two
+different markers are never paired.
+
+While aligned, the top removes one block from every member in the same cycle
+once every member presents one. It leaves alignment, drops the blocks of that
+slot and hunts again when the members disagree on the marker flag, when a
+member's block carries ``eb_gap`` (an overflow or a regained lock), or when a
+member's lane or the core is reset.
+
+The deskew range is ``EB_DEPTH - 4`` blocks, 8 blocks at depth 12. The
+earliest lane must store the whole skew behind its held marker, and four
+entries are needed beyond it.
+
+.. table:: Elastic-buffer entries at the deskew limit
+
+   ========================================================================== ==================
+   Use                                                                        Entries
+   ========================================================================== ==================
+   Held marker at the head of the earliest lane                               1
+   Skew behind it                                                             ``EB_DEPTH - 4``
+   Write-pointer synchronisation, up to 5 core cycles until the latest        1
+   lane's marker is presented
+   Read-pointer synchronisation, a removed entry is free for the write side   1
+   only about 3 lane cycles later
+   Lane-clock phase, the lanes write their blocks in different lane cycles,   1
+   so a skew counted in whole blocks is up to one block short
+   ========================================================================== ==================
+
+At depth 12 the range is 51.2 ns for 64b/66b at 10.3125 Gb/s (6.4 ns a block)
+and 130 ns for 128b/130b at 8 GT/s (16.25 ns a block). A link with more skew
+is flagged and never aligns.
+
+5.3 40GBASE-R link descrambling
+-------------------------------
+
+In a 40GBASE-R link the top descrambles the payload of every non-marker block
+with one x^58 + x^39 + 1 descrambler, which takes the blocks of each slot in
+PCS lane order (the member lanes by index) and carries the last 58 scrambled
+payload bits from each block to the next. Marker slots leave the state
+unchanged. The state is cleared when the link aligns, so the first 58 payload
+bits of PCS lane 0's first block after alignment are not the transmitted data.
+The descrambler is part of the deskew stage and adds no cycle, because a
+self-synchronous descrambler is a feed-forward XOR of received bits, all of
+which are present in the slot and the one before it.
+
+5.4 Matcher and sequencer
+-------------------------
+
+``strg_matcher`` compares each block that reaches it against four 130-bit
+values with 130-bit masks, on every lane in every core cycle, in two pipeline
+stages. The sequencer follows the Arenite-STRG Interface Specification,
+section 8, with the rules below.
+
+- A B match triggers only after an A match in an earlier core cycle. A block
+  that matches both sets A and does not trigger.
+- The window counts the blocks of the A lane that reach the matcher after the
+  A block, including those of the B match's cycle. A B match triggers while the
+  count is at most ``WINDOW``.
+- A later A match restarts the window. Of several A matches in one cycle, the
+  lowest lane counts.
+- Of several B matches in one cycle, the lowest lane is the B block. For a
+  link, the B time is the latest start time among the members' blocks of that
+  slot.
+
+5.5 Timestamps and lane offsets
+-------------------------------
+
+Start times are counted in lane cycles, and the lane cycle count restarts at
+every lane reset. After each lane reset and after each core reset, the core
+samples the lane's Gray-coded cycle count and holds the offset
+``LANE_OFFSET``, the number that added to a lane cycle gives the core cycle.
+Each block's start time converts to core time with it. The core cycle count
+is 0 in the first cycle after the core reset synchroniser releases, and
+timestamps are 64 bits in units of 2^-10 ns from there.
+
+Let ``delta`` be the time of the rising edge of lane cycle 0 minus the time of
+the rising edge of core cycle 0, in core cycles. The lane-to-core phase is
+unknown, so the offset can only be exact to within one cycle. A correct
+measurement satisfies
+
+    ``delta - w < LANE_OFFSET < delta + 1 + w``
+
+where ``w`` is the synchroniser's sampling window, taken as 0.05 cycle in the
+RTL bench. In gate-level runs the difference of the two clock insertion
+delays adds to ``w``. Converted times are therefore late by 0 to 1 cycle, and
+``trig_fine`` is short by the same amount. The offset stays constant until the
+next reset of either domain, so times within one lane are exact relative to
+each other.
+
+5.6 History
+-----------
+
+Each lane has its own ``fakeram7_256x256`` with its own write address and
+enable, so a lane outside the link keeps its own 256 blocks whatever its rate.
+Member lanes are cleared together at arming and written in lockstep, so they
+share one address per link slot. The history follows the Arenite-STRG
+Interface Specification, section 9, with these rules.
+
+- Blocks that reach the matcher in the trigger cycle are recorded as
+  pre-trigger blocks. ``POST`` counts each lane's blocks from the next cycle
+  on.
+- Entry word 4 bit 7 is set on the B block, and for a link on every member's
+  block of the B slot.
+- ``HIST_PTR`` bits 15 to 8 hold the entry of the lane's last block at or
+  before the trigger cycle.
+- The link slot count is 0 for the slot in which the link aligns.
+
+The 256-to-32 read select sits beside each SRAM, so only 32 read bits per SRAM
+travel to the AHB slave. A history read and write of the same lane in one
+cycle are served write first.
+
+5.7 Trigger output
+------------------
+
+``trig_valid`` and ``trig_fine`` leave from registers at the notch's inner
+corner, with 400 ps output delay and 30 ps hold on ``CORE_CLK``.
+``trig_fine`` spans 64 cycles. The largest value in normal operation is the
+duration of a 128b/130b block (16.25 cycles) plus the latency of section 6
+(24 cycles) plus the offset bound (1 cycle), about 41 cycles, so the
+saturation at FFFFh is reached only under contention.
+
+6. Trigger Latency
+==================
+
+The trigger latency runs from a block's last sample at the pins on the latest
+lane to ``trig_valid`` at the output, and must be at most 32 core cycles
+without contention. The budget is given below.
+
+.. table:: Trigger latency budget
+
+   ================================================================= ========
+   Step                                                              Cycles
+   ================================================================= ========
+   Lane pipeline, pins to buffer write (section 4.1)                 12.5
+   Write-pointer synchroniser and lane-to-core phase                 3
+   Buffer read                                                       1
+   Lane port register                                                1
+   Transport to the band centre                                      1
+   Deskew and 40GBASE-R descrambling                                 1
+   Matcher, two stages                                               2
+   Sequencer                                                         1
+   Output register                                                   1
+   Total, rounded up                                                 24
+   ================================================================= ========
+
+The plan leaves 8 cycles against the limit, which can take further transport
+stages if placement needs them. The top bench reports the measured latency as
+``FIGURE trigger_latency_cycles``.
+
+7. Memories
+===========
+
+The memories are listed below.
+
+.. table:: Memories
+
+   ====================== ===== ================================ ===================================
+   Memory                 Count Size                             Placement
+   ====================== ===== ================================ ===================================
+   ``fakeram7_256x256``   8     256 x 256, 33.25 x 84 um, pins   Top, one per lane, behind
+                                on the left edge on M4           ``strg_history_ram``
+   Elastic buffer         8     ``EB_DEPTH`` x about 160 bits,   Lane
+                                flops
+   ====================== ===== ================================ ===================================
+
+The SRAM Liberty is typical only, so the sign-off timing of its paths carries
+a 10% derate and every SRAM figure is an estimate. Its inputs need about 55 ps
+of hold *(estimate)*. The SRAM clock pins are tapped 50 to 60 ps ahead of the
+history write registers, inside the skew budget, so that the write path meets
+hold with few buffers. Room for about five buffers per input is still kept
+beside each SRAM. Without the early tap, about five hold buffers on each of
+the 2,128 SRAM inputs would add about 10,600 cells to the top.
+
+8. Floorplan
+============
+
+8.1 Lane partition
+------------------
+
+The first plan of the lane is 64 x 100 um (6,400 um2) at 50% utilization,
+routed on M2 to M6. ``lane_clk``, ``lane_rst_n`` and ``lane_sample`` are on
+the south edge, with ``lane_clk`` at its middle. ``core_clk``, ``core_rst_n``,
+the ``cfg_*`` inputs, the ``eb_*`` read interface, the ``st_*`` status and the
+scan ports are on the north edge. Lane-specific constants such as the LFSR
+seed and the marker enter as ``cfg_*`` ports, so one hardened lane serves all
+eight places. The lane is resized from its first synthesis.
+
+8.2 Top
+-------
+
+The outline is an L whose northeast notch holds the timebase macro. The die
+area is the L polygon where OpenROAD accepts one. Otherwise the notch is a
+placement and routing blockage on every layer, and the delivered LEF marks the
+L with an OVERLAP region. No shape lies in the notch on any layer of the LEF
+or GDS. The first plan is given below.
+
+.. table:: Top floorplan, first plan
+
+   ================= ==========================================================================
+   Item              Plan
+   ================= ==========================================================================
+   Bounding box      620 x 271 um
+   Notch             x from 403 to 620 um, y from 163 to 271 um (217 x 108 um, 35% by 40%)
+   L area            144,584 um2
+   Lanes             Row of eight along the south edge, y from 0 to 100 um, lane 0 at the west,
+                     12 um channels, 596 um in all
+   Band              y from 100 to 163 um, full width: lane ports, deskew, matcher,
+                     sequencer and timestamp counter
+   SRAM row          Northwest region above the band, eight SRAMs in lane order, pin edges
+                     facing west, a hold-buffer channel of about 11 um at each pin edge
+   AHB and test      West edge, AHB slave between the west edge and SRAM 0
+   Trigger           Sequencer and output registers at the notch's inner corner
+   ================= ==========================================================================
+
+The lanes take 51,200 um2 and the SRAMs 22,344 um2, 51% of the L before the
+top's own cells. The project's own check computes utilization over the L
+(plan 52%). The sign-off figure counts the bounding box and reads about 45%.
+
+Lane samples enter on the south edge in the PHYs' lane order, the trigger
+leaves on the notch edges toward the timebase, and AHB-Lite and the test ports
+sit on the west edge. The matcher sits at the centre of the band below the
+SRAM row, so that the aligned block bits travel at most about 300 um from the
+far lanes. The HCLK pattern, mask and lane registers sit beside the units that
+use them, and only the 32-bit write data, address and strobes run along the
+band from the AHB slave. This keeps the west arm to about 600 horizontal wires
+at x = 100 um, against about 3,360 usable tracks on M4 and M6. Lane 0 and
+SRAM 0, at the end of the west arm, set the longest ``CORE_CLK`` route and the
+longest data transport.
+
+8.3 Clock distribution
+----------------------
+
+``CORE_CLK`` enters at the notch's inner corner (403, 163 um), about 130 um
+from the centroid of the L at (277, 122 um). Its tree is a designed trunk: a
+buffered spine along the band with taps to each lane's ``core_clk`` pin and to
+the SRAM row, balanced against the lanes' own insertion delay from their
+timing views. The farthest sink, the ``core_clk`` pin of lane 0, is about
+420 um of Manhattan distance from the root. The targets are 600 ps of insertion
+delay and 100 ps of skew across the top and all lanes.
+
+Each lane clock enters at the middle of its lane's south edge and has its own
+tree inside the partition, with targets of 350 ps insertion delay and 80 ps
+skew.
+
+8.4 Power grid and IR drop
+--------------------------
+
+The grid has M1 and M2 followpin rails, M5 and M6 straps in each lane with M6
+pins, and M7, M8 and M9 straps at the top, joined to the lanes' M6 pins from
+M7. The static IR limit of 2% per rail is shared between the levels, because
+their drops add: 0.3% in a lane from its pins, and 1.7% at the top from its
+sources. At 0.63 V these are 1.9 mV and 10.7 mV.
+
+The top's sources model the chip's bump array: one bump per rail every 40 um
+in both directions, each feeding the M9 straps under its 16 um pad rather than
+one point. A lane is budgeted at about 10 mW *(estimate)*, or 1.6 W/mm2 over
+its 6,400 um2, and the top's grid is sized for that density. One bump then
+serves 1,600 um2, about 2.6 mW or 4.1 mA per rail. Point feeds at this pitch
+give about 1.6% at the top at lane densities of 1.56 to 1.72 W/mm2, while a
+lane's own drop is about 0.2% *(estimate)*, which sets the split. IR analysis
+assumes 3 mW per SRAM.
+
+9. Targets
+==========
+
+The levels are held to the targets below, at SS, 0.63 V, 100 C with 5% OCV,
+and hold also at FF.
+
+.. table:: Targets
+
+   ============================== ========================================================== ===========================
+   Target                         Value                                                      Measured by
+   ============================== ========================================================== ===========================
+   Period                         1.0 ns, ``HCLK`` 4.0 ns, 30 ps setup and 8 ps hold         signoff, both levels
+                                  uncertainty
+   Clock skew                     80 ps per lane clock, 100 ps for ``CORE_CLK``              project script, flat
+   Insertion delay                350 ps lane clocks, 600 ps ``CORE_CLK``                    project script, flat
+   Gray pointer buses (16)        Spread under 200 ps, maximum delay 800 ps                  project script
+   SLVT share                     At most 28% of cells                                       project script, each level
+   Trigger latency                At most 32 core cycles                                     top bench figure
+   CDR loop                       At most 6 lane cycles                                      lane unit test
+   Static IR drop                 0.3% lane, 1.7% top                                        signoff, each level
+   Line rate                      At least 10.30 Gb/s per lane                               bench figure
+   ============================== ========================================================== ===========================
+
+LVT is the primary cell flavour, for flops and clock buffers. RVT serves
+paths with slack, and SLVT is kept for the two recurrences of section 4.1 and
+the worst transport paths.
+
+10. Verification
+================
+
+10.1 Reference model
+--------------------
+
+The reference model in ``model/`` is written from this document and the
+Arenite-STRG Interface Specification. It contains the line-coding transmitters
+and receivers (64b/66b with the IEEE 802.3 clause 49 scrambler, 40GBASE-R as
+in IEEE 802.3 clause 82, and 128b/130b as in the 8.0 GT/s physical layer of
+the PCI Express Base Specification), a channel that produces 16 GS/s 8-bit
+sample words with finite edges, frequency offset and phase, the lane with an
+ideal clock recovery, and the top. ``python3 -m model.selftest`` checks the
+coders, the Gray codes, the lane and the top, including that descrambling
+each 40GBASE-R PCS lane alone gives wrong payloads and that descrambling the
+aligned link in PCS lane order gives the transmitted ones.
+``python3 -m model.vectors`` writes the vector files in ``tests/cases/``, each
+of which says that it is generated.
+
+10.2 Comparison rules
+---------------------
+
+The benches compare the RTL with the model by these rules.
+
+- Block bits, type, marker and gap flags compare exactly, block for block.
+- ``eb_time`` compares within 8 units (1/8 sample) *(estimate, to be
+  confirmed by the first lane bench run)*. The model's ideal recovery lies
+  within 2 units of the channel's true bit boundaries.
+- ``LANE_OFFSET`` must meet the bound of section 5.5. History timestamps and
+  ``trig_fine`` then compare exactly against the model run with the offsets
+  read back from the RTL.
+- Where events on different lanes fall within a few cycles of each other, the
+  order in which they reach the matcher depends on the crossing, and the bench
+  avoids such cases or accepts both outcomes.
+
+10.3 Bench runs
+---------------
+
+The runs below cover the design. Their names are provisional.
+
+.. table:: Bench runs
+
+   =========== ================ ================================================================
+   Bench       Run              Checks
+   =========== ================ ================================================================
+   lane        ``workload``     Sustained 10.3125 Gb/s, line-rate figure, activity for power
+   lane        ``am40g``        40GBASE-R markers flagged on the raw block, payload unchanged
+   lane        ``pcie_skp``     Lock in L0 from SKP only, SKP of 66, 98, 162 and 194 bits
+   lane        ``pcie_eieos``   Lock and LFSR seed from EIEOS
+   lane        ``ppm``          Tracking at plus and minus 300 ppm
+   lane        ``overflow``     Drop, count and ``eb_gap`` at a full buffer
+   lane        ``lane_reset``   Lane reset alone in mid-traffic, no stale block
+   lane        ``core_reset``   Core reset alone in mid-traffic, no stale block
+   lane        ``resets_min``   Resets at their minimum length, alone and together, in every
+                                cycle of a crossing transfer, at every depth from 8 to 14
+   top         ``workload``     Sustained traffic on eight lanes, latency figure
+   top         ``deskew40g``    Four-lane 40GBASE-R link, deskew and descrambling at the top
+   top         ``pcie_x4``      Four-lane 128b/130b link
+   top         ``two_links``    Two links at different rates, 256 blocks read back per lane
+   top         ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
+   top         ``core_reset``   Core reset alone, offsets re-measured, configuration kept
+   top         ``hreset``       Access in the first HCLK cycle after ``hresetn``
+   top         ``collide``      History read and write of one lane in one cycle
+   top         ``deskew_range``  Skew from 0 to ``EB_DEPTH - 4`` blocks with no block lost, and
+                                beyond it flagged
+   =========== ================ ================================================================
+
+Every run asserts a one-bit change on both pointer buses of every lane.
+
+11. References
+==============
+
+- Arenite-STRG Interface Specification.
+- IEEE 802.3, clause 49 (64b/66b PCS and scrambler) and clause 82 (40GBASE-R
+  PCS, block distribution, alignment markers and BIP).
+- PCI Express Base Specification, physical layer at 8.0 GT/s (128b/130b
+  encoding, scrambling, EIEOS and SKP ordered sets).
+- W. G. Osborne, R. C. C. Cheung, J. G. F. Coutinho, W. Luk and O. Mencer,
+  *Automatic Accuracy-Guaranteed Bit-Width Optimization for Fixed and
+  Floating-Point Systems*, sections 4 and 5.

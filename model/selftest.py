@@ -1,0 +1,342 @@
+# ============================================================================
+# selftest.py  Self-test of the coders, lane and top models
+# ============================================================================
+
+import random
+import sys
+import traceback
+
+import numpy as np
+
+from . import coding_10g, coding_40g, coding_pcie
+from .channel import bits_needed, sample_nrz
+from .elastic_buffer import bit_changes, code_to_index, offset_choices, plain_codes, pointer_codes
+from .lane_model import (MODE_10GBASE, MODE_40GBASE, MODE_PCIE, TYPE_DATA, TYPE_EIEOS, TYPE_MARKER,
+                         TYPE_SKP, LaneBlock, LaneConfig, LaneModel)
+from .pcie_lfsr import LANE_SEEDS, PcieLfsr
+from .strg_model import LINK_40GBASE, LaneSegment, Pattern, StrgTop, TopConfig
+
+RATE_10G = 10.3125
+RATE_PCIE = 8.0
+
+# Block start times against the channel, in units of 2^-10 ns
+TIME_TOLERANCE = 2
+
+TESTS = []
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def sampled(bits, rate, words, **channel):
+    return sample_nrz(bits, rate, words, **channel)
+
+
+def words_for(bit_count, rate):
+    return int(bit_count / rate) - 2
+
+
+# Coders
+
+@test
+def scrambler58_round_trip():
+    sent = coding_10g.traffic(300, seed=1, idle_every=7)
+    received = coding_10g.Receiver10G().receive(coding_10g.Transmitter10G().send(sent))
+    assert received[1:] == sent[1:]
+
+
+@test
+def pcie_lfsr_polynomial():
+    # The keystream obeys the recurrence of X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1
+    for seed in LANE_SEEDS:
+        stream = PcieLfsr(seed).keystream(1024)
+        bits = [(stream >> index) & 1 for index in range(1024)]
+        for n in range(1024 - 23):
+            expected = bits[n + 21] ^ bits[n + 16] ^ bits[n + 8] ^ bits[n + 5] ^ bits[n + 2] ^ bits[n]
+            assert bits[n + 23] == expected
+
+
+@test
+def pcie_round_trip():
+    schedule = coding_pcie.link_schedule(400, skp_every=37, skp_lengths=(66, 98, 130, 162, 194), os_every=53)
+    for lane in (0, 5):
+        sent = coding_pcie.TransmitterPcie(lane).send(schedule)
+        receiver = coding_pcie.ReceiverPcie(lane)
+        for length, block, payload in sent:
+            received = receiver.receive(block)
+            if payload is not None:
+                assert received >> 2 == payload
+
+
+@test
+def pcie_mid_link_skp_seeds_lfsr():
+    schedule = coding_pcie.link_schedule(200, skp_every=50)
+    sent = coding_pcie.TransmitterPcie(2).send(schedule)
+    first_skp = next(index for index, item in enumerate(sent) if item[0] != 130 or coding_pcie.skp_length(item[1]))
+    receiver = coding_pcie.ReceiverPcie(2)
+    receiver.lfsr.load(0x1234)
+    receiver.previous_data = True
+    for length, block, payload in sent[first_skp:]:
+        received = receiver.receive(block)
+        if payload is not None:
+            assert received >> 2 == payload
+
+
+@test
+def marker_40g_fields():
+    transmitter = coding_40g.Transmitter40G(marker_period=20, first_marker=3)
+    lanes = transmitter.send(coding_10g.traffic(4 * 100, seed=2))
+    for lane, blocks in enumerate(lanes):
+        markers = [index for index, block in enumerate(blocks) if coding_40g.is_marker(block, coding_40g.marker_config(lane))]
+        assert markers == list(range(3, len(blocks), 20))
+        for other in range(4):
+            if other != lane:
+                assert not any(coding_40g.is_marker(block, coding_40g.marker_config(other)) for block in blocks)
+        for start, end in zip(markers, markers[1:]):
+            bip = 0
+            for block in blocks[start:end]:
+                bip = coding_40g.bip_update(bip, block)
+            field = (blocks[end] >> (2 + 24)) & 0xFF
+            inverse = (blocks[end] >> (2 + 56)) & 0xFF
+            assert field == bip and inverse == bip ^ 0xFF
+
+
+@test
+def descramble_40g_per_lane_fails_link_order_passes():
+    aggregate = coding_10g.traffic(4 * 400, seed=3)
+    lanes = coding_40g.Transmitter40G(marker_period=100, first_marker=0).send(aggregate)
+
+    # Each PCS lane descrambled alone
+    wrong = 0
+    for lane in range(4):
+        received = coding_40g.descramble_per_lane(lanes[lane], lane)
+        expected = aggregate[lane::4][:len(received)]
+        wrong += sum(1 for got, sent in zip(received[1:], expected[1:]) if got != sent)
+    assert wrong > 0.95 * (len(aggregate) - 4)
+
+    # The aligned link in PCS lane order
+    received = coding_40g.descramble_link(lanes)
+    assert received[1:] == aggregate[1:len(received)]
+
+
+# Elastic buffer
+
+@test
+def gray_pointer_wrap():
+    for depth in range(8, 15):
+        codes = pointer_codes(depth)
+        assert len(set(codes)) == 2 * depth
+        assert max(bit_changes(codes)) == 1
+        assert [code_to_index(code, depth) for code in codes] == list(range(2 * depth))
+        plain = max(bit_changes(plain_codes(depth)))
+        assert plain == 1 if depth == 8 else plain > 1
+
+
+@test
+def offset_bound():
+    assert offset_choices(3.4) == [4]
+    assert offset_choices(3.99) == [4, 5]
+    assert offset_choices(4.01) == [4, 5]
+
+
+# Lane
+
+def lane_blocks(config, bits, rate, words, **channel):
+    samples = sampled(bits, rate, words, **channel)
+    return LaneModel(config).run(samples)
+
+
+@test
+def lane_10g_recovers_blocks():
+    for ppm in (0.0, 300.0, -300.0):
+        sent = coding_10g.traffic(700, seed=4, idle_every=11)
+        line = coding_10g.Transmitter10G().send(sent)
+        bits = coding_10g.blocks_to_bits(line)
+        skip = 29
+        delay = 0.37
+        words = words_for(len(bits) - skip, RATE_10G)
+        blocks = lane_blocks(LaneConfig(mode=MODE_10GBASE), bits[skip:], RATE_10G, words, ppm=ppm, delay_ns=delay)
+        assert len(blocks) > 500
+        assert blocks[0].gap == 1 and all(block.gap == 0 for block in blocks[1:])
+        interval = 1.0 / (RATE_10G * (1 + ppm * 1e-6))
+        first_index = None
+        for block in blocks:
+            start_ns = block.time_units / 1024.0
+            bit_index = int(round((start_ns - delay) / interval)) + skip
+            assert bit_index % 66 == 0
+            index = bit_index // 66
+            truth = (delay + (bit_index - skip) * interval) * 1024
+            assert abs(block.time_units - truth) <= TIME_TOLERANCE
+            if first_index is None:
+                first_index = index
+                continue
+            header, payload = coding_10g.split_block(block.block)
+            assert (header, payload) == sent[index]
+
+
+@test
+def lane_40g_flags_markers():
+    aggregate = coding_10g.traffic(4 * 300, seed=5)
+    lanes = coding_40g.Transmitter40G(marker_period=90, first_marker=80).send(aggregate)
+    bits = coding_10g.blocks_to_bits(lanes[2])
+    words = words_for(len(bits), RATE_10G)
+    config = LaneConfig(mode=MODE_40GBASE, marker=coding_40g.marker_config(2))
+    blocks = lane_blocks(config, bits, RATE_10G, words, delay_ns=0.11)
+    markers = [block for block in blocks if block.marker]
+    assert len(markers) >= 2
+    assert all(block.type == TYPE_MARKER for block in markers)
+    raw = {block: index for index, block in enumerate(lanes[2])}
+    assert all(block.block in raw for block in blocks)
+
+
+def pcie_bits(lane, schedule, skip):
+    sent = coding_pcie.TransmitterPcie(lane).send(schedule)
+    return sent, coding_pcie.blocks_to_bits(sent)[skip:]
+
+
+@test
+def lane_pcie_locks_on_eieos():
+    schedule = coding_pcie.link_schedule(300, skp_every=90, skp_lengths=(130, 66, 194))
+    sent, bits = pcie_bits(1, schedule, 0)
+    words = words_for(len(bits), RATE_PCIE)
+    config = LaneConfig(mode=MODE_PCIE, rate=0x80000, seed=LANE_SEEDS[1])
+    blocks = lane_blocks(config, [0] * 40 + bits, RATE_PCIE, words + 5, delay_ns=0.2)
+    assert blocks[0].type == TYPE_EIEOS and blocks[0].gap == 1
+    data = [block.block >> 2 for block in blocks if block.type == TYPE_DATA]
+    expected = [payload for _, _, payload in sent if payload is not None]
+    assert data == expected[:len(data)] and len(data) > 250
+
+
+@test
+def lane_pcie_locks_mid_link_on_skp():
+    lengths = (66, 98, 162, 194, 130)
+    schedule = coding_pcie.link_schedule(500, skp_every=60, skp_lengths=lengths)
+    sent, bits = pcie_bits(3, schedule, 130 * 20 + 17)
+    words = words_for(len(bits), RATE_PCIE)
+    config = LaneConfig(mode=MODE_PCIE, rate=0x80000, seed=LANE_SEEDS[3])
+    blocks = lane_blocks(config, bits, RATE_PCIE, words, ppm=-250.0, delay_ns=0.05)
+    assert blocks[0].type == TYPE_SKP and blocks[0].gap == 1
+    skp_bits = sorted({block.block.bit_length() for block in blocks if block.type == TYPE_SKP})
+    assert len(skp_bits) >= 3
+    data = [block.block >> 2 for block in blocks if block.type == TYPE_DATA]
+    expected = [payload for _, _, payload in sent[60:] if payload is not None]
+    assert data == expected[:len(data)] and len(data) > 300
+
+
+# Top
+
+def forty_gig_link(skews_ns, blocks_per_lane=500, marker_period=120, first_marker=40):
+    aggregate = coding_10g.traffic(4 * blocks_per_lane, seed=6)
+    lanes = coding_40g.Transmitter40G(marker_period=marker_period, first_marker=first_marker).send(aggregate)
+    results = {}
+    for lane in range(4):
+        bits = coding_10g.blocks_to_bits(lanes[lane])
+        words = words_for(len(bits), RATE_10G)
+        config = LaneConfig(mode=MODE_40GBASE, marker=coding_40g.marker_config(lane))
+        results[lane] = lane_blocks(config, bits, RATE_10G, words, delay_ns=skews_ns[lane])
+    return aggregate, lanes, results
+
+
+@test
+def top_40g_link_descrambles_in_lane_order():
+    aggregate, lanes, results = forty_gig_link([0.3, 6.0, 20.0, 41.5])
+    config = TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE)
+    top = StrgTop(config)
+    segments = {lane: [LaneSegment(delta=0.25 * lane + 0.3, blocks=results[lane])] for lane in range(4)}
+    top.run(segments, cycles=max(block.write_cycle for block in results[3]) + 40)
+    assert top.aligned and not top.skew_beyond_range
+    passed = [[block for block, _ in top.passed[lane]] for lane in range(4)]
+    first_marker = passed[0][0]
+    assert first_marker.marker
+
+    # Rebuild the aggregate in PCS lane order and compare past the first slot
+    link = []
+    for slot in range(1, min(len(blocks) for blocks in passed)):
+        if passed[0][slot].marker:
+            continue
+        for lane in range(4):
+            link.append(coding_10g.split_block(passed[lane][slot].block))
+    start = aggregate.index(link[1]) - 1
+    assert start >= 0 and link[1:] == aggregate[start + 1:start + len(link)]
+
+
+@test
+def top_sequencer_and_history():
+    aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 0.0], blocks_per_lane=300)
+    targets = [block for block in results[1] if block.type == TYPE_DATA]
+    a_block = targets[100]
+    b_block = targets[103]
+    value_a = a_block.block
+    patterns = [
+        Pattern(value=value_a, mask=(1 << 66) - 1, lanes=0xFF),
+        Pattern(value=b_block.block, mask=(1 << 66) - 1, lanes=0xFF),
+        Pattern(),
+        Pattern(),
+    ]
+    config = TopConfig(link_lanes=0, link_coding=0, a_patterns=1, b_patterns=2, window=5, post=4, patterns=patterns)
+    top = StrgTop(config)
+    segments = {1: [LaneSegment(delta=2.6, blocks=results[1])]}
+    top.run(segments, cycles=max(block.write_cycle for block in results[1]) + 40)
+    assert top.trigger is not None and top.trigger.lane == 1
+    time = b_block.time_units + 3 * 1024
+    assert top.trigger.time == time
+    assert top.trigger.fine == top.trigger.cycle * 1024 - time
+    history = [entry for entry in top.history[1] if entry is not None]
+    triggered = [entry for entry in history if entry.trigger]
+    assert len(triggered) == 1 and triggered[0].block == b_block.block
+    assert history[-1].block != b_block.block
+    index = history.index(triggered[0])
+    assert len(history) - index - 1 == 4
+    assert history[index - 3].a_match == 1
+
+
+@test
+def top_skew_beyond_range_flagged():
+    aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 80.0])
+    top = StrgTop(TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE))
+    segments = {lane: [LaneSegment(delta=0.5, blocks=results[lane])] for lane in range(4)}
+    top.run(segments, cycles=max(block.write_cycle for block in results[3]) + 40)
+    assert top.skew_beyond_range and not top.aligned
+    assert all(not top.passed[lane] for lane in range(4))
+
+
+@test
+def top_offset_after_lane_reset():
+    aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 0.0], blocks_per_lane=300)
+    blocks = results[0]
+    middle = blocks[len(blocks) // 2].write_cycle
+    restarted = [LaneBlock(block.block, block.type, block.marker, block.gap,
+                           block.time_units - middle * 1024, block.write_cycle - middle) for block in blocks]
+    segments = {0: [LaneSegment(delta=1.7, blocks=blocks),
+                    LaneSegment(delta=middle + 1.7 + 40.2, blocks=restarted, start=middle + 60)]}
+    top = StrgTop(TopConfig())
+    top.run(segments, cycles=2 * middle + 200)
+    times = [time for _, time in top.passed[0]]
+    first = [block.time_units + 2 * 1024 for block in blocks]
+    second = [block.time_units + 42 * 1024 + middle * 1024 for block in restarted]
+    assert times == sorted(times)
+    assert set(times) <= set(first) | set(second)
+    assert any(time in second for time in times) and any(time in first for time in times)
+
+
+def main():
+    passed = 0
+    failed = 0
+    for function in TESTS:
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print("FAIL", function.__name__)
+            traceback.print_exc()
+        else:
+            passed += 1
+            print("pass", function.__name__)
+    print("selftest: {} passed, {} failed".format(passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,351 @@
+# ============================================================================
+# strg_model.py  Top model: deskew, matcher, sequencer and history
+# ============================================================================
+
+import copy
+import math
+from dataclasses import dataclass, field
+
+from .bits import mask
+from .elastic_buffer import EB_DEPTH, ElasticBuffer, core_write_cycle, deskew_range
+from .lane_model import MODE_40GBASE, UNITS_PER_CYCLE
+from .scrambler58 import Scrambler58
+
+LANES = 8
+PATTERNS = 4
+HISTORY_ENTRIES = 256
+LINK_NONE = 0
+LINK_40GBASE = 1
+LINK_128B130B = 2
+
+# Core cycles from the pop of a block to the edge that launches trig_valid
+TRIGGER_LATENCY = 7
+
+# Core cycles from the end of a reset to a measured lane offset
+OFFSET_MEASURE_CYCLES = 6
+
+TRIG_FINE_MAX = 0xFFFF
+
+
+@dataclass
+class Pattern:
+    value: int = 0
+    mask: int = 0
+    lanes: int = 0
+    type: int = 0
+    compare_type: bool = False
+
+    def matches(self, lane, block, block_type):
+        if not (self.lanes >> lane) & 1:
+            return False
+        if (block ^ self.value) & self.mask & mask(130):
+            return False
+        return not self.compare_type or block_type == self.type
+
+
+@dataclass
+class TopConfig:
+    link_lanes: int = 0
+    link_coding: int = LINK_NONE
+    a_patterns: int = 0
+    b_patterns: int = 0
+    b_alone: bool = False
+    armed: bool = True
+    window: int = 0
+    post: int = 0
+    patterns: list = field(default_factory=lambda: [Pattern() for _ in range(PATTERNS)])
+    eb_depth: int = EB_DEPTH
+
+
+@dataclass
+class LaneSegment:
+    # One stretch of a lane between resets. delta is the core time of lane
+    # cycle 0 in core cycles, and start is the core cycle at which the lane
+    # reset ends. offset overrides the measurement, e.g. with a bench readback.
+    delta: float
+    blocks: list
+    start: int = 0
+    offset: int = None
+
+
+@dataclass
+class HistoryEntry:
+    block: int
+    type: int
+    marker: int
+    gap: int
+    trigger: int
+    lane: int
+    a_match: int
+    matches: int
+    slot: int
+    time: int
+
+    def words(self):
+        word4 = (self.block >> 128) & 3
+        word4 |= (self.type & 7) << 2
+        word4 |= self.marker << 5
+        word4 |= self.gap << 6
+        word4 |= self.trigger << 7
+        word4 |= (self.lane & 7) << 8
+        word4 |= self.a_match << 11
+        word4 |= (self.matches & 0xF) << 12
+        word4 |= (self.slot & 0xFFFF) << 16
+        return [
+            self.block & mask(32),
+            (self.block >> 32) & mask(32),
+            (self.block >> 64) & mask(32),
+            (self.block >> 96) & mask(32),
+            word4,
+            self.time & mask(32),
+            (self.time >> 32) & mask(32),
+            0,
+        ]
+
+
+@dataclass
+class Trigger:
+    cycle: int
+    lane: int
+    time: int
+    fine: int
+
+
+class StrgTop:
+
+    def __init__(self, config):
+        self.config = config
+        self.buffers = [ElasticBuffer(config.eb_depth) for _ in range(LANES)]
+        self.offsets = [None] * LANES
+        self.history = [[None] * HISTORY_ENTRIES for _ in range(LANES)]
+        self.pointer = [0] * LANES
+        self.wrapped = [False] * LANES
+        self.trigger_entry = [None] * LANES
+        self.post_left = [None] * LANES
+        self.trigger = None
+        self.armed = config.armed
+        self.recording = config.armed
+        self.a_seen = None
+        self.aligned = False
+        self.held = [False] * LANES
+        self.discarded = [0] * LANES
+        self.first_held = False
+        self.skew_beyond_range = False
+        self.realigned = 0
+        self.slot = 0
+        self.descrambler = Scrambler58()
+        self.passed = [[] for _ in range(LANES)]
+
+    # Lane side
+
+    def _members(self):
+        if self.config.link_coding == LINK_NONE:
+            return []
+        return [lane for lane in range(LANES) if (self.config.link_lanes >> lane) & 1]
+
+    def _convert_time(self, lane, block, core_cycle):
+        # Rebuild the full core cycle from the 16-bit lane cycle of eb_time
+        lane_cycle = (block.eb_time >> 10) & 0xFFFF
+        core16 = (lane_cycle + self.offsets[lane]) & 0xFFFF
+        full = core_cycle - ((core_cycle - core16) & 0xFFFF)
+        return full * UNITS_PER_CYCLE + (block.eb_time & mask(10))
+
+    # Deskew
+
+    def _leave_alignment(self, members, core_cycle, drop_heads):
+        # Hunting drops the held markers, an aligned link drops the whole slot
+        for lane in members:
+            head = self.buffers[lane].head(core_cycle)
+            if drop_heads and head is not None and (self.aligned or self.held[lane]):
+                self.buffers[lane].pop(core_cycle)
+            self.held[lane] = False
+            self.discarded[lane] = 0
+        self.aligned = False
+        self.first_held = False
+
+    def _deskew(self, members, core_cycle):
+        heads = {lane: self.buffers[lane].head(core_cycle) for lane in members}
+        if not self.aligned:
+            for lane in members:
+                head = heads[lane]
+                if head is None or self.held[lane]:
+                    continue
+                if head.marker and self.offsets[lane] is not None:
+                    self.held[lane] = True
+                    self.first_held = True
+                    continue
+                self.buffers[lane].pop(core_cycle)
+                if self.first_held:
+                    self.discarded[lane] += 1
+                    if self.discarded[lane] > deskew_range(self.config.eb_depth):
+                        self.skew_beyond_range = True
+                        self._leave_alignment(members, core_cycle, drop_heads=True)
+                        return []
+            if not all(self.held[lane] for lane in members):
+                return []
+            self.aligned = True
+            self.realigned += 1
+            self.slot = 0
+            self.descrambler = Scrambler58()
+            return self._pop_slot(members, core_cycle)
+
+        if any(heads[lane] is None for lane in members):
+            return []
+        markers = {heads[lane].marker for lane in members}
+        if len(markers) > 1 or any(heads[lane].gap for lane in members):
+            self._leave_alignment(members, core_cycle, drop_heads=True)
+            return []
+        self.slot = (self.slot + 1) & 0xFFFF
+        return self._pop_slot(members, core_cycle)
+
+    def _pop_slot(self, members, core_cycle):
+        blocks = []
+        for lane in members:
+            block = copy.copy(self.buffers[lane].pop(core_cycle))
+            if self.config.link_coding == LINK_40GBASE and not block.marker:
+                payload = (block.block >> 2) & mask(64)
+                block.block = (block.block & 3) | (self.descrambler.descramble(payload) << 2)
+            blocks.append((lane, block, self.slot))
+        return blocks
+
+    # Cycle loop
+
+    def run(self, lanes, cycles):
+        # lanes: lane -> list of LaneSegment
+        writes = []
+        for lane, segments in lanes.items():
+            for number, segment in enumerate(segments):
+                end = segments[number + 1].start if number + 1 < len(segments) else None
+                for block in segment.blocks:
+                    cycle = core_write_cycle(block.write_cycle, segment.delta)
+                    if cycle < segment.start or (end is not None and cycle >= end):
+                        continue
+                    writes.append((cycle, lane, copy.copy(block)))
+        writes.sort(key=lambda item: (item[0], item[1]))
+        resets = {}
+        for lane, segments in lanes.items():
+            for segment in segments:
+                measured = segment.offset if segment.offset is not None else math.ceil(segment.delta)
+                resets.setdefault(segment.start, []).append((lane, measured & 0xFFFF))
+
+        write_index = 0
+        measure_at = {}
+        members = self._members()
+        for core_cycle in range(cycles):
+            for lane, measured in resets.get(core_cycle, []):
+                self.buffers[lane].clear()
+                self.offsets[lane] = None
+                measure_at[lane] = (core_cycle + OFFSET_MEASURE_CYCLES, measured)
+                if lane in members and (self.aligned or any(self.held)):
+                    self._leave_alignment(members, core_cycle, drop_heads=False)
+            for lane, (when, measured) in list(measure_at.items()):
+                if when == core_cycle:
+                    self.offsets[lane] = measured
+                    del measure_at[lane]
+            while write_index < len(writes) and writes[write_index][0] <= core_cycle:
+                _, lane, block = writes[write_index]
+                self.buffers[lane].write(block, core_cycle)
+                write_index += 1
+
+            passed = self._deskew(members, core_cycle) if members else []
+            for lane in range(LANES):
+                if lane in members:
+                    continue
+                head = self.buffers[lane].head(core_cycle)
+                if head is None:
+                    continue
+                block = self.buffers[lane].pop(core_cycle)
+                if self.offsets[lane] is not None:
+                    passed.append((lane, block, 0))
+            self._match(passed, core_cycle)
+
+    # Matcher, sequencer and history
+
+    def _match(self, passed, core_cycle):
+        config = self.config
+        if not passed:
+            return
+        slot_time = None
+        results = []
+        for lane, block, slot in passed:
+            time = self._convert_time(lane, block, core_cycle)
+            matches = 0
+            for number, pattern in enumerate(config.patterns):
+                if pattern.matches(lane, block.block, block.type):
+                    matches |= 1 << number
+            is_member = slot is not None and lane in self._members()
+            if is_member:
+                slot_time = time if slot_time is None else max(slot_time, time)
+            results.append((lane, block, slot if is_member else 0, time, matches, is_member))
+            self.passed[lane].append((block, time))
+
+        # Sequencer: a B needs an A from an earlier cycle
+        trigger_lane = None
+        if self.armed:
+            for lane, block, slot, time, matches, is_member in results:
+                if not matches & config.b_patterns:
+                    continue
+                if config.b_alone or self._a_valid(results):
+                    trigger_lane = (lane, slot_time if is_member else time, is_member)
+                    break
+        if self.armed and self.a_seen is not None and trigger_lane is None:
+            for lane, block, slot, time, matches, is_member in results:
+                if lane == self.a_seen[0]:
+                    self.a_seen[1] += 1
+        if self.armed and trigger_lane is None:
+            for lane, block, slot, time, matches, is_member in results:
+                if matches & config.a_patterns:
+                    self.a_seen = [lane, 0]
+                    break
+            if self.a_seen is not None and config.window and self.a_seen[1] > config.window:
+                self.a_seen = None
+
+        if trigger_lane is not None:
+            lane, time, is_member = trigger_lane
+            launch = core_cycle + TRIGGER_LATENCY
+            fine = min(launch * UNITS_PER_CYCLE - time, TRIG_FINE_MAX)
+            self.trigger = Trigger(launch, lane, time, fine)
+            self.armed = False
+            self.post_left = [config.post] * LANES
+
+        for lane, block, slot, time, matches, is_member in results:
+            trigger_block = 0
+            if trigger_lane is not None:
+                if lane == trigger_lane[0] or (trigger_lane[2] and is_member):
+                    trigger_block = 1
+            self._write_history(lane, block, slot, time, matches, trigger_block, core_cycle)
+        if trigger_lane is not None:
+            for lane in range(LANES):
+                self.trigger_entry[lane] = (self.pointer[lane] - 1) % HISTORY_ENTRIES
+
+    def _a_valid(self, results):
+        # The window counts the A lane's blocks after the A block, this cycle included
+        if self.a_seen is None:
+            return False
+        count = self.a_seen[1] + sum(1 for result in results if result[0] == self.a_seen[0])
+        return not self.config.window or count <= self.config.window
+
+    def _write_history(self, lane, block, slot, time, matches, trigger_block, core_cycle):
+        if not self.recording:
+            return
+        if self.trigger is not None and self.trigger.cycle - TRIGGER_LATENCY < core_cycle:
+            if self.post_left[lane] == 0:
+                return
+            self.post_left[lane] -= 1
+        a_match = 1 if matches & self.config.a_patterns else 0
+        entry = HistoryEntry(block.block, block.type, block.marker, block.gap, trigger_block, lane,
+                             a_match, matches, slot, time)
+        self.history[lane][self.pointer[lane]] = entry
+        self.pointer[lane] = (self.pointer[lane] + 1) % HISTORY_ENTRIES
+        if self.pointer[lane] == 0:
+            self.wrapped[lane] = True
+
+    # Register views
+
+    def hist_ptr(self, lane):
+        entry = self.trigger_entry[lane] if self.trigger_entry[lane] is not None else 0
+        return self.pointer[lane] | (entry << 8) | (int(self.wrapped[lane]) << 16)
+
+    def link_stat(self):
+        members = sum(1 << lane for lane in self._members() if self.offsets[lane] is not None)
+        return int(self.aligned) | (int(self.skew_beyond_range) << 1) | (int(self.realigned > 1) << 2) | (members << 8)

@@ -1,0 +1,464 @@
+// ============================================================================
+// strg_block_lock.sv  Block lock, marker search and block extract
+// ============================================================================
+
+module strg_block_lock
+  import strg_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    cfg_enable,
+  input  logic [1:0]              cfg_mode,
+
+  input  logic [GEARBOX_BITS-1:0] gb_window,
+  input  logic [3:0]              gb_count,
+  input  logic [7:0]              gb_last,
+  input  logic [119:0]            gb_time,
+  input  logic [15:0]             gb_cycle,
+
+  output logic                    bl_valid,
+  output logic [129:0]            bl_block,
+  output logic [25:0]             bl_time,
+  output logic                    bl_gap,
+  output logic                    bl_eieos,
+  output logic                    bl_skp,
+  output logic [22:0]             bl_skp_field,
+  output logic                    bl_realign,
+  output logic                    bl_lock
+);
+
+  localparam int W = GEARBOX_BITS;
+
+  localparam logic [7:0] SYMBOL_SKP     = 8'hAA;
+  localparam logic [7:0] SYMBOL_SKP_END = 8'hE1;
+
+  // SKP lengths are 66 + 32j bits. A SKP that starts on the block boundary
+  // ends this many bits past the previous boundary, modulo 130.
+  localparam int SKP_KINDS = 5;
+  localparam int SKP_ALIGN [SKP_KINDS] = '{66, 98, 0, 32, 64};
+
+  function automatic logic [129:0] eieos_pattern();
+    logic [129:0] pattern;
+    pattern      = '0;
+    pattern[1:0] = 2'b01;
+    for (int s = 0; s < 16; s++) begin
+      pattern[2 + 8 * s +: 8] = (s % 2 == 1) ? 8'hFF : 8'h00;
+    end
+    return pattern;
+  endfunction
+
+  localparam logic [129:0] EIEOS = eieos_pattern();
+
+  // --------------------------------------------------------------------------
+  // Mode
+  // --------------------------------------------------------------------------
+
+  logic       pcie_on;
+  logic       base_r_on;
+  logic [7:0] block_length;
+
+  assign pcie_on      = cfg_enable & (cfg_mode == MODE_PCIE);
+  assign base_r_on    = cfg_enable & ((cfg_mode == MODE_10GBASE) | (cfg_mode == MODE_40GBASE));
+  assign block_length = pcie_on ? 8'd130 : 8'd66;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  logic        locked_q;
+  logic [7:0]  boundary_q;
+  logic        hold_q;
+  logic        have_start_q;
+  logic        start_pending_q;
+  logic [25:0] start_q;
+  logic        gap_q;
+  logic        skp_wait_q;
+  logic [5:0]  blocks_q;
+  logic [4:0]  errors_q;
+
+  // --------------------------------------------------------------------------
+  // Distance from the boundary to the newest bit
+  // --------------------------------------------------------------------------
+
+  logic signed [8:0] distance_diff;
+  logic [7:0]        distance;
+  logic [129:0]      distance_hot;
+
+  assign distance_diff = $signed({1'b0, gb_last}) - $signed({1'b0, boundary_q});
+  assign distance      = (distance_diff < 0) ? 8'(distance_diff + $signed({1'b0, block_length}))
+                                             : 8'(distance_diff);
+
+  always_comb begin
+    distance_hot = '0;
+    for (int p = 0; p < 130; p++) begin
+      distance_hot[p] = (distance == 8'(p));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pattern search at the newest twelve end offsets
+  // --------------------------------------------------------------------------
+
+  // Offset f is the distance of a candidate end bit from the newest bit.
+  logic [11:0]          present;
+  logic [11:0]          eieos_found;
+  logic [11:0]          skp_head;
+  logic [SKP_KINDS-1:0] skp_found [12];
+  logic [11:0]          skp_any;
+  logic [23:0]          skp_tail [12];
+
+  always_comb begin
+    for (int f = 0; f < 12; f++) begin
+      present[f]     = (4'(f) < gb_count);
+      eieos_found[f] = (gb_window[W - 130 - f +: 130] == EIEOS);
+      skp_head[f]    = (gb_window[W - 130 - f +: 2] == 2'b01)
+                     & (gb_window[W - 128 - f +: 8] == SYMBOL_SKP);
+      skp_tail[f]    = gb_window[W - 24 - f +: 24];
+      for (int j = 0; j < SKP_KINDS; j++) begin
+        skp_found[f][j] = (gb_window[W - 66 - 32 * j - f +: 2] == 2'b01)
+                        & (gb_window[W - 32 - f +: 8] == SYMBOL_SKP_END);
+        for (int s = 0; s < 4 + 4 * j; s++) begin
+          skp_found[f][j] = skp_found[f][j]
+                          & (gb_window[W - 64 - 32 * j - f + 8 * s +: 8] == SYMBOL_SKP);
+        end
+      end
+      skp_any[f] = |skp_found[f];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block end events
+  // --------------------------------------------------------------------------
+
+  logic [11:0] end_normal;
+  logic [11:0] end_skp;
+  logic [11:0] end_realign;
+  logic [11:0] end_suppress;
+  logic [11:0] end_any;
+
+  always_comb begin
+    for (int f = 0; f < 12; f++) begin
+      logic skp_aligned;
+      logic eieos_aligned;
+
+      skp_aligned = 1'b0;
+      for (int j = 0; j < SKP_KINDS; j++) begin
+        skp_aligned = skp_aligned | (skp_found[f][j] & distance_hot[SKP_ALIGN[j] + f]);
+      end
+      skp_aligned   = skp_aligned & locked_q;
+      eieos_aligned = eieos_found[f] & locked_q & distance_hot[f];
+
+      if (pcie_on) begin
+        end_normal[f]   = locked_q & distance_hot[f] & ~skp_head[f];
+        end_skp[f]      = skp_aligned;
+        end_realign[f]  = (skp_any[f] & ~skp_aligned) | (eieos_found[f] & ~eieos_aligned);
+        end_suppress[f] = locked_q & distance_hot[f] & skp_head[f] & ~skp_any[f];
+      end else begin
+        end_normal[f]   = base_r_on & locked_q & distance_hot[f];
+        end_skp[f]      = 1'b0;
+        end_realign[f]  = 1'b0;
+        end_suppress[f] = 1'b0;
+      end
+
+      end_any[f] = present[f] & ~hold_q
+                 & (end_normal[f] | end_skp[f] | end_realign[f] | end_suppress[f]);
+    end
+  end
+
+  // Only the earliest end bit of the cycle is taken. Two block ends are at
+  // least 66 bits apart, so a second one can only come from a false match.
+  logic [11:0] select;
+
+  always_comb begin
+    select = '0;
+    for (int f = 11; f >= 0; f--) begin
+      if (end_any[f] && select == '0) begin
+        select[f] = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Selected event
+  // --------------------------------------------------------------------------
+
+  logic                 event_any;
+  logic                 event_normal;
+  logic                 event_skp;
+  logic                 event_realign;
+  logic                 event_suppress;
+  logic                 event_eieos;
+  logic [SKP_KINDS-1:0] event_skp_kind;
+  logic [23:0]          event_tail;
+  logic [7:0]           event_position;
+  logic                 event_at_newest;
+  logic [129:0]         event_block;
+
+  always_comb begin
+    event_normal    = 1'b0;
+    event_skp       = 1'b0;
+    event_realign   = 1'b0;
+    event_suppress  = 1'b0;
+    event_eieos     = 1'b0;
+    event_skp_kind  = '0;
+    event_tail      = '0;
+    event_position  = '0;
+    event_block     = '0;
+    for (int f = 0; f < 12; f++) begin
+      logic signed [8:0] position;
+
+      position = $signed({1'b0, gb_last}) - $signed(9'(f));
+      if (position < 0) begin
+        position = position + $signed({1'b0, block_length});
+      end
+
+      if (select[f]) begin
+        event_normal   = end_normal[f];
+        event_skp      = end_skp[f];
+        event_realign  = end_realign[f];
+        event_suppress = end_suppress[f];
+        event_eieos    = eieos_found[f];
+        event_skp_kind = skp_found[f];
+        event_tail     = skp_tail[f];
+        event_position = 8'(position);
+        if (pcie_on) begin
+          event_block = gb_window[W - 130 - f +: 130];
+        end else begin
+          event_block = {64'd0, gb_window[W - 66 - f +: 66]};
+        end
+      end
+    end
+  end
+
+  assign event_any       = |select;
+  assign event_at_newest = select[0];
+
+  // Time of the bit after the end bit, which starts the next block
+  logic [3:0] next_index;
+  logic [9:0] next_time;
+
+  always_comb begin
+    next_index = '0;
+    for (int f = 1; f < 12; f++) begin
+      if (select[f]) begin
+        next_index = gb_count - 4'(f);
+      end
+    end
+  end
+
+  assign next_time = gb_time[10 * next_index +: 10];
+
+  // --------------------------------------------------------------------------
+  // SKP ordered set as presented
+  // --------------------------------------------------------------------------
+
+  // The SKP is rebuilt from its length and its last three symbols, which
+  // avoids a second extract mux over every SKP length.
+  logic [129:0] skp_block;
+  logic [22:0]  skp_field;
+
+  always_comb begin
+    skp_block      = '0;
+    skp_block[1:0] = 2'b01;
+    for (int s = 0; s < 16; s++) begin
+      for (int j = 0; j < SKP_KINDS; j++) begin
+        if (event_skp_kind[j]) begin
+          if (s < 4 + 4 * j) begin
+            skp_block[2 + 8 * s +: 8] = SYMBOL_SKP;
+          end else if (s == 4 + 4 * j) begin
+            skp_block[2 + 8 * s +: 8] = SYMBOL_SKP_END;
+          end else if (s < 8 + 4 * j) begin
+            skp_block[2 + 8 * s +: 8] = event_tail[8 * (s - 5 - 4 * j) +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  assign skp_field = {event_tail[6:0], event_tail[15:8], event_tail[23:16]};
+
+  // --------------------------------------------------------------------------
+  // Sync header statistics, 64b/66b
+  // --------------------------------------------------------------------------
+
+  // One run counter per frame position of the second header bit. A counter
+  // saturates at 64, which is the lock condition.
+  logic [65:0] last_hot;
+  logic [11:0] header_valid;
+  logic [6:0]  run_q [66];
+  logic [65:0] run_full;
+
+  always_comb begin
+    for (int k = 0; k < 66; k++) begin
+      last_hot[k] = (gb_last == 8'(k));
+      run_full[k] = run_q[k][6];
+    end
+    for (int f = 0; f < 12; f++) begin
+      header_valid[f] = gb_window[W - 2 - f] ^ gb_window[W - 1 - f];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 66; k++) begin
+      logic hit;
+      logic valid;
+
+      hit   = 1'b0;
+      valid = 1'b0;
+      for (int f = 0; f < 12; f++) begin
+        if (last_hot[(k + f) % 66] && present[f]) begin
+          hit   = 1'b1;
+          valid = header_valid[f];
+        end
+      end
+
+      if (!rst_n || !base_r_on) begin
+        run_q[k] <= 7'd0;
+      end else if (hit) begin
+        if (!valid) begin
+          run_q[k] <= 7'd0;
+        end else if (!run_q[k][6]) begin
+          run_q[k] <= run_q[k] + 7'd1;
+        end
+      end
+    end
+  end
+
+  logic       run_hit;
+  logic [7:0] run_boundary;
+
+  always_comb begin
+    run_hit      = 1'b0;
+    run_boundary = '0;
+    for (int k = 65; k >= 0; k--) begin
+      if (run_full[k]) begin
+        run_hit      = 1'b1;
+        run_boundary = 8'((k + 64) % 66);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lock state
+  // --------------------------------------------------------------------------
+
+  logic       header_error;
+  logic [4:0] error_limit;
+  logic       emit;
+
+  assign header_error = (event_block[0] == event_block[1]);
+  assign error_limit  = pcie_on ? 5'd8 : 5'd16;
+  assign emit         = (event_normal & ~skp_wait_q) | event_skp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(pcie_on || base_r_on)) begin
+      locked_q        <= 1'b0;
+      boundary_q      <= 8'd0;
+      hold_q          <= 1'b0;
+      have_start_q    <= 1'b0;
+      start_pending_q <= 1'b0;
+      gap_q           <= 1'b1;
+      skp_wait_q      <= 1'b0;
+      blocks_q        <= 6'd0;
+      errors_q        <= 5'd0;
+    end else begin
+      hold_q <= 1'b0;
+
+      // Next block start
+      if (event_any) begin
+        have_start_q    <= 1'b1;
+        start_pending_q <= event_at_newest;
+      end else if (start_pending_q && gb_count != 4'd0) begin
+        start_pending_q <= 1'b0;
+      end
+
+      // Emitted blocks
+      if (event_any && emit && have_start_q) begin
+        gap_q <= 1'b0;
+      end
+      if (event_suppress) begin
+        skp_wait_q <= 1'b1;
+      end
+      if (event_normal || event_skp) begin
+        skp_wait_q <= 1'b0;
+      end
+      if (event_normal && skp_wait_q) begin
+        gap_q <= 1'b1;
+      end
+
+      // Lock loss on invalid sync headers
+      if (event_normal || event_skp) begin
+        blocks_q <= blocks_q + 6'd1;
+        if (blocks_q == 6'd63) begin
+          errors_q <= 5'd0;
+        end else if (event_normal && header_error) begin
+          errors_q <= errors_q + 5'd1;
+        end
+        if (event_normal && header_error && errors_q + 5'd1 >= error_limit) begin
+          locked_q     <= 1'b0;
+          have_start_q <= 1'b0;
+          gap_q        <= 1'b1;
+          errors_q     <= 5'd0;
+          blocks_q     <= 6'd0;
+        end
+      end
+
+      // Lock gain and realignment
+      if (event_realign || event_skp) begin
+        locked_q   <= 1'b1;
+        boundary_q <= event_position;
+        hold_q     <= 1'b1;
+      end
+      if (event_realign) begin
+        gap_q    <= 1'b1;
+        blocks_q <= 6'd0;
+        errors_q <= 5'd0;
+      end
+      if (base_r_on && !locked_q && run_hit) begin
+        locked_q     <= 1'b1;
+        boundary_q   <= run_boundary;
+        hold_q       <= 1'b1;
+        have_start_q <= 1'b0;
+        gap_q        <= 1'b1;
+        blocks_q     <= 6'd0;
+        errors_q     <= 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_any && !event_at_newest) begin
+      start_q <= {gb_cycle, next_time};
+    end else if (start_pending_q && gb_count != 4'd0) begin
+      start_q <= {gb_cycle, gb_time[9:0]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bl_valid   <= 1'b0;
+      bl_realign <= 1'b0;
+      bl_eieos   <= 1'b0;
+      bl_skp     <= 1'b0;
+      bl_lock    <= 1'b0;
+    end else begin
+      bl_valid   <= event_any & emit & have_start_q;
+      bl_realign <= event_realign;
+      bl_eieos   <= pcie_on & event_eieos & (event_normal | event_realign);
+      bl_skp     <= event_skp | (event_realign & ~event_eieos);
+      bl_lock    <= locked_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bl_block     <= event_skp ? skp_block : event_block;
+    bl_time      <= start_q;
+    bl_gap       <= gap_q;
+    bl_skp_field <= skp_field;
+  end
+
+endmodule

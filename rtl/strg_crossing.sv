@@ -1,0 +1,169 @@
+// ============================================================================
+// strg_crossing.sv  Threshold decisions and crossing search
+// ============================================================================
+
+module strg_crossing (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   cfg_threshold,
+  input  logic [3:0]   cfg_hysteresis,
+  input  logic [127:0] cap_sample,
+  output logic [15:0]  cr_decision,
+  output logic [3:0]   cr_valid,
+  output logic [3:0]   cr_rising,
+  output logic [7:0]   cr_offset,
+  output logic [31:0]  cr_before,
+  output logic [31:0]  cr_after
+);
+
+  localparam int SAMPLES        = 16;
+  localparam int SLOTS          = 4;
+  localparam int SLOT_INTERVALS = SAMPLES / SLOTS;
+
+  // --------------------------------------------------------------------------
+  // Hysteresis limits
+  // --------------------------------------------------------------------------
+
+  logic [8:0]        high_limit;
+  logic signed [9:0] low_limit;
+
+  always_ff @(posedge clk) begin
+    high_limit <= {1'b0, cfg_threshold} + {5'd0, cfg_hysteresis};
+    low_limit  <= $signed({2'b00, cfg_threshold}) - $signed({6'd0, cfg_hysteresis});
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-sample compares
+  // --------------------------------------------------------------------------
+
+  logic [7:0]  sample [SAMPLES];
+  logic [15:0] decision;
+  logic [15:0] above_band;
+  logic [15:0] below_band;
+
+  always_comb begin
+    for (int k = 0; k < SAMPLES; k++) begin
+      sample[k]     = cap_sample[8*k +: 8];
+      decision[k]   = sample[k] > cfg_threshold;
+      above_band[k] = {1'b0, sample[k]} > high_limit;
+      below_band[k] = $signed({2'b00, sample[k]}) <= low_limit;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hysteresis level, parallel prefix
+  // --------------------------------------------------------------------------
+
+  // Each sample either sets the level, clears it or keeps the one before.
+  // A Kogge-Stone prefix finds the last sample that decided, so the carried
+  // level from the previous word enters only in the final select.
+  logic [15:0] known [5];
+  logic [15:0] value [5];
+  logic [15:0] level;
+  logic        last_level;
+  logic        last_decision;
+  logic [7:0]  last_sample;
+
+  always_comb begin
+    known[0] = above_band | below_band;
+    value[0] = above_band;
+    for (int step = 0; step < 4; step++) begin
+      for (int k = 0; k < SAMPLES; k++) begin
+        if (k >= (1 << step)) begin
+          known[step+1][k] = known[step][k] | known[step][k - (1 << step)];
+          value[step+1][k] = known[step][k] ? value[step][k] : value[step][k - (1 << step)];
+        end else begin
+          known[step+1][k] = known[step][k];
+          value[step+1][k] = value[step][k];
+        end
+      end
+    end
+    for (int k = 0; k < SAMPLES; k++) begin
+      level[k] = known[4][k] ? value[4][k] : last_level;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossing flags
+  // --------------------------------------------------------------------------
+
+  // Interval j lies between sample j-1 and sample j. It holds a crossing when
+  // both the plain decision and the hysteresis level change across it.
+  logic [15:0] crossing;
+  logic [15:0] decision_before;
+  logic [15:0] level_before;
+
+  always_comb begin
+    decision_before = {decision[14:0], last_decision};
+    level_before    = {level[14:0], last_level};
+    crossing        = (decision_before ^ decision) & (level_before ^ level);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_level    <= 1'b0;
+      last_decision <= 1'b0;
+    end else begin
+      last_level    <= level[SAMPLES-1];
+      last_decision <= decision[SAMPLES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_sample <= sample[SAMPLES-1];
+  end
+
+  // --------------------------------------------------------------------------
+  // First crossing of each slot
+  // --------------------------------------------------------------------------
+
+  logic [3:0] slot_valid;
+  logic [3:0] slot_rising;
+  logic [1:0] slot_offset [SLOTS];
+  logic [7:0] slot_before [SLOTS];
+  logic [7:0] slot_after  [SLOTS];
+
+  always_comb begin
+    for (int g = 0; g < SLOTS; g++) begin
+      slot_valid[g]  = |crossing[SLOT_INTERVALS*g +: SLOT_INTERVALS];
+      slot_offset[g] = '0;
+      for (int i = SLOT_INTERVALS - 1; i >= 0; i--) begin
+        if (crossing[SLOT_INTERVALS*g + i]) begin
+          slot_offset[g] = 2'(i);
+        end
+      end
+    end
+    for (int g = 0; g < SLOTS; g++) begin
+      slot_after[g]  = sample[SLOT_INTERVALS*g + int'(slot_offset[g])];
+      slot_rising[g] = level[SLOT_INTERVALS*g + int'(slot_offset[g])];
+      if (g == 0 && slot_offset[g] == 2'd0) begin
+        slot_before[g] = last_sample;
+      end else begin
+        slot_before[g] = sample[SLOT_INTERVALS*g + int'(slot_offset[g]) - 1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cr_valid <= '0;
+    end else begin
+      cr_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cr_decision <= decision;
+    cr_rising   <= slot_rising;
+    for (int g = 0; g < SLOTS; g++) begin
+      cr_offset[2*g +: 2] <= slot_offset[g];
+      cr_before[8*g +: 8] <= slot_before[g];
+      cr_after[8*g +: 8]  <= slot_after[g];
+    end
+  end
+
+endmodule

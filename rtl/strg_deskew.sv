@@ -1,0 +1,359 @@
+// ============================================================================
+// strg_deskew.sv  Link deskew at common alignment markers
+// ============================================================================
+
+module strg_deskew
+  import strg_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               cfg_rst_n,
+  input  logic                               scan_en,
+
+  input  logic                               hclk,
+  input  logic                               hresetn,
+  input  logic                               reg_write,
+  input  logic [9:2]                         reg_addr,
+  input  logic [31:0]                        reg_wdata,
+  output logic [31:0]                        deskew_reg_rdata,
+  input  logic                               core_load_pulse,
+
+  input  logic [LANES-1:0]                   port_valid,
+  input  logic [LANES-1:0]                   port_ready,
+  input  logic [LANES-1:0][BLOCK_BITS-1:0]   port_block,
+  input  logic [LANES-1:0][2:0]              port_type,
+  input  logic [LANES-1:0]                   port_marker,
+  input  logic [LANES-1:0]                   port_gap,
+  input  logic [LANES-1:0][TIME_BITS-1:0]    port_time,
+  output logic [LANES-1:0]                   port_take,
+
+  output logic [LANES-1:0]                   slot_valid,
+  output logic [LANES-1:0]                   slot_seen,
+  output logic [LANES-1:0]                   slot_member,
+  output logic [LANES-1:0][BLOCK_BITS-1:0]   slot_block,
+  output logic [LANES-1:0][2:0]              slot_type,
+  output logic [LANES-1:0]                   slot_marker,
+  output logic [LANES-1:0]                   slot_gap,
+  output logic [LANES-1:0][TIME_BITS-1:0]    slot_time,
+  output logic [15:0]                        slot_count,
+
+  output logic [LANES-1:0]                   link_members,
+  output logic [1:0]                         link_coding,
+  output logic                               link_aligned,
+  output logic                               link_skew_seen,
+  output logic                               link_realigned,
+  output logic [LANES-1:0]                   link_present
+);
+
+  localparam int SKEW_LIMIT   = EB_DEPTH - 4;
+  localparam int TIMEOUT_BITS = 14;
+
+  // --------------------------------------------------------------------------
+  // LINK register, staging and core shadow
+  // --------------------------------------------------------------------------
+
+  logic [9:0] link_stage_q;
+  logic [9:0] link_shadow_q;
+  logic       link_select;
+
+  assign link_select = (reg_addr == 8'h04);
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      link_stage_q <= '0;
+    end else if (reg_write && link_select) begin
+      link_stage_q <= reg_wdata[9:0];
+    end
+  end
+
+  assign deskew_reg_rdata = link_select ? {22'd0, link_stage_q} : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      link_shadow_q <= '0;
+    end else if (core_load_pulse) begin
+      link_shadow_q <= link_stage_q;
+    end
+  end
+
+  logic             link_change;
+  logic             link_active;
+  logic [LANES-1:0] member;
+
+  assign link_members = link_shadow_q[7:0];
+  assign link_coding  = link_shadow_q[9:8];
+  assign link_change  = core_load_pulse && (link_stage_q != link_shadow_q);
+  assign link_active  = (link_coding == 2'd1 || link_coding == 2'd2) && (link_members != '0);
+  assign member       = link_active ? link_members : '0;
+
+  // --------------------------------------------------------------------------
+  // Transport registers
+  // --------------------------------------------------------------------------
+
+  logic [LANES-1:0]                 hold_valid_q;
+  logic [LANES-1:0][BLOCK_BITS-1:0] hold_block_q;
+  logic [LANES-1:0][2:0]            hold_type_q;
+  logic [LANES-1:0]                 hold_marker_q;
+  logic [LANES-1:0]                 hold_gap_q;
+  logic [LANES-1:0][TIME_BITS-1:0]  hold_time_q;
+  logic [LANES-1:0]                 take;
+
+  assign port_take = port_valid & ~hold_valid_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
+    logic hold_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !port_ready[lane]) begin
+        hold_valid_q[lane] <= 1'b0;
+      end else if (port_take[lane]) begin
+        hold_valid_q[lane] <= 1'b1;
+      end else if (take[lane]) begin
+        hold_valid_q[lane] <= 1'b0;
+      end
+    end
+
+    strg_clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (port_take[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    logic [BLOCK_BITS-1:0] block_q;
+    logic [2:0]            type_q;
+    logic                  marker_q;
+    logic                  gap_q;
+    logic [TIME_BITS-1:0]  time_q;
+
+    always_ff @(posedge hold_clk) begin
+      block_q  <= port_block[lane];
+      type_q   <= port_type[lane];
+      marker_q <= port_marker[lane];
+      gap_q    <= port_gap[lane];
+      time_q   <= port_time[lane];
+    end
+
+    assign hold_block_q[lane]  = block_q;
+    assign hold_type_q[lane]   = type_q;
+    assign hold_marker_q[lane] = marker_q;
+    assign hold_gap_q[lane]    = gap_q;
+    assign hold_time_q[lane]   = time_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot decision
+  // --------------------------------------------------------------------------
+
+  logic             aligned_q;
+  logic [LANES-1:0] present;
+  logic [LANES-1:0] held;
+  logic [LANES-1:0] discard;
+  logic             any_held;
+  logic             all_held;
+  logic             all_present;
+  logic             slot_markers_mixed;
+  logic             slot_gap_seen;
+  logic             member_lost;
+  logic             discard_gap;
+  logic             skew_over;
+  logic             timed_out;
+
+  logic [LANES-1:0][3:0]    skew_count_q;
+  logic [TIMEOUT_BITS-1:0]  wait_count_q;
+
+  assign present     = hold_valid_q & member;
+  assign held        = present & hold_marker_q;
+  assign discard     = present & ~hold_marker_q;
+  assign any_held    = |held;
+  assign all_held    = (held == member);
+  assign all_present = (present == member);
+  assign member_lost = |(member & ~port_ready);
+
+  assign slot_markers_mixed = |(present & hold_marker_q) && !(&(~member | hold_marker_q));
+  assign slot_gap_seen      = |(present & hold_gap_q);
+  assign discard_gap        = |(discard & hold_gap_q);
+  assign timed_out          = &wait_count_q;
+
+  always_comb begin
+    skew_over = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (any_held && discard[lane] && skew_count_q[lane] == 4'(SKEW_LIMIT)) begin
+        skew_over = 1'b1;
+      end
+    end
+  end
+
+  // Outcome of this cycle for the link
+  logic hunt_align;
+  logic hunt_restart;
+  logic slot_good;
+  logic slot_bad;
+  logic leave;
+  logic link_take_all;
+  logic link_pass;
+
+  assign hunt_align   = !aligned_q && link_active && all_held;
+  assign hunt_restart = !aligned_q && any_held && !all_held && (skew_over || discard_gap || timed_out);
+  assign slot_good    = aligned_q && all_present && !slot_markers_mixed && !slot_gap_seen;
+  assign slot_bad     = aligned_q && all_present && (slot_markers_mixed || slot_gap_seen);
+  assign leave        = link_change || member_lost || slot_bad || (aligned_q && timed_out);
+
+  assign link_pass     = !link_change && !member_lost && (hunt_align || slot_good);
+  assign link_take_all = hunt_align || hunt_restart || slot_good || leave;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!member[lane]) begin
+        take[lane] = hold_valid_q[lane];
+      end else if (link_take_all) begin
+        take[lane] = hold_valid_q[lane];
+      end else if (!aligned_q) begin
+        take[lane] = discard[lane];
+      end else begin
+        take[lane] = 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link state
+  // --------------------------------------------------------------------------
+
+  logic        skew_seen_q;
+  logic        realigned_q;
+  logic        aligned_once_q;
+  logic [15:0] slot_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned_q    <= 1'b0;
+      slot_count_q <= '0;
+    end else if (leave) begin
+      aligned_q    <= 1'b0;
+    end else if (hunt_align) begin
+      aligned_q    <= 1'b1;
+      slot_count_q <= '0;
+    end else if (slot_good) begin
+      slot_count_q <= slot_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !any_held || link_take_all) begin
+      skew_count_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (discard[lane]) begin
+          skew_count_q[lane] <= skew_count_q[lane] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // A block held longer than 2^14 cycles is dropped. This bounds the age of
+  // every block that reaches the matcher, which the 26-bit times rely on.
+  always_ff @(posedge clk) begin
+    if (!rst_n || present == '0 || link_take_all) begin
+      wait_count_q <= '0;
+    end else if (!aligned_q && !any_held) begin
+      wait_count_q <= '0;
+    end else begin
+      wait_count_q <= wait_count_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew_seen_q    <= 1'b0;
+      realigned_q    <= 1'b0;
+      aligned_once_q <= 1'b0;
+    end else if (core_load_pulse) begin
+      skew_seen_q    <= 1'b0;
+      realigned_q    <= 1'b0;
+      aligned_once_q <= (aligned_q || hunt_align) && !link_change;
+    end else begin
+      if (hunt_restart && skew_over) begin
+        skew_seen_q <= 1'b1;
+      end
+      if (hunt_align && !member_lost) begin
+        aligned_once_q <= 1'b1;
+        if (aligned_once_q) begin
+          realigned_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign link_aligned   = aligned_q;
+  assign link_skew_seen = skew_seen_q;
+  assign link_realigned = realigned_q;
+  assign link_present   = present;
+
+  // --------------------------------------------------------------------------
+  // Slot register
+  // --------------------------------------------------------------------------
+
+  // Dropped blocks of the last member still load the slot register (seen but
+  // not valid), because the link descrambler needs the block that precedes
+  // the markers in lane order.
+  logic [LANES-1:0] pass;
+  logic [LANES-1:0] slot_valid_q;
+  logic [LANES-1:0] slot_seen_q;
+  logic [LANES-1:0] slot_member_q;
+  logic [15:0]      slot_count_out_q;
+
+  assign pass = (take & ~member) | (take & member & {LANES{link_pass}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid_q <= '0;
+      slot_seen_q  <= '0;
+    end else begin
+      slot_valid_q <= pass;
+      slot_seen_q  <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_member_q    <= member;
+    slot_count_out_q <= hunt_align ? 16'd0 : slot_count_q + 16'(aligned_q);
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
+    logic slot_clk;
+
+    strg_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (take[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    logic [BLOCK_BITS-1:0] block_q;
+    logic [2:0]            type_q;
+    logic                  marker_q;
+    logic                  gap_q;
+    logic [TIME_BITS-1:0]  time_q;
+
+    always_ff @(posedge slot_clk) begin
+      block_q  <= hold_block_q[lane];
+      type_q   <= hold_type_q[lane];
+      marker_q <= hold_marker_q[lane];
+      gap_q    <= hold_gap_q[lane];
+      time_q   <= hold_time_q[lane];
+    end
+
+    assign slot_block[lane]  = block_q;
+    assign slot_type[lane]   = type_q;
+    assign slot_marker[lane] = marker_q;
+    assign slot_gap[lane]    = gap_q;
+    assign slot_time[lane]   = time_q;
+  end
+
+  assign slot_valid  = slot_valid_q;
+  assign slot_seen   = slot_seen_q;
+  assign slot_member = slot_member_q;
+  assign slot_count  = slot_count_out_q;
+
+endmodule
