@@ -228,7 +228,8 @@ block of the latest member lane counts.
 =================
 
 The slave accepts 32-bit accesses (``hsize`` = 2) on word addresses. Any other
-size ends with a two-cycle ERROR response and has no effect. ``hburst`` and
+size, and a 32-bit access to an address that is not word aligned, ends with a
+two-cycle ERROR response and has no effect. ``hburst`` and
 ``hprot`` are ignored. Undefined addresses read 0 and ignore writes, with OKAY.
 Registers in the HCLK domain (offsets below 400h) complete with no wait state.
 Core-domain status (400h to 4FFh) and the history window (10000h to 1FFFFh)
@@ -237,8 +238,13 @@ the data is back. Writes there are ignored.
 
 A read of the core-domain status or the history window while ``core_rst_n``
 is asserted, or before the core reset synchroniser has released, ends with
-ERROR. A core reset that starts during such a read also ends it with ERROR.
-Other registers remain accessible during a core or lane reset.
+ERROR. The release reaches HCLK through a synchroniser, so such a read can
+still end with ERROR up to three HCLK cycles after the core has left reset.
+Reads from the fourth HCLK cycle on are served. A core reset that starts
+during such a read also ends it with ERROR. A read that ``hresetn`` cuts off
+is dropped, and the next core-domain read waits until the answer of the
+dropped one has arrived and been discarded. Other registers remain accessible
+during a core or lane reset.
 
 7.1 Register map
 ----------------
@@ -254,7 +260,7 @@ them into the registers that the core and the lanes use.
    000h       ``ID``         RO    53545247h
    004h       ``VERSION``    RO    [31:16] 0001h, [7:0] ``EB_DEPTH``
    008h       ``APPLY``      WO    Any value applies the staging registers (section 7.2)
-   00Ch       ``APPLY_STAT`` RO    [0] an apply is in progress, [1] last apply ended with ERROR
+   00Ch       ``APPLY_STAT`` RO    [0] an apply or a lane reload is in progress, [1] last apply ended with ERROR
    010h       ``LINK``       RW    [7:0] member lanes, [9:8] link coding: 0 none, 1 40GBASE-R, 2 128b/130b
    014h       ``SEQ``        RW    [3:0] A patterns, [7:4] B patterns, [8] B alone, [9] arm
    018h       ``WINDOW``     RW    [15:0] A-to-B window in blocks, 0 for no limit
@@ -296,9 +302,15 @@ that is in reset loads the applied values when its reset ends, before it
 recovers any bits. The applied lane values are held on the HCLK side, so
 staging writes after the apply never reach a lane that reloads later. If the
 core is in reset when ``APPLY`` is written, or enters reset before it has
-loaded, the write ends with ERROR and ``APPLY_STAT`` bit 1 is set. The core
-keeps its applied values through a core reset, and only ``hresetn`` returns
-them to the reset values. Staging writes may be made at any time and take
+loaded, the write ends with ERROR and ``APPLY_STAT`` bit 1 is set. If the core
+reset starts after the core has loaded but before its acknowledge has reached
+HCLK, the write also ends with ERROR, and the core holds the new values. An
+apply waits for any lane reload still in progress before it copies the staging
+registers. The core keeps its applied values through a core reset, and only
+``hresetn`` returns them to the reset values. After ``hresetn`` every lane
+reloads the reset values at once, without waiting for an apply. Because the bus
+stalls during an apply, ``APPLY_STAT`` bit 0 can be read as 1 only while a lane
+reloads after its reset or after ``hresetn``. Staging writes may be made at any time and take
 effect only at the next ``APPLY``.
 
 ``SEQ`` bit 9 arms the sequencer at the apply. An apply with bit 9 set clears

@@ -449,6 +449,7 @@ module strg_ahb
   logic        read_req_core;
   logic        read_ack_core_q;
   logic        read_busy_q;
+  logic        read_outstanding_q;
   logic        read_start;
   logic        core_rd_req_q;
   logic [16:2] core_rd_addr_q;
@@ -471,7 +472,7 @@ module strg_ahb
     .sync_out (read_ack_meta)
   );
 
-  assign read_start = (read_req_core != read_ack_core_q) && !read_busy_q;
+  assign read_start = (read_req_core != read_ack_core_q) && !read_busy_q && !read_outstanding_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_side_rst_n) begin
@@ -486,6 +487,19 @@ module strg_ahb
         read_busy_q     <= 1'b0;
         read_ack_core_q <= !read_ack_core_q;
       end
+    end
+  end
+
+  // A read issued before hresetn is still answered after it. Only the
+  // core reset clears the read in the history, so the next read waits for
+  // that answer and drops it.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_outstanding_q <= 1'b0;
+    end else if (core_rd_req_q) begin
+      read_outstanding_q <= 1'b1;
+    end else if (core_rd_done) begin
+      read_outstanding_q <= 1'b0;
     end
   end
 

@@ -73,11 +73,11 @@ module strg_history (
         end
       end
 
-      // A trigger without a block of this lane in the same cycle marks the
-      // entry that the next block takes. POST blocks are then recorded.
+      // Without a block of this lane in the trigger cycle, the trigger entry
+      // is the lane's last block before it.
       if (trigger_event) begin
         triggered_q     <= 1'b1;
-        trigger_entry_q <= next_entry_q;
+        trigger_entry_q <= write_accept ? next_entry_q : next_entry_q - 8'd1;
         post_left_q     <= post_count;
         if (post_count == 8'd0) begin
           recording_q <= 1'b0;
