@@ -16,10 +16,9 @@ placed eight times, and the top ``strg_top``, which holds the eight lanes,
 eight history SRAMs and the shared logic.
 
 What is seen at the ports and registers is given in the Arenite-STRG
-Interface Specification, which this document does not repeat. This document
-gives the structure, the sizes and margins and how they are derived, the
-clocking and resets, and the floorplan. Figures marked *(estimate)* rest on
-estimated cell data, an abstract or the typical-only SRAM model.
+Interface Specification and is not repeated here. Figures marked
+*(estimate)* rest on estimated cell data, an abstract or the typical-only
+SRAM model.
 
 1. Design
 =========
@@ -135,71 +134,151 @@ reset is bypassed from the pin.
 It is used directly as the synchronous reset of the HCLK domain and timed with
 the 2.0 ns AHB input delay. A synchroniser there would hold the registers in
 reset for two more cycles and lose a transfer sampled in the first cycle after
-``hresetn`` rises.
+``hresetn`` rises. A second copy of ``hresetn``, synchronised to ``CORE_CLK``,
+clears the core's shadow registers.
 
 A reset of one domain alone also clears the other side of every crossing it
-touches. The table below gives what each reset clears and how the other side
-learns of it.
+touches. The table below gives what each reset clears, what it keeps and how
+the other side follows.
 
 .. table:: Resets
 
    ================== ===================================== ====================================================
-   Reset              Clears                                Other side
+   Reset              Clears (keeps)                        Other side
    ================== ===================================== ====================================================
-   ``lane<i>_rst_n``  Front end, CDR, lock, lane cycle      Core side of the buffer clears after a request and
-                      count, buffer write side,             acknowledge handshake. The core re-measures the
-                      lane configuration registers          lane offset. A member lane takes the link out of
+   ``lane<i>_rst_n``  Front end, CDR, lock, lane cycle      The buffer's read side clears through the handshake
+                      count, buffer write side, load        of section 3.2. The HCLK side reloads the lane from
+                      acknowledge (keeps the lane shadow    the applied copy. The core measures the lane offset
+                      registers)                            again. A member lane takes the link out of
                                                             alignment.
-   ``core_rst_n``     Top core domain, read side of every   Every lane's write side clears through the same
-                      buffer, offsets, deskew, sequencer,   handshake. Every lane offset is re-measured. A
-                      history pointers                      pending history read ends with ERROR.
-   ``hresetn``        HCLK registers, staging and applied   The next ``APPLY`` reloads the core and lanes.
-                      copies                                The core keeps its applied values until then.
+   ``core_rst_n``     Timebase, read side of every buffer,  Every lane's write side clears through the same
+                      lane offsets, deskew, sequencer,      handshake. The HCLK side returns its toggles to 0,
+                      history pointers (keeps the core      and a pending history read or apply ends with
+                      shadows and the SRAM contents)        ERROR. Every lane offset is measured again.
+   ``hresetn``        HCLK registers, staging registers     Every lane that is not in reset reloads the applied
+                      and applied copies, core shadows      values, which are then the reset values.
+                      and the core half of the read
+                      handshake
    ================== ===================================== ====================================================
 
-3.2 Elastic-buffer reset handshake
+3.2 Elastic-buffer clear handshake
 ----------------------------------
 
-The write pointer and the reset request cannot cross through separate
-synchronisers, because the core could then see the cleared pointer before the
-request, or the request after a stale pointer, and present a block written
-before the reset. The side that is reset therefore raises a request toggle,
-the other side clears its pointer and holds ``eb_valid`` at 0, returns an
-acknowledge, and only then does the reset side release its own pointer. The
-rule of the Arenite-STRG Interface Specification, section 3, follows: no block
-written before a lane or core reset is presented after it.
+The write pointer and a reset request cannot cross through separate
+synchronisers. If the request settled a cycle after a multi-bit pointer change,
+the reader would take a block written before the reset. Each side of the
+buffer therefore has a two-bit phase that steps through the Gray cycle RUN
+(00b), STOP (10b), CLEARED (11b) and RELEASED (01b), and sees the other side's
+phase through a two-flop synchroniser.
 
-3.3 Configuration after a reset
+- A reset holds its own side in STOP. A side in RUN that sees the other in
+  STOP stops too. A stopped side neither writes nor reads, and ``eb_valid`` is
+  0.
+- A side in STOP clears its pointers while it sees the other side in STOP,
+  and moves to CLEARED after three such cycles of its own clock. The wait lets
+  the other side's last pointer change settle through its synchroniser.
+- A side in CLEARED moves to RELEASED when the other is CLEARED or RELEASED.
+- A side in RELEASED moves to RUN when the other has left CLEARED.
+
+Either side stops writing or reading as soon as it sees the other side in
+STOP. The read side uses the write pointer one cycle after it is seen, so that
+a stop that arrives up to one core cycle behind the last pointer change still
+stops the reader before it fetches that block. The write pointer thus clears
+only after the read side has stopped, and reading resumes only after both
+pointers are clear. No block written before a
+lane or core reset is presented after it. A reset in RELEASED changes both
+phase bits, and the other side can then see 00b or 11b for one cycle. Either
+leads it to STOP. Blocks that the lane decodes while its write side is stopped
+are dropped without a count, and the first block written after the handshake
+carries ``eb_gap`` = 1. The handshake ends about 16 core cycles after the
+later of the two resets *(estimate)*.
+
+3.3 Configuration across resets
 -------------------------------
 
-The core keeps its applied configuration through a core reset, and only
-``hresetn`` returns it to the reset values. A lane reloads its configuration
-after its reset from the applied copies on the HCLK side, not from the staging
-registers, so a staging write made after the last ``APPLY`` never reaches a
-lane that reloads later. The load uses the ``cfg_load`` and ``cfg_load_ack``
-toggles of the Arenite-STRG Interface Specification, section 5.3.
+Configuration written on ``HCLK`` takes effect at an apply. The HCLK side
+holds the staging registers and, for the lanes, an applied copy. A write to
+``APPLY`` first waits until every earlier load is acknowledged, then copies
+the staging lane registers into the applied copy, toggles the core load and
+every lane's ``cfg_load``, and ends with OKAY once the core and every lane out
+of reset have acknowledged. The core loads its shadows from the staging
+registers, which cannot change meanwhile because the ``APPLY`` transfer is
+still pending. A lane loads from the applied copy.
 
-3.4 Minimum reset lengths
+Shadows are kept through core and lane resets, and only ``hresetn`` clears
+them. After a lane reset the HCLK side loads the lane once from the applied
+copy, before the lane recovers any bits, so a staging write made after the
+last apply never reaches it. After a core reset the core runs with the values
+of the last successful apply. If that apply armed the sequencer, the sequencer
+is armed again when the reset ends, with the history pointers at 0.
+
+An apply that meets a core reset ends with ERROR and sets ``APPLY_STAT``
+bit 1. If the reset comes before the copy, nothing changes. If it comes after
+the copy, the lanes hold the new values and the core the old ones, and the
+apply must be repeated after the core reset.
+
+3.4 Toggles across a reset
+--------------------------
+
+Each toggle handshake between ``HCLK`` and the core or a lane (the core load,
+the lane loads and the history read request) is returned to 0 on the HCLK side
+while the far side is in reset, because the far side restarts with its
+acknowledge at 0. The far side's toggle synchroniser and edge register run
+through its reset, so that an old toggle level is never taken as a new
+request. The cleared toggle must reach that edge register before the far reset
+ends. Otherwise the far side takes the step back to 0 as a new request: the
+core would load staging registers that were never applied, or answer a read
+that was already ended with ERROR.
+
+The round trip for a core reset is given below. A lane reset has the same
+steps with ``LANE_CLK`` in place of ``CORE_CLK``.
+
+.. table:: Toggle round trip after a reset is asserted
+
+   ======================================================================== ========
+   Step                                                                     ns
+   ======================================================================== ========
+   Reset status register on ``CORE_CLK``                                    1
+   Two-flop synchroniser on ``HCLK``, first edge metastable                 12
+   Toggle returned to 0 at the next ``HCLK`` edge                           4
+   Two-flop synchroniser on ``CORE_CLK``, first edge metastable             3
+   Edge register                                                            1
+   Total                                                                    21
+   ======================================================================== ========
+
+The synchronised reset stays low until the second edge after the pin rises,
+so the pin must be low for more than 19 cycles. Four cycles are added for the
+insertion-delay difference between the HCLK tree and the core or lane tree.
+
+``hresetn`` returns the toggles to 0 at the first ``HCLK`` edge at which it is
+low. The core's edge register sees this within 4 core cycles, and the core's
+copy of ``hresetn`` releases at least one core cycle after ``hresetn`` rises,
+so ``hresetn`` must be low at two ``HCLK`` edges. A lane that sees its cleared
+toggle after ``hresetn`` loads the applied values, which are then already the
+reset values, so the lanes set no further requirement.
+
+3.5 Minimum reset lengths
 -------------------------
 
-Each reset must be long enough for its own synchroniser, for the handshake
-that clears the other side of each crossing, and for every pipeline behind it.
-The minimum lengths are given below. The testbench applies each reset at this
-length, alone and together, from a random start state and in every cycle of a
-transfer between clocks.
+The minimum lengths below follow from section 3.4. The elastic-buffer
+handshake and the offset measurement run after a reset ends and set no
+minimum. The testbench applies each reset at this length, alone and together,
+from a random start state and in every cycle of a transfer between clocks.
 
 .. table:: Minimum reset lengths
 
-   ================== ============================================= ========================================
-   Reset              Must cover                                    Minimum length
-   ================== ============================================= ========================================
-   ``lane<i>_rst_n``  Lane synchroniser, buffer handshake both      **[placeholder: lane reset length,
-                      ways, configuration reload                    in LANE_CLK cycles]**
-   ``core_rst_n``     Core synchroniser, buffer handshake to every  **[placeholder: core reset length,
-                      lane, history read acknowledge                in CORE_CLK cycles]**
-   ``hresetn``        One HCLK edge (synchronous reset)             **[placeholder: hresetn length,
-                                                                    in HCLK cycles]**
-   ================== ============================================= ========================================
+   ================== ======================= ================================================
+   Reset              Minimum length          Set by
+   ================== ======================= ================================================
+   ``lane<i>_rst_n``  24 ``LANE_CLK`` cycles  Lane load toggle round trip through ``HCLK``
+   ``core_rst_n``     24 ``CORE_CLK`` cycles  Core load and read toggle round trip
+   ``hresetn``        2 ``HCLK`` cycles       Core load toggle seen before the core's copy
+                                              of ``hresetn`` releases
+   ================== ======================= ================================================
+
+The resets may be asserted in any order and may overlap. No port accepts a
+transfer while the logic behind it is in reset: ``eb_valid`` stays 0, and a
+read of the core-domain status or history ends with ERROR.
 
 4. Lane Partition
 =================
@@ -270,36 +349,139 @@ bound is a requirement on the PHY and goes into the integration notes.
 4.3 Crossings and interpolation
 -------------------------------
 
-A code above ``cfg_threshold`` is a 1 bit. The comparator uses the hysteresis
-``cfg_hysteresis``: it changes to 1 when a code exceeds the threshold by more
-than half the hysteresis, and to 0 when a code falls below it by more than
-half. A crossing is timed on the pair of samples that straddles the threshold,
-by linear interpolation to the level ``threshold + 1/2`` code, which is the
-decision level between the codes. Compare and interpolation look at 17
-samples, the sixteen of the word and the last of the previous word.
+A code above ``cfg_threshold`` is a 1 bit. Crossings are found on a second,
+hysteresis level that is symmetric about the decision level
+``threshold + 1/2``. With ``h`` equal to ``cfg_hysteresis`` halved and rounded
+down, the level is set by a code above ``threshold + h`` and cleared by a code
+at or below ``threshold - h``, and holds for codes in between. At the reset
+value (hysteresis 4) a code of ``threshold + 3`` or more sets the level and a
+code of ``threshold - 2`` or less clears it.
 
-The error bound is one least significant bit of a 6-bit sample fraction,
-1/64 sample (2^-10 ns, about 0.98 ps), on every crossing time, against exact
-linear interpolation of the 8-bit samples. The interpolator and loop-filter
-word widths come from a worst-case range and error analysis that applies
-interval and affine arithmetic, as in *Automatic Accuracy-Guaranteed Bit-Width
+Compare and interpolation look at 17 samples, the sixteen of the word and the
+last of the previous word. Interval ``j`` (0 to 15) lies between sample
+``j - 1`` and sample ``j``, where sample -1 is the last of the previous word.
+An interval holds a crossing when both the plain decision and the hysteresis
+level change across it, so the pair of samples straddles the threshold. An edge
+that leaves a sample inside the band is not timed. This only thins the
+crossings seen by the phase detector. The sixteen intervals form four slots of
+four, and the first crossing of each slot is timed, so at most four crossings
+a word reach the CDR.
+
+A crossing is timed by linear interpolation to the decision level. For a
+rising pair (codes ``b`` before and ``a`` after) the fraction of the interval
+is ``f = (2d + 1) / 2s`` with ``d = threshold - b`` and ``s = a - b``. A falling
+pair uses ``d = b - threshold - 1`` and ``s = b - a``. The span is normalised
+by a left shift to 128 to 255, its bits 6 to 1 select one of 64 reciprocal
+entries, and the product with the normalised numerator is rounded to a 6-bit
+fraction. The crossing time leaves as ``{interval[3:0], fraction[5:0]}`` in
+units of 1/64 sample, counted from sample -1. A fraction that rounds to 64
+saturates at 63.
+
+The error bound is one least significant bit of the 6-bit fraction, 1/64
+sample (2^-10 ns, about 0.98 ps), on every crossing time, against exact linear
+interpolation of the 8-bit samples. The interpolator and loop-filter word
+widths come from a worst-case range and error analysis that applies interval
+and affine arithmetic, as in *Automatic Accuracy-Guaranteed Bit-Width
 Optimization for Fixed and Floating-Point Systems* (Osborne, Cheung, Coutinho,
-Luk and Mencer), sections 4 and 5. The resulting widths are given below.
+Luk and Mencer), sections 4 and 5. Each word gets the narrower of its interval
+and affine ranges, intersected with the ranges that the crossing rule
+guarantees. The analysis uses the following rules.
 
-**[placeholder: widths table from the range analysis in model/]**
+- The codes are 0 to 255, and a crossing gives ``0 <= d <= 254`` and
+  ``1 <= s <= 255``. The normalised numerator is taken as twice the normalised
+  span times ``f``, which lies strictly between 0 and 1. Without that
+  correlation the numerator would need 16 bits instead of 9.
+- ``cfg_rate`` is legal from 40000h to C0000h (4 to 12 bits per lane cycle),
+  so the rate per sample is 0.25 to 0.75 UI.
+- The phase detector may add at most half the interpolation bound, converted
+  to UI at the lowest rate, which is 1/512 UI. Its rounding comes from the rate
+  per sample (over at most 15 samples), the truncated phase and the truncated
+  error.
+- The smallest gain step, the error's least significant bit shifted by 15, is
+  exact in the phase and the integral.
+- The integral covers 300 ppm at 12 bits a cycle with a factor of 2 for
+  settling, which gives 2^-7 UI per cycle.
+
+The widths are given below, as printed by ``python3 model/range_analysis.py``.
+The script reads the widths from the RTL, also emulates the interpolator on all
+32,640 pairs of distance and span, and exits with an error when a width is
+narrower than needed or a bound is broken.
+
+.. table:: Interpolator and loop-filter words
+
+   ================== ========== ====================== ========= ========== =======
+   Word               Unit       Range used             Integer   Fraction   Width
+   ================== ========== ====================== ========= ========== =======
+   distance           code       0 to 254               8         0          8
+   span               code       1 to 255               8         0          8
+   numerator_norm     1/2 code   0.502 to 509           9         0          9
+   span_norm          code       128 to 255             8         0          8
+   recip              table      129 to 255             8         0          8
+   product            table      64.75 to 129,795       17        0          17
+   fraction           sample     0 to 63/64             0         6          6
+   rate_per_sample    UI         0.25 to 0.75           0         13         13
+   (t - 1) r          UI         -0.75 to 11.24         dropped   19         19
+   error              UI         -0.5 to 0.499          0         10         10
+   error_sum          UI         -2 to 1.996            2         10         12
+   proportional       UI         -2 to 1.996            2         25         27
+   phase              UI         0 to 1                 0         25         25
+   integral           UI/cycle   -2^-7 to 2^-7          -6        25         19
+   ahead              UI         1.996 to 15.01         5         25         30
+   ================== ========== ====================== ========= ========== =======
+
+The bounds that the widths give are listed below. The fine-grain search of the
+reference document, section 5.2, reaches the widths in the RTL: 64 reciprocal
+entries of 8 bits, a 13-bit rate, a 14-bit detector phase and a 10-bit error.
+The detector error meets its budget exactly.
+
+.. table:: Interpolator and detector error
+
+   ========================================== ================= ===============
+   Quantity                                   Value             Limit
+   ========================================== ================= ===============
+   Interpolator error, guaranteed bound       0.01366 sample    0.01562 sample
+   Interpolator error, all pairs              0.01366 sample    0.01562 sample
+   Detector error                             0.001953 UI       0.001953 UI
+   ========================================== ================= ===============
+
+The interpolator's worst case is the saturation of ``f = 509/510`` to 63/64.
+The unit testbench drives every distance and span in both directions and
+20,000 random pairs, and measures the same worst error of 0.01366 sample.
 
 4.4 Clock and data recovery loop
 --------------------------------
 
-The CDR is a phase accumulator with a proportional-integral loop. The
-proportional and integral gains are right shifts of the phase error by
-``cfg_kp`` and ``cfg_ki``, and the nominal rate is ``cfg_rate`` bits per lane
-cycle in unsigned 4.16 format (A5000h for 10.3125 Gb/s, 80000h for 8 GT/s).
+The CDR is a phase accumulator with a proportional-integral loop. Its phase
+is the distance in UI from sample 0 of a word to the word's first bit edge, a
+25-bit fraction of a UI. The nominal rate is ``cfg_rate`` bits per lane cycle
+in unsigned 4.16 format (A5000h for 10.3125 Gb/s, 80000h for 8 GT/s).
+
+For each timed crossing the detector forms ``(t - 1) r - phase`` modulo 1 UI,
+where ``t`` is the crossing time in samples from sample -1 and ``r`` is
+``cfg_rate / 2^20`` rounded to 13 bits. Read as a signed value, it is the
+error from the nearest recovered edge. The errors of the four slots are
+registered, summed and scaled by ``2^-cfg_kp`` for the proportional term. The
+integral subtracts the sum scaled by ``2^-cfg_ki`` every cycle and saturates at
+2^-7 UI per cycle. The accumulator then keeps
+
+    ``ahead = rate + integral + 1 - 2^-25 - proportional - phase``
+
+in one three-operand add. Its integer part is the number of edges in the word
+(1 to 15, of which the slicer takes at most 12), and its inverted fraction bits
+are the next word's phase, so no logic follows the adder in this single-cycle
+recurrence.
+
+The loop gain of the proportional path is up to ``4 * 2^-cfg_kp`` because
+four crossings can add in one cycle. With the two-cycle recurrence it is
+stable for ``cfg_kp`` of 3 or more, and 2 is marginal. Lock is declared after
+1,024 consecutive cycles that hold crossings and no error of 1/4 UI or more.
+It is lost after 16 such errors within 256 cycles, or after 64 cycles without
+a crossing.
 
 The loop delay runs from the capture register of a sample to the phase
 updated from it, and must be at most 6 lane cycles for loop stability. A word
 is captured half a cycle after its launching edge, so the loop counts from
-there.
+there. The steps are listed below.
 
 .. table:: CDR loop delay
 
@@ -309,13 +491,48 @@ there.
    Falling-edge capture to retime        0.5
    Crossing compare                      1
    Interpolation                         2
-   Phase error and loop filter, update   2
+   Phase error of each slot              1
+   Loop filter and phase update          1
    Total                                 5.5
    ===================================== ========
 
 This leaves half a lane cycle against the limit. No register may be added in
-stages 1 to 6 without removing one elsewhere in that span. The lane's own unit
-test measures the delay.
+stages 1 to 6 without removing one elsewhere in that span. The integral
+reaches the phase two cycles after the proportional term (7.5 cycles), because
+its step and the rate sum are registered to keep the recurrence narrow. Its
+gain is far below the proportional gain, so this delay does not limit
+stability. ``cdr_phase`` leaves straight from the accumulator, one cycle
+ahead of ``cdr_count`` and ``cdr_decision`` of the same word, and the slicer
+realigns them.
+
+``python3 scripts/cdr_loop.py`` measures the delay in simulation. It runs two
+front ends on the same samples, steps the phase of one by 1/4 UI at one word,
+counts from the falling edge that captures that word to the first rising edge
+at which the two ``cdr_phase`` outputs differ, prints ``cdr_loop_cycles`` and
+fails above 6. It measures 5.5.
+
+The unit testbench of the CDR runs capture, crossing search, interpolator and
+CDR on sampled NRZ with random data, 30 ps edges and one code of noise. It
+checks lock within 2,000 cycles, the recovered phase against the channel's bit
+boundaries over 2,500 cycles, and the edge count against the bits sent. The
+results are given below. The phase error includes up to 12.5 ps from the
+channel itself, where no sample falls on an edge ramp.
+
+.. table:: CDR lock results
+
+   ====================== ===== ===== ============ ============ ================
+   Line                   kp    ki    Lock cycle   Worst error  Bits per cycle
+   ====================== ===== ===== ============ ============ ================
+   10.3125 Gb/s, 0 ppm    3     8     1,029        0.097 UI     10.3125
+   10.3125 Gb/s, +300 ppm 3     8     1,037        0.100 UI     10.3153
+   10.3125 Gb/s, -300 ppm 3     8     1,029        0.120 UI     10.3097
+   8 GT/s, +300 ppm       3     8     1,037        0.112 UI     8.0024
+   8 GT/s, -300 ppm       3     8     1,036        0.112 UI     7.9976
+   8 GT/s, -300 ppm       2     6     1,036        0.112 UI     7.9976
+   ====================== ===== ===== ============ ============ ================
+
+The mean signed phase error stays below 0.01 UI in every run, and the edge
+count matches the bits sent within one bit over 2,500 cycles.
 
 4.5 Block lock and decoding
 ---------------------------
@@ -356,6 +573,12 @@ through a mux on ``CORE_CLK``. A write into a full buffer drops the incoming
 block, counts it in ``st_overflow_count`` and sets ``eb_gap`` on the next
 block written.
 
+The depth is the main size setting of the lane. At depth 12 the entries hold
+1,932 flops and a 12-to-1 read mux of 161 bits, and each entry more adds 161
+flops. Depth 12 gives the deskew range of 8 blocks derived in section 5.2,
+and the four entries beyond the range cover the synchronisers and the lane
+phase, so a smaller depth shortens the range one for one.
+
 The write and read pointers count ``2 * EB_DEPTH`` states, so that a full
 buffer and an empty one differ. They cross in Gray code, every bit through a
 two-flop synchroniser, as the 16 Gray pointer buses of the block (two per
@@ -387,32 +610,62 @@ same way, for the offset of section 5.5.
 ----------------------
 
 Each lane's read data is registered in ``strg_lane_port`` at the lane's north
-edge and carried to the matcher at the centre of the band. Eight lanes give
-1,040 aligned block bits. The transport has one register stage, with a second
+edge, where its start time is converted to core time, and carried to a hold
+register of the deskew at the centre of the band. Eight lanes give 1,040
+aligned block bits. The transport has this one register stage, with a second
 planned only if the far lanes need it, which the latency budget of section 6
 allows.
+
+The port takes a block only while its own register is empty, so it removes at
+most one block every two core cycles. A lane writes at most one block every
+5.5 lane cycles (66 bits at 12 bits a cycle), so this rate is enough, and
+``eb_pop`` then depends on local flops only.
 
 5.2 Deskew and realignment
 --------------------------
 
 The deskew rules are those of the Arenite-STRG Interface Specification,
-section 8. A link is hunting or aligned.
+section 8. Each member's next block waits in a hold register, and the link is
+either hunting or aligned. A member is ready once its lane is out of reset and
+its offset is measured (section 5.5).
 
-While hunting, each member lane is held at its first deskew marker and every
-block before the marker is removed and discarded. When every member holds a
-marker, the markers are removed together as link slot 0 and the link is
-aligned. ``eb_gap`` is ignored while hunting and on slot 0, because the first
-block after lock carries it. After the first member holds its marker, the top
-counts the blocks it discards on every other member. When a count exceeds
-``EB_DEPTH - 4``, the markers are more than the deskew range apart. The top
-then sets ``LINK_STAT`` bit 1, drops the held markers and hunts again, so two
-different markers are never paired.
+While hunting, a member whose held block is a deskew marker keeps it, and
+every other block is discarded. When every member holds a marker, the markers
+pass together as link slot 0 and the link is aligned. ``eb_gap`` is ignored
+on a held marker and on slot 0, because the first block after lock can carry
+it. Once one member holds a marker, the top counts the blocks discarded on
+each other member. The hunt starts again, and the held markers are dropped,
+when one of the following occurs:
 
-While aligned, the top removes one block from every member in the same cycle
-once every member presents one. It leaves alignment, drops the blocks of that
-slot and hunts again when the members disagree on the marker flag, when a
-member's block carries ``eb_gap`` (an overflow or a regained lock), or when a
-member's lane or the core is reset.
+- A member discards more than ``EB_DEPTH - 4`` blocks. Its marker is then
+  beyond the deskew range, and ``LINK_STAT`` bit 1 is set.
+- A discarded block carries ``eb_gap``. Blocks were lost on that member, so
+  its count no longer measures the skew.
+- The markers are not all held within 16,383 core cycles, for example because
+  a member delivers nothing.
+
+While aligned, the top passes one block from every member in the same cycle
+once every member presents one. It drops that slot and returns to hunting when
+the members disagree on the marker flag, when a member's block carries
+``eb_gap`` (an overflow or a regained lock), or when a slot is still incomplete
+after 16,383 cycles. The timeout also bounds the age of every block that
+reaches the matcher, which the 26-bit start times rely on.
+
+In either state, the link drops every held block and returns to hunting when
+a member is not ready or has lost block lock, when the core is reset, or when
+an apply changes ``LINK``. While a member is not ready, the other members' blocks are dropped
+as they arrive, so their buffers drain and hold only blocks that arrive after
+the member is ready again. A new hunt therefore starts from empty hold
+registers, and two different markers can be paired only if they are within
+the deskew range of each other. In 40GBASE-R the markers are 16,384 blocks
+apart, so this cannot happen. In 128b/130b an EIEOS and a SKP ordered set can
+be that close. A link aligned on such a pair disagrees at its next marker
+slot and hunts again, so its slots are wrong for at most one marker interval.
+
+No block of a link reaches the matcher or the history while the link is
+hunting. Lanes outside the link pass every block as it arrives.
+``LINK_STAT`` bit 2 is set when the link aligns again after having been
+aligned since the last apply.
 
 The deskew range is ``EB_DEPTH - 4`` blocks, 8 blocks at depth 12. The
 earliest lane must store the whole skew behind its held marker, and four
@@ -440,15 +693,23 @@ is flagged and never aligns.
 5.3 40GBASE-R link descrambling
 -------------------------------
 
-In a 40GBASE-R link the top descrambles the payload of every non-marker block
-with one x^58 + x^39 + 1 descrambler, which takes the blocks of each slot in
-PCS lane order (the member lanes by index) and carries the last 58 scrambled
-payload bits from each block to the next. Marker slots leave the state
-unchanged. The state is cleared when the link aligns, so the first 58 payload
-bits of PCS lane 0's first block after alignment are not the transmitted data.
-The descrambler is part of the deskew stage and adds no cycle, because a
-self-synchronous descrambler is a feed-forward XOR of received bits, all of
-which are present in the slot and the one before it.
+Lanes in 40GBASE-R mode do not descramble, because the transmitter scrambles
+the aggregate stream before it deals blocks to the PCS lanes, and a
+descrambler on one lane would use 58 bits from the wrong block. The top
+descrambles the payload of every non-marker block of the link with the
+x^58 + x^39 + 1 descrambler, in PCS lane order (the member lanes by index).
+Each block is descrambled with the last 58 scrambled payload bits of the block
+before it in that order: the previous member's block of the same slot, or, for
+the first member, the last member's block of the previous non-marker slot.
+
+The state is loaded only from slots that pass to the matcher, and it is
+cleared on the marker slot at which the link aligns. The first 58 payload bits
+of the first member's first block after each alignment are therefore not the
+transmitted data, and every later block is exact. Marker slots leave the
+state unchanged. The descrambler is
+part of the deskew stage and adds no cycle, because a self-synchronous
+descrambler is a feed-forward XOR of received bits, all of which are present
+in the slot and the register of the slot before it.
 
 5.4 Matcher and sequencer
 -------------------------
@@ -473,12 +734,25 @@ section 8, with the rules below.
 -------------------------------
 
 Start times are counted in lane cycles, and the lane cycle count restarts at
-every lane reset. After each lane reset and after each core reset, the core
-samples the lane's Gray-coded cycle count and holds the offset
-``LANE_OFFSET``, the number that added to a lane cycle gives the core cycle.
-Each block's start time converts to core time with it. The core cycle count
-is 0 in the first cycle after the core reset synchroniser releases, and
-timestamps are 64 bits in units of 2^-10 ns from there.
+every lane reset. The core cycle count is 0 in the first cycle after the core
+reset synchroniser releases, and timestamps are 64 bits in units of 2^-10 ns
+from there, so a core reset starts a new timebase. ``LANE_OFFSET`` is the
+number that added to a lane cycle gives the core cycle, and every block's
+start time converts to core time with it.
+
+The lane port measures the offset after each lane reset and after each core
+reset. It waits until the core reset has ended and the lane's synchronised
+reset status (``st_lane_reset``) has been clear for 8 core cycles, then
+samples ``eb_lane_cycle`` and holds
+
+    ``LANE_OFFSET = core cycle - eb_lane_cycle - 3``
+
+until the next reset of either domain. The 3 is the least delay of the count
+through its Gray register, the two-flop synchroniser and the output register,
+counted in core cycles. Until the offset is measured the lane's blocks wait in
+its elastic buffer and none is dropped, so no block reaches the matcher or the
+history with an offset from before a reset. ``LANE_STAT`` bit 3 shows that the
+offset is measured.
 
 Let ``delta`` be the time of the rising edge of lane cycle 0 minus the time of
 the rising edge of core cycle 0, in core cycles. The lane-to-core phase is
@@ -512,6 +786,10 @@ Interface Specification, section 9, with these rules.
   before the trigger cycle.
 - The link slot count is 0 for the slot in which the link aligns.
 
+A core reset clears ``HIST_PTR`` and ``TRIG_STAT`` but not the SRAM contents,
+which can still be read after it. If the last apply armed the sequencer,
+recording starts again at entry 0 when the reset ends.
+
 The 256-to-32 read select sits beside each SRAM, so only 32 read bits per SRAM
 travel to the AHB slave. A history read and write of the same lane in one
 cycle are served write first.
@@ -523,7 +801,7 @@ cycle are served write first.
 corner, with 400 ps output delay and 30 ps hold on ``CORE_CLK``.
 ``trig_fine`` spans 64 cycles. The largest value in normal operation is the
 duration of a 128b/130b block (16.25 cycles) plus the latency of section 6
-(24 cycles) plus the offset bound (1 cycle), about 41 cycles, so the
+(25 cycles) plus the offset bound (1 cycle), about 42 cycles, so the
 saturation at FFFFh is reached only under contention.
 
 6. Trigger Latency
@@ -539,7 +817,7 @@ without contention. The budget is given below.
    Step                                                              Cycles
    ================================================================= ========
    Lane pipeline, pins to buffer write (section 4.1)                 12.5
-   Write-pointer synchroniser and lane-to-core phase                 3
+   Write-pointer synchroniser, late pointer register and phase       4
    Buffer read                                                       1
    Lane port register                                                1
    Transport to the band centre                                      1
@@ -547,10 +825,10 @@ without contention. The budget is given below.
    Matcher, two stages                                               2
    Sequencer                                                         1
    Output register                                                   1
-   Total, rounded up                                                 24
+   Total, rounded up                                                 25
    ================================================================= ========
 
-The plan leaves 8 cycles against the limit, which can take further transport
+The plan leaves 7 cycles against the limit, which can take further transport
 stages if placement needs them. The top bench reports the measured latency as
 ``FIGURE trigger_latency_cycles``.
 
@@ -667,6 +945,23 @@ give about 1.6% at the top at lane densities of 1.56 to 1.72 W/mm2, while a
 lane's own drop is about 0.2% *(estimate)*, which sets the split. IR analysis
 assumes 3 mW per SRAM.
 
+The lane budget is derived below at 0.7 V and 1 GHz, with about 1.5 fF of
+switched capacitance per cell pin and its wire. Every figure is an estimate
+until the power analysis with the activity of the lane bench's ``workload``
+run replaces it.
+
+.. table:: Lane power budget *(estimate)*
+
+   ================================================================== ========
+   Part                                                               mW
+   ================================================================== ========
+   Clock of about 6,000 flops, plus 30% for the tree, activity 1      5.7
+   About 18,000 logic cells, activity 0.15                            2.0
+   Leakage, mostly LVT at 100 C                                       1.0
+   Margin                                                             1.3
+   Total                                                              10.0
+   ================================================================== ========
+
 9. Targets
 ==========
 
@@ -706,10 +1001,27 @@ and receivers (64b/66b with the IEEE 802.3 clause 49 scrambler, 40GBASE-R as
 in IEEE 802.3 clause 82, and 128b/130b as in the 8.0 GT/s physical layer of
 the PCI Express Base Specification), a channel that produces 16 GS/s 8-bit
 sample words with finite edges, frequency offset and phase, the lane with an
-ideal clock recovery, and the top. ``python3 -m model.selftest`` checks the
-coders, the Gray codes, the lane and the top, including that descrambling
-each 40GBASE-R PCS lane alone gives wrong payloads and that descrambling the
-aligned link in PCS lane order gives the transmitted ones.
+ideal clock recovery, the top, and the staging, apply and shadow registers.
+The top model follows sections 3 and 5 cycle by cycle where the order of
+events is visible at the ports, and it settles these behaviours:
+
+- The link passes no block while hunting. After every alignment its slots
+  descramble to the transmitted aggregate, except the first 58 payload bits
+  of the first member's first block.
+- A lane reset presents no block written before it, and the first block after
+  it carries ``eb_gap``.
+- A core reset keeps the applied values and the arm state of the last apply.
+  It drops the lane writes until the clear handshake ends and restarts the
+  timebase, and every offset is measured again before the lane's blocks move.
+- An apply cut by a core reset after the copy leaves the lanes with the new
+  values and the core with the old ones.
+
+``python3 -m model.selftest`` checks the coders, the Gray codes, the lane, the
+top and these behaviours, including that descrambling each 40GBASE-R PCS lane
+alone gives wrong payloads. The model times the clear handshake and the offset
+measurement with fixed cycle counts (16 and 8 core cycles), so a bench
+compares the blocks around a reset by the rules of section 10.2 rather than
+cycle for cycle.
 ``python3 -m model.vectors`` writes the vector files in ``tests/cases/``, each
 of which says that it is generated.
 
@@ -728,40 +1040,49 @@ The benches compare the RTL with the model by these rules.
 - Where events on different lanes fall within a few cycles of each other, the
   order in which they reach the matcher depends on the crossing, and the bench
   avoids such cases or accepts both outcomes.
+- Around a reset, a block written between the assertion and the end of the
+  clear handshake may be missing. No block written before the reset may
+  appear after it, and the first block after it must carry ``eb_gap``.
 
 10.3 Bench runs
 ---------------
 
-The runs below cover the design. Their names are provisional.
+The runs of both testbenches are listed below.
 
 .. table:: Bench runs
 
-   =========== ================ ================================================================
-   Bench       Run              Checks
-   =========== ================ ================================================================
-   lane        ``workload``     Sustained 10.3125 Gb/s, line-rate figure, activity for power
-   lane        ``am40g``        40GBASE-R markers flagged on the raw block, payload unchanged
-   lane        ``pcie_skp``     Lock in L0 from SKP only, SKP of 66, 98, 162 and 194 bits
-   lane        ``pcie_eieos``   Lock and LFSR seed from EIEOS
-   lane        ``ppm``          Tracking at plus and minus 300 ppm
-   lane        ``overflow``     Drop, count and ``eb_gap`` at a full buffer
-   lane        ``lane_reset``   Lane reset alone in mid-traffic, no stale block
-   lane        ``core_reset``   Core reset alone in mid-traffic, no stale block
-   lane        ``resets_min``   Resets at their minimum length, alone and together, in every
-                                cycle of a crossing transfer, at every depth from 8 to 14
-   top         ``workload``     Sustained traffic on eight lanes, latency figure
-   top         ``deskew40g``    Four-lane 40GBASE-R link, deskew and descrambling at the top
-   top         ``pcie_x4``      Four-lane 128b/130b link
-   top         ``two_links``    Two links at different rates, 256 blocks read back per lane
-   top         ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
-   top         ``core_reset``   Core reset alone, offsets re-measured, configuration kept
-   top         ``hreset``       Access in the first HCLK cycle after ``hresetn``
-   top         ``collide``      History read and write of one lane in one cycle
-   top         ``deskew_range``  Skew from 0 to ``EB_DEPTH - 4`` blocks with no block lost, and
-                                beyond it flagged
-   =========== ================ ================================================================
+   ======= ================ ================================================================
+   Bench   Run              Checks
+   ======= ================ ================================================================
+   lane    ``workload``     Sustained 10.3125 Gb/s, line-rate figure, activity for power
+   lane    ``am40g``        40GBASE-R markers flagged on the raw block, payload unchanged
+   lane    ``pcie_skp``     Lock in L0 from SKP only, SKP of 66, 98, 130, 162 and 194 bits
+   lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after a bit slip
+   lane    ``ppm``          Tracking with the lane 300 ppm off the core clock
+   lane    ``lock_loss``    Invalid headers below and above the loss threshold
+   lane    ``overflow``     Drop, count and ``eb_gap`` at a full buffer
+   lane    ``lane_reset``   Lane reset alone in mid-traffic and during a configuration load
+   lane    ``core_reset``   Core reset alone in mid-traffic, no stale block
+   lane    ``reset_sweep``  Resets at their minimum length in every cycle of a transfer
+   lane    ``both_resets``  Both resets together from a random start state
+   lane    ``config_load``  Loads during traffic, new values take effect
+   top     ``workload``     Sustained traffic on eight lanes, latency and line-rate figures
+   top     ``deskew40g``    Four-lane 40GBASE-R link, deskew and descrambling at the top
+   top     ``two_links``    128b/130b x4 link and four other lanes, 256 blocks read back
+                            per lane
+   top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, and beyond
+                            it flagged
+   top     ``realign``      Member lane reset, realignment and descrambling after it
+   top     ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
+   top     ``core_reset``   Core reset alone, applied values kept, offsets measured again
+   top     ``hreset``       Reset values, bus errors, access in the first cycle after
+                            ``hresetn``
+   top     ``resets``       Every reset at its minimum length, swept over applies and
+                            history reads
+   ======= ================ ================================================================
 
-Every run asserts a one-bit change on both pointer buses of every lane.
+The elastic-buffer unit test runs at every depth from 8 to 14 and asserts a
+one-bit change on both pointer buses.
 
 11. References
 ==============

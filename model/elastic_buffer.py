@@ -97,6 +97,7 @@ class ElasticBuffer:
         return self.entries.popleft()[1]
 
     def clear(self):
+        # The first block written after the clear handshake carries the gap
         self.entries.clear()
         self.pop_cycles.clear()
-        self.gap_pending = False
+        self.gap_pending = True

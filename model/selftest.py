@@ -2,19 +2,18 @@
 # selftest.py  Self-test of the coders, lane and top models
 # ============================================================================
 
-import random
 import sys
 import traceback
 
-import numpy as np
-
 from . import coding_10g, coding_40g, coding_pcie
-from .channel import bits_needed, sample_nrz
+from .channel import sample_nrz
+from .config_model import CORE_RESET_AFTER_COPY, ERROR, OKAY, ConfigRegisters
 from .elastic_buffer import bit_changes, code_to_index, offset_choices, plain_codes, pointer_codes
 from .lane_model import (MODE_10GBASE, MODE_40GBASE, MODE_PCIE, TYPE_DATA, TYPE_EIEOS, TYPE_MARKER,
                          TYPE_SKP, LaneBlock, LaneConfig, LaneModel)
 from .pcie_lfsr import LANE_SEEDS, PcieLfsr
-from .strg_model import LINK_40GBASE, LaneSegment, Pattern, StrgTop, TopConfig
+from .strg_model import (CLEAR_HANDSHAKE_CYCLES, LINK_40GBASE, OFFSET_MEASURE_CYCLES,
+                         CoreReset, LaneSegment, Pattern, StrgTop, TopConfig)
 
 RATE_10G = 10.3125
 RATE_PCIE = 8.0
@@ -319,6 +318,166 @@ def top_offset_after_lane_reset():
     assert times == sorted(times)
     assert set(times) <= set(first) | set(second)
     assert any(time in second for time in times) and any(time in first for time in times)
+
+
+# Second review of the plan
+
+def link_runs(top):
+    # Link slots split at each alignment, non-marker slots only, in PCS lane order
+    runs = []
+    for cycle, slot, blocks in top.link_passed:
+        if slot == 0:
+            runs.append([])
+            assert all(block.marker for _, block in blocks)
+            continue
+        markers = {block.marker for _, block in blocks}
+        assert len(markers) == 1
+        if markers == {1}:
+            continue
+        runs[-1].append([coding_10g.split_block(block.block) for _, block in blocks])
+    return runs
+
+
+def contiguous_in(aggregate, slots):
+    # The first 58 payload bits after an alignment are not compared
+    stream = [block for slot in slots for block in slot]
+    known = [(header, payload >> 58) for header, payload in stream[:1]]
+    starts = [index for index, (header, payload) in enumerate(aggregate) if [(header, payload >> 58)] == known]
+    return any(stream[1:] == aggregate[start + 1:start + len(stream)] for start in starts)
+
+
+@test
+def top_40g_link_after_alignment():
+    # The descrambler restarts at alignment, so only the first member's first
+    # block carries 58 unknown payload bits, and every later block is exact.
+    aggregate, lanes, results = forty_gig_link([0.3, 6.0, 20.0, 41.5])
+    top = StrgTop(TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE))
+    segments = {lane: [LaneSegment(delta=0.25 * lane + 0.3, blocks=results[lane])] for lane in range(4)}
+    top.run(segments, cycles=max(block.write_cycle for block in results[3]) + 40)
+    runs = link_runs(top)
+    assert len(runs) == 1 and len(runs[0]) > 100
+    assert contiguous_in(aggregate, runs[0])
+    first = runs[0][0][0]
+    assert first not in aggregate
+
+
+@test
+def top_realigns_after_member_overflow():
+    # Lane 2 loses three blocks while aligned. The link drops that slot, takes
+    # no link block until every member holds the next common marker, and is
+    # aligned and descrambled correctly from there.
+    aggregate, lanes, results = forty_gig_link([0.0, 3.0, 9.0, 14.0], blocks_per_lane=700)
+    lane2 = results[2]
+    lost = len(lane2) // 2
+    lane2[lost + 3].gap = 1
+    del lane2[lost:lost + 3]
+    top = StrgTop(TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE))
+    segments = {lane: [LaneSegment(delta=0.3 + 0.2 * lane, blocks=results[lane])] for lane in range(4)}
+    top.run(segments, cycles=max(block.write_cycle for block in results[3]) + 40)
+    assert top.aligned and top.realigned == 2 and not top.skew_beyond_range
+    runs = link_runs(top)
+    assert len(runs) == 2 and all(len(run) > 50 for run in runs)
+    assert all(contiguous_in(aggregate, run) for run in runs)
+
+    # Nothing of the link passes between the loss and the second alignment
+    loss_cycle = segments[2][0].blocks[lost].write_cycle
+    second = [cycle for cycle, slot, _ in top.link_passed if slot == 0][1]
+    between = [cycle for cycle, slot, _ in top.link_passed if loss_cycle + 5 < cycle < second]
+    assert not between
+
+
+@test
+def top_lane_reset_presents_no_stale_block():
+    aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 0.0], blocks_per_lane=300)
+    blocks = results[0]
+    middle = blocks[len(blocks) // 2].write_cycle
+    restart = middle + 60
+    restarted = [LaneBlock(block.block, block.type, block.marker, 0, block.time_units - middle * 1024,
+                           block.write_cycle - middle) for block in blocks]
+    restarted = [block for block in restarted if block.write_cycle + middle + 42 >= restart]
+    segments = {0: [LaneSegment(delta=1.7, blocks=blocks),
+                    LaneSegment(delta=middle + 1.7 + 40.2, blocks=restarted, start=restart)]}
+    top = StrgTop(TopConfig())
+    top.run(segments, cycles=2 * middle + 200)
+    after = [block for (block, _), cycle in zip(top.passed[0], top.passed_cycles[0]) if cycle >= restart]
+    assert after and all(any(block is item or block.block == item.block for item in restarted) for block in after)
+    assert after[0].gap == 1
+    assert min(cycle for cycle in top.passed_cycles[0] if cycle >= restart) >= restart + OFFSET_MEASURE_CYCLES
+
+
+@test
+def config_apply_and_resets():
+    registers = ConfigRegisters()
+
+    # A staging write after the apply never reaches a lane that reloads later
+    registers.write_lane(3, "rx", 0x94470)
+    registers.write_core("link", 0x10F)
+    assert registers.apply() == OKAY
+    registers.write_lane(3, "rx", 0x11111)
+    registers.lane_reset(3)
+    registers.lane_release(3)
+    assert registers.lane[3].rx == 0x94470
+
+    # A core reset keeps the applied values, the arm bit included
+    registers.write_core("seq", 1 << 9)
+    assert registers.apply() == OKAY and registers.armed
+    registers.write_core("link", 0x203)
+    registers.core_reset()
+    assert registers.apply() == ERROR and registers.apply_stat() == 2
+    registers.core_release()
+    assert registers.core.link == 0x10F and registers.armed
+
+    # An apply cut by a core reset after the copy: lanes new, core old
+    registers.write_lane(0, "mode", 2)
+    assert registers.apply(core_reset=CORE_RESET_AFTER_COPY) == ERROR
+    registers.core_release()
+    assert registers.lane[0].mode == 2 and registers.core.link == 0x10F
+    assert registers.apply() == OKAY and registers.apply_stat() == 0 and registers.core.link == 0x203
+
+    # hresetn returns everything to the reset values
+    registers.lane_reset(5)
+    registers.hreset()
+    assert registers.core.link == 0 and registers.lane[0].mode == 0 and registers.lane[0].rx == 0x83480
+    registers.lane_release(5)
+    assert registers.lane[5].rate == 0xA5000
+
+
+@test
+def top_core_reset_timestamps():
+    aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 0.0], blocks_per_lane=400)
+    blocks = results[1]
+    reset = CoreReset(start=blocks[100].write_cycle, end=blocks[100].write_cycle + 40)
+    target = next(block for block in blocks[250:] if block.type == TYPE_DATA)
+    patterns = [Pattern(value=target.block, mask=(1 << 66) - 1, lanes=0xFF), Pattern(), Pattern(), Pattern()]
+    config = TopConfig(b_patterns=1, b_alone=True, patterns=patterns)
+    cycles = max(block.write_cycle for block in blocks) + 40
+    delta = 2.6
+
+    # Disarmed before the reset, it stays disarmed
+    top = StrgTop(TopConfig(b_patterns=1, b_alone=True, patterns=patterns, armed=False))
+    top.run({1: [LaneSegment(delta=delta, blocks=blocks)]}, cycles=cycles, core_resets=[reset])
+    assert top.trigger is None
+    quiet = reset.end + CLEAR_HANDSHAKE_CYCLES
+    after = [(block, time) for (block, time), cycle in zip(top.passed[1], top.passed_cycles[1]) if cycle >= reset.start]
+    assert min(cycle for cycle in top.passed_cycles[1] if cycle >= reset.start) >= reset.end + OFFSET_MEASURE_CYCLES
+    assert after[0][0].gap == 1
+    assert all(block.write_cycle + delta >= quiet - 1 for block, _ in after)
+    shift = (3 - reset.end) * 1024
+    assert all(time == block.time_units + shift for block, time in after)
+
+    # Armed by an apply after the reset
+    top = StrgTop(TopConfig(b_patterns=1, b_alone=True, patterns=patterns, armed=False))
+    top.run({1: [LaneSegment(delta=delta, blocks=blocks)]}, cycles=cycles, core_resets=[reset], arms=[quiet + 20])
+    assert top.trigger is not None and top.trigger.time == target.time_units + shift
+
+    # Armed before the reset, it is armed again, and the trigger counts from
+    # the new timebase
+    top = StrgTop(config)
+    top.run({1: [LaneSegment(delta=delta, blocks=blocks)]}, cycles=cycles, core_resets=[reset])
+    assert top.trigger is not None and top.trigger.time == target.time_units + shift
+    assert all(entry is None or entry.time >= 0 for entry in top.history[1][:top.pointer[1]])
+    assert top.trigger.fine == (top.trigger.cycle - reset.end) * 1024 - top.trigger.time
+    assert 0 < top.trigger.fine < (32 + 7) * 1024
 
 
 def main():

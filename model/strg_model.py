@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 
 from .bits import mask
 from .elastic_buffer import EB_DEPTH, ElasticBuffer, core_write_cycle, deskew_range
-from .lane_model import MODE_40GBASE, UNITS_PER_CYCLE
+from .lane_model import UNITS_PER_CYCLE
 from .scrambler58 import Scrambler58
 
 LANES = 8
@@ -21,8 +21,16 @@ LINK_128B130B = 2
 # Core cycles from the pop of a block to the edge that launches trig_valid
 TRIGGER_LATENCY = 7
 
-# Core cycles from the end of a reset to a measured lane offset
-OFFSET_MEASURE_CYCLES = 6
+# Core cycles from the end of a reset, as the core sees it, to a measured
+# lane offset. Blocks of the lane wait in its buffer until then.
+OFFSET_MEASURE_CYCLES = 8
+
+# Core cycles after a core reset ends until the buffers finish their clear
+# handshake. Lane writes before then are lost, and the next carries the gap.
+CLEAR_HANDSHAKE_CYCLES = 16
+
+# Core cycles that a partial hunt or a partial slot may wait
+DESKEW_TIMEOUT_CYCLES = (1 << 14) - 1
 
 TRIG_FINE_MAX = 0xFFFF
 
@@ -66,6 +74,13 @@ class LaneSegment:
     blocks: list
     start: int = 0
     offset: int = None
+
+
+@dataclass
+class CoreReset:
+    # Core cycles at which the core reset is asserted and released
+    start: int
+    end: int
 
 
 @dataclass
@@ -126,15 +141,19 @@ class StrgTop:
         self.armed = config.armed
         self.recording = config.armed
         self.a_seen = None
+        self.core_base = 0
+        self.in_core_reset = False
         self.aligned = False
         self.held = [False] * LANES
         self.discarded = [0] * LANES
-        self.first_held = False
+        self.wait = 0
         self.skew_beyond_range = False
         self.realigned = 0
         self.slot = 0
         self.descrambler = Scrambler58()
         self.passed = [[] for _ in range(LANES)]
+        self.passed_cycles = [[] for _ in range(LANES)]
+        self.link_passed = []
 
     # Lane side
 
@@ -143,57 +162,93 @@ class StrgTop:
             return []
         return [lane for lane in range(LANES) if (self.config.link_lanes >> lane) & 1]
 
+    def _ready(self, lane):
+        return self.offsets[lane] is not None
+
     def _convert_time(self, lane, block, core_cycle):
-        # Rebuild the full core cycle from the 16-bit lane cycle of eb_time
+        # Rebuild the full timebase cycle from the 16-bit lane cycle of eb_time
         lane_cycle = (block.eb_time >> 10) & 0xFFFF
         core16 = (lane_cycle + self.offsets[lane]) & 0xFFFF
-        full = core_cycle - ((core_cycle - core16) & 0xFFFF)
+        now = core_cycle - self.core_base
+        full = now - ((now - core16) & 0xFFFF)
         return full * UNITS_PER_CYCLE + (block.eb_time & mask(10))
 
     # Deskew
 
-    def _leave_alignment(self, members, core_cycle, drop_heads):
-        # Hunting drops the held markers, an aligned link drops the whole slot
+    def _drop_heads(self, members, core_cycle):
         for lane in members:
-            head = self.buffers[lane].head(core_cycle)
-            if drop_heads and head is not None and (self.aligned or self.held[lane]):
+            if self._ready(lane) and self.buffers[lane].head(core_cycle) is not None:
                 self.buffers[lane].pop(core_cycle)
-            self.held[lane] = False
-            self.discarded[lane] = 0
+
+    def _hunt_again(self, members, core_cycle):
+        self._drop_heads(members, core_cycle)
+        self.held = [False] * LANES
+        self.discarded = [0] * LANES
         self.aligned = False
-        self.first_held = False
+        self.wait = 0
 
     def _deskew(self, members, core_cycle):
-        heads = {lane: self.buffers[lane].head(core_cycle) for lane in members}
-        if not self.aligned:
-            for lane in members:
-                head = heads[lane]
-                if head is None or self.held[lane]:
-                    continue
-                if head.marker and self.offsets[lane] is not None:
-                    self.held[lane] = True
-                    self.first_held = True
-                    continue
-                self.buffers[lane].pop(core_cycle)
-                if self.first_held:
-                    self.discarded[lane] += 1
-                    if self.discarded[lane] > deskew_range(self.config.eb_depth):
-                        self.skew_beyond_range = True
-                        self._leave_alignment(members, core_cycle, drop_heads=True)
-                        return []
-            if not all(self.held[lane] for lane in members):
-                return []
-            self.aligned = True
-            self.realigned += 1
-            self.slot = 0
-            self.descrambler = Scrambler58()
-            return self._pop_slot(members, core_cycle)
-
-        if any(heads[lane] is None for lane in members):
+        # A member in reset, or with its offset not yet measured, holds the
+        # link in the hunt, and the other members' blocks are dropped.
+        if not all(self._ready(lane) for lane in members):
+            self._hunt_again(members, core_cycle)
             return []
+
+        heads = {lane: self.buffers[lane].head(core_cycle) for lane in members}
+        if self.aligned:
+            return self._aligned_slot(members, heads, core_cycle)
+
+        for lane in members:
+            if heads[lane] is not None and heads[lane].marker:
+                self.held[lane] = True
+        any_held = any(self.held[lane] for lane in members)
+        all_held = all(self.held[lane] for lane in members)
+        restart = False
+        for lane in members:
+            head = heads[lane]
+            if head is None or self.held[lane]:
+                continue
+            block = self.buffers[lane].pop(core_cycle)
+            if not any_held:
+                continue
+            self.discarded[lane] += 1
+            if self.discarded[lane] > deskew_range(self.config.eb_depth):
+                self.skew_beyond_range = True
+                restart = True
+            if block.gap:
+                restart = True
+
+        if any_held and not all_held:
+            self.wait += 1
+            if self.wait >= DESKEW_TIMEOUT_CYCLES:
+                restart = True
+        if restart:
+            self._hunt_again(members, core_cycle)
+            return []
+        if not all_held:
+            return []
+
+        # Slot 0: the common markers. The link descrambler restarts from a
+        # cleared state, so the first 58 payload bits after it are unknown.
+        self.descrambler = Scrambler58()
+        self.aligned = True
+        self.realigned += 1
+        self.slot = 0
+        self.wait = 0
+        self.held = [False] * LANES
+        self.discarded = [0] * LANES
+        return self._pop_slot(members, core_cycle)
+
+    def _aligned_slot(self, members, heads, core_cycle):
+        if any(heads[lane] is None for lane in members):
+            self.wait += 1
+            if self.wait >= DESKEW_TIMEOUT_CYCLES:
+                self._hunt_again(members, core_cycle)
+            return []
+        self.wait = 0
         markers = {heads[lane].marker for lane in members}
         if len(markers) > 1 or any(heads[lane].gap for lane in members):
-            self._leave_alignment(members, core_cycle, drop_heads=True)
+            self._hunt_again(members, core_cycle)
             return []
         self.slot = (self.slot + 1) & 0xFFFF
         return self._pop_slot(members, core_cycle)
@@ -206,12 +261,47 @@ class StrgTop:
                 payload = (block.block >> 2) & mask(64)
                 block.block = (block.block & 3) | (self.descrambler.descramble(payload) << 2)
             blocks.append((lane, block, self.slot))
+        self.link_passed.append((core_cycle, self.slot, [(lane, block) for lane, block, _ in blocks]))
         return blocks
+
+    # Core reset
+
+    def _core_reset(self):
+        # Applied configuration and history contents survive. The core
+        # restarts as the last apply left it, so an armed configuration is
+        # armed again with empty histories.
+        for buffer in self.buffers:
+            buffer.clear()
+        self.offsets = [None] * LANES
+        if self.config.armed:
+            self._arm()
+        else:
+            self.armed = False
+            self.recording = False
+            self.trigger = None
+        self.aligned = False
+        self.held = [False] * LANES
+        self.discarded = [0] * LANES
+        self.wait = 0
+        self.skew_beyond_range = False
+        self.realigned = 0
+        self.slot = 0
 
     # Cycle loop
 
-    def run(self, lanes, cycles):
-        # lanes: lane -> list of LaneSegment
+    def _arm(self):
+        self.armed = True
+        self.recording = True
+        self.a_seen = None
+        self.trigger = None
+        self.pointer = [0] * LANES
+        self.wrapped = [False] * LANES
+        self.trigger_entry = [None] * LANES
+        self.post_left = [None] * LANES
+
+    def run(self, lanes, cycles, core_resets=(), arms=()):
+        # lanes: lane -> list of LaneSegment. Each segment's delta is in
+        # absolute core cycles, and the timebase restarts at each core reset.
         writes = []
         for lane, segments in lanes.items():
             for number, segment in enumerate(segments):
@@ -222,41 +312,70 @@ class StrgTop:
                         continue
                     writes.append((cycle, lane, copy.copy(block)))
         writes.sort(key=lambda item: (item[0], item[1]))
-        resets = {}
+
+        def segment_at(lane, core_cycle):
+            current = None
+            for segment in lanes.get(lane, []):
+                if segment.start <= core_cycle:
+                    current = segment
+            return current
+
+        def measured(segment):
+            if segment.offset is not None:
+                return segment.offset & 0xFFFF
+            return (math.ceil(segment.delta) - self.core_base) & 0xFFFF
+
+        lane_starts = {}
         for lane, segments in lanes.items():
             for segment in segments:
-                measured = segment.offset if segment.offset is not None else math.ceil(segment.delta)
-                resets.setdefault(segment.start, []).append((lane, measured & 0xFFFF))
+                lane_starts.setdefault(segment.start, []).append(lane)
+        reset_starts = {reset.start: reset for reset in core_resets}
+        reset_ends = {reset.end: reset for reset in core_resets}
+        quiet_until = None
 
         write_index = 0
         measure_at = {}
         members = self._members()
         for core_cycle in range(cycles):
-            for lane, measured in resets.get(core_cycle, []):
+            if core_cycle in reset_starts:
+                self.in_core_reset = True
+                self._core_reset()
+                measure_at = {}
+            if core_cycle in reset_ends:
+                self.in_core_reset = False
+                self.core_base = core_cycle
+                quiet_until = core_cycle + CLEAR_HANDSHAKE_CYCLES
+                for lane in lanes:
+                    if segment_at(lane, core_cycle) is not None:
+                        measure_at[lane] = core_cycle + OFFSET_MEASURE_CYCLES
+            for lane in lane_starts.get(core_cycle, []):
                 self.buffers[lane].clear()
                 self.offsets[lane] = None
-                measure_at[lane] = (core_cycle + OFFSET_MEASURE_CYCLES, measured)
-                if lane in members and (self.aligned or any(self.held)):
-                    self._leave_alignment(members, core_cycle, drop_heads=False)
-            for lane, (when, measured) in list(measure_at.items()):
+                if not self.in_core_reset:
+                    measure_at[lane] = core_cycle + OFFSET_MEASURE_CYCLES
+            for lane, when in list(measure_at.items()):
                 if when == core_cycle:
-                    self.offsets[lane] = measured
+                    self.offsets[lane] = measured(segment_at(lane, core_cycle))
                     del measure_at[lane]
+
             while write_index < len(writes) and writes[write_index][0] <= core_cycle:
                 _, lane, block = writes[write_index]
-                self.buffers[lane].write(block, core_cycle)
                 write_index += 1
+                if self.in_core_reset or (quiet_until is not None and core_cycle < quiet_until):
+                    self.buffers[lane].gap_pending = True
+                    continue
+                self.buffers[lane].write(block, core_cycle)
+            if self.in_core_reset:
+                continue
+            if core_cycle in arms:
+                self._arm()
 
             passed = self._deskew(members, core_cycle) if members else []
             for lane in range(LANES):
-                if lane in members:
+                if lane in members or not self._ready(lane):
                     continue
-                head = self.buffers[lane].head(core_cycle)
-                if head is None:
-                    continue
-                block = self.buffers[lane].pop(core_cycle)
-                if self.offsets[lane] is not None:
-                    passed.append((lane, block, 0))
+                if self.buffers[lane].head(core_cycle) is not None:
+                    passed.append((lane, self.buffers[lane].pop(core_cycle), 0))
             self._match(passed, core_cycle)
 
     # Matcher, sequencer and history
@@ -278,6 +397,7 @@ class StrgTop:
                 slot_time = time if slot_time is None else max(slot_time, time)
             results.append((lane, block, slot if is_member else 0, time, matches, is_member))
             self.passed[lane].append((block, time))
+            self.passed_cycles[lane].append(core_cycle)
 
         # Sequencer: a B needs an A from an earlier cycle
         trigger_lane = None
@@ -303,7 +423,7 @@ class StrgTop:
         if trigger_lane is not None:
             lane, time, is_member = trigger_lane
             launch = core_cycle + TRIGGER_LATENCY
-            fine = min(launch * UNITS_PER_CYCLE - time, TRIG_FINE_MAX)
+            fine = min((launch - self.core_base) * UNITS_PER_CYCLE - time, TRIG_FINE_MAX)
             self.trigger = Trigger(launch, lane, time, fine)
             self.armed = False
             self.post_left = [config.post] * LANES
