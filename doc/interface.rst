@@ -24,8 +24,10 @@ Times are counted in units of 2^-10 ns, which is 1/64 of a sample at 16 GS/s.
 A time within a lane cycle is written {sample index, fraction}: the sample
 index (0 to 15) and a 6-bit fraction of a sample.
 
-Active-low resets end with ``_n``. Every reset is asserted asynchronously and
-released synchronously inside the block.
+Active-low resets end with ``_n``. ``core_rst_n`` and the lane resets are
+asserted asynchronously and released synchronously inside the block.
+``hresetn`` is released synchronously to HCLK by the AHB system and is used
+directly as the synchronous reset of the HCLK domain.
 
 2. Lane Partition Ports
 =======================
@@ -79,7 +81,7 @@ Samples are unsigned codes. A code above the threshold is a 1 bit.
 counted from sample 0 of the lane word with the given lane cycle count. The
 lane cycle count is a free-running 16-bit count of ``lane_clk`` cycles that
 restarts at 0 when the lane reset ends. ``eb_lane_cycle`` follows it through a
-Gray-coded crossing and lags it by two to four core cycles.
+Gray-coded crossing and lags it by three to four core cycles.
 
 3. Read Interface
 =================
@@ -102,7 +104,9 @@ outputs ``eb_valid``, ``eb_block``, ``eb_type``, ``eb_marker``, ``eb_gap`` and
 
 While either reset of the lane is asserted, and until both sides of the buffer
 have been cleared after it, ``eb_valid`` is 0. No block written before a lane
-or core reset is presented after it.
+or core reset is presented after it. Blocks that the lane writes during the
+clear handshake after a core reset are dropped without a count, and the first
+block written after it carries ``eb_gap`` = 1.
 
 4. Block Types
 ==============
@@ -135,14 +139,14 @@ bits.
 
 .. table:: Lane modes
 
-   ========== ========================================== =====================================
-   ``cfg_mode`` Coding                                   Payload presented
-   ========== ========================================== =====================================
-   0          Off, no blocks are written                 --
-   1          64b/66b, one lane (10GBASE-R)              Descrambled by x^58 + x^39 + 1
-   2          64b/66b, multi-lane with markers (40GBASE-R) As received, scrambled
-   3          128b/130b (8 GT/s)                          Data blocks descrambled, ordered sets as received
-   ========== ========================================== =====================================
+   ============ ============================================= ==================================================
+   ``cfg_mode`` Coding                                        Payload presented
+   ============ ============================================= ==================================================
+   0            Off, no blocks are written                    --
+   1            64b/66b, one lane (10GBASE-R)                 Descrambled by x^58 + x^39 + 1
+   2            64b/66b, multi-lane with markers (40GBASE-R)  As received, scrambled
+   3            128b/130b (8 GT/s)                            Data blocks descrambled, ordered sets as received
+   ============ ============================================= ==================================================
 
 In mode 1 the self-synchronous descrambler runs over every payload bit. In
 mode 2 the lane does not descramble, because the transmitter scrambles the
@@ -231,7 +235,8 @@ The slave accepts 32-bit accesses (``hsize`` = 2) on word addresses. Any other
 size, and a 32-bit access to an address that is not word aligned, ends with a
 two-cycle ERROR response and has no effect. ``hburst`` and
 ``hprot`` are ignored. Undefined addresses read 0 and ignore writes, with OKAY.
-Registers in the HCLK domain (offsets below 400h) complete with no wait state.
+Registers in the HCLK domain (offsets below 400h) complete with no wait state,
+except ``APPLY`` (section 7.2).
 Core-domain status (400h to 4FFh) and the history window (10000h to 1FFFFh)
 are read through a handshake to the core clock, with ``hreadyout`` low until
 the data is back. Writes there are ignored.
@@ -317,6 +322,12 @@ effect only at the next ``APPLY``.
 the trigger status and every lane's history pointer, and starts recording. An
 apply with bit 9 clear disarms the sequencer and stops recording.
 
+A core reset alone clears ``TRIG_STAT`` and every ``HIST_PTR``. When it ends,
+the sequencer is armed again, and recording starts from entry 0, if the last
+apply armed it. An apply that a core reset cuts off after the lanes have
+loaded leaves the lanes with the new values and the core with the old ones,
+and ends with ERROR, so software must apply again.
+
 8. Link Deskew and Matching
 ===========================
 
@@ -326,10 +337,19 @@ The top holds each member lane at a marker until every member presents one,
 then removes one block from every member in the same cycle, which is one link
 slot. While aligned it checks that the members present markers in the same
 slot. The link leaves alignment, drops its held blocks, and hunts for a new
-common marker when the members' markers are more than ``EB_DEPTH - 4`` blocks
-apart, when a member's block carries ``eb_gap``, when a member's marker comes
-in a slot where another member has none, or when a member's lane or the core is
-reset. No link block reaches the matcher until the link is aligned.
+common marker in these cases:
+
+- the members' markers are more than ``EB_DEPTH - 4`` blocks apart;
+- a member's block carries ``eb_gap`` (an overflow or a regained lock), apart
+  from a held marker and the first slot;
+- a member's marker comes in a slot where another member has none;
+- the markers are not all held, or a slot is not complete, within 16,383 core
+  cycles;
+- a member is in reset, has no measured offset or has lost block lock;
+- the core is reset, or an apply changes ``LINK``.
+
+While hunting, blocks that are not markers are discarded. No link block
+reaches the matcher until the link is aligned.
 
 In a 40GBASE-R link the top descrambles the payload of every non-marker block,
 using the last 58 scrambled payload bits of the preceding non-marker block in
@@ -371,7 +391,8 @@ and word w of the entry at 4h*w.
 The start time is the lane's ``eb_time`` converted to core time with the lane's
 measured offset, in units of 2^-10 ns from the end of the core reset. The offset
 is measured after each lane reset and after each core reset. Until it is
-measured the lane's blocks are not passed to the matcher or the history. The
+measured the lane's blocks wait in its elastic buffer, and none is dropped for
+that reason. The
 link slot count counts link slots from alignment, and is 0 for a lane outside
 the link.
 
