@@ -49,7 +49,7 @@ section 5.3).
    ``cfg_mode``             in    2      static      Line coding (table in section 5.1)
    ``cfg_threshold``        in    8      static      Decision threshold code
    ``cfg_hysteresis``       in    4      static      Hysteresis in codes
-   ``cfg_rate``             in    20     static      Nominal bits per lane cycle, unsigned 4.16
+   ``cfg_rate``             in    20     static      Nominal bits per lane cycle, unsigned 4.16, 40000h to C0000h
    ``cfg_kp``               in    4      static      Proportional gain, right shift of the phase error
    ``cfg_ki``               in    4      static      Integral gain, right shift of the phase error
    ``cfg_seed``             in    23     static      128b/130b scrambler seed of this lane
@@ -281,7 +281,7 @@ them into the registers that the core and the lanes use.
    ========== ============== ===== =============================================================
 
 After ``hresetn`` every RW field is 0, except ``LANE_RX`` (threshold 80h,
-hysteresis 4, kp 3, ki 8) and ``LANE_RATE`` (A5000h, 10.3125 Gb/s).
+hysteresis 4, kp 4, ki 8) and ``LANE_RATE`` (A5000h, 10.3125 Gb/s).
 
 .. table:: Core-domain status, read through the handshake
 

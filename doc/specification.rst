@@ -309,8 +309,9 @@ CDR loop delay.
 
 The total from the pins to the buffer write is 12.5 lane cycles. The phase
 accumulator update in stage 6 and the gearbox fill count in stage 8 are
-single-cycle recurrences. Both are kept narrow. The phase is a fixed-point
-sample position modulo 16, and the fill count is at most 8 bits, reduced
+single-cycle recurrences. Both are kept narrow. The phase is a 25-bit
+fraction of a unit interval, and the bit count is the integer part of the same
+add. The fill count is at most 8 bits, reduced
 modulo the block length by one compare and subtract. The bit count of each
 cycle is decoded from the phase in parallel with the add, not after it. These
 two paths and the worst transport paths are the only planned users of SLVT
@@ -529,10 +530,14 @@ channel itself, where no sample falls on an edge ramp.
    8 GT/s, +300 ppm       3     8     1,037        0.112 UI     8.0024
    8 GT/s, -300 ppm       3     8     1,036        0.112 UI     7.9976
    8 GT/s, -300 ppm       2     6     1,036        0.112 UI     7.9976
+   10.3125 Gb/s, +300 ppm 4     10    1,029        0.061 UI     10.3153
+   10.3125 Gb/s, +300 ppm 5     11    1,038        0.051 UI     10.3153
    ====================== ===== ===== ============ ============ ================
 
 The mean signed phase error stays below 0.01 UI in every run, and the edge
-count matches the bits sent within one bit over 2,500 cycles.
+count matches the bits sent within one bit over 2,500 cycles. At 10.3125 Gb/s
+the worst error of 0.12 UI at ``cfg_kp`` 3 is 11.6 ps, or about 12 time units,
+and ``cfg_kp`` 4 halves it.
 
 4.5 Block lock and decoding
 ---------------------------

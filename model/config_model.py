@@ -20,7 +20,7 @@ CORE_RESET_AFTER_COPY = 2
 @dataclass
 class LaneValues:
     mode: int = 0
-    rx: int = 0x83480
+    rx: int = 0x84480
     rate: int = 0xA5000
     seed: int = 0
     marker: int = 0

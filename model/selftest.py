@@ -437,7 +437,7 @@ def config_apply_and_resets():
     # hresetn returns everything to the reset values
     registers.lane_reset(5)
     registers.hreset()
-    assert registers.core.link == 0 and registers.lane[0].mode == 0 and registers.lane[0].rx == 0x83480
+    assert registers.core.link == 0 and registers.lane[0].mode == 0 and registers.lane[0].rx == 0x84480
     registers.lane_release(5)
     assert registers.lane[5].rate == 0xA5000
 

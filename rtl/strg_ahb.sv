@@ -58,7 +58,7 @@ module strg_ahb
 
   localparam logic [31:0] ID_VALUE      = 32'h5354_5247;
   localparam logic [31:0] VERSION_VALUE = {16'h0001, 8'h00, 8'(EB_DEPTH)};
-  localparam logic [19:0] RX_RESET      = 20'h8_3480;
+  localparam logic [19:0] RX_RESET      = 20'h8_4480;
   localparam logic [19:0] RATE_RESET    = 20'hA_5000;
 
   typedef enum logic [2:0] {

@@ -23,22 +23,23 @@ module strg_cdr #(
   localparam int SLOTS             = 4;
   localparam int TIME_FRAC_BITS    = 6;
   localparam int RATE_BITS         = 13;
-  localparam int DETECT_PHASE_BITS = 12;
-  localparam int ERROR_BITS        = 11;
-  localparam int SUM_BITS          = ERROR_BITS + 3;
+  localparam int DETECT_PHASE_BITS = 14;
+  localparam int ERROR_BITS        = 10;
+  localparam int SUM_BITS          = ERROR_BITS + 2;
   localparam int GAIN_SHIFT_MAX    = 15;
   localparam int PHASE_BITS        = ERROR_BITS + GAIN_SHIFT_MAX;
   localparam int INTEGRAL_LIMIT    = 7;
   localparam int INTEGRAL_BITS     = PHASE_BITS - INTEGRAL_LIMIT + 1;
-  localparam int MAX_COUNT         = 12;
 
   localparam int LOCK_GOOD_CYCLES  = 1024;
   localparam int LOCK_WINDOW       = 256;
   localparam int LOCK_MISS_LIMIT   = 16;
   localparam int LOCK_QUIET_CYCLES = 64;
 
-  localparam int DETECT_BITS = TIME_FRAC_BITS + RATE_BITS;
-  localparam int SUM_WIDTH   = PHASE_BITS + 6;
+  localparam int DETECT_BITS       = TIME_FRAC_BITS + RATE_BITS;
+  localparam int PROPORTIONAL_BITS = SUM_BITS + GAIN_SHIFT_MAX;
+  localparam int STEP_BITS         = INTEGRAL_BITS + 1;
+  localparam int SUM_WIDTH         = PHASE_BITS + 5;
 
   logic                  running;
   logic [PHASE_BITS-1:0] phase;
@@ -68,65 +69,103 @@ module strg_cdr #(
   logic [DETECT_PHASE_BITS-1:0] detect_phase;
   logic [DETECT_BITS-1:0]       bit_phase [SLOTS];
   logic signed [ERROR_BITS-1:0] error     [SLOTS];
-  logic signed [SUM_BITS-1:0]   error_sum;
-  logic [3:0]                   slot_bad;
-
   always_comb begin
     detect_phase = phase[PHASE_BITS-1 -: DETECT_PHASE_BITS];
-    error_sum    = '0;
     for (int g = 0; g < SLOTS; g++) begin
       bit_phase[g] = DETECT_BITS'(DETECT_BITS'(it_time[10*g +: 10]) * DETECT_BITS'(rate_per_sample))
                    - DETECT_BITS'({rate_per_sample, 6'd0})
                    - DETECT_BITS'({detect_phase, (DETECT_BITS - DETECT_PHASE_BITS)'(0)});
       error[g]     = it_valid[g] ? $signed(bit_phase[g][DETECT_BITS-1 -: ERROR_BITS]) : '0;
-      slot_bad[g]  = it_valid[g] && (error[g][ERROR_BITS-1] != error[g][ERROR_BITS-2]);
-      error_sum    = error_sum + SUM_BITS'(error[g]);
     end
   end
 
-  logic signed [SUM_BITS-1:0] error_total;
-  logic                       seen_crossing;
-  logic                       seen_bad;
+  logic signed [ERROR_BITS-1:0] slot_error [SLOTS];
+  logic [3:0]                   slot_valid;
 
   always_ff @(posedge clk) begin
     if (!running) begin
-      error_total   <= '0;
-      seen_crossing <= 1'b0;
-      seen_bad      <= 1'b0;
+      for (int g = 0; g < SLOTS; g++) begin
+        slot_error[g] <= '0;
+      end
+      slot_valid <= '0;
     end else begin
-      error_total   <= error_sum;
-      seen_crossing <= |it_valid;
-      seen_bad      <= |slot_bad;
+      for (int g = 0; g < SLOTS; g++) begin
+        slot_error[g] <= error[g];
+      end
+      slot_valid <= it_valid;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: loop filter and phase accumulator
+  // Stage 6: phase accumulator
   // --------------------------------------------------------------------------
 
   // phase is the distance in UI from sample 0 of the word to its first bit
-  // edge. The next word starts rate + integral - proportional UI later, and
-  // the integer part of the same sum gives the number of edges in this word.
-  logic signed [SUM_WIDTH-1:0]     proportional;
-  logic signed [SUM_WIDTH-1:0]     integral_step;
-  logic signed [SUM_WIDTH-1:0]     rate_term;
-  logic signed [INTEGRAL_BITS-1:0] integral;
-  logic signed [SUM_WIDTH-1:0]     phase_sum;
-  logic signed [SUM_WIDTH-1:0]     integral_sum;
-  logic signed [INTEGRAL_BITS-1:0] integral_next;
-  logic [5:0]                      edge_count;
-
-  localparam logic signed [SUM_WIDTH-1:0] INTEGRAL_MAX = (1 <<< (INTEGRAL_BITS - 1)) - 1;
-  localparam logic signed [SUM_WIDTH-1:0] INTEGRAL_MIN = -(1 <<< (INTEGRAL_BITS - 1));
+  // edge. The accumulator keeps
+  //   ahead = advance + 1 - 2^-PHASE_BITS - proportional - phase,
+  // where advance is the rate plus the integral. The integer part of ahead is
+  // the number of edges in this word, and the inverted fraction bits are the
+  // next word's phase, so neither needs logic after the adder. Each slot error
+  // is shifted before it is added, so that the update is one carry-save tree
+  // and one carry chain.
+  logic signed [SUM_BITS-1:0]          error_sum;
+  logic signed [SUM_WIDTH-1:0]         advance;
+  logic signed [SUM_WIDTH-1:0]         ahead;
 
   always_comb begin
-    proportional  = SUM_WIDTH'(error_total) <<< (4'(GAIN_SHIFT_MAX) - cfg_kp);
-    integral_step = SUM_WIDTH'(error_total) <<< (4'(GAIN_SHIFT_MAX) - cfg_ki);
-    rate_term     = $signed(SUM_WIDTH'({cfg_rate, (PHASE_BITS - 16)'(0)}));
-    phase_sum     = $signed({6'd0, phase}) - rate_term - SUM_WIDTH'(integral) + proportional;
-    edge_count    = -phase_sum[SUM_WIDTH-1:PHASE_BITS];
+    error_sum = '0;
+    for (int g = 0; g < SLOTS; g++) begin
+      error_sum = error_sum + SUM_BITS'(slot_error[g]);
+    end
+    ahead = advance - $signed(SUM_WIDTH'(phase));
+    for (int g = 0; g < SLOTS; g++) begin
+      ahead = ahead - (SUM_WIDTH'(slot_error[g]) <<< (4'(GAIN_SHIFT_MAX) - cfg_kp));
+    end
+  end
 
-    integral_sum = SUM_WIDTH'(integral) - integral_step;
+  // ahead lies between 1 and 16 for every legal rate and gain
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      phase     <= '0;
+      cdr_count <= '0;
+    end else begin
+      phase     <= ~ahead[PHASE_BITS-1:0];
+      cdr_count <= ahead[PHASE_BITS +: 4];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 7: integral
+  // --------------------------------------------------------------------------
+
+  // The integral step is clamped to the integral's own range and registered,
+  // and advance is formed from the registered integral, so the integral
+  // reaches the phase two cycles after the proportional term. Its gain is
+  // far below the proportional gain, so the delay does not limit stability.
+  localparam logic signed [PROPORTIONAL_BITS-1:0] STEP_MAX = (1 <<< (INTEGRAL_BITS - 1)) - 1;
+  localparam logic signed [PROPORTIONAL_BITS-1:0] STEP_MIN = -(1 <<< (INTEGRAL_BITS - 1));
+  localparam logic signed [STEP_BITS:0]           INTEGRAL_MAX = (1 <<< (INTEGRAL_BITS - 1)) - 1;
+  localparam logic signed [STEP_BITS:0]           INTEGRAL_MIN = -(1 <<< (INTEGRAL_BITS - 1));
+
+  logic signed [PROPORTIONAL_BITS-1:0] step_wide;
+  logic signed [STEP_BITS-1:0]         step_d;
+  logic signed [STEP_BITS-1:0]         integral_step;
+  logic signed [INTEGRAL_BITS-1:0]     integral;
+  logic signed [STEP_BITS:0]           integral_sum;
+  logic signed [INTEGRAL_BITS-1:0]     integral_next;
+  logic signed [SUM_WIDTH-1:0]         rate_term;
+
+  always_comb begin
+    step_wide = PROPORTIONAL_BITS'(error_sum) <<< (4'(GAIN_SHIFT_MAX) - cfg_ki);
+    if (step_wide > STEP_MAX) begin
+      step_d = STEP_BITS'(STEP_MAX);
+    end else if (step_wide < STEP_MIN) begin
+      step_d = STEP_BITS'(STEP_MIN);
+    end else begin
+      step_d = STEP_BITS'(step_wide);
+    end
+
+    integral_sum = (STEP_BITS + 1)'(integral) - (STEP_BITS + 1)'(integral_step);
     if (integral_sum > INTEGRAL_MAX) begin
       integral_next = INTEGRAL_BITS'(INTEGRAL_MAX);
     end else if (integral_sum < INTEGRAL_MIN) begin
@@ -134,22 +173,46 @@ module strg_cdr #(
     end else begin
       integral_next = INTEGRAL_BITS'(integral_sum);
     end
+
   end
 
+  // Rate plus one, less one phase unit
   always_ff @(posedge clk) begin
-    if (!running) begin
-      phase     <= '0;
-      integral  <= '0;
-      cdr_count <= '0;
-    end else begin
-      phase     <= phase_sum[PHASE_BITS-1:0];
-      integral  <= integral_next;
-      cdr_count <= (edge_count > 6'(MAX_COUNT)) ? 4'(MAX_COUNT) : edge_count[3:0];
+    rate_term <= $signed(SUM_WIDTH'({cfg_rate, (PHASE_BITS - 16)'(0)}))
+               + $signed(SUM_WIDTH'(1 << PHASE_BITS)) - $signed(SUM_WIDTH'(1));
+  end
+
+  logic [3:0] slot_bad;
+  logic       seen_crossing;
+  logic       seen_bad;
+
+  always_comb begin
+    for (int g = 0; g < SLOTS; g++) begin
+      slot_bad[g] = slot_error[g][ERROR_BITS-1] != slot_error[g][ERROR_BITS-2];
     end
   end
 
   always_ff @(posedge clk) begin
-    cdr_phase    <= phase[PHASE_BITS-1 -: OUT_PHASE_BITS];
+    if (!running) begin
+      integral_step <= '0;
+      integral      <= '0;
+      advance       <= rate_term;
+      seen_crossing <= 1'b0;
+      seen_bad      <= 1'b0;
+    end else begin
+      integral_step <= step_d;
+      integral      <= integral_next;
+      advance       <= rate_term + SUM_WIDTH'(integral);
+      seen_crossing <= |slot_valid;
+      seen_bad      <= |slot_bad;
+    end
+  end
+
+  // cdr_phase leaves straight from the accumulator, one cycle ahead of the
+  // count and decisions of the same word. The slicer realigns them.
+  assign cdr_phase = phase[PHASE_BITS-1 -: OUT_PHASE_BITS];
+
+  always_ff @(posedge clk) begin
     cdr_decision <= it_decision;
   end
 

@@ -24,12 +24,14 @@ module strg_crossing (
   // Hysteresis limits
   // --------------------------------------------------------------------------
 
+  // The band is half the hysteresis, rounded down, on each side of the
+  // decision level threshold + 1/2, so a code at the low limit clears.
   logic [8:0]        high_limit;
   logic signed [9:0] low_limit;
 
   always_ff @(posedge clk) begin
-    high_limit <= {1'b0, cfg_threshold} + {5'd0, cfg_hysteresis};
-    low_limit  <= $signed({2'b00, cfg_threshold}) - $signed({6'd0, cfg_hysteresis});
+    high_limit <= {1'b0, cfg_threshold} + {6'd0, cfg_hysteresis[3:1]};
+    low_limit  <= $signed({2'b00, cfg_threshold}) - $signed({7'd0, cfg_hysteresis[3:1]});
   end
 
   // --------------------------------------------------------------------------
@@ -117,29 +119,39 @@ module strg_crossing (
   // First crossing of each slot
   // --------------------------------------------------------------------------
 
-  logic [3:0] slot_valid;
-  logic [3:0] slot_rising;
-  logic [1:0] slot_offset [SLOTS];
-  logic [7:0] slot_before [SLOTS];
-  logic [7:0] slot_after  [SLOTS];
+  logic [3:0]  slot_valid;
+  logic [3:0]  slot_rising;
+  logic [1:0]  slot_offset [SLOTS];
+  logic [7:0]  slot_before [SLOTS];
+  logic [7:0]  slot_after  [SLOTS];
+  logic [15:0] first;
+  logic [7:0]  sample_before [SAMPLES];
 
+  // The first crossing of a slot is kept one-hot and selects the samples by
+  // and-or, which is shallower than encoding an index and muxing by it.
   always_comb begin
+    sample_before[0] = last_sample;
+    for (int k = 1; k < SAMPLES; k++) begin
+      sample_before[k] = sample[k-1];
+    end
     for (int g = 0; g < SLOTS; g++) begin
-      slot_valid[g]  = |crossing[SLOT_INTERVALS*g +: SLOT_INTERVALS];
-      slot_offset[g] = '0;
-      for (int i = SLOT_INTERVALS - 1; i >= 0; i--) begin
-        if (crossing[SLOT_INTERVALS*g + i]) begin
-          slot_offset[g] = 2'(i);
+      for (int i = 0; i < SLOT_INTERVALS; i++) begin
+        first[SLOT_INTERVALS*g + i] = crossing[SLOT_INTERVALS*g + i];
+        for (int j = 0; j < i; j++) begin
+          first[SLOT_INTERVALS*g + i] = first[SLOT_INTERVALS*g + i] & !crossing[SLOT_INTERVALS*g + j];
         end
       end
     end
     for (int g = 0; g < SLOTS; g++) begin
-      slot_after[g]  = sample[SLOT_INTERVALS*g + int'(slot_offset[g])];
-      slot_rising[g] = level[SLOT_INTERVALS*g + int'(slot_offset[g])];
-      if (g == 0 && slot_offset[g] == 2'd0) begin
-        slot_before[g] = last_sample;
-      end else begin
-        slot_before[g] = sample[SLOT_INTERVALS*g + int'(slot_offset[g]) - 1];
+      slot_valid[g]  = |crossing[SLOT_INTERVALS*g +: SLOT_INTERVALS];
+      slot_rising[g] = |(first[SLOT_INTERVALS*g +: SLOT_INTERVALS] & level[SLOT_INTERVALS*g +: SLOT_INTERVALS]);
+      slot_offset[g] = {first[SLOT_INTERVALS*g + 2] | first[SLOT_INTERVALS*g + 3],
+                        first[SLOT_INTERVALS*g + 1] | first[SLOT_INTERVALS*g + 3]};
+      slot_before[g] = '0;
+      slot_after[g]  = '0;
+      for (int i = 0; i < SLOT_INTERVALS; i++) begin
+        slot_before[g] = slot_before[g] | ({8{first[SLOT_INTERVALS*g + i]}} & sample_before[SLOT_INTERVALS*g + i]);
+        slot_after[g]  = slot_after[g]  | ({8{first[SLOT_INTERVALS*g + i]}} & sample[SLOT_INTERVALS*g + i]);
       end
     end
   end

@@ -20,7 +20,7 @@ module strg_interp (
   localparam int SLOTS            = 4;
   localparam int FRACTION_BITS    = 6;
   localparam int RECIP_INDEX_BITS = 6;
-  localparam int RECIP_BITS       = 9;
+  localparam int RECIP_BITS       = 8;
   localparam int NUMERATOR_BITS   = 9;
   localparam int PRODUCT_BITS     = NUMERATOR_BITS + RECIP_BITS;
   localparam int TABLE_SIZE       = 1 << RECIP_INDEX_BITS;

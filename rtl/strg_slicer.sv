@@ -129,6 +129,7 @@ module strg_slicer #(
 
   logic [PHASE_IN_BITS+PERIOD_BITS-1:0] phase_product;
   logic [EDGE_BITS-1:0]                 first_edge;
+  logic [EDGE_BITS-1:0]                 edge_position [MAX_BITS];
   logic [3:0]                           a_count;
   logic [15:0]                          a_decision;
   logic                                 a_lock;
@@ -147,9 +148,14 @@ module strg_slicer #(
     end
   end
 
+  // cdr_phase runs one cycle ahead of cdr_count and cdr_decision, so the
+  // edges take one more register to meet their own word.
   always_ff @(posedge clk) begin
     first_edge <= EDGE_BITS'(phase_product[PRODUCT_FRAC - PERIOD_FRAC +: PERIOD_BITS])
                 + EDGE_BITS'(1 << (PERIOD_FRAC - TIME_FRAC - 1));
+    for (int k = 0; k < MAX_BITS; k++) begin
+      edge_position[k] <= first_edge + multiple[k];
+    end
     a_decision <= cdr_decision;
   end
 
@@ -160,7 +166,6 @@ module strg_slicer #(
   // Centres can fall up to sample 17, which lies in the next word. Its
   // decisions are still at the stage A input in this cycle.
   logic [17:0]          decision_span;
-  logic [EDGE_BITS-1:0] edge_position [MAX_BITS];
   logic [5:0]           centre_index  [MAX_BITS];
   logic [11:0]          bit_value;
   logic [119:0]         edge_time;
@@ -170,7 +175,6 @@ module strg_slicer #(
     bit_value     = '0;
     edge_time     = '0;
     for (int k = 0; k < MAX_BITS; k++) begin
-      edge_position[k] = first_edge + multiple[k];
       centre_index[k]  = 6'(edge_position[k][EDGE_BITS-1:PERIOD_FRAC])
                        + 6'(centre_whole)
                        + 6'({1'b0, edge_position[k][PERIOD_FRAC-1:0]} >= centre_limit);

@@ -520,7 +520,7 @@ module strg_ahb_tb;
   // Expected register contents
   // ==========================================================================
 
-  localparam logic [31:0] RX_RESET   = 32'h0008_3480;
+  localparam logic [31:0] RX_RESET   = 32'h0008_4480;
   localparam logic [31:0] RATE_RESET = 32'h000A_5000;
 
   logic [31:0] stage [LANES][5];
