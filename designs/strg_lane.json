@@ -45,13 +45,27 @@
   "bench": {
     "top": "strg_lane_tb",
     "files": [
+      "tb/lane_bench_pkg.sv",
       "tb/strg_lane_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=am40g",
+      "+test=pcie_skp",
+      "+test=pcie_eieos",
+      "+test=ppm",
+      "+test=lock_loss",
+      "+test=overflow",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=reset_sweep",
+      "+test=both_resets",
+      "+test=config_load"
     ]
   },
   "spec": "doc/specification.rst",

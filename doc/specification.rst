@@ -1028,7 +1028,8 @@ measurement with fixed cycle counts (16 and 8 core cycles), so a bench
 compares the blocks around a reset by the rules of section 10.2 rather than
 cycle for cycle.
 ``python3 -m model.vectors`` writes the vector files in ``tests/cases/``, each
-of which says that it is generated.
+of which says that it is generated, and ``python3 -m model.bench_lane_cases``
+adds the lane bench's traffic, lock-loss and EIEOS cases.
 
 10.2 Comparison rules
 ---------------------
@@ -1036,9 +1037,11 @@ of which says that it is generated.
 The benches compare the RTL with the model by these rules.
 
 - Block bits, type, marker and gap flags compare exactly, block for block.
-- ``eb_time`` compares within 8 units (1/8 sample) *(estimate, to be
-  confirmed by the first lane bench run)*. The model's ideal recovery lies
-  within 2 units of the channel's true bit boundaries.
+- ``eb_time`` compares within 1/8 UI plus 2 units, which is 14 units at
+  10.3125 Gb/s and 18 units at 8 GT/s. The start time is a recovered bit
+  boundary, so its error is the CDR's phase error, at most 0.12 UI in section
+  4.4, and the model's ideal recovery lies within 2 units of the channel's
+  true bit boundaries.
 - ``LANE_OFFSET`` must meet the bound of section 5.5. History timestamps and
   ``trig_fine`` then compare exactly against the model run with the offsets
   read back from the RTL.
