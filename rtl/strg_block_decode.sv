@@ -3,7 +3,15 @@
 // ============================================================================
 
 module strg_block_decode
-  import strg_pkg::*;
+  import strg_pkg::MODE_40GBASE;
+  import strg_pkg::MODE_PCIE;
+  import strg_pkg::TYPE_DATA;
+  import strg_pkg::TYPE_CONTROL;
+  import strg_pkg::TYPE_MARKER;
+  import strg_pkg::TYPE_ORDERED_SET;
+  import strg_pkg::TYPE_EIEOS;
+  import strg_pkg::TYPE_SKP;
+  import strg_pkg::TYPE_INVALID;
 (
   input  logic         clk,
   input  logic         rst_n,

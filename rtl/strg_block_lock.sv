@@ -3,7 +3,10 @@
 // ============================================================================
 
 module strg_block_lock
-  import strg_pkg::*;
+  import strg_pkg::GEARBOX_BITS;
+  import strg_pkg::MODE_10GBASE;
+  import strg_pkg::MODE_40GBASE;
+  import strg_pkg::MODE_PCIE;
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -105,7 +108,6 @@ module strg_block_lock
   logic [11:0]          skp_head;
   logic [SKP_KINDS-1:0] skp_found [12];
   logic [11:0]          skp_any;
-  logic [23:0]          skp_tail [12];
 
   always_comb begin
     for (int f = 0; f < 12; f++) begin
@@ -113,7 +115,6 @@ module strg_block_lock
       eieos_found[f] = (gb_window[W - 130 - f +: 130] == EIEOS);
       skp_head[f]    = (gb_window[W - 130 - f +: 2] == 2'b01)
                      & (gb_window[W - 128 - f +: 8] == SYMBOL_SKP);
-      skp_tail[f]    = gb_window[W - 24 - f +: 24];
       for (int j = 0; j < SKP_KINDS; j++) begin
         skp_found[f][j] = (gb_window[W - 66 - 32 * j - f +: 2] == 2'b01)
                         & (gb_window[W - 32 - f +: 8] == SYMBOL_SKP_END);
@@ -123,6 +124,62 @@ module strg_block_lock
         end
       end
       skp_any[f] = |skp_found[f];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Search register
+  // --------------------------------------------------------------------------
+
+  // The pattern search and the distance to the boundary are registered with
+  // the window, which splits the search from the event select. A boundary
+  // set at lock or realignment reaches the registered distance one cycle
+  // late, in the cycle that hold_q already masks.
+  logic [W-1:0]         window_q;
+  logic [3:0]           count_q;
+  logic [7:0]           last_q;
+  logic [9:0]           first_time_q;
+  logic [15:0]          cycle_q;
+  logic [11:0]          present_q;
+  logic [129:0]         distance_hot_q;
+  logic [11:0]          eieos_found_q;
+  logic [11:0]          skp_head_q;
+  logic [SKP_KINDS-1:0] skp_found_q [12];
+  logic [11:0]          skp_any_q;
+  logic [15:0]          cycle_back_q [SKP_KINDS][2];
+  logic [9:0]           back_time_q [12];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q   <= 4'd0;
+      present_q <= '0;
+    end else begin
+      count_q   <= gb_count;
+      present_q <= present;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_q       <= gb_window;
+    last_q         <= gb_last;
+    first_time_q   <= gb_time[9:0];
+    cycle_q        <= gb_cycle;
+    distance_hot_q <= distance_hot;
+    eieos_found_q  <= eieos_found;
+    skp_head_q     <= skp_head;
+    skp_found_q    <= skp_found;
+    skp_any_q      <= skp_any;
+    for (int j = 0; j < SKP_KINDS; j++) begin
+      for (int b = 0; b < 2; b++) begin
+        cycle_back_q[j][b] <= gb_cycle - 16'(8 + 4 * j + b);
+      end
+    end
+  end
+
+  // Bit times by offset from the newest bit
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 12; f++) begin
+      back_time_q[f] <= gb_time[10 * (4'(f) < gb_count ? gb_count - 4'(f) - 4'd1 : 4'd0) +: 10];
     end
   end
 
@@ -143,24 +200,24 @@ module strg_block_lock
 
       skp_aligned = 1'b0;
       for (int j = 0; j < SKP_KINDS; j++) begin
-        skp_aligned = skp_aligned | (skp_found[f][j] & distance_hot[SKP_ALIGN[j] + f]);
+        skp_aligned = skp_aligned | (skp_found_q[f][j] & distance_hot_q[SKP_ALIGN[j] + f]);
       end
       skp_aligned   = skp_aligned & locked_q;
-      eieos_aligned = eieos_found[f] & locked_q & distance_hot[f];
+      eieos_aligned = eieos_found_q[f] & locked_q & distance_hot_q[f];
 
       if (pcie_on) begin
-        end_normal[f]   = locked_q & distance_hot[f] & ~skp_head[f];
+        end_normal[f]   = locked_q & distance_hot_q[f] & ~skp_head_q[f];
         end_skp[f]      = skp_aligned;
-        end_realign[f]  = (skp_any[f] & ~skp_aligned) | (eieos_found[f] & ~eieos_aligned);
-        end_suppress[f] = locked_q & distance_hot[f] & skp_head[f] & ~skp_any[f];
+        end_realign[f]  = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
+        end_suppress[f] = locked_q & distance_hot_q[f] & skp_head_q[f] & ~skp_any_q[f];
       end else begin
-        end_normal[f]   = base_r_on & locked_q & distance_hot[f];
+        end_normal[f]   = base_r_on & locked_q & distance_hot_q[f];
         end_skp[f]      = 1'b0;
         end_realign[f]  = 1'b0;
         end_suppress[f] = 1'b0;
       end
 
-      end_any[f] = present[f] & ~hold_q
+      end_any[f] = present_q[f] & ~hold_q
                  & (end_normal[f] | end_skp[f] | end_realign[f] | end_suppress[f]);
     end
   end
@@ -191,6 +248,7 @@ module strg_block_lock
   logic [SKP_KINDS-1:0] event_skp_kind;
   logic [23:0]          event_tail;
   logic [7:0]           event_position;
+  logic [9:0]           event_end_time;
   logic                 event_at_newest;
   logic [129:0]         event_block;
 
@@ -203,11 +261,12 @@ module strg_block_lock
     event_skp_kind  = '0;
     event_tail      = '0;
     event_position  = '0;
+    event_end_time  = '0;
     event_block     = '0;
     for (int f = 0; f < 12; f++) begin
       logic signed [8:0] position;
 
-      position = $signed({1'b0, gb_last}) - $signed(9'(f));
+      position = $signed({1'b0, last_q}) - $signed(9'(f));
       if (position < 0) begin
         position = position + $signed({1'b0, block_length});
       end
@@ -217,14 +276,15 @@ module strg_block_lock
         event_skp      = end_skp[f];
         event_realign  = end_realign[f];
         event_suppress = end_suppress[f];
-        event_eieos    = eieos_found[f];
-        event_skp_kind = skp_found[f];
-        event_tail     = skp_tail[f];
+        event_eieos    = eieos_found_q[f];
+        event_skp_kind = skp_found_q[f];
+        event_tail     = window_q[W - 24 - f +: 24];
         event_position = 8'(position);
+        event_end_time = back_time_q[f];
         if (pcie_on) begin
-          event_block = gb_window[W - 130 - f +: 130];
+          event_block = window_q[W - 130 - f +: 130];
         end else begin
-          event_block = {64'd0, gb_window[W - 66 - f +: 66]};
+          event_block = {64'd0, window_q[W - 66 - f +: 66]};
         end
       end
     end
@@ -234,19 +294,40 @@ module strg_block_lock
   assign event_at_newest = select[0];
 
   // Time of the bit after the end bit, which starts the next block
-  logic [3:0] next_index;
   logic [9:0] next_time;
 
   always_comb begin
-    next_index = '0;
+    next_time = '0;
     for (int f = 1; f < 12; f++) begin
       if (select[f]) begin
-        next_index = gb_count - 4'(f);
+        next_time = back_time_q[f - 1];
       end
     end
   end
 
-  assign next_time = gb_time[10 * next_index +: 10];
+  // An ordered set found off the boundary has no start from the previous
+  // block. Its start is taken back from its last bit at the 8 GT/s bit
+  // period of 128 units, the only rate of 128b/130b. A length of 66 + 32j
+  // bits puts the start (8 + 4j) cycles and 128 units before the last bit,
+  // so the cycle counts are prepared in the search stage.
+  logic [SKP_KINDS-1:0] found_kind;
+  logic                 found_borrow;
+  logic [15:0]          found_cycle;
+  logic [25:0]          found_start;
+
+  assign found_kind   = event_eieos ? SKP_KINDS'(1 << 2) : event_skp_kind;
+  assign found_borrow = (event_end_time[9:7] == 3'd0);
+
+  always_comb begin
+    found_cycle = '0;
+    for (int j = 0; j < SKP_KINDS; j++) begin
+      if (found_kind[j]) begin
+        found_cycle = cycle_back_q[j][found_borrow];
+      end
+    end
+  end
+
+  assign found_start = {found_cycle, event_end_time - 10'd128};
 
   // --------------------------------------------------------------------------
   // SKP ordered set as presented
@@ -324,16 +405,41 @@ module strg_block_lock
     end
   end
 
-  logic       run_hit;
-  logic [7:0] run_boundary;
+  // The first full counter is found in six groups of eleven and registered,
+  // so that the search is not one chain across all 66 positions. Lock is
+  // taken one cycle later, well before the end of the 64th block.
+  localparam int GROUPS     = 6;
+  localparam int GROUP_SIZE = 11;
+
+  logic [GROUPS-1:0] group_hit;
+  logic [7:0]        group_boundary [GROUPS];
+  logic              run_hit;
+  logic [7:0]        run_boundary;
 
   always_comb begin
-    run_hit      = 1'b0;
-    run_boundary = '0;
-    for (int k = 65; k >= 0; k--) begin
-      if (run_full[k]) begin
-        run_hit      = 1'b1;
-        run_boundary = 8'((k + 64) % 66);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hit[g]      = 1'b0;
+      group_boundary[g] = '0;
+      for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
+        if (run_full[GROUP_SIZE * g + i]) begin
+          group_hit[g]      = 1'b1;
+          group_boundary[g] = 8'((GROUP_SIZE * g + i + 64) % 66);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !base_r_on) begin
+      run_hit      <= 1'b0;
+      run_boundary <= '0;
+    end else begin
+      run_hit      <= |group_hit;
+      run_boundary <= '0;
+      for (int g = GROUPS - 1; g >= 0; g--) begin
+        if (group_hit[g]) begin
+          run_boundary <= group_boundary[g];
+        end
       end
     end
   end
@@ -367,8 +473,8 @@ module strg_block_lock
       // Next block start
       if (event_any) begin
         have_start_q    <= 1'b1;
-        start_pending_q <= event_at_newest;
-      end else if (start_pending_q && gb_count != 4'd0) begin
+        start_pending_q <= event_at_newest & ~event_suppress;
+      end else if (start_pending_q && count_q != 4'd0) begin
         start_pending_q <= 1'b0;
       end
 
@@ -410,7 +516,7 @@ module strg_block_lock
         hold_q     <= 1'b1;
       end
       if (event_realign) begin
-        gap_q    <= 1'b1;
+        gap_q    <= 1'b0;
         blocks_q <= 6'd0;
         errors_q <= 5'd0;
       end
@@ -426,11 +532,12 @@ module strg_block_lock
     end
   end
 
+  // The boundary that falls inside a long SKP is not a block start
   always_ff @(posedge clk) begin
-    if (event_any && !event_at_newest) begin
-      start_q <= {gb_cycle, next_time};
-    end else if (start_pending_q && gb_count != 4'd0) begin
-      start_q <= {gb_cycle, gb_time[9:0]};
+    if (event_any && !event_suppress && !event_at_newest) begin
+      start_q <= {cycle_q, next_time};
+    end else if (start_pending_q && count_q != 4'd0) begin
+      start_q <= {cycle_q, first_time_q};
     end
   end
 
@@ -446,7 +553,7 @@ module strg_block_lock
       bl_skp     <= 1'b0;
       bl_lock    <= 1'b0;
     end else begin
-      bl_valid   <= event_any & emit & have_start_q;
+      bl_valid   <= (event_any & emit & have_start_q) | event_realign;
       bl_realign <= event_realign;
       bl_eieos   <= pcie_on & event_eieos & (event_normal | event_realign);
       bl_skp     <= event_skp | (event_realign & ~event_eieos);
@@ -455,9 +562,9 @@ module strg_block_lock
   end
 
   always_ff @(posedge clk) begin
-    bl_block     <= event_skp ? skp_block : event_block;
-    bl_time      <= start_q;
-    bl_gap       <= gap_q;
+    bl_block     <= (event_skp | (event_realign & ~event_eieos)) ? skp_block : event_block;
+    bl_time      <= event_realign ? found_start : start_q;
+    bl_gap       <= gap_q | event_realign;
     bl_skp_field <= skp_field;
   end
 

@@ -3,7 +3,9 @@
 // ============================================================================
 
 module strg_descramble
-  import strg_pkg::*;
+  import strg_pkg::MODE_10GBASE;
+  import strg_pkg::MODE_40GBASE;
+  import strg_pkg::MODE_PCIE;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,6 +21,7 @@ module strg_descramble
   input  logic         bl_skp,
   input  logic [22:0]  bl_skp_field,
   input  logic         bl_realign,
+  input  logic         bl_lock,
 
   output logic         ds_valid,
   output logic [129:0] ds_block,
@@ -143,7 +146,9 @@ module strg_descramble
       lfsr_q       <= cfg_seed;
       after_data_q <= 1'b0;
     end else if (cfg_mode == MODE_10GBASE) begin
-      if (bl_valid) begin
+      if (!bl_lock) begin
+        history_q <= '0;
+      end else if (bl_valid) begin
         for (int m = 0; m < 58; m++) begin
           history_q[m] <= bl_block[65 - m];
         end
@@ -154,15 +159,12 @@ module strg_descramble
         if (bl_eieos) begin
           lfsr_q <= cfg_seed;
         end else if (bl_skp) begin
-          if (after_data_q) begin
+          if (after_data_q || bl_realign) begin
             lfsr_q <= bl_skp_field;
           end
         end else begin
           lfsr_q <= lfsr_advanced;
         end
-      end else if (bl_realign) begin
-        after_data_q <= 1'b0;
-        lfsr_q       <= bl_eieos ? cfg_seed : bl_skp_field;
       end
     end
   end

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module strg_elastic_buffer
-  import strg_pkg::*;
+  import strg_pkg::EB_DEPTH;
 #(
   parameter int DEPTH = EB_DEPTH
 ) (
@@ -30,8 +30,7 @@ module strg_elastic_buffer
   output logic         eb_gap,
   output logic [25:0]  eb_time,
   output logic [15:0]  eb_lane_cycle,
-  output logic [7:0]   st_overflow_count,
-  output logic         st_cleared_n
+  output logic [7:0]   st_overflow_count
 );
 
   localparam int         ENTRY_BITS = 161;
@@ -69,6 +68,10 @@ module strg_elastic_buffer
     return (addr == ADDR_BITS'(DEPTH - 1)) ? '0 : addr + 1'b1;
   endfunction
 
+  // Read-side state seen by the write side
+  logic [1:0] rd_phase_q;
+  logic [4:0] rd_gray_q;
+
   // ==========================================================================
   // Write side, LANE_CLK
   // ==========================================================================
@@ -100,7 +103,15 @@ module strg_elastic_buffer
   );
 
   // Occupancy
+  // The read pointer is converted to binary into a register, which keeps
+  // the conversion out of the full flag and the write enable. Pops are then
+  // seen one cycle later, which only delays freed entries.
   logic [4:0] rd_index_seen;
+
+  always_ff @(posedge lane_clk) begin
+    rd_index_seen <= gray_to_index(rd_gray_seen);
+  end
+
   logic [4:0] wr_used;
   logic       wr_full;
   logic       wr_running;
@@ -108,11 +119,10 @@ module strg_elastic_buffer
   logic       wr_write;
   logic       wr_drop;
 
-  assign rd_index_seen = gray_to_index(rd_gray_seen);
   assign wr_used       = (wr_index_q >= rd_index_seen) ? wr_index_q - rd_index_seen
                                                        : wr_index_q + 5'(2 * DEPTH) - rd_index_seen;
   assign wr_full       = (wr_used >= 5'(DEPTH));
-  assign wr_running    = ~wr_phase_q[1] & lane_rst_n;
+  assign wr_running    = ~wr_phase_q[1] & ~rd_phase_seen[1] & lane_rst_n;
   assign wr_clear      = (wr_phase_q == PHASE_STOP) & rd_phase_seen[1];
   assign wr_write      = wr_valid & wr_running & ~wr_full;
   assign wr_drop       = wr_valid & wr_running & wr_full;
@@ -157,13 +167,21 @@ module strg_elastic_buffer
   // The pointer is cleared only while the read side is stopped, and it is
   // left alone by the lane reset, because a multi-bit change seen by a
   // running reader would present a stale entry.
+  // The next code is prepared from the pointer alone, so that the write
+  // enable only selects it.
+  logic [4:0] wr_index_next;
+  logic [4:0] wr_gray_next;
   logic [4:0] wr_index_d;
+  logic [4:0] wr_gray_d;
 
-  assign wr_index_d = wr_clear ? 5'd0 : (wr_write ? index_next(wr_index_q) : wr_index_q);
+  assign wr_index_next = index_next(wr_index_q);
+  assign wr_gray_next  = index_to_gray(wr_index_next);
+  assign wr_index_d    = wr_clear ? 5'd0 : (wr_write ? wr_index_next : wr_index_q);
+  assign wr_gray_d     = wr_clear ? index_to_gray(5'd0) : (wr_write ? wr_gray_next : wr_gray_q);
 
   always_ff @(posedge lane_clk) begin
     wr_index_q <= wr_index_d;
-    wr_gray_q  <= index_to_gray(wr_index_d);
+    wr_gray_q  <= wr_gray_d;
     if (wr_clear) begin
       wr_addr_q <= '0;
     end else if (wr_write) begin
@@ -216,11 +234,9 @@ module strg_elastic_buffer
   // Read side, CORE_CLK
   // ==========================================================================
 
-  logic [1:0]            rd_phase_q;
   logic [1:0]            rd_settle_q;
   logic [1:0]            wr_phase_seen;
   logic [4:0]            rd_index_q;
-  logic [4:0]            rd_gray_q;
   logic [4:0]            fetch_index_q;
   logic [ADDR_BITS-1:0]  fetch_addr_q;
   logic [4:0]            wr_gray_seen;
@@ -259,16 +275,25 @@ module strg_elastic_buffer
     .sync_out (cycle_seen)
   );
 
+  // Use the write pointer one cycle after it is seen, so that a reset
+  // request that arrives up to one core cycle behind the pointer stops the
+  // reader before it fetches the last block written before the reset.
+  logic [4:0] wr_index_late_q;
+
+  always_ff @(posedge core_clk) begin
+    wr_index_late_q <= gray_to_index(wr_gray_seen);
+  end
+
   logic rd_running;
   logic rd_clear;
   logic rd_pop;
   logic rd_available;
   logic rd_fetch;
 
-  assign rd_running   = ~rd_phase_q[1] & core_rst_n;
+  assign rd_running   = ~rd_phase_q[1] & ~wr_phase_seen[1] & core_rst_n;
   assign rd_clear     = (rd_phase_q == PHASE_STOP) & wr_phase_seen[1];
   assign rd_pop       = eb_pop & present_valid_q;
-  assign rd_available = (fetch_index_q != gray_to_index(wr_gray_seen));
+  assign rd_available = (fetch_index_q != wr_index_late_q);
   assign rd_fetch     = rd_running & rd_available & ~(present_valid_q & next_valid_q & ~rd_pop);
 
   // Clear handshake
@@ -308,13 +333,20 @@ module strg_elastic_buffer
   end
 
   // Read pointers
+  // eb_pop arrives late in the cycle, so it only selects a prepared code
+  logic [4:0] rd_index_next;
+  logic [4:0] rd_gray_next;
   logic [4:0] rd_index_d;
+  logic [4:0] rd_gray_d;
 
-  assign rd_index_d = rd_clear ? 5'd0 : (rd_pop ? index_next(rd_index_q) : rd_index_q);
+  assign rd_index_next = index_next(rd_index_q);
+  assign rd_gray_next  = index_to_gray(rd_index_next);
+  assign rd_index_d    = rd_clear ? 5'd0 : (rd_pop ? rd_index_next : rd_index_q);
+  assign rd_gray_d     = rd_clear ? index_to_gray(5'd0) : (rd_pop ? rd_gray_next : rd_gray_q);
 
   always_ff @(posedge core_clk) begin
     rd_index_q <= rd_index_d;
-    rd_gray_q  <= index_to_gray(rd_index_d);
+    rd_gray_q  <= rd_gray_d;
     if (rd_clear) begin
       fetch_index_q <= 5'd0;
       fetch_addr_q  <= '0;
@@ -386,9 +418,7 @@ module strg_elastic_buffer
     if (!core_rst_n) begin
       st_overflow_count <= 8'd0;
       eb_lane_cycle     <= 16'd0;
-      st_cleared_n      <= 1'b1;
     end else begin
-      st_cleared_n <= ~rd_running;
       if (rd_running) begin
         st_overflow_count <= overflow_binary;
         eb_lane_cycle     <= cycle_binary;
@@ -401,33 +431,16 @@ module strg_elastic_buffer
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // The clear under the handshake is the only multi-bit step, and nothing
-  // is checked before the first clear.
-  logic wr_checked = 1'b0;
-  logic rd_checked = 1'b0;
-  logic wr_cleared_q;
-  logic rd_cleared_q;
-
-  always_ff @(posedge lane_clk) begin
-    wr_cleared_q <= wr_clear;
-    if (wr_clear) begin
-      wr_checked <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    rd_cleared_q <= rd_clear;
-    if (rd_clear) begin
-      rd_checked <= 1'b1;
-    end
-  end
-
+  // The clear under the handshake is the only step of more than one bit.
+  // Pointers are not reset, so the check starts with the domain reset.
   wr_gray_one_bit: assert property (
-    @(posedge lane_clk) (wr_checked && !wr_cleared_q) |-> $onehot0(wr_gray_q ^ $past(wr_gray_q))
+    @(posedge lane_clk) disable iff (!lane_rst_n)
+    !$past(wr_clear) |-> $onehot0(wr_gray_q ^ $past(wr_gray_q))
   ) else $error("wr_gray_q changed by more than one bit");
 
   rd_gray_one_bit: assert property (
-    @(posedge core_clk) (rd_checked && !rd_cleared_q) |-> $onehot0(rd_gray_q ^ $past(rd_gray_q))
+    @(posedge core_clk) disable iff (!core_rst_n)
+    !$past(rd_clear) |-> $onehot0(rd_gray_q ^ $past(rd_gray_q))
   ) else $error("rd_gray_q changed by more than one bit");
 `endif
 

@@ -3,24 +3,24 @@
 // ============================================================================
 
 module strg_gearbox
-  import strg_pkg::*;
+  import strg_pkg::GEARBOX_BITS;
+  import strg_pkg::MODE_PCIE;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [1:0]              cfg_mode,
 
   input  logic [3:0]              sl_count,
   input  logic [11:0]             sl_bits,
   input  logic [119:0]            sl_time,
   input  logic [15:0]             sl_cycle,
-  input  logic                    sl_lock,
 
   output logic [GEARBOX_BITS-1:0] gb_window,
   output logic [3:0]              gb_count,
   output logic [7:0]              gb_last,
   output logic [119:0]            gb_time,
-  output logic [15:0]             gb_cycle,
-  output logic                    gb_lock
+  output logic [15:0]             gb_cycle
 );
 
   // --------------------------------------------------------------------------
@@ -87,17 +87,31 @@ module strg_gearbox
   assign joined   = {bits_valid, gb_window};
   assign window_d = GEARBOX_BITS'(joined >> sl_count);
 
-  always_ff @(posedge clk) begin
+  // The window only moves in cycles that bring bits
+  logic window_clk;
+
+  strg_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    ((sl_count != 4'd0) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       gb_window <= '0;
-      gb_count  <= 4'd0;
-      gb_last   <= 8'd0;
-      gb_lock   <= 1'b0;
     end else begin
       gb_window <= window_d;
-      gb_count  <= sl_count;
-      gb_last   <= last_d;
-      gb_lock   <= sl_lock;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gb_count <= 4'd0;
+      gb_last  <= 8'd0;
+    end else begin
+      gb_count <= sl_count;
+      gb_last  <= last_d;
     end
   end
 

@@ -4,7 +4,6 @@
 
 module strg_lane_capture (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic [127:0] lane_sample,
   output logic [127:0] cap_sample
 );
