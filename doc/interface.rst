@@ -103,7 +103,10 @@ outputs ``eb_valid``, ``eb_block``, ``eb_type``, ``eb_marker``, ``eb_gap`` and
   ends, carry ``eb_gap`` = 1.
 
 While either reset of the lane is asserted, and until both sides of the buffer
-have been cleared after it, ``eb_valid`` is 0. No block written before a lane
+have been cleared after it, ``eb_valid`` is 0, except that after a lane reset
+is asserted the reset request takes up to three core cycles to reach the read
+side. A block presented in those cycles was written completely before the
+reset and may be removed. No block written before a lane
 or core reset is presented after it. Blocks that the lane writes during the
 clear handshake after a core reset are dropped without a count, and the first
 block written after it carries ``eb_gap`` = 1.

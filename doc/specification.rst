@@ -300,14 +300,14 @@ CDR loop delay.
    5, 6    ``strg_cdr``             Phase error, PI loop filter, phase accumulator update            2
    7       ``strg_slicer``          0 to 12 decisions at the recovered bit centres                   1
    8       ``strg_gearbox``         Fill count and insert of up to 12 bits into the block window     1
-   9       ``strg_block_lock``      Header statistics on 66 offsets, ordered-set search on 130       1
+   9       ``strg_block_lock``      Header statistics on 66 offsets, ordered-set search on 130       2
                                     offsets, block extract, alignment-marker match on the raw block
    10      ``strg_descramble``      x^58 self-synchronous or per-lane additive LFSR                  1
    11      ``strg_block_decode``    Block type, marker flag, status                                  1
    12      ``strg_elastic_buffer``  Write side, Gray write pointer                                   1
    ======= ======================== ================================================================ ========
 
-The total from the pins to the buffer write is 12.5 lane cycles. The phase
+The total from the pins to the buffer write is 13.5 lane cycles. The phase
 accumulator update in stage 6 and the gearbox fill count in stage 8 are
 single-cycle recurrences. Both are kept narrow. The phase is a 25-bit
 fraction of a unit interval, and the bit count is the integer part of the same
@@ -821,7 +821,7 @@ without contention. The budget is given below.
    ================================================================= ========
    Step                                                              Cycles
    ================================================================= ========
-   Lane pipeline, pins to buffer write (section 4.1)                 12.5
+   Lane pipeline, pins to buffer write (section 4.1)                 13.5
    Write-pointer synchroniser, late pointer register and phase       4
    Buffer read                                                       1
    Lane port register                                                1
@@ -830,10 +830,10 @@ without contention. The budget is given below.
    Matcher, two stages                                               2
    Sequencer                                                         1
    Output register                                                   1
-   Total, rounded up                                                 25
+   Total, rounded up                                                 26
    ================================================================= ========
 
-The plan leaves 7 cycles against the limit, which can take further transport
+The plan leaves 6 cycles against the limit, which can take further transport
 stages if placement needs them. The top bench reports the measured latency as
 ``FIGURE trigger_latency_cycles``.
 
