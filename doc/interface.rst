@@ -294,7 +294,7 @@ hysteresis 4, kp 4, ki 8) and ``LANE_RATE`` (A5000h, 10.3125 Gb/s).
    400h+10h*i  ``LANE_STAT``    [0] block lock, [1] CDR lock, [2] lane in reset, [3] offset measured, [15:8] overflow count
    404h+10h*i  ``LANE_OFFSET``  [15:0] core cycle count minus lane cycle count
    480h        ``LINK_STAT``    [0] aligned, [1] skew beyond range seen, [2] realigned since apply, [15:8] members present
-   484h        ``TRIG_STAT``    [0] armed, [1] A seen, [2] triggered, [3] history frozen
+   484h        ``TRIG_STAT``    [0] armed, [1] A seen, [2] triggered, [3] a lane's history has frozen
    488h        ``TRIG_TIME_LO`` Start time of the B block, bits 31:0
    48Ch        ``TRIG_TIME_HI`` Start time of the B block, bits 63:32
    490h        ``TRIG_FINE``    [15:0] ``trig_fine`` of the last trigger

@@ -14,12 +14,15 @@ module strg_deskew
   input  logic                               hresetn,
   input  logic                               reg_write,
   input  logic [9:2]                         reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                        reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]                        deskew_reg_rdata,
   input  logic                               core_load_pulse,
 
   input  logic [LANES-1:0]                   port_valid,
   input  logic [LANES-1:0]                   port_ready,
+  input  logic [LANES-1:0]                   port_lock,
   input  logic [LANES-1:0][BLOCK_BITS-1:0]   port_block,
   input  logic [LANES-1:0][2:0]              port_type,
   input  logic [LANES-1:0]                   port_marker,
@@ -28,7 +31,7 @@ module strg_deskew
   output logic [LANES-1:0]                   port_take,
 
   output logic [LANES-1:0]                   slot_valid,
-  output logic [LANES-1:0]                   slot_seen,
+  output logic                               slot_align,
   output logic [LANES-1:0]                   slot_member,
   output logic [LANES-1:0][BLOCK_BITS-1:0]   slot_block,
   output logic [LANES-1:0][2:0]              slot_type,
@@ -168,7 +171,7 @@ module strg_deskew
   assign any_held    = |held;
   assign all_held    = (held == member);
   assign all_present = (present == member);
-  assign member_lost = |(member & ~port_ready);
+  assign member_lost = |(member & ~(port_ready & port_lock));
 
   assign slot_markers_mixed = |(present & hold_marker_q) && !(&(~member | hold_marker_q));
   assign slot_gap_seen      = |(present & hold_gap_q);
@@ -288,18 +291,15 @@ module strg_deskew
   assign link_aligned   = aligned_q;
   assign link_skew_seen = skew_seen_q;
   assign link_realigned = realigned_q;
-  assign link_present   = present;
+  assign link_present   = member & port_ready;
 
   // --------------------------------------------------------------------------
   // Slot register
   // --------------------------------------------------------------------------
 
-  // Dropped blocks of the last member still load the slot register (seen but
-  // not valid), because the link descrambler needs the block that precedes
-  // the markers in lane order.
   logic [LANES-1:0] pass;
   logic [LANES-1:0] slot_valid_q;
-  logic [LANES-1:0] slot_seen_q;
+  logic             slot_align_q;
   logic [LANES-1:0] slot_member_q;
   logic [15:0]      slot_count_out_q;
 
@@ -308,10 +308,10 @@ module strg_deskew
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q <= '0;
-      slot_seen_q  <= '0;
+      slot_align_q <= 1'b0;
     end else begin
       slot_valid_q <= pass;
-      slot_seen_q  <= take;
+      slot_align_q <= hunt_align && link_pass;
     end
   end
 
@@ -325,7 +325,7 @@ module strg_deskew
 
     strg_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (take[lane]),
+      .enable    (pass[lane]),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -352,7 +352,7 @@ module strg_deskew
   end
 
   assign slot_valid  = slot_valid_q;
-  assign slot_seen   = slot_seen_q;
+  assign slot_align  = slot_align_q;
   assign slot_member = slot_member_q;
   assign slot_count  = slot_count_out_q;
 

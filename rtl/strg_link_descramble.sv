@@ -10,7 +10,8 @@ module strg_link_descramble
   input  logic [1:0]                       link_coding,
   input  logic [LANES-1:0]                 link_members,
 
-  input  logic [LANES-1:0]                 slot_seen,
+  input  logic [LANES-1:0]                 slot_valid,
+  input  logic                             slot_align,
   input  logic [LANES-1:0]                 slot_marker,
   input  logic [LANES-1:0][BLOCK_BITS-1:0] slot_block,
 
@@ -42,8 +43,8 @@ module strg_link_descramble
   // Scrambled bits that precede each lane
   // --------------------------------------------------------------------------
 
-  // state_q holds the last 58 scrambled payload bits of the last member lane
-  // from the latest non-marker slot, including blocks dropped while hunting.
+  // The state is cleared on the marker slot at which the link aligns, so
+  // lane order restarts from a known value after every realignment.
   logic [STATE-1:0] state_q;
   logic             state_load;
   logic [STATE-1:0] last_payload;
@@ -57,10 +58,12 @@ module strg_link_descramble
     end
   end
 
-  assign state_load = |(last_member & slot_seen & ~slot_marker);
+  assign state_load = |(last_member & slot_valid & ~slot_marker);
 
   always_ff @(posedge clk) begin
-    if (state_load) begin
+    if (slot_align) begin
+      state_q <= '0;
+    end else if (state_load) begin
       state_q <= last_payload;
     end
   end

@@ -152,8 +152,10 @@ module strg_matcher
   logic [PATTERNS-1:0]                 compare_type_q;
 
   for (genvar pattern = 0; pattern < PATTERNS; pattern++) begin : g_shadow
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [WORDS*32-1:0]   value_words;
     logic [WORDS*32-1:0]   mask_words;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [BLOCK_BITS-1:0] stage_value;
     logic [BLOCK_BITS-1:0] stage_mask;
     logic                  shadow_clk;

@@ -14,7 +14,9 @@ module strg_sequencer
   input  logic                               hresetn,
   input  logic                               reg_write,
   input  logic [9:2]                         reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                        reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]                        sequencer_reg_rdata,
   input  logic                               core_load_pulse,
 
@@ -369,7 +371,7 @@ module strg_sequencer
       type_q          <= match_type[lane];
       marker_q        <= match_marker[lane];
       gap_q           <= match_gap[lane];
-      trigger_block_q <= trigger && b_first == 3'(lane);
+      trigger_block_q <= trigger && (b_first == 3'(lane) || (match_member[b_first] && match_member[lane]));
       a_hit_q         <= a_hit[lane];
       hits_q          <= match_hits[lane];
       slot_count_q    <= match_member[lane] ? match_slot_count : 16'd0;
