@@ -7,10 +7,9 @@
 Arenite-STRG Design Review
 ==========================================
 
-The plan was reviewed twice before design work, each time by reviewers who
-had no part in it and read only the requirements and the plan. Every finding
-below was shown with a failing case, and each was fixed in the plan and then
-in the Arenite-STRG Specification. The last column names the test or run that
+The plan was reviewed twice, from the requirements and the plan alone. Every
+finding below came with a failing case worked through the plan, and each was
+fixed in the Arenite-STRG Specification and the RTL. The last column names the test or run that
 covers the fix. A row marked *not yet covered* names a check that does not
 exist in the repository yet or has not been run.
 
