@@ -135,19 +135,31 @@
   "bench": {
     "top": "strg_top_tb",
     "files": [
+      "tb/top_model_pkg.sv",
+      "tb/top_lane_source.sv",
+      "tb/top_ahb_master.sv",
       "tb/strg_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=deskew40g +seed=2",
+      "+test=two_links +seed=3",
+      "+test=deskew_range +seed=4",
+      "+test=realign +seed=5",
+      "+test=lane_reset +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=hreset +seed=8",
+      "+test=resets +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/strg_model.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "strg_lane"
   ],
   "platform": "asap7",
   "flow": {

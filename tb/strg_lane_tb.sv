@@ -12,7 +12,7 @@ module strg_lane_tb;
   // Limits
   // ==========================================================================
 
-  localparam int  EB_DEPTH            = 12;
+  localparam int  EB_DEPTH            = strg_pkg::EB_DEPTH;
 
   // Minimum reset lengths
   localparam int  LANE_RESET_CYCLES   = 24;

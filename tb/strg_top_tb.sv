@@ -1,0 +1,1772 @@
+// ============================================================================
+// strg_top_tb.sv  Self-checking testbench of strg_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module strg_top_tb;
+
+  import top_model_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  real   period_ns = 1.0;
+  real   hclk_ns   = 4.0;
+  string test_name = "workload";
+  int    seed      = 1;
+  int    errors    = 0;
+  real   limit_ns  = 80000.0;
+
+  localparam int EB_DEPTH     = strg_pkg::EB_DEPTH;
+  localparam int DESKEW_RANGE = EB_DEPTH - 4;
+  localparam int UNITS        = 1024;
+  localparam int ENTRIES      = 256;
+
+  // Offset bound of the timestamps: late by 0 to 1 cycle, widened by the
+  // synchroniser window (0.05 cycle) and the eb_time error (8 units).
+  localparam int TIME_EARLY = 51 + 8 + 4;
+  localparam int TIME_LATE  = UNITS + 51 + 8 + 4;
+
+  // Minimum reset lengths
+  localparam int LANE_RESET_CYCLES = 24;
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int HRESET_CYCLES     = 2;
+
+  // Core reset release to core cycle 0, in core edges seeing core_rst_n high
+  localparam int ORIGIN_EDGE_MIN = 0;
+  localparam int ORIGIN_EDGE_MAX = 4;
+
+  // Link lanes start sending once they are configured, so that every member
+  // locks before the same first marker.
+  localparam real LINK_START_NS = 600.0;
+
+  localparam bit [1:0] MODE_OFF  = 2'd0;
+  localparam bit [1:0] MODE_10G  = 2'd1;
+  localparam bit [1:0] MODE_40G  = 2'd2;
+  localparam bit [1:0] MODE_PCIE = 2'd3;
+
+  localparam bit [19:0] RATE_10G  = 20'hA5000;
+  localparam bit [19:0] RATE_PCIE = 20'h80000;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [16:0] REG_ID         = 17'h00000;
+  localparam bit [16:0] REG_VERSION    = 17'h00004;
+  localparam bit [16:0] REG_APPLY      = 17'h00008;
+  localparam bit [16:0] REG_APPLY_STAT = 17'h0000C;
+  localparam bit [16:0] REG_LINK       = 17'h00010;
+  localparam bit [16:0] REG_SEQ        = 17'h00014;
+  localparam bit [16:0] REG_WINDOW     = 17'h00018;
+  localparam bit [16:0] REG_POST       = 17'h0001C;
+  localparam bit [16:0] REG_LINK_STAT  = 17'h00480;
+  localparam bit [16:0] REG_TRIG_STAT  = 17'h00484;
+  localparam bit [16:0] REG_TRIG_LO    = 17'h00488;
+  localparam bit [16:0] REG_TRIG_HI    = 17'h0048C;
+  localparam bit [16:0] REG_TRIG_FINE  = 17'h00490;
+
+  localparam int LANE_MODE = 'h00;
+  localparam int LANE_RX   = 'h04;
+  localparam int LANE_RATE = 'h08;
+  localparam int LANE_SEED = 'h0C;
+  localparam int LANE_MARK = 'h10;
+
+  function automatic bit [16:0] reg_value(int p, int word);
+    return 17'h00100 + 17'(p * 'h40 + word * 4);
+  endfunction
+
+  function automatic bit [16:0] reg_mask(int p, int word);
+    return 17'h00120 + 17'(p * 'h40 + word * 4);
+  endfunction
+
+  function automatic bit [16:0] reg_pattern_cfg(int p);
+    return 17'h0013C + 17'(p * 'h40);
+  endfunction
+
+  function automatic bit [16:0] reg_lane(int lane, int offset);
+    return 17'h00200 + 17'(lane * 'h20 + offset);
+  endfunction
+
+  function automatic bit [16:0] reg_lane_stat(int lane);
+    return 17'h00400 + 17'(lane * 'h10);
+  endfunction
+
+  function automatic bit [16:0] reg_lane_offset(int lane);
+    return 17'h00404 + 17'(lane * 'h10);
+  endfunction
+
+  function automatic bit [16:0] reg_hist_ptr(int lane);
+    return 17'h004A0 + 17'(lane * 4);
+  endfunction
+
+  function automatic bit [16:0] reg_history(int lane, int entry, int word);
+    return 17'h10000 + 17'(lane * 'h2000 + entry * 'h20 + word * 4);
+  endfunction
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  logic         core_clk   = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         hclk       = 1'b0;
+  logic         lane_clk    [8];
+  logic         lane_rst_n  [8];
+  logic [127:0] lane_sample [8];
+  real          lane_phase  [8];
+  real          core_phase;
+  real          hclk_phase;
+
+  logic         hresetn;
+  logic         hsel;
+  logic [16:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         trig_valid;
+  logic [15:0]  trig_fine;
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [111:0] scan_in   = '0;
+  logic [111:0] scan_out;
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_clk[lane]   = 1'b0;
+      lane_rst_n[lane] = 1'b0;
+    end
+  end
+
+  strg_top dut (
+    .lane0_clk    (lane_clk[0]),
+    .lane0_rst_n  (lane_rst_n[0]),
+    .lane0_sample (lane_sample[0]),
+    .lane1_clk    (lane_clk[1]),
+    .lane1_rst_n  (lane_rst_n[1]),
+    .lane1_sample (lane_sample[1]),
+    .lane2_clk    (lane_clk[2]),
+    .lane2_rst_n  (lane_rst_n[2]),
+    .lane2_sample (lane_sample[2]),
+    .lane3_clk    (lane_clk[3]),
+    .lane3_rst_n  (lane_rst_n[3]),
+    .lane3_sample (lane_sample[3]),
+    .lane4_clk    (lane_clk[4]),
+    .lane4_rst_n  (lane_rst_n[4]),
+    .lane4_sample (lane_sample[4]),
+    .lane5_clk    (lane_clk[5]),
+    .lane5_rst_n  (lane_rst_n[5]),
+    .lane5_sample (lane_sample[5]),
+    .lane6_clk    (lane_clk[6]),
+    .lane6_rst_n  (lane_rst_n[6]),
+    .lane6_sample (lane_sample[6]),
+    .lane7_clk    (lane_clk[7]),
+    .lane7_rst_n  (lane_rst_n[7]),
+    .lane7_sample (lane_sample[7]),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .trig_valid   (trig_valid),
+    .trig_fine    (trig_fine),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  top_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  top_lane_source #(.LANE(0)) source0 (.lane_clk(lane_clk[0]), .lane_sample(lane_sample[0]));
+  top_lane_source #(.LANE(1)) source1 (.lane_clk(lane_clk[1]), .lane_sample(lane_sample[1]));
+  top_lane_source #(.LANE(2)) source2 (.lane_clk(lane_clk[2]), .lane_sample(lane_sample[2]));
+  top_lane_source #(.LANE(3)) source3 (.lane_clk(lane_clk[3]), .lane_sample(lane_sample[3]));
+  top_lane_source #(.LANE(4)) source4 (.lane_clk(lane_clk[4]), .lane_sample(lane_sample[4]));
+  top_lane_source #(.LANE(5)) source5 (.lane_clk(lane_clk[5]), .lane_sample(lane_sample[5]));
+  top_lane_source #(.LANE(6)) source6 (.lane_clk(lane_clk[6]), .lane_sample(lane_sample[6]));
+  top_lane_source #(.LANE(7)) source7 (.lane_clk(lane_clk[7]), .lane_sample(lane_sample[7]));
+
+  task automatic run_core_clock();
+    #(core_phase);
+    forever begin
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  endtask
+
+  // The lane clocks are held low for the readback at the end of a run, which
+  // needs only the core and HCLK, to save simulation time.
+  bit lanes_stopped = 0;
+
+  task automatic run_lane_clock(int lane);
+    #(lane_phase[lane]);
+    forever begin
+      if (lanes_stopped) begin
+        wait (!lanes_stopped);
+        #(lane_edge_before(lane, $realtime) + period_ns - $realtime);
+      end
+      lane_clk[lane] = 1'b1;
+      #(period_ns / 2.0);
+      lane_clk[lane] = 1'b0;
+      #(period_ns / 2.0);
+    end
+  endtask
+
+  task automatic run_hclk();
+    #(hclk_phase);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_ns / 2.0);
+      hclk = 1'b0;
+      #(hclk_ns / 2.0);
+    end
+  endtask
+
+  task automatic start_clocks();
+    core_phase = 0.5 + random_real() * period_ns;
+    hclk_phase = 0.5 + random_real() * hclk_ns;
+    for (int lane = 0; lane < 8; lane++)
+      lane_phase[lane] = 0.5 + random_real() * period_ns;
+    fork
+      run_core_clock();
+      run_hclk();
+      run_lane_clock(0);
+      run_lane_clock(1);
+      run_lane_clock(2);
+      run_lane_clock(3);
+      run_lane_clock(4);
+      run_lane_clock(5);
+      run_lane_clock(6);
+      run_lane_clock(7);
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Failures
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    errors += 1;
+    if (errors <= 60)
+      $display("BENCH FAIL %0t %s: %s", $time, test_name, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0t] %s", $time, text);
+  endfunction
+
+  // ==========================================================================
+  // Core and lane time origins
+  // ==========================================================================
+
+  real core_release_edges [$];
+  real core_origin_ns  = 0.0;
+  bit  core_origin_set = 0;
+  real last_core_edge_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    last_core_edge_ns = $realtime;
+    if (core_rst_n === 1'b1 && core_release_edges.size() < 8)
+      core_release_edges.push_back($realtime);
+  end
+
+  always @(negedge core_rst_n) begin
+    core_release_edges.delete();
+    core_origin_set = 0;
+  end
+
+  // The launch edge of trig_valid fixes core cycle 0, because TRIG_TIME plus
+  // trig_fine is a whole number of core cycles.
+  task automatic set_core_origin(real launch_ns, longint trig_time, int fine);
+    longint launch_units;
+    real    origin;
+    bit     found;
+    launch_units = trig_time + longint'(fine);
+    if (launch_units % UNITS != 0)
+      fail($sformatf("TRIG_TIME %0d plus trig_fine %0d is not a whole core cycle", trig_time, fine));
+    origin = launch_ns - real'(launch_units) / real'(UNITS);
+    found  = 0;
+    for (int k = ORIGIN_EDGE_MIN; k <= ORIGIN_EDGE_MAX && k < core_release_edges.size(); k++)
+      if (origin > core_release_edges[k] - 0.01 && origin < core_release_edges[k] + 0.01)
+        found = 1;
+    if (!found)
+      fail($sformatf("core cycle 0 at %0.3f ns is not an edge %0d to %0d after the core reset",
+                     origin, ORIGIN_EDGE_MIN, ORIGIN_EDGE_MAX));
+    core_origin_ns  = origin;
+    core_origin_set = 1;
+  endtask
+
+  function automatic longint true_units(int lane, int index);
+    return longint'($floor((first_bit_ns(lane, index) - core_origin_ns) * real'(UNITS)));
+  endfunction
+
+  // ==========================================================================
+  // Trigger monitor
+  // ==========================================================================
+
+  bit   trigger_allowed = 0;
+  real  trigger_times [$];
+  int   trigger_fines [$];
+  logic last_trig = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1 && trig_valid !== 1'b0)
+      fail("trig_valid asserted while the core is in reset");
+    if (trig_valid !== 1'b0 && trig_valid !== 1'b1 && core_release_edges.size() > 4)
+      fail("trig_valid unknown");
+    if (trig_valid === 1'b1) begin
+      if (last_trig === 1'b1)
+        fail("trig_valid held for more than one cycle");
+      else if (!trigger_allowed)
+        fail($sformatf("unexpected trigger, trig_fine %04h", trig_fine));
+      trigger_times.push_back(last_core_edge_ns);
+      trigger_fines.push_back(int'(trig_fine));
+    end
+    last_trig = trig_valid;
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_write(bit [16:0] address, bit [31:0] data);
+    ahb.write_ok(address, data);
+  endtask
+
+  task automatic reg_read(bit [16:0] address, output bit [31:0] data);
+    ahb.read_ok(address, data);
+  endtask
+
+  task automatic reg_expect(bit [16:0] address, bit [31:0] expected, bit [31:0] care, string what);
+    bit [31:0] data;
+    ahb.read_ok(address, data);
+    if ((data & care) != (expected & care))
+      fail($sformatf("%s: %05h reads %08h, expected %08h under %08h", what, address, data, expected, care));
+  endtask
+
+  // Core-domain reads may answer ERROR while the core reset synchroniser
+  // holds, so they are retried for a bounded time after a core reset.
+  task automatic core_read(bit [16:0] address, output bit [31:0] data);
+    bit error;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb.read(address, data, error);
+      if (!error)
+        break;
+      tries += 1;
+      if (core_rst_n === 1'b1 && tries > 8) begin
+        fail($sformatf("read %05h still ERROR %0d reads after the core reset", address, tries));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Staging and applied configuration
+  // ==========================================================================
+
+  bit [129:0] stage_value [4];
+  bit [129:0] stage_mask  [4];
+  bit [11:0]  stage_cfg   [4];
+  bit [31:0]  stage_link   = '0;
+  bit [31:0]  stage_seq    = '0;
+  bit [31:0]  stage_window = '0;
+  bit [31:0]  stage_post   = '0;
+  bit [31:0]  applied_link = '0;
+  bit [31:0]  applied_seq  = '0;
+  int         applied_post = 0;
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      stage_value[p]   = '0;
+      stage_mask[p]    = '0;
+      stage_cfg[p]     = '0;
+      pattern_value[p] = '0;
+      pattern_mask[p]  = '0;
+      pattern_cfg[p]   = '0;
+    end
+  end
+
+  task automatic write_pattern(int p, bit [129:0] value, bit [129:0] mask, bit [11:0] cfg);
+    for (int word = 0; word < 5; word++)
+      reg_write(reg_value(p, word), 32'(value >> (32 * word)));
+    for (int word = 0; word < 5; word++)
+      reg_write(reg_mask(p, word), 32'(mask >> (32 * word)));
+    reg_write(reg_pattern_cfg(p), 32'(cfg));
+    stage_value[p] = value;
+    stage_mask[p]  = mask;
+    stage_cfg[p]   = cfg;
+  endtask
+
+  task automatic write_sequencer(bit [3:0] a_set, bit [3:0] b_set, bit b_alone, bit arm,
+                                 int window, int post);
+    stage_seq    = {22'd0, arm, b_alone, b_set, a_set};
+    stage_window = 32'(window);
+    stage_post   = 32'(post);
+    reg_write(REG_SEQ, stage_seq);
+    reg_write(REG_WINDOW, stage_window);
+    reg_write(REG_POST, stage_post);
+  endtask
+
+  task automatic write_link(bit [7:0] members, int coding);
+    stage_link = {22'd0, 2'(coding), members};
+    reg_write(REG_LINK, stage_link);
+  endtask
+
+  task automatic write_lane(int lane, bit [1:0] mode, bit [19:0] rate, bit [22:0] lfsr_seed,
+                            bit [23:0] marker);
+    reg_write(reg_lane(lane, LANE_MODE), 32'(mode));
+    reg_write(reg_lane(lane, LANE_RATE), 32'(rate));
+    reg_write(reg_lane(lane, LANE_SEED), 32'(lfsr_seed));
+    reg_write(reg_lane(lane, LANE_MARK), 32'(marker));
+  endtask
+
+  task automatic take_applied();
+    for (int p = 0; p < 4; p++) begin
+      pattern_value[p] = stage_value[p];
+      pattern_mask[p]  = stage_mask[p];
+      pattern_cfg[p]   = stage_cfg[p];
+    end
+    applied_link = stage_link;
+    applied_seq  = stage_seq;
+    applied_post = int'(stage_post[7:0]);
+    if (stage_seq[9])
+      forget_trigger();
+  endtask
+
+  task automatic apply_ok();
+    bit error;
+    take_applied();
+    ahb.write(REG_APPLY, 32'h1, error);
+    if (error)
+      fail("APPLY ended with ERROR");
+    reg_expect(REG_APPLY_STAT, 32'h0, 32'h3, "APPLY_STAT after an apply");
+  endtask
+
+  // ==========================================================================
+  // Streams
+  // ==========================================================================
+
+  task automatic stream_10g(int lane, real start_ns);
+    int members [$];
+    int id;
+    int skp [$];
+    members    = '{lane};
+    id         = add_group(CODING_10G, members, 0, 0, 0, skp);
+    bit_ns[lane]     = 1.0 / 10.3125;
+    line_start[lane] = start_ns;
+  endtask
+
+  task automatic stream_40g(int members [$], real start_ns [$], bit top_link, int marker_every);
+    int id;
+    int skp [$];
+    id = add_group(CODING_40G, members, top_link, marker_every, 0, skp);
+    foreach (members[m]) begin
+      bit_ns[members[m]]     = 1.0 / 10.3125;
+      line_start[members[m]] = start_ns[m];
+    end
+  endtask
+
+  task automatic stream_pcie(int members [$], real start_ns [$], int skp_every, int eieos_every,
+                             int skp_lengths [$]);
+    int id;
+    id = add_group(CODING_PCIE, members, 1, skp_every, eieos_every, skp_lengths);
+    foreach (members[m]) begin
+      bit_ns[members[m]]     = 1.0 / 8.0;
+      line_start[members[m]] = start_ns[m];
+    end
+  endtask
+
+  // ==========================================================================
+  // Status polling
+  // ==========================================================================
+
+  task automatic wait_lanes_ready(bit [7:0] lanes, real timeout_ns);
+    bit [31:0] status;
+    bit [7:0]  ready;
+    real       deadline;
+    deadline = $realtime + timeout_ns;
+    ready    = '0;
+    while (ready != lanes && $realtime < deadline) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!lanes[lane] || ready[lane])
+          continue;
+        core_read(reg_lane_stat(lane), status);
+        if (status[0] && status[3] && !status[2])
+          ready[lane] = 1;
+      end
+      ahb.idle(8);
+    end
+    if (ready != lanes)
+      fail($sformatf("lanes %08b not locked with offsets measured after %0.0f ns", lanes & ~ready, timeout_ns));
+  endtask
+
+  task automatic wait_aligned(bit [7:0] members, real timeout_ns);
+    bit [31:0] status;
+    real       deadline;
+    deadline = $realtime + timeout_ns;
+    status   = '0;
+    while (!status[0] && $realtime < deadline) begin
+      core_read(REG_LINK_STAT, status);
+      if (!status[0])
+        ahb.idle(8);
+    end
+    if (!status[0])
+      fail($sformatf("link not aligned after %0.0f ns, LINK_STAT %08h", timeout_ns, status));
+    else if (status[15:8] != members)
+      fail($sformatf("LINK_STAT members present %02h, expected %02h", status[15:8], members));
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+    ahb.align();
+  endtask
+
+  // ==========================================================================
+  // Trigger scenario
+  // ==========================================================================
+
+  int  b_lane  = -1;
+  int  b_index = -1;
+  int  b_row   = -1;
+  int  b_id    = 0;
+  real worst_latency = 0.0;
+
+  // Arming and a core reset clear the trigger and the history pointers
+  function automatic void forget_trigger();
+    b_lane  = -1;
+    b_index = -1;
+    b_row   = -1;
+  endfunction
+
+  always @(negedge core_rst_n)
+    forget_trigger();
+
+  function automatic bit [129:0] special_value(int lane);
+    bit [129:0] value;
+    value = {random64(), random64(), random64()};
+    if (groups[lane_group[lane]].coding != CODING_PCIE)
+      value[129:66] = '0;
+    value[1:0] = 2'b10;
+    return value;
+  endfunction
+
+  function automatic bit [129:0] exact_mask(int lane);
+    if (groups[lane_group[lane]].coding != CODING_PCIE)
+      return {64'd0, {66{1'b1}}};
+    return '1;
+  endfunction
+
+  // A mask with holes, and a value that differs from the block in them, so
+  // that a pattern only matches through its own value and mask words
+  function automatic bit [129:0] holed_mask(int lane);
+    bit [129:0] holes;
+    holes = {random64(), random64(), random64()} & {random64(), random64(), random64()};
+    holes[1:0] = 2'b00;
+    return exact_mask(lane) & ~holes;
+  endfunction
+
+  function automatic bit [129:0] hidden_value(bit [129:0] block, bit [129:0] mask);
+    return block ^ ({random64(), random64(), random64()} & ~mask);
+  endfunction
+
+  // Last edge of a lane clock at or before a time
+  function automatic real lane_edge_before(int lane, real time_ns);
+    return lane_phase[lane] + $floor((time_ns - lane_phase[lane]) / period_ns) * period_ns;
+  endfunction
+
+  function automatic int row_block(int lane, int row);
+    for (int i = blocks[lane].size() - 1; i >= 0; i--)
+      if (blocks[lane][i].row == row)
+        return i;
+    return -1;
+  endfunction
+
+  // Waits for the requested special block to be generated
+  task automatic wait_special(int id, real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (special_block(id) < 0 && $realtime < deadline)
+      #(10.0);
+    if (special_block(id) < 0)
+      fail($sformatf("special block %0d never sent", id));
+  endtask
+
+  // The simulator copies a task into every caller, so the long checks run in
+  // one process each and a caller only posts a request.
+  int  trigger_lane_in;
+  int  trigger_id_in;
+  real trigger_timeout;
+  int  trigger_requests = 0;
+  int  trigger_served   = 0;
+
+  task automatic expect_trigger(int lane, int id, real timeout_ns);
+    trigger_lane_in   = lane;
+    trigger_id_in     = id;
+    trigger_timeout   = timeout_ns;
+    trigger_requests += 1;
+    wait (trigger_served == trigger_requests);
+  endtask
+
+  initial forever begin
+    wait (trigger_served != trigger_requests);
+    check_trigger(trigger_lane_in, trigger_id_in, trigger_timeout);
+    trigger_served += 1;
+  end
+
+  // Expects exactly one trigger on the B block and checks trig_fine, the
+  // trigger registers and the latency.
+  task automatic check_trigger(int lane, int id, real timeout_ns);
+    real       deadline;
+    int        count;
+    real       launch;
+    int        fine;
+    real       first_ns;
+    real       last_end;
+    int        index;
+    bit        is_link;
+    int        group;
+    longint    expected;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] status;
+    longint    trig_time;
+    real       latency;
+
+    count    = trigger_times.size();
+    deadline = $realtime + timeout_ns;
+    while (trigger_times.size() == count && $realtime < deadline)
+      #(10.0);
+    ahb.align();
+    if (trigger_times.size() == count) begin
+      fail($sformatf("no trigger for the B block on lane %0d", lane));
+      return;
+    end
+    launch = trigger_times[count];
+    fine   = trigger_fines[count];
+    index  = special_block(id);
+    group  = lane_group[lane];
+    is_link = groups[group].top_link && groups[group].coding != CODING_10G
+              && applied_link[lane] && applied_link[9:8] != 0;
+
+    // B time and latest block end over the link members of the B row
+    first_ns = first_bit_ns(lane, index);
+    last_end = end_ns(lane, index);
+    b_lane   = lane;
+    b_index  = index;
+    b_row    = blocks[lane][index].row;
+    if (is_link) begin
+      foreach (groups[group].members[m]) begin
+        int other;
+        int at;
+        other = groups[group].members[m];
+        at    = row_block(other, b_row);
+        if (at < 0)
+          continue;
+        if (first_bit_ns(other, at) > first_ns)
+          first_ns = first_bit_ns(other, at);
+        if (lane_edge_before(other, end_ns(other, at) - 0.001) > lane_edge_before(lane, last_end - 0.001)) begin
+          last_end = end_ns(other, at);
+          lane     = other;
+        end
+      end
+    end
+
+    expected = longint'((launch - first_ns) * real'(UNITS));
+    if (expected > 64'hFFFF)
+      expected = 64'hFFFF;
+    if (fine > expected + TIME_EARLY || fine < expected - TIME_LATE)
+      fail($sformatf("trig_fine %0d, expected %0d less 0 to 1 cycle", fine, expected));
+
+    latency = (launch - lane_edge_before(lane, last_end - 0.001)) / period_ns;
+    if (latency > worst_latency)
+      worst_latency = latency;
+    note($sformatf("trigger on lane %0d, trig_fine %0d, latency %0.2f cycles", b_lane, fine, latency));
+
+    core_read(REG_TRIG_LO, low);
+    core_read(REG_TRIG_HI, high);
+    core_read(REG_TRIG_FINE, status);
+    if (status[15:0] != 16'(fine))
+      fail($sformatf("TRIG_FINE %04h, trig_fine was %04h", status[15:0], fine));
+    trig_time = longint'({high, low});
+    if (fine < 16'hFFFF)
+      set_core_origin(launch, trig_time, fine);
+    if (core_origin_set) begin
+      expected = longint'($floor((first_ns - core_origin_ns) * real'(UNITS)));
+      if (trig_time < expected - TIME_EARLY || trig_time > expected + TIME_LATE)
+        fail($sformatf("TRIG_TIME %0d, B block starts at %0d", trig_time, expected));
+    end
+    core_read(REG_TRIG_STAT, status);
+    if (status[0] || !status[2])
+      fail($sformatf("TRIG_STAT %08h after the trigger, expected triggered and not armed", status));
+  endtask
+
+  task automatic wait_a_seen(real timeout_ns);
+    bit [31:0] status;
+    real       deadline;
+    deadline = $realtime + timeout_ns;
+    status   = '0;
+    while (!status[1] && $realtime < deadline)
+      core_read(REG_TRIG_STAT, status);
+    if (status[2:0] != 3'b011)
+      fail($sformatf("TRIG_STAT %08h after the A block, expected armed and A seen", status));
+  endtask
+
+  bit [129:0] a_block;
+  bit [129:0] b_block;
+
+  // Programs one pattern as the A block on one lane and another as the B
+  // block on another lane, and arms
+  task automatic arm_a_then_b(int a_lane, int b_lane_in, int a_pattern, int b_pattern, int post);
+    bit [129:0] mask;
+    a_block = special_value(a_lane);
+    b_block = special_value(b_lane_in);
+    mask    = holed_mask(a_lane);
+    write_pattern(a_pattern, hidden_value(a_block, mask), mask, 12'(1 << a_lane));
+    mask    = holed_mask(b_lane_in);
+    write_pattern(b_pattern, hidden_value(b_block, mask), mask, 12'(1 << b_lane_in));
+    write_sequencer(4'(1 << a_pattern), 4'(1 << b_pattern), 1'b0, 1'b1, 0, post);
+    apply_ok();
+    reg_expect(REG_TRIG_STAT, 32'h1, 32'hF, "TRIG_STAT after arming");
+  endtask
+
+  // Sends the A block and, some blocks later, the B block
+  task automatic send_a_then_b(int a_lane, int b_lane_in, real gap_ns);
+    int a_id;
+    a_id = request_special(a_lane, a_block);
+    wait_special(a_id, 2000.0);
+    wait_ns(gap_ns);
+    wait_a_seen(300.0);
+    trigger_allowed = 1;
+    b_id = request_special(b_lane_in, b_block);
+    wait_special(b_id, 2000.0);
+    expect_trigger(b_lane_in, b_id, 2000.0);
+    trigger_allowed = 0;
+  endtask
+
+  task automatic trigger_a_then_b(int a_lane, int b_lane_in, int a_pattern, int b_pattern, int post,
+                                  real gap_ns);
+    arm_a_then_b(a_lane, b_lane_in, a_pattern, b_pattern, post);
+    send_a_then_b(a_lane, b_lane_in, gap_ns);
+  endtask
+
+  // ==========================================================================
+  // History readback and checks
+  // ==========================================================================
+
+  int          detail_stride = 1;
+  bit          short_allowed = 0;
+  int          link_row_at [int];
+  int          link_slot_at [int];
+  real         lowest_rate   = 1.0e9;
+  int          entries_read  = 0;
+
+  function automatic bit is_member(int lane);
+    return applied_link[9:8] != 0 && applied_link[lane];
+  endfunction
+
+  function automatic int first_member();
+    for (int lane = 0; lane < 8; lane++)
+      if (is_member(lane))
+        return lane;
+    return -1;
+  endfunction
+
+  function automatic int search_block(int lane, bit [31:0] word0);
+    for (int i = 0; i < blocks[lane].size(); i++)
+      if (blocks[lane][i].seen[31:0] == word0)
+        return i;
+    return -1;
+  endfunction
+
+  // Reads count entries of a lane ending at the last one written, and checks
+  // each against the lane's stream. Every word is read for the last
+  // full_entries of them. The others give their first word, and every
+  // detail_stride-th one also its status and start time.
+  task automatic check_history(int lane, int count, int full_entries, output int read_count);
+    bit [31:0] pointer;
+    bit [31:0] word [8];
+    int        next;
+    int        available;
+    int        entry;
+    int        previous;
+    int        index;
+    bit [129:0] block;
+    bit [129:0] expect_block;
+    bit [129:0] care;
+    bit        gap;
+    bit        unsure;
+    int        slot;
+    int        last_slot;
+    longint    stamp;
+    longint    expected;
+    longint    first_stamp;
+    int        first_index;
+    longint    last_stamp;
+    int        last_index;
+    bit [31:0] high_word;
+    bit [3:0]  hits;
+    bit        trigger_block;
+    bit        full;
+    bit        detail;
+    bit        link_first;
+
+    core_read(reg_hist_ptr(lane), pointer);
+    next      = int'(pointer[7:0]);
+    available = pointer[16] ? ENTRIES : next;
+
+    // After a trigger every lane records POST more blocks and freezes
+    if (b_lane >= 0 && (next - int'(pointer[15:8]) - 1 + ENTRIES) % ENTRIES != applied_post)
+      fail($sformatf("lane %0d HIST_PTR %05h: POST %0d blocks after the trigger entry expected", lane,
+                     pointer, applied_post));
+    if (count > available)
+      count = available;
+    read_count  = count;
+    previous    = -1;
+    last_slot   = -1;
+    first_index = -1;
+    last_index  = -1;
+    high_word   = '0;
+
+    for (int n = 0; n < count; n++) begin
+      entry = (next - count + n + ENTRIES) % ENTRIES;
+      full  = n >= count - full_entries;
+      for (int w = 0; w < 8; w++)
+        word[w] = '0;
+      core_read(reg_history(lane, entry, 0), word[0]);
+      if (full) begin
+        core_read(reg_history(lane, entry, 1), word[1]);
+        core_read(reg_history(lane, entry, 2), word[2]);
+        core_read(reg_history(lane, entry, 3), word[3]);
+      end
+      // A block that does not follow its predecessor is always read in detail
+      detail = full || n % detail_stride == 0 || previous < 0 || previous + 1 >= blocks[lane].size()
+               || blocks[lane][previous + 1].seen[31:0] != word[0];
+      if (detail) begin
+        core_read(reg_history(lane, entry, 4), word[4]);
+        core_read(reg_history(lane, entry, 5), word[5]);
+      end
+      if (n == 0 || n == count - 1) begin
+        core_read(reg_history(lane, entry, 6), word[6]);
+        core_read(reg_history(lane, entry, 7), word[7]);
+        if (word[7] != 0)
+          fail($sformatf("lane %0d entry %0d word 7 is %08h", lane, entry, word[7]));
+        high_word = word[6];
+      end
+      entries_read += 1;
+      block = {word[4][1:0], word[3], word[2], word[1], word[0]};
+      gap   = word[4][6];
+      slot  = int'(word[4][31:16]);
+      stamp = longint'({high_word, word[5]});
+
+      if (detail && word[4][10:8] != 3'(lane))
+        fail($sformatf("lane %0d entry %0d names lane %0d", lane, entry, word[4][10:8]));
+
+      // Place the entry in the stream. A block whose first payload bits the
+      // cleared descrambler cannot recover is placed by its successor.
+      link_first = detail && is_member(lane) && lane == first_member() && slot == 1
+                   && groups[lane_group[lane]].coding == CODING_40G;
+      unsure     = gap || link_first;
+      index      = -1;
+      if (previous >= 0 && previous + 1 < blocks[lane].size())
+        index = previous + 1;
+      if (index >= 0 && !(link_first && !gap) && blocks[lane][index].seen[31:0] != word[0]) begin
+        if (!unsure && !(detail && is_member(lane) && slot == 0))
+          fail($sformatf("lane %0d entry %0d: block %0d expected, found %0d (word 0 %08h)",
+                         lane, entry, index, search_block(lane, word[0]), word[0]));
+        index = -1;
+      end
+      if (index < 0 && !unsure) begin
+        index = search_block(lane, word[0]);
+        if (index < 0)
+          fail($sformatf("lane %0d entry %0d: block %08h not in the stream", lane, entry, word[0]));
+      end
+      if (index < 0) begin
+        previous = -1;
+        continue;
+      end
+
+      // Block bits, with the bits that a cleared descrambler cannot recover.
+      // The link descrambler starts from a cleared state at alignment.
+      expect_block = blocks[lane][index].seen;
+      care = '1;
+      if (unsure && groups[lane_group[lane]].coding != CODING_PCIE)
+        care[59:2] = '0;
+      if (link_first && !gap) begin
+        bit [57:0] cleared;
+        cleared            = '0;
+        expect_block[65:2] = descramble_66(blocks[lane][index].line[65:2], cleared);
+        care               = '1;
+      end
+      if (!full)
+        care[129:32] = '0;
+      if (!detail)
+        care[129:128] = '0;
+      if ((block & care) != (expect_block & care))
+        fail($sformatf("lane %0d entry %0d block %0d: read %033h, sent %033h", lane, entry, index,
+                       block, expect_block));
+      previous = index;
+      if (!detail) begin
+        if (last_slot >= 0)
+          last_slot = (last_slot + 1) & 16'hFFFF;
+        continue;
+      end
+
+      if (word[4][4:2] != blocks[lane][index].kind || word[4][5] != blocks[lane][index].marker)
+        fail($sformatf("lane %0d entry %0d block %0d: type %0d marker %0d, expected %0d %0d", lane,
+                       entry, index, word[4][4:2], word[4][5], blocks[lane][index].kind,
+                       blocks[lane][index].marker));
+      if (gap && previous >= 0 && index == previous + 1)
+        fail($sformatf("lane %0d entry %0d: eb_gap with no block lost", lane, entry));
+
+      // Matches and trigger flag
+      if (!unsure) begin
+        hits = pattern_hits(lane, expect_block, blocks[lane][index].kind);
+        if (word[4][15:12] != hits)
+          fail($sformatf("lane %0d entry %0d: pattern matches %04b, expected %04b", lane, entry,
+                         word[4][15:12], hits));
+        if (word[4][11] != |(hits & applied_seq[3:0]))
+          fail($sformatf("lane %0d entry %0d: A match flag %0b", lane, entry, word[4][11]));
+      end
+      trigger_block = (lane == b_lane && index == b_index)
+                      || (b_lane >= 0 && is_member(lane) && is_member(b_lane)
+                          && blocks[lane][index].row == b_row);
+      if (word[4][7] != trigger_block)
+        fail($sformatf("lane %0d entry %0d: trigger block flag %0b", lane, entry, word[4][7]));
+      if (lane == b_lane && index == b_index && entry != int'(pointer[15:8]))
+        fail($sformatf("lane %0d: B block in entry %0d, HIST_PTR trigger entry %0d", lane, entry,
+                       pointer[15:8]));
+
+      // Link slots run in lockstep across the members
+      if (is_member(lane)) begin
+        if (last_slot >= 0 && slot != 0 && slot != ((last_slot + 1) & 16'hFFFF))
+          fail($sformatf("lane %0d entry %0d: slot %0d after %0d", lane, entry, slot, last_slot));
+        if (link_row_at.exists(entry) && link_slot_at[entry] == slot
+            && link_row_at[entry] != blocks[lane][index].row)
+          fail($sformatf("lane %0d entry %0d: row %0d in a slot whose first member has row %0d",
+                         lane, entry, blocks[lane][index].row, link_row_at[entry]));
+        if (!link_row_at.exists(entry)) begin
+          link_row_at[entry]  = blocks[lane][index].row;
+          link_slot_at[entry] = slot;
+        end
+        last_slot = slot;
+      end else if (slot != 0) begin
+        fail($sformatf("lane %0d entry %0d: slot count %0d outside the link", lane, entry, slot));
+      end
+
+      // Start time
+      if (core_origin_set) begin
+        expected = true_units(lane, index);
+        if (stamp < expected - TIME_EARLY || stamp > expected + TIME_LATE)
+          fail($sformatf("lane %0d entry %0d block %0d: start time %0d, expected %0d plus 0 to 1 cycle",
+                         lane, entry, index, stamp, expected));
+      end
+
+      if (first_index < 0) begin
+        first_index = index;
+        first_stamp = stamp;
+      end
+      last_index = index;
+      last_stamp = stamp;
+    end
+
+    // Recovered line rate over the entries read
+    if (last_index > first_index + 8 && last_stamp > first_stamp) begin
+      real rate;
+      rate = real'(blocks[lane][last_index].first_bit - blocks[lane][first_index].first_bit)
+             / (real'(last_stamp - first_stamp) / real'(UNITS));
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+    end
+  endtask
+
+  bit [7:0] history_lanes;
+  int       history_count;
+  int       history_full;
+  int       history_requests = 0;
+  int       history_served   = 0;
+
+  task automatic check_histories(bit [7:0] lanes, int count, int full);
+    history_lanes     = lanes;
+    history_count     = count;
+    history_full      = full;
+    history_requests += 1;
+    wait (history_served == history_requests);
+  endtask
+
+  initial forever begin
+    wait (history_served != history_requests);
+    check_lanes(history_lanes, history_count, history_full);
+    history_served += 1;
+  end
+
+  task automatic check_lanes(bit [7:0] lanes, int count, int full);
+    int got;
+    link_row_at.delete();
+    link_slot_at.delete();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane])
+        continue;
+      check_history(lane, count, full, got);
+      if (got < count && !short_allowed)
+        fail($sformatf("lane %0d history holds %0d entries, %0d expected", lane, got, count));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic pulse_lane_reset(int lane, int cycles);
+    @(posedge lane_clk[lane]);
+    #(period_ns * random_real() * 0.9);
+    lane_rst_n[lane] = 1'b0;
+    repeat (cycles)
+      @(posedge lane_clk[lane]);
+    #(period_ns * 0.3);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(posedge core_clk);
+    #(period_ns * random_real() * 0.9);
+    core_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Coders against the reference model's vectors
+  // ==========================================================================
+
+  task automatic check_coders();
+    bit [63:0]  scrambler_words [512];
+    bit [127:0] lfsr_words [128];
+    bit [57:0]  state;
+    bit [22:0]  lfsr;
+    bit [127:0] stream;
+    int         misses;
+
+    misses = 0;
+    for (int i = 0; i < 512; i++)
+      scrambler_words[i] = '1;
+    $readmemh("tests/cases/scrambler58.hex", scrambler_words);
+    state = '1;
+    for (int i = 0; i < 256; i++)
+      if (scramble_66(scrambler_words[2 * i], state) != scrambler_words[2 * i + 1])
+        misses += 1;
+    if (misses != 0)
+      fail($sformatf("x^58 scrambler differs from the model on %0d of 256 words", misses));
+
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = 0; i < 128; i++)
+        lfsr_words[i] = '1;
+      $readmemh($sformatf("tests/cases/pcie_lfsr_lane%0d.hex", lane), lfsr_words);
+      lfsr   = PCIE_SEED[lane];
+      misses = 0;
+      for (int i = 0; i < 64; i++) begin
+        if (128'(lfsr) != lfsr_words[2 * i])
+          misses += 1;
+        for (int b = 0; b < 128; b++)
+          stream[b] = pcie_step(lfsr);
+        if (stream != lfsr_words[2 * i + 1])
+          misses += 1;
+      end
+      if (misses != 0)
+        fail($sformatf("128b/130b LFSR of lane %0d differs from the model in %0d places", lane, misses));
+    end
+  endtask
+
+  // ==========================================================================
+  // Common start
+  // ==========================================================================
+
+  task automatic start_design();
+    bit [31:0] data;
+    clear_streams();
+    start_clocks();
+    ahb.drive_reset(1'b0);
+    #(40.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      #(random_real() * 2.0);
+      lane_rst_n[lane] = 1'b1;
+    end
+    #(random_real() * 2.0);
+    core_rst_n = 1'b1;
+    ahb.align();
+    ahb.drive_reset(1'b1);
+    reg_expect(REG_ID, 32'h53545247, '1, "ID");
+    reg_expect(REG_VERSION, {16'h0001, 8'h00, 8'(EB_DEPTH)}, 32'hFFFF00FF, "VERSION");
+  endtask
+
+  // All eight lanes as single 10GBASE-R lanes with their own bit phase
+  task automatic setup_single_lanes(bit [7:0] lanes);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane])
+        continue;
+      stream_10g(lane, random_real() * 2.0);
+      write_lane(lane, MODE_10G, RATE_10G, 23'(PCIE_SEED[lane]), 24'h0);
+    end
+  endtask
+
+  task automatic finish_run();
+    errors += ahb.errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // Eight 10GBASE-R lanes at full rate with an A-then-B trigger across lanes
+  task automatic run_workload();
+    int a_lane;
+    int b_lane_in;
+    a_lane    = random_below(8);
+    b_lane_in = (a_lane + 1 + random_below(7)) % 8;
+    setup_single_lanes(8'hFF);
+    write_link(8'h00, 0);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+    trigger_a_then_b(a_lane, b_lane_in, 0, 1, 6, 60.0);
+    wait_ns(80.0);
+    lanes_stopped = 1;
+    check_histories(8'hFF, 24, 24);
+    $display("FIGURE line_rate_gbps %0.4f", lowest_rate);
+    $display("FIGURE trigger_latency_cycles %0.2f", worst_latency);
+  endtask
+
+  // ==========================================================================
+  // Run: deskew40g
+  // ==========================================================================
+
+  // Four-lane 40GBASE-R link deskewed and descrambled at the top, with the
+  // other lanes as single 10GBASE-R lanes
+  task automatic run_deskew40g();
+    int  members [$];
+    real starts [$];
+    members = '{0, 1, 2, 3};
+    starts  = '{1.3, 0.2, 3.4, 2.1};
+    foreach (starts[m])
+      starts[m] = LINK_START_NS + (starts[m] + 0.3 * random_real()) * 6.4;
+    stream_40g(members, starts, 1, 40);
+    for (int m = 0; m < 4; m++)
+      write_lane(m, MODE_40G, RATE_10G, 23'(PCIE_SEED[m]), MARKER_40G[m]);
+    setup_single_lanes(8'hF0);
+    write_link(8'h0F, 1);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+    wait_aligned(8'h0F, 2000.0);
+    trigger_a_then_b(4 + random_below(4), random_below(4), 2, 3, 12, 80.0);
+    wait_ns(60.0);
+    reg_expect(REG_LINK_STAT, 32'h0F01, 32'hFF03, "LINK_STAT of an aligned link");
+    lanes_stopped = 1;
+    check_histories(8'h0F, 40, 40);
+    check_histories(8'hF0, 8, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: two_links
+  // ==========================================================================
+
+  // A four-lane 128b/130b link deskewed at the top, and a 40GBASE-R link at
+  // 10.3125 Gb/s outside it whose lanes pass blocks as they arrive. Every
+  // lane's 256 entries are read back.
+  task automatic run_two_links();
+    int  pcie [$];
+    int  other [$];
+    real starts [$];
+    real other_starts [$];
+    int  lengths [$];
+    bit [129:0] b_value;
+    pcie    = '{0, 1, 2, 3};
+    other   = '{4, 5, 6, 7};
+    lengths = '{130, 162, 98, 194, 66};
+    starts = '{0.4, 1.5, 2.6, 0.9};
+    for (int m = 0; m < 4; m++) begin
+      starts[m] = LINK_START_NS + (starts[m] + 0.3 * random_real()) * 16.25;
+      other_starts.push_back(random_real() * 4.0);
+    end
+    detail_stride = 8;
+    stream_pcie(pcie, starts, 20, 60, lengths);
+    stream_40g(other, other_starts, 0, 64);
+    for (int m = 0; m < 4; m++) begin
+      write_lane(m, MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[m]), 24'h0);
+      write_lane(4 + m, MODE_40G, RATE_10G, 23'(PCIE_SEED[4 + m]), MARKER_40G[m]);
+    end
+    write_link(8'h0F, 2);
+    b_value = special_value(1);
+    write_pattern(1, b_value, exact_mask(1), 12'h002);
+    write_sequencer(4'b0000, 4'b0010, 1'b1, 1'b1, 0, 3);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+    wait_aligned(8'h0F, 2000.0);
+
+    // Fill every history before the trigger
+    wait_ns(256.0 * 16.25 + 200.0);
+    trigger_allowed = 1;
+    b_id = request_special(1, b_value);
+    wait_special(b_id, 2000.0);
+    expect_trigger(1, b_id, 2000.0);
+    trigger_allowed = 0;
+    wait_ns(100.0);
+    lanes_stopped = 1;
+    check_histories(8'h0F, ENTRIES, 16);
+    check_histories(8'hF0, ENTRIES, 8);
+
+    // Arming again clears every pointer and the wrap flag. The apply needs
+    // the lanes, which then record a few blocks.
+    lanes_stopped = 0;
+    apply_ok();
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [31:0] pointer;
+      core_read(reg_hist_ptr(lane), pointer);
+      if (pointer[16:8] != 0 || pointer[7:0] > 8'd64)
+        fail($sformatf("lane %0d HIST_PTR %05h after arming again", lane, pointer));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: deskew_range
+  // ==========================================================================
+
+  // Skew of the full deskew range with no block lost, then a skew beyond it,
+  // which is flagged and never aligns
+  task automatic run_deskew_range();
+    int        members [$];
+    real       starts [$];
+    bit [31:0] status;
+    int        latest;
+    int        earliest;
+    members  = '{0, 1, 2, 3};
+    latest   = random_below(4);
+    earliest = (latest + 1 + random_below(3)) % 4;
+    for (int m = 0; m < 4; m++) begin
+      if (m == latest)
+        starts.push_back(LINK_START_NS + 6.4 * real'(DESKEW_RANGE));
+      else if (m == earliest)
+        starts.push_back(LINK_START_NS);
+      else
+        starts.push_back(LINK_START_NS + random_real() * 6.4 * real'(DESKEW_RANGE));
+    end
+    stream_40g(members, starts, 1, 48);
+    for (int m = 0; m < 4; m++)
+      write_lane(m, MODE_40G, RATE_10G, 23'(PCIE_SEED[m]), MARKER_40G[m]);
+    write_link(8'h0F, 1);
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
+    apply_ok();
+    wait_lanes_ready(8'h0F, 3000.0);
+    wait_aligned(8'h0F, 2000.0);
+    wait_ns(6.4 * 60.0);
+    reg_expect(REG_LINK_STAT, 32'h0F01, 32'hFF03, "LINK_STAT within the deskew range");
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b0, 0, 0);
+    apply_ok();
+
+    // Three more blocks on the latest lane take it past the range
+    extra_blocks[latest] = 3;
+    wait_ns(6.4 * 48.0 * 3.0);
+    core_read(REG_LINK_STAT, status);
+    if (status[0] || !status[1])
+      fail($sformatf("LINK_STAT %08h with skew beyond the range", status));
+    wait_ns(6.4 * 48.0);
+    core_read(REG_LINK_STAT, status);
+    if (status[0])
+      fail($sformatf("link aligned with skew beyond the range, LINK_STAT %08h", status));
+
+    // The history of the aligned stretch was frozen by the disarming apply
+    lanes_stopped = 1;
+    check_histories(8'h0F, 60, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: realign
+  // ==========================================================================
+
+  // A member lane reset alone takes the link out of alignment; it realigns
+  // and the link slots and descrambling are right after it
+  task automatic run_realign();
+    int        members [$];
+    real       starts [$];
+    bit [31:0] status;
+    int        victim;
+    members = '{0, 1, 2, 3};
+    for (int m = 0; m < 4; m++)
+      starts.push_back(LINK_START_NS + random_real() * 6.4 * 4.0);
+    stream_40g(members, starts, 1, 32);
+    for (int m = 0; m < 4; m++)
+      write_lane(m, MODE_40G, RATE_10G, 23'(PCIE_SEED[m]), MARKER_40G[m]);
+    setup_single_lanes(8'h30);
+    write_link(8'h0F, 1);
+    apply_ok();
+    wait_lanes_ready(8'h3F, 3000.0);
+    wait_aligned(8'h0F, 2000.0);
+
+    victim = random_below(4);
+    pulse_lane_reset(victim, LANE_RESET_CYCLES);
+    ahb.align();
+    core_read(REG_LINK_STAT, status);
+    if (status[0] && status[8 + victim])
+      fail($sformatf("LINK_STAT %08h: still aligned with lane %0d just reset", status, victim));
+    wait_lanes_ready(8'h0F, 3000.0);
+    wait_aligned(8'h0F, 2000.0);
+    reg_expect(REG_LINK_STAT, 32'h0F05, 32'hFF05, "LINK_STAT after realignment");
+    trigger_a_then_b(4 + random_below(2), random_below(4), 3, 0, 8, 60.0);
+    wait_ns(60.0);
+    lanes_stopped = 1;
+    check_histories(8'h0F, 32, 32);
+  endtask
+
+  // ==========================================================================
+  // Run: lane_reset
+  // ==========================================================================
+
+  // One lane reset alone in mid-traffic. Its offset is measured again, and
+  // the timestamps and trig_fine of its blocks stay within the bound.
+  task automatic run_lane_reset();
+    int        victim;
+    int        a_lane;
+    bit [31:0] status;
+    bit [31:0] offset_before;
+    victim = random_below(8);
+    a_lane = (victim + 1 + random_below(7)) % 8;
+    setup_single_lanes(8'hFF);
+    write_link(8'h00, 0);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+    arm_a_then_b(a_lane, victim, 1, 2, 6);
+    core_read(reg_lane_offset(victim), offset_before);
+
+    // Staging writes after the apply must not reach the lane when it reloads
+    reg_write(reg_lane(victim, LANE_MODE), 32'(MODE_OFF));
+    reg_write(reg_lane(victim, LANE_RATE), 32'(RATE_PCIE));
+    pulse_lane_reset(victim, LANE_RESET_CYCLES);
+    ahb.align();
+    core_read(reg_lane_stat(victim), status);
+    if (status[0])
+      fail($sformatf("LANE_STAT %08h just after the lane reset", status));
+    wait_lanes_ready(8'hFF, 3000.0);
+    core_read(reg_lane_offset(victim), status);
+    note($sformatf("lane %0d offset %04h before the reset, %04h after", victim, offset_before[15:0],
+                   status[15:0]));
+    reg_write(reg_lane(victim, LANE_MODE), 32'(MODE_10G));
+    reg_write(reg_lane(victim, LANE_RATE), 32'(RATE_10G));
+    send_a_then_b(a_lane, victim, 60.0);
+    wait_ns(60.0);
+    lanes_stopped = 1;
+    check_histories(8'hFF & ~8'(1 << victim), 20, 20);
+
+    // The victim's history runs from the arming through its reset
+    detail_stride = 4;
+    short_allowed = 1;
+    check_histories(8'(1 << victim), ENTRIES, 20);
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  // A core reset alone in mid-traffic. The core runs on with the applied
+  // patterns, staging writes made around the reset take effect only at the
+  // next apply, and offsets and timestamps are right after it.
+  task automatic run_core_reset();
+    int         old_lane;
+    int         new_lane;
+    bit [129:0] old_value;
+    bit [129:0] new_value;
+    bit [31:0]  status;
+    int         old_id;
+    int         new_id;
+    old_lane = random_below(8);
+    new_lane = (old_lane + 1 + random_below(7)) % 8;
+    setup_single_lanes(8'hFF);
+    write_link(8'h00, 0);
+    old_value = special_value(old_lane);
+    new_value = special_value(new_lane);
+    write_pattern(1, old_value, exact_mask(old_lane), 12'(1 << old_lane));
+    write_sequencer(4'b0000, 4'b0010, 1'b1, 1'b1, 0, 4);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+
+    // Five staging writes of pattern 1, a core reset after the second
+    reg_write(reg_value(1, 0), new_value[31:0]);
+    reg_write(reg_value(1, 1), new_value[63:32]);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    ahb.align();
+    reg_write(reg_value(1, 2), new_value[95:64]);
+    reg_write(reg_value(1, 3), new_value[127:96]);
+    reg_write(reg_value(1, 4), 32'(new_value[129:128]));
+    stage_value[1] = new_value;
+    reg_write(reg_mask(1, 0), 32'hFFFFFFFF);
+    reg_write(reg_mask(1, 1), 32'hFFFFFFFF);
+    reg_write(reg_pattern_cfg(1), 32'(1 << new_lane));
+    stage_mask[1] = exact_mask(new_lane);
+    if (groups[lane_group[new_lane]].coding == CODING_PCIE)
+      stage_mask[1] = '1;
+    stage_cfg[1] = 12'(1 << new_lane);
+    wait_lanes_ready(8'hFF, 3000.0);
+
+    // The sequencer is armed again with the old pattern, so only the old
+    // block triggers
+    core_read(REG_TRIG_STAT, status);
+    if (status[3:0] != 4'b0001)
+      fail($sformatf("TRIG_STAT %08h after a core reset, expected armed and cleared", status));
+    new_id = request_special(new_lane, new_value);
+    wait_special(new_id, 2000.0);
+    wait_ns(100.0);
+    trigger_allowed = 1;
+    old_id = request_special(old_lane, old_value);
+    wait_special(old_id, 2000.0);
+    expect_trigger(old_lane, old_id, 2000.0);
+    trigger_allowed = 0;
+    wait_ns(60.0);
+    check_histories(8'(1 << old_lane), 8, 8);
+
+    // After the apply only the new pattern triggers
+    apply_ok();
+    old_id = request_special(old_lane, old_value);
+    wait_special(old_id, 2000.0);
+    wait_ns(100.0);
+    trigger_allowed = 1;
+    new_id = request_special(new_lane, new_value);
+    wait_special(new_id, 2000.0);
+    expect_trigger(new_lane, new_id, 2000.0);
+    trigger_allowed = 0;
+    wait_ns(60.0);
+    lanes_stopped = 1;
+    check_histories(8'hFF, 12, 12);
+  endtask
+
+  // ==========================================================================
+  // Run: hreset
+  // ==========================================================================
+
+  // Reset values, bus responses and an access in the first HCLK cycle after
+  // hresetn
+  task automatic run_hreset();
+    bit [31:0] data;
+    bit        error;
+    bit [129:0] b_value;
+    int        lane;
+    lane = random_below(8);
+    setup_single_lanes(8'hFF);
+    write_link(8'h00, 0);
+    b_value = special_value(lane);
+    write_pattern(2, b_value, exact_mask(lane), 12'(1 << lane));
+    write_sequencer(4'b0000, 4'b0100, 1'b1, 1'b1, 0, 2);
+    reg_write(REG_LINK, 32'h0000_02A5);
+    reg_expect(REG_LINK, 32'h0000_02A5, 32'h3FF, "LINK readback");
+    write_link(8'h00, 0);
+    apply_ok();
+
+    // Sizes other than a word end with ERROR and have no effect
+    ahb.transfer(1'b1, REG_WINDOW, 32'h1234, 3'd1, data, error);
+    if (!error)
+      fail("halfword write answered OKAY");
+    ahb.transfer(1'b0, REG_ID, 32'h0, 3'd0, data, error);
+    if (!error)
+      fail("byte read answered OKAY");
+    ahb.transfer(1'b1, REG_WINDOW + 17'd2, 32'h1234, 3'd2, data, error);
+    if (!error)
+      fail("unaligned word write answered OKAY");
+    reg_expect(REG_WINDOW, 32'h0, '1, "WINDOW after a halfword and an unaligned write");
+    reg_expect(17'h00040, 32'h0, '1, "undefined address");
+    reg_write(17'h00044, 32'hFFFFFFFF);
+    reg_expect(17'h00044, 32'h0, '1, "undefined address after a write");
+    ahb.foreign_cycle(REG_POST, 1'b1, 32'hFF);
+    reg_expect(REG_POST, 32'h2, '1, "POST after a transfer to another slave");
+
+    wait_lanes_ready(8'hFF, 3000.0);
+
+    // hresetn for its minimum length, then a write in the first cycle after
+    ahb.drive_reset(1'b0);
+    ahb.idle(HRESET_CYCLES);
+    ahb.drive_reset(1'b1);
+    ahb.write_ok(REG_WINDOW, 32'h0000_0055);
+    reg_expect(REG_WINDOW, 32'h55, '1, "WINDOW written in the first cycle after hresetn");
+    reg_expect(REG_SEQ, 32'h0, '1, "SEQ after hresetn");
+    reg_expect(REG_POST, 32'h0, '1, "POST after hresetn");
+    reg_expect(reg_value(2, 0), 32'h0, '1, "PAT_VAL after hresetn");
+    for (int lane_reg = 0; lane_reg < 8; lane_reg++) begin
+      reg_expect(reg_lane(lane_reg, LANE_MODE), 32'h0, '1, "LANE_MODE after hresetn");
+      reg_expect(reg_lane(lane_reg, LANE_RX), 32'h0008_4480, '1, "LANE_RX after hresetn");
+      reg_expect(reg_lane(lane_reg, LANE_RATE), 32'h000A_5000, '1, "LANE_RATE after hresetn");
+    end
+    reg_expect(REG_APPLY_STAT, 32'h0, 32'h2, "APPLY_STAT after hresetn");
+
+    // The lanes have reloaded the reset values, so everything is applied again
+    write_link(8'h00, 0);
+    write_lane(lane, MODE_10G, RATE_10G, 23'(PCIE_SEED[lane]), 24'h0);
+    write_pattern(2, b_value, exact_mask(lane), 12'(1 << lane));
+    write_sequencer(4'b0000, 4'b0100, 1'b1, 1'b1, 0, 2);
+    apply_ok();
+    wait_lanes_ready(8'(1 << lane), 3000.0);
+    trigger_allowed = 1;
+    b_id = request_special(lane, b_value);
+    wait_special(b_id, 2000.0);
+    expect_trigger(lane, b_id, 2000.0);
+    trigger_allowed = 0;
+    wait_ns(40.0);
+    lanes_stopped = 1;
+    check_histories(8'(1 << lane), 8, 8);
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  // Every reset alone at its minimum length in mid-traffic, with its start
+  // swept over an apply toggle and a history read, and an access in the
+  // first cycle after each.
+  task automatic run_resets();
+    bit [31:0] data;
+    bit        error;
+    bit        apply_error;
+    int        lane;
+
+    setup_single_lanes(8'hFF);
+    write_link(8'h00, 0);
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+
+    // Lane resets swept over an apply, each lane in turn. The apply waits
+    // for every lane, so its length sets the sweep.
+    for (int step = 0; step < 40; step++) begin
+      lane = step % 8;
+      fork
+        ahb.write(REG_APPLY, 32'h1, apply_error);
+        begin
+          repeat (step)
+            @(posedge lane_clk[lane]);
+          pulse_lane_reset(lane, LANE_RESET_CYCLES);
+        end
+      join
+      if (apply_error)
+        fail($sformatf("APPLY with lane %0d in reset ended with ERROR", lane));
+      ahb.idle(2);
+    end
+
+    // A lane reset released just before an HCLK edge, with a read of its
+    // status in that first cycle
+    for (lane = 0; lane < 8; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+      repeat (LANE_RESET_CYCLES)
+        @(posedge lane_clk[lane]);
+      ahb.align();
+      lane_rst_n[lane] = 1'b1;
+      ahb.read(reg_lane_stat(lane), data, error);
+      if (error)
+        fail($sformatf("LANE_STAT %0d read in the first cycle after its reset ended with ERROR", lane));
+    end
+    wait_lanes_ready(8'hFF, 3000.0);
+
+    // Core resets swept over a history read
+    for (int step = 0; step < 24; step++) begin
+      fork
+        ahb.read(reg_history(step % 8, 0, 4), data, error);
+        begin
+          repeat (step)
+            @(posedge core_clk);
+          pulse_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      ahb.idle(1);
+      core_read(REG_TRIG_STAT, data);
+    end
+
+    // Core resets swept over an apply; the response and APPLY_STAT agree
+    for (int step = 0; step < 24; step++) begin
+      fork
+        ahb.write(REG_APPLY, 32'h1, apply_error);
+        begin
+          repeat (step)
+            @(posedge core_clk);
+          pulse_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      ahb.idle(1);
+      reg_read(REG_APPLY_STAT, data);
+      if (data[1] != apply_error || data[0])
+        fail($sformatf("APPLY_STAT %08h after an apply that ended with %s", data,
+                       apply_error ? "ERROR" : "OKAY"));
+    end
+
+    // A core reset released just before an HCLK edge, with accesses from
+    // that first cycle on. Core status may answer ERROR until the
+    // synchroniser releases.
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES)
+      @(posedge core_clk);
+    ahb.align();
+    core_rst_n = 1'b1;
+    reg_expect(REG_ID, 32'h53545247, '1, "ID in the first cycle after a core reset");
+    ahb.idle(4);
+    ahb.read(REG_TRIG_STAT, data, error);
+    if (error)
+      fail("core status read ended with ERROR more than three HCLK cycles after the core reset");
+
+    // An apply while the core is held in reset ends with ERROR
+    core_rst_n = 1'b0;
+    ahb.idle(2);
+    ahb.write(REG_APPLY, 32'h1, error);
+    if (!error)
+      fail("APPLY during a core reset ended with OKAY");
+    reg_expect(REG_APPLY_STAT, 32'h2, 32'h3, "APPLY_STAT after an apply during a core reset");
+    ahb.read(REG_TRIG_STAT, data, error);
+    if (!error)
+      fail("core status read during a core reset ended with OKAY");
+    ahb.align();
+    core_rst_n = 1'b1;
+    wait_lanes_ready(8'hFF, 3000.0);
+    apply_ok();
+
+    // hresetn swept over a history read and an apply, with a read in the
+    // first cycle after each
+    for (int step = 0; step < 14; step++) begin
+      fork
+        if (step % 2 == 0)
+          ahb.read(reg_history(step % 8, 1, 5), data, error);
+        else
+          ahb.write(REG_APPLY, 32'h1, error);
+        begin
+          repeat (step / 2 + 1)
+            @(posedge hclk);
+          #(1.0);
+          ahb.drive_reset(1'b0);
+        end
+      join
+      ahb.idle(HRESET_CYCLES);
+      ahb.drive_reset(1'b1);
+      ahb.read_ok(REG_ID, data);
+      if (data != 32'h53545247)
+        fail($sformatf("ID %08h in the first cycle after hresetn", data));
+
+      // The answer of a read that hresetn cut off must not be taken
+      core_read(REG_TRIG_STAT, data);
+      if (data[31:1] != 0)
+        fail($sformatf("TRIG_STAT reads %08h after hresetn cut off a read", data));
+    end
+
+    // Every reset together at its minimum length
+    fork
+      pulse_lane_reset(0, LANE_RESET_CYCLES);
+      pulse_lane_reset(1, LANE_RESET_CYCLES);
+      pulse_lane_reset(2, LANE_RESET_CYCLES);
+      pulse_lane_reset(3, LANE_RESET_CYCLES);
+      pulse_lane_reset(4, LANE_RESET_CYCLES);
+      pulse_lane_reset(5, LANE_RESET_CYCLES);
+      pulse_lane_reset(6, LANE_RESET_CYCLES);
+      pulse_lane_reset(7, LANE_RESET_CYCLES);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        ahb.drive_reset(1'b0);
+        ahb.idle(HRESET_CYCLES);
+        ahb.drive_reset(1'b1);
+      end
+    join
+    ahb.align();
+    reg_expect(REG_ID, 32'h53545247, '1, "ID after every reset together");
+
+    // Everything still runs: program again and trigger across two lanes
+    write_link(8'h00, 0);
+    for (int other = 0; other < 8; other++)
+      write_lane(other, MODE_10G, RATE_10G, 23'(PCIE_SEED[other]), 24'h0);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 3000.0);
+    trigger_a_then_b(random_below(4), 4 + random_below(4), 2, 1, 4, 60.0);
+    wait_ns(40.0);
+    lanes_stopped = 1;
+    check_histories(8'hFF, 10, 0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed_random(seed);
+    ahb.draw_state = 64'h2545F4914F6CDD1D ^ 64'(seed);
+    case (test_name)
+      "two_links": limit_ns = 200000.0;
+      default:     limit_ns = 80000.0;
+    endcase
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    check_coders();
+    start_design();
+    case (test_name)
+      "workload":     run_workload();
+      "deskew40g":    run_deskew40g();
+      "two_links":    run_two_links();
+      "deskew_range": run_deskew_range();
+      "realign":      run_realign();
+      "lane_reset":   run_lane_reset();
+      "core_reset":   run_core_reset();
+      "hreset":       run_hreset();
+      "resets":       run_resets();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+    note($sformatf("%0d history entries checked", entries_read));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #1;
+    while ($realtime < limit_ns)
+      #(500.0);
+    fail($sformatf("watchdog: run %s passed %0.0f ns", test_name, limit_ns));
+    finish_run();
+  end
+
+endmodule
