@@ -191,10 +191,11 @@ sequence of link or reset events that the first revision handled wrongly.
      - The lane descrambler is bypassed in 40GBASE-R mode. The top
        descrambles each aligned slot in PCS lane order, each block with the
        last 58 scrambled payload bits of the preceding non-marker block. The
-       state is cleared when the link aligns, so the first 58 payload bits
-       of the first member's first block after each alignment are not
-       recovered (Arenite-STRG Specification, section 5.3).
-     - ``top:deskew40g``, ``top:realign``. Self-tests
+       state is loaded from every non-marker block of the last member,
+       discarded blocks included, so every block after an alignment is exact
+       (Arenite-STRG Specification, section 5.3).
+     - ``top:deskew40g``, ``top:realign``, ``strg_link_descramble_tb`` in
+       ``run_topb.sh``. Self-tests
        ``descramble_40g_per_lane_fails_link_order_passes`` and
        ``top_40g_link_after_alignment``.
    * - 2.2

@@ -357,6 +357,8 @@ reaches the matcher until the link is aligned.
 In a 40GBASE-R link the top descrambles the payload of every non-marker block,
 using the last 58 scrambled payload bits of the preceding non-marker block in
 PCS lane order. The PCS lane order is the order of the member lanes by index.
+If the last member's marker carries ``eb_gap``, the first 58 payload bits of
+the first member's first block after alignment are not the transmitted data.
 A lane outside the link passes every block to the matcher as it arrives.
 
 A pattern p matches a block of lane i when bit i of ``PAT_CFG`` is set,

@@ -705,16 +705,28 @@ descrambles the payload of every non-marker block of the link with the
 x^58 + x^39 + 1 descrambler, in PCS lane order (the member lanes by index).
 Each block is descrambled with the last 58 scrambled payload bits of the block
 before it in that order: the previous member's block of the same slot, or, for
-the first member, the last member's block of the previous non-marker slot.
+the first member, the last member's previous non-marker block.
 
-The state is loaded only from slots that pass to the matcher, and it is
-cleared on the marker slot at which the link aligns. The first 58 payload bits
-of the first member's first block after each alignment are therefore not the
-transmitted data, and every later block is exact. Marker slots leave the
-state unchanged. The descrambler is
-part of the deskew stage and adds no cycle, because a self-synchronous
-descrambler is a feed-forward XOR of received bits, all of which are present
-in the slot and the register of the slot before it.
+The last member's previous block is kept in a 58-bit state register. It is
+loaded from every non-marker block of the last member that leaves the deskew,
+whether the block passes in a slot or is discarded while the link hunts. The
+deskew therefore loads its slot register with discarded blocks as well, and
+flags them with ``slot_discard`` instead of ``slot_valid``. When the link
+aligns, the state holds the last member's block before its marker. Markers
+are not scrambled, so in the aggregate stream that block comes directly
+before the first member's first block after the marker, and every block
+after an alignment is descrambled exactly. Marker slots leave the state
+unchanged, and a core reset clears it.
+
+The first block after an alignment is exact only if the block before the last
+member's marker reached the deskew. This is not the case when that marker is
+the first block after the lane's lock or after an overflow (it carries
+``eb_gap``, which a held marker may). The first 58 payload bits of the first
+member's first block then follow an older block and are wrong.
+
+The descrambler is part of the deskew stage and adds no cycle, because a
+self-synchronous descrambler is a feed-forward XOR of received bits, all of
+which are present in the slot and the state register.
 
 5.4 Matcher and sequencer
 -------------------------
@@ -793,7 +805,15 @@ Interface Specification, section 9, with these rules.
 
 A core reset clears ``HIST_PTR`` and ``TRIG_STAT`` but not the SRAM contents,
 which can still be read after it. If the last apply armed the sequencer,
-recording starts again at entry 0 when the reset ends.
+the sequencer is armed again and recording starts at entry 0 when the reset
+ends. The sequencer keeps ``SEQ`` bit 9 of each apply in an arm shadow that
+only the configuration reset from ``hresetn`` clears. During a core reset the
+armed state and each history's recording state are loaded from it.
+
+The sequencer registers each lane's entry in the cycle after the match, and
+the history copies it beside the SRAM in the next cycle. The upper 38 bits of
+the timestamp and the link slot count are the same for every lane written in
+one cycle, so the sequencer registers them once for all lanes.
 
 The 256-to-32 read select sits beside each SRAM, so only 32 read bits per SRAM
 travel to the AHB slave. A history read and write of the same lane in one
@@ -1011,8 +1031,8 @@ The top model follows sections 3 and 5 cycle by cycle where the order of
 events is visible at the ports, and it settles these behaviours:
 
 - The link passes no block while hunting. After every alignment its slots
-  descramble to the transmitted aggregate, except the first 58 payload bits
-  of the first member's first block.
+  descramble to the transmitted aggregate, provided that the block before
+  the last member's marker reached the deskew.
 - A lane reset presents no block written before it, and the first block after
   it carries ``eb_gap``.
 - A core reset keeps the applied values and the arm state of the last apply.

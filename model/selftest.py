@@ -250,15 +250,16 @@ def top_40g_link_descrambles_in_lane_order():
     first_marker = passed[0][0]
     assert first_marker.marker
 
-    # Rebuild the aggregate in PCS lane order and compare past the first slot
+    # Rebuild the aggregate in PCS lane order from the first slot after the
+    # marker and compare every block
     link = []
     for slot in range(1, min(len(blocks) for blocks in passed)):
         if passed[0][slot].marker:
             continue
         for lane in range(4):
             link.append(coding_10g.split_block(passed[lane][slot].block))
-    start = aggregate.index(link[1]) - 1
-    assert start >= 0 and link[1:] == aggregate[start + 1:start + len(link)]
+    start = aggregate.index(link[0])
+    assert link == aggregate[start:start + len(link)]
 
 
 @test
@@ -339,17 +340,15 @@ def link_runs(top):
 
 
 def contiguous_in(aggregate, slots):
-    # The first 58 payload bits after an alignment are not compared
     stream = [block for slot in slots for block in slot]
-    known = [(header, payload >> 58) for header, payload in stream[:1]]
-    starts = [index for index, (header, payload) in enumerate(aggregate) if [(header, payload >> 58)] == known]
-    return any(stream[1:] == aggregate[start + 1:start + len(stream)] for start in starts)
+    starts = [index for index, block in enumerate(aggregate) if block == stream[0]]
+    return any(stream == aggregate[start:start + len(stream)] for start in starts)
 
 
 @test
 def top_40g_link_after_alignment():
-    # The descrambler restarts at alignment, so only the first member's first
-    # block carries 58 unknown payload bits, and every later block is exact.
+    # The descrambler starts from the last member's block before its marker,
+    # so the first member's first block after alignment is exact as well.
     aggregate, lanes, results = forty_gig_link([0.3, 6.0, 20.0, 41.5])
     top = StrgTop(TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE))
     segments = {lane: [LaneSegment(delta=0.25 * lane + 0.3, blocks=results[lane])] for lane in range(4)}
@@ -358,7 +357,7 @@ def top_40g_link_after_alignment():
     assert len(runs) == 1 and len(runs[0]) > 100
     assert contiguous_in(aggregate, runs[0])
     first = runs[0][0][0]
-    assert first not in aggregate
+    assert first in aggregate
 
 
 @test

@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 from .bits import mask
 from .elastic_buffer import EB_DEPTH, ElasticBuffer, core_write_cycle, deskew_range
 from .lane_model import UNITS_PER_CYCLE
-from .scrambler58 import Scrambler58
+from .scrambler58 import Scrambler58, state_after
 
 LANES = 8
 PATTERNS = 4
@@ -175,10 +175,18 @@ class StrgTop:
 
     # Deskew
 
+    def _follow_last_member(self, members, lane, block):
+        # Every non-marker block of the last member that leaves the deskew,
+        # discarded or passed, loads the link descrambler. At alignment it
+        # then holds the block before the last member's marker, which
+        # precedes the first member's first block in the aggregate stream.
+        if self.config.link_coding == LINK_40GBASE and lane == members[-1] and not block.marker:
+            self.descrambler = Scrambler58(state_after((block.block >> 2) & mask(64)))
+
     def _drop_heads(self, members, core_cycle):
         for lane in members:
             if self._ready(lane) and self.buffers[lane].head(core_cycle) is not None:
-                self.buffers[lane].pop(core_cycle)
+                self._follow_last_member(members, lane, self.buffers[lane].pop(core_cycle))
 
     def _hunt_again(self, members, core_cycle):
         self._drop_heads(members, core_cycle)
@@ -209,6 +217,7 @@ class StrgTop:
             if head is None or self.held[lane]:
                 continue
             block = self.buffers[lane].pop(core_cycle)
+            self._follow_last_member(members, lane, block)
             if not any_held:
                 continue
             self.discarded[lane] += 1
@@ -228,9 +237,7 @@ class StrgTop:
         if not all_held:
             return []
 
-        # Slot 0: the common markers. The link descrambler restarts from a
-        # cleared state, so the first 58 payload bits after it are unknown.
-        self.descrambler = Scrambler58()
+        # Slot 0: the common markers
         self.aligned = True
         self.realigned += 1
         self.slot = 0
@@ -273,6 +280,7 @@ class StrgTop:
         for buffer in self.buffers:
             buffer.clear()
         self.offsets = [None] * LANES
+        self.descrambler = Scrambler58()
         if self.config.armed:
             self._arm()
         else:

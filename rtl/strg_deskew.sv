@@ -31,7 +31,7 @@ module strg_deskew
   output logic [LANES-1:0]                   port_take,
 
   output logic [LANES-1:0]                   slot_valid,
-  output logic                               slot_align,
+  output logic [LANES-1:0]                   slot_discard,
   output logic [LANES-1:0]                   slot_member,
   output logic [LANES-1:0][BLOCK_BITS-1:0]   slot_block,
   output logic [LANES-1:0][2:0]              slot_type,
@@ -299,7 +299,7 @@ module strg_deskew
 
   logic [LANES-1:0] pass;
   logic [LANES-1:0] slot_valid_q;
-  logic             slot_align_q;
+  logic [LANES-1:0] slot_discard_q;
   logic [LANES-1:0] slot_member_q;
   logic [15:0]      slot_count_out_q;
 
@@ -307,11 +307,11 @@ module strg_deskew
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid_q <= '0;
-      slot_align_q <= 1'b0;
+      slot_valid_q   <= '0;
+      slot_discard_q <= '0;
     end else begin
-      slot_valid_q <= pass;
-      slot_align_q <= hunt_align && link_pass;
+      slot_valid_q   <= pass;
+      slot_discard_q <= take & ~pass;
     end
   end
 
@@ -320,12 +320,14 @@ module strg_deskew
     slot_count_out_q <= hunt_align ? 16'd0 : slot_count_q + 16'(aligned_q);
   end
 
+  // Discarded blocks are loaded too, without slot_valid, because the link
+  // descrambler needs the last member's block before its marker.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
     logic slot_clk;
 
     strg_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (pass[lane]),
+      .enable    (take[lane]),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -351,9 +353,9 @@ module strg_deskew
     assign slot_time[lane]   = time_q;
   end
 
-  assign slot_valid  = slot_valid_q;
-  assign slot_align  = slot_align_q;
-  assign slot_member = slot_member_q;
-  assign slot_count  = slot_count_out_q;
+  assign slot_valid   = slot_valid_q;
+  assign slot_discard = slot_discard_q;
+  assign slot_member  = slot_member_q;
+  assign slot_count   = slot_count_out_q;
 
 endmodule

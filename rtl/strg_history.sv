@@ -12,6 +12,7 @@ module strg_history (
   input  logic         hist_wr_trigger,
   input  logic         hist_arm,
   input  logic         hist_disarm,
+  input  logic         hist_rearm,
   input  logic [7:0]   post_count,
 
   input  logic         hist_rd_req,
@@ -46,9 +47,11 @@ module strg_history (
   assign trigger_event = hist_wr_trigger && recording_q && !triggered_q && !hist_arm && !hist_disarm;
   assign post_last     = write_accept && triggered_q && (post_left_q == 8'd1);
 
+  // Recording restarts from entry 0 after a core reset if the last apply
+  // armed the sequencer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recording_q     <= 1'b0;
+      recording_q     <= hist_rearm;
       triggered_q     <= 1'b0;
       frozen_q        <= 1'b0;
       wrapped_q       <= 1'b0;

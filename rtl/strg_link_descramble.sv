@@ -6,12 +6,13 @@ module strg_link_descramble
   import strg_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             rst_n,
 
   input  logic [1:0]                       link_coding,
   input  logic [LANES-1:0]                 link_members,
 
   input  logic [LANES-1:0]                 slot_valid,
-  input  logic                             slot_align,
+  input  logic [LANES-1:0]                 slot_discard,
   input  logic [LANES-1:0]                 slot_marker,
   input  logic [LANES-1:0][BLOCK_BITS-1:0] slot_block,
 
@@ -43,8 +44,10 @@ module strg_link_descramble
   // Scrambled bits that precede each lane
   // --------------------------------------------------------------------------
 
-  // The state is cleared on the marker slot at which the link aligns, so
-  // lane order restarts from a known value after every realignment.
+  // The state follows every non-marker block of the last member that leaves
+  // the deskew, discarded ones included. At alignment it therefore holds the
+  // block before the last member's marker, which precedes the first member's
+  // first block after the marker in the aggregate stream.
   logic [STATE-1:0] state_q;
   logic             state_load;
   logic [STATE-1:0] last_payload;
@@ -58,10 +61,10 @@ module strg_link_descramble
     end
   end
 
-  assign state_load = |(last_member & slot_valid & ~slot_marker);
+  assign state_load = |(last_member & (slot_valid | slot_discard) & ~slot_marker);
 
   always_ff @(posedge clk) begin
-    if (slot_align) begin
+    if (!rst_n) begin
       state_q <= '0;
     end else if (state_load) begin
       state_q <= last_payload;

@@ -41,6 +41,7 @@ module strg_sequencer
   output logic [LANES-1:0]                   hist_wr_trigger,
   output logic                               hist_arm,
   output logic                               hist_disarm,
+  output logic                               hist_rearm,
   output logic [7:0]                         post_count,
 
   output logic                               trig_valid,
@@ -103,6 +104,7 @@ module strg_sequencer
   logic        b_alone_q;
   logic [15:0] window_q;
   logic [7:0]  post_q;
+  logic        arm_shadow_q;
 
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
@@ -111,12 +113,14 @@ module strg_sequencer
       b_alone_q    <= 1'b0;
       window_q     <= '0;
       post_q       <= '0;
+      arm_shadow_q <= 1'b0;
     end else if (core_load_pulse) begin
       a_patterns_q <= seq_stage_q[3:0];
       b_patterns_q <= seq_stage_q[7:4];
       b_alone_q    <= seq_stage_q[8];
       window_q     <= window_stage_q;
       post_q       <= post_stage_q;
+      arm_shadow_q <= seq_stage_q[9];
     end
   end
 
@@ -217,9 +221,12 @@ module strg_sequencer
   assign trigger           = !core_load_pulse && armed_q && (b_hit != '0)
                              && (b_alone_q || (a_seen_q && within_window));
 
+  // A core reset leaves the sequencer as the last apply set it, so armed_q
+  // takes the arm shadow, which only the configuration reset clears.
+  // cfg_rst_n is gated in as well because the shadow clears one edge late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed_q        <= 1'b0;
+      armed_q        <= arm_shadow_q && cfg_rst_n;
       a_seen_q       <= 1'b0;
       a_lane_q       <= '0;
       window_count_q <= '0;
@@ -315,15 +322,10 @@ module strg_sequencer
   // History write
   // --------------------------------------------------------------------------
 
-  logic [63-TIME_BITS:0] time_high;
-  logic [63-TIME_BITS:0] time_high_less;
-  logic [LANES-1:0]      write_q;
-  logic                  trigger_write_q;
-  logic                  arm_q;
-  logic                  disarm_q;
-
-  assign time_high      = core_time[63:TIME_BITS];
-  assign time_high_less = time_high - 1'b1;
+  logic [LANES-1:0] write_q;
+  logic             trigger_write_q;
+  logic             arm_q;
+  logic             disarm_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,6 +345,20 @@ module strg_sequencer
   assign hist_wr_trigger = {LANES{trigger_write_q}};
   assign hist_arm        = arm_q;
   assign hist_disarm     = disarm_q;
+  assign hist_rearm      = arm_shadow_q && cfg_rst_n;
+
+  // The history takes an entry only in the cycle after the match, when every
+  // lane written reads the same upper time and slot count, so these are
+  // registered once for all lanes.
+  logic [63-TIME_BITS:0] time_high_q;
+  logic [63-TIME_BITS:0] time_high_less_q;
+  logic [15:0]           entry_slot_count_q;
+
+  always_ff @(posedge clk) begin
+    time_high_q        <= core_time[63:TIME_BITS];
+    time_high_less_q   <= core_time[63:TIME_BITS] - 1'b1;
+    entry_slot_count_q <= match_slot_count;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
     logic                  entry_clk;
@@ -353,11 +369,11 @@ module strg_sequencer
     logic                  trigger_block_q;
     logic                  a_hit_q;
     logic [3:0]            hits_q;
-    logic [15:0]           slot_count_q;
-    logic [63:0]           time_q;
-    logic                  borrow;
-
-    assign borrow = match_time[lane] > core_time[TIME_BITS-1:0];
+    logic                  member_q;
+    logic                  borrow_q;
+    logic [TIME_BITS-1:0]  time_q;
+    logic [15:0]           slot_count;
+    logic [63:0]           entry_time;
 
     strg_clock_gate u_entry_gate (
       .clk       (clk),
@@ -374,13 +390,17 @@ module strg_sequencer
       trigger_block_q <= trigger && (b_first == 3'(lane) || (match_member[b_first] && match_member[lane]));
       a_hit_q         <= a_hit[lane];
       hits_q          <= match_hits[lane];
-      slot_count_q    <= match_member[lane] ? match_slot_count : 16'd0;
-      time_q          <= {borrow ? time_high_less : time_high, match_time[lane]};
+      member_q        <= match_member[lane];
+      borrow_q        <= match_time[lane] > core_time[TIME_BITS-1:0];
+      time_q          <= match_time[lane];
     end
 
+    assign slot_count = member_q ? entry_slot_count_q : 16'd0;
+    assign entry_time = {borrow_q ? time_high_less_q : time_high_q, time_q};
+
     assign hist_wr_data[lane] = {32'd0,
-                                 time_q,
-                                 slot_count_q, hits_q, a_hit_q, 3'(lane), trigger_block_q,
+                                 entry_time,
+                                 slot_count, hits_q, a_hit_q, 3'(lane), trigger_block_q,
                                  gap_q, marker_q, type_q, block_q[129:128],
                                  block_q[127:0]};
   end

@@ -334,7 +334,7 @@ module strg_top
   // ==========================================================================
 
   logic [LANES-1:0]                 slot_valid;
-  logic                             slot_align;
+  logic [LANES-1:0]                 slot_discard;
   logic [LANES-1:0]                 slot_member;
   logic [LANES-1:0][BLOCK_BITS-1:0] slot_block;
   logic [LANES-1:0][2:0]            slot_type;
@@ -372,7 +372,7 @@ module strg_top
     .port_time        (port_time),
     .port_take        (port_take),
     .slot_valid       (slot_valid),
-    .slot_align       (slot_align),
+    .slot_discard     (slot_discard),
     .slot_member      (slot_member),
     .slot_block       (slot_block),
     .slot_type        (slot_type),
@@ -390,10 +390,11 @@ module strg_top
 
   strg_link_descramble u_link_descramble (
     .clk          (core_clk),
+    .rst_n        (core_reset_n),
     .link_coding  (link_coding),
     .link_members (link_members),
     .slot_valid   (slot_valid),
-    .slot_align   (slot_align),
+    .slot_discard (slot_discard),
     .slot_marker  (slot_marker),
     .slot_block   (slot_block),
     .clear_block  (clear_block)
@@ -453,6 +454,7 @@ module strg_top
   logic [LANES-1:0]         hist_wr_trigger;
   logic                     hist_arm;
   logic                     hist_disarm;
+  logic                     hist_rearm;
   logic [7:0]               post_count;
   logic                     seq_armed;
   logic                     seq_a_seen;
@@ -493,6 +495,7 @@ module strg_top
     .hist_wr_trigger     (hist_wr_trigger),
     .hist_arm            (hist_arm),
     .hist_disarm         (hist_disarm),
+    .hist_rearm          (hist_rearm),
     .post_count          (post_count),
     .trig_valid          (trig_valid),
     .trig_fine           (trig_fine),
@@ -528,6 +531,7 @@ module strg_top
       .hist_wr_trigger    (hist_wr_trigger[lane]),
       .hist_arm           (hist_arm),
       .hist_disarm        (hist_disarm),
+      .hist_rearm         (hist_rearm),
       .post_count         (post_count),
       .hist_rd_req        (hist_rd_req[lane]),
       .hist_rd_entry      (core_rd_addr[12:5]),

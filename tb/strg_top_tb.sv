@@ -848,7 +848,6 @@ module strg_top_tb;
     bit        trigger_block;
     bit        full;
     bit        detail;
-    bit        link_first;
 
     core_read(reg_hist_ptr(lane), pointer);
     next      = int'(pointer[7:0]);
@@ -901,15 +900,12 @@ module strg_top_tb;
       if (detail && word[4][10:8] != 3'(lane))
         fail($sformatf("lane %0d entry %0d names lane %0d", lane, entry, word[4][10:8]));
 
-      // Place the entry in the stream. A block whose first payload bits the
-      // cleared descrambler cannot recover is placed by its successor.
-      link_first = detail && is_member(lane) && lane == first_member() && slot == 1
-                   && groups[lane_group[lane]].coding == CODING_40G;
-      unsure     = gap || link_first;
+      // Place the entry in the stream
+      unsure     = gap;
       index      = -1;
       if (previous >= 0 && previous + 1 < blocks[lane].size())
         index = previous + 1;
-      if (index >= 0 && !(link_first && !gap) && blocks[lane][index].seen[31:0] != word[0]) begin
+      if (index >= 0 && blocks[lane][index].seen[31:0] != word[0]) begin
         if (!unsure && !(detail && is_member(lane) && slot == 0))
           fail($sformatf("lane %0d entry %0d: block %0d expected, found %0d (word 0 %08h)",
                          lane, entry, index, search_block(lane, word[0]), word[0]));
@@ -925,18 +921,11 @@ module strg_top_tb;
         continue;
       end
 
-      // Block bits, with the bits that a cleared descrambler cannot recover.
-      // The link descrambler starts from a cleared state at alignment.
+      // Block bits, without those that follow a gap in a descrambler's input
       expect_block = blocks[lane][index].seen;
       care = '1;
       if (unsure && groups[lane_group[lane]].coding != CODING_PCIE)
         care[59:2] = '0;
-      if (link_first && !gap) begin
-        bit [57:0] cleared;
-        cleared            = '0;
-        expect_block[65:2] = descramble_66(blocks[lane][index].line[65:2], cleared);
-        care               = '1;
-      end
       if (!full)
         care[129:32] = '0;
       if (!detail)

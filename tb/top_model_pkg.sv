@@ -120,15 +120,6 @@ package top_model_pkg;
     return result;
   endfunction
 
-  function automatic bit [63:0] descramble_66(bit [63:0] payload, ref bit [57:0] state);
-    bit [63:0] result;
-    for (int i = 0; i < 64; i++) begin
-      result[i] = payload[i] ^ state[38] ^ state[57];
-      state     = {state[56:0], payload[i]};
-    end
-    return result;
-  endfunction
-
   function automatic bit pcie_step(ref bit [22:0] lfsr);
     bit out;
     out  = lfsr[22];

@@ -354,6 +354,7 @@ module strg_ahb_tb;
     .hist_wr_trigger    (1'b0),
     .hist_arm           (hist_arm),
     .hist_disarm        (1'b0),
+    .hist_rearm         (1'b0),
     .post_count         (8'd0),
     .hist_rd_req        (hist_rd_req),
     .hist_rd_entry      (core_rd_addr[12:5]),

@@ -40,7 +40,7 @@ module strg_deskew_tb;
   logic [LANES-1:0]                 port_take;
 
   logic [LANES-1:0]                 slot_valid;
-  logic                             slot_align;
+  logic [LANES-1:0]                 slot_discard;
   logic [LANES-1:0]                 slot_member;
   logic [LANES-1:0][BLOCK_BITS-1:0] slot_block;
   logic [LANES-1:0][2:0]            slot_type;
@@ -77,7 +77,7 @@ module strg_deskew_tb;
     .port_time        (port_time),
     .port_take        (port_take),
     .slot_valid       (slot_valid),
-    .slot_align       (slot_align),
+    .slot_discard     (slot_discard),
     .slot_member      (slot_member),
     .slot_block       (slot_block),
     .slot_type        (slot_type),
@@ -220,10 +220,9 @@ module strg_deskew_tb;
                           slots, lane, slot_block[lane][15:0], k));
           check(slot_marker[lane] == slot_marker[0], "markers differ within one slot");
         end
-        if (slot_align) begin
+        if (slot_count == 16'd0) begin
           check((slot_marker & member_mask) == member_mask, "aligned slot is not a marker slot");
           check(k % MARKER_PERIOD == 0, "alignment on a block that is not a marker");
-          check(slot_count == 16'd0, "slot count not 0 at alignment");
           alignments++;
         end else begin
           check(k == ((last_k + 1) & 16'hFFFF), $sformatf("slot %0d: block %0d follows %0d", slots, k, last_k));
@@ -243,6 +242,35 @@ module strg_deskew_tb;
         end
         outside_last = k;
         outside_seen++;
+      end
+    end
+  end
+
+  // Every block that leaves a member's hold register reaches the slot
+  // register, passed or discarded, in lane order. Only a gap, a lane that
+  // is not ready or a core reset may break the sequence.
+  int left_last [LANES];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      left_last[lane] = -1;
+    end
+  end
+
+  always @(negedge clk) begin
+    check((slot_valid & slot_discard) == '0, "slot both passed and discarded");
+    check((slot_discard & ~member_mask) == '0, "block discarded outside the link");
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      if (!rst_n || !port_ready[lane]) begin
+        left_last[lane] = -1;
+      end else if (slot_valid[lane] || slot_discard[lane]) begin
+        int k;
+        k = int'(slot_block[lane][15:0]);
+        if (left_last[lane] >= 0 && !slot_gap[lane]) begin
+          check(k == ((left_last[lane] + 1) & 16'hFFFF),
+                $sformatf("lane %0d: block %0d left after %0d", lane, k, left_last[lane]));
+        end
+        left_last[lane] = k;
       end
     end
   end

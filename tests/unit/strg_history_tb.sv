@@ -13,6 +13,7 @@ module strg_history_tb;
   logic         hist_wr_trigger = 1'b0;
   logic         hist_arm = 1'b0;
   logic         hist_disarm = 1'b0;
+  logic         hist_rearm = 1'b0;
   logic [7:0]   post_count = '0;
   logic         hist_rd_req = 1'b0;
   logic [7:0]   hist_rd_entry = '0;
@@ -35,6 +36,7 @@ module strg_history_tb;
     .hist_wr_trigger    (hist_wr_trigger),
     .hist_arm           (hist_arm),
     .hist_disarm        (hist_disarm),
+    .hist_rearm         (hist_rearm),
     .post_count         (post_count),
     .hist_rd_req        (hist_rd_req),
     .hist_rd_entry      (hist_rd_entry),
@@ -75,6 +77,7 @@ module strg_history_tb;
       .hist_wr_trigger    (link_trigger),
       .hist_arm           (link_arm),
       .hist_disarm        (1'b0),
+      .hist_rearm         (1'b0),
       .post_count         (link_post),
       .hist_rd_req        (lane_rd_req[i]),
       .hist_rd_entry      (lane_rd_entry[i]),
@@ -462,6 +465,26 @@ module strg_history_tb;
     write_block(random_entry(), 1'b0, 1'b0);
     idle_cycles(1);
     check(hist_next_entry == 0, "recording after core reset");
+
+    // With the arm shadow set, recording restarts at entry 0 when the
+    // reset ends, and the block in the first cycle after it is kept
+    write_block(random_entry(), 1'b0, 1'b0);
+    @(negedge clk);
+    hist_rearm <= 1'b1;
+    rst_n      <= 1'b0;
+    idle_cycles(3);
+    rst_n <= 1'b1;
+    write_block(random_entry(), 1'b0, 1'b1);
+    write_block(random_entry(), 1'b0, 1'b1);
+    idle_cycles(1);
+    check(hist_next_entry == 2 && !hist_frozen && !hist_wrapped, "recording from entry 0 after a rearming core reset");
+    check_entry(8'd0);
+    check_entry(8'd1);
+    write_block(random_entry(), 1'b1, 1'b1);
+    idle_cycles(1);
+    check(hist_frozen && hist_trigger_entry == 2, "trigger after a rearming core reset");
+    @(negedge clk);
+    hist_rearm <= 1'b0;
 
     // Read in the first cycle after the reset ends
     @(negedge clk);

@@ -13,23 +13,25 @@ module strg_link_descramble_tb;
   localparam int MAX_LANE  = 1024;
 
   logic clk = 1'b0;
+  logic rst_n = 1'b0;
 
   always #0.5 clk = !clk;
 
   logic [1:0]                       link_coding = 2'd1;
   logic [LANES-1:0]                 link_members = '0;
   logic [LANES-1:0]                 slot_valid = '0;
-  logic                             slot_align = 1'b0;
+  logic [LANES-1:0]                 slot_discard = '0;
   logic [LANES-1:0]                 slot_marker = '0;
   logic [LANES-1:0][BLOCK_BITS-1:0] slot_block = '0;
   logic [LANES-1:0][BLOCK_BITS-1:0] clear_block;
 
   strg_link_descramble dut (
     .clk          (clk),
+    .rst_n        (rst_n),
     .link_coding  (link_coding),
     .link_members (link_members),
     .slot_valid   (slot_valid),
-    .slot_align   (slot_align),
+    .slot_discard (slot_discard),
     .slot_marker  (slot_marker),
     .slot_block   (slot_block),
     .clear_block  (clear_block)
@@ -124,12 +126,58 @@ module strg_link_descramble_tb;
   // Link run
   // ==========================================================================
 
+  // Random blocks on every lane, valid at random outside the link
+  task automatic fill_random();
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot_valid[lane]   = ($urandom_range(1) == 1) && !link_members[lane];
+      slot_discard[lane] = 1'b0;
+      slot_marker[lane]  = ($urandom_range(3) == 0);
+      slot_block[lane]   = {$urandom, $urandom, $urandom, $urandom, 2'($urandom)};
+    end
+  endtask
+
+  // While hunting, each member discards its last hunt blocks before the
+  // marker at random times. Members that discard nothing in a cycle carry
+  // random blocks, which the descrambler must ignore.
+  task automatic hunt_link(input int place [PCS_LANES], input int hunt);
+    int next [PCS_LANES];
+    bit busy;
+    for (int pcs = 0; pcs < PCS_LANES; pcs++) begin
+      next[pcs] = lane_first[pcs] - hunt;
+      check(next[pcs] >= 0, $sformatf("PCS lane %0d has fewer than %0d blocks before its marker", pcs, hunt));
+    end
+    busy = 1'b1;
+    while (busy) begin
+      @(negedge clk);
+      fill_random();
+      busy = 1'b0;
+      for (int pcs = 0; pcs < PCS_LANES; pcs++) begin
+        if (next[pcs] < lane_first[pcs] && $urandom_range(1) == 1) begin
+          slot_discard[place[pcs]] = 1'b1;
+          slot_marker[place[pcs]]  = lane_flag[pcs][next[pcs]];
+          slot_block[place[pcs]]   = lane_block[pcs][next[pcs]];
+          next[pcs]++;
+        end
+        if (next[pcs] < lane_first[pcs]) begin
+          busy = 1'b1;
+        end
+      end
+      #0.1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!link_members[lane]) begin
+          check(clear_block[lane] == slot_block[lane], $sformatf("lane %0d outside the link changed", lane));
+        end
+      end
+    end
+    @(negedge clk);
+    fill_random();
+  endtask
+
   // Presents the link from its common marker on the physical lanes given
-  // by place, with random blocks on the other lanes. The first checked
-  // payload fixes the position in the aggregate stream. Every later block
-  // must equal it exactly, except the first 58 payload bits of PCS lane 0
-  // in the first slot, which follow the cleared state.
-  task automatic run_link(input int place [PCS_LANES], input int slots);
+  // by place, after a hunt, with random blocks on the other lanes. The
+  // first checked payload fixes the position in the aggregate stream, and
+  // every block from the first slot after the marker on must equal it.
+  task automatic run_link(input int place [PCS_LANES], input int slots, input int hunt);
     int base;
     int found;
     link_members = '0;
@@ -137,16 +185,14 @@ module strg_link_descramble_tb;
       link_members[place[pcs]] = 1'b1;
     end
 
+    hunt_link(place, hunt);
+
     base = -1;
     for (int slot = 0; slot < slots; slot++) begin
       @(negedge clk);
-      slot_align = (slot == 0);
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot_valid[lane]  = ($urandom_range(1) == 1) || link_members[lane];
-        slot_marker[lane] = 1'b0;
-        slot_block[lane]  = {$urandom, $urandom, $urandom, $urandom, 2'($urandom)};
-      end
+      fill_random();
       for (int pcs = 0; pcs < PCS_LANES; pcs++) begin
+        slot_valid[place[pcs]]  = 1'b1;
         slot_block[place[pcs]]  = lane_block[pcs][lane_first[pcs] + slot];
         slot_marker[place[pcs]] = lane_flag[pcs][lane_first[pcs] + slot];
         check(lane_flag[pcs][lane_first[pcs] + slot] == (slot == 0),
@@ -178,26 +224,20 @@ module strg_link_descramble_tb;
           logic [65:0] got;
           expected = link_block[base + PCS_LANES * (slot - 1) + pcs];
           got      = clear_block[place[pcs]][65:0];
-          if (slot == 1 && pcs == 0) begin
-            check(got[65:60] == expected[65:60] && got[1:0] == expected[1:0],
-                  "PCS lane 0 of slot 1, bits after the cleared state");
-          end else begin
-            check(got == expected,
-                  $sformatf("slot %0d PCS lane %0d: %017h, expected %017h", slot, pcs, got, expected));
-          end
+          check(got == expected,
+                $sformatf("slot %0d PCS lane %0d: %017h, expected %017h", slot, pcs, got, expected));
           check(clear_block[place[pcs]][129:66] == '0, "bits above the 66-bit block");
         end
       end
     end
     @(negedge clk);
     slot_valid = '0;
-    slot_align = 1'b0;
   endtask
 
   initial begin
     int shortest;
-    int in_order [PCS_LANES];
-    int scattered   [PCS_LANES];
+    int in_order  [PCS_LANES];
+    int scattered [PCS_LANES];
 
     for (int pcs = 0; pcs < PCS_LANES; pcs++) begin
       read_lane(pcs);
@@ -213,23 +253,28 @@ module strg_link_descramble_tb;
     end
     check(shortest > 50, "too few blocks after the marker");
 
-    in_order = '{0, 1, 2, 3};
-    scattered   = '{1, 3, 4, 6};
+    in_order  = '{0, 1, 2, 3};
+    scattered = '{1, 3, 4, 6};
+
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
 
     // Link on lanes 0 to 3, then realigned on the same marker
-    run_link(in_order, shortest);
-    run_link(in_order, 40);
+    run_link(in_order, shortest, 20);
+    run_link(in_order, 40, 1);
 
     // Link on lanes 1, 3, 4 and 6, other lanes random in between
-    run_link(scattered, shortest);
+    run_link(scattered, shortest, 7);
+    run_link(scattered, 30, 1);
 
     // 128b/130b coding leaves every block unchanged
     link_coding  = 2'd2;
     link_members = 8'h0F;
     for (int slot = 0; slot < 20; slot++) begin
       @(negedge clk);
-      slot_valid  = '1;
-      slot_marker = '0;
+      slot_valid   = '1;
+      slot_discard = '0;
+      slot_marker  = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         slot_block[lane] = {$urandom, $urandom, $urandom, $urandom, 2'($urandom)};
       end

@@ -46,6 +46,7 @@ module strg_sequencer_tb;
   logic [LANES-1:0]                 hist_wr_trigger;
   logic                             hist_arm;
   logic                             hist_disarm;
+  logic                             hist_rearm;
   logic [7:0]                       post_count;
   logic                             trig_valid;
   logic [15:0]                      trig_fine;
@@ -86,6 +87,7 @@ module strg_sequencer_tb;
     .hist_wr_trigger     (hist_wr_trigger),
     .hist_arm            (hist_arm),
     .hist_disarm         (hist_disarm),
+    .hist_rearm          (hist_rearm),
     .post_count          (post_count),
     .trig_valid          (trig_valid),
     .trig_fine           (trig_fine),
@@ -270,6 +272,7 @@ module strg_sequencer_tb;
 
   bit     load_now = 1'b0;
   bit     arm_now = 1'b0;
+  bit     applied_arm = 1'b0;
   bit     write_expected = 1'b0;
   longint trigger_edge = -1;
   longint written_trigger_edge = -1;
@@ -300,6 +303,7 @@ module strg_sequencer_tb;
       check(seq_trigger_fine == trig_fine_last, "TRIG_FINE keeps the last fine time");
     end
     check(seq_armed == model_armed, "armed status");
+    check(hist_rearm == applied_arm, "arm shadow to the history");
     check(seq_a_seen == model_a_seen, "A seen status");
     check(seq_triggered == model_triggered, "triggered status");
 
@@ -351,6 +355,7 @@ module strg_sequencer_tb;
     model_step(pipeline[2], edge_next, load_now);
     if (load_now) begin
       model_armed  = arm_now;
+      applied_arm  = arm_now;
       model_a_seen = 1'b0;
       if (arm_now) begin
         model_triggered = 1'b0;
@@ -413,6 +418,40 @@ module strg_sequencer_tb;
         apply(1'b1);
       end
     end
+  endtask
+
+  // A core reset alone, in mid-traffic. The sequencer comes out of it armed
+  // as the last apply left it, with TRIG_STAT clear.
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    pipeline[0] = quiet_record();
+    pipeline[1] = quiet_record();
+    pipeline[2] = quiet_record();
+    expect_trigger.delete();
+    trigger_edge    = -1;
+    model_armed     = applied_arm;
+    model_a_seen    = 1'b0;
+    model_triggered = 1'b0;
+    repeat (length) drive_cycle(quiet_record());
+    rst_n = 1'b1;
+  endtask
+
+  // Configuration reset together with the core reset
+  task automatic full_reset(input int length);
+    @(negedge clk);
+    hresetn     = 1'b0;
+    cfg_rst_n   = 1'b0;
+    applied_arm = 1'b0;
+    core_reset(length);
+    hresetn    = 1'b1;
+    cfg_rst_n  = 1'b1;
+    staged_arm = 1'b0;
+    a_patterns = '0;
+    b_patterns = '0;
+    b_alone    = 1'b0;
+    window     = '0;
+    post       = '0;
   endtask
 
   // A directed record: one block on one lane with the given hits
@@ -498,9 +537,35 @@ module strg_sequencer_tb;
     apply(1'b1);
     random_traffic(3000, 30, 1'b1);
 
+    // Core reset while armed, while triggered and while disarmed
+    configure(4'b0001, 4'b0010, 1'b0, 16'd0, 8'd3);
+    apply(1'b1);
+    random_traffic(300, 10, 1'b0);
+    core_reset(4);
+    check(seq_armed && !seq_triggered, "armed again after a core reset");
+    triggers_before = triggers;
+    drive_cycle(single(1, 4'b0001));
+    drive_cycle(single(2, 4'b0010));
+    repeat (4) drive_cycle(quiet_record());
+    check(triggers == triggers_before + 1, "trigger after a core reset");
+    check(seq_triggered && !seq_armed, "triggered after a core reset");
+    core_reset(2);
+    check(seq_armed && !seq_triggered, "armed again after a core reset following a trigger");
+    random_traffic(2000, 10, 1'b1);
+
     // Disarm
     apply(1'b0);
     random_traffic(200, 2, 1'b0);
+    core_reset(3);
+    check(!seq_armed, "disarmed sequencer stays disarmed after a core reset");
+    random_traffic(200, 10, 1'b0);
+
+    // hresetn with the core reset clears the arm shadow
+    apply(1'b1);
+    random_traffic(100, 10, 1'b0);
+    full_reset(4);
+    check(!seq_armed && !hist_rearm, "not armed after hresetn and a core reset");
+    random_traffic(200, 10, 1'b0);
 
     repeat (4) drive_cycle(quiet_record());
     $display("strg_sequencer_tb: %0d checks, %0d triggers, %0d window expiries, %0d errors",
