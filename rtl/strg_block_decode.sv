@@ -16,7 +16,6 @@ module strg_block_decode
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [1:0]   cfg_mode,
 
   input  logic         ds_valid,
   input  logic [129:0] ds_block,
@@ -25,6 +24,7 @@ module strg_block_decode
   input  logic         ds_eieos,
   input  logic         ds_skp,
   input  logic         ds_marker,
+  input  logic [1:0]   ds_mode,
 
   output logic         dc_valid,
   output logic [129:0] dc_block,
@@ -45,7 +45,7 @@ module strg_block_decode
     if (ds_block[1:0] == 2'b10) begin
       block_type = TYPE_DATA;
     end else if (ds_block[1:0] == 2'b01) begin
-      if (cfg_mode == MODE_PCIE) begin
+      if (ds_mode == MODE_PCIE) begin
         if (ds_eieos) begin
           block_type = TYPE_EIEOS;
         end else if (ds_skp) begin
@@ -53,7 +53,7 @@ module strg_block_decode
         end else begin
           block_type = TYPE_ORDERED_SET;
         end
-      end else if (cfg_mode == MODE_40GBASE && ds_marker) begin
+      end else if (ds_mode == MODE_40GBASE && ds_marker) begin
         block_type = TYPE_MARKER;
       end else begin
         block_type = TYPE_CONTROL;

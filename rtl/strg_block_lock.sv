@@ -27,7 +27,8 @@ module strg_block_lock
   output logic                    bl_skp,
   output logic [22:0]             bl_skp_field,
   output logic                    bl_realign,
-  output logic                    bl_lock
+  output logic                    bl_lock,
+  output logic [1:0]              bl_mode
 );
 
   localparam int W = GEARBOX_BITS;
@@ -222,24 +223,74 @@ module strg_block_lock
     end
   end
 
-  // Only the earliest end bit of the cycle is taken. Two block ends are at
-  // least 66 bits apart, so a second one can only come from a false match.
+  // The earliest end bit of the cycle is taken. Two block ends are at least
+  // 66 bits apart, except where an ordered set at a new offset ends a few
+  // bits after a block at the old boundary. That ordered set is kept as the
+  // second event and presented in the next cycle.
+  logic [11:0] earlier_end;
   logic [11:0] select;
+  logic [11:0] second_hit;
+  logic [11:0] earlier_second;
+  logic [11:0] second;
 
   always_comb begin
-    select = '0;
-    for (int f = 11; f >= 0; f--) begin
-      if (end_any[f] && select == '0) begin
-        select[f] = 1'b1;
+    for (int f = 0; f < 12; f++) begin
+      earlier_end[f]    = 1'b0;
+      earlier_second[f] = 1'b0;
+      for (int g = f + 1; g < 12; g++) begin
+        earlier_end[f] = earlier_end[f] | end_any[g];
       end
+      second_hit[f] = present_q[f] & ~hold_q & end_realign[f] & earlier_end[f];
+    end
+    for (int f = 0; f < 12; f++) begin
+      for (int g = f + 1; g < 12; g++) begin
+        earlier_second[f] = earlier_second[f] | second_hit[g];
+      end
+      select[f] = end_any[f] & ~earlier_end[f];
+      second[f] = second_hit[f] & ~earlier_second[f];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Selected event
+  // Event fields by end offset
   // --------------------------------------------------------------------------
 
-  logic                 event_any;
+  // Start of an ordered set found off the boundary. Its start is taken back
+  // from its last bit at the 8 GT/s bit period of 128 units, the only rate
+  // of 128b/130b. A length of 66 + 32j bits puts the start (8 + 4j) cycles
+  // and 128 units before the last bit, so the cycle counts are prepared in
+  // the search stage.
+  logic [7:0] offset_position [12];
+
+  always_comb begin
+    for (int f = 0; f < 12; f++) begin
+      logic signed [8:0] position;
+
+      position = $signed({1'b0, last_q}) - $signed(9'(f));
+      if (position < 0) begin
+        position = position + $signed({1'b0, block_length});
+      end
+      offset_position[f] = 8'(position);
+    end
+  end
+
+  function automatic logic [15:0] found_cycle(logic                 eieos,
+                                              logic [SKP_KINDS-1:0] kind,
+                                              logic [2:0]           end_upper);
+    logic [SKP_KINDS-1:0] length;
+    logic                 borrow;
+    logic [15:0]          cycle;
+    length = eieos ? SKP_KINDS'(1 << 2) : kind;
+    borrow = (end_upper == 3'd0);
+    cycle  = '0;
+    for (int j = 0; j < SKP_KINDS; j++) begin
+      cycle = cycle | (length[j] ? cycle_back_q[j][borrow] : 16'd0);
+    end
+    return cycle;
+  endfunction
+
+  // The selects are one-hot, so each narrow field is an AND-OR over the
+  // offsets. The block itself keeps a plain mux to save area.
   logic                 event_normal;
   logic                 event_skp;
   logic                 event_realign;
@@ -249,85 +300,101 @@ module strg_block_lock
   logic [23:0]          event_tail;
   logic [7:0]           event_position;
   logic [9:0]           event_end_time;
-  logic                 event_at_newest;
+  logic [9:0]           next_time;
   logic [129:0]         event_block;
+  logic                 event_any;
+  logic                 event_at_newest;
+
+  logic                 second_any;
+  logic                 second_eieos;
+  logic [SKP_KINDS-1:0] second_kind;
+  logic [23:0]          second_tail;
+  logic [7:0]           second_position;
+  logic [9:0]           second_end_time;
+  logic [9:0]           second_next_time;
+  logic                 second_at_newest;
 
   always_comb begin
-    event_normal    = 1'b0;
-    event_skp       = 1'b0;
-    event_realign   = 1'b0;
-    event_suppress  = 1'b0;
-    event_eieos     = 1'b0;
-    event_skp_kind  = '0;
-    event_tail      = '0;
-    event_position  = '0;
-    event_end_time  = '0;
-    event_block     = '0;
+    event_normal     = 1'b0;
+    event_skp        = 1'b0;
+    event_realign    = 1'b0;
+    event_suppress   = 1'b0;
+    event_eieos      = 1'b0;
+    event_skp_kind   = '0;
+    event_tail       = '0;
+    event_position   = '0;
+    event_end_time   = '0;
+    next_time        = '0;
+    event_block      = '0;
+    second_eieos     = 1'b0;
+    second_kind      = '0;
+    second_tail      = '0;
+    second_position  = '0;
+    second_end_time  = '0;
+    second_next_time = '0;
     for (int f = 0; f < 12; f++) begin
-      logic signed [8:0] position;
-
-      position = $signed({1'b0, last_q}) - $signed(9'(f));
-      if (position < 0) begin
-        position = position + $signed({1'b0, block_length});
-      end
-
       if (select[f]) begin
-        event_normal   = end_normal[f];
-        event_skp      = end_skp[f];
-        event_realign  = end_realign[f];
-        event_suppress = end_suppress[f];
-        event_eieos    = eieos_found_q[f];
-        event_skp_kind = skp_found_q[f];
-        event_tail     = window_q[W - 24 - f +: 24];
-        event_position = 8'(position);
-        event_end_time = back_time_q[f];
         if (pcie_on) begin
           event_block = window_q[W - 130 - f +: 130];
         end else begin
           event_block = {64'd0, window_q[W - 66 - f +: 66]};
         end
       end
-    end
-  end
 
-  assign event_any       = |select;
-  assign event_at_newest = select[0];
+      event_normal   = event_normal | (select[f] & end_normal[f]);
+      event_skp      = event_skp | (select[f] & end_skp[f]);
+      event_realign  = event_realign | (select[f] & end_realign[f]);
+      event_suppress = event_suppress | (select[f] & end_suppress[f]);
+      event_eieos    = event_eieos | (select[f] & eieos_found_q[f]);
+      event_skp_kind = event_skp_kind | (select[f] ? skp_found_q[f] : '0);
+      event_tail     = event_tail | (select[f] ? window_q[W - 24 - f +: 24] : '0);
+      event_position = event_position | (select[f] ? offset_position[f] : '0);
+      event_end_time = event_end_time | (select[f] ? back_time_q[f] : '0);
 
-  // Time of the bit after the end bit, which starts the next block
-  logic [9:0] next_time;
+      second_eieos    = second_eieos | (second[f] & eieos_found_q[f]);
+      second_kind     = second_kind | (second[f] ? skp_found_q[f] : '0);
+      second_tail     = second_tail | (second[f] ? window_q[W - 24 - f +: 24] : '0);
+      second_position = second_position | (second[f] ? offset_position[f] : '0);
+      second_end_time = second_end_time | (second[f] ? back_time_q[f] : '0);
 
-  always_comb begin
-    next_time = '0;
-    for (int f = 1; f < 12; f++) begin
-      if (select[f]) begin
-        next_time = back_time_q[f - 1];
+      // Time of the bit after the end bit, which starts the next block
+      if (f > 0) begin
+        next_time        = next_time | (select[f] ? back_time_q[f - 1] : '0);
+        second_next_time = second_next_time | (second[f] ? back_time_q[f - 1] : '0);
       end
     end
   end
 
-  // An ordered set found off the boundary has no start from the previous
-  // block. Its start is taken back from its last bit at the 8 GT/s bit
-  // period of 128 units, the only rate of 128b/130b. A length of 66 + 32j
-  // bits puts the start (8 + 4j) cycles and 128 units before the last bit,
-  // so the cycle counts are prepared in the search stage.
-  logic [SKP_KINDS-1:0] found_kind;
-  logic                 found_borrow;
-  logic [15:0]          found_cycle;
-  logic [25:0]          found_start;
+  assign event_any        = |select;
+  assign event_at_newest  = select[0];
+  assign second_any       = |second & (event_normal | event_skp);
+  assign second_at_newest = second[0];
 
-  assign found_kind   = event_eieos ? SKP_KINDS'(1 << 2) : event_skp_kind;
-  assign found_borrow = (event_end_time[9:7] == 3'd0);
+  logic [25:0] found_start;
+  logic [25:0] second_start;
 
-  always_comb begin
-    found_cycle = '0;
-    for (int j = 0; j < SKP_KINDS; j++) begin
-      if (found_kind[j]) begin
-        found_cycle = cycle_back_q[j][found_borrow];
-      end
-    end
+  assign found_start  = {found_cycle(event_eieos, event_skp_kind, event_end_time[9:7]), event_end_time - 10'd128};
+  assign second_start = {found_cycle(second_eieos, second_kind, second_end_time[9:7]), second_end_time - 10'd128};
+
+  // --------------------------------------------------------------------------
+  // Second event, presented in the next cycle
+  // --------------------------------------------------------------------------
+
+  // Lock and start state follow the second event at once. Only its output
+  // waits a cycle, and hold_q masks every end event in that cycle.
+  logic                 pend_q;
+  logic                 pend_count_q;
+  logic                 pend_eieos_q;
+  logic [SKP_KINDS-1:0] pend_kind_q;
+  logic [23:0]          pend_tail_q;
+  logic [25:0]          pend_start_q;
+
+  always_ff @(posedge clk) begin
+    pend_eieos_q <= second_eieos;
+    pend_kind_q  <= second_eieos ? '0 : second_kind;
+    pend_tail_q  <= second_tail;
+    pend_start_q <= second_start;
   end
-
-  assign found_start = {found_cycle, event_end_time - 10'd128};
 
   // --------------------------------------------------------------------------
   // SKP ordered set as presented
@@ -335,44 +402,49 @@ module strg_block_lock
 
   // The SKP is rebuilt from its length and its last three symbols, which
   // avoids a second extract mux over every SKP length.
-  logic [129:0] skp_block;
-  logic [22:0]  skp_field;
+  logic [SKP_KINDS-1:0] build_kind;
+  logic [23:0]          build_tail;
+  logic [129:0]         skp_block;
+  logic [22:0]          skp_field;
+
+  assign build_kind = pend_q ? pend_kind_q : event_skp_kind;
+  assign build_tail = pend_q ? pend_tail_q : event_tail;
 
   always_comb begin
     skp_block      = '0;
     skp_block[1:0] = 2'b01;
     for (int s = 0; s < 16; s++) begin
       for (int j = 0; j < SKP_KINDS; j++) begin
-        if (event_skp_kind[j]) begin
+        if (build_kind[j]) begin
           if (s < 4 + 4 * j) begin
             skp_block[2 + 8 * s +: 8] = SYMBOL_SKP;
           end else if (s == 4 + 4 * j) begin
             skp_block[2 + 8 * s +: 8] = SYMBOL_SKP_END;
           end else if (s < 8 + 4 * j) begin
-            skp_block[2 + 8 * s +: 8] = event_tail[8 * (s - 5 - 4 * j) +: 8];
+            skp_block[2 + 8 * s +: 8] = build_tail[8 * (s - 5 - 4 * j) +: 8];
           end
         end
       end
     end
   end
 
-  assign skp_field = {event_tail[6:0], event_tail[15:8], event_tail[23:16]};
+  assign skp_field = {build_tail[6:0], build_tail[15:8], build_tail[23:16]};
 
   // --------------------------------------------------------------------------
   // Sync header statistics, 64b/66b
   // --------------------------------------------------------------------------
 
   // One run counter per frame position of the second header bit. A counter
-  // saturates at 64, which is the lock condition.
+  // saturates at 64.
   logic [65:0] last_hot;
   logic [11:0] header_valid;
   logic [6:0]  run_q [66];
-  logic [65:0] run_full;
+  logic [65:0] run_ready;
 
   always_comb begin
     for (int k = 0; k < 66; k++) begin
-      last_hot[k] = (gb_last == 8'(k));
-      run_full[k] = run_q[k][6];
+      last_hot[k]  = (gb_last == 8'(k));
+      run_ready[k] = run_q[k][6] | (&run_q[k][5:0]);
     end
     for (int f = 0; f < 12; f++) begin
       header_valid[f] = gb_window[W - 2 - f] ^ gb_window[W - 1 - f];
@@ -405,9 +477,11 @@ module strg_block_lock
     end
   end
 
-  // The first full counter is found in six groups of eleven and registered,
-  // so that the search is not one chain across all 66 positions. Lock is
-  // taken one cycle later, well before the end of the 64th block.
+  // Lock is taken on the 63rd valid header, so that the end of that block
+  // gives the start of the 64th, which is the first block written. The 64th
+  // header is checked when its block ends. The first ready counter is found
+  // in six groups of eleven and registered, so that the search is not one
+  // chain across all 66 positions.
   localparam int GROUPS     = 6;
   localparam int GROUP_SIZE = 11;
 
@@ -421,7 +495,7 @@ module strg_block_lock
       group_hit[g]      = 1'b0;
       group_boundary[g] = '0;
       for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
-        if (run_full[GROUP_SIZE * g + i]) begin
+        if (run_ready[GROUP_SIZE * g + i]) begin
           group_hit[g]      = 1'b1;
           group_boundary[g] = 8'((GROUP_SIZE * g + i + 64) % 66);
         end
@@ -448,13 +522,29 @@ module strg_block_lock
   // Lock state
   // --------------------------------------------------------------------------
 
+  // The loss window restarts at every 64th block after the lock block, and
+  // that block's header counts in the new window. The lock block itself is
+  // not counted.
+  logic       confirm_q;
   logic       header_error;
   logic [4:0] error_limit;
   logic       emit;
+  logic       counted;
+  logic       window_end;
+  logic [4:0] errors_base;
+  logic [4:0] errors_next;
+  logic       loss;
+  logic       confirm_fail;
 
   assign header_error = (event_block[0] == event_block[1]);
   assign error_limit  = pcie_on ? 5'd8 : 5'd16;
   assign emit         = (event_normal & ~skp_wait_q) | event_skp;
+  assign counted      = have_start_q & ~confirm_q & (event_normal | event_skp | (event_realign & locked_q));
+  assign window_end   = (blocks_q == 6'd63);
+  assign errors_base  = window_end ? 5'd0 : errors_q;
+  assign errors_next  = errors_base + 5'(event_normal & header_error);
+  assign loss         = counted & event_normal & header_error & (errors_next == error_limit);
+  assign confirm_fail = confirm_q & have_start_q & event_normal & header_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !(pcie_on || base_r_on)) begin
@@ -467,8 +557,12 @@ module strg_block_lock
       skp_wait_q      <= 1'b0;
       blocks_q        <= 6'd0;
       errors_q        <= 5'd0;
+      confirm_q       <= 1'b0;
+      pend_q          <= 1'b0;
+      pend_count_q    <= 1'b0;
     end else begin
       hold_q <= 1'b0;
+      pend_q <= 1'b0;
 
       // Next block start
       if (event_any) begin
@@ -492,21 +586,28 @@ module strg_block_lock
         gap_q <= 1'b1;
       end
 
-      // Lock loss on invalid sync headers
-      if (event_normal || event_skp) begin
+      // Loss window
+      if (counted) begin
         blocks_q <= blocks_q + 6'd1;
-        if (blocks_q == 6'd63) begin
-          errors_q <= 5'd0;
-        end else if (event_normal && header_error) begin
-          errors_q <= errors_q + 5'd1;
-        end
-        if (event_normal && header_error && errors_q + 5'd1 >= error_limit) begin
-          locked_q     <= 1'b0;
-          have_start_q <= 1'b0;
-          gap_q        <= 1'b1;
-          errors_q     <= 5'd0;
-          blocks_q     <= 6'd0;
-        end
+        errors_q <= errors_next;
+      end
+      if (pend_q && pend_count_q) begin
+        blocks_q <= blocks_q + 6'd1;
+        errors_q <= errors_base;
+      end
+
+      // The 64th header of a new 64b/66b lock
+      if (confirm_q && have_start_q && event_normal) begin
+        confirm_q <= 1'b0;
+      end
+
+      // Lock loss
+      if (loss || confirm_fail) begin
+        locked_q     <= 1'b0;
+        have_start_q <= 1'b0;
+        gap_q        <= 1'b1;
+        errors_q     <= 5'd0;
+        blocks_q     <= 6'd0;
       end
 
       // Lock gain and realignment
@@ -516,9 +617,22 @@ module strg_block_lock
         hold_q     <= 1'b1;
       end
       if (event_realign) begin
-        gap_q    <= 1'b0;
+        gap_q <= 1'b0;
+      end
+      if (event_realign && !locked_q) begin
         blocks_q <= 6'd0;
         errors_q <= 5'd0;
+      end
+      if (second_any) begin
+        locked_q        <= 1'b1;
+        boundary_q      <= second_position;
+        hold_q          <= 1'b1;
+        have_start_q    <= 1'b1;
+        start_pending_q <= second_at_newest;
+        gap_q           <= 1'b0;
+        skp_wait_q      <= 1'b0;
+        pend_q          <= 1'b1;
+        pend_count_q    <= ~loss;
       end
       if (base_r_on && !locked_q && run_hit) begin
         locked_q     <= 1'b1;
@@ -528,13 +642,16 @@ module strg_block_lock
         gap_q        <= 1'b1;
         blocks_q     <= 6'd0;
         errors_q     <= 5'd0;
+        confirm_q    <= 1'b1;
       end
     end
   end
 
   // The boundary that falls inside a long SKP is not a block start
   always_ff @(posedge clk) begin
-    if (event_any && !event_suppress && !event_at_newest) begin
+    if (second_any && !second_at_newest) begin
+      start_q <= {cycle_q, second_next_time};
+    end else if (event_any && !event_suppress && !event_at_newest) begin
       start_q <= {cycle_q, next_time};
     end else if (start_pending_q && count_q != 4'd0) begin
       start_q <= {cycle_q, first_time_q};
@@ -553,18 +670,25 @@ module strg_block_lock
       bl_skp     <= 1'b0;
       bl_lock    <= 1'b0;
     end else begin
-      bl_valid   <= (event_any & emit & have_start_q) | event_realign;
-      bl_realign <= event_realign;
-      bl_eieos   <= pcie_on & event_eieos & (event_normal | event_realign);
-      bl_skp     <= event_skp | (event_realign & ~event_eieos);
+      bl_valid   <= (event_any & emit & have_start_q & ~loss & ~confirm_fail) | event_realign | pend_q;
+      bl_realign <= event_realign | pend_q;
+      bl_eieos   <= pend_q ? pend_eieos_q : pcie_on & event_eieos & (event_normal | event_realign);
+      bl_skp     <= pend_q ? ~pend_eieos_q : event_skp | (event_realign & ~event_eieos);
       bl_lock    <= locked_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    bl_block     <= (event_skp | (event_realign & ~event_eieos)) ? skp_block : event_block;
-    bl_time      <= event_realign ? found_start : start_q;
-    bl_gap       <= gap_q | event_realign;
+    bl_mode <= cfg_mode;
+    if (pend_q) begin
+      bl_block <= pend_eieos_q ? EIEOS : skp_block;
+      bl_time  <= pend_start_q;
+      bl_gap   <= 1'b1;
+    end else begin
+      bl_block <= (event_skp | (event_realign & ~event_eieos)) ? skp_block : event_block;
+      bl_time  <= event_realign ? found_start : start_q;
+      bl_gap   <= gap_q | event_realign;
+    end
     bl_skp_field <= skp_field;
   end
 

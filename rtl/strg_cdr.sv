@@ -105,22 +105,66 @@ module strg_cdr #(
   //   ahead = advance + 1 - 2^-PHASE_BITS - proportional - phase,
   // where advance is the rate plus the integral. The integer part of ahead is
   // the number of edges in this word, and the inverted fraction bits are the
-  // next word's phase, so neither needs logic after the adder. Each slot error
-  // is shifted before it is added, so that the update is one carry-save tree
-  // and one carry chain.
-  logic signed [SUM_BITS-1:0]          error_sum;
-  logic signed [SUM_WIDTH-1:0]         advance;
-  logic signed [SUM_WIDTH-1:0]         ahead;
+  // next word's phase, so neither needs logic after the adder.
+  //
+  // Each slot error is shifted before it is added, and the six operands are
+  // reduced to two by full-adder rows, so that the update has one carry
+  // chain. The negated operands are inverted here, and their +1 terms are
+  // folded into the registered rate term.
+  function automatic logic [SUM_WIDTH-1:0] gain_shift(logic signed [ERROR_BITS-1:0] value,
+                                                      logic [GAIN_SHIFT_MAX:0]      select);
+    logic [SUM_WIDTH-1:0] shifted;
+    shifted = '0;
+    for (int k = 0; k <= GAIN_SHIFT_MAX; k++) begin
+      shifted = shifted | (select[k] ? (SUM_WIDTH'(value) << k) : '0);
+    end
+    return shifted;
+  endfunction
+
+  function automatic logic [2*SUM_WIDTH-1:0] full_add(logic [SUM_WIDTH-1:0] a,
+                                                      logic [SUM_WIDTH-1:0] b,
+                                                      logic [SUM_WIDTH-1:0] c);
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // One-hot shift 2^(15 - cfg_kp), registered from the static gain. The
+  // one-hot form keeps the shift to one AND-OR level ahead of the adders.
+  logic [GAIN_SHIFT_MAX:0] kp_select;
+
+  always_ff @(posedge clk) begin
+    kp_select <= (GAIN_SHIFT_MAX + 1)'(1 << (4'(GAIN_SHIFT_MAX) - cfg_kp));
+  end
+
+  logic signed [SUM_BITS-1:0]  error_sum;
+  logic signed [SUM_WIDTH-1:0] advance;
+  logic [SUM_WIDTH-1:0]        operand [6];
+  logic [2*SUM_WIDTH-1:0]      row_a;
+  logic [2*SUM_WIDTH-1:0]      row_b;
+  logic [2*SUM_WIDTH-1:0]      row_c;
+  logic [2*SUM_WIDTH-1:0]      row_d;
+  logic [PHASE_BITS+3:0]       ahead;
 
   always_comb begin
     error_sum = '0;
     for (int g = 0; g < SLOTS; g++) begin
       error_sum = error_sum + SUM_BITS'(slot_error[g]);
     end
-    ahead = advance - $signed(SUM_WIDTH'(phase));
+
+    operand[0] = advance;
+    operand[1] = ~SUM_WIDTH'(phase);
     for (int g = 0; g < SLOTS; g++) begin
-      ahead = ahead - (SUM_WIDTH'(slot_error[g]) <<< (4'(GAIN_SHIFT_MAX) - cfg_kp));
+      operand[2 + g] = ~gain_shift(slot_error[g], kp_select);
     end
+
+    row_a = full_add(operand[0], operand[1], operand[2]);
+    row_b = full_add(operand[3], operand[4], operand[5]);
+    row_c = full_add(row_a[SUM_WIDTH-1:0], row_a[2*SUM_WIDTH-1:SUM_WIDTH], row_b[SUM_WIDTH-1:0]);
+    row_d = full_add(row_c[SUM_WIDTH-1:0], row_c[2*SUM_WIDTH-1:SUM_WIDTH], row_b[2*SUM_WIDTH-1:SUM_WIDTH]);
+    ahead = (PHASE_BITS + 4)'(row_d[SUM_WIDTH-1:0] + row_d[2*SUM_WIDTH-1:SUM_WIDTH]);
   end
 
   // ahead lies between 1 and 16 for every legal rate and gain
@@ -176,10 +220,11 @@ module strg_cdr #(
 
   end
 
-  // Rate plus one, less one phase unit
+  // Rate plus one, less one phase unit, plus the +1 of the five negated
+  // accumulator operands
   always_ff @(posedge clk) begin
     rate_term <= $signed(SUM_WIDTH'({cfg_rate, (PHASE_BITS - 16)'(0)}))
-               + $signed(SUM_WIDTH'(1 << PHASE_BITS)) - $signed(SUM_WIDTH'(1));
+               + $signed(SUM_WIDTH'(1 << PHASE_BITS)) + $signed(SUM_WIDTH'(SLOTS));
   end
 
   logic [3:0] slot_bad;

@@ -6,7 +6,11 @@ module strg_crossing (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [7:0]   cfg_threshold,
+  // Bit 0 is dropped by halving the band, and the port keeps the full
+  // hysteresis field of the interface
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   cfg_hysteresis,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] cap_sample,
   output logic [15:0]  cr_decision,
   output logic [3:0]   cr_valid,

@@ -9,7 +9,6 @@ module strg_descramble
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [1:0]   cfg_mode,
   input  logic [22:0]  cfg_seed,
   input  logic [23:0]  cfg_marker,
 
@@ -22,6 +21,7 @@ module strg_descramble
   input  logic [22:0]  bl_skp_field,
   input  logic         bl_realign,
   input  logic         bl_lock,
+  input  logic [1:0]   bl_mode,
 
   output logic         ds_valid,
   output logic [129:0] ds_block,
@@ -29,7 +29,8 @@ module strg_descramble
   output logic         ds_gap,
   output logic         ds_eieos,
   output logic         ds_skp,
-  output logic         ds_marker
+  output logic         ds_marker,
+  output logic [1:0]   ds_mode
 );
 
   // --------------------------------------------------------------------------
@@ -145,7 +146,7 @@ module strg_descramble
       history_q    <= '0;
       lfsr_q       <= cfg_seed;
       after_data_q <= 1'b0;
-    end else if (cfg_mode == MODE_10GBASE) begin
+    end else if (bl_mode == MODE_10GBASE) begin
       if (!bl_lock) begin
         history_q <= '0;
       end else if (bl_valid) begin
@@ -153,7 +154,7 @@ module strg_descramble
           history_q[m] <= bl_block[65 - m];
         end
       end
-    end else if (cfg_mode == MODE_PCIE) begin
+    end else if (bl_mode == MODE_PCIE) begin
       if (bl_valid) begin
         after_data_q <= data_header;
         if (bl_eieos) begin
@@ -187,10 +188,11 @@ module strg_descramble
     ds_gap    <= bl_gap;
     ds_eieos  <= bl_eieos;
     ds_skp    <= bl_skp;
-    ds_marker <= (cfg_mode == MODE_40GBASE) & marker_match;
-    if (cfg_mode == MODE_10GBASE) begin
+    ds_mode   <= bl_mode;
+    ds_marker <= (bl_mode == MODE_40GBASE) & marker_match;
+    if (bl_mode == MODE_10GBASE) begin
       ds_block[65:2] <= base_r_payload;
-    end else if (cfg_mode == MODE_PCIE && data_header) begin
+    end else if (bl_mode == MODE_PCIE && data_header) begin
       ds_block[129:2] <= pcie_payload;
     end
   end

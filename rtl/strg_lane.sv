@@ -301,6 +301,7 @@ module strg_lane
   logic [22:0]  bl_skp_field;
   logic         bl_realign;
   logic         bl_lock;
+  logic [1:0]   bl_mode;
 
   strg_block_lock u_block_lock (
     .clk          (lane_clk),
@@ -320,7 +321,8 @@ module strg_lane
     .bl_skp       (bl_skp),
     .bl_skp_field (bl_skp_field),
     .bl_realign   (bl_realign),
-    .bl_lock      (bl_lock)
+    .bl_lock      (bl_lock),
+    .bl_mode      (bl_mode)
   );
 
   // Descrambler and marker match
@@ -331,11 +333,11 @@ module strg_lane
   logic         ds_eieos;
   logic         ds_skp;
   logic         ds_marker;
+  logic [1:0]   ds_mode;
 
   strg_descramble u_descramble (
     .clk          (lane_clk),
     .rst_n        (lane_reset_n),
-    .cfg_mode     (mode_q),
     .cfg_seed     (seed_q),
     .cfg_marker   (marker_q),
     .bl_valid     (bl_valid),
@@ -347,13 +349,15 @@ module strg_lane
     .bl_skp_field (bl_skp_field),
     .bl_realign   (bl_realign),
     .bl_lock      (bl_lock),
+    .bl_mode      (bl_mode),
     .ds_valid     (ds_valid),
     .ds_block     (ds_block),
     .ds_time      (ds_time),
     .ds_gap       (ds_gap),
     .ds_eieos     (ds_eieos),
     .ds_skp       (ds_skp),
-    .ds_marker    (ds_marker)
+    .ds_marker    (ds_marker),
+    .ds_mode      (ds_mode)
   );
 
   // Block type
@@ -368,7 +372,6 @@ module strg_lane
     .clk       (lane_clk),
     .rst_n     (lane_reset_n),
     .scan_en   (scan_en),
-    .cfg_mode  (mode_q),
     .ds_valid  (ds_valid),
     .ds_block  (ds_block),
     .ds_time   (ds_time),
@@ -376,6 +379,7 @@ module strg_lane
     .ds_eieos  (ds_eieos),
     .ds_skp    (ds_skp),
     .ds_marker (ds_marker),
+    .ds_mode   (ds_mode),
     .dc_valid  (dc_valid),
     .dc_block  (dc_block),
     .dc_type   (dc_type),

@@ -4,7 +4,8 @@
 
 package strg_pkg;
 
-  // Sizes
+  // Sizes, shared with the top
+  /* verilator lint_off UNUSEDPARAM */
   localparam int EB_DEPTH       = 12;
   localparam int LANES          = 8;
   localparam int BLOCK_BITS     = 130;
@@ -12,6 +13,7 @@ package strg_pkg;
   localparam int LANE_CHAINS    = 12;
   localparam int TOP_CHAINS     = 16;
   localparam int GEARBOX_BITS   = 205;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Lane modes
   localparam logic [1:0] MODE_OFF     = 2'd0;

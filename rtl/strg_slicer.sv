@@ -44,21 +44,21 @@ module strg_slicer #(
 
   setup_state_t           setup_state;
   logic [4:0]             setup_step;
-  logic [20:0]            remainder;
+  logic [19:0]            remainder;
   logic [20:0]            remainder_shifted;
   logic [PERIOD_BITS-1:0] period;
   logic [EDGE_BITS-1:0]   period_sum;
   logic [EDGE_BITS-1:0]   multiple [MAX_BITS];
   logic [1:0]             centre_whole;
   logic [PERIOD_FRAC:0]   centre_limit;
-  logic [PERIOD_BITS:0]   centre_offset;
+  logic [PERIOD_BITS-1:0] centre_offset;
 
-  assign remainder_shifted = {remainder[19:0], 1'b0};
+  assign remainder_shifted = {remainder, 1'b0};
 
   // Centre sample of a bit is floor(edge + T/2 + 1/2), and the edge below
   // already carries the 1/128 rounding offset, which is taken back here.
-  assign centre_offset = ({1'b0, period} + (PERIOD_BITS + 1)'(1 << PERIOD_FRAC)) / 2
-                       - (PERIOD_BITS + 1)'(1 << (PERIOD_FRAC - TIME_FRAC - 1));
+  assign centre_offset = PERIOD_BITS'((({1'b0, period} + (PERIOD_BITS + 1)'(1 << PERIOD_FRAC)) >> 1)
+                       - (PERIOD_BITS + 1)'(1 << (PERIOD_FRAC - TIME_FRAC - 1)));
 
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_enable) begin
@@ -93,15 +93,15 @@ module strg_slicer #(
   always_ff @(posedge clk) begin
     case (setup_state)
       SETUP_IDLE: begin
-        remainder <= 21'(1 << 18);
+        remainder <= 20'(1 << 18);
         period    <= '0;
       end
       SETUP_DIVIDE: begin
         if (remainder_shifted >= {1'b0, cfg_rate}) begin
-          remainder <= remainder_shifted - {1'b0, cfg_rate};
+          remainder <= 20'(remainder_shifted - {1'b0, cfg_rate});
           period    <= {period[PERIOD_BITS-2:0], 1'b1};
         end else begin
-          remainder <= remainder_shifted;
+          remainder <= remainder_shifted[19:0];
           period    <= {period[PERIOD_BITS-2:0], 1'b0};
         end
         period_sum <= '0;
@@ -127,7 +127,7 @@ module strg_slicer #(
 
   localparam int PRODUCT_FRAC = PHASE_IN_BITS + PERIOD_FRAC;
 
-  logic [PHASE_IN_BITS+PERIOD_BITS-1:0] phase_product;
+  logic [PERIOD_BITS-1:0]               phase_product;
   logic [EDGE_BITS-1:0]                 first_edge;
   logic [EDGE_BITS-1:0]                 edge_position [MAX_BITS];
   logic [3:0]                           a_count;
@@ -135,7 +135,8 @@ module strg_slicer #(
   logic                                 a_lock;
 
   always_comb begin
-    phase_product = (PHASE_IN_BITS + PERIOD_BITS)'(cdr_phase) * (PHASE_IN_BITS + PERIOD_BITS)'(period);
+    phase_product = PERIOD_BITS'(((PHASE_IN_BITS + PERIOD_BITS)'(cdr_phase) * (PHASE_IN_BITS + PERIOD_BITS)'(period))
+                                 >> (PRODUCT_FRAC - PERIOD_FRAC));
   end
 
   always_ff @(posedge clk) begin
@@ -151,7 +152,7 @@ module strg_slicer #(
   // cdr_phase runs one cycle ahead of cdr_count and cdr_decision, so the
   // edges take one more register to meet their own word.
   always_ff @(posedge clk) begin
-    first_edge <= EDGE_BITS'(phase_product[PRODUCT_FRAC - PERIOD_FRAC +: PERIOD_BITS])
+    first_edge <= EDGE_BITS'(phase_product)
                 + EDGE_BITS'(1 << (PERIOD_FRAC - TIME_FRAC - 1));
     for (int k = 0; k < MAX_BITS; k++) begin
       edge_position[k] <= first_edge + multiple[k];

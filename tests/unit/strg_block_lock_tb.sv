@@ -61,6 +61,7 @@ module strg_block_lock_tb #(
   logic [22:0]  bl_skp_field;
   logic         bl_realign;
   logic         bl_lock;
+  logic [1:0]   bl_mode;
 
   strg_block_lock u_block_lock (
     .clk          (clk),
@@ -80,7 +81,8 @@ module strg_block_lock_tb #(
     .bl_skp       (bl_skp),
     .bl_skp_field (bl_skp_field),
     .bl_realign   (bl_realign),
-    .bl_lock      (bl_lock)
+    .bl_lock      (bl_lock),
+    .bl_mode      (bl_mode)
   );
 
   logic         ds_valid;
@@ -90,11 +92,11 @@ module strg_block_lock_tb #(
   logic         ds_eieos;
   logic         ds_skp;
   logic         ds_marker;
+  logic [1:0]   ds_mode;
 
   strg_descramble u_descramble (
     .clk          (clk),
     .rst_n        (rst_n),
-    .cfg_mode     (cfg_mode),
     .cfg_seed     (cfg_seed),
     .cfg_marker   (cfg_marker),
     .bl_valid     (bl_valid),
@@ -106,13 +108,15 @@ module strg_block_lock_tb #(
     .bl_skp_field (bl_skp_field),
     .bl_realign   (bl_realign),
     .bl_lock      (bl_lock),
+    .bl_mode      (bl_mode),
     .ds_valid     (ds_valid),
     .ds_block     (ds_block),
     .ds_time      (ds_time),
     .ds_gap       (ds_gap),
     .ds_eieos     (ds_eieos),
     .ds_skp       (ds_skp),
-    .ds_marker    (ds_marker)
+    .ds_marker    (ds_marker),
+    .ds_mode      (ds_mode)
   );
 
   logic         dc_valid;
@@ -126,7 +130,6 @@ module strg_block_lock_tb #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
-    .cfg_mode  (cfg_mode),
     .ds_valid  (ds_valid),
     .ds_block  (ds_block),
     .ds_time   (ds_time),
@@ -134,6 +137,7 @@ module strg_block_lock_tb #(
     .ds_eieos  (ds_eieos),
     .ds_skp    (ds_skp),
     .ds_marker (ds_marker),
+    .ds_mode   (ds_mode),
     .dc_valid  (dc_valid),
     .dc_block  (dc_block),
     .dc_type   (dc_type),
@@ -241,6 +245,15 @@ module strg_block_lock_tb #(
     cut[1:0]  = 2'b11;
     insert_block(200, cut[129:0], 3'd7, 1'b0, 1'b0, 37);
     insert_block(201, eieos_block(), 3'd4, 1'b1, 1'b1, 0);
+
+    // Slips of a few bits put the EIEOS end just after the old block end,
+    // mostly in the same cycle. The old block is still presented, as INVALID.
+    for (int slip = 1; slip <= 5; slip++) begin
+      logic [259:0] slipped;
+      slipped = ({eieos_block(), 130'(0)} >> (130 - slip)) | 260'((1 << slip) - 1);
+      insert_block(210 + 20 * slip, slipped[129:0], 3'd7, 1'b0, 1'b0, slip);
+      insert_block(211 + 20 * slip, eieos_block(), 3'd4, 1'b1, 1'b1, 0);
+    end
   endtask
 
   // ==========================================================================
@@ -316,7 +329,10 @@ module strg_block_lock_tb #(
 
     push_random($urandom % 200);
     if (mode != 3) begin
-      // Lock needs 63 valid headers before the first expected block
+      // An invalid header ends any run in the random lead-in, so that lock
+      // takes exactly 63 valid headers before the first expected block
+      push_bits(256'b00, 2);
+      push_random(64);
       for (int b = 0; b < 63; b++) begin
         push_bits(($urandom % 2) ? 256'b01 : 256'b10, 2);
         push_random(64);
@@ -409,6 +425,13 @@ module strg_block_lock_tb #(
 
   int matched = 0;
   int compared = 0;
+  int emitted = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && bl_valid) begin
+      emitted++;
+    end
+  end
 
   // Start time of every bit sent, {cycle, sample, fraction}
   logic [25:0] bit_time [$];
@@ -464,6 +487,13 @@ module strg_block_lock_tb #(
       int count;
       @(negedge clk);
       cycle_count++;
+
+      // The lane is turned off while the last block is in the descrambler,
+      // which must still finish it in the old mode
+      if (bl_valid && emitted == expected_block.size() - 1 && cfg_mode != 2'd0) begin
+        cfg_mode = 2'd0;
+      end
+
       if (mode == 3) begin
         count = 8;
       end else begin
