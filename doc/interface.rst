@@ -189,6 +189,10 @@ it sees ``cfg_load`` change, and then sets ``cfg_load_ack`` equal to it. After
 the lane reset ends, ``cfg_load_ack`` is 0 and the lane loads again when
 ``cfg_load`` next changes. The lane recovers no bits until its first load.
 
+Blocks that have passed block lock when a load is seen are finished in the
+mode in which they were framed. Blocks still in the search stage are dropped.
+``cfg_seed`` and ``cfg_marker`` take effect at once.
+
 6. Top Ports
 ============
 

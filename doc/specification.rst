@@ -461,13 +461,16 @@ For each timed crossing the detector forms ``(t - 1) r - phase`` modulo 1 UI,
 where ``t`` is the crossing time in samples from sample -1 and ``r`` is
 ``cfg_rate / 2^20`` rounded to 13 bits. Read as a signed value, it is the
 error from the nearest recovered edge. The errors of the four slots are
-registered, summed and scaled by ``2^-cfg_kp`` for the proportional term. The
+registered, and each is scaled for the proportional term by a registered
+one-hot shift of ``2^-cfg_kp``, which takes effect one lane cycle after a
+configuration load. The
 integral subtracts the sum scaled by ``2^-cfg_ki`` every cycle and saturates at
 2^-7 UI per cycle. The accumulator then keeps
 
     ``ahead = rate + integral + 1 - 2^-25 - proportional - phase``
 
-in one three-operand add. Its integer part is the number of edges in the word
+in one carry-propagate add, after rows of full adders have reduced its six
+operands to two. Its integer part is the number of edges in the word
 (1 to 15, of which the slicer takes at most 12), and its inverted fraction bits
 are the next word's phase, so no logic follows the adder in this single-cycle
 recurrence.
@@ -548,7 +551,13 @@ Specification, sections 4 and 5. The points below complete them.
 - The block at which lock is gained is the first block written and carries
   ``eb_gap`` = 1. In modes 1 and 2 it is the 64th block with a valid header.
   In mode 3 it is the EIEOS or SKP ordered set that was found.
+- In modes 1 and 2 lock is taken at the 63rd valid header and confirmed at
+  the 64th, whose block is then written. The loss window starts after the
+  lock block and restarts at every 64th block, whose header counts in the new
+  window.
 - The block at which lock is lost is not written.
+- An ordered set found at a new offset that ends in the same lane cycle as a
+  block at the old boundary is presented one lane cycle after that block.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
   first 58 payload bits of that first block are not the transmitted data.
 - In mode 3 the LFSR also loads from the LFSR field of the SKP ordered set at
