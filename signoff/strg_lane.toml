@@ -19,6 +19,53 @@ sdc  = ["constraints/strg_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/strg_lane.shift.sdc"]
 
+# Port budgets
+# The lane's budgets follow the top's: samples are timed against the pin,
+# the read interface against the mean core clock arrival, and every port in
+# shift mode gets 30% of the scan period.
+[[timing.port]]
+name     = "lane_sample*"
+modes    = ["func"]
+input_ns = [0.05, 0.45]
+against  = "pin"
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "eb_pop"
+modes    = ["func"]
+input_ns = [0.02, 0.50]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = ["eb_valid", "eb_block*", "eb_type*", "eb_marker", "eb_gap", "eb_time*", "eb_lane_cycle*", "st_*"]
+modes     = ["func"]
+output_ns = [-0.03, 0.30]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

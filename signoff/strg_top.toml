@@ -23,6 +23,13 @@ sdc  = ["constraints/strg_top.shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 
+# The hardened lane, by the abstract and timing models of its placed
+# database
+[[macro]]
+name = "strg_lane"
+lef  = "build/strg_lane/strg_lane.lef"
+lib  = { slow = "build/strg_lane/strg_lane.lib", typical = "build/strg_lane/strg_lane_TT.lib", fast = "build/strg_lane/strg_lane_FF.lib" }
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

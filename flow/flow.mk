@@ -1,0 +1,236 @@
+# ============================================================================
+# flow.mk  Synthesis and placement targets of both levels
+# ============================================================================
+
+FLOW_THREADS ?= 8
+OPENROAD     ?= openroad
+FLOW_PYTHON  ?= python3
+
+FLOW_DIR  := $(CURDIR)/flow
+ORFS_DIR  := $(FLOW_HOME)
+
+# The platform replaces DONT_USE_CELLS, so the whole list goes on make's
+# command line. DFFHQx4 and DFFLQx4 are barred because their Q output has
+# no scan twin, and the scan flops have QN only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+.PHONY: lane-synth lane-floorplan lane-place lane-placed lane-views \
+        top-synth top-place top-placed floorplan-check floorplan-check-top slvt-share \
+        layout-pictures flow-clean FORCE
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+# A stage depends on the hash of its inputs, and the hash file is rewritten
+# only when that content changes, so dates alone never redo a stage.
+define content_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(call run_stage,level,script,input,output,log)
+define run_stage
+	cd $(CURDIR) && \
+	STRG_ROOT=$(CURDIR) STRG_LEVEL=$(1) STRG_BUILD=$(CURDIR)/build/$(1) \
+	STRG_INPUT=$(3) STRG_OUTPUT=$(4) FLOW_THREADS=$(FLOW_THREADS) \
+	timeout 3h $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	    -log build/$(1)/logs/$(5).log $(2) > build/$(1)/logs/$(5).out 2>&1 || \
+	    { tail -20 build/$(1)/logs/$(5).out; exit 1; }
+endef
+
+FLOW_COMMON := $(FLOW_DIR)/common/open.tcl
+SYNTH_FILES  = $(addprefix $(CURDIR)/,$(shell $(FLOW_PYTHON) -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesise,level)
+define synthesise
+	rm -rf build/$(1)/orfs
+	mkdir -p build/$(1)/logs
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	    STRG_ROOT=$(CURDIR) \
+	    timeout 2h $(MAKE) -C $(ORFS_DIR) --no-print-directory \
+	    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	    NUM_CORES=$(FLOW_THREADS) \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	    > build/$(1)/logs/synth.log 2>&1 || \
+	    { tail -40 build/$(1)/logs/synth.log; exit 1; }
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+	grep -E "Chip area|cells$$" build/$(1)/synth_stat.txt | head -3
+endef
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+LANE := build/strg_lane
+LANE_RTL := $(call SYNTH_FILES,designs/strg_lane.json)
+LANE_SDC := constraints/strg_lane.func.sdc
+
+lane-synth: $(LANE)/synth.v
+
+$(LANE)/synth.hash: $(LANE_RTL) flow/strg_lane/config.mk $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/synth.v: $(LANE)/synth.hash
+	$(call synthesise,strg_lane)
+
+$(LANE)/2_1_floorplan.hash: $(LANE)/synth.v flow/strg_lane/floorplan.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/2_1_floorplan.odb: $(LANE)/2_1_floorplan.hash
+	$(call run_stage,strg_lane,flow/strg_lane/floorplan.tcl,$(LANE)/synth.v,$@,2_1_floorplan)
+
+$(LANE)/2_2_grid.hash: $(LANE)/2_1_floorplan.odb flow/strg_lane/grid.tcl $(FLOW_COMMON) FORCE
+	$(content_hash)
+
+$(LANE)/2_2_grid.odb: $(LANE)/2_2_grid.hash
+	$(call run_stage,strg_lane,flow/strg_lane/grid.tcl,$(LANE)/2_1_floorplan.odb,$@,2_2_grid)
+
+$(LANE)/2_3_scan_swap.hash: $(LANE)/2_2_grid.odb flow/common/scan_swap.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+	$(content_hash)
+
+$(LANE)/2_3_scan_swap.odb: $(LANE)/2_3_scan_swap.hash
+	$(call run_stage,strg_lane,flow/common/scan_swap.tcl,$(LANE)/2_2_grid.odb,$@,2_3_scan_swap)
+
+$(LANE)/3_1_global_place.hash: $(LANE)/2_3_scan_swap.odb flow/common/global_place.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/3_1_global_place.odb: $(LANE)/3_1_global_place.hash
+	$(call run_stage,strg_lane,flow/common/global_place.tcl,$(LANE)/2_3_scan_swap.odb,$@,3_1_global_place)
+
+$(LANE)/3_2_repair.hash: $(LANE)/3_1_global_place.odb flow/common/repair.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/3_2_repair.odb: $(LANE)/3_2_repair.hash
+	$(call run_stage,strg_lane,flow/common/repair.tcl,$(LANE)/3_1_global_place.odb,$@,3_2_repair)
+
+$(LANE)/3_3_scan_stitch.hash: $(LANE)/3_2_repair.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+	$(content_hash)
+
+$(LANE)/3_3_scan_stitch.odb: $(LANE)/3_3_scan_stitch.hash
+	$(call run_stage,strg_lane,flow/common/scan_stitch.tcl,$(LANE)/3_2_repair.odb,$@,3_3_scan_stitch)
+
+$(LANE)/3_place.hash: $(LANE)/3_3_scan_stitch.odb flow/common/detail_place.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/3_place.odb: $(LANE)/3_place.hash
+	$(call run_stage,strg_lane,flow/common/detail_place.tcl,$(LANE)/3_3_scan_stitch.odb,$@,3_place)
+
+# The CI gate: global placement, then the constraint and supply checks.
+$(LANE)/place_gate.hash: $(LANE)/3_1_global_place.odb flow/common/place_gate.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/place_gate.ok: $(LANE)/place_gate.hash
+	rm -f $@
+	$(call run_stage,strg_lane,flow/common/place_gate.tcl,$(LANE)/3_1_global_place.odb,$@,place_gate)
+	test -f $@
+
+# Abstract and timing model for the top
+$(LANE)/views.hash: $(LANE)/3_place.odb flow/strg_lane/views.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$(content_hash)
+
+# One session for each corner
+$(LANE)/views.ok: $(LANE)/views.hash
+	export STRG_CORNER=FF; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE)/3_place.odb,$@,views_ff)
+	export STRG_CORNER=TT; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE)/3_place.odb,$@,views_tt)
+	export STRG_CORNER=SS; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE)/3_place.odb,$@,views)
+
+lane-floorplan: $(LANE)/2_2_grid.odb
+lane-place: $(LANE)/place_gate.ok
+lane-placed: $(LANE)/3_place.odb
+lane-views: $(LANE)/views.ok
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP := build/strg_top
+TOP_RTL := $(call SYNTH_FILES,design.json)
+TOP_SDC := constraints/strg_top.func.sdc
+
+top-synth: $(TOP)/synth.v
+
+$(TOP)/synth.hash: $(TOP_RTL) flow/strg_top/config.mk flow/strg_top/synth.tcl $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	$(call synthesise,strg_top)
+
+# The top places the lanes by their abstract and timing model.
+$(TOP)/2_1_floorplan.hash: $(TOP)/synth.v $(LANE)/views.ok flow/strg_top/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
+	$(call run_stage,strg_top,flow/strg_top/floorplan.tcl,$(TOP)/synth.v,$@,2_1_floorplan)
+
+$(TOP)/2_2_grid.hash: $(TOP)/2_1_floorplan.odb flow/strg_top/grid.tcl $(FLOW_COMMON) FORCE
+	$(content_hash)
+
+$(TOP)/2_2_grid.odb: $(TOP)/2_2_grid.hash
+	$(call run_stage,strg_top,flow/strg_top/grid.tcl,$(TOP)/2_1_floorplan.odb,$@,2_2_grid)
+
+$(TOP)/2_3_scan_swap.hash: $(TOP)/2_2_grid.odb flow/common/scan_swap.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+	$(content_hash)
+
+$(TOP)/2_3_scan_swap.odb: $(TOP)/2_3_scan_swap.hash
+	$(call run_stage,strg_top,flow/common/scan_swap.tcl,$(TOP)/2_2_grid.odb,$@,2_3_scan_swap)
+
+$(TOP)/3_1_global_place.hash: $(TOP)/2_3_scan_swap.odb flow/common/global_place.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.hash
+	$(call run_stage,strg_top,flow/common/global_place.tcl,$(TOP)/2_3_scan_swap.odb,$@,3_1_global_place)
+
+$(TOP)/3_2_repair.hash: $(TOP)/3_1_global_place.odb flow/common/repair.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/3_2_repair.odb: $(TOP)/3_2_repair.hash
+	$(call run_stage,strg_top,flow/common/repair.tcl,$(TOP)/3_1_global_place.odb,$@,3_2_repair)
+
+$(TOP)/3_3_scan_stitch.hash: $(TOP)/3_2_repair.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+	$(content_hash)
+
+$(TOP)/3_3_scan_stitch.odb: $(TOP)/3_3_scan_stitch.hash
+	$(call run_stage,strg_top,flow/common/scan_stitch.tcl,$(TOP)/3_2_repair.odb,$@,3_3_scan_stitch)
+
+$(TOP)/3_place.hash: $(TOP)/3_3_scan_stitch.odb flow/common/detail_place.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/3_place.odb: $(TOP)/3_place.hash
+	$(call run_stage,strg_top,flow/common/detail_place.tcl,$(TOP)/3_3_scan_stitch.odb,$@,3_place)
+
+top-place: $(TOP)/3_1_global_place.odb
+top-placed: $(TOP)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+# Both levels are held to the floorplan and scan plan. CI places only the
+# lane, so its check runs there, and the top's after make top-placed.
+floorplan-check: $(LANE)/3_place.odb
+	STRG_LEVEL=strg_lane STRG_DB=$(LANE)/3_place.odb \
+	    timeout 10m $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+floorplan-check-top: $(TOP)/3_place.odb
+	STRG_LEVEL=strg_top STRG_DB=$(TOP)/3_place.odb \
+	    timeout 10m $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+slvt-share:
+	STRG_ROOT=$(CURDIR) timeout 10m $(OPENROAD) -exit -no_init scripts/slvt_share.tcl
+
+layout-pictures: $(LANE)/3_place.odb
+	STRG_DB=$(LANE)/3_place.odb STRG_PICTURE=runs/strg_lane.png \
+	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl
+	if [ -f $(TOP)/3_1_global_place.odb ]; then \
+	    STRG_DB=$(TOP)/3_1_global_place.odb STRG_PICTURE=runs/strg_top.png \
+	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl; fi
+
+flow-clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:
