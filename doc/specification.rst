@@ -580,18 +580,21 @@ the top.
 4.6 Elastic buffer
 ------------------
 
-The elastic buffer holds ``EB_DEPTH`` entries (12, legal 8 to 14). An entry
+The elastic buffer holds ``EB_DEPTH`` entries (8, legal 8 to 14). An entry
 holds the 130 block bits, the type and marker flag, the gap flag and the
 26-bit start time, about 160 bits. Entries are written on ``LANE_CLK`` and read
 through a mux on ``CORE_CLK``. A write into a full buffer drops the incoming
 block, counts it in ``st_overflow_count`` and sets ``eb_gap`` on the next
 block written.
 
-The depth is the main size setting of the lane. At depth 12 the entries hold
-1,932 flops and a 12-to-1 read mux of 161 bits, and each entry more adds 161
-flops. Depth 12 gives the deskew range of 8 blocks derived in section 5.2,
-and the four entries beyond the range cover the synchronisers and the lane
-phase, so a smaller depth shortens the range one for one.
+The depth is the main size setting of the lane, and each entry adds 161
+flops and about 430 cells. The depth is 8, the legal value that brings the
+lane nearest its planned size, because the first synthesis found the lane
+well above that size at every legal depth. At depth 8 the entries hold 1,288
+flops and an 8-to-1 read mux of 161 bits. Depth 8 gives the deskew range of
+4 blocks derived in section 5.2, and the four entries beyond the range cover
+the synchronisers and the lane phase, so a larger depth widens the range one
+for one.
 
 The write and read pointers count ``2 * EB_DEPTH`` states, so that a full
 buffer and an empty one differ. They cross in Gray code, every bit through a
@@ -604,7 +607,7 @@ The pointer codes are the 5-bit reflected Gray codes ``16 - EB_DEPTH`` to
 ``15 + EB_DEPTH``. The reflected code satisfies
 ``gray(31 - k) = gray(k) XOR 10000b``, so the first and last codes of this
 run differ in bit 4 only, and the wrap is a one-bit step like every other.
-At depth 12 the run starts at 00110b (4) and ends at 10110b (27). Pointers are
+At depth 8 the run starts at 01100b (8) and ends at 11100b (23). Pointers are
 compared in binary after subtracting ``16 - EB_DEPTH``.
 
 The plain run ``gray(0)`` to ``gray(2 * EB_DEPTH - 1)`` is not used. Its wrap
@@ -681,7 +684,7 @@ hunting. Lanes outside the link pass every block as it arrives.
 ``LINK_STAT`` bit 2 is set when the link aligns again after having been
 aligned since the last apply.
 
-The deskew range is ``EB_DEPTH - 4`` blocks, 8 blocks at depth 12. The
+The deskew range is ``EB_DEPTH - 4`` blocks, 4 blocks at depth 8. The
 earliest lane must store the whole skew behind its held marker, and four
 entries are needed beyond it.
 
@@ -700,8 +703,8 @@ entries are needed beyond it.
    so a skew counted in whole blocks is up to one block short
    ========================================================================== ==================
 
-At depth 12 the range is 51.2 ns for 64b/66b at 10.3125 Gb/s (6.4 ns a block)
-and 130 ns for 128b/130b at 8 GT/s (16.25 ns a block). A link with more skew
+At depth 8 the range is 25.6 ns for 64b/66b at 10.3125 Gb/s (6.4 ns a block)
+and 65 ns for 128b/130b at 8 GT/s (16.25 ns a block). A link with more skew
 is flagged and never aligns.
 
 5.3 40GBASE-R link descrambling

@@ -5,7 +5,7 @@
 import math
 from collections import deque
 
-EB_DEPTH = 12
+EB_DEPTH = 8
 DESKEW_MARGIN = 4
 
 # Core cycles from the write edge to the block at eb_* (at most five)

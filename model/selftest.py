@@ -240,7 +240,7 @@ def forty_gig_link(skews_ns, blocks_per_lane=500, marker_period=120, first_marke
 
 @test
 def top_40g_link_descrambles_in_lane_order():
-    aggregate, lanes, results = forty_gig_link([0.3, 6.0, 20.0, 41.5])
+    aggregate, lanes, results = forty_gig_link([0.3, 6.0, 14.0, 22.5])
     config = TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE)
     top = StrgTop(config)
     segments = {lane: [LaneSegment(delta=0.25 * lane + 0.3, blocks=results[lane])] for lane in range(4)}
@@ -349,7 +349,7 @@ def contiguous_in(aggregate, slots):
 def top_40g_link_after_alignment():
     # The descrambler starts from the last member's block before its marker,
     # so the first member's first block after alignment is exact as well.
-    aggregate, lanes, results = forty_gig_link([0.3, 6.0, 20.0, 41.5])
+    aggregate, lanes, results = forty_gig_link([0.3, 6.0, 14.0, 22.5])
     top = StrgTop(TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE))
     segments = {lane: [LaneSegment(delta=0.25 * lane + 0.3, blocks=results[lane])] for lane in range(4)}
     top.run(segments, cycles=max(block.write_cycle for block in results[3]) + 40)

@@ -119,7 +119,7 @@ def lane_pcie(directory, name, lane, skip_blocks, skp_lengths, ppm):
 def top_deskew40g(directory):
     aggregate = coding_10g.traffic(4 * 500, seed=12)
     lanes = coding_40g.Transmitter40G(marker_period=256, first_marker=60).send(aggregate)
-    skews = (0.0, 13.0, 27.5, 44.0)
+    skews = (0.0, 7.0, 15.5, 23.0)
     for lane in range(4):
         bits = coding_10g.blocks_to_bits(lanes[lane])
         words = int(len(bits) / RATE_10G) - 10

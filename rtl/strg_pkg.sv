@@ -6,7 +6,7 @@ package strg_pkg;
 
   // Sizes, shared with the top
   /* verilator lint_off UNUSEDPARAM */
-  localparam int EB_DEPTH       = 12;
+  localparam int EB_DEPTH       = 8;
   localparam int LANES          = 8;
   localparam int BLOCK_BITS     = 130;
   localparam int TIME_BITS      = 26;

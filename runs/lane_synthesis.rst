@@ -63,9 +63,12 @@ differently at each depth). The whole legal range therefore spans about
 =============
 
 No legal ``EB_DEPTH`` brings the lane near 24,000 cells: even a depth of 8
-leaves it 60% above the estimate. The depth can be chosen for its function
-(deskew range ``EB_DEPTH - 4``), and the lane's size estimate must be
-restated from synthesis. The lane limit of 48,000 cells holds at every snapshot. The lane die was sized from this synthesis for 50%
+leaves it 60% above the estimate. Depth 8 comes nearest, so ``EB_DEPTH`` is
+set to 8, which gives a deskew range of 4 blocks (25.6 ns at 10.3125 Gb/s),
+and the lane's size estimate is restated from synthesis. The depth change
+was checked before it was made: the unit tests, the model self-test and both
+benches pass at depth 8, after the model's and the deskew unit test's skews
+were scaled to the smaller range. The lane limit of 48,000 cells holds at every snapshot. The lane die was sized from this synthesis for 50%
 utilization, which gave 84.0 x 130.1 um at the first snapshot,
 88.1 x 136.6 um at the third and 86.1 x 133.4 um at the fifth, against
 64 x 100 um in the first plan.

@@ -14,6 +14,11 @@ module strg_deskew_tb;
   localparam int MARKER_PERIOD  = 40;
   localparam int SKEW_LIMIT     = EB_DEPTH - 4;
 
+  // Skews are written for a range of 8 blocks and scaled to the actual range
+  function automatic int scaled(int blocks);
+    return blocks * SKEW_LIMIT / 8;
+  endfunction
+
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
@@ -372,9 +377,9 @@ module strg_deskew_tb;
 
     // Skews within the range, no block lost
     run_aligned(0, 0, 0, 0);
-    run_aligned(0, 3, 5, SKEW_LIMIT);
-    run_aligned(SKEW_LIMIT, 0, 4, 2);
-    run_aligned(2, SKEW_LIMIT, 0, 6);
+    run_aligned(0, scaled(3), scaled(5), SKEW_LIMIT);
+    run_aligned(SKEW_LIMIT, 0, scaled(4), scaled(2));
+    run_aligned(scaled(2), SKEW_LIMIT, 0, scaled(6));
     check(outside_seen > 0 && outside_gaps == 0, "outside lane passes every block");
 
     // One block beyond the range is flagged and never aligns
@@ -384,7 +389,7 @@ module strg_deskew_tb;
     check(link_skew_seen, "skew beyond range not flagged");
 
     // Gap on a member
-    run_aligned(0, 2, 4, 6);
+    run_aligned(0, scaled(2), scaled(4), scaled(6));
     alignments_before = alignments;
     gap_next[2] = 1'b1;
     wait_left(20 * BLOCK_CYCLES, left);
@@ -396,7 +401,7 @@ module strg_deskew_tb;
     check(alignments == alignments_before + 1, "one realignment after a gap");
 
     // Member loses lock
-    run_aligned(3, 0, 1, 5);
+    run_aligned(scaled(3), 0, scaled(1), scaled(5));
     running[1] = 1'b0;
     port_lock[1] = 1'b0;
     wait_left(3, left);
@@ -410,7 +415,7 @@ module strg_deskew_tb;
     check(aligned, "no realignment after lock loss");
 
     // Member reset
-    run_aligned(1, 4, 0, 7);
+    run_aligned(scaled(1), scaled(4), 0, scaled(7));
     port_ready[3] = 1'b0;
     running[3] = 1'b0;
     clear_lane(3);
@@ -423,7 +428,7 @@ module strg_deskew_tb;
     check(aligned, "no realignment after a member reset");
 
     // Core reset
-    run_aligned(5, 0, 2, 1);
+    run_aligned(scaled(5), 0, scaled(2), scaled(1));
     rst_n = 1'b0;
     wait_left(2, left);
     check(left, "core reset did not leave alignment");
@@ -435,7 +440,7 @@ module strg_deskew_tb;
     check(aligned, "no realignment after a core reset");
 
     // Marker missing on one member
-    run_aligned(0, 1, 2, 3);
+    run_aligned(0, scaled(1), scaled(2), scaled(3));
     alignments_before = alignments;
     unmark_next[0] = 1'b1;
     wait_left(2 * MARKER_PERIOD * BLOCK_CYCLES, left);
