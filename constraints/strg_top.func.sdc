@@ -77,14 +77,14 @@ set core_side [at_mean_arrival CORE_CLK]
 set_output_delay {*}$core_side -max 400 [get_ports trig_*]
 set_output_delay {*}$core_side -min -30 [get_ports trig_*]
 
-# Lane chain 11 and top chains 96 to 107 are on the core clock.
+# Lane chain 11 and top chains 96 to 118 are on the core clock.
 set core_in  {}
 set core_out {}
 foreach lane $lanes {
     lappend core_in  "scan_in[[expr {12 * $lane + 11}]]"
     lappend core_out "scan_out[[expr {12 * $lane + 11}]]"
 }
-for {set chain 96} {$chain < 108} {incr chain} {
+for {set chain 96} {$chain < 119} {incr chain} {
     lappend core_in  "scan_in\[$chain\]"
     lappend core_out "scan_out\[$chain\]"
 }
@@ -105,9 +105,9 @@ set_input_delay  {*}$ahb_side -min 0    $ahb_inputs
 set_output_delay {*}$ahb_side -max 2000 $ahb_outputs
 set_output_delay {*}$ahb_side -min 0    $ahb_outputs
 
-# Top chains 108 to 111 are on the AHB clock.
-set ahb_chain_in  [get_ports {scan_in[108] scan_in[109] scan_in[110] scan_in[111]}]
-set ahb_chain_out [get_ports {scan_out[108] scan_out[109] scan_out[110] scan_out[111]}]
+# Top chains 119 to 123 are on the AHB clock.
+set ahb_chain_in  [get_ports {scan_in[119] scan_in[120] scan_in[121] scan_in[122] scan_in[123]}]
+set ahb_chain_out [get_ports {scan_out[119] scan_out[120] scan_out[121] scan_out[122] scan_out[123]}]
 set_input_delay  {*}$ahb_side -max 1200 $ahb_chain_in
 set_input_delay  {*}$ahb_side -min 0    $ahb_chain_in
 set_output_delay {*}$ahb_side -max 1200 $ahb_chain_out

@@ -74,7 +74,7 @@ foreach lane $lanes {
     lappend core_in  "scan_in[[expr {12 * $lane + 11}]]"
     lappend core_out "scan_out[[expr {12 * $lane + 11}]]"
 }
-for {set chain 96} {$chain < 108} {incr chain} {
+for {set chain 96} {$chain < 119} {incr chain} {
     lappend core_in  "scan_in\[$chain\]"
     lappend core_out "scan_out\[$chain\]"
 }
@@ -87,8 +87,8 @@ set_output_delay {*}$core_side -min 0    [get_ports $core_out]
 # SCAN_CLK_H interface
 # ----------------------------------------------------------------------------
 set ahb_side [at_mean_arrival SCAN_CLK_H]
-set ahb_in  [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[108] scan_in[109] scan_in[110] scan_in[111]}]
-set ahb_out [get_ports {hrdata* hreadyout hresp scan_out[108] scan_out[109] scan_out[110] scan_out[111]}]
+set ahb_in  [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[119] scan_in[120] scan_in[121] scan_in[122] scan_in[123]}]
+set ahb_out [get_ports {hrdata* hreadyout hresp scan_out[119] scan_out[120] scan_out[121] scan_out[122] scan_out[123]}]
 set_input_delay  {*}$ahb_side -max 3000 $ahb_in
 set_input_delay  {*}$ahb_side -min 0    $ahb_in
 set_output_delay {*}$ahb_side -max 3000 $ahb_out

@@ -59,8 +59,8 @@ are listed below.
    AHB-Lite (``hclk`` to         HCLK       West       Input and output delay 2.0 ns, against the mean
    ``hresp``)                                          clock arrival
    ``test_mode``, ``scan_en``,   scan       West       Input and output delay 3.0 ns in shift mode
-   ``scan_in[111:0]``,
-   ``scan_out[111:0]``
+   ``scan_in[123:0]``,
+   ``scan_out[123:0]``
    ============================= ========== ========== =====================================================
 
 ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
@@ -176,7 +176,7 @@ limit. The top's analysis assumes about 10 mW per lane and 3 mW per SRAM
 8. Scan
 =======
 
-The block has 112 scan chains of at most 600 flops, each inside one clock
+The block has 124 scan chains of at most 600 flops, each inside one clock
 domain, so no lockup latch is needed at the boundary. Shift mode needs
 ``scan_en`` = 1 and ``test_mode`` = 1, which also bypasses the reset
 synchronisers from the reset pins, and every clock port driven at 100 MHz.
@@ -189,8 +189,8 @@ The chains and their ports are listed below.
    ========================= ======================== ================
    ``scan_in[12i+10:12i]``   Lane i, chains 0 to 10   ``lane<i>_clk``
    ``scan_in[12i+11]``       Lane i, chain 11         ``core_clk``
-   ``scan_in[107:96]``       Top, 12 chains           ``core_clk``
-   ``scan_in[111:108]``      Top, 4 chains            ``hclk``
+   ``scan_in[118:96]``       Top, 23 chains           ``core_clk``
+   ``scan_in[123:119]``      Top, 5 chains            ``hclk``
    ========================= ======================== ================
 
 ``scan_out`` is numbered as ``scan_in``. Within a chain the flops are ordered

@@ -226,8 +226,8 @@ The top has the following ports.
    ``hresp``                out   1      HCLK        ERROR response
    ``test_mode``            in    1      static      Test mode
    ``scan_en``              in    1      static      Scan shift enable
-   ``scan_in``              in    112    scan        Scan inputs, lane i on bits 12i+11:12i, top on 111:96
-   ``scan_out``             out   112    scan        Scan outputs, numbered as ``scan_in``
+   ``scan_in``              in    124    scan        Scan inputs, lane i on bits 12i+11:12i, top on 123:96
+   ``scan_out``             out   124    scan        Scan outputs, numbered as ``scan_in``
    ======================== ===== ====== =========== ==============================================
 
 ``trig_fine`` is the time from the leading edge of the first bit of the B block

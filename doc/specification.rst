@@ -134,8 +134,9 @@ reset is bypassed from the pin.
 It is used directly as the synchronous reset of the HCLK domain and timed with
 the 2.0 ns AHB input delay. A synchroniser there would hold the registers in
 reset for two more cycles and lose a transfer sampled in the first cycle after
-``hresetn`` rises. A second copy of ``hresetn``, synchronised to ``CORE_CLK``,
-clears the core's shadow registers.
+``hresetn`` rises. A second copy of ``hresetn``, registered on ``HCLK`` and
+then synchronised to ``CORE_CLK``, clears the core's shadow registers. The
+register keeps the pin's 2.0 ns input delay out of the crossing to the core.
 
 A reset of one domain alone also clears the other side of every crossing it
 touches. The table below gives what each reset clears, what it keeps and how

@@ -11,7 +11,7 @@ package strg_pkg;
   localparam int BLOCK_BITS     = 130;
   localparam int TIME_BITS      = 26;
   localparam int LANE_CHAINS    = 12;
-  localparam int TOP_CHAINS     = 16;
+  localparam int TOP_CHAINS     = 28;
   localparam int GEARBOX_BITS   = 205;
   /* verilator lint_on UNUSEDPARAM */
 

@@ -39,11 +39,7 @@ module strg_top
 
   // AHB-Lite
   input  logic          hclk,
-  // hresetn is a synchronous reset on HCLK and also the asynchronous
-  // input of the core's configuration reset synchroniser.
-  /* verilator lint_off SYNCASYNCNET */
   input  logic          hresetn,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic          hsel,
   input  logic [16:0]   haddr,
   input  logic [1:0]    htrans,
@@ -62,13 +58,13 @@ module strg_top
   // Test
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [111:0]  scan_in,
-  output logic [111:0]  scan_out
+  input  logic [123:0]  scan_in,
+  output logic [123:0]  scan_out
 );
 
   localparam int LANE_SCAN_BASE = 0;
   localparam int TOP_SCAN_BASE  = LANES * LANE_CHAINS;
-  localparam int CORE_CHAINS    = 12;
+  localparam int CORE_CHAINS    = 23;
   localparam int HCLK_CHAINS    = TOP_CHAINS - CORE_CHAINS;
 
   // ==========================================================================
@@ -87,10 +83,17 @@ module strg_top
   );
 
   // The applied configuration in the core survives a core reset and is
-  // cleared only by hresetn, brought into CORE_CLK here.
+  // cleared only by hresetn. The pin arrives 2 ns into the HCLK cycle, so it
+  // is registered on HCLK first and crosses to CORE_CLK from that flop.
+  logic hresetn_q;
+
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
   strg_reset_sync u_cfg_reset (
     .clk        (core_clk),
-    .rst_n      (hresetn),
+    .rst_n      (hresetn_q),
     .test_mode  (test_mode),
     .sync_rst_n (cfg_reset_n)
   );

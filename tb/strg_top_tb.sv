@@ -137,8 +137,8 @@ module strg_top_tb;
   logic [15:0]  trig_fine;
   logic         test_mode = 1'b0;
   logic         scan_en   = 1'b0;
-  logic [111:0] scan_in   = '0;
-  logic [111:0] scan_out;
+  logic [123:0] scan_in   = '0;
+  logic [123:0] scan_out;
 
   initial begin
     for (int lane = 0; lane < 8; lane++) begin

@@ -8,14 +8,15 @@ set block [ord::get_db_block]
 # Chain plan
 # ----------------------------------------------------------------------------
 # Each clock port owns a list of scan ports. The lane has eleven LANE_CLK
-# chains and one CORE_CLK chain; the top has twelve CORE_CLK and four HCLK
+# chains and one CORE_CLK chain; the top has 23 CORE_CLK and five HCLK
 # chains after the 96 lane chains it passes through.
 set max_length 600
 if {$level eq "strg_lane"} {
     set chains_of {lane_clk {0 1 2 3 4 5 6 7 8 9 10} core_clk {11}}
 } else {
-    set chains_of {core_clk {96 97 98 99 100 101 102 103 104 105 106 107}
-                   hclk     {108 109 110 111}}
+    set chains_of {core_clk {96 97 98 99 100 101 102 103 104 105 106 107
+                             108 109 110 111 112 113 114 115 116 117 118}
+                   hclk     {119 120 121 122 123}}
 }
 
 # ----------------------------------------------------------------------------
