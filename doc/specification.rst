@@ -33,15 +33,19 @@ The design has two hardened levels, listed below.
    ============== ======================== ============================ ===========================
    Level          Contents                 Cells                        Signal layers
    ============== ======================== ============================ ===========================
-   ``strg_lane``  One channel, samples     about 24,000 *(estimate)*    M2 to M6
+   ``strg_lane``  One channel, samples     about 41,000                 M2 to M6
                   to elastic buffer
-   ``strg_top``   Eight lanes, eight       about 16,000 own cells       M2 to M7
-                  SRAMs, deskew, matcher,  *(estimate)*
+   ``strg_top``   Eight lanes, eight       about 65,000 own cells       M2 to M7
+                  SRAMs, deskew, matcher,
                   sequencer, history, AHB
    ============== ======================== ============================ ===========================
 
-Both cell counts are restated from the first synthesis. M8 and M9 carry power
-only.
+The cell counts are those of synthesis at the slow corner with
+``EB_DEPTH`` = 8 (41,258 in the lane and 65,155 in the top without its
+lanes), and they restate the plan's estimates of 24,000 and 16,000. About
+half of the top's cells are its 15,264 flops and the inverters on their
+outputs, because the ASAP7 scan flop has only an inverted output. M8 and M9
+carry power only.
 
 1.2 Data flow
 -------------
