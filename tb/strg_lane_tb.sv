@@ -475,6 +475,7 @@ module strg_lane_tb;
   bit          after_eieos = 0;
   bit          skp_seen[int];
   logic [2:0]  lock_kind;
+  int          lock_index = 0;
 
   // Previous sample of the read interface
   bit           previous_valid = 0;
@@ -656,6 +657,7 @@ module strg_lane_tb;
       fail($sformatf("lock gained at a block of type %0d", eb_type));
     end
     lock_kind        = eb_type;
+    lock_index       = index;
     lock_time        = $realtime;
     check_lock_delay = 0;
     return index;
@@ -1177,14 +1179,20 @@ module strg_lane_tb;
   endtask
 
   task automatic run_pcie_eieos();
+    int model_realigns;
     start_link();
     wait_synced(relock_ns());
     wait_index(block_count - 30);
     if (lock_kind != KIND_EIEOS) begin
       fail("lock was not gained at an EIEOS");
     end
-    if (realigns < 1) begin
-      fail("the lane did not re-align at the EIEOS after the bit slip");
+    model_realigns = 0;
+    for (int index = lock_index + 1; index <= last_index; index++) begin
+      model_realigns += int'(vectors.blocks[index].gap);
+    end
+    if (realigns + relocks != model_realigns || realigns < 10) begin
+      fail($sformatf("the lane re-aligned %0d times after bit slips, the model %0d times", realigns + relocks,
+                     model_realigns));
     end
     if (eieos_data_seen < 100) begin
       fail($sformatf("only %0d data blocks after an EIEOS were checked", eieos_data_seen));
@@ -1197,12 +1205,19 @@ module strg_lane_tb;
     wait_index(block_count - 30);
   endtask
 
+  // Every lock after the first that the model takes up to the last block
+  // read must have been regained at exactly that block
   task automatic run_lock_loss();
+    int model_relocks;
     start_link();
     wait_synced(relock_ns());
     wait_index(block_count - 30);
-    if (relocks != 1) begin
-      fail($sformatf("lock was regained %0d times, the model once", relocks));
+    model_relocks = 0;
+    for (int index = lock_index + 1; index <= last_index; index++) begin
+      model_relocks += int'(vectors.blocks[index].gap);
+    end
+    if (relocks != model_relocks || relocks < 20) begin
+      fail($sformatf("lock was regained %0d times, the model %0d times", relocks, model_relocks));
     end
   endtask
 
@@ -1241,13 +1256,15 @@ module strg_lane_tb;
     end
   endtask
 
+  // Resets land at a different lane cycle of the block in each round
   task automatic run_lane_reset();
     start_link();
     wait_synced(relock_ns());
     wait_blocks(100);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 10; round++) begin
       policy = POP_ALWAYS;
       settle_phase();
+      lane_cycles(round % 7);
       if (round == 1) begin
         toggle_load(settings);
         lane_cycles(random.below(ACK_EDGES_MAX));
@@ -1255,7 +1272,7 @@ module strg_lane_tb;
       lane_reset_pulse();
       policy = POP_RANDOM;
       wait_synced(relock_ns());
-      wait_blocks(100);
+      wait_blocks(30);
     end
   endtask
 
