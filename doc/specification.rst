@@ -1102,9 +1102,11 @@ The runs of both testbenches are listed below.
    lane    ``workload``     Sustained 10.3125 Gb/s, line-rate figure, activity for power
    lane    ``am40g``        40GBASE-R markers flagged on the raw block, payload unchanged
    lane    ``pcie_skp``     Lock in L0 from SKP only, SKP of 66, 98, 130, 162 and 194 bits
-   lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after a bit slip
+   lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after bit slips of
+                            1 to 100 bits before 71 EIEOS
    lane    ``ppm``          Tracking with the lane 300 ppm off the core clock
-   lane    ``lock_loss``    Invalid headers below and above the loss threshold
+   lane    ``lock_loss``    Invalid headers below and above the loss threshold, and a lock
+                            loss followed by a slip to each of the 66 offsets at 300 ppm
    lane    ``overflow``     Drop, count and ``eb_gap`` at a full buffer
    lane    ``lane_reset``   Lane reset alone in mid-traffic and during a configuration load
    lane    ``core_reset``   Core reset alone in mid-traffic, no stale block
