@@ -104,42 +104,55 @@ $(LANE)/3_1_global_place.hash: $(LANE)/2_3_scan_swap.odb flow/common/global_plac
 $(LANE)/3_1_global_place.odb: $(LANE)/3_1_global_place.hash
 	$(call run_stage,strg_lane,flow/common/global_place.tcl,$(LANE)/2_3_scan_swap.odb,$@,3_1_global_place)
 
-$(LANE)/3_2_repair.hash: $(LANE)/3_1_global_place.odb flow/common/repair.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+# Chains are stitched by location right after global placement, and repair
+# and detailed placement keep them.
+$(LANE)/3_2_scan_stitch.hash: $(LANE)/3_1_global_place.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
 	$(content_hash)
 
-$(LANE)/3_2_repair.odb: $(LANE)/3_2_repair.hash
-	$(call run_stage,strg_lane,flow/common/repair.tcl,$(LANE)/3_1_global_place.odb,$@,3_2_repair)
+$(LANE)/3_2_scan_stitch.odb: $(LANE)/3_2_scan_stitch.hash
+	$(call run_stage,strg_lane,flow/common/scan_stitch.tcl,$(LANE)/3_1_global_place.odb,$@,3_2_scan_stitch)
 
-$(LANE)/3_3_scan_stitch.hash: $(LANE)/3_2_repair.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+$(LANE)/3_3_repair.hash: $(LANE)/3_2_scan_stitch.odb flow/common/repair.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
 	$(content_hash)
 
-$(LANE)/3_3_scan_stitch.odb: $(LANE)/3_3_scan_stitch.hash
-	$(call run_stage,strg_lane,flow/common/scan_stitch.tcl,$(LANE)/3_2_repair.odb,$@,3_3_scan_stitch)
+$(LANE)/3_3_repair.odb: $(LANE)/3_3_repair.hash
+	$(call run_stage,strg_lane,flow/common/repair.tcl,$(LANE)/3_2_scan_stitch.odb,$@,3_3_repair)
 
-$(LANE)/3_place.hash: $(LANE)/3_3_scan_stitch.odb flow/common/detail_place.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+$(LANE)/3_place.hash: $(LANE)/3_3_repair.odb flow/common/detail_place.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
 	$(content_hash)
 
 $(LANE)/3_place.odb: $(LANE)/3_place.hash
-	$(call run_stage,strg_lane,flow/common/detail_place.tcl,$(LANE)/3_3_scan_stitch.odb,$@,3_place)
+	$(call run_stage,strg_lane,flow/common/detail_place.tcl,$(LANE)/3_3_repair.odb,$@,3_place)
 
-# The CI gate: global placement, then the constraint and supply checks.
-$(LANE)/place_gate.hash: $(LANE)/3_1_global_place.odb flow/common/place_gate.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+# The CI gate: stitched global placement, then the constraint and supply checks
+$(LANE)/place_gate.hash: $(LANE)/3_2_scan_stitch.odb flow/common/place_gate.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
 	$(content_hash)
 
 $(LANE)/place_gate.ok: $(LANE)/place_gate.hash
 	rm -f $@
-	$(call run_stage,strg_lane,flow/common/place_gate.tcl,$(LANE)/3_1_global_place.odb,$@,place_gate)
+	$(call run_stage,strg_lane,flow/common/place_gate.tcl,$(LANE)/3_2_scan_stitch.odb,$@,place_gate)
 	test -f $@
 
-# Abstract and timing model for the top
-$(LANE)/views.hash: $(LANE)/3_place.odb flow/strg_lane/views.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+# Abstract and timing models for the top. CI writes them from the stitched
+# global placement (LANE_VIEW_STAGE=3_2_scan_stitch), so early-top need not
+# wait for repair. The top's own floorplan reads them from 3_place.
+LANE_VIEW_STAGE ?= 3_place
+LANE_VIEW_DB    := $(LANE)/$(LANE_VIEW_STAGE).odb
+
+$(LANE)/views.hash: $(LANE_VIEW_DB) flow/strg_lane/views.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
 	$(content_hash)
 
 # One session for each corner
 $(LANE)/views.ok: $(LANE)/views.hash
-	export STRG_CORNER=FF; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE)/3_place.odb,$@,views_ff)
-	export STRG_CORNER=TT; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE)/3_place.odb,$@,views_tt)
-	export STRG_CORNER=SS; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE)/3_place.odb,$@,views)
+	rm -f $@
+	export STRG_CORNER=FF; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE_VIEW_DB),$@,views_ff)
+	export STRG_CORNER=TT; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE_VIEW_DB),$@,views_tt)
+	export STRG_CORNER=SS; $(call run_stage,strg_lane,flow/strg_lane/views.tcl,$(LANE_VIEW_DB),$@,views)
+	test -f $@
+
+# The top hashes the views themselves, because the marker never changes.
+$(LANE)/strg_lane.lef $(LANE)/strg_lane.lib: $(LANE)/views.ok
+	test -f $@
 
 lane-floorplan: $(LANE)/2_2_grid.odb
 lane-place: $(LANE)/place_gate.ok
@@ -162,7 +175,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call synthesise,strg_top)
 
 # The top places the lanes by their abstract and timing model.
-$(TOP)/2_1_floorplan.hash: $(TOP)/synth.v $(LANE)/views.ok flow/strg_top/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+$(TOP)/2_1_floorplan.hash: $(TOP)/synth.v $(LANE)/strg_lane.lef $(LANE)/strg_lane.lib flow/strg_top/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
@@ -186,23 +199,25 @@ $(TOP)/3_1_global_place.hash: $(TOP)/2_3_scan_swap.odb flow/common/global_place.
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.hash
 	$(call run_stage,strg_top,flow/common/global_place.tcl,$(TOP)/2_3_scan_swap.odb,$@,3_1_global_place)
 
-$(TOP)/3_2_repair.hash: $(TOP)/3_1_global_place.odb flow/common/repair.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+# Chains are stitched by location right after global placement, and repair
+# and detailed placement keep them.
+$(TOP)/3_2_scan_stitch.hash: $(TOP)/3_1_global_place.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
 	$(content_hash)
 
-$(TOP)/3_2_repair.odb: $(TOP)/3_2_repair.hash
-	$(call run_stage,strg_top,flow/common/repair.tcl,$(TOP)/3_1_global_place.odb,$@,3_2_repair)
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.hash
+	$(call run_stage,strg_top,flow/common/scan_stitch.tcl,$(TOP)/3_1_global_place.odb,$@,3_2_scan_stitch)
 
-$(TOP)/3_3_scan_stitch.hash: $(TOP)/3_2_repair.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+$(TOP)/3_3_repair.hash: $(TOP)/3_2_scan_stitch.odb flow/common/repair.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(content_hash)
 
-$(TOP)/3_3_scan_stitch.odb: $(TOP)/3_3_scan_stitch.hash
-	$(call run_stage,strg_top,flow/common/scan_stitch.tcl,$(TOP)/3_2_repair.odb,$@,3_3_scan_stitch)
+$(TOP)/3_3_repair.odb: $(TOP)/3_3_repair.hash
+	$(call run_stage,strg_top,flow/common/repair.tcl,$(TOP)/3_2_scan_stitch.odb,$@,3_3_repair)
 
-$(TOP)/3_place.hash: $(TOP)/3_3_scan_stitch.odb flow/common/detail_place.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+$(TOP)/3_place.hash: $(TOP)/3_3_repair.odb flow/common/detail_place.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call run_stage,strg_top,flow/common/detail_place.tcl,$(TOP)/3_3_scan_stitch.odb,$@,3_place)
+	$(call run_stage,strg_top,flow/common/detail_place.tcl,$(TOP)/3_3_repair.odb,$@,3_place)
 
 top-place: $(TOP)/3_1_global_place.odb
 top-placed: $(TOP)/3_place.odb
@@ -210,10 +225,10 @@ top-placed: $(TOP)/3_place.odb
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
-# Both levels are held to the floorplan and scan plan. CI places only the
-# lane, so its check runs there, and the top's after make top-placed.
-floorplan-check: $(LANE)/3_place.odb
-	STRG_LEVEL=strg_lane STRG_DB=$(LANE)/3_place.odb \
+# Both levels are held to the floorplan and scan plan. CI checks the lane on
+# its stitched global placement, and the top is checked after make top-placed.
+floorplan-check: $(LANE)/3_2_scan_stitch.odb
+	STRG_LEVEL=strg_lane STRG_DB=$(LANE)/3_2_scan_stitch.odb \
 	    timeout 10m $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 floorplan-check-top: $(TOP)/3_place.odb
@@ -223,12 +238,14 @@ floorplan-check-top: $(TOP)/3_place.odb
 slvt-share:
 	STRG_ROOT=$(CURDIR) timeout 10m $(OPENROAD) -exit -no_init scripts/slvt_share.tcl
 
-layout-pictures: $(LANE)/3_place.odb
-	STRG_DB=$(LANE)/3_place.odb STRG_PICTURE=runs/strg_lane.png \
+# The saved image is reduced to a 64-colour palette to keep it small.
+layout-pictures: $(LANE)/3_place.odb $(TOP)/3_place.odb
+	STRG_DB=$(LANE)/3_place.odb STRG_PICTURE=$(LANE)/picture.png \
 	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl
-	if [ -f $(TOP)/3_1_global_place.odb ]; then \
-	    STRG_DB=$(TOP)/3_1_global_place.odb STRG_PICTURE=runs/strg_top.png \
-	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl; fi
+	convert $(LANE)/picture.png -resize 400x400 -colors 64 PNG8:runs/strg_lane.png
+	STRG_DB=$(TOP)/3_place.odb STRG_PICTURE=$(TOP)/picture.png \
+	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl
+	convert $(TOP)/picture.png -resize 600x600 -colors 64 PNG8:runs/strg_top.png
 
 flow-clean:
 	rm -rf $(LANE) $(TOP)

@@ -29,44 +29,48 @@ it.
    5     strg_top  4        synthesis        --        --          not run  not run   not run 30,778       66,251   Top Synthesis
    6     strg_top  4        3_1_global_place -1,244.86 -15,198.81  not run  not run   not run 129,729      71,076   Top Floorplan
    7     strg_lane 5        3_place          -107.53   -2,051.42   not run  not run   not run 5,872        41,222   Lane Placed Timing
+   8     strg_lane 4aedb7b  synthesis        --        --          not run  not run   not run 5,208.5      41,258   Lane Placement at Depth 8
+   9     strg_lane 4aedb7b  3_place          -11.72    -1,417.18   not run  not run   not run 5,523        39,169   Lane Placement at Depth 8
+   10    strg_top  4aedb7b  synthesis        --        --          not run  not run   not run 30,610       65,155   Top Placement with 28 Chains
+   11    strg_top  4aedb7b  3_place          -457.96   -12,499.05  not run  not run   not run 120,399      70,456   Top Placement with 28 Chains
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
-synthesized. Cells at synthesis are Yosys's count, buffers included. Cells
+synthesized, and from run 8 on it gives the commit. Cells at synthesis are Yosys's count, buffers included. Cells
 at placement are the standard cells of the database, without taps and
 endcaps. The top's area includes its eight SRAMs and eight lanes.
 
 2. Checks
 =========
 
-The project's own checks gave the following results on run 7, and the
-top's on run 6.
+From run 8 on, the chains are stitched right after global placement, and
+repair and detailed placement keep them. CI runs the lane's gate, floorplan
+check and early sign-off on ``3_2_scan_stitch.odb`` and writes the lane's
+views from it for the top's early run. The project's own checks gave the
+following results on runs 9 and 11.
 
 .. table:: Project checks
 
-   =================================== ======== =============================================
-   Command                             Result   Line
-   =================================== ======== =============================================
-   ``make lane-place`` (gate)          pass     ``Placement gate: 0 macros, 0 faults``
-   ``make floorplan-check``            pass     ``FLOORPLAN CHECK PASS``
-   floorplan check, top run 6          fail     ``FLOORPLAN CHECK FAIL: 16 faults`` (chains)
-   ``make slvt-share`` (lane)          pass     ``3_place.odb 41222 3833 9.3%``
-   ``signoff run ... --early`` (lane)  partial  ``SIGNOFF PARTIAL strg_lane``, 5 passed
-   ``signoff run ... --early`` (top)   partial  ``SIGNOFF PARTIAL strg_top``, 4 passed, lane models read
-   =================================== ======== =============================================
+   ======================================= ======== ==================================================
+   Command                                 Result   Line
+   ======================================= ======== ==================================================
+   ``make lane-place`` (gate)              pass     ``Placement gate: 0 macros, 0 faults``
+   ``make floorplan-check``                pass     ``FLOORPLAN CHECK PASS``
+   ``make floorplan-check-top``            pass     ``FLOORPLAN CHECK PASS``
+   ``make slvt-share`` (lane)              pass     ``3_place.odb 39169 4095 10.5%``
+   ``make slvt-share`` (top)               pass     ``3_place.odb 70456 3052 4.3%``
+   ``signoff run ... --early`` (lane)      partial  ``SIGNOFF PARTIAL strg_lane``, 5 passed
+   ``signoff run ... --early`` (top)       partial  ``SIGNOFF PARTIAL strg_top``, 4 passed
+   ======================================= ======== ==================================================
 
-The top's early run first failed its exceptions check once the lane's timing
-models existed, because four bounds from a lane clock to the core clock
-matched no path (the lanes' acknowledge and reset state return on HCLK
-only). They were removed from both top SDC files, and the rerun passed. The
-top's check passed every rule but the chain length (utilization 0.543 over
-the L, starting utilization 0.532 for a target of 0.52, empty notch, pin
-sides, macro orientation, M7). The gate and the floorplan check were each
-seen to fail on a bad input, as their records show.
-``scripts/slvt_share.tcl`` failed as expected with ``STRG_SLVT_MAX=0.12``
-(``SLVT SHARE FAIL: 1 stages over 12%``). The SLVT share was 14.7% in the
-lane's synthesized netlist and 9.3% after placement, and 8.6% and 5.2% at
-the top.
+The top's early run passed the same four checks a second time with the
+lane's views written from ``3_2_scan_stitch.odb``, as CI writes them.
+The floorplan check failed twice before it passed, once on a cell overhang
+that global placement allows and once on the old top chain plan, as the
+records of runs 9 and 11 show. With ``STRG_CHAIN_MAX=400`` it failed on the
+lane as expected. An earlier top run failed its exceptions check on four
+bounds from a lane clock to the core clock that matched no path, and they
+were removed from both top SDC files.
 
 3. Records
 ==========
@@ -77,6 +81,9 @@ the top.
 - Floorplan Check
 - Top Synthesis
 - Top Floorplan
+- Lane Placement at Depth 8
+- Top Placement with 28 Chains
 
-The placed lane of run 4 is pictured in ``strg_lane.png``, and the top of
-run 6 in ``strg_top.png`` (macros only, at that scale).
+The placed lane of run 9 is pictured in ``strg_lane.png``, and the top of
+run 11 in ``strg_top.png`` (macros only, at that scale). Both pictures are
+reduced to a 64-colour palette by ``make layout-pictures``.

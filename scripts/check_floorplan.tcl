@@ -96,8 +96,12 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } else {
         set cell_area [expr {$cell_area + $area}]
-        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        # Global placement lets a cell overhang the core edge by a few nm
+        # until legalization, so a cell counts as outside by its centre.
+        # Detailed placement checks legality on its own.
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
             incr outside
         }
     }
@@ -357,7 +361,8 @@ proc reaches_port {net port} {
 if {$level eq "strg_lane"} {
     set chain_ports {0 1 2 3 4 5 6 7 8 9 10 11}
 } else {
-    set chain_ports {96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111}
+    set chain_ports {96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111
+                     112 113 114 115 116 117 118 119 120 121 122 123}
 }
 
 set chained 0

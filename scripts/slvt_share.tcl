@@ -6,7 +6,7 @@ set limit [expr {[info exists ::env(STRG_SLVT_MAX)] ? $::env(STRG_SLVT_MAX) : 0.
 set levels [expr {[info exists ::env(STRG_LEVELS)] ? $::env(STRG_LEVELS) : {strg_lane strg_top}}]
 set build  $::env(STRG_ROOT)/build
 set stages {synth.v 2_1_floorplan.odb 2_2_grid.odb 2_3_scan_swap.odb 3_1_global_place.odb
-            3_2_repair.odb 3_3_scan_stitch.odb 3_place.odb 4_cts.odb 5_route.odb final.odb}
+            3_2_scan_stitch.odb 3_3_repair.odb 3_place.odb 4_cts.odb 5_route.odb final.odb}
 
 # Physical cells (taps, fill, decap) carry no logic and are not counted.
 set physical {^(TAPCELL|FILLER|DECAP)}

@@ -84,8 +84,9 @@ sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
 
 It runs the locked-limit comparison, the unit tests (`tests/unit`), the
 model's self-test and range analysis, both benches and their mutants, the
-lane flow through global placement with its place gate, `signoff run --early`
-on both levels, and the floorplan and scan check. `make lane-placed`,
+lane flow through global placement and scan stitching with its place gate
+and floorplan and scan check, the lane views written from that database,
+the top's synthesis, and `signoff run --early` on both levels. `make lane-placed`,
 `make top-placed` and `make layout-pictures` carry both levels through
 detailed placement outside CI.
 
