@@ -25,7 +25,8 @@ The table gives every target of the requirements against the latest
 measured figure. Flow figures come from the runs of `runs/README.rst` on
 commit `4aedb7b` (lane run 9, top run 11), at SS with 5% OCV and ideal
 clocks, since neither level has a clock tree yet. Bench figures come from
-the workload runs of both benches on the same commit.
+the workload runs of both benches on the same commit, and the mutant counts
+from the CI run of `make -j3 ci` on commit `a15eb22`.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
@@ -36,7 +37,7 @@ the workload runs of both benches on the same commit.
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
 | SLVT share | at most 28% | 10.5% at placement | see `runs/` | met at the lane |
 | Cells at synthesis | 1.5 times the planned size | 41,258 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 18, 9 | not yet recorded | open |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 21, 19 | 12, 6 | lane control met, rest open |
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | not measured | not measured | open, no clock tree |
 | Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | not measured | not measured | open, no clock tree |
 | Gray pointer buses (16) | spread under 200 ps, at most 800 ps | not measured | -- | open, no routing |
