@@ -24,9 +24,9 @@ the south edge and the SRAM row in the northwest (runs/, top floorplan).
 The table gives every target of the requirements against the latest
 measured figure. Flow figures come from the runs of `runs/README.rst` on
 commit `4aedb7b` (lane run 9, top run 11), at SS with 5% OCV and ideal
-clocks, since neither level has a clock tree yet. Bench figures come from
-the workload runs of both benches on the same commit, and the mutant counts
-from the CI run of `make -j3 ci` on commit `a15eb22`.
+clocks, since neither level has a clock tree yet. Bench figures and mutant
+counts come from the CI run of `make -j3 ci` on commit `24676db`, on a clean
+clone with an empty HOME (32 minutes).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ from the CI run of `make -j3 ci` on commit `a15eb22`.
 | Trigger latency | at most 32 core cycles | -- | 23.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
-| SLVT share | at most 28% | 10.5% at placement | see `runs/` | met at the lane |
+| SLVT share | at most 28% | 10.5% at placement | 4.3% at placement | met |
 | Cells at synthesis | 1.5 times the planned size | 41,258 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 21, 19 | 12, 6 | lane control met, rest open |
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | not measured | not measured | open, no clock tree |
