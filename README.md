@@ -26,7 +26,7 @@ measured figure. Flow figures come from the runs of `runs/README.rst` on
 commit `4aedb7b` (lane run 9, top run 11), at SS with 5% OCV and ideal
 clocks, since neither level has a clock tree yet. Bench figures and mutant
 counts come from the CI run of `make -j3 ci` on commit `24676db`, on a clean
-clone with an empty HOME (32 minutes).
+clone with an empty HOME (33 minutes).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
