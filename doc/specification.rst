@@ -944,8 +944,17 @@ top's own cells. The project's own check computes utilization over the L
 (plan 52%). The sign-off figure counts the bounding box and reads about 45%.
 
 Lane samples enter on the south edge in the PHYs' lane order, the trigger
-leaves on the notch edges toward the timebase, and AHB-Lite and the test ports
-sit on the west edge. The matcher sits at the centre of the band below the
+leaves on the notch edges toward the timebase, and AHB-Lite, ``test_mode``,
+``scan_en`` and the scan ports of the top's own chains (96 to 123) sit on the
+west edge. The twelve scan inputs and outputs of each lane sit on the south
+edge in the channel beside that lane, two lanes to a channel. The scan ports
+have 30% of the core period in the functional mode as well, and lane 7 lies
+about 700 um from the west edge, which no repair can cover in 700 ps.
+
+Each lane's read register (``strg_lane_port``, 183 flops and a clock gate) is
+fenced in a 4.3 um strip just north of its lane. ``eb_pop`` depends on
+``eb_valid`` in the same cycle, and an unfenced placement pulled the registers
+to the band's centre, which gave lane 7 a 720 um round trip within one cycle. The matcher sits at the centre of the band below the
 SRAM row, so that the aligned block bits travel at most about 300 um from the
 far lanes. The HCLK pattern, mask and lane registers sit beside the units that
 use them, and only the 32-bit write data, address and strobes run along the
@@ -958,12 +967,17 @@ longest data transport.
 ----------------------
 
 ``CORE_CLK`` enters at the notch's inner corner (403, 163 um), about 130 um
-from the centroid of the L at (277, 122 um). Its tree is a designed trunk: a
-buffered spine along the band with taps to each lane's ``core_clk`` pin and to
-the SRAM row, balanced against the lanes' own insertion delay from their
-timing views. The farthest sink, the ``core_clk`` pin of lane 0, is about
-420 um of Manhattan distance from the root. The targets are 600 ps of insertion
-delay and 100 ps of skew across the top and all lanes.
+from the centroid of the L at (277, 122 um). Its tree is built in two steps.
+The lanes' ``core_clk`` pins and the SRAM clock pins are first taken off the
+net, and the tree is built over the top's own registers and clock gates. Each
+macro pin is then tapped from the ungated net of that tree nearest to it whose
+arrival at SS is the mean register arrival less the macro's own lead: the
+lane's ``CORE_CLK`` insertion delay, read from the lane's timing model, or
+55 ps for an SRAM. A lane's registers then see about the same arrival as the
+top's, and the SRAM is clocked ahead of the history write registers. The
+farthest sink, the ``core_clk`` pin of lane 0, is about 420 um of Manhattan
+distance from the root. The targets are 600 ps of insertion delay and 100 ps
+of skew across the top and all lanes.
 
 Each lane clock enters at the middle of its lane's south edge and has its own
 tree inside the partition, with targets of 350 ps insertion delay and 80 ps

@@ -15,7 +15,7 @@ ORFS_DIR  := $(FLOW_HOME)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: lane-synth lane-floorplan lane-place lane-placed lane-views \
-        top-synth top-place top-placed floorplan-check floorplan-check-top slvt-share \
+        top-synth top-place top-placed floorplan-check floorplan-check-top slvt-share top-power-sources \
         layout-pictures flow-clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -63,6 +63,28 @@ define synthesise
 	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v
 	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
 	grep -E "Chip area|cells$$" build/$(1)/synth_stat.txt | head -3
+endef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The layer table is written next to the DEF, because KLayout reads its LEF
+# paths relative to the DEF and drops the vias of any it cannot find.
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call stream_gds,level,extra lefs,extra gds)
+define stream_gds
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
+	    --lef-files $(CELL_LEFS) $(2) --reference-dir build/$(1) \
+	    > build/$(1)/logs/gds.log 2>&1
+	cd build/$(1) && GDS_ALLOW_EMPTY='fakeram.*' timeout 1h klayout -zz -rd design_name=$(1) \
+	    -rd in_def=final.def -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" \
+	    -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	test -s $@
 endef
 
 # ----------------------------------------------------------------------------
@@ -124,6 +146,36 @@ $(LANE)/3_place.hash: $(LANE)/3_3_repair.odb flow/common/detail_place.tcl $(FLOW
 $(LANE)/3_place.odb: $(LANE)/3_place.hash
 	$(call run_stage,strg_lane,flow/common/detail_place.tcl,$(LANE)/3_3_repair.odb,$@,3_place)
 
+# Clock trees and the stages after them read SS and FF together.
+FLOW_POST := $(FLOW_DIR)/common/open_post.tcl
+
+$(LANE)/4_cts.hash: $(LANE)/3_place.odb flow/common/cts.tcl $(FLOW_POST) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/4_cts.odb: $(LANE)/4_cts.hash
+	$(call run_stage,strg_lane,flow/common/cts.tcl,$(LANE)/3_place.odb,$@,4_cts)
+
+$(LANE)/5_1_grt.hash: $(LANE)/4_cts.odb flow/common/global_route.tcl $(FLOW_POST) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.hash
+	$(call run_stage,strg_lane,flow/common/global_route.tcl,$(LANE)/4_cts.odb,$@,5_1_grt)
+
+$(LANE)/5_2_route.hash: $(LANE)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_POST) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
+	$(call run_stage,strg_lane,flow/common/detail_route.tcl,$(LANE)/5_1_grt.odb,$@,5_2_route)
+
+$(LANE)/final.hash: $(LANE)/5_2_route.odb flow/common/finish.tcl $(FLOW_POST) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/final.odb: $(LANE)/final.hash
+	$(call run_stage,strg_lane,flow/common/finish.tcl,$(LANE)/5_2_route.odb,$@,6_finish)
+
+$(LANE)/final.gds: $(LANE)/final.odb
+	$(call stream_gds,strg_lane,,)
+
 # The CI gate: stitched global placement, then the constraint and supply checks
 $(LANE)/place_gate.hash: $(LANE)/3_2_scan_stitch.odb flow/common/place_gate.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
 	$(content_hash)
@@ -135,8 +187,9 @@ $(LANE)/place_gate.ok: $(LANE)/place_gate.hash
 
 # Abstract and timing models for the top. CI writes them from the stitched
 # global placement (LANE_VIEW_STAGE=3_2_scan_stitch), so early-top need not
-# wait for repair. The top's own floorplan reads them from 3_place.
-LANE_VIEW_STAGE ?= 3_place
+# wait for repair. The top is placed on views from the lane's tree and
+# routed on views from its final database.
+LANE_VIEW_STAGE ?= 4_cts
 LANE_VIEW_DB    := $(LANE)/$(LANE_VIEW_STAGE).odb
 
 $(LANE)/views.hash: $(LANE_VIEW_DB) flow/strg_lane/views.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
@@ -158,6 +211,10 @@ lane-floorplan: $(LANE)/2_2_grid.odb
 lane-place: $(LANE)/place_gate.ok
 lane-placed: $(LANE)/3_place.odb
 lane-views: $(LANE)/views.ok
+lane-cts: $(LANE)/4_cts.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-final: $(LANE)/final.gds
 
 # ----------------------------------------------------------------------------
 # Top
@@ -219,6 +276,40 @@ $(TOP)/3_place.hash: $(TOP)/3_3_repair.odb flow/common/detail_place.tcl $(FLOW_C
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call run_stage,strg_top,flow/common/detail_place.tcl,$(TOP)/3_3_repair.odb,$@,3_place)
 
+# The top's tree taps the lanes and SRAMs from its register tree, so it
+# reads the lane's SS model for the lane's own insertion delay.
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(LANE)/strg_lane.lib $(LANE)/strg_lane_FF.lib flow/strg_top/cts.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(call run_stage,strg_top,flow/strg_top/cts.tcl,$(TOP)/3_place.odb,$@,4_cts)
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/common/global_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
+	$(call run_stage,strg_top,flow/common/global_route.tcl,$(TOP)/4_cts.odb,$@,5_1_grt)
+
+$(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
+	$(call run_stage,strg_top,flow/common/detail_route.tcl,$(TOP)/5_1_grt.odb,$@,5_2_route)
+
+$(TOP)/final.hash: $(TOP)/5_2_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/final.odb: $(TOP)/final.hash
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_2_route.odb,$@,6_finish)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
+	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)
+
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/final.gds
+
 top-place: $(TOP)/3_1_global_place.odb
 top-placed: $(TOP)/3_place.odb
 
@@ -251,3 +342,8 @@ flow-clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+# The top's IR sources follow its M9 straps. The file is committed.
+top-power-sources: $(TOP)/2_2_grid.odb
+	STRG_DB=$(TOP)/2_2_grid.odb STRG_SOURCES=signoff/strg_top.power.toml \
+	    timeout 10m $(OPENROAD) -exit -no_init scripts/bump_sources.tcl

@@ -217,6 +217,9 @@ proc expected_side {name} {
     }
     if {[regexp {^lane[0-7]_} $name]} { return south }
     if {[regexp {^(core_clk|core_rst_n|trig_)} $name]} { return notch }
+    if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain < 96} {
+        return south
+    }
     return west
 }
 

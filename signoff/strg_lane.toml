@@ -72,3 +72,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# Power
+# The lane is fed over its M6 pins, and the workload run sets the activity.
+[power]
+mode = "func"

@@ -2,7 +2,7 @@
 # strg_top.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/strg_top.limits.toml"
+include = ["signoff/strg_top.limits.toml", "signoff/strg_top.power.toml"]
 design  = "design.json"
 
 [files]

@@ -33,8 +33,18 @@ source $platform/setRC.tcl
 # so the constraints are read here without set_driving_cell.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
+if {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0} {
+    set ::clock_tree_built 1
+}
 read_sdc $root/constraints/strg_lane.func.sdc
-estimate_parasitics -placement
+
+# Routed views read the extracted parasitics of their corner.
+set spef $build/final_$corner.spef
+if {[string match *final.odb $::env(STRG_INPUT)]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

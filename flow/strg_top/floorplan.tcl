@@ -123,6 +123,37 @@ foreach inst [concat [dict values $lanes] [dict values $srams]] {
 }
 
 # ----------------------------------------------------------------------------
+# Lane port fences
+# ----------------------------------------------------------------------------
+# Each lane's read register and its clock gate are fenced just north of the
+# lane. eb_valid and eb_pop then stay local, where the placer had pulled the
+# registers to the band centre and given lane 7 a 720 um round trip in one
+# cycle. Only named registers and gates can be fenced, and their
+# combinational cells follow them.
+set fence_height [expr {16 * $row_height}]
+dict for {lane inst} $lanes {
+    lassign [$inst getLocation] x y
+    set x_low  [expr {[um $x] + 0.5}]
+    set y_low  [on_rows [expr {$margin + $lane_height + 1.0}]]
+    set region [odb::dbRegion_create $block "port_fence_$lane"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+        [expr {round(($x_low + $lane_width - 1.0) * $dbu)}] [expr {round(($y_low + $fence_height) * $dbu)}]
+    set group [odb::dbGroup_create $region "port_group_$lane"]
+    set members 0
+    foreach cell [$block getInsts] {
+        if {[regexp {^gen_port\\?\[([0-7])\\?\]\.u_port\.} [$cell getName] -> owner] && $owner == $lane} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    puts "Lane port $lane: $members cells fenced"
+    if {$members < 100} {
+        error "lane port $lane has only $members named cells"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 set pin_size {0.024 0.240}
@@ -155,14 +186,36 @@ foreach port [get_ports trig_*] {
     set x [expr {$x + 1.0}]
 }
 
-# AHB from the south end of the west edge, then the test pins, evenly
-# spread over the edge.
+# Each lane's scan ports sit on the south edge in the channel beside the
+# lane, two lanes to a channel, because the scan ports have 30% of the core
+# period in the functional mode too, and lane 7 lies 700 um from the west
+# edge.
+set scan_pitch 0.216
+dict for {lane inst} $lanes {
+    set channel [expr {$lane - $lane % 2}]
+    set channel_x [expr {$margin + ($channel + 1) * $lane_width + $channel * $lane_channel}]
+    set x [expr {$lane % 2 ? $channel_x + $lane_channel - 1.0 - 23 * $scan_pitch : $channel_x + 1.0}]
+    for {set bit 0} {$bit < 12} {incr bit} {
+        set chain [expr {12 * $lane + $bit}]
+        foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
+            place_pin -pin_name $port -layer M5 -pin_size $pin_size \
+                -location [list [on_sites $x] 0] -force_to_die_boundary
+            set x [expr {$x + $scan_pitch}]
+        }
+    }
+}
+
+# AHB from the south end of the west edge, then the test pins of the top's
+# own chains, evenly spread over the edge.
 set west_pins {}
 foreach pattern {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready
-                 hrdata* hreadyout hresp test_mode scan_en scan_in* scan_out*} {
+                 hrdata* hreadyout hresp test_mode scan_en} {
     foreach port [get_ports $pattern] {
         lappend west_pins [get_name $port]
     }
+}
+for {set chain 96} {$chain < 124} {incr chain} {
+    lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set low   [expr {$margin + 2.0}]
 set pitch [expr {($die_height - 2 * $low) / [llength $west_pins]}]
