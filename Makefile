@@ -6,11 +6,13 @@ NUM_CORES ?= 8
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
 
-.PHONY: all ci ci-checks lock units model bench-lane bench-top early-lane early-top clean
+.PHONY: all ci ci-checks lock units model bench-lane bench-top early-lane early-top clean \
+        signoff signoff-lane signoff-top
 
 all: ci
 
 -include flow/flow.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -50,6 +52,26 @@ early-lane: lane-place
 
 early-top: top-synth lane-views
 	$(SIGNOFF) run signoff/strg_top.toml -j $(NUM_CORES) --early build/strg_top/synth.v
+
+# ----------------------------------------------------------------------------
+# Full sign-off, outside CI
+# ----------------------------------------------------------------------------
+# The lane is hardened first and the top is placed and routed on the lane's
+# final views. signoff's lane run must stand under build/signoff before the
+# top's levels check reads it.
+signoff:
+	$(MAKE) lane-final
+	$(MAKE) lane-views LANE_VIEW_STAGE=final
+	$(MAKE) signoff-lane
+	$(MAKE) top-final
+	$(MAKE) signoff-top
+	$(MAKE) -k checks
+
+signoff-lane:
+	$(SIGNOFF) run signoff/strg_lane.toml -j $(NUM_CORES) --out build/signoff/strg_lane
+
+signoff-top:
+	$(SIGNOFF) run signoff/strg_top.toml -j $(NUM_CORES) --out build/signoff/strg_top
 
 clean:
 	rm -rf build/*

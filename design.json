@@ -152,7 +152,10 @@
       "+test=lane_reset +seed=6",
       "+test=core_reset +seed=7",
       "+test=hreset +seed=8",
-      "+test=resets +seed=9"
+      "+test=resets +seed=9",
+      "+test=lock_sweep +seed=10",
+      "+test=pcie_slips +seed=11",
+      "+test=rates +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,10 +48,13 @@ set_input_delay -clock LANE_CLK -min 50  [get_ports lane_sample*]
 set lane_side [at_mean_arrival LANE_CLK]
 set lane_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set lane_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay  {*}$lane_side -max 300 $lane_scan_in
-set_input_delay  {*}$lane_side -min 0   $lane_scan_in
-set_output_delay {*}$lane_side -max 300 $lane_scan_out
-set_output_delay {*}$lane_side -min 0   $lane_scan_out
+# Scan ports are timed against the pin, like the samples. Against the mean
+# arrival they left 230 ps of hold to be fixed at the top on every lane's
+# scan inputs, which the lane now fixes once for all eight copies.
+set_input_delay  -clock LANE_CLK -max 300 $lane_scan_in
+set_input_delay  -clock LANE_CLK -min 0   $lane_scan_in
+set_output_delay -clock LANE_CLK -max 300 $lane_scan_out
+set_output_delay -clock LANE_CLK -min 0   $lane_scan_out
 
 # ----------------------------------------------------------------------------
 # CORE_CLK interface
@@ -63,10 +66,10 @@ set_input_delay  {*}$core_side -min 20  [get_ports eb_pop]
 set_output_delay {*}$core_side -max 300 $core_outputs
 set_output_delay {*}$core_side -min -30 $core_outputs
 
-set_input_delay  {*}$core_side -max 300 [get_ports {scan_in[11]}]
-set_input_delay  {*}$core_side -min 0   [get_ports {scan_in[11]}]
-set_output_delay {*}$core_side -max 300 [get_ports {scan_out[11]}]
-set_output_delay {*}$core_side -min 0   [get_ports {scan_out[11]}]
+set_input_delay  -clock CORE_CLK -max 300 [get_ports {scan_in[11]}]
+set_input_delay  -clock CORE_CLK -min 0   [get_ports {scan_in[11]}]
+set_output_delay -clock CORE_CLK -max 300 [get_ports {scan_out[11]}]
+set_output_delay -clock CORE_CLK -min 0   [get_ports {scan_out[11]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and outputs

@@ -243,3 +243,44 @@ sequence of link or reset events that the first revision handled wrongly.
      - After a core reset every lane offset is measured again, and blocks of
        a lane wait in its buffer until its offset is measured.
      - ``top:core_reset``. Self-test ``top_core_reset_timestamps``.
+
+3. Implementation Findings
+==========================
+
+The following findings came from the flow runs of the layout, and each
+changed the floorplan or the flow rather than the RTL.
+
+.. list-table:: Implementation findings
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.1
+     - Lane scan ports on the top's west edge. The scan ports have 30% of the
+       core period in the functional mode too, and each lane's first chain
+       starts at its falling-edge capture flops, so lane 7's ``scan_in``
+       missed setup by 458 ps across 700 um of the top.
+     - Serious
+     - Each lane's scan ports sit on the south edge in the channel beside the
+       lane. The top's own chains keep the west edge.
+     - Top placement record, ``make floorplan-check-top``
+   * - 3.2
+     - ``eb_pop`` round trip. The placer pulled each lane's read register
+       to the band centre, and ``eb_valid`` to ``eb_pop`` of lane 7 crossed
+       720 um of the top in one cycle (-85 ps).
+     - Serious
+     - The read register of each lane and its clock gate are held just north
+       of the lane through global placement.
+     - Top placement record
+   * - 3.3
+     - ``scan_en`` unbuffered. Repair skips a net under case analysis, and
+       ``scan_en`` reached 26 ns of slew at the lane's clock tree stage.
+     - Serious
+     - Every stage from the clock tree on frees ``scan_en`` and ``test_mode``
+       from case analysis, so that repair buffers them and fixes hold on the
+       shift paths.
+     - Lane clock tree record

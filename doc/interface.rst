@@ -94,6 +94,8 @@ outputs ``eb_valid``, ``eb_block``, ``eb_type``, ``eb_marker``, ``eb_gap`` and
   removed. The next block, if any, is presented after that edge, so a block can
   be removed in every cycle.
 - ``eb_pop`` is ignored while ``eb_valid`` is 0.
+- ``eb_marker`` and ``eb_gap`` are 0 while ``eb_valid`` is 0, from the first
+  core clock edge of a reset on.
 - A block that is written into the buffer is presented at most five core cycles
   after the write, and blocks are presented in the order written.
 - While the buffer holds ``EB_DEPTH`` blocks, a new block is dropped,
@@ -304,6 +306,9 @@ hysteresis 4, kp 4, ki 8) and ``LANE_RATE`` (A5000h, 10.3125 Gb/s).
    490h        ``TRIG_FINE``    [15:0] ``trig_fine`` of the last trigger
    4A0h+4h*i   ``HIST_PTR``     Lane i: [7:0] next write entry, [15:8] trigger entry, [16] 256 entries written
    =========== ================ ===========================================================
+
+``TRIG_STAT`` bit 1 is set by an A match while armed. A trigger, an arming
+apply, a core reset and a window count beyond ``WINDOW`` clear it.
 
 7.2 Apply
 ---------

@@ -566,8 +566,12 @@ Specification, sections 4 and 5. The points below complete them.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
   first 58 payload bits of that first block are not the transmitted data.
 - In mode 3 the LFSR also loads from the LFSR field of the SKP ordered set at
-  which lock is gained, because the block before it was not seen. This lets a
-  link that is already in L0 lock and descramble within one SKP interval.
+  which lock is gained or the lane re-aligns, because the block before it was
+  not seen. This lets a link that is already in L0 lock and descramble within
+  one SKP interval.
+- The lane re-aligns when the last bit of the ordered set arrives. A block at
+  the old boundary that ends earlier is written, and one that would end later
+  is not.
 - A SKP ordered set shorter than 130 bits is presented with zeros above its
   length.
 - ``eb_time`` is the recovered boundary before the block's first bit,
@@ -1115,9 +1119,11 @@ The runs of both testbenches are listed below.
    ======= ================ ================================================================
    lane    ``workload``     Sustained 10.3125 Gb/s, line-rate figure, activity for power
    lane    ``am40g``        40GBASE-R markers flagged on the raw block, payload unchanged
-   lane    ``pcie_skp``     Lock in L0 from SKP only, SKP of 66, 98, 130, 162 and 194 bits
+   lane    ``pcie_skp``     Lock in L0 from SKP only, SKP of 66, 98, 130, 162 and 194 bits,
+                            and no lock from EIEOS and SKP ordered sets with one bit inverted
    lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after bit slips of
-                            1 to 100 bits before 71 EIEOS
+                            1 to 100 bits before 71 EIEOS, and SKP ordered sets of every
+                            length after slips
    lane    ``ppm``          Tracking with the lane 300 ppm off the core clock
    lane    ``lock_loss``    Invalid headers below and above the loss threshold, and a lock
                             loss followed by a slip to each of the 66 offsets at 300 ppm
@@ -1126,11 +1132,14 @@ The runs of both testbenches are listed below.
    lane    ``core_reset``   Core reset alone in mid-traffic, no stale block
    lane    ``reset_sweep``  Resets at their minimum length in every cycle of a transfer
    lane    ``both_resets``  Both resets together from a random start state
-   lane    ``config_load``  Loads during traffic, new values take effect
+   lane    ``config_load``  Loads during traffic, new values take effect, a three-code swing
+                            at 6 Gb/s with hysteresis 2, CDR lock at 1,024 cycles and loss
+                            at 64 cycles for crossings in each interval
    top     ``workload``     Sustained traffic on eight lanes, latency and line-rate figures
-   top     ``deskew40g``    Four-lane 40GBASE-R link, deskew and descrambling at the top
-   top     ``two_links``    128b/130b x4 link and four other lanes, 256 blocks read back
-                            per lane
+   top     ``deskew40g``    Four-lane 40GBASE-R link on lanes 4 to 7, deskew and
+                            descrambling at the top
+   top     ``two_links``    128b/130b x4 link on lanes 0, 1, 4 and 6 and four other lanes,
+                            256 blocks read back per lane, a trigger beyond core cycle 65,536
    top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, and beyond
                             it flagged
    top     ``realign``      Member lane reset, realignment and descrambling after it
@@ -1140,6 +1149,12 @@ The runs of both testbenches are listed below.
                             ``hresetn``
    top     ``resets``       Every reset at its minimum length, swept over applies and
                             history reads
+   top     ``lock_sweep``   One bit slip every 64 blocks on eight lanes, lock at all 66
+                            offsets, 16 entries per slip
+   top     ``pcie_slips``   Eight 128b/130b lanes, SKP of every length, EIEOS after slips
+                            of 1 to 20 bits, scrambler restarts at SKP
+   top     ``rates``        64b/66b lanes at 4.5 to 11.9 Gb/s, levels near the threshold,
+                            window boundary, an idle line drops CDR lock
    ======= ================ ================================================================
 
 The elastic-buffer unit test runs at every depth from 8 to 14 and asserts a

@@ -25,8 +25,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # only when that content changes, so dates alone never redo a stage.
 define content_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # $(call run_stage,level,script,input,output,log)
@@ -39,7 +39,7 @@ define run_stage
 	    { tail -20 build/$(1)/logs/$(5).out; exit 1; }
 endef
 
-FLOW_COMMON := $(FLOW_DIR)/common/open.tcl
+FLOW_COMMON := flow/common/open.tcl
 SYNTH_FILES  = $(addprefix $(CURDIR)/,$(shell $(FLOW_PYTHON) -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
@@ -147,7 +147,7 @@ $(LANE)/3_place.odb: $(LANE)/3_place.hash
 	$(call run_stage,strg_lane,flow/common/detail_place.tcl,$(LANE)/3_3_repair.odb,$@,3_place)
 
 # Clock trees and the stages after them read SS and FF together.
-FLOW_POST := $(FLOW_DIR)/common/open_post.tcl
+FLOW_POST := flow/common/open_post.tcl
 
 $(LANE)/4_cts.hash: $(LANE)/3_place.odb flow/common/cts.tcl $(FLOW_POST) $(LANE_SDC) FORCE
 	$(content_hash)
@@ -167,11 +167,17 @@ $(LANE)/5_2_route.hash: $(LANE)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
 	$(call run_stage,strg_lane,flow/common/detail_route.tcl,$(LANE)/5_1_grt.odb,$@,5_2_route)
 
-$(LANE)/final.hash: $(LANE)/5_2_route.odb flow/common/finish.tcl $(FLOW_POST) $(LANE_SDC) FORCE
+$(LANE)/5_3_eco.hash: $(LANE)/5_2_route.odb flow/common/eco.tcl $(FLOW_POST) $(LANE_SDC) FORCE
+	$(content_hash)
+
+$(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.hash
+	$(call run_stage,strg_lane,flow/common/eco.tcl,$(LANE)/5_2_route.odb,$@,5_3_eco)
+
+$(LANE)/final.hash: $(LANE)/5_3_eco.odb flow/common/finish.tcl $(FLOW_POST) $(LANE_SDC) FORCE
 	$(content_hash)
 
 $(LANE)/final.odb: $(LANE)/final.hash
-	$(call run_stage,strg_lane,flow/common/finish.tcl,$(LANE)/5_2_route.odb,$@,6_finish)
+	$(call run_stage,strg_lane,flow/common/finish.tcl,$(LANE)/5_3_eco.odb,$@,6_finish)
 
 $(LANE)/final.gds: $(LANE)/final.odb
 	$(call stream_gds,strg_lane,,)
@@ -189,7 +195,7 @@ $(LANE)/place_gate.ok: $(LANE)/place_gate.hash
 # global placement (LANE_VIEW_STAGE=3_2_scan_stitch), so early-top need not
 # wait for repair. The top is placed on views from the lane's tree and
 # routed on views from its final database.
-LANE_VIEW_STAGE ?= 4_cts
+LANE_VIEW_STAGE ?= final
 LANE_VIEW_DB    := $(LANE)/$(LANE_VIEW_STAGE).odb
 
 $(LANE)/views.hash: $(LANE_VIEW_DB) flow/strg_lane/views.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
@@ -258,11 +264,11 @@ $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.hash
 
 # Chains are stitched by location right after global placement, and repair
 # and detailed placement keep them.
-$(TOP)/3_2_scan_stitch.hash: $(TOP)/3_1_global_place.odb flow/common/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
+$(TOP)/3_2_scan_stitch.hash: $(TOP)/3_1_global_place.odb flow/strg_top/scan_stitch.tcl flow/common/scan_chains.tcl $(FLOW_COMMON) FORCE
 	$(content_hash)
 
 $(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.hash
-	$(call run_stage,strg_top,flow/common/scan_stitch.tcl,$(TOP)/3_1_global_place.odb,$@,3_2_scan_stitch)
+	$(call run_stage,strg_top,flow/strg_top/scan_stitch.tcl,$(TOP)/3_1_global_place.odb,$@,3_2_scan_stitch)
 
 $(TOP)/3_3_repair.hash: $(TOP)/3_2_scan_stitch.odb flow/common/repair.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(content_hash)
@@ -296,11 +302,17 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_PO
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call run_stage,strg_top,flow/common/detail_route.tcl,$(TOP)/5_1_grt.odb,$@,5_2_route)
 
-$(TOP)/final.hash: $(TOP)/5_2_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb flow/common/eco.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
+	$(call run_stage,strg_top,flow/common/eco.tcl,$(TOP)/5_2_route.odb,$@,5_3_eco)
+
+$(TOP)/final.hash: $(TOP)/5_3_eco.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_2_route.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_3_eco.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)

@@ -397,8 +397,10 @@ module strg_elastic_buffer
   assign eb_valid  = present_valid_q;
   assign eb_block  = present_q[129:0];
   assign eb_type   = present_q[132:130];
-  assign eb_marker = present_q[133];
-  assign eb_gap    = present_q[134];
+  // The flags are forced low without a block, so that they are never
+  // unknown after a reset, when present_q is not yet loaded.
+  assign eb_marker = present_q[133] & present_valid_q;
+  assign eb_gap    = present_q[134] & present_valid_q;
   assign eb_time   = present_q[160:135];
 
   // Lane status, held while the buffer is being cleared

@@ -164,22 +164,23 @@ module strg_slicer #(
   // Stage B: edges, centre samples, decisions
   // --------------------------------------------------------------------------
 
-  // Centres can fall up to sample 17, which lies in the next word. Its
-  // decisions are still at the stage A input in this cycle.
-  logic [17:0]          decision_span;
+  // Centres can fall up to sample 18, which lies in the next word, when a
+  // slow rate drifts late. Those decisions are still at the stage A input in
+  // this cycle.
+  logic [18:0]          decision_span;
   logic [5:0]           centre_index  [MAX_BITS];
   logic [11:0]          bit_value;
   logic [119:0]         edge_time;
 
   always_comb begin
-    decision_span = {cdr_decision[1:0], a_decision};
+    decision_span = {cdr_decision[2:0], a_decision};
     bit_value     = '0;
     edge_time     = '0;
     for (int k = 0; k < MAX_BITS; k++) begin
       centre_index[k]  = 6'(edge_position[k][EDGE_BITS-1:PERIOD_FRAC])
                        + 6'(centre_whole)
                        + 6'({1'b0, edge_position[k][PERIOD_FRAC-1:0]} >= centre_limit);
-      if (centre_index[k] < 6'd18) begin
+      if (centre_index[k] < 6'd19) begin
         bit_value[k] = decision_span[centre_index[k][4:0]];
       end
       if (edge_position[k][EDGE_BITS-1:PERIOD_FRAC] > 5'd15) begin

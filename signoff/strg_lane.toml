@@ -20,9 +20,9 @@ name = "shift"
 sdc  = ["constraints/strg_lane.shift.sdc"]
 
 # Port budgets
-# The lane's budgets follow the top's: samples are timed against the pin,
-# the read interface against the mean core clock arrival, and every port in
-# shift mode gets 30% of the scan period.
+# The lane's budgets follow the top's: samples and scan ports are timed
+# against the pin, the read interface against the mean core clock arrival,
+# and every port in shift mode gets 30% of the scan period.
 [[timing.port]]
 name     = "lane_sample*"
 modes    = ["func"]
@@ -47,9 +47,9 @@ load_ff   = 4.0
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
-modes      = ["func"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+against    = "pin"
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4.0
 

@@ -24,6 +24,10 @@ module strg_top_tb;
   localparam int UNITS        = 1024;
   localparam int ENTRIES      = 256;
 
+  // Lane cycle 0 starts at the second rising edge with the lane reset pin
+  // high, where its synchroniser releases
+  localparam int LANE_EDGE    = 1;
+
   // Offset bound of the timestamps: late by 0 to 1 cycle, widened by the
   // synchroniser window (0.05 cycle) and the eb_time error (8 units).
   localparam int TIME_EARLY = 51 + 8 + 4;
@@ -49,6 +53,8 @@ module strg_top_tb;
 
   localparam bit [19:0] RATE_10G  = 20'hA5000;
   localparam bit [19:0] RATE_PCIE = 20'h80000;
+  localparam bit [19:0] RATE_FAST = 20'hBE666;
+  localparam bit [19:0] RATE_SWEEP = 20'hA3333;
 
   // ==========================================================================
   // Register map
@@ -234,7 +240,16 @@ module strg_top_tb;
 
   // The lane clocks are held low for the readback at the end of a run, which
   // needs only the core and HCLK, to save simulation time.
-  bit lanes_stopped = 0;
+  bit  lanes_stopped = 0;
+  real lanes_stopped_ns;
+
+  always @(posedge lanes_stopped)
+    lanes_stopped_ns = $realtime;
+
+  // Time for which the lane clocks have run
+  function automatic real lane_time_now();
+    return lanes_stopped ? lanes_stopped_ns : $realtime;
+  endfunction
 
   task automatic run_lane_clock(int lane);
     #(lane_phase[lane]);
@@ -338,6 +353,29 @@ module strg_top_tb;
     return longint'($floor((first_bit_ns(lane, index) - core_origin_ns) * real'(UNITS)));
   endfunction
 
+  // Lane clock edges after each lane reset, and the last release of either
+  // reset that a lane's offset depends on
+  real lane_release_edges [8][$];
+  real offset_epoch_ns [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_edges
+    always @(posedge lane_clk[lane]) begin
+      if (lane_rst_n[lane] === 1'b1 && lane_release_edges[lane].size() < 6)
+        lane_release_edges[lane].push_back($realtime);
+    end
+
+    always @(negedge lane_rst_n[lane])
+      lane_release_edges[lane].delete();
+
+    always @(posedge lane_rst_n[lane])
+      offset_epoch_ns[lane] = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    for (int lane = 0; lane < 8; lane++)
+      offset_epoch_ns[lane] = $realtime;
+  end
+
   // ==========================================================================
   // Trigger monitor
   // ==========================================================================
@@ -437,6 +475,30 @@ module strg_top_tb;
     stage_cfg[p]   = cfg;
   endtask
 
+  task automatic clear_staging();
+    for (int p = 0; p < 4; p++) begin
+      stage_value[p] = '0;
+      stage_mask[p]  = '0;
+      stage_cfg[p]   = '0;
+    end
+    stage_link   = '0;
+    stage_seq    = '0;
+    stage_window = '0;
+    stage_post   = '0;
+  endtask
+
+  task automatic check_pattern_registers(string what);
+    for (int p = 0; p < 4; p++) begin
+      for (int word = 0; word < 5; word++) begin
+        reg_expect(reg_value(p, word), 32'(stage_value[p] >> (32 * word)), word == 4 ? 32'h3 : '1,
+                   $sformatf("PAT_VAL %0d word %0d %s", p, word, what));
+        reg_expect(reg_mask(p, word), 32'(stage_mask[p] >> (32 * word)), word == 4 ? 32'h3 : '1,
+                   $sformatf("PAT_MASK %0d word %0d %s", p, word, what));
+      end
+      reg_expect(reg_pattern_cfg(p), 32'(stage_cfg[p]), 32'hFFF, $sformatf("PAT_CFG %0d %s", p, what));
+    end
+  endtask
+
   task automatic write_sequencer(bit [3:0] a_set, bit [3:0] b_set, bit b_alone, bit arm,
                                  int window, int post);
     stage_seq    = {22'd0, arm, b_alone, b_set, a_set};
@@ -473,9 +535,12 @@ module strg_top_tb;
       forget_trigger();
   endtask
 
+  real last_apply_ns = 0.0;
+
   task automatic apply_ok();
     bit error;
     take_applied();
+    last_apply_ns = $realtime;
     ahb.write(REG_APPLY, 32'h1, error);
     if (error)
       fail("APPLY ended with ERROR");
@@ -538,6 +603,25 @@ module strg_top_tb;
     end
     if (ready != lanes)
       fail($sformatf("lanes %08b not locked with offsets measured after %0.0f ns", lanes & ~ready, timeout_ns));
+  endtask
+
+  // A clean line puts the CDR in lock about 1,024 cycles after an apply
+  task automatic wait_cdr_lock(bit [7:0] lanes, real timeout_ns);
+    bit [31:0] status;
+    bit [7:0]  locked;
+    real       deadline;
+    deadline = last_apply_ns + timeout_ns;
+    locked   = '0;
+    while (locked != lanes && $realtime < deadline) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!lanes[lane] || locked[lane])
+          continue;
+        core_read(reg_lane_stat(lane), status);
+        locked[lane] = status[1];
+      end
+    end
+    if (locked != lanes)
+      fail($sformatf("lanes %08b not in CDR lock %0.0f ns after the apply", lanes & ~locked, timeout_ns));
   endtask
 
   task automatic wait_aligned(bit [7:0] members, real timeout_ns);
@@ -794,11 +878,14 @@ module strg_top_tb;
   // ==========================================================================
 
   int          detail_stride = 1;
+  bit          whole_ordered_sets = 0;
   bit          short_allowed = 0;
   int          link_row_at [int];
   int          link_slot_at [int];
   real         lowest_rate   = 1.0e9;
   int          entries_read  = 0;
+  int          stamps_checked = 0;
+  longint      worst_residue  = 0;
 
   function automatic bit is_member(int lane);
     return applied_link[9:8] != 0 && applied_link[lane];
@@ -811,11 +898,54 @@ module strg_top_tb;
     return -1;
   endfunction
 
+  // Returns -2 where several blocks share the word, such as ordered sets
   function automatic int search_block(int lane, bit [31:0] word0);
-    for (int i = 0; i < blocks[lane].size(); i++)
-      if (blocks[lane][i].seen[31:0] == word0)
-        return i;
-    return -1;
+    int found;
+    found = -1;
+    for (int i = 0; i < blocks[lane].size(); i++) begin
+      if (blocks[lane][i].seen[31:0] == word0) begin
+        if (found >= 0)
+          return -2;
+        found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  // The stamp less the lane's offset is the block's eb_time, which lies
+  // within 1/8 UI plus 2 units of the true bit boundary, counted from the
+  // edge of lane cycle 0. The offset itself must meet its bound against the
+  // core time origin where that is known.
+  function automatic void check_stamp(int lane, int entry, int index, longint stamp, bit [15:0] offset);
+    real    edge0;
+    real    delta;
+    longint lane_units;
+    longint difference;
+    longint cycles;
+    longint residue;
+    int     tolerance;
+    if (lane_release_edges[lane].size() <= LANE_EDGE || first_bit_ns(lane, index) <= offset_epoch_ns[lane])
+      return;
+    edge0      = lane_release_edges[lane][LANE_EDGE];
+    lane_units = longint'($floor((first_bit_ns(lane, index) - edge0) * real'(UNITS)));
+    difference = stamp - lane_units;
+    cycles     = longint'($floor(real'(difference) / real'(UNITS) + 0.5));
+    residue    = difference - cycles * UNITS;
+    tolerance  = int'(bit_ns[lane] * real'(UNITS) / 8.0) + 2;
+    stamps_checked += 1;
+    if (residue > worst_residue)
+      worst_residue = residue;
+    if (-residue > worst_residue)
+      worst_residue = -residue;
+    if (16'(cycles) != offset || residue > tolerance || residue < -tolerance)
+      fail($sformatf("lane %0d entry %0d block %0d: start time %0d is %0d cycles and %0d units from the lane time, LANE_OFFSET %0d",
+                     lane, entry, index, stamp, cycles, residue, offset));
+    if (core_origin_set) begin
+      delta = (edge0 - core_origin_ns) / period_ns;
+      if (real'(cycles) <= delta - 0.05 || real'(cycles) >= delta + 1.05)
+        fail($sformatf("lane %0d: offset of %0d cycles against %0.3f cycles between the origins", lane, cycles,
+                       delta));
+    end
   endfunction
 
   // Reads count entries of a lane ending at the last one written, and checks
@@ -848,7 +978,14 @@ module strg_top_tb;
     bit        trigger_block;
     bit        full;
     bit        detail;
+    bit [31:0] offset_word;
+    bit [31:0] status;
+    int        prior;
 
+    core_read(reg_lane_offset(lane), offset_word);
+    core_read(reg_lane_stat(lane), status);
+    if (!status[1] && lane_time_now() - offset_epoch_ns[lane] > 3000.0 && lane_time_now() - last_apply_ns > 3000.0)
+      fail($sformatf("lane %0d not in CDR lock, LANE_STAT %08h", lane, status));
     core_read(reg_hist_ptr(lane), pointer);
     next      = int'(pointer[7:0]);
     available = pointer[16] ? ENTRIES : next;
@@ -872,6 +1009,11 @@ module strg_top_tb;
       for (int w = 0; w < 8; w++)
         word[w] = '0;
       core_read(reg_history(lane, entry, 0), word[0]);
+
+      // Ordered sets share their first word, so the expected one is read whole
+      if (whole_ordered_sets && previous >= 0 && previous + 1 < blocks[lane].size()
+          && blocks[lane][previous + 1].kind != KIND_DATA && blocks[lane][previous + 1].kind != KIND_CONTROL)
+        full = 1;
       if (full) begin
         core_read(reg_history(lane, entry, 1), word[1]);
         core_read(reg_history(lane, entry, 2), word[2]);
@@ -901,8 +1043,9 @@ module strg_top_tb;
         fail($sformatf("lane %0d entry %0d names lane %0d", lane, entry, word[4][10:8]));
 
       // Place the entry in the stream
-      unsure     = gap;
-      index      = -1;
+      unsure = gap;
+      prior  = previous;
+      index  = -1;
       if (previous >= 0 && previous + 1 < blocks[lane].size())
         index = previous + 1;
       if (index >= 0 && blocks[lane][index].seen[31:0] != word[0]) begin
@@ -913,7 +1056,7 @@ module strg_top_tb;
       end
       if (index < 0 && !unsure) begin
         index = search_block(lane, word[0]);
-        if (index < 0)
+        if (index == -1)
           fail($sformatf("lane %0d entry %0d: block %08h not in the stream", lane, entry, word[0]));
       end
       if (index < 0) begin
@@ -944,8 +1087,10 @@ module strg_top_tb;
         fail($sformatf("lane %0d entry %0d block %0d: type %0d marker %0d, expected %0d %0d", lane,
                        entry, index, word[4][4:2], word[4][5], blocks[lane][index].kind,
                        blocks[lane][index].marker));
-      if (gap && previous >= 0 && index == previous + 1)
+      if (gap && prior >= 0 && index == prior + 1 && !blocks[lane][index].expect_gap)
         fail($sformatf("lane %0d entry %0d: eb_gap with no block lost", lane, entry));
+      if (!gap && blocks[lane][index].expect_gap)
+        fail($sformatf("lane %0d entry %0d block %0d: eb_gap expected after re-alignment", lane, entry, index));
 
       // Matches and trigger flag
       if (!unsure) begin
@@ -983,6 +1128,7 @@ module strg_top_tb;
       end
 
       // Start time
+      check_stamp(lane, entry, index, stamp, offset_word[15:0]);
       if (core_origin_set) begin
         expected = true_units(lane, index);
         if (stamp < expected - TIME_EARLY || stamp > expected + TIME_LATE)
@@ -1005,6 +1151,35 @@ module strg_top_tb;
              / (real'(last_stamp - first_stamp) / real'(UNITS));
       if (rate < lowest_rate)
         lowest_rate = rate;
+    end
+  endtask
+
+  // Reads the entries just written while the lane goes on recording, so
+  // that some reads meet a write of the same lane in the same cycle. Each
+  // entry must hold the block before the one in the entry read last.
+  task automatic read_while_recording(int lane, int count);
+    bit [31:0] pointer;
+    bit [31:0] word0;
+    int        next;
+    int        index;
+    int        later;
+    core_read(reg_hist_ptr(lane), pointer);
+    next  = int'(pointer[7:0]);
+    later = -1;
+    for (int k = 1; k <= count; k++) begin
+      // At 10.3125 Gb/s a read takes exactly five blocks, so a random pause
+      // moves each read to another point of the write cycle
+      ahb.idle(random_below(4));
+      core_read(reg_history(lane, (next - k + ENTRIES) % ENTRIES, 0), word0);
+      entries_read += 1;
+      index = search_block(lane, word0);
+      if (index == -1)
+        fail($sformatf("lane %0d entry %0d read while recording: %08h not in the stream", lane,
+                       (next - k + ENTRIES) % ENTRIES, word0));
+      else if (later >= 0 && index != later - 1)
+        fail($sformatf("lane %0d entry %0d read while recording: block %0d before block %0d", lane,
+                       (next - k + ENTRIES) % ENTRIES, index, later));
+      later = index;
     end
   endtask
 
@@ -1055,10 +1230,13 @@ module strg_top_tb;
     lane_rst_n[lane] = 1'b1;
   endtask
 
+  real core_reset_ns = 0.0;
+
   task automatic pulse_core_reset(int cycles);
     @(posedge core_clk);
     #(period_ns * random_real() * 0.9);
-    core_rst_n = 1'b0;
+    core_rst_n    = 1'b0;
+    core_reset_ns = $realtime;
     repeat (cycles)
       @(posedge core_clk);
     #(period_ns * 0.3);
@@ -1162,7 +1340,12 @@ module strg_top_tb;
     write_link(8'h00, 0);
     apply_ok();
     wait_lanes_ready(8'hFF, 3000.0);
-    trigger_a_then_b(a_lane, b_lane_in, 0, 1, 6, 60.0);
+    wait_cdr_lock(8'hFF, 4000.0);
+    arm_a_then_b(a_lane, b_lane_in, 0, 1, 6);
+    wait_ns(120.0);
+    for (int lane = 0; lane < 8; lane += 2)
+      read_while_recording(lane, 12);
+    send_a_then_b(a_lane, b_lane_in, 60.0);
     wait_ns(80.0);
     lanes_stopped = 1;
     check_histories(8'hFF, 24, 24);
@@ -1174,37 +1357,40 @@ module strg_top_tb;
   // Run: deskew40g
   // ==========================================================================
 
-  // Four-lane 40GBASE-R link deskewed and descrambled at the top, with the
-  // other lanes as single 10GBASE-R lanes
+  // Four-lane 40GBASE-R link on lanes 4 to 7, deskewed and descrambled at
+  // the top, with the other lanes as single 10GBASE-R lanes. Lane 4 is the
+  // latest member and lane 6 is later than lane 7, so the B time must come
+  // from the right member of each pair.
   task automatic run_deskew40g();
     int  members [$];
     real starts [$];
-    members = '{0, 1, 2, 3};
-    starts  = '{1.3, 0.2, 3.4, 2.1};
+    members = '{4, 5, 6, 7};
+    starts  = '{3.4, 0.2, 2.1, 1.3};
     foreach (starts[m])
       starts[m] = LINK_START_NS + (starts[m] + 0.3 * random_real()) * 6.4;
     stream_40g(members, starts, 1, 40);
     for (int m = 0; m < 4; m++)
-      write_lane(m, MODE_40G, RATE_10G, 23'(PCIE_SEED[m]), MARKER_40G[m]);
-    setup_single_lanes(8'hF0);
-    write_link(8'h0F, 1);
+      write_lane(4 + m, MODE_40G, RATE_10G, 23'(PCIE_SEED[4 + m]), MARKER_40G[m]);
+    setup_single_lanes(8'h0F);
+    write_link(8'hF0, 1);
     apply_ok();
     wait_lanes_ready(8'hFF, 3000.0);
-    wait_aligned(8'h0F, 2000.0);
-    trigger_a_then_b(4 + random_below(4), random_below(4), 2, 3, 12, 80.0);
+    wait_aligned(8'hF0, 2000.0);
+    trigger_a_then_b(random_below(4), 4 + random_below(4), 2, 3, 12, 80.0);
     wait_ns(60.0);
-    reg_expect(REG_LINK_STAT, 32'h0F01, 32'hFF03, "LINK_STAT of an aligned link");
+    reg_expect(REG_LINK_STAT, 32'hF001, 32'hFF03, "LINK_STAT of an aligned link");
     lanes_stopped = 1;
-    check_histories(8'h0F, 40, 40);
-    check_histories(8'hF0, 8, 0);
+    check_histories(8'hF0, 40, 40);
+    check_histories(8'h0F, 8, 0);
   endtask
 
   // ==========================================================================
   // Run: two_links
   // ==========================================================================
 
-  // A four-lane 128b/130b link deskewed at the top, and a 40GBASE-R link at
-  // 10.3125 Gb/s outside it whose lanes pass blocks as they arrive. Every
+  // A four-lane 128b/130b link on lanes 0, 1, 4 and 6, deskewed at the top
+  // with lane 4 the latest, and a 40GBASE-R link at 10.3125 Gb/s on the
+  // other lanes outside it, whose lanes pass blocks as they arrive. Every
   // lane's 256 entries are read back.
   task automatic run_two_links();
     int  pcie [$];
@@ -1213,8 +1399,8 @@ module strg_top_tb;
     real other_starts [$];
     int  lengths [$];
     bit [129:0] b_value;
-    pcie    = '{0, 1, 2, 3};
-    other   = '{4, 5, 6, 7};
+    pcie    = '{0, 1, 4, 6};
+    other   = '{2, 3, 5, 7};
     lengths = '{130, 162, 98, 194, 66};
     starts = '{0.4, 1.5, 2.6, 0.9};
     for (int m = 0; m < 4; m++) begin
@@ -1225,16 +1411,16 @@ module strg_top_tb;
     stream_pcie(pcie, starts, 20, 60, lengths);
     stream_40g(other, other_starts, 0, 64);
     for (int m = 0; m < 4; m++) begin
-      write_lane(m, MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[m]), 24'h0);
-      write_lane(4 + m, MODE_40G, RATE_10G, 23'(PCIE_SEED[4 + m]), MARKER_40G[m]);
+      write_lane(pcie[m], MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[pcie[m]]), 24'h0);
+      write_lane(other[m], MODE_40G, RATE_10G, 23'(PCIE_SEED[other[m]]), MARKER_40G[m]);
     end
-    write_link(8'h0F, 2);
+    write_link(8'h53, 2);
     b_value = special_value(1);
     write_pattern(1, b_value, exact_mask(1), 12'h002);
     write_sequencer(4'b0000, 4'b0010, 1'b1, 1'b1, 0, 3);
     apply_ok();
     wait_lanes_ready(8'hFF, 3000.0);
-    wait_aligned(8'h0F, 2000.0);
+    wait_aligned(8'h53, 2000.0);
 
     // Fill every history before the trigger
     wait_ns(256.0 * 16.25 + 200.0);
@@ -1245,8 +1431,8 @@ module strg_top_tb;
     trigger_allowed = 0;
     wait_ns(100.0);
     lanes_stopped = 1;
-    check_histories(8'h0F, ENTRIES, 16);
-    check_histories(8'hF0, ENTRIES, 8);
+    check_histories(8'h53, ENTRIES, 16);
+    check_histories(8'hAC, ENTRIES, 8);
 
     // Arming again clears every pointer and the wrap flag. The apply needs
     // the lanes, which then record a few blocks.
@@ -1258,6 +1444,26 @@ module strg_top_tb;
       if (pointer[16:8] != 0 || pointer[7:0] > 8'd64)
         fail($sformatf("lane %0d HIST_PTR %05h after arming again", lane, pointer));
     end
+
+    // A trigger beyond core cycle 65,536 takes the timestamp across the low
+    // word of the timebase. The lane clocks were held for the readback, so
+    // every lane is reset to measure its offset again.
+    fork
+      pulse_lane_reset(0, LANE_RESET_CYCLES);
+      pulse_lane_reset(1, LANE_RESET_CYCLES);
+      pulse_lane_reset(4, LANE_RESET_CYCLES);
+      pulse_lane_reset(6, LANE_RESET_CYCLES);
+    join
+    ahb.align();
+    wait_lanes_ready(8'h53, 3000.0);
+    wait_aligned(8'h53, 3000.0);
+    if ($realtime - core_release_edges[0] < 65600.0)
+      fail("the late trigger comes before core cycle 65,536");
+    trigger_allowed = 1;
+    b_id = request_special(1, b_value);
+    wait_special(b_id, 2000.0);
+    expect_trigger(1, b_id, 2000.0);
+    trigger_allowed = 0;
   endtask
 
   // ==========================================================================
@@ -1307,9 +1513,11 @@ module strg_top_tb;
     if (status[0])
       fail($sformatf("link aligned with skew beyond the range, LINK_STAT %08h", status));
 
-    // The history of the aligned stretch was frozen by the disarming apply
+    // The history from the first slot on was frozen by the disarming apply
     lanes_stopped = 1;
-    check_histories(8'h0F, 60, 0);
+    detail_stride = 2;
+    short_allowed = 1;
+    check_histories(8'h0F, ENTRIES, 0);
   endtask
 
   // ==========================================================================
@@ -1348,6 +1556,247 @@ module strg_top_tb;
     wait_ns(60.0);
     lanes_stopped = 1;
     check_histories(8'h0F, 32, 32);
+  endtask
+
+  // ==========================================================================
+  // Run: lock_sweep
+  // ==========================================================================
+
+  localparam int SWEEP_EVERY = 64;
+  localparam int SWEEP_SLIPS = 69;
+  localparam int SWEEP_STEPS = 66;
+
+  // Time of the bit that a slip inserts ahead of a row
+  task automatic slip_time(int lane, int row, output real slip_ns);
+    int index;
+    while (groups[lane_group[lane]].rows <= row)
+      #(10.0);
+    index = row_block(lane, row);
+    slip_ns = first_bit_ns(lane, index) - bit_ns[lane];
+  endtask
+
+  // Reads a lane's HIST_PTR while the lane records nothing: after the 15
+  // blocks at the old offset and before the lock block of the new one.
+  // Returns the slip whose pause was used.
+  task automatic read_in_pause(int lane, int first_row, int step_in, output int step, output bit [7:0] next);
+    real       slip_ns;
+    real       block_ns;
+    bit [31:0] pointer;
+    block_ns = 66.0 * bit_ns[lane];
+    step     = step_in;
+    forever begin
+      slip_time(lane, first_row + SWEEP_EVERY * step, slip_ns);
+      if ($realtime < slip_ns + 58.0 * block_ns)
+        break;
+      step += 1;
+    end
+    if ($realtime < slip_ns + 17.0 * block_ns + 30.0)
+      #(slip_ns + 17.0 * block_ns + 30.0 - $realtime);
+    ahb.align();
+    core_read(reg_hist_ptr(lane), pointer);
+    next = pointer[7:0];
+    if ($realtime > slip_ns + 63.0 * block_ns)
+      fail($sformatf("lane %0d: HIST_PTR read after the pause of slip %0d", lane, step));
+  endtask
+
+  // Every lane as a raw 64b/66b lane that slips by one inserted bit every 64
+  // blocks, so that lock visits all 66 offsets on every lane. After a slip
+  // the headers at the old offset are invalid, so the lane presents 15
+  // blocks there and loses lock at the 16th. The headers at the new offset
+  // are valid from the slip on, so lock returns at its 64th block, the last
+  // before the next slip. Each slip thus adds exactly 16 history entries.
+  // At 10.2 and 11.9 Gb/s the bit count of a lane cycle follows no short
+  // period of blocks, so the header of every offset arrives at every
+  // position of the cycle's bits.
+  task automatic run_lock_sweep();
+    int        id [8];
+    int        first_row;
+    int        skp [$];
+    int        base_step [8];
+    bit [7:0]  base_next [8];
+    int        last_step [8];
+    bit [7:0]  last_next [8];
+    bit [19:0] rate;
+    first_row = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      id[lane]  = add_group(CODING_40G, '{lane}, 0, 0, 0, skp);
+      rate      = lane == 1 ? RATE_FAST : RATE_SWEEP;
+      groups[id[lane]].slip_every = SWEEP_EVERY;
+      bit_ns[lane]     = 65536.0 / real'(rate);
+      line_start[lane] = random_real() * 2.0;
+      write_lane(lane, MODE_40G, rate, 23'(PCIE_SEED[lane]), MARKER_40G[lane % 4]);
+    end
+    write_link(8'h00, 0);
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 4000.0);
+    for (int lane = 0; lane < 8; lane++)
+      if (groups[id[lane]].rows + 4 > first_row)
+        first_row = groups[id[lane]].rows + 4;
+    for (int lane = 0; lane < 8; lane++) begin
+      groups[id[lane]].slip_row   = first_row;
+      groups[id[lane]].slips_left = SWEEP_SLIPS + (lane == 1 ? 12 : 0);
+    end
+
+    for (int lane = 0; lane < 8; lane++)
+      read_in_pause(lane, first_row, 1, base_step[lane], base_next[lane]);
+    for (int lane = 0; lane < 8; lane++)
+      read_in_pause(lane, first_row, base_step[lane] + SWEEP_STEPS, last_step[lane], last_next[lane]);
+    for (int lane = 0; lane < 8; lane++) begin
+      int expected;
+      expected = (16 * (last_step[lane] - base_step[lane])) % ENTRIES;
+      if (last_step[lane] >= SWEEP_SLIPS + (lane == 1 ? 12 : 0))
+        fail($sformatf("lane %0d: sweep ended before its last pause", lane));
+      else if (8'(last_next[lane] - base_next[lane]) != 8'(expected))
+        fail($sformatf("lane %0d: %0d entries over slips %0d to %0d, expected %0d modulo 256", lane,
+                       8'(last_next[lane] - base_next[lane]), base_step[lane], last_step[lane], expected));
+    end
+    note($sformatf("lock swept over slips %0d to %0d on lane 0", base_step[0], last_step[0]));
+  endtask
+
+  // ==========================================================================
+  // Run: pcie_slips
+  // ==========================================================================
+
+  // Eight 128b/130b lanes outside a link. Each sends a SKP ordered set of
+  // random length in two blocks of five, often two in a row, an EIEOS every
+  // 16 blocks with 1 to 20 bits inserted ahead of most, and restarts its
+  // scrambler at every SKP after a data block.
+  task automatic run_pcie_slips();
+    int         id;
+    int         lengths [$];
+    int         b_lane_in;
+    bit [129:0] b_value;
+    lengths = '{66, 98, 130, 162, 194};
+    for (int lane = 0; lane < 8; lane++) begin
+      id = add_group(CODING_PCIE, '{lane}, 0, 0, 16, lengths);
+      groups[id].skp_percent = 40;
+      groups[id].eieos_slips = '{1 + lane % 7, 8 + lane, 0, 7 - lane % 7, 13 + lane % 8, 2 + lane % 5};
+      groups[id].lfsr_jumps  = 1;
+      bit_ns[lane]     = 1.0 / 8.0;
+      line_start[lane] = random_real() * 2.0;
+      write_lane(lane, MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[lane]), 24'h0);
+    end
+    write_link(8'h00, 0);
+    b_lane_in = random_below(8);
+    b_value   = special_value(b_lane_in);
+    write_pattern(0, b_value, exact_mask(b_lane_in), 12'(1 << b_lane_in));
+    write_pattern(3, '0, '0, 12'hBFF);
+    write_sequencer(4'b0000, 4'b1001, 1'b1, 1'b1, 0, 4);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 4000.0);
+
+    // Pattern 3 takes any ordered set other than EIEOS and SKP, of which
+    // none are sent, so it must never trigger. Fill the histories, then
+    // trigger on the B block.
+    wait_ns(180.0 * 16.25);
+    trigger_allowed = 1;
+    b_id = request_special(b_lane_in, b_value);
+    wait_special(b_id, 2000.0);
+    expect_trigger(b_lane_in, b_id, 2000.0);
+    trigger_allowed = 0;
+    wait_ns(100.0);
+    lanes_stopped = 1;
+    detail_stride      = 4;
+    whole_ordered_sets = 1;
+    check_histories(8'hFF, 64, 4);
+  endtask
+
+  // ==========================================================================
+  // Run: rates
+  // ==========================================================================
+
+  task automatic arm_window(int lane, int window);
+    bit [129:0] mask;
+    a_block = special_value(lane);
+    b_block = special_value(lane);
+    mask    = holed_mask(lane);
+    write_pattern(1, hidden_value(a_block, mask), mask, 12'(1 << lane));
+    mask    = holed_mask(lane);
+    write_pattern(2, hidden_value(b_block, mask), mask, 12'(1 << lane));
+    write_sequencer(4'b0010, 4'b0100, 1'b0, 1'b1, window, 0);
+    apply_ok();
+  endtask
+
+  // Sends the A block and the B block a number of blocks after it on the
+  // same lane, so the window count at the B block is that number
+  task automatic send_window_case(int lane, int blocks_after, bit expected);
+    int        a_id;
+    bit [31:0] status;
+    a_id = request_special(lane, a_block);
+    for (int k = 1; k < blocks_after; k++)
+      void'(request_special(lane, special_value(lane)));
+    trigger_allowed = expected;
+    b_id = request_special(lane, b_block);
+    wait_special(b_id, 2000.0);
+    if (expected) begin
+      expect_trigger(lane, b_id, 2000.0);
+    end else begin
+      wait_ns(100.0);
+      core_read(REG_TRIG_STAT, status);
+      if (status[2] || !status[0])
+        fail($sformatf("TRIG_STAT %08h with the B block %0d blocks after the A block, WINDOW %0d", status,
+                       blocks_after, blocks_after - 1));
+    end
+    trigger_allowed = 0;
+  endtask
+
+  // Single 64b/66b lanes at rates from 4.5 to 11.9 Gb/s, some with levels
+  // close to the threshold, A-then-B triggers at the edge of the window and
+  // across two lanes, and an idle line at the end that must take every lane
+  // out of CDR lock.
+  task automatic run_rates();
+    bit [19:0] rates [8];
+    real       swing [8];
+    int        skp [$];
+    int        id;
+    bit [31:0] status;
+    int        a_lane;
+    int        b_lane_in;
+    int        window;
+    rates = '{RATE_10G, 20'h60000, RATE_FAST, 20'h80000, 20'h48000, RATE_10G, RATE_10G, 20'h90000};
+    swing = '{24.0, 80.0, 80.0, 60.0, 80.0, 40.0, 20.0, 80.0};
+    for (int lane = 0; lane < 8; lane++) begin
+      id = add_group(CODING_10G, '{lane}, 0, 0, 0, skp);
+      bit_ns[lane]     = 65536.0 / real'(rates[lane]);
+      line_start[lane] = random_real() * 2.0;
+      level_low[lane]  = 128.5 - swing[lane];
+      level_high[lane] = 128.5 + swing[lane];
+      write_lane(lane, MODE_10G, rates[lane], 23'(PCIE_SEED[lane]), 24'h0);
+    end
+    write_link(8'h00, 0);
+    apply_ok();
+    wait_lanes_ready(8'hFF, 6000.0);
+    wait_cdr_lock(8'hFF, 4000.0);
+
+    // A B block WINDOW blocks after the A block on the same lane triggers,
+    // and one block later it does not
+    a_lane = random_below(8);
+    window = 3 + random_below(6);
+    arm_window(a_lane, window);
+    send_window_case(a_lane, window, 1);
+    arm_window(a_lane, window);
+    send_window_case(a_lane, window + 1, 0);
+
+    // A and B on two lanes, with no block recorded after the trigger
+    b_lane_in = (a_lane + 1 + random_below(7)) % 8;
+    trigger_a_then_b(a_lane, b_lane_in, 1, 2, 0, 120.0);
+    wait_ns(150.0);
+    lanes_stopped = 1;
+    check_histories(8'hFF, 16, 6);
+
+    // Without crossings for more than 64 cycles every lane leaves CDR lock
+    lanes_stopped = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      idle_from[lane] = $realtime;
+      idle_to[lane]   = $realtime + 1000.0;
+    end
+    wait_ns(150.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      core_read(reg_lane_stat(lane), status);
+      if (status[1])
+        fail($sformatf("lane %0d in CDR lock after 150 ns of idle line, LANE_STAT %08h", lane, status));
+    end
   endtask
 
   // ==========================================================================
@@ -1444,6 +1893,7 @@ module strg_top_tb;
     core_read(REG_TRIG_STAT, status);
     if (status[3:0] != 4'b0001)
       fail($sformatf("TRIG_STAT %08h after a core reset, expected armed and cleared", status));
+    check_first_after_core_reset();
     new_id = request_special(new_lane, new_value);
     wait_special(new_id, 2000.0);
     wait_ns(100.0);
@@ -1470,6 +1920,32 @@ module strg_top_tb;
     check_histories(8'hFF, 12, 12);
   endtask
 
+  // The first block that each lane records after a core reset follows the
+  // clear handshake, so it carries eb_gap and was not written before the
+  // reset. The lane writes a block 13.5 cycles after its last bit, and 16 ns
+  // are allowed.
+  task automatic check_first_after_core_reset();
+    bit [31:0] pointer;
+    bit [31:0] word0;
+    bit [31:0] word4;
+    int        index;
+    wait_ns(60.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      core_read(reg_hist_ptr(lane), pointer);
+      if (pointer[7:0] == 0 && !pointer[16]) begin
+        fail($sformatf("lane %0d recorded nothing after the core reset", lane));
+        continue;
+      end
+      core_read(reg_history(lane, 0, 0), word0);
+      core_read(reg_history(lane, 0, 4), word4);
+      if (!word4[6])
+        fail($sformatf("lane %0d: first block after the core reset without eb_gap", lane));
+      index = search_block(lane, word0);
+      if (index >= 0 && end_ns(lane, index) + 16.0 < core_reset_ns)
+        fail($sformatf("lane %0d: block %0d written before the core reset recorded after it", lane, index));
+    end
+  endtask
+
   // ==========================================================================
   // Run: hreset
   // ==========================================================================
@@ -1477,6 +1953,7 @@ module strg_top_tb;
   // Reset values, bus responses and an access in the first HCLK cycle after
   // hresetn
   task automatic run_hreset();
+    bit [31:0] lane_words [8][5];
     bit [31:0] data;
     bit        error;
     bit [129:0] b_value;
@@ -1491,6 +1968,24 @@ module strg_top_tb;
     reg_expect(REG_LINK, 32'h0000_02A5, 32'h3FF, "LINK readback");
     write_link(8'h00, 0);
     apply_ok();
+
+    // Every pattern and lane staging register keeps its own value
+    for (int p = 0; p < 4; p++)
+      write_pattern(p, {random64(), random64(), random64()}, {random64(), random64(), random64()},
+                    12'(random64()));
+    for (int other = 0; other < 8; other++) begin
+      lane_words[other][0] = 32'(random64()) & 32'h3;
+      lane_words[other][1] = 32'(random64()) & 32'hFFFFF;
+      lane_words[other][2] = 32'(random64()) & 32'hFFFFF;
+      lane_words[other][3] = 32'(random64()) & 32'h7FFFFF;
+      lane_words[other][4] = 32'(random64()) & 32'hFFFFFF;
+      for (int word = 0; word < 5; word++)
+        reg_write(reg_lane(other, 4 * word), lane_words[other][word]);
+    end
+    check_pattern_registers("readback");
+    for (int other = 0; other < 8; other++)
+      for (int word = 0; word < 5; word++)
+        reg_expect(reg_lane(other, 4 * word), lane_words[other][word], '1, "lane register readback");
 
     // Sizes other than a word end with ERROR and have no effect
     ahb.transfer(1'b1, REG_WINDOW, 32'h1234, 3'd1, data, error);
@@ -1519,7 +2014,8 @@ module strg_top_tb;
     reg_expect(REG_WINDOW, 32'h55, '1, "WINDOW written in the first cycle after hresetn");
     reg_expect(REG_SEQ, 32'h0, '1, "SEQ after hresetn");
     reg_expect(REG_POST, 32'h0, '1, "POST after hresetn");
-    reg_expect(reg_value(2, 0), 32'h0, '1, "PAT_VAL after hresetn");
+    clear_staging();
+    check_pattern_registers("after hresetn");
     for (int lane_reg = 0; lane_reg < 8; lane_reg++) begin
       reg_expect(reg_lane(lane_reg, LANE_MODE), 32'h0, '1, "LANE_MODE after hresetn");
       reg_expect(reg_lane(lane_reg, LANE_RX), 32'h0008_4480, '1, "LANE_RX after hresetn");
@@ -1724,7 +2220,9 @@ module strg_top_tb;
     seed_random(seed);
     ahb.draw_state = 64'h2545F4914F6CDD1D ^ 64'(seed);
     case (test_name)
-      "two_links": limit_ns = 200000.0;
+      "two_links":  limit_ns = 200000.0;
+      "lock_sweep": limit_ns = 60000.0;
+      "pcie_slips": limit_ns = 120000.0;
       default:     limit_ns = 80000.0;
     endcase
     note($sformatf("run %s, seed %0d", test_name, seed));
@@ -1740,9 +2238,13 @@ module strg_top_tb;
       "core_reset":   run_core_reset();
       "hreset":       run_hreset();
       "resets":       run_resets();
+      "lock_sweep":   run_lock_sweep();
+      "pcie_slips":   run_pcie_slips();
+      "rates":        run_rates();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
-    note($sformatf("%0d history entries checked", entries_read));
+    note($sformatf("%0d history entries and %0d start times checked, worst error %0d units", entries_read,
+                   stamps_checked, worst_residue));
     finish_run();
   end
 

@@ -45,6 +45,7 @@ package top_model_pkg;
     longint     first_bit;
     int         row;
     int         special;
+    bit         expect_gap;
   } block_t;
 
   typedef struct {
@@ -60,6 +61,13 @@ package top_model_pkg;
     bit [22:0]   lfsr [LANES];
     bit          parity [LANES];
     bit          after_data [LANES];
+    int          skp_percent;
+    int          eieos_slips[$];
+    int          eieos_slip_next;
+    bit          lfsr_jumps;
+    int          slip_row;
+    int          slip_every;
+    int          slips_left;
   } group_t;
 
   // ==========================================================================
@@ -74,6 +82,12 @@ package top_model_pkg;
   group_t      groups     [LANES];
   int          group_count;
   int          extra_blocks [LANES];
+
+  // Channel levels per lane, and a stretch of idle line with no edges
+  real         level_low  [LANES];
+  real         level_high [LANES];
+  real         idle_from  [LANES];
+  real         idle_to    [LANES];
 
   bit [129:0]  special_payload [LANES][$];
   int          special_id      [LANES][$];
@@ -148,6 +162,10 @@ package top_model_pkg;
       line_start[lane]   = 0.0;
       lane_group[lane]   = -1;
       extra_blocks[lane] = 0;
+      level_low[lane]    = 48.0;
+      level_high[lane]   = 208.0;
+      idle_from[lane]    = -1.0;
+      idle_to[lane]      = -1.0;
     end
     group_count = 0;
     special_index.delete();
@@ -170,6 +188,13 @@ package top_model_pkg;
     g.skp_lengths  = skp_lengths;
     g.skp_next     = 0;
     g.scrambler    = 58'(random64());
+    g.skp_percent  = 0;
+    g.eieos_slips.delete();
+    g.eieos_slip_next = 0;
+    g.lfsr_jumps   = 0;
+    g.slip_row     = -1;
+    g.slip_every   = 0;
+    g.slips_left   = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       g.lfsr[lane]       = 23'(random64()) | 23'h1;
       g.parity[lane]     = 0;
@@ -274,6 +299,16 @@ package top_model_pkg;
     b           = '{default: 0};
     state       = groups[group].lfsr[lane];
     fillers     = (length - 2) / 8 - 4;
+
+    // A SKP after a data block reloads the receiver's LFSR from its field,
+    // so the transmitter may restart from any state there. After any other
+    // block the field is not loaded, and a stray value in it must not be.
+    if (groups[group].lfsr_jumps) begin
+      state = 23'(random64()) | 23'h1;
+      if (groups[group].after_data[lane])
+        groups[group].lfsr[lane] = state;
+    end
+
     b.length    = length;
     b.line[1:0] = 2'b01;
     for (int s = 0; s < fillers; s++)
@@ -336,11 +371,15 @@ package top_model_pkg;
       marker_row = (row % groups[id].marker_every) == 0;
     if (groups[id].coding == CODING_PCIE && groups[id].marker_every > 0)
       marker_row = (row % groups[id].marker_every) == groups[id].marker_every - 1;
+    if (groups[id].skp_percent > 0)
+      marker_row = random_below(100) < groups[id].skp_percent;
     eieos_row = 0;
     if (groups[id].coding == CODING_PCIE && groups[id].eieos_every > 0)
       eieos_row = (row % groups[id].eieos_every) == groups[id].eieos_every / 2;
     skp_length = 130;
-    if (marker_row && groups[id].skp_lengths.size() > 0) begin
+    if (marker_row && groups[id].skp_lengths.size() > 0 && groups[id].skp_percent > 0) begin
+      skp_length = groups[id].skp_lengths[random_below(groups[id].skp_lengths.size())];
+    end else if (marker_row && groups[id].skp_lengths.size() > 0) begin
       skp_length = groups[id].skp_lengths[groups[id].skp_next];
       groups[id].skp_next = (groups[id].skp_next + 1) % groups[id].skp_lengths.size();
     end
@@ -355,7 +394,7 @@ package top_model_pkg;
           end else begin
             forced  = take_special(lane, special);
             payload = fresh_payload(lane, row);
-            control = special == 0 && random_below(8) == 0;
+            control = special == 0 && random_below(8) == 0 && groups[id].slip_every == 0;
             if (special != 0) begin
               control       = forced[1:0] == 2'b01;
               payload[63:0] = forced[65:2];
@@ -367,6 +406,15 @@ package top_model_pkg;
             b.special = special;
             if (groups[id].coding == CODING_40G && !groups[id].top_link)
               b.seen = b.line[129:0];
+
+            // With a slip every few rows, payload bit 0 is 1 and bit 63 is
+            // 0 as sent, so the headers one bit either side of the boundary
+            // are invalid and lock changes offset at a known block.
+            if (groups[id].slip_every > 0) begin
+              b.line[2]  = 1'b1;
+              b.line[65] = 1'b0;
+              b.seen     = b.line[129:0];
+            end
           end
         end
         default: begin
@@ -396,8 +444,42 @@ package top_model_pkg;
         push_block(lane, b);
       end
       b = row_blocks[lane];
+      if (groups[id].slips_left > 0 && groups[id].slip_row >= 0 && row >= groups[id].slip_row
+          && (row - groups[id].slip_row) % groups[id].slip_every == 0) begin
+        line_bits[lane].push_back(1'b0);
+        groups[id].slips_left -= 1;
+      end
+      if (b.kind == KIND_EIEOS && groups[id].eieos_slips.size() > 0)
+        insert_slip(lane, id, b);
       push_block(lane, b);
     end
+  endfunction
+
+  // Bits inserted ahead of an EIEOS move the block boundary. The lane first
+  // presents the block at its old boundary, made of the inserted ones and
+  // the head of the EIEOS with an invalid header, and then re-aligns on the
+  // EIEOS, which carries the gap flag.
+  function automatic void insert_slip(int lane, int id, ref block_t eieos);
+    block_t g;
+    int     inserted;
+    inserted = groups[id].eieos_slips[groups[id].eieos_slip_next];
+    groups[id].eieos_slip_next = (groups[id].eieos_slip_next + 1) % groups[id].eieos_slips.size();
+    if (inserted == 0)
+      return;
+    g        = '{default: 0};
+    g.length = inserted;
+    for (int i = 0; i < 130; i++) begin
+      if (i < inserted) begin
+        g.line[i] = 1'b1;
+        g.seen[i] = 1'b1;
+      end else begin
+        g.seen[i] = eieos.line[i - inserted];
+      end
+    end
+    g.kind = KIND_INVALID;
+    g.row  = -1;
+    push_block(lane, g);
+    eieos.expect_gap = 1;
   endfunction
 
   // A filler shifts one lane of a link by a block, and moves its later
@@ -448,15 +530,13 @@ package top_model_pkg;
 
   // NRZ with linear edges of ramp_ui centred on each bit boundary, so the
   // threshold crossing of a boundary falls exactly on it.
-  real level_low  = 48.0;
-  real level_high = 208.0;
   real ramp_ui    = 0.5;
   int  noise_code = 1;
 
   function automatic real bit_level(int lane, longint index);
     if (index < 0 || index >= longint'(line_bits[lane].size()))
-      return level_low;
-    return line_bits[lane][index] ? level_high : level_low;
+      return level_low[lane];
+    return line_bits[lane][index] ? level_high[lane] : level_low[lane];
   endfunction
 
   function automatic bit [7:0] channel_code(int lane, real time_ns);
@@ -480,6 +560,8 @@ package top_model_pkg;
       other = bit_level(lane, index + 1);
       value = here + (other - here) * (0.5 - (1.0 - fraction) / ramp_ui);
     end
+    if (time_ns >= idle_from[lane] && time_ns < idle_to[lane])
+      value = level_low[lane];
     code = int'(value + 0.5);
     if (noise_code > 0)
       code += random_below(2 * noise_code + 1) - noise_code;

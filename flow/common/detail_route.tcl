@@ -10,9 +10,7 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set route_args [list -output_drc $build/logs/route_drc.rpt \
-                     -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-                     -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $build/logs/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # The kit's technology LEF has no antenna rules, so no diodes are inserted.

@@ -10,9 +10,15 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows take the implant of the cells beside them, so every flavour needs
+# its own fillers.
+set fillers {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 

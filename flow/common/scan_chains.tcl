@@ -163,6 +163,13 @@ dict for {port chains} $chains_of {
             }
         }
         $scan_out connect $previous
+
+        # A net left behind keeps the port's name, and a netlist written
+        # later would then give the port a second driver.
+        set kept [$block findNet "scan_out\[$chain\]"]
+        if {$kept ne "NULL" && $kept ne $previous} {
+            $kept rename "scan_out_unstitched_$chain"
+        }
         puts "Scan chain $chain on $port: [llength $members] flops, [llength $falling] on the falling edge"
     }
 }

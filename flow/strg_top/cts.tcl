@@ -1,115 +1,164 @@
 # ============================================================================
-# cts.tcl  Top clock trees with lane and SRAM taps
+# cts.tcl  Top register tree and designed macro trunks
 # ============================================================================
 
 source $::env(STRG_ROOT)/flow/common/open_post.tcl
 open_stage
 read_constraints
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
-# The tree builder puts the lanes and SRAMs on one macro tree, unbalanced
-# against the registers. Their clock pins are taken off before the tree is
-# built and tapped from it afterwards at a chosen arrival.
-set taps {}
+# The tree builder spread the lanes' core_clk pins over 120 ps and clocked
+# the SRAMs late. Lanes and SRAMs get trunks of their own instead, built
+# after the register tree and delayed at the root to the arrival they need.
+set lane_pins {}
+set sram_pins {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "strg_lane"} {
         set term [$inst findITerm core_clk]
+        lappend lane_pins $term
     } elseif {$master eq "fakeram7_256x256"} {
         set term [$inst findITerm clk]
+        lappend sram_pins $term
     } else {
         continue
     }
-    lappend taps [list $inst $term $master]
     $term disconnect
 }
-puts "[llength $taps] macro clock pins taken off the tree"
+puts "[llength $lane_pins] lane and [llength $sram_pins] SRAM clock pins taken off the tree"
+set port_net [[$block findBTerm core_clk] getNet]
 
 # ----------------------------------------------------------------------------
-# Trees
+# Register trees
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L
-set_placement_padding -global -left 1 -right 1
-detailed_placement
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Register arrival at SS
-# ----------------------------------------------------------------------------
-set total 0.0
-set count 0
-foreach pin [get_pins -of_objects [all_registers -clock CORE_CLK -edge_triggered] -filter "is_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-        set total [expr {$total + $arrival}]
-        incr count
+proc mean_register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock CORE_CLK -edge_triggered] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
     }
+    if {$count == 0} {
+        error "no CORE_CLK register arrivals"
+    }
+    return [expr {$total / $count}]
 }
-if {$count == 0} {
-    error "no CORE_CLK register arrivals"
-}
-set register_arrival [expr {$total / $count}]
-puts [format "CORE_CLK mean register arrival %.1f ps over %d registers" $register_arrival $count]
+set register_arrival [mean_register_arrival]
+puts [format "CORE_CLK mean register arrival %.1f ps" $register_arrival]
 
 # ----------------------------------------------------------------------------
-# Tap points
+# Trunk builders
 # ----------------------------------------------------------------------------
-# Every ungated net of the CORE_CLK tree with its arrival and driver
-# location.
-proc on_core_trunk {net} {
+proc new_buffer {name master x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc pin_centre {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# A balanced binary tree over pins in a row. Each node is a buffer at the
+# midpoint of its two halves, shifted by the given offset off the macros.
+# It returns the input to drive and its location.
+proc row_tree {name nodes dx dy} {
+    if {[llength $nodes] == 1} {
+        return [lindex $nodes 0]
+    }
+    set nodes [lsort -real -index 1 $nodes]
+    set half  [expr {[llength $nodes] / 2}]
+    set left  [row_tree ${name}_0 [lrange $nodes 0 [expr {$half - 1}]] $dx $dy]
+    set right [row_tree ${name}_1 [lrange $nodes $half end] $dx $dy]
+    lassign $left  left_term  left_x  left_y
+    lassign $right right_term right_x right_y
+    set x [expr {($left_x + $right_x) / 2.0 + $dx}]
+    set y [expr {($left_y + $right_y) / 2.0 + $dy}]
+    set buffer [new_buffer ${name}_buf BUFx12f_ASAP7_75t_L $x $y]
+    set net [new_net ${name}_net]
+    [$buffer findITerm Y] connect $net
+    $left_term connect $net
+    $right_term connect $net
+    return [list [$buffer findITerm A] $x $y]
+}
+
+# The trunk's root is fed from the clock port by a strong buffer and a
+# repeater. A delay line ahead of that buffer grows one small buffer at a
+# time until the mean pin arrival reaches the target.
+proc feed_trunk {name root pins target} {
+    lassign $root root_term root_x root_y
+    lassign [pin_centre [$::block findBTerm core_clk]] port_x port_y
+    set port_x [expr {$port_x - 3.0}]
+    set repeater [new_buffer ${name}_feed BUFx12f_ASAP7_75t_L \
+        [expr {($port_x + $root_x) / 2.0}] [expr {($port_y + $root_y) / 2.0}]]
+    set net [new_net ${name}_feed_net]
+    [$repeater findITerm Y] connect $net
+    $root_term connect $net
+    set launch [new_buffer ${name}_launch BUFx12f_ASAP7_75t_L $port_x $port_y]
+    set net [new_net ${name}_launch_net]
+    [$launch findITerm Y] connect $net
+    [$repeater findITerm A] connect $net
+    set head [$launch findITerm A]
+    $head connect $::port_net
+
+    set stages 0
     while {1} {
-        foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] eq "core_clk"}]
+        estimate_parasitics -placement
+        set total 0.0
+        foreach term $pins {
+            set inst [$term getInst]
+            set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
         }
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
+        set arrival [expr {$total / [llength $pins]}]
+        if {$arrival >= $target - 8.0 || $stages >= 40} {
+            break
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
+        set delay [new_buffer ${name}_delay$stages BUFx2_ASAP7_75t_L $port_x $port_y]
+        set net [new_net ${name}_delay${stages}_net]
+        $head disconnect
+        $head connect $net
+        [$delay findITerm Y] connect $net
+        [$delay findITerm A] connect $::port_net
+        set head [$delay findITerm A]
+        incr stages
     }
+    puts [format "Trunk %s: %d delay buffers, mean pin arrival %.1f ps for %.1f ps" $name $stages $arrival $target]
 }
-set tree_nets {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {![on_core_trunk $net]} {
-        continue
-    }
-    set pin [get_pins [$inst getName]/Y]
-    set arrival [get_property $pin arrival_max_rise]
-    lassign [$inst getLocation] x y
-    lappend tree_nets [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-puts "[llength $tree_nets] CORE_CLK tree nets"
 
-# A lane's own CORE_CLK tree is read from its timing model, and an SRAM is
-# clocked 55 ps ahead of the history write registers to ease their hold.
+# ----------------------------------------------------------------------------
+# Lane and SRAM trunks
+# ----------------------------------------------------------------------------
+# A lane's own CORE_CLK insertion delay comes from its SS timing model. The
+# SRAMs are clocked 55 ps ahead of the history write registers.
 proc lane_insertion {} {
     set file [open $::build/../strg_lane/strg_lane.lib]
     set text [read $file]
@@ -122,40 +171,35 @@ proc lane_insertion {} {
     }
     return $value
 }
-set lane_early [lane_insertion]
-set sram_early 55.0
-puts [format "Lane CORE_CLK insertion %.1f ps" $lane_early]
+set lane_insertion [lane_insertion]
+puts [format "Lane CORE_CLK insertion %.1f ps" $lane_insertion]
 
-# The nearest tree net whose arrival lies within 15 ps of the target, or
-# else the one closest in arrival. About 10 ps is left for the new wire.
-foreach tap $taps {
-    lassign $tap inst term master
-    set early [expr {$master eq "strg_lane" ? $lane_early : $sram_early}]
-    set target [expr {$register_arrival - $early - 10.0}]
-    set box [$term getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set best ""
-    set best_cost 1e30
-    foreach entry $tree_nets {
-        lassign $entry net arrival x y
-        set miss [expr {abs($arrival - $target)}]
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        set cost [expr {$miss <= 15.0 ? $distance : 1e6 + $miss}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $entry
-        }
+set nodes {}
+foreach term $lane_pins {
+    lappend nodes [list $term {*}[pin_centre $term]]
+}
+set lane_root [row_tree lane_trunk $nodes 0.0 3.0]
+feed_trunk lane_trunk $lane_root $lane_pins [expr {$register_arrival - $lane_insertion}]
+
+set nodes {}
+foreach term $sram_pins {
+    lappend nodes [list $term {*}[pin_centre $term]]
+}
+set sram_root [row_tree sram_trunk $nodes -4.0 0.0]
+feed_trunk sram_trunk $sram_root $sram_pins [expr {$register_arrival - 55.0}]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach net [$block getNets] {
+    if {[string match *_trunk* [$net getName]]} {
+        set_dont_touch [get_nets [$net getName]]
     }
-    lassign $best net arrival x y
-    $term connect $net
-    puts [format "Tap %s to %s, arrival %.1f ps for %.1f ps, %.1f um away" \
-        [$inst getName] [$net getName] $arrival $target [expr {abs($x - $px) + abs($y - $py)}]]
 }
 
 estimate_parasitics -placement
-foreach tap $taps {
-    lassign $tap inst term master
+puts [format "CORE_CLK mean register arrival %.1f ps after the trunks" [mean_register_arrival]]
+foreach term [concat $lane_pins $sram_pins] {
+    set inst [$term getInst]
     set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
     puts [format "Clock pin %s arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
@@ -166,7 +210,7 @@ report_corners
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

@@ -123,31 +123,43 @@ foreach inst [concat [dict values $lanes] [dict values $srams]] {
 }
 
 # ----------------------------------------------------------------------------
-# Lane port fences
+# Lane port registers
 # ----------------------------------------------------------------------------
-# Each lane's read register and its clock gate are fenced just north of the
-# lane. eb_valid and eb_pop then stay local, where the placer had pulled the
-# registers to the band centre and given lane 7 a 720 um round trip in one
-# cycle. Only named registers and gates can be fenced, and their
-# combinational cells follow them.
-set fence_height [expr {16 * $row_height}]
+# Each lane's read register and its clock gate are set in rows just north of
+# the lane and held there through global placement, which draws their logic
+# after them. eb_valid and eb_pop then stay local, where the placer had
+# pulled the registers to the band centre and given lane 7 a 720 um round
+# trip in one cycle. A fence region made global placement diverge
+# (GPL-0304), so the cells are fixed instead and freed before legalization.
+set row_orient {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict set row_orient $row_y [$row getOrient]
+}
 dict for {lane inst} $lanes {
-    lassign [$inst getLocation] x y
-    set x_low  [expr {[um $x] + 0.5}]
-    set y_low  [on_rows [expr {$margin + $lane_height + 1.0}]]
-    set region [odb::dbRegion_create $block "port_fence_$lane"]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-        [expr {round(($x_low + $lane_width - 1.0) * $dbu)}] [expr {round(($y_low + $fence_height) * $dbu)}]
-    set group [odb::dbGroup_create $region "port_group_$lane"]
+    lassign [$inst getLocation] lane_x lane_y
+    set x_low  [expr {[um $lane_x] + 1.0}]
+    set x_high [expr {[um $lane_x] + $lane_width - 1.0}]
+    set x $x_low
+    set y [on_rows [expr {$margin + $lane_height + 1.0}]]
     set members 0
     foreach cell [$block getInsts] {
-        if {[regexp {^gen_port\\?\[([0-7])\\?\]\.u_port\.} [$cell getName] -> owner] && $owner == $lane} {
-            $group addInst $cell
-            incr members
+        if {![regexp {^gen_port\\?\[([0-7])\\?\]\.u_port\.} [$cell getName] -> owner] || $owner != $lane} {
+            continue
         }
+        set width [um [[$cell getMaster] getWidth]]
+        if {$x + $width > $x_high} {
+            set x $x_low
+            set y [expr {$y + $row_height}]
+        }
+        set y_dbu [expr {round($y * $dbu)}]
+        $cell setOrient [dict get $row_orient $y_dbu]
+        $cell setLocation [expr {round([on_sites $x] * $dbu)}] $y_dbu
+        $cell setPlacementStatus FIRM
+        set x [expr {$x + $width + $site_width}]
+        incr members
     }
-    puts "Lane port $lane: $members cells fenced"
+    puts "Lane port $lane: $members cells held north of the lane"
     if {$members < 100} {
         error "lane port $lane has only $members named cells"
     }
