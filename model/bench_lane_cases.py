@@ -7,12 +7,13 @@ import random
 import sys
 
 from . import coding_10g, coding_pcie, vectors
-from .channel import sample_nrz
-from .lane_model import MODE_10GBASE, MODE_PCIE, LaneConfig
+from .channel import sample_nrz, word_to_int
+from .lane_model import MODE_10GBASE, MODE_PCIE, LaneConfig, LaneModel
 from .pcie_lfsr import LANE_SEEDS
-from .vectors import RATE_10G, RATE_PCIE, write_lane_run
+from .vectors import RATE_10G, RATE_PCIE, config_line, write_lane_run
 
 INVALID_HEADERS = (0b00, 0b11)
+IDLE_WORD = int("30" * 16, 16)
 
 
 # ============================================================================
@@ -26,6 +27,76 @@ def lane_traffic(directory):
     samples = sample_nrz(bits, RATE_10G, words, ppm=-120.0, delay_ns=0.77, noise_codes=1.0, seed=21)
     channel = "10.3125 Gb/s, -120 ppm, delay 0.77 ns, 30 ps edges, 1 code rms noise"
     write_lane_run(directory, "lane_traffic", LaneConfig(mode=MODE_10GBASE), samples, channel)
+
+
+# A swing of three codes about the decision level, which only a
+# hysteresis of 2 or 3 lets the crossing search see. Code 82h is 1 and 80h
+# is 0, so one bit in error in a sample changes the decision. At 6 bits per
+# lane cycle the decision sample stays clear of the edges, and the offset
+# moves it through every sample of the word.
+NEAR_LEVELS = (0x7F, 0x82)
+NEAR_HYSTERESIS = 2
+NEAR_RATE = 6.0
+NEAR_PPM = 250.0
+
+
+def lane_near(directory):
+    sent = coding_10g.traffic(1400, seed=25, idle_every=7)
+    bits = coding_10g.blocks_to_bits(coding_10g.Transmitter10G().send(sent))
+    words = int(len(bits) / NEAR_RATE) - 2
+    samples = sample_nrz(bits, NEAR_RATE, words, ppm=NEAR_PPM, delay_ns=0.52, low=NEAR_LEVELS[0],
+                         high=NEAR_LEVELS[1])
+    config = LaneConfig(mode=MODE_10GBASE, hysteresis=NEAR_HYSTERESIS, rate=int(NEAR_RATE * 65536))
+    channel = "6 Gb/s 64b/66b, {:.0f} ppm, delay 0.52 ns, 30 ps edges, no noise, levels {:02X}h and {:02X}h".format(
+        NEAR_PPM, NEAR_LEVELS[0], NEAR_LEVELS[1])
+    write_lane_run(directory, "lane_near", config, samples, channel)
+
+
+# Slow rates at +250 and -250 ppm, one segment each. A late bit grid puts
+# the centre of the last bit in a word as far as sample 18, in the next
+# word, once in every UI of drift. Each segment drifts DRIFT_UI after the
+# 64 headers of lock, and idle lines between segments give the bench time
+# to load the next rate.
+DRIFT_SEGMENTS = ((4.0, 250.0, 0.13), (4.0, -250.0, 0.58), (4.5, 250.0, 0.36),
+                  (4.5, -250.0, 0.81), (5.0, 250.0, 0.07), (5.0, -250.0, 0.64))
+DRIFT_UI = 4.0
+DRIFT_MARGIN_CYCLES = 300
+DRIFT_GAP_LINES = 96
+
+
+def lane_drift(directory):
+    samples = []
+    blocks = []
+    segments = []
+    for number, (rate, ppm, delay) in enumerate(DRIFT_SEGMENTS):
+        lock_cycles = 64 * 66 / rate
+        words = int(DRIFT_UI / (rate * abs(ppm) * 1e-6) + lock_cycles) + DRIFT_MARGIN_CYCLES
+        sent = coding_10g.traffic(int(words * rate / 66) + 4, seed=30 + number, idle_every=17)
+        bits = coding_10g.blocks_to_bits(coding_10g.Transmitter10G().send(sent))
+        segment = sample_nrz(bits, rate, words, ppm=ppm, delay_ns=delay, noise_codes=1.0, seed=30 + number)
+        config = LaneConfig(mode=MODE_10GBASE, rate=int(rate * 65536))
+        first_line = len(samples) + DRIFT_GAP_LINES
+        samples.extend([IDLE_WORD] * DRIFT_GAP_LINES)
+        samples.extend(word_to_int(word) for word in segment)
+        blocks.extend(LaneModel(config, first_cycle=first_line).run(segment))
+        segments.append("segment line={} rate={:05X} ppm={:.0f} words={} delay={}".format(
+            first_line, config.rate, ppm, words, delay))
+
+    first = LaneConfig(mode=MODE_10GBASE, rate=int(DRIFT_SEGMENTS[0][0] * 65536))
+    header = [
+        config_line(first),
+        "channel 64b/66b at 4, 4.5 and 5 bits a lane cycle, +250 and -250 ppm, 30 ps edges, "
+        "1 code rms noise, idle lines before each segment",
+    ] + segments + ["one 128-bit word per line, sample k in bits 8k+7:8k, line n in lane cycle n"]
+    vectors.write(os.path.join(directory, "lane_drift_samples.hex"), header,
+                  ["{:032x}".format(word) for word in samples])
+    header = [
+        config_line(first),
+        "each line: block[129:0], type, marker, gap, eb_time, nominal write lane cycle",
+    ]
+    lines = ["{:033x} {} {} {} {:07x} {}".format(block.block, block.type, block.marker, block.gap, block.eb_time,
+                                                 block.write_cycle) for block in blocks]
+    vectors.write(os.path.join(directory, "lane_drift_blocks.txt"), header, lines)
 
 
 # Bursts of invalid sync headers: 15 keep lock in any 64-block window, and
@@ -115,7 +186,8 @@ def lane_lock_loss(directory):
 # 128b/130b
 # ============================================================================
 
-# EIEOS every 16 blocks and no SKP, so data descrambles only from the seed
+# EIEOS every 16 blocks and no SKP before the SKP section, so data
+# descrambles only from the seed there
 def eieos_schedule(blocks, eieos_every=16, os_every=23):
     schedule = []
     for index in range(blocks):
@@ -140,32 +212,107 @@ PCIE_SLIPS = (1, 2, 3, 1, 4, 2, 5, 1, 3, 6, 2, 1, 7, 3, 1, 2, 70, 4, 1, 3, 2, 1,
               2, 1, 8, 1, 2, 3, 1, 12, 2, 1)
 PCIE_SLIP_EVERY = 16
 
+# Then a slip before a SKP ordered set every 8 blocks, halfway between two
+# EIEOS, so that data follows each SKP. The SKP ends past the block at the
+# old boundary by the amounts below, for every length. Small amounts end it
+# in the lane cycle of that block. A negative slip removes the tail of the
+# data block before the SKP.
+SKP_SLIP_BLOCK = 1604
+SKP_SLIP_EVERY = 8
+SKP_OVERRUN = (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 20, 45, 100)
+
+
+def skp_slips(seed):
+    slips = [(length, 130 - length + overrun) for length in coding_pcie.SKP_LENGTHS for overrun in SKP_OVERRUN]
+    random.Random(seed).shuffle(slips)
+    return slips
+
 
 def lane_eieos(directory):
     lane = 5
-    sent = coding_pcie.TransmitterPcie(lane).send(eieos_schedule(1700))
+    skp_slip_list = skp_slips(24)
+    count = SKP_SLIP_BLOCK + SKP_SLIP_EVERY * len(skp_slip_list) + 40
+    schedule = eieos_schedule(count)
+    slip_at = {SLIP_BLOCK: list(SLIP_BITS)}
     generator = random.Random(23)
-    inserted = {SLIP_BLOCK: list(SLIP_BITS)}
     for number, slip in enumerate(PCIE_SLIPS):
-        inserted[SLIP_BLOCK + PCIE_SLIP_EVERY * (number + 1)] = [generator.getrandbits(1) for _ in range(slip)]
+        slip_at[SLIP_BLOCK + PCIE_SLIP_EVERY * (number + 1)] = [generator.getrandbits(1) for _ in range(slip)]
+    for number, (length, slip) in enumerate(skp_slip_list):
+        index = SKP_SLIP_BLOCK + SKP_SLIP_EVERY * number
+        schedule[index] = ("skp", length)
+        slip_at[index] = slip if slip < 0 else [generator.getrandbits(1) for _ in range(slip)]
+    sent = coding_pcie.TransmitterPcie(lane).send(schedule)
+
     bits = []
     for index, block in enumerate(sent):
-        bits.extend(inserted.get(index, []))
+        slip = slip_at.get(index, [])
+        if isinstance(slip, int):
+            del bits[slip:]
+        else:
+            bits.extend(slip)
         bits.extend(coding_pcie.blocks_to_bits([block]))
     bits = bits[130 * 5 + 77:]
     words = int(len(bits) / RATE_PCIE) - 2
     samples = sample_nrz(bits, RATE_PCIE, words, ppm=150.0, delay_ns=0.18, noise_codes=1.0, seed=23)
     config = LaneConfig(mode=MODE_PCIE, rate=0x80000, seed=LANE_SEEDS[lane])
-    channel = ("8 GT/s lane {}, 150 ppm, EIEOS every 16 blocks, no SKP, 3-bit slip before block {}, "
-               "{} more slips of 1 to {} bits every {} blocks").format(
-        lane, SLIP_BLOCK, len(PCIE_SLIPS), max(PCIE_SLIPS), PCIE_SLIP_EVERY)
+    channel = ("8 GT/s lane {}, 150 ppm, EIEOS every 16 blocks, 3-bit slip before block {}, "
+               "{} more slips of 1 to {} bits every {} blocks before an EIEOS, then from block {} a slip "
+               "before a SKP every {} blocks, ending the SKP 1 to 100 bits past the old boundary").format(
+        lane, SLIP_BLOCK, len(PCIE_SLIPS), max(PCIE_SLIPS), PCIE_SLIP_EVERY, SKP_SLIP_BLOCK, SKP_SLIP_EVERY)
     write_lane_run(directory, "lane_eieos", config, samples, channel)
+
+
+# Every EIEOS and SKP ordered set of every length with one bit of its
+# header or of one symbol (up to SKP_END) inverted, none of which may give
+# lock. Each is sent ten times, and the filler after it makes the set plus
+# filler one bit longer than a multiple of ten, so that at 10 bits a lane
+# cycle the last bits of the ten copies take every position in the word.
+NEAR_MISS_COPIES = 10
+
+
+def near_miss_sets():
+    sets = []
+    for groups in range(6):
+        eieos = groups == 5
+        if eieos:
+            symbols = coding_pcie.eieos_symbols()
+            flipped = 16
+        else:
+            symbols = [coding_pcie.SKP_SYMBOL] * (4 * groups + 4) + [coding_pcie.SKP_END, 0, 0, 0]
+            flipped = 4 * groups + 5
+        for symbol in range(-1, flipped):
+            for bit in range(2 if symbol < 0 else 8):
+                header = coding_pcie.HEADER_ORDERED_SET ^ ((1 << bit) if symbol < 0 else 0)
+                changed = [value ^ ((1 << bit) if index == symbol else 0) for index, value in enumerate(symbols)]
+                sets.append([(header >> index) & 1 for index in range(2)]
+                            + [(value >> index) & 1 for value in changed for index in range(8)])
+    return sets
+
+
+def lane_near_miss(directory):
+    bits = [0] * 40
+    for ordered_set in near_miss_sets():
+        filler = (1 - len(ordered_set)) % NEAR_MISS_COPIES
+        for _ in range(NEAR_MISS_COPIES):
+            bits.extend(ordered_set + [0] * filler)
+    bits.extend([0] * (-len(bits) % 128))
+    lines = []
+    for start in range(0, len(bits), 128):
+        lines.append("{:032x}".format(sum(bit << index for index, bit in enumerate(bits[start:start + 128]))))
+    header = [
+        "near misses of the EIEOS and of SKP ordered sets of 66 to 194 bits, {} copies each".format(NEAR_MISS_COPIES),
+        "each line: 128 bits, bit 0 first on the wire",
+    ]
+    vectors.write(os.path.join(directory, "lane_near_miss_bits.hex"), header, lines)
 
 
 def main(directory):
     vectors.GENERATED = "// Generated by python3 -m model.bench_lane_cases, do not edit"
     os.makedirs(directory, exist_ok=True)
     lane_traffic(directory)
+    lane_near(directory)
+    lane_drift(directory)
+    lane_near_miss(directory)
     lane_lock_loss(directory)
     lane_eieos(directory)
 

@@ -78,7 +78,7 @@ def find_crossings(samples, threshold, hysteresis):
             last_straddle = index - 1
         if not state and current > threshold + hysteresis // 2:
             state = True
-        elif state and current < threshold - hysteresis // 2:
+        elif state and current <= threshold - hysteresis // 2:
             state = False
         else:
             continue
@@ -247,10 +247,13 @@ class LaneModel:
     def _run_128b130b(self, bits, starts, centres):
         config = self.config
         candidates = self._ordered_set_positions(bits)
-        candidate_set = set(candidates)
+        candidate_ends = [(start + self._find_ordered_set(bits, start) - 1, start) for start in candidates]
+        candidate_ends.sort()
+        last_end = -1
         result = []
         lfsr = PcieLfsr(config.seed)
         previous_data = False
+        realigned = False
         locked = False
         position = 0
         next_candidate = 0
@@ -269,6 +272,22 @@ class LaneModel:
                 lock_block = True
             else:
                 lock_block = False
+
+                # An ordered set at a new offset re-aligns the lane when its
+                # last bit arrives. A block at the old boundary that would
+                # end after it is not taken.
+                end = position + 129
+                if position + 194 <= len(bits):
+                    aligned_skp = skp_length(self._block_at(bits, position, 194), len(bits) - position)
+                    if aligned_skp:
+                        end = position + aligned_skp - 1
+                found = [start for finish, start in candidate_ends
+                         if last_end < finish <= end and start != position]
+                if found:
+                    position = found[0]
+                    gap = 1
+                    previous_data = False
+                    realigned = True
 
             raw = self._block_at(bits, position, 130)
             header = raw & 3
@@ -290,9 +309,10 @@ class LaneModel:
                     marker = 1
                     length = skp
                     block = raw & mask(skp)
-                    # Lock gained at a SKP also loads the field, because the
-                    # block before it was not seen.
-                    if previous_data or lock_block:
+                    # A SKP found at a new offset, at lock or at a
+                    # re-alignment, also loads the field, because the block
+                    # before it was not seen.
+                    if previous_data or lock_block or realigned:
                         lfsr.load(skp_lfsr_field(block if skp <= 130 else self._block_at(bits, position, skp)))
                 else:
                     block_type = TYPE_ORDERED_SET
@@ -321,13 +341,7 @@ class LaneModel:
             result.append(self._lane_block(block, block_type, marker, gap, starts[position],
                                            centres[position + length - 1]))
             gap = 0
-
-            # Re-align to an ordered set that starts inside this block
-            realign = [start for start in range(position + 1, position + length) if start in candidate_set]
-            if realign:
-                position = realign[0]
-                gap = 1
-                previous_data = False
-                continue
+            realigned = False
+            last_end = position + length - 1
             position += length
         return result

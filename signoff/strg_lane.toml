@@ -77,3 +77,55 @@ reason = "scan flops are swapped and chains stitched after placement"
 # The lane is fed over its M6 pins, and the workload run sets the activity.
 [power]
 mode = "func"
+
+# Allowed structure
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_hysteresis[0]"]
+reason = "the band is half the hysteresis rounded down (Arenite-STRG Specification, section 4.3), so bit 0 never changes it"
+
+# Crossings
+# The cfg_* words come from HCLK registers at the top and are held while
+# cfg_load differs from cfg_load_ack, so they are loaded on the synchronised
+# toggle.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_load"]
+modes  = ["func"]
+reason = "the configuration apply toggle from the HCLK side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.wr_gray_q", "u_elastic_buffer.rd_gray_q", "u_elastic_buffer.cycle_gray_q",
+          "u_elastic_buffer.overflow_gray_q", "u_elastic_buffer.wr_phase_q", "u_elastic_buffer.rd_phase_q",
+          "u_block_lock.bl_lock", "u_slicer.sl_lock", "lane_in_reset"]
+modes  = ["func"]
+reason = "Gray pointers and counts, the four-phase clear handshake and single-bit status into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n", "core_rst_n"]
+modes  = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through its two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic_buffer.g_entry[*].entry_q"]
+modes  = ["func"]
+reason = "elastic-buffer entries, read only after the write pointer that covers them is seen through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_threshold", "cfg_hysteresis", "cfg_kp", "cfg_ki", "cfg_rate", "cfg_mode", "cfg_seed", "cfg_marker"]
+modes  = ["func"]
+reason = "configuration words held static by the top while an apply is in flight, loaded on the synchronised cfg_load toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane_rst_n", "core_rst_n", "cfg_load", "cfg_threshold", "cfg_hysteresis", "cfg_kp", "cfg_ki",
+          "cfg_rate", "cfg_mode", "cfg_seed", "cfg_marker", "u_elastic_buffer.g_entry[*].entry_q",
+          "u_elastic_buffer.wr_gray_q", "u_elastic_buffer.rd_gray_q", "u_elastic_buffer.cycle_gray_q",
+          "u_elastic_buffer.overflow_gray_q", "u_elastic_buffer.wr_phase_q", "u_elastic_buffer.rd_phase_q",
+          "u_block_lock.bl_lock", "u_slicer.sl_lock", "lane_in_reset"]
+modes  = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronisers and every flop shifts through its scan mux, and the tester holds resets and configuration"

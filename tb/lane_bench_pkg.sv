@@ -97,9 +97,20 @@ package lane_bench_pkg;
     logic [23:0]    marker;
     bit             config_found;
 
+    // Line of the sample file's first word, counted in lane edges
+    longint         first_line;
+
+    // Segments of their own rate and offset, with lines counted from the
+    // first word of the file
+    int             segment_lines[$];
+    logic [19:0]    segment_rates[$];
+    int             segment_ppm[$];
+    int             segment_words[$];
+
     function new(string case_name);
       name         = case_name;
       config_found = 0;
+      first_line   = 0;
     endfunction
 
     // Header lines start with //, and one of them holds the configuration
@@ -110,6 +121,9 @@ package lane_bench_pkg;
       int rate_value;
       int seed_value;
       int marker_value;
+      int line_value;
+      int ppm_value;
+      int words_value;
       if (line.len() < 2 || line.substr(0, 1) != "//") begin
         return 0;
       end
@@ -123,6 +137,13 @@ package lane_bench_pkg;
         seed         = 23'(seed_value);
         marker       = 24'(marker_value);
         config_found = 1;
+      end
+      if ($sscanf(line, "// segment line=%d rate=%h ppm=%d words=%d", line_value, rate_value, ppm_value,
+                  words_value) == 4) begin
+        segment_lines.push_back(line_value);
+        segment_rates.push_back(20'(rate_value));
+        segment_ppm.push_back(ppm_value);
+        segment_words.push_back(words_value);
       end
       return 1;
     endfunction
@@ -181,6 +202,15 @@ package lane_bench_pkg;
         return 0;
       end
       return load_blocks({directory, "/", name, "_blocks.txt"}) && config_found;
+    endfunction
+
+    // Places the first word at a lane edge, and the blocks with it
+    function void move(longint line);
+      first_line = line;
+      foreach (blocks[i]) begin
+        blocks[i].time_units  += 26'(line * 1024);
+        blocks[i].write_cycle += int'(line);
+      end
     endfunction
 
     // Bits from the start of a block to the start of the next, at a rate in

@@ -188,12 +188,123 @@ module strg_lane_tb;
   longint lane_edges = 0;
   real    core_edge_time = 0.0;
 
+  // ==========================================================================
+  // Crossing sweep pattern
+  // ==========================================================================
+
+  // At 10 bits a lane cycle the pattern is 10 ones and 10 zeros, so every
+  // word holds one edge, and both edges lie in the same interval of their
+  // words. Levels 7Fh and 82h lie evenly about the decision level of
+  // threshold 80h, so each edge is timed at the middle of its interval and
+  // sits exactly on the bit grid.
+  localparam logic [7:0]  SWEEP_LOW        = 8'h7F;
+  localparam logic [7:0]  SWEEP_HIGH       = 8'h82;
+  localparam logic [7:0]  SWEEP_THRESHOLD  = 8'h80;
+  localparam logic [3:0]  SWEEP_HYSTERESIS = 4'd2;
+  localparam logic [19:0] SWEEP_RATE       = 20'hA0000;
+
+  // Lines from sweep_start to sweep_stop carry the pattern, and every line
+  // from sweep_start on is otherwise a steady low line
+  bit     sweep_on    = 0;
+  longint sweep_start = 0;
+  longint sweep_stop  = 0;
+  int     sweep_interval;
+
+  function automatic logic [127:0] sweep_word(longint line);
+    logic [127:0] word;
+    bit           rising_word;
+    word        = {16{SWEEP_LOW}};
+    rising_word = ((line - sweep_start) % 2) == 0;
+    if (line < sweep_stop) begin
+      for (int k = 0; k < 16; k++) begin
+        if ((k >= sweep_interval) == rising_word) begin
+          word[8*k +: 8] = SWEEP_HIGH;
+        end
+      end
+    end
+    return word;
+  endfunction
+
+  // ==========================================================================
+  // Near-miss ordered sets
+  // ==========================================================================
+
+  // The bit stream of tests/cases/lane_near_miss_bits.hex is sent as NRZ at
+  // 10 bits a lane cycle, with 30 ps edges and no noise
+  localparam real MISS_BIT_SAMPLES  = 1.6;
+  localparam real MISS_DELAY        = 0.8;
+  localparam real MISS_RAMP_BITS    = 0.375;
+  localparam real MISS_LOW          = 48.0;
+  localparam real MISS_HIGH         = 208.0;
+
+  bit     miss_on    = 0;
+  bit     miss_done  = 0;
+  longint miss_start = 0;
+  bit     miss_bits[$];
+
+  function automatic bit load_near_misses(string path);
+    int           handle;
+    string        line;
+    logic [127:0] word;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%h", word) == 1) begin
+        for (int b = 0; b < 128; b++) begin
+          miss_bits.push_back(word[b]);
+        end
+      end
+    end
+    $fclose(handle);
+    return miss_bits.size() > 0;
+  endfunction
+
+  function automatic real miss_level(longint index);
+    if (index < 0 || index >= longint'(miss_bits.size())) begin
+      return MISS_LOW;
+    end
+    return miss_bits[index] ? MISS_HIGH : MISS_LOW;
+  endfunction
+
+  function automatic logic [127:0] miss_word(longint line);
+    logic [127:0] word;
+    real          position;
+    real          fraction;
+    real          value;
+    longint       index;
+    for (int k = 0; k < 16; k++) begin
+      position = (real'(16 * (line - miss_start) + k) - MISS_DELAY) / MISS_BIT_SAMPLES;
+      index    = longint'($floor(position));
+      fraction = position - real'(index);
+      value    = miss_level(index);
+      if (fraction < MISS_RAMP_BITS / 2.0) begin
+        value += (0.5 - fraction / MISS_RAMP_BITS) * (miss_level(index - 1) - value);
+      end else if (1.0 - fraction < MISS_RAMP_BITS / 2.0) begin
+        value += (0.5 - (1.0 - fraction) / MISS_RAMP_BITS) * (miss_level(index + 1) - value);
+      end
+      word[8*k +: 8] = 8'($rtoi(value + 0.5));
+    end
+    return word;
+  endfunction
+
   // Line n of the sample file is launched by lane edge n
   function automatic real lane_edge_time(longint number);
     return period * real'(number + 1);
   endfunction
 
   function automatic logic [127:0] sample_word(longint line);
+    if (sweep_on && line >= sweep_start) begin
+      return sweep_word(line);
+    end
+    if (miss_on && line >= miss_start) begin
+      return miss_word(line);
+    end
+    line -= vectors.first_line;
     if (line >= 0 && line < longint'(vectors.words.size())) begin
       return vectors.words[line];
     end
@@ -918,7 +1029,7 @@ module strg_lane_tb;
 
     // Lane cycle count crossing
     if (origin_known && lane_rst_n && lane_edges - origin > 8 && core_high_edges > CORE_RESET_CYCLES) begin
-      lag = int'(16'(lane_edges - origin) - eb_lane_cycle);
+      lag = int'(16'(16'(lane_edges - origin) - eb_lane_cycle));
       if (lag > 32767) begin
         lag -= 65536;
       end
@@ -1063,7 +1174,7 @@ module strg_lane_tb;
   // Blocks up to an index of the model's list, before the vector file ends
   task automatic wait_index(int target);
     real deadline;
-    deadline = lane_edge_time(vectors.words.size());
+    deadline = lane_edge_time(vectors.first_line + vectors.words.size());
     while (last_index < target && $realtime < deadline) begin
       @(posedge core_clk);
     end
@@ -1104,6 +1215,14 @@ module strg_lane_tb;
     visible_line     = toggle_line;
     check_lock_delay = 1;
   endtask
+
+  // Figures that follow from the rate of the case
+  function automatic void take_rate(logic [19:0] rate);
+    bits_per_cycle = real'(rate) / 65536.0;
+    time_tolerance = int'($floor(128.0 / bits_per_cycle)) + 2;
+    block_cycles   = real'((coding == MODE_PCIE) ? 130 : 66) / bits_per_cycle;
+    block_ns       = block_cycles * period;
+  endfunction
 
   task automatic settle_phase();
     #(random.uniform() * period);
@@ -1176,6 +1295,49 @@ module strg_lane_tb;
         fail($sformatf("no SKP ordered set of %0d bits was presented", lengths[i]));
       end
     end
+
+    run_near_misses();
+  endtask
+
+  // The lane is switched off to end its lock, then hunts in the stream of
+  // near misses, which holds no EIEOS or SKP ordered set
+  localparam logic [19:0] MISS_RATE = 20'hA0000;
+
+  task automatic run_near_misses();
+    lane_config near;
+    longint     popped_before;
+    longint     stop_line;
+    bit         lock_seen;
+
+    near      = settings;
+    near.mode = 2'(MODE_OFF);
+    load_config(near);
+    lane_cycles(100);
+    popped_before = popped;
+
+    if (!load_near_misses("tests/cases/lane_near_miss_bits.hex")) begin
+      fail("tests/cases/lane_near_miss_bits.hex could not be read");
+      return;
+    end
+    miss_start = lane_edges + 4;
+    miss_on    = 1;
+    near.mode  = 2'(MODE_PCIE);
+    near.rate  = MISS_RATE;
+    load_config(near);
+    stop_line = miss_start + longint'(real'(miss_bits.size()) / 10.0) + 40;
+    lock_seen = 0;
+    while (lane_edges < stop_line) begin
+      @(posedge core_clk);
+      lock_seen |= (st_block_lock === 1'b1);
+    end
+    note($sformatf("%0d bits of near-miss ordered sets sent", miss_bits.size()));
+    if (lock_seen) begin
+      fail("st_block_lock rose in a stream with no EIEOS or SKP ordered set");
+    end
+    if (popped != popped_before || eb_valid === 1'b1) begin
+      fail("a block was presented from a stream with no EIEOS or SKP ordered set");
+    end
+    miss_done = 1;
   endtask
 
   task automatic run_pcie_eieos();
@@ -1203,6 +1365,87 @@ module strg_lane_tb;
     start_link();
     wait_synced(relock_ns());
     wait_index(block_count - 30);
+
+    run_drift();
+  endtask
+
+  // Slow rates at +250 and -250 ppm drift through several UI after lock.
+  // Each segment of tests/cases/lane_drift is sent after the last, with the
+  // lane switched off between them and on again at the segment's rate.
+  localparam int  DRIFT_ENABLE_LEAD = 32;
+  localparam int  DRIFT_STOP_LINES  = 200;
+  localparam real DRIFT_UI_MIN      = 3.0;
+
+  lane_case drift;
+
+  task automatic run_drift();
+    lane_config slow;
+    longint     first;
+    longint     stop;
+    int         lock_block;
+    int         last_block;
+    real        drift_ui;
+
+    // Lane off, and the old case read out
+    slow      = settings;
+    slow.mode = 2'(MODE_OFF);
+    load_config(slow);
+    lane_cycles(200);
+    if (eb_valid === 1'b1) begin
+      fail("a block is still presented 200 cycles after the lane was switched off");
+    end
+
+    drift.move(lane_edges + 16);
+    vectors     = drift;
+    block_count = vectors.blocks.size();
+    last_index  = -1;
+    slow        = case_config();
+    slow.mode   = 2'(MODE_OFF);
+
+    for (int segment = 0; segment < drift.segment_lines.size(); segment++) begin
+      first = drift.first_line + longint'(drift.segment_lines[segment]);
+      stop  = first + longint'(drift.segment_words[segment]) - DRIFT_STOP_LINES;
+
+      // Lane off at the end of the last segment
+      if (segment > 0) begin
+        slow.mode = 2'(MODE_OFF);
+        load_config(slow);
+      end
+
+      // On at the segment's rate, just before its first word
+      while (lane_edges < first - DRIFT_ENABLE_LEAD) begin
+        @(posedge lane_clk);
+      end
+      slow.mode = 2'(MODE_10GBASE);
+      slow.rate = drift.segment_rates[segment];
+      take_rate(slow.rate);
+      need_sync = SYNC_LOCK;
+      load_config(slow);
+      visible_line     = first;
+      check_lock_delay = 1;
+      wait_synced(relock_ns());
+      lock_block = last_index;
+
+      // Every block written before the stop line, in order
+      last_block = lock_block;
+      while (last_block + 1 < block_count && vectors.blocks[last_block + 1].write_cycle < stop) begin
+        last_block++;
+      end
+      while (last_index < last_block && $realtime < lane_edge_time(stop + 100)) begin
+        @(posedge core_clk);
+      end
+      if (last_index < last_block) begin
+        fail($sformatf("segment %0d: the last block read was %0d, expected %0d", segment, last_index, last_block));
+      end
+      drift_ui = real'(start_line(last_block) - start_line(lock_block)) * bits_per_cycle *
+                 real'(drift.segment_ppm[segment]) * 1.0e-6;
+      drift_ui = (drift_ui < 0.0) ? -drift_ui : drift_ui;
+      note($sformatf("segment %0d: %0.1f bits a cycle at %0d ppm, blocks %0d to %0d, %0.2f UI of drift",
+                     segment, bits_per_cycle, drift.segment_ppm[segment], lock_block, last_block, drift_ui));
+      if (drift_ui < DRIFT_UI_MIN) begin
+        fail($sformatf("segment %0d drifted only %0.2f UI after lock", segment, drift_ui));
+      end
+    end
   endtask
 
   // Every lock after the first that the model takes up to the last block
@@ -1433,6 +1676,84 @@ module strg_lane_tb;
       wait_synced(relock_ns());
       wait_blocks(40 + random.below(20));
     end
+
+    run_crossing_sweep();
+  endtask
+
+  // Crossings in one interval at a time, from a steady line. The CDR
+  // must declare lock 1,024 cycles after the crossings start, and lose it
+  // 64 cycles after they stop. A crossing search that misses the edge of
+  // one word lengthens the count beyond the window.
+  localparam int SWEEP_QUIET_CYCLES = 120;
+  localparam int LOCK_GOOD_CYCLES   = 1024;
+  localparam int LOCK_SETTLE_CYCLES = 200;
+  localparam int LOCK_QUIET_CYCLES  = 64;
+  localparam int QUIET_LATE_CYCLES  = 40;
+
+  bit sweep_done = 0;
+
+  task automatic run_crossing_sweep();
+    lane_config sweep;
+    longint     rise_line;
+    longint     popped_before;
+
+    // Lane off, then a steady low line and the sweep configuration
+    sweep      = settings;
+    sweep.mode = 2'(MODE_OFF);
+    load_config(sweep);
+    sweep_start = lane_edges + 4;
+    sweep_stop  = sweep_start;
+    sweep_on    = 1;
+    lane_cycles(SWEEP_QUIET_CYCLES);
+    popped_before = popped;
+    sweep.mode       = 2'(MODE_10GBASE);
+    sweep.threshold  = SWEEP_THRESHOLD;
+    sweep.hysteresis = SWEEP_HYSTERESIS;
+    sweep.rate       = SWEEP_RATE;
+    load_config(sweep);
+
+    for (int interval = 0; interval < 16; interval++) begin
+      lane_cycles(SWEEP_QUIET_CYCLES);
+      if (st_cdr_lock !== 1'b0) begin
+        fail($sformatf("st_cdr_lock is 1 after %0d cycles of a steady line", SWEEP_QUIET_CYCLES));
+      end
+
+      // Even number of pattern words, so the line ends low
+      sweep_interval = interval;
+      sweep_start    = lane_edges + 2;
+      sweep_stop     = sweep_start + 2 * ((LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES + 64) / 2);
+      wait (lane_edges == sweep_start + LOCK_GOOD_CYCLES);
+      if (st_cdr_lock !== 1'b0) begin
+        fail($sformatf("st_cdr_lock rose within %0d cycles of crossings in interval %0d", LOCK_GOOD_CYCLES,
+                       interval));
+      end
+      while (st_cdr_lock !== 1'b1 && lane_edges < sweep_start + LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES) begin
+        @(posedge lane_clk);
+      end
+      rise_line = lane_edges;
+      if (st_cdr_lock !== 1'b1) begin
+        fail($sformatf("st_cdr_lock did not rise within %0d cycles of crossings in interval %0d",
+                       LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES, interval));
+      end else if (interval == 0 || interval == 15) begin
+        note($sformatf("crossings in interval %0d: st_cdr_lock rose %0d lane cycles after they started",
+                       interval, rise_line - sweep_start));
+      end
+
+      // Lock stays through 64 quiet cycles less the pipeline, and then falls
+      wait (lane_edges == sweep_stop + LOCK_QUIET_CYCLES - 8);
+      if (st_cdr_lock !== 1'b1) begin
+        fail($sformatf("st_cdr_lock fell within %0d cycles of the last crossing", LOCK_QUIET_CYCLES));
+      end
+      wait (lane_edges == sweep_stop + LOCK_QUIET_CYCLES + QUIET_LATE_CYCLES);
+      if (st_cdr_lock !== 1'b0) begin
+        fail($sformatf("st_cdr_lock is still 1 %0d cycles after the last crossing",
+                       LOCK_QUIET_CYCLES + QUIET_LATE_CYCLES));
+      end
+    end
+    if (eb_valid === 1'b1 || popped != popped_before) begin
+      fail("a block was presented from the sweep pattern, which has no valid header run");
+    end
+    sweep_done = 1;
   endtask
 
   // ==========================================================================
@@ -1443,7 +1764,8 @@ module strg_lane_tb;
   real limit_ns = 0.0;
 
   task automatic finish_run();
-    if (test_name != "workload" && $realtime - lock_time > STATUS_SETTLE_NS && (!st_block_lock || !st_cdr_lock)) begin
+    if (test_name != "workload" && !sweep_done && !miss_done && $realtime - lock_time > STATUS_SETTLE_NS &&
+        (!st_block_lock || !st_cdr_lock)) begin
       fail($sformatf("st_block_lock or st_cdr_lock is 0 at the end of traffic, %0.0f ns after lock",
                      $realtime - lock_time));
     end
@@ -1534,6 +1856,7 @@ module strg_lane_tb;
       end
       "lock_loss":   case_name = "lane_lock_loss";
       "reset_sweep": case_name = "lane_eieos";
+      "config_load": case_name = "lane_near";
       "workload":    case_name = "lane_workload";
       default:       case_name = "lane_traffic";
     endcase
@@ -1545,10 +1868,7 @@ module strg_lane_tb;
     end
     block_count    = vectors.blocks.size();
     coding         = vectors.mode;
-    bits_per_cycle = real'(vectors.rate) / 65536.0;
-    time_tolerance = int'($floor(128.0 / bits_per_cycle)) + 2;
-    block_cycles   = real'((coding == MODE_PCIE) ? 130 : 66) / bits_per_cycle;
-    block_ns       = block_cycles * period;
+    take_rate(vectors.rate);
     core_period    = period * (1.0 + core_ppm * 1.0e-6);
     core_phase     = (0.05 + 0.9 * random.uniform()) * period;
     settings       = case_config();
@@ -1571,6 +1891,19 @@ module strg_lane_tb;
              test_name, seed, case_name, vectors.words.size(), block_count, core_ppm, core_phase);
 
     limit_ns = lane_edge_time(vectors.words.size() + 100);
+    if (test_name == "ppm") begin
+      drift = new("lane_drift");
+      if (!drift.load("tests/cases") || drift.segment_lines.size() == 0) begin
+        fail("vector files of lane_drift could not be read");
+      end
+      limit_ns += lane_edge_time(drift.words.size() + 400);
+    end
+    if (test_name == "pcie_skp") begin
+      limit_ns += 120000.0 * period;
+    end
+    if (test_name == "config_load") begin
+      limit_ns += 16.0 * real'(LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES + 64 + 2 * SWEEP_QUIET_CYCLES) * period;
+    end
     started  = 1;
 
     case (test_name)
