@@ -398,7 +398,11 @@ guarantees. The analysis uses the following rules.
   span times ``f``, which lies strictly between 0 and 1. Without that
   correlation the numerator would need 16 bits instead of 9.
 - ``cfg_rate`` is legal from 40000h to C0000h (4 to 12 bits per lane cycle),
-  so the rate per sample is 0.25 to 0.75 UI.
+  so the rate per sample is 0.25 to 0.75 UI. The line may carry at most
+  11.95 bits per lane cycle including its frequency offset (``cfg_rate`` at
+  most BF333h at 300 ppm). Beyond that the loop can count 13 edges in a
+  cycle while the slicer keeps 12, and a lane bench probe saw bit errors from
+  about 11.96 bits per cycle.
 - The phase detector may add at most half the interpolation bound, converted
   to UI at the lowest rate, which is 1/512 UI. Its rounding comes from the rate
   per sample (over at most 15 samples), the truncated phase and the truncated
@@ -1084,7 +1088,8 @@ compares the blocks around a reset by the rules of section 10.2 rather than
 cycle for cycle.
 ``python3 -m model.vectors`` writes the vector files in ``tests/cases/``, each
 of which says that it is generated, and ``python3 -m model.bench_lane_cases``
-adds the lane bench's traffic, lock-loss and EIEOS cases.
+adds the lane bench's traffic, near-level, near-miss, slow-rate drift,
+lock-loss and EIEOS cases.
 
 10.2 Comparison rules
 ---------------------
@@ -1124,7 +1129,9 @@ The runs of both testbenches are listed below.
    lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after bit slips of
                             1 to 100 bits before 71 EIEOS, and SKP ordered sets of every
                             length after slips
-   lane    ``ppm``          Tracking with the lane 300 ppm off the core clock
+   lane    ``ppm``          Tracking with the lane 300 ppm off the core clock, then 64b/66b
+                            at 4, 4.5 and 5 bits a lane cycle at +250 and -250 ppm, each
+                            drifting at least 3 UI after lock, every block against the model
    lane    ``lock_loss``    Invalid headers below and above the loss threshold, and a lock
                             loss followed by a slip to each of the 66 offsets at 300 ppm
    lane    ``overflow``     Drop, count and ``eb_gap`` at a full buffer
