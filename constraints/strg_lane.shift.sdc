@@ -41,7 +41,7 @@ source /opt/signoff/sdc.tcl
 # SCAN_CLK_LANE interface
 # ----------------------------------------------------------------------------
 set lane_side [at_mean_arrival SCAN_CLK_LANE]
-set lane_inputs  [get_ports {lane_sample* lane_rst_n}]
+set lane_inputs  [get_ports {lane_sample*}]
 set lane_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set lane_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay  {*}$lane_side -max 3000 $lane_inputs
@@ -57,7 +57,7 @@ set_output_delay -clock SCAN_CLK_LANE -min 0    $lane_outputs
 # SCAN_CLK_CORE interface
 # ----------------------------------------------------------------------------
 set core_side [at_mean_arrival SCAN_CLK_CORE]
-set core_inputs  [get_ports {eb_pop core_rst_n}]
+set core_inputs  [get_ports {eb_pop}]
 set core_outputs [get_ports {eb_valid eb_block* eb_type* eb_marker eb_gap eb_time* eb_lane_cycle* st_*}]
 set_input_delay  {*}$core_side -max 3000 $core_inputs
 set_input_delay  {*}$core_side -min 0    $core_inputs
@@ -75,6 +75,10 @@ set_output_delay -clock SCAN_CLK_CORE -min 0    [get_ports {scan_out[11]}]
 # static while cfg_load equals cfg_load_ack, so they keep the functional
 # bound and have no hold check.
 set_max_delay 800 -ignore_clock_latency -from [get_ports -filter "direction == input" cfg_*]
+
+# The tester holds both resets through a shift, and test_mode bypasses their
+# synchronisers, so they keep the functional bound with no removal check.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_n}]
 
 # The acknowledge and the reset state are synchronised by the receiver at the
 # top, in the SCAN_CLK_H and SCAN_CLK_CORE domains.

@@ -21,42 +21,42 @@ report_corners
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
+
+# Every port gets a buffer of its own. Repair had hung functional loads on
+# the nets of the scan outputs, which carry the ports' names, so that
+# sign-off's equivalence check matched them to the placeholder scan logic of
+# the RTL. A net that still has a port's name but not its pin is renamed.
+buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [[ord::get_db_block] findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[$bterm getName]_inside"
+    }
+}
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 12
 detailed_placement
+global_route -end_incremental
 
-# Every net on a new, moved or resized cell loses its wires and is routed
-# again, since a pin that moved under an old wire leaves an open.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# Rerouting only the nets on changed cells broke the router's connectivity
+# check, because legalization also moves their neighbours. Every signal and
+# clock wire is taken up and the whole block routed again from the updated
+# guides.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
 }
-puts "[dict size $changed] nets rerouted"
-global_route -end_incremental
+puts "$cleared nets cleared for routing"
 
 detailed_route -output_drc $build/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
 

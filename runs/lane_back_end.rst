@@ -1,0 +1,69 @@
+..
+   ============================================================================
+   lane_back_end.rst  Lane clock trees, routing and extraction
+   ============================================================================
+
+=====================================
+Lane Clock Trees, Routing and ECO
+=====================================
+
+1. Runs
+=======
+
+The lane of commit ``b9be486`` (RTL of commit ``4aedb7b``) was taken from
+``3_place`` through ``4_cts``, ``5_1_grt``, ``5_2_route`` and ``final`` with
+``make lane-final``, at six or seven threads. Each stage reads SS and FF
+together, repairs setup at SS and hold at FF, and reports the worst of both
+corners. The following table gives the stage reports.
+
+.. table:: Lane back-end stages
+
+   =========== ========== ========== ========== =========== ========= ============
+   Stage       Setup WNS  Setup TNS  Hold WNS   Area (um2)  Overflow  DRC
+   =========== ========== ========== ========== =========== ========= ============
+   4_cts       +5.26 ps   0          +11.03 ps  5,919       --        --
+   5_1_grt     +5.00 ps   0          +12.01 ps  5,929       0         --
+   5_2_route   --         --         --         5,929       --        0
+   final       -27.15 ps  -61.11 ps  +3.33 ps   5,929       --        0
+   =========== ========== ========== ========== =========== ========= ============
+
+The final row uses the platform's extraction rules, written to SPEF and read
+back. Four endpoints miss, all in ``u_block_lock.back_time_q[0]``.
+Detailed routing ended with ``[INFO DRT-0199] Number of violations = 0.``
+and 217,815 um of wire.
+
+2. Clock Trees
+==============
+
+The first tree stage stopped on a report command. The second reported
+``169.06 setup skew`` on ``LANE_CLK``, but that figure pairs the fast
+corner's earliest clock gate pin with the slow corner's latest register. At
+SS alone, the register clock pins of ``LANE_CLK`` arrived between 239.7 and
+282.0 ps (5,040 registers, 95% between 243.4 and 254.9 ps), and those of
+``CORE_CLK`` between 103.8 and 113.7 ps. The lane's timing model gives 272.97
+and 106.56 ps of insertion at SS.
+
+The same stage showed ``scan_en`` with 26,354 ps of slew at every scan
+enable pin. Repair leaves a net under case analysis alone, and the
+functional SDC holds ``scan_en`` at 0. Every stage from the tree on now frees
+``scan_en`` and ``test_mode`` after reading the SDC. The next run buffered
+``scan_en`` (210 buffers in 2 nets) and inserted 2,305 hold buffers, most on
+shift paths, which the functional mode had left untimed.
+
+3. ECO
+======
+
+The first ECO stage saw +80.74 ps where the final stage saw -27.15 ps,
+because ``extract_parasitics`` annotates one corner only. The stage now
+writes the extraction to SPEF and reads it back for both corners. Its
+second run resized four cells and added 12 hold buffers, and rerouted the
+1,437 nets on changed or moved cells. Detailed routing then stopped with
+``Error: checkConnectivity break, net _03468_`` and a segmentation fault.
+The stage now takes up every signal and clock wire and routes the block
+again from the updated guides. It has not yet run to completion.
+
+4. Not Checked
+==============
+
+No ``signoff`` run has been made on this database, and it predates the slicer
+fix, so it is not the lane that the top reads for sign-off.
