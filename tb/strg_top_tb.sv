@@ -820,8 +820,8 @@ module strg_top_tb;
         fail($sformatf("TRIG_TIME %0d, B block starts at %0d", trig_time, expected));
     end
     core_read(REG_TRIG_STAT, status);
-    if (status[0] || !status[2])
-      fail($sformatf("TRIG_STAT %08h after the trigger, expected triggered and not armed", status));
+    if (status[2:0] != 3'b100)
+      fail($sformatf("TRIG_STAT %08h after the trigger, expected triggered, not armed and no A seen", status));
   endtask
 
   task automatic wait_a_seen(real timeout_ns);
@@ -1734,7 +1734,7 @@ module strg_top_tb;
     end else begin
       wait_ns(100.0);
       core_read(REG_TRIG_STAT, status);
-      if (status[2] || !status[0])
+      if (status[2:0] != 3'b001)
         fail($sformatf("TRIG_STAT %08h with the B block %0d blocks after the A block, WINDOW %0d", status,
                        blocks_after, blocks_after - 1));
     end
@@ -1754,7 +1754,10 @@ module strg_top_tb;
     int        a_lane;
     int        b_lane_in;
     int        window;
-    rates = '{RATE_10G, 20'h60000, RATE_FAST, 20'h80000, 20'h48000, RATE_10G, RATE_10G, 20'h90000};
+
+    // Lane 1 runs at 5.15625 Gb/s, a legal rate that once gave single-bit
+    // block errors
+    rates = '{RATE_10G, 20'h52800, RATE_FAST, 20'h80000, 20'h48000, RATE_10G, RATE_10G, 20'h90000};
     swing = '{24.0, 80.0, 80.0, 60.0, 80.0, 40.0, 20.0, 80.0};
     for (int lane = 0; lane < 8; lane++) begin
       id = add_group(CODING_10G, '{lane}, 0, 0, 0, skp);
@@ -1775,6 +1778,23 @@ module strg_top_tb;
     window = 3 + random_below(6);
     arm_window(a_lane, window);
     send_window_case(a_lane, window, 1);
+
+    // A seen is set only while armed
+    id = request_special(a_lane, a_block);
+    wait_special(id, 2000.0);
+    wait_ns(100.0);
+    reg_expect(REG_TRIG_STAT, 32'h4, 32'h7, "TRIG_STAT after an A block while disarmed");
+
+    // An arming apply clears A seen. WINDOW is 0 in both applies, because
+    // a window count beyond WINDOW would clear the flag anyway.
+    arm_window(a_lane, 0);
+    id = request_special(a_lane, a_block);
+    wait_special(id, 2000.0);
+    wait_a_seen(300.0);
+    arm_window(a_lane, 0);
+    reg_expect(REG_TRIG_STAT, 32'h1, 32'hF, "TRIG_STAT after an arming apply with A seen");
+
+    // A window count beyond WINDOW clears A seen
     arm_window(a_lane, window);
     send_window_case(a_lane, window + 1, 0);
 
@@ -1854,21 +1874,32 @@ module strg_top_tb;
   task automatic run_core_reset();
     int         old_lane;
     int         new_lane;
+    int         a_lane;
     bit [129:0] old_value;
     bit [129:0] new_value;
+    bit [129:0] a_value;
     bit [31:0]  status;
     int         old_id;
     int         new_id;
+    int         a_id;
     old_lane = random_below(8);
     new_lane = (old_lane + 1 + random_below(7)) % 8;
+    a_lane   = random_below(8);
     setup_single_lanes(8'hFF);
     write_link(8'h00, 0);
     old_value = special_value(old_lane);
     new_value = special_value(new_lane);
+    a_value   = special_value(a_lane);
+    write_pattern(0, a_value, exact_mask(a_lane), 12'(1 << a_lane));
     write_pattern(1, old_value, exact_mask(old_lane), 12'(1 << old_lane));
-    write_sequencer(4'b0000, 4'b0010, 1'b1, 1'b1, 0, 4);
+    write_sequencer(4'b0001, 4'b0010, 1'b1, 1'b1, 0, 4);
     apply_ok();
     wait_lanes_ready(8'hFF, 3000.0);
+
+    // A seen before the reset, which must clear it
+    a_id = request_special(a_lane, a_value);
+    wait_special(a_id, 2000.0);
+    wait_a_seen(300.0);
 
     // Five staging writes of pattern 1, a core reset after the second
     reg_write(reg_value(1, 0), new_value[31:0]);
@@ -1892,7 +1923,8 @@ module strg_top_tb;
     // block triggers
     core_read(REG_TRIG_STAT, status);
     if (status[3:0] != 4'b0001)
-      fail($sformatf("TRIG_STAT %08h after a core reset, expected armed and cleared", status));
+      fail($sformatf("TRIG_STAT %08h after a core reset, expected armed and A seen cleared",
+                     status));
     check_first_after_core_reset();
     new_id = request_special(new_lane, new_value);
     wait_special(new_id, 2000.0);
