@@ -36,7 +36,7 @@ model:
 	$(PYTHON) -m model.selftest
 	$(PYTHON) model/range_analysis.py
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench-lane:
 	$(SIGNOFF) run signoff/strg_lane.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/ci/strg_lane.function

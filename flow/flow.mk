@@ -256,11 +256,11 @@ $(TOP)/2_3_scan_swap.hash: $(TOP)/2_2_grid.odb flow/common/scan_swap.tcl flow/co
 $(TOP)/2_3_scan_swap.odb: $(TOP)/2_3_scan_swap.hash
 	$(call run_stage,strg_top,flow/common/scan_swap.tcl,$(TOP)/2_2_grid.odb,$@,2_3_scan_swap)
 
-$(TOP)/3_1_global_place.hash: $(TOP)/2_3_scan_swap.odb flow/common/global_place.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+$(TOP)/3_1_global_place.hash: $(TOP)/2_3_scan_swap.odb flow/strg_top/global_place.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.hash
-	$(call run_stage,strg_top,flow/common/global_place.tcl,$(TOP)/2_3_scan_swap.odb,$@,3_1_global_place)
+	$(call run_stage,strg_top,flow/strg_top/global_place.tcl,$(TOP)/2_3_scan_swap.odb,$@,3_1_global_place)
 
 # Chains are stitched by location right after global placement, and repair
 # and detailed placement keep them.
