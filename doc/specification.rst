@@ -1010,9 +1010,11 @@ lane's own drop is about 0.2% *(estimate)*, which sets the split. IR analysis
 assumes 3 mW per SRAM.
 
 The lane budget is derived below at 0.7 V and 1 GHz, with about 1.5 fF of
-switched capacitance per cell pin and its wire. Every figure is an estimate
-until the power analysis with the activity of the lane bench's ``workload``
-run replaces it.
+switched capacitance per cell pin and its wire. Every figure is an estimate.
+The power analysis of the routed lane with the activity of the lane bench's
+``workload`` run gave 19.0 mW at TT (3.8 mW of it in the clock network, 6.9 mW
+sequential), nearly twice the budget, and a static drop of 0.36% against the
+lane's 0.3% share, so the split of the IR limit is open.
 
 .. table:: Lane power budget *(estimate)*
 

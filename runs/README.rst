@@ -10,10 +10,11 @@ Arenite-STRG Runs
 1. Runs
 =======
 
-Every run below used the flow in ``flow/`` with eight threads, the SS
-libraries, 30 ps setup uncertainty, 5% derates and ideal clocks. No run has
-reached the clock tree, so hold, global-route overflow and DRC were not
-measured. Stage area is the placed cell area with taps, as
+Every run below used the flow in ``flow/`` with 30 ps setup uncertainty and
+5% derates. Runs 1 to 11 read the SS libraries alone with ideal clocks. From
+the clock tree on, each stage reads SS and FF together with propagated
+clocks, setup WNS is the slow corner's and hold the fast corner's, and the
+final rows use extracted parasitics. Stage area is the placed cell area with taps, as
 ``report_design_area`` gives it. Each row names the record that explains
 it.
 
@@ -33,6 +34,16 @@ it.
    9     strg_lane 4aedb7b  3_place          -11.72    -1,417.18   not run  not run   not run 5,523        39,169   Lane Placement at Depth 8
    10    strg_top  4aedb7b  synthesis        --        --          not run  not run   not run 30,610       65,155   Top Placement with 28 Chains
    11    strg_top  4aedb7b  3_place          -457.96   -12,499.05  not run  not run   not run 120,399      70,456   Top Placement with 28 Chains
+   12    strg_lane 4aedb7b  4_cts            +5.26     0           +11.03   not run   not run 5,919        --       Lane Back End
+   13    strg_lane 4aedb7b  5_2_route        +5.00     0           +12.01   0         0       5,929        --       Lane Back End
+   14    strg_lane 4aedb7b  final            -27.15    -61.11      +3.33    0         0       5,929        --       Lane Back End
+   15    strg_top  b9be486  3_place          -104.55   -1,112.50   not run  not run   not run 120,312      --       Top Placement and Tree Trials
+   16    strg_top  b9be486  4_cts (trial)    -42.41    -1,003.36   -51.76   not run   not run --           --       Top Placement and Tree Trials
+   17    strg_lane 3d2df0c  synthesis        --        --          not run  not run   not run 5,249.8      41,771   Lane Back End
+   18    strg_lane 3d2df0c  3_place          -11.82    -1,413.41   not run  not run   not run 5,541        --       Lane Back End
+   19    strg_lane 3d2df0c  4_cts            +25.14    0           +11.76   not run   not run 5,944        --       Lane Back End
+   20    strg_lane 3d2df0c  5_1_grt          +6.62     0           +11.99   0         not run 5,952        --       Lane Back End
+   21    strg_lane 3d2df0c  final            +23.19    0           +10.02   0         0       5,996        --       Lane Back End
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -83,6 +94,9 @@ were removed from both top SDC files.
 - Top Floorplan
 - Lane Placement at Depth 8
 - Top Placement with 28 Chains
+- Lane Back End
+- Lane Sign-off Run
+- Top Placement and Tree Trials
 
 The placed lane of run 9 is pictured in ``strg_lane.png``, and the top of
 run 11 in ``strg_top.png`` (macros only, at that scale). Both pictures are

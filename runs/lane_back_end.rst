@@ -62,8 +62,49 @@ second run resized four cells and added 12 hold buffers, and rerouted the
 The stage now takes up every signal and clock wire and routes the block
 again from the updated guides. It has not yet run to completion.
 
-4. Not Checked
+4. First Sign-off Run
+=====================
+
+``signoff run signoff/strg_lane.toml -j 3`` on the final database of run 14
+(before the ECO stage existed) gave these failures among otherwise passing
+checks, each with the fix that followed:
+
+- ``fail drivers: 12 nets with drivers that can fight``, on ``scan_out[*]``.
+  Stitching left the RTL's placeholder net with the port's name, so the
+  written netlist gave each scan output two drivers. The net is now renamed
+  when the chain is stitched.
+- ``fail registers: 671 of 5486 registers' next states differ from the
+  synthesised netlist``, and the workload of the power check failing on the
+  final netlist with ``no block within 2666 ns``. Both came from the same
+  nets: repair hung functional loads on the nets named after the scan
+  outputs. The same check on the stages of the next run passed up to
+  ``3_1_global_place`` and failed from ``3_3_repair`` on five registers
+  fed by such a net. The ECO stage now gives every port a buffer of its own
+  and renames any net that keeps a port's name.
+- ``fail port_buffers: 231 ports meet logic with no buffer``, fixed by the
+  same port buffers.
+- ``fail hold/func/SS: -0.15235 ns``, ``scan_in[4]`` to a shift input, and
+  ``fail removal/shift/SS: -0.055339 ns`` on the reset synchronisers. The
+  lane now times its scan ports against the pin, and the shift SDC bounds
+  the resets as the functional one does.
+- ``fail unlisted/func: 2714 crossings with no [[crossing]] entry``. The
+  configuration's crossings are now listed.
+
+5. Second Pass
 ==============
 
-No ``signoff`` run has been made on this database, and it predates the slicer
-fix, so it is not the lane that the top reads for sign-off.
+The lane of commit ``3d2df0c`` (slicer fix, read flags, scan ports at the
+pin, renamed scan nets, port buffers in the ECO stage) was built from
+synthesis to GDS in one ``make lane-final`` at seven threads (runs 17 to
+21). Synthesis gave 41,771 cells. The tree stage inserted 2,435 hold
+buffers and global routing 94 more, with no overflow. Detailed routing ended
+with ``[INFO DRT-0199] Number of violations = 0.``. On extracted parasitics
+the routed block stood at +22.81 ps setup and +4.20 ps hold. The ECO stage
+then added 223 input and 203 output port buffers, swapped 50 cells to a
+faster flavour and added 186 hold buffers, took up all 40,559 routed nets
+and routed them again to 0 violations. The final database meets +23.19 ps
+setup at SS and +10.02 ps hold at FF, with no slew or capacitance
+violation, on 5,996 um2.
+
+The sign-off run on this database and the project's own checks are given
+in the lane sign-off record.

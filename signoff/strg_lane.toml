@@ -119,13 +119,3 @@ scheme = "qualified"
 from   = ["cfg_threshold", "cfg_hysteresis", "cfg_kp", "cfg_ki", "cfg_rate", "cfg_mode", "cfg_seed", "cfg_marker"]
 modes  = ["func"]
 reason = "configuration words held static by the top while an apply is in flight, loaded on the synchronised cfg_load toggle"
-
-[[crossing]]
-scheme = "other"
-from   = ["lane_rst_n", "core_rst_n", "cfg_load", "cfg_threshold", "cfg_hysteresis", "cfg_kp", "cfg_ki",
-          "cfg_rate", "cfg_mode", "cfg_seed", "cfg_marker", "u_elastic_buffer.g_entry[*].entry_q",
-          "u_elastic_buffer.wr_gray_q", "u_elastic_buffer.rd_gray_q", "u_elastic_buffer.cycle_gray_q",
-          "u_elastic_buffer.overflow_gray_q", "u_elastic_buffer.wr_phase_q", "u_elastic_buffer.rd_phase_q",
-          "u_block_lock.bl_lock", "u_slicer.sl_lock", "lane_in_reset"]
-modes  = ["shift"]
-reason = "in shift mode test_mode bypasses the reset synchronisers and every flop shifts through its scan mux, and the tester holds resets and configuration"

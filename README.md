@@ -14,92 +14,110 @@ PCS lane order, matches four masked 130-bit patterns on every lane in every
 cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 `fakeram7_256x256` SRAMs, and is configured and read over AHB-Lite.
 
-<img src="runs/strg_top.png" alt="strg_top floorplan" width="400">
+<img src="runs/strg_lane.png" alt="strg_lane routed" width="260">
 
-The picture shows the top's L-shaped die with the eight lane partitions on
-the south edge and the SRAM row in the northwest (runs/, top floorplan).
+The picture shows the routed lane partition (lane run 21 of `runs/`):
+samples enter at the south edge and the elastic buffer and read side sit to
+the north.
 
 ## Targets and results
 
 The table gives every target of the requirements against the latest
-measured figure. Flow figures come from the runs of `runs/README.rst` on
-commit `4aedb7b` (lane run 9, top run 11), at SS with 5% OCV and ideal
-clocks, since neither level has a clock tree yet. Bench figures and mutant
-counts come from the CI run of `make -j3 ci` on commit `24676db`, on a clean
-clone with an empty HOME (33 minutes).
+measured figure. Lane flow figures come from lane runs 17 to 21 of
+`runs/README.rst` (RTL and flow of commit `3d2df0c`), read from the stage
+reports with extracted parasitics at the final stage. Sign-off figures of
+the lane come from `make signoff-lane` on that database (`runs/`, lane
+sign-off record: 24 checks passed; crossings, IR drop, slew at FF and the
+record failed). Top flow figures come from top runs 15 and 16 (commit
+`b9be486`, on lane views of the partition's earlier tree stage). Bench,
+mutant and coverage figures come from the CI run of `make -j3 ci` on commit
+`ce1c4f1`, on a clean clone with an empty HOME (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS after placement | WNS no worse than -50 ps | -11.7 ps (falling-edge sample capture, ideal clock) | -458 ps (scan_in to lane 7 in `func`) | lane met, top open |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -104.55 ps placed (ideal clocks), -42.41 ps after a trial tree | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -51.76 ps after a trial tree | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | not routed; global route did not converge at the matcher | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.01 | met |
+| Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
-| SLVT share | at most 28% | 10.5% at placement | 4.3% at placement | met |
-| Cells at synthesis | 1.5 times the planned size | 41,258 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 21, 19 | 12, 6 | lane control met, rest open |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | not measured | not measured | open, no clock tree |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | not measured | not measured | open, no clock tree |
-| Gray pointer buses (16) | spread under 200 ps, at most 800 ps | not measured | -- | open, no routing |
-| Static IR drop | 0.3% lane, 1.7% top | not measured | not measured | open |
-| Hold at FF, DRC, LVS, antennas | signoff | not run | not run | open |
-
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 19 | 26, 16 | met |
+| Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.1%, 98.4% | met |
+| SLVT share | at most 28% | 10.5% at placement | 4.3% at placement | met at placement |
+| Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | not measured flat | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 475 ps register mean (trial) | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | not routed | lane met, top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | not run | open |
+| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | not run | lane open, top open |
 
 ## Status
 
-The design is not signed off: no level has reached a clock tree, routing,
-GDS or a full `signoff` run. What is closed:
+The design is not signed off. What is closed:
 
-- The specification, interface, integration notes and both review tables
+- The specification, interface, integration notes and the review tables
   (`doc/`), the reference model and its vectors, and the range analysis that
   sets the interpolator and loop-filter widths.
 - The full RTL of both levels at full size (eight lanes, eight SRAMs,
-  `EB_DEPTH` = 8, the legal depth nearest the lane's planned size), with 26
-  unit tests that pass, among them the elastic buffer at every depth from 8
-  to 14 with one-bit Gray steps asserted.
-- Both benches pass every run (12 lane runs, 9 top runs), and
-  `signoff run --only lock,design,bench` passes at both levels.
-- The lane is placed at 1.0 GHz with scan chains stitched by location (12
-  chains, at most 600 flops, one domain each) and meets setup at SS within
-  12 ps with ideal clocks. The top is placed on its L-shaped floorplan with
-  the eight lane abstracts and eight SRAMs.
+  `EB_DEPTH` = 8), with 26 unit tests that pass. The last RTL changes fixed
+  the slicer at slow rates with drift and forced the read flags low without
+  a block. RTL freeze is not declared, because the top has not been routed.
+- Both benches pass every run (12 lane runs, 12 top runs) and catch 26 of 30
+  and at least 16 of 20 mutants, with over 97% line and branch coverage. CI
+  runs them with mutants and coverage.
+- The lane partition is carried through clock trees, global and detailed
+  routing, an ECO stage, fill and GDS with `make lane-final`. Its full
+  `signoff` run passed 24 checks, among them timing in both modes at every
+  corner, LVS, equivalence, gate simulation, DRC, routing, clocks and power,
+  and the project's Gray-bus, four-state and scan shift checks pass on it.
+- The top is placed with each lane's scan ports beside its lane and each
+  lane's read register held north of it. Its own trunks balance the eight
+  lanes' clock pins within 1.1 ps.
 
-What is open, each with its figure in `signoff/pending`:
+What is open, each in `signoff/pending` with its figure:
 
-- Top setup after placement (-458 ps): the lanes' scan inputs run from the
-  west test pins to the far lanes, and `eb_pop` to lane 7 misses by 85 ps.
-- Mutants at both levels, below the bars of 26 of 30 and 14 of 20.
-- The top's cell count, above 1.5 times its locked planned size.
-- Everything after placement: clock trees, routing, GDS, hand-off views,
-  the full sign-off run, and the project's own flat-timing, skew, Gray-bus,
-  scan-shift and four-state scripts.
-
+- The top's clock tree, hold, routing, GDS and sign-off. Its trial global
+  route did not converge around the matcher, and the top stage now places at
+  a lower density, which has not been run yet.
+- The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
+  draws 19.0 mW against a 10 mW budget, 28 pins over the fast library's slew
+  limit, and the record of its figures. Its crossing list was corrected
+  after the run.
+- The top's cell count, above 1.5 times its locked planned size, and the
+  lane's highest line rate (11.95 bits a lane cycle with offset, against a
+  legal `cfg_rate` up to 12).
+- Flat timing, flat skew and the scan shift and four-state simulations of
+  the routed top; the scripts exist (`flow/checks.mk`) and have run on the
+  lane and on placed databases only.
 
 ## Use
 
 The project needs the `signoff` command of this machine (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
-`read_slang`, Verilator and Python 3. The test command, which CI runs, is:
+`read_slang`, KLayout, Verilator, Icarus Verilog and Python 3. The test
+command, which CI runs, is:
 
     make -j3 ci NUM_CORES=8
 
 It runs the locked-limit comparison, the unit tests (`tests/unit`), the
-model's self-test and range analysis, both benches and their mutants, the
-lane flow through global placement and scan stitching with its place gate
-and floorplan and scan check, the lane views written from that database,
-the top's synthesis, and `signoff run --early` on both levels. `make lane-placed`,
-`make top-placed` and `make layout-pictures` carry both levels through
-detailed placement outside CI.
+model's self-test and range analysis, both benches with mutants and
+coverage, the lane flow through global placement and scan stitching with
+its place gate and floorplan and scan check, the lane views written from
+that database, the top's synthesis, and `signoff run --early` on both
+levels. Outside CI, `make signoff` hardens the lane to GDS, writes its views,
+runs `signoff` on it, carries the top to GDS and sign-off, and runs the
+project's own checks (`make checks`).
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Lane and top benches, self-checking against the model |
-| `tests/` | Unit tests (`tests/unit`) and generated vectors (`tests/cases`) |
+| `tests/` | Unit tests (`tests/unit`), generated vectors and bad inputs (`tests/cases`) |
 | `model/` | Reference model, vector generators and the range analysis |
 | `constraints/` | SDC of both levels in `func` and `shift` |
-| `flow/` | ORFS synthesis settings and the own OpenROAD stages |
-| `scripts/` | Floorplan and scan check, SLVT share, CDR loop, pictures |
+| `flow/` | ORFS synthesis settings, the own OpenROAD stages and the check targets |
+| `scripts/` | Floorplan and scan check, SLVT share, CDR loop, scan shift, four-state, Gray-bus, skew and flat timing checks, IR sources, pictures |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of flow runs and their records |
