@@ -43,8 +43,10 @@ layout, so those checks were not applicable.
 
 - ``fail other/lane_rst_n ... matches no crossing``. The shift-mode entry
   of the crossing list matched nothing, because sign-off does not search the
-  shift mode. The entry was removed, and ``signoff run --only crossings``
-  was run again (second run below).
+  shift mode. The entry was removed, and ``signoff run --only crossings
+  --record`` on the same database then gave ``PASS  crossings    7 of 7
+  items passed``. Its record item failed with ``the checks that ran gave no
+  figure``, so ``runs/signoff.csv`` was not written.
 - ``fail drop/VDD: 0.325 %`` and ``fail drop/VSS: 0.35729 %`` against 0.3%,
   worst at clock buffers of the ``LANE_CLK`` tree. The workload draws
   19.0 mW, nearly twice the 10 mW budget that sized the split of the IR
@@ -52,8 +54,8 @@ layout, so those checks were not applicable.
 - ``fail slew/func/FF: 28 pins over; worst _63119_/B 0.3451 ns (at most
   0.32)``. The flow repairs slew with the slow corner's limits, and the fast
   library limits these pins to 0.32 ns.
-- ``error run: runs/signoff.csv has no row for strg_lane``. The record was
-  started with the crossings run below.
+- ``error run: runs/signoff.csv has no row for strg_lane``. A whole run
+  with ``--record`` is still to be made.
 
 3. Project Checks
 =================

@@ -83,7 +83,7 @@ What is open, each in `signoff/pending` with its figure:
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
   draws 19.0 mW against a 10 mW budget, 28 pins over the fast library's slew
   limit, and the record of its figures. Its crossing list was corrected
-  after the run.
+  after the run and passes (7 of 7) in a run of that check alone.
 - The top's cell count, above 1.5 times its locked planned size, and the
   lane's highest line rate (11.95 bits a lane cycle with offset, against a
   legal `cfg_rate` up to 12).
