@@ -267,7 +267,7 @@ changed the floorplan or the flow rather than the RTL.
      - Serious
      - Each lane's scan ports sit on the south edge in the channel beside the
        lane. The top's own chains keep the west edge.
-     - Top placement record, ``make floorplan-check-top``
+     - Top placement and tree trials record, ``make floorplan-check-top``
    * - 3.2
      - ``eb_pop`` round trip. The placer pulled each lane's read register
        to the band centre, and ``eb_valid`` to ``eb_pop`` of lane 7 crossed
@@ -275,7 +275,7 @@ changed the floorplan or the flow rather than the RTL.
      - Serious
      - The read register of each lane and its clock gate are held just north
        of the lane through global placement.
-     - Top placement record
+     - Top placement and tree trials record
    * - 3.3
      - ``scan_en`` unbuffered. Repair skips a net under case analysis, and
        ``scan_en`` reached 26 ns of slew at the lane's clock tree stage.
@@ -283,4 +283,13 @@ changed the floorplan or the flow rather than the RTL.
      - Every stage from the clock tree on frees ``scan_en`` and ``test_mode``
        from case analysis, so that repair buffers them and fixes hold on the
        shift paths.
-     - Lane clock tree record
+     - Lane back end record
+   * - 3.4
+     - Functional loads on the scan output nets. Repair hung functional
+       loads on nets that carry a scan port's name, and sign-off's
+       equivalence check matched them to the RTL's placeholder scan logic
+       (671 registers differed).
+     - Serious
+     - Stitching renames the placeholder net, and the ECO stage gives every
+       port its own buffer and renames any net that keeps a port's name.
+     - Lane sign-off record (equivalence passes)
