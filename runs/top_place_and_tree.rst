@@ -74,7 +74,25 @@ at its buffer limit, and 133 SRAM write data inputs of SRAM 7 still missed
 hold by up to 88 ps, clocked at the registers' arrival instead of 55 ps
 ahead.
 
-3. Not Checked
+3. Routability
+==============
+
+A trial global route of the last tree trial overflowed and had not
+converged after 24 extra iterations (over 30 minutes) when it was stopped;
+the nets whose rules it relaxed to make room were mostly matcher clock
+nets. A shorter run of three iterations with congestion allowed did not
+finish within 35 minutes either. The top then got its own global placement
+stage, routability driven at a target density of 0.50, and was placed again
+from synthesis on the lane's final views of run 21. At its fifteenth
+routability iteration the placer's own estimate still read
+``Total routing overflow: 1381.5749`` over ``291023 (35.95%)`` overflowed
+tiles, with a weighted congestion of 1.0949. The overflow is spread over a
+third of the die, not held at the matcher, so the top's routing resources
+(M2 to M7, with the lanes blocking M2 to M6 over their whole area) rather than
+its placement density look like the limit. That run had not finished at the
+time of this record.
+
+4. Not Checked
 ==============
 
 None of these trees was routed. The trials read the lane views of the

@@ -37,7 +37,7 @@ mutant and coverage figures come from the CI run of `make -j3 ci` on commit
 | --- | --- | --- | --- | --- |
 | Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -104.55 ps placed (ideal clocks), -42.41 ps after a trial tree | lane met, top open |
 | Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -51.76 ps after a trial tree | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | not routed; global route did not converge at the matcher | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | not routed; global route did not converge, placement estimate 36% of tiles over | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -78,8 +78,10 @@ The design is not signed off. What is closed:
 What is open, each in `signoff/pending` with its figure:
 
 - The top's clock tree, hold, routing, GDS and sign-off. Its trial global
-  route did not converge around the matcher, and the top stage now places at
-  a lower density, which has not been run yet.
+  route did not converge, and a routability-driven placement at a density
+  of 0.50 on the lane's final views still estimated overflow in 36% of the
+  routing tiles, so the top's routing resources, not its density, look like
+  the limit (runs/, top placement and tree trials record).
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
   draws 19.0 mW against a 10 mW budget, 28 pins over the fast library's slew
   limit, and the record of its figures. Its crossing list was corrected
