@@ -44,7 +44,7 @@ mutant and coverage figures come from the CI run of `make -j3 ci` on commit
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 19 | 26, 16 | met |
 | Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.1%, 98.4% | met |
-| SLVT share | at most 28% | 13.0% at every stage to final (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
+| SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | not measured flat | lane met, top open |
 | Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 475 ps register mean (trial) | lane met, top open |
