@@ -274,7 +274,8 @@ changed the floorplan or the flow rather than the RTL.
        720 um of the top in one cycle (-85 ps).
      - Serious
      - The read register of each lane and its clock gate are held just north
-       of the lane through global placement.
+       of the lane through global placement. The first runs held only the
+       clock gates, because the scan swap recreated the flops unfixed.
      - Top placement and tree trials record
    * - 3.3
      - ``scan_en`` unbuffered. Repair skips a net under case analysis, and

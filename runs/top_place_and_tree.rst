@@ -89,8 +89,16 @@ routability iteration the placer's own estimate still read
 tiles, with a weighted congestion of 1.0949. The overflow is spread over a
 third of the die, not held at the matcher, so the top's routing resources
 (M2 to M7, with the lanes blocking M2 to M6 over their whole area) rather than
-its placement density look like the limit. That run had not finished at the
-time of this record.
+its placement density look like the limit. Its global placement ended at
+a weighted congestion of 1.0752 and ``wns max -202.83`` with ideal clocks.
+
+That run also showed that only the eight clock gates of the lane ports had
+been held (``8 lane port cells freed``): the scan swap creates each flop
+anew, and the new flops lost their fixed status, in this run and in the
+placement of section 1. The read registers were therefore placed freely,
+and the gain on ``eb_pop`` came from the held clock gates alone. The top's
+global placement stage now holds the port registers again after the swap;
+it has not been run.
 
 4. Not Checked
 ==============
