@@ -72,8 +72,10 @@ The design is not signed off. What is closed:
   corner, LVS, equivalence, gate simulation, DRC, routing, clocks and power,
   and the project's Gray-bus, four-state and scan shift checks pass on it.
 - The top is placed with each lane's scan ports beside its lane and each
-  lane's read register held north of it. Its own trunks balance the eight
-  lanes' clock pins within 1.1 ps.
+  lane port's clock gate held north of it (the port registers themselves
+  lost their fixed status in the scan swap; the stage that holds them again
+  is committed but has not run). Its own trunks balance the eight lanes'
+  clock pins within 1.1 ps.
 
 What is open, each in `signoff/pending` with its figure:
 
