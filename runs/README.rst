@@ -44,6 +44,7 @@ it.
    19    strg_lane 3d2df0c  4_cts            +25.14    0           +11.76   not run   not run 5,944        --       Lane Back End
    20    strg_lane 3d2df0c  5_1_grt          +6.62     0           +11.99   0         not run 5,952        --       Lane Back End
    21    strg_lane 3d2df0c  final            +23.19    0           +10.02   0         0       5,996        --       Lane Back End
+   22    strg_top  ce1c4f1  3_1_global_place -202.83   -16,029.16  not run  not run   not run 121,101      --       Top Placement and Tree Trials
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
