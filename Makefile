@@ -63,7 +63,7 @@ signoff:
 	$(MAKE) lane-final
 	$(MAKE) lane-views LANE_VIEW_STAGE=final
 	$(MAKE) signoff-lane
-	$(MAKE) top-final
+	$(MAKE) top-final top-views
 	$(MAKE) signoff-top
 	$(MAKE) -k checks
 

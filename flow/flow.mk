@@ -15,7 +15,7 @@ ORFS_DIR  := $(FLOW_HOME)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: lane-synth lane-floorplan lane-place lane-placed lane-views \
-        top-synth top-place top-placed floorplan-check floorplan-check-top slvt-share top-power-sources \
+        top-synth top-place top-placed top-views floorplan-check floorplan-check-top slvt-share top-power-sources \
         layout-pictures flow-clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -317,6 +317,18 @@ $(TOP)/final.odb: $(TOP)/final.hash
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)
 
+# Hand-off views of the top, one session for each corner
+$(TOP)/views.hash: $(TOP)/final.odb flow/strg_top/views.tcl $(LANE)/strg_lane.lib $(LANE)/strg_lane_FF.lib $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/views.ok: $(TOP)/views.hash
+	rm -f $@
+	export STRG_CORNER=FF; $(call run_stage,strg_top,flow/strg_top/views.tcl,$(TOP)/final.odb,$@,views_ff)
+	export STRG_CORNER=TT; $(call run_stage,strg_top,flow/strg_top/views.tcl,$(TOP)/final.odb,$@,views_tt)
+	export STRG_CORNER=SS; $(call run_stage,strg_top,flow/strg_top/views.tcl,$(TOP)/final.odb,$@,views)
+	test -f $@
+
+top-views: $(TOP)/views.ok
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb

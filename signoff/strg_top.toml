@@ -23,11 +23,12 @@ sdc  = ["constraints/strg_top.shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 
-# The hardened lane, by the abstract and timing models of its placed
-# database
+# The hardened lane, by the abstract, layout and timing models of its
+# final database
 [[macro]]
 name = "strg_lane"
 lef  = "build/strg_lane/strg_lane.lef"
+gds  = "build/strg_lane/final.gds"
 lib  = { slow = "build/strg_lane/strg_lane.lib", typical = "build/strg_lane/strg_lane_TT.lib", fast = "build/strg_lane/strg_lane_FF.lib" }
 
 # Scan

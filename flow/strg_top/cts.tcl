@@ -11,6 +11,42 @@ set block [ord::get_db_block]
 set dbu   [[$db getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Port nets of the lanes
+# ----------------------------------------------------------------------------
+# Samples, lane clocks, resets and scan run straight from a port to a lane
+# pin. They are left unbuffered from here on, because a port buffer has no
+# row south of its lane and would be legalized into the channels.
+set direct 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set macro_only 1
+    foreach term [$net getITerms] {
+        if {![[[$term getInst] getMaster] isBlock]} {
+            set macro_only 0
+        }
+    }
+    if {$macro_only} {
+        $net setDoNotTouch 1
+        incr direct
+    }
+}
+puts "$direct port nets to macro pins left unbuffered"
+
+# Every other port gets a buffer of its own before the tree, so that the
+# routed top needs no port ECO. A net that keeps a port's name without its
+# pin would be matched to the RTL's port by the equivalence check.
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[$bterm getName]_inside"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder spread the lanes' core_clk pins over 120 ps and clocked
