@@ -45,6 +45,9 @@ it.
    20    strg_lane 3d2df0c  5_1_grt          +6.62     0           +11.99   0         not run 5,952        --       Lane Back End
    21    strg_lane 3d2df0c  final            +23.19    0           +10.02   0         0       5,996        --       Lane Back End
    22    strg_top  ce1c4f1  3_1_global_place -202.83   -16,029.16  not run  not run   not run 121,101      --       Top Placement and Tree Trials
+   23    strg_top  f22a964  4_cts            -36.97    -73.13      -66.75   not run   not run 123,386      --       Top Clock Tree and Global Route
+   24    strg_top  f22a964  4_cts (d 0.45)   -75.80    -235.41     -76.86   not run   not run 123,438      --       Top Clock Tree and Global Route
+   25    strg_top  f22a964  5_1_grt stopped  --        --          --       7,348     not run --           --       Top Clock Tree and Global Route
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -98,6 +101,7 @@ were removed from both top SDC files.
 - Lane Back End
 - Lane Sign-off Run
 - Top Placement and Tree Trials
+- Top Clock Tree and Global Route
 
 The placed lane of run 9 is pictured in ``strg_lane.png``, and the top of
 run 11 in ``strg_top.png`` (macros only, at that scale). Both pictures are

@@ -108,6 +108,16 @@ dict for {lane inst} $lanes {
     place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0
 }
 
+# The channels between lanes take no cells. Logic placed there was wired
+# straight across the next lane, where only M7 is free, and global routing
+# overflowed in over 5,000 tiles of the lanes.
+set lane_top [expr {$margin + $lane_height}]
+for {set lane 0} {$lane < 7} {incr lane} {
+    set x [expr {$margin + ($lane + 1) * $lane_width + $lane * $lane_channel}]
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($margin * $dbu)}] \
+        [expr {round(($x + $lane_channel) * $dbu)}] [expr {round($lane_top * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
@@ -217,8 +227,9 @@ dict for {lane inst} $lanes {
     }
 }
 
-# AHB from the south end of the west edge, then the test pins of the top's
-# own chains, evenly spread over the edge.
+# AHB from the west edge's first row above the lanes, then the test pins of
+# the top's own chains, evenly spread up to the north corner. Beside lane 0
+# a pin could reach the band only through the lane.
 set west_pins {}
 foreach pattern {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready
                  hrdata* hreadyout hresp test_mode scan_en} {
@@ -229,8 +240,8 @@ foreach pattern {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* h
 for {set chain 96} {$chain < 124} {incr chain} {
     lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set low   [expr {$margin + 2.0}]
-set pitch [expr {($die_height - 2 * $low) / [llength $west_pins]}]
+set low   [expr {$band_low + 2.0}]
+set pitch [expr {($die_height - $margin - 2.0 - $low) / [llength $west_pins]}]
 set y $low
 foreach name $west_pins {
     place_pin -pin_name $name -layer M4 -pin_size [list 0.240 0.024] -location [list 0 $y] -force_to_die_boundary
