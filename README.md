@@ -26,18 +26,19 @@ The table gives every target of the requirements against the latest
 measured figure. Lane flow figures come from lane runs 17 to 21 of
 `runs/README.rst` (RTL and flow of commit `3d2df0c`), read from the stage
 reports with extracted parasitics at the final stage. Sign-off figures of
-the lane come from `make signoff-lane` on that database (`runs/`, lane
-sign-off record: 24 checks passed; crossings, IR drop, slew at FF and the
-record failed). Top flow figures come from top runs 15 and 16 (commit
-`b9be486`, on lane views of the partition's earlier tree stage). Bench,
+the lane come from a whole `signoff` run on that database at commit
+`eec6c6a` (26 checks passed, `SIGNOFF OPEN` with IR drop and slew at FF
+open). Top flow figures come from top runs 23 to 25 (flow of commit
+`f22a964`, on the lane's final views; `runs/`, top clock tree and global
+route record). Bench,
 mutant and coverage figures come from the CI run of `make -j3 ci` on commit
 `ce1c4f1`, on a clean clone with an empty HOME (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -104.55 ps placed (ideal clocks), -42.41 ps after a trial tree | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -51.76 ps after a trial tree | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | not routed; global route did not converge, placement estimate 36% of tiles over | lane met, top open |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -36.97 ps after the tree (run 23) | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -66.75 ps after the tree, hold repair at its buffer limit (run 23) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | not routed; global route overflowed in 6,158 tiles, 5,162 of them inside lanes (run 25) | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -47,7 +48,7 @@ mutant and coverage figures come from the CI run of `make -j3 ci` on commit
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | not measured flat | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 475 ps register mean (trial) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 517 ps register mean, registers 462 to 685 ps (runs 23 and 24) | lane met, top open |
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | not routed | lane met, top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | not run | open |
 | DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | not run | lane open, top open |
@@ -67,27 +68,31 @@ The design is not signed off. What is closed:
   and at least 16 of 20 mutants, with over 97% line and branch coverage. CI
   runs them with mutants and coverage.
 - The lane partition is carried through clock trees, global and detailed
-  routing, an ECO stage, fill and GDS with `make lane-final`. Its full
-  `signoff` run passed 24 checks, among them timing in both modes at every
-  corner, LVS, equivalence, gate simulation, DRC, routing, clocks and power,
-  and the project's Gray-bus, four-state and scan shift checks pass on it.
+  routing, an ECO stage, fill and GDS with `make lane-final`. Its whole
+  `signoff` run passed 26 checks, among them timing in both modes at every
+  corner, crossings, LVS, equivalence, gate simulation, DRC, routing, clocks,
+  power and the record of its figures in `runs/signoff.csv`, and the
+  project's Gray-bus, four-state and scan shift checks pass on it.
 - The top is placed with each lane's scan ports beside its lane and each
-  lane port's clock gate held north of it (the port registers themselves
-  lost their fixed status in the scan swap; the stage that holds them again
-  is committed but has not run). Its own trunks balance the eight lanes'
-  clock pins within 1.1 ps.
+  lane's port registers held north of it, and carried through its clock
+  tree stage with its own trunks to the lanes and SRAMs. Its crossing list
+  passes on a placed database once the leftover scan nets are gone, which
+  the stitch stage now removes.
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top's clock tree, hold, routing, GDS and sign-off. Its trial global
-  route did not converge, and a routability-driven placement at a density
-  of 0.50 on the lane's final views still estimated overflow in 36% of the
-  routing tiles, so the top's routing resources, not its density, look like
-  the limit (runs/, top placement and tree trials record).
+- The top's hold, routing, GDS, views and sign-off. After the tree its
+  setup is -36.97 ps and its hold -66.75 ps, with hold repair at its buffer
+  limit, because the register tree clocks the lane port registers behind
+  their clock gates up to 200 ps after other registers. Its global route
+  overflowed, mostly in tiles inside lanes, because logic had been placed in
+  the channels between lanes and the AHB pins sat beside lane 0. The
+  floorplan now blocks those channels and moves the pins, and that
+  placement has not yet been routed (runs/, top clock tree and global route
+  record).
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
-  draws 19.0 mW against a 10 mW budget, 28 pins over the fast library's slew
-  limit, and the record of its figures. Its crossing list was corrected
-  after the run and passes (7 of 7) in a run of that check alone.
+  draws 19.0 mW against a 10 mW budget, and 28 pins over the fast library's
+  slew limit.
 - The top's cell count, above 1.5 times its locked planned size, and the
   lane's highest line rate (11.95 bits a lane cycle with offset, against a
   legal `cfg_rate` up to 12).
