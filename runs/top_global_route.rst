@@ -99,7 +99,32 @@ the west edge, beside lane 0. Both kinds of net could only cross a lane.
 The floorplan now puts a placement blockage over every channel between
 lanes and starts the west-edge pins above the lane row.
 
-5. Not run
+5. Placement with blocked channels
+==================================
+
+The placement with blocked channels and moved pins (run 26) passed global
+placement and repair (-453.51 ps with ideal clocks) but stopped in detailed
+placement:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 11 instances:
+   [INFO DPL-0035]  wire26667
+   [ERROR DPL-0036] Detailed placement failed.
+
+The eleven cells are long-wire buffers that repair inserted. Which nets they
+serve was not traced. Its clock tree and global route have not run.
+
+A trial on the density 0.45 placement showed that the gated registers are
+not late as a group: 10,888 of the 12,587 ``CORE_CLK`` registers sit behind
+clock gates, and their mean arrival (524.7 ps) lies only 25 ps ahead of the
+free registers' (550.0 ps). The skew that hold repair cannot absorb is
+local. The free registers are few and spread over the die, so their tree
+reaches the lane ports through long-wire buffers, and a free port register
+was clocked at 459 ps at FF beside a gated one at 297 ps. Delaying the
+gates' tree at its root does not mend that, and the trial was not kept.
+
+6. Not run
 ==========
 
 Detailed routing, the ECO, fill, GDS and sign-off of the top have not run

@@ -83,13 +83,13 @@ What is open, each in `signoff/pending` with its figure:
 
 - The top's hold, routing, GDS, views and sign-off. After the tree its
   setup is -36.97 ps and its hold -66.75 ps, with hold repair at its buffer
-  limit, because the register tree clocks the lane port registers behind
-  their clock gates up to 200 ps after other registers. Its global route
+  limit, because the sparse tree of the free registers reaches the lane
+  ports up to 160 ps after the gated registers beside them. Its global route
   overflowed, mostly in tiles inside lanes, because logic had been placed in
   the channels between lanes and the AHB pins sat beside lane 0. The
   floorplan now blocks those channels and moves the pins, and that
-  placement has not yet been routed (runs/, top clock tree and global route
-  record).
+  placement (run 26) stopped in detailed placement on 11 long-wire buffers
+  (runs/, top clock tree and global route record).
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
   draws 19.0 mW against a 10 mW budget, and 28 pins over the fast library's
   slew limit.
