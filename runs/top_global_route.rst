@@ -68,12 +68,11 @@ its placement is one path, a top-level chain's last flop beside lane 5,
 about 500 um from its ``scan_out`` pin on the west edge, which the port buffer of the tree stage shortens.
 
 Hold repair stopped at its buffer limit in both runs. The register tree
-spreads ``CORE_CLK`` over 462 to 685 ps at the top's registers, and the
-latest are the lane port registers behind their clock gates (485 to
-685 ps), so a scan path from an ungated flop into a port register needs
-about 200 ps of hold delay. The tree builder does not balance gated
-branches against free ones; ``-balance_levels`` gave exactly the same
-arrivals, and a tree without sink clustering was later by about 100 ps
+spreads ``CORE_CLK`` over 462 to 685 ps at the top's registers (with M5
+clock wires, density 0.45 run), and the lane port registers span 485 to
+685 ps, so a scan path between two of them can need about 200 ps of hold
+delay. Section 5 traces the cause. ``-balance_levels`` gave exactly the
+same arrivals, and a tree without sink clustering was later by about 100 ps
 everywhere.
 
 4. Global route of the tree stage
