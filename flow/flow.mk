@@ -290,11 +290,11 @@ $(TOP)/4_cts.hash: $(TOP)/3_place.odb $(LANE)/strg_lane.lib $(LANE)/strg_lane_FF
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call run_stage,strg_top,flow/strg_top/cts.tcl,$(TOP)/3_place.odb,$@,4_cts)
 
-$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/common/global_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/strg_top/global_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
-	$(call run_stage,strg_top,flow/common/global_route.tcl,$(TOP)/4_cts.odb,$@,5_1_grt)
+	$(call run_stage,strg_top,flow/strg_top/global_route.tcl,$(TOP)/4_cts.odb,$@,5_1_grt)
 
 $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
@@ -302,11 +302,11 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_PO
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call run_stage,strg_top,flow/common/detail_route.tcl,$(TOP)/5_1_grt.odb,$@,5_2_route)
 
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb flow/common/eco.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb flow/strg_top/eco.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call run_stage,strg_top,flow/common/eco.tcl,$(TOP)/5_2_route.odb,$@,5_3_eco)
+	$(call run_stage,strg_top,flow/strg_top/eco.tcl,$(TOP)/5_2_route.odb,$@,5_3_eco)
 
 $(TOP)/final.hash: $(TOP)/5_3_eco.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)

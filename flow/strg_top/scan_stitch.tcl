@@ -18,6 +18,27 @@ puts "$freed lane port cells freed"
 
 source $::env(STRG_ROOT)/flow/common/scan_chains.tcl
 
+# Global placement kept the channels between lanes clear. Their blockages are
+# soft from here on, because the taps and endcaps at the lane edges stand in
+# the channels and the legalizer reads a hard blockage as no row (DPL-0004).
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "strg_lane"} {
+        set lane_box [$inst getBBox]
+    }
+}
+set softened 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$lane_box yMin] && [$box yMax] == [$lane_box yMax]} {
+        $blockage setSoft
+        incr softened
+    }
+}
+puts "$softened placement blockages made soft"
+if {$softened != 7} {
+    error "$softened channel blockages found, 7 expected"
+}
+
 # ----------------------------------------------------------------------------
 # Leftover scan output nets
 # ----------------------------------------------------------------------------
@@ -83,6 +104,91 @@ foreach port [$block getBTerms] {
     }
 }
 puts "$dead dead scan output buffers removed"
+
+# ----------------------------------------------------------------------------
+# Port nets of the lanes
+# ----------------------------------------------------------------------------
+# Global placement buffers some long scan nets between a south-edge port and
+# a lane pin. Those buffers have no row south of their lane, and with the
+# channels blocked detailed placement cannot legalize them (DPL-0036). Each
+# port whose net reaches only lane and SRAM pins through buffers is joined
+# to those pins directly, and the net is kept from repair from here on.
+# Walks from a port's net through buffers only. Returns the macro pins
+# reached and the buffers passed, or an empty list if any other cell hangs
+# on the tree.
+proc buffer_tree {net} {
+    set pins {}
+    set buffers {}
+    set nets [list $net]
+    set seen [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach term [$current getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend pins $term
+                continue
+            }
+            if {![regexp {^BUF} [$master getName]]} {
+                return {}
+            }
+            if {[lsearch -exact $buffers $inst] >= 0} {
+                continue
+            }
+            lappend buffers $inst
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net eq "NULL" || [$other_net isSpecial] || [lsearch -exact $seen $other_net] >= 0} {
+                    continue
+                }
+                if {[llength [$other_net getBTerms]] > 0} {
+                    return {}
+                }
+                lappend seen $other_net
+                lappend nets $other_net
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    return [list $pins $buffers [lrange $seen 1 end]]
+}
+
+set joined 0
+set direct 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set tree [buffer_tree $net]
+    if {[llength $tree] == 0} {
+        continue
+    }
+    lassign $tree pins buffers inner
+    foreach inst $buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach term $pins {
+        if {[$term getNet] ne $net} {
+            $term disconnect
+            $term connect $net
+        }
+    }
+    foreach other $inner {
+        if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+            odb::dbNet_destroy $other
+        } else {
+            error "net [$other getName] still has pins after its buffers were removed"
+        }
+    }
+    incr joined [llength $buffers]
+    $net setDoNotTouch 1
+    incr direct
+}
+puts "$direct port nets to macro pins kept direct, $joined buffers removed from them"
 
 foreach port [$block getBTerms] {
     set name [$port getName]
