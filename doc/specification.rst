@@ -1149,8 +1149,9 @@ The runs of both testbenches are listed below.
                             descrambling at the top
    top     ``two_links``    128b/130b x4 link on lanes 0, 1, 4 and 6 and four other lanes,
                             256 blocks read back per lane, a trigger beyond core cycle 65,536
-   top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, and beyond
-                            it flagged
+   top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, offsets held
+                            to core time by a trigger on the latest lane, and beyond it
+                            flagged
    top     ``realign``      Member lane reset, realignment and descrambling after it
    top     ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
    top     ``core_reset``   Core reset alone, applied values kept, offsets measured again

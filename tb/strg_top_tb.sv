@@ -255,7 +255,8 @@ module strg_top_tb;
     #(lane_phase[lane]);
     forever begin
       if (lanes_stopped) begin
-        wait (!lanes_stopped);
+        while (lanes_stopped)
+          @(negedge lanes_stopped);
         #(lane_edge_before(lane, $realtime) + period_ns - $realtime);
       end
       lane_clk[lane] = 1'b1;
@@ -279,7 +280,7 @@ module strg_top_tb;
     core_phase = 0.5 + random_real() * period_ns;
     hclk_phase = 0.5 + random_real() * hclk_ns;
     for (int lane = 0; lane < 8; lane++)
-      lane_phase[lane] = 0.5 + random_real() * period_ns;
+      lane_phase[lane] = $floor((0.5 + random_real() * period_ns) * 1000.0 + 0.5) / 1000.0;
     fork
       run_core_clock();
       run_hclk();
@@ -693,10 +694,22 @@ module strg_top_tb;
     return block ^ ({random64(), random64(), random64()} & ~mask);
   endfunction
 
-  // Last edge of a lane clock at or before a time
+  // Last edge of a lane clock at or before a time. The phase is a whole
+  // number of picoseconds, and the margin keeps rounding from moving an edge
+  // that falls on the time itself.
   function automatic real lane_edge_before(int lane, real time_ns);
-    return lane_phase[lane] + $floor((time_ns - lane_phase[lane]) / period_ns) * period_ns;
+    return lane_phase[lane] + $floor((time_ns - lane_phase[lane]) / period_ns + 1.0e-6) * period_ns;
   endfunction
+
+  // Waits for the count-th rising edge of a lane clock after now. The time
+  // is computed from the phase, because an event control on a lane chosen
+  // at run time adds a trigger that the simulator tests in every time step.
+  task automatic wait_lane_edges(int lane, int count);
+    if (lanes_stopped)
+      fail($sformatf("lane %0d edges awaited while the lane clocks are held", lane));
+    if (count > 0)
+      #(lane_edge_before(lane, $realtime) + real'(count) * period_ns - $realtime);
+  endtask
 
   function automatic int row_block(int lane, int row);
     for (int i = blocks[lane].size() - 1; i >= 0; i--)
@@ -717,24 +730,30 @@ module strg_top_tb;
 
   // The simulator copies a task into every caller, so the long checks run in
   // one process each and a caller only posts a request.
-  int  trigger_lane_in;
-  int  trigger_id_in;
-  real trigger_timeout;
-  int  trigger_requests = 0;
-  int  trigger_served   = 0;
+  int   trigger_lane_in;
+  int   trigger_id_in;
+  real  trigger_timeout;
+  int   trigger_requests = 0;
+  int   trigger_served   = 0;
+  event trigger_posted;
+  event trigger_done;
 
   task automatic expect_trigger(int lane, int id, real timeout_ns);
     trigger_lane_in   = lane;
     trigger_id_in     = id;
     trigger_timeout   = timeout_ns;
     trigger_requests += 1;
-    wait (trigger_served == trigger_requests);
+    -> trigger_posted;
+    while (trigger_served != trigger_requests)
+      @(trigger_done);
   endtask
 
   initial forever begin
-    wait (trigger_served != trigger_requests);
+    while (trigger_served == trigger_requests)
+      @(trigger_posted);
     check_trigger(trigger_lane_in, trigger_id_in, trigger_timeout);
     trigger_served += 1;
+    -> trigger_done;
   end
 
   // Expects exactly one trigger on the B block and checks trig_fine, the
@@ -1188,19 +1207,25 @@ module strg_top_tb;
   int       history_full;
   int       history_requests = 0;
   int       history_served   = 0;
+  event     history_posted;
+  event     history_done;
 
   task automatic check_histories(bit [7:0] lanes, int count, int full);
     history_lanes     = lanes;
     history_count     = count;
     history_full      = full;
     history_requests += 1;
-    wait (history_served == history_requests);
+    -> history_posted;
+    while (history_served != history_requests)
+      @(history_done);
   endtask
 
   initial forever begin
-    wait (history_served != history_requests);
+    while (history_served == history_requests)
+      @(history_posted);
     check_lanes(history_lanes, history_count, history_full);
     history_served += 1;
+    -> history_done;
   end
 
   task automatic check_lanes(bit [7:0] lanes, int count, int full);
@@ -1221,11 +1246,10 @@ module strg_top_tb;
   // ==========================================================================
 
   task automatic pulse_lane_reset(int lane, int cycles);
-    @(posedge lane_clk[lane]);
+    wait_lane_edges(lane, 1);
     #(period_ns * random_real() * 0.9);
     lane_rst_n[lane] = 1'b0;
-    repeat (cycles)
-      @(posedge lane_clk[lane]);
+    wait_lane_edges(lane, cycles);
     #(period_ns * 0.3);
     lane_rst_n[lane] = 1'b1;
   endtask
@@ -1471,13 +1495,17 @@ module strg_top_tb;
   // ==========================================================================
 
   // Skew of the full deskew range with no block lost, then a skew beyond it,
-  // which is flagged and never aligns
+  // which is flagged and never aligns. A B block on the latest lane fixes
+  // core cycle 0, so that the lane offsets are also held to core time.
+  localparam int RANGE_POST = 56;
+
   task automatic run_deskew_range();
-    int        members [$];
-    real       starts [$];
-    bit [31:0] status;
-    int        latest;
-    int        earliest;
+    int         members [$];
+    real        starts [$];
+    bit [31:0]  status;
+    int         latest;
+    int         earliest;
+    bit [129:0] b_value;
     members  = '{0, 1, 2, 3};
     latest   = random_below(4);
     earliest = (latest + 1 + random_below(3)) % 4;
@@ -1493,13 +1521,25 @@ module strg_top_tb;
     for (int m = 0; m < 4; m++)
       write_lane(m, MODE_40G, RATE_10G, 23'(PCIE_SEED[m]), MARKER_40G[m]);
     write_link(8'h0F, 1);
-    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
+    b_value = special_value(latest);
+    write_pattern(0, b_value, exact_mask(latest), 12'(1 << latest));
+    write_sequencer(4'b0000, 4'b0001, 1'b1, 1'b1, 0, RANGE_POST);
     apply_ok();
     wait_lanes_ready(8'h0F, 3000.0);
     wait_aligned(8'h0F, 2000.0);
+
+    // The B block follows alignment closely, so the frozen history still
+    // starts at the first slot
+    trigger_allowed = 1;
+    b_id = request_special(latest, b_value);
+    wait_special(b_id, 2000.0);
+    expect_trigger(latest, b_id, 2000.0);
+    trigger_allowed = 0;
     wait_ns(6.4 * 60.0);
     reg_expect(REG_LINK_STAT, 32'h0F01, 32'hFF03, "LINK_STAT within the deskew range");
-    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b0, 0, 0);
+
+    // POST is staged unchanged, because the history check counts it
+    write_sequencer(4'b0000, 4'b0001, 1'b1, 1'b0, 0, RANGE_POST);
     apply_ok();
 
     // Three more blocks on the latest lane take it past the range
@@ -1513,7 +1553,7 @@ module strg_top_tb;
     if (status[0])
       fail($sformatf("link aligned with skew beyond the range, LINK_STAT %08h", status));
 
-    // The history from the first slot on was frozen by the disarming apply
+    // The history from the first slot on froze POST blocks after the trigger
     lanes_stopped = 1;
     detail_stride = 2;
     short_allowed = 1;
@@ -2098,8 +2138,7 @@ module strg_top_tb;
       fork
         ahb.write(REG_APPLY, 32'h1, apply_error);
         begin
-          repeat (step)
-            @(posedge lane_clk[lane]);
+          wait_lane_edges(lane, step);
           pulse_lane_reset(lane, LANE_RESET_CYCLES);
         end
       join
@@ -2112,8 +2151,7 @@ module strg_top_tb;
     // status in that first cycle
     for (lane = 0; lane < 8; lane++) begin
       lane_rst_n[lane] = 1'b0;
-      repeat (LANE_RESET_CYCLES)
-        @(posedge lane_clk[lane]);
+      wait_lane_edges(lane, LANE_RESET_CYCLES);
       ahb.align();
       lane_rst_n[lane] = 1'b1;
       ahb.read(reg_lane_stat(lane), data, error);

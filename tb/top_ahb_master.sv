@@ -22,12 +22,10 @@ module top_ahb_master (
   localparam bit [1:0] IDLE   = 2'b00;
   localparam bit [1:0] NONSEQ = 2'b10;
 
-  real period_ns   = 4.0;
-  real drive_ns    = 1.0;
   int  wait_limit  = 4000;
   int  errors      = 0;
 
-  // Bus state seen just before each rising edge
+  // Bus state at each rising edge
   logic seen_ready;
   logic seen_resp;
   logic seen_reset;
@@ -62,8 +60,9 @@ module top_ahb_master (
   // Response rules
   // ==========================================================================
 
+  // The slave's outputs are read at the edge itself, before its registers
+  // update, so no time step is spent just ahead of the edge.
   always @(posedge hclk) begin
-    #(period_ns - 0.1);
     seen_ready = hreadyout;
     seen_resp  = hresp;
     seen_reset = hresetn;
@@ -81,9 +80,10 @@ module top_ahb_master (
     last_reset = seen_reset;
   end
 
+  // Inputs change on the falling edge of HCLK, 2.0 ns after the rising edge,
+  // which is the input delay of the bus ports and an existing time step.
   task automatic next_edge();
-    @(posedge hclk);
-    #(drive_ns);
+    @(negedge hclk);
   endtask
 
   // Waits until the drive point of a cycle, in case a caller starts between.
@@ -106,6 +106,8 @@ module top_ahb_master (
   bit        response_error;
   int        requests = 0;
   int        served   = 0;
+  event      request_posted;
+  event      request_served;
 
   // Drives one transfer from the current drive point and returns at the drive
   // point after its data phase ends.
@@ -116,7 +118,9 @@ module top_ahb_master (
     request_data    = data;
     request_size    = size;
     requests       += 1;
-    wait (served == requests);
+    -> request_posted;
+    while (served != requests)
+      @(request_served);
     rdata = response_data;
     error = response_error;
   endtask
@@ -124,7 +128,8 @@ module top_ahb_master (
   initial begin
     int waits;
     forever begin
-      wait (served != requests);
+      while (served == requests)
+        @(request_posted);
       hsel   = 1'b1;
       haddr  = request_address;
       htrans = NONSEQ;
@@ -136,8 +141,7 @@ module top_ahb_master (
 
       // Address phase
       forever begin
-        @(posedge hclk);
-        #(drive_ns);
+        next_edge();
         if (seen_ready)
           break;
         waits += 1;
@@ -156,8 +160,7 @@ module top_ahb_master (
       hwdata = request_data;
       waits  = 0;
       forever begin
-        @(posedge hclk);
-        #(drive_ns);
+        next_edge();
         if (seen_ready)
           break;
         waits += 1;
@@ -171,6 +174,7 @@ module top_ahb_master (
       response_error = seen_resp;
       hwdata         = 32'(random_draw(1 << 30));
       served        += 1;
+      -> request_served;
     end
   end
 

@@ -15,20 +15,18 @@ module top_lane_source #(
   real          launch_ns;
   logic [127:0] word;
 
-  // Each lane changes its word at its own point of the 50 to 450 ps window
-  real drive_ns = 0.10 + 0.04 * real'(LANE);
-
   initial
     lane_sample = '0;
 
   // The word launched by an edge holds the signal at that edge plus k/16
-  // of a period for sample k.
+  // of a period for sample k. It changes on the edge itself, half a cycle
+  // from the falling edge that captures it, because a drive time inside the
+  // pin window would cost the simulator a time step per lane and cycle.
   always @(posedge lane_clk) begin
     launch_ns = $realtime;
     for (int k = 0; k < 16; k++)
       word[8 * k +: 8] = channel_code(LANE, launch_ns + real'(k) * period_ns / 16.0);
-    #(drive_ns);
-    lane_sample = word;
+    lane_sample <= word;
   end
 
 endmodule
