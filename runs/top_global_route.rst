@@ -123,7 +123,102 @@ reaches the lane ports through long-wire buffers, and a free port register
 was clocked at 459 ps at FF beside a gated one at 297 ps. Delaying the
 gates' tree at its root does not mend that, and the trial was not kept.
 
-6. Not run
+6. Legal placement on the blocked floorplan
+==========================================
+
+The eleven cells that stopped run 26 were long-wire buffers on scan nets
+between a south-edge port in a channel and a lane's scan pin on the lane's
+north edge, for example ``wire26667`` on ``scan_in[65]`` at x = 481.9 um,
+y = 104.0 um, inside the blocked channel of lanes 4 and 5. Global placement
+had already buffered such nets (``wire16617`` at y = 226 um), and repair
+inserted new buffers along the channel. The stitch stage now joins every
+port whose net reaches only lane or SRAM pins through buffers straight to
+those pins and keeps the net from repair:
+
+.. code-block:: text
+
+   1232 port nets to macro pins kept direct, 142 buffers removed from them
+
+Detailed placement then placed every cell but failed its row check on
+6,762 taps and endcaps (``DPL-0004``), which stand in the channels at the
+lanes' edges. The channel blockages become soft after global placement,
+so the legalizer accepts them, and run 27 placed legally at -449.70 ps with
+ideal clocks (one path to ``scan_out[97]``, as in run 23).
+
+7. Tree of run 27
+=================
+
+After the tree and its repair, run 27 reached -11.50 ps of setup and
+-73.86 ps of hold, with 21,832 hold buffers at the 30% limit (9,909 hold
+endpoints and -145.87 ps before repair). The worst hold path is a scan
+shift between two lane port registers of lane 6:
+
+.. code-block:: text
+
+   gen_port[6].u_port.port_block[47]/CLK   370.74   gate tree, through u_block_gate
+   gen_port[6].u_port.port_offset[5]/CLK   615.84   free-register tree
+     clkbuf_3_5_1_core_clk_regs at (378, 156)   319.96
+     wire26936, wire26935                       414.00, 523.79
+     clkbuf_leaf_77_core_clk_regs at (695, 135) 610.12
+
+The free-register tree is an H-tree over x = 180 to 390 um, and its east
+leaves hang on 320 um of repeated wire. Two trials ran on the same placed
+database and were not kept:
+
+.. table:: Tree trials on run 27
+
+   ====================================== ========= ========= =============
+   Tree                                   Setup     Hold      Hold buffers
+   ====================================== ========= ========= =============
+   Run 27                                 -11.50    -73.86    21,832
+   ``-no_insertion_delay``                -4.27     -157.82   5,107
+   21 late leaves fed from the gate tree  -11.50    -64.69    not counted
+   ====================================== ========= ========= =============
+
+Without insertion delays the gates and free registers share one tree, the
+register mean moves from 505 to 602 ps, and hold repair stops early. Feeding
+late leaves from the nearest ungated net of the gate tree helped little,
+because only 20 such nets exist and none lies near the far east and west
+leaves.
+
+8. Global route of run 27
+=========================
+
+The stock settings (0.25 on M3 to M7) overflowed in the band above lanes 2
+and 3, on the horizontal layers only:
+
+.. code-block:: text
+
+   Layer    Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2       2132082    538541    25.26%       5 /  0 / 5714
+   M4       3137455    755751    24.09%       6 /  1 / 5233
+   M6       2295701    515480    22.45%      13 /  0 / 6924
+   Total   17199128   2655188    15.44%      25 /  5 / 17990
+
+The hot region spans x = 180 to 360 um and y = 120 to 200 um, where cell
+density is only 20 to 40%. It is wiring demand: 3,606 nets cross the line
+x = 250 um, and over the lanes only M7, which runs vertically, is free, so
+all of them cross in the 87 um band between the lanes and the SRAM row.
+The stage then spent most of each extra iteration turning off the tree's
+double-spacing rules one net at a time (``GRT-0273``). The top now has its
+own global route stage, with M4 and M6 at 0.10 and the rules taken off the
+227 clock nets before routing:
+
+.. code-block:: text
+
+   Layer    Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M4       3527247    776957    22.03%       0 /  0 / 0
+   M6       2978119    542579    18.22%       0 /  0 / 0
+   Total   18271338   2648447    14.50%       0 /  0 / 0
+
+On global-route parasitics setup read -107.24 ps and repair brought it to
+-6.25 ps. Hold repair there had not finished 2,470 endpoints (-66.25 ps)
+after 35 minutes and was stopped; the stage now leaves hold to the ECO.
+Legalization and the incremental route after repair left the stage at
+-42.34 ps of setup (TNS -675.47 ps) and -66.25 ps of hold, with no
+overflow and 123,459 um2 of cells (run 27).
+
+9. Not run
 ==========
 
 Detailed routing, the ECO, fill, GDS and sign-off of the top have not run

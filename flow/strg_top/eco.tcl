@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 
 set touched {}
 foreach inst [$block getInsts] {

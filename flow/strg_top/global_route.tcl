@@ -43,7 +43,9 @@ report_corners
 set_placement_padding -global -left 1 -right 1
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+# Hold was repaired after the tree. Hold repair on global-route parasitics
+# had not finished 2,470 endpoints after 35 minutes, so the last hold
+# misses are left to the ECO on extracted parasitics.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair.rpt
