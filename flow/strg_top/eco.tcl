@@ -21,68 +21,43 @@ read_spef -corner fast $build/eco_input.spef
 report_corners
 
 # ----------------------------------------------------------------------------
-# Repair with the routed cells held
+# Threshold-voltage swaps
 # ----------------------------------------------------------------------------
-# A full reroute of the top takes longer than its first route. Every placed
-# cell is locked, so legalization moves only new and resized cells, and only
-# the nets on those cells are routed again.
+# A full reroute of the top takes longer than its first route, and a
+# detailed route over the kept wires of a routed block gave 509,277
+# violations and 15.6 GB halfway through. The top's ECO therefore only swaps
+# cells to a faster flavour, which keeps every pin and wire in place.
 set masters [dict create]
-set statuses [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-        dict set statuses [$inst getName] $status
-        $inst setPlacementStatus LOCKED
-    }
+    dict set masters [$inst getName] [$inst getMaster]
 }
 
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+repair_timing -setup -setup_margin 10 -sequence vt_swap
 
-set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend touched $inst
+    if {![dict exists $masters $name]} {
+        error "the ECO added $name"
     }
-}
-puts "[llength $touched] cells added or resized"
-
-if {[llength $touched] > 0} {
-    detailed_placement
-}
-dict for {name status} $statuses {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus $status
-    }
-}
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Reroute of the changed nets
-# ----------------------------------------------------------------------------
-set cleared 0
-foreach inst $touched {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
+    set before [dict get $masters $name]
+    set after [$inst getMaster]
+    if {$before ne $after} {
+        if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+            error "$name changed size from [$before getName] to [$after getName]"
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
+        incr swapped
     }
 }
-puts "$cleared nets cleared for routing"
-
-if {[llength $touched] > 0} {
-    detailed_route -output_drc $build/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "the ECO removed cells"
 }
+puts "$swapped cells swapped to a faster flavour"
+
+report_corners
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 
 save_stage
