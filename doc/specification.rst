@@ -1152,7 +1152,9 @@ The runs of both testbenches are listed below.
    top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, offsets held
                             to core time by a trigger on the latest lane, and beyond it
                             flagged
-   top     ``realign``      Member lane reset, realignment and descrambling after it
+   top     ``realign``      Core resets around the last member's marker with the
+                            descrambler state cleared, then a member lane reset,
+                            realignment and descrambling after it
    top     ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
    top     ``core_reset``   Core reset alone, applied values kept, offsets measured again
    top     ``hreset``       Reset values, bus errors, access in the first cycle after
@@ -1161,8 +1163,9 @@ The runs of both testbenches are listed below.
                             history reads
    top     ``lock_sweep``   One bit slip every 64 blocks on eight lanes, lock at all 66
                             offsets, 16 entries per slip
-   top     ``pcie_slips``   Eight 128b/130b lanes, SKP of every length, EIEOS after slips
-                            of 1 to 20 bits, scrambler restarts at SKP
+   top     ``pcie_slips``   Eight 128b/130b lanes, SKP of every length, EIEOS every 9 rows
+                            after slips of 1 to 20 bits, ending at every bit position of
+                            the lane cycle, scrambler restarts at SKP
    top     ``rates``        64b/66b lanes at 4.5 to 11.9 Gb/s, levels near the threshold,
                             window boundary, an idle line drops CDR lock
    ======= ================ ================================================================

@@ -1564,24 +1564,109 @@ module strg_top_tb;
   // Run: realign
   // ==========================================================================
 
-  // A member lane reset alone takes the link out of alignment; it realigns
-  // and the link slots and descrambling are right after it
+  localparam int REALIGN_MARKERS = 32;
+  localparam int CLEAR_STEPS     = 4;
+
+  // Core resets released 11.4 to 15.0 ns before lane 3 writes its marker,
+  // lane 3 being the last member. The clear handshake takes about 16 core
+  // cycles, so some of them end between that marker and the block before
+  // it. The marker is then lane 3's first block after the reset and carries
+  // eb_gap, no block of lane 3 has loaded the cleared descrambler state,
+  // and the first 58 payload bits of lane 0's first block after the marker
+  // follow zeros. Otherwise that block is exact.
+  task automatic core_resets_at_marker();
+    int         last;
+    int         row;
+    real        block_ns;
+    real        marker_write;
+    real        release_ns;
+    int         cleared;
+    bit [31:0]  pointer;
+    bit [31:0]  word [5];
+    bit [31:0]  gap_word;
+    int         index;
+    bit [63:0]  expected;
+    bit [63:0]  payload;
+    block_ns = 66.0 * bit_ns[3];
+    cleared  = 0;
+    for (int step = 0; step < CLEAR_STEPS; step++) begin
+      // Next marker row that ends at least 60 ns from now
+      last = blocks[3].size() - 1;
+      row  = blocks[3][last].row + int'(($realtime + 60.0 - first_bit_ns(3, last)) / block_ns);
+      row  = (row + REALIGN_MARKERS - 1) / REALIGN_MARKERS * REALIGN_MARKERS;
+      marker_write = first_bit_ns(3, last) + real'(row - blocks[3][last].row + 1) * block_ns + 14.0;
+      release_ns   = marker_write - 11.4 - 1.2 * real'(step);
+      #(release_ns - 25.5 * period_ns - $realtime);
+      core_rst_n    = 1'b0;
+      core_reset_ns = $realtime;
+      #(25.5 * period_ns);
+      core_rst_n = 1'b1;
+      ahb.align();
+      wait_aligned(8'h0F, 2000.0);
+      wait_ns(40.0);
+
+      core_read(reg_hist_ptr(0), pointer);
+      if (pointer[7:0] < 2) begin
+        fail($sformatf("lane 0 HIST_PTR %05h after the link aligned", pointer));
+        continue;
+      end
+      core_read(reg_history(3, 0, 4), gap_word);
+      if (!gap_word[5])
+        fail($sformatf("lane 3 entry 0 after a core reset is not a marker, word 4 %08h", gap_word));
+      core_read(reg_history(0, 0, 0), word[0]);
+      core_read(reg_history(0, 0, 1), word[1]);
+      index = -1;
+      for (int i = 0; i < blocks[0].size(); i++)
+        if (blocks[0][i].marker && blocks[0][i].seen[63:0] == {word[1], word[0]})
+          index = i + 1;
+      if (index < 0 || index >= blocks[0].size()) begin
+        fail($sformatf("lane 0 entry 0 after a core reset is no marker of the stream (%08h %08h)", word[1],
+                       word[0]));
+        continue;
+      end
+      for (int w = 0; w < 3; w++)
+        core_read(reg_history(0, 1, w), word[w]);
+      payload  = 64'({word[2][1:0], word[1], word[0]} >> 2);
+      expected = blocks[0][index].seen[65:2];
+      note($sformatf("core reset released %0.1f ns before lane 3 writes its marker, marker gap %0b",
+                     marker_write - release_ns, gap_word[6]));
+      if (gap_word[6]) begin
+        cleared += 1;
+        expected = descramble_66(blocks[0][index].line[65:2], 58'd0);
+      end
+      if (payload != expected)
+        fail($sformatf("lane 0 block %0d after a core reset, lane 3 marker gap %0b: payload %016h, expected %016h",
+                       index, gap_word[6], payload, expected));
+    end
+    note($sformatf("%0d of %0d core resets left lane 3's marker first", cleared, CLEAR_STEPS));
+    if (cleared == 0)
+      fail("no core reset left lane 3's marker as its first block");
+  endtask
+
+  // Core resets around the marker of the last member, then a member lane
+  // reset alone, which takes the link out of alignment. It realigns, and the
+  // link slots and descrambling are right after it. The members lie within
+  // a third of a block, lane 3 the latest.
   task automatic run_realign();
     int        members [$];
     real       starts [$];
     bit [31:0] status;
     int        victim;
     members = '{0, 1, 2, 3};
-    for (int m = 0; m < 4; m++)
-      starts.push_back(LINK_START_NS + random_real() * 6.4 * 4.0);
-    stream_40g(members, starts, 1, 32);
+    for (int m = 0; m < 3; m++)
+      starts.push_back(LINK_START_NS + random_real() * 6.4 * 0.25);
+    starts.push_back(LINK_START_NS + 6.4 * 0.3);
+    stream_40g(members, starts, 1, REALIGN_MARKERS);
     for (int m = 0; m < 4; m++)
       write_lane(m, MODE_40G, RATE_10G, 23'(PCIE_SEED[m]), MARKER_40G[m]);
     setup_single_lanes(8'h30);
     write_link(8'h0F, 1);
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
     apply_ok();
     wait_lanes_ready(8'h3F, 3000.0);
     wait_aligned(8'h0F, 2000.0);
+    core_resets_at_marker();
+    wait_lanes_ready(8'h3F, 3000.0);
 
     victim = random_below(4);
     pulse_lane_reset(victim, LANE_RESET_CYCLES);
@@ -1698,10 +1783,20 @@ module strg_top_tb;
   // Run: pcie_slips
   // ==========================================================================
 
+  // Slips ahead of successive EIEOS. A block of 130 bits or a SKP moves the
+  // line by 2 bits modulo 8, so with an EIEOS every 9 rows and these slips
+  // any ten EIEOS in a row end at all eight bit positions of the 8-bit lane
+  // cycle, and nine of them re-align. At most seven slips fall in the 64
+  // blocks of a loss window, one short of the mode 3 loss threshold.
+  localparam int SLIP_EVERY   = 9;
+  localparam int SLIP_ENTRIES = 104;
+  localparam int SLIP_BITS [10] = '{6, 1, 20, 3, 0, 2, 1, 1, 1, 1};
+
   // Eight 128b/130b lanes outside a link. Each sends a SKP ordered set of
   // random length in two blocks of five, often two in a row, an EIEOS every
-  // 16 blocks with 1 to 20 bits inserted ahead of most, and restarts its
-  // scrambler at every SKP after a data block.
+  // 9 blocks with 1 to 20 bits inserted ahead of most, and restarts its
+  // scrambler at every SKP after a data block. The last 104 entries of
+  // every lane hold at least ten EIEOS.
   task automatic run_pcie_slips();
     int         id;
     int         lengths [$];
@@ -1709,9 +1804,10 @@ module strg_top_tb;
     bit [129:0] b_value;
     lengths = '{66, 98, 130, 162, 194};
     for (int lane = 0; lane < 8; lane++) begin
-      id = add_group(CODING_PCIE, '{lane}, 0, 0, 16, lengths);
+      id = add_group(CODING_PCIE, '{lane}, 0, 0, SLIP_EVERY, lengths);
       groups[id].skp_percent = 40;
-      groups[id].eieos_slips = '{1 + lane % 7, 8 + lane, 0, 7 - lane % 7, 13 + lane % 8, 2 + lane % 5};
+      for (int k = 0; k < 10; k++)
+        groups[id].eieos_slips.push_back(SLIP_BITS[(k + lane) % 10]);
       groups[id].lfsr_jumps  = 1;
       bit_ns[lane]     = 1.0 / 8.0;
       line_start[lane] = random_real() * 2.0;
@@ -1739,7 +1835,7 @@ module strg_top_tb;
     lanes_stopped = 1;
     detail_stride      = 4;
     whole_ordered_sets = 1;
-    check_histories(8'hFF, 64, 4);
+    check_histories(8'hFF, SLIP_ENTRIES, 4);
   endtask
 
   // ==========================================================================

@@ -134,6 +134,15 @@ package top_model_pkg;
     return result;
   endfunction
 
+  function automatic bit [63:0] descramble_66(bit [63:0] sent, bit [57:0] state);
+    bit [63:0] result;
+    for (int i = 0; i < 64; i++) begin
+      result[i] = sent[i] ^ state[38] ^ state[57];
+      state     = {state[56:0], sent[i]};
+    end
+    return result;
+  endfunction
+
   function automatic bit pcie_step(ref bit [22:0] lfsr);
     bit out;
     out  = lfsr[22];
@@ -418,10 +427,12 @@ package top_model_pkg;
           end
         end
         default: begin
-          if (marker_row) begin
-            b = pcie_skp(lane, id, skp_length);
-          end else if (eieos_row) begin
+          // An EIEOS row takes precedence over a random SKP, so that EIEOS
+          // keep their spacing
+          if (eieos_row) begin
             b = pcie_eieos(lane, id);
+          end else if (marker_row) begin
+            b = pcie_skp(lane, id, skp_length);
           end else begin
             forced  = take_special(lane, special);
             payload = fresh_payload(lane, row);
