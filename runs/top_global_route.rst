@@ -218,8 +218,24 @@ Legalization and the incremental route after repair left the stage at
 -42.34 ps of setup (TNS -675.47 ps) and -66.25 ps of hold, with no
 overflow and 123,459 um2 of cells (run 27).
 
-9. Not run
-==========
+9. Detailed route of run 27
+===========================
 
-Detailed routing, the ECO, fill, GDS and sign-off of the top have not run
-on any of these placements.
+Detailed routing of run 27 ran on 12 threads with up to 26 GB of memory.
+The first pass took 35 minutes, and the violation count fell quickly and
+then stopped falling:
+
+.. table:: Violations after each iteration of run 27
+
+   ========== ======= ======= ======= ===== ===== ============
+   Iteration  0       1       2       3     4     5 to 27
+   ========== ======= ======= ======= ===== ===== ============
+   Violations 27,011  3,555   1,900   125   90    87, then 86
+   ========== ======= ======= ======= ===== ===== ============
+
+The route was still running when this record was written, and the 86
+markers have not been read. ECO, fill, GDS, views and sign-off of the top
+have not run. A trial of an incremental ECO on the routed lane, with the
+changed nets rerouted over the kept wires, reached 509,277 violations and
+15.6 GB at 30% of its first pass and was stopped, so the top's ECO stage
+now only swaps cells to faster flavours.

@@ -28,27 +28,28 @@ measured figure. Lane flow figures come from lane runs 17 to 21 of
 reports with extracted parasitics at the final stage. Sign-off figures of
 the lane come from a whole `signoff` run on that database at commit
 `eec6c6a` (26 checks passed, `SIGNOFF OPEN` with IR drop and slew at FF
-open). Top flow figures come from top runs 23 to 25 (flow of commit
-`f22a964`, on the lane's final views; `runs/`, top clock tree and global
-route record). Bench,
-mutant and coverage figures come from the CI run of `make -j3 ci` on commit
-`ce1c4f1`, on a clean clone with an empty HOME (37 minutes, exit 0).
+open). Top flow figures come from top run 27 (flow of commit `5c8d9b7`,
+on the lane's final views; `runs/`, top clock tree and global route
+record). Bench, mutant and coverage figures of the top come from a
+CI run of `make -j3 ci` on commit `b374817`, on a clean clone with an empty
+HOME (31 minutes, exit 0, top bench runs 35.9 s together), and those of the
+lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -36.97 ps after the tree (run 23) | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -66.75 ps after the tree, hold repair at its buffer limit (run 23) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | not routed; global route overflowed in 6,158 tiles, 5,162 of them inside lanes (run 25) | lane met, top open |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -42.34 ps at global route (run 27) | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -66.25 ps at global route, hold repair at its buffer limit after the tree (run 27) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | global route 0 overflow, 1,698,697 um (run 27); detailed route held at 86 violations from its 13th to 27th iteration, still running when this was written | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 19 | 26, 16 | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 19 | 27, 17 | met |
 | Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.1%, 98.4% | met |
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | not measured flat | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 517 ps register mean, registers 462 to 685 ps (runs 23 and 24) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 505.4 ps register mean at SS, placement parasitics (run 27) | lane met, top open |
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | not routed | lane met, top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | not run | open |
 | DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | not run | lane open, top open |
@@ -65,31 +66,38 @@ The design is not signed off. What is closed:
   the slicer at slow rates with drift and forced the read flags low without
   a block. RTL freeze is not declared, because the top has not been routed.
 - Both benches pass every run (12 lane runs, 12 top runs) and catch 26 of 30
-  and at least 16 of 20 mutants, with over 97% line and branch coverage. CI
-  runs them with mutants and coverage.
+  and at least 17 of 20 mutants, with over 97% line and branch coverage. CI
+  runs them with mutants and coverage. The top's twelve runs took 35.9 s
+  together in the CI run of commit `b374817`.
 - The lane partition is carried through clock trees, global and detailed
   routing, an ECO stage, fill and GDS with `make lane-final`. Its whole
   `signoff` run passed 26 checks, among them timing in both modes at every
   corner, crossings, LVS, equivalence, gate simulation, DRC, routing, clocks,
   power and the record of its figures in `runs/signoff.csv`, and the
   project's Gray-bus, four-state and scan shift checks pass on it.
-- The top is placed with each lane's scan ports beside its lane and each
-  lane's port registers held north of it, and carried through its clock
-  tree stage with its own trunks to the lanes and SRAMs. Its crossing list
+- The top is placed legally with each lane's scan ports beside its lane,
+  each lane's port registers held north of it and the channels between
+  lanes kept clear, carried through its clock tree stage with its own
+  trunks to the lanes and SRAMs, and routed globally with no overflow
+  (run 27). Its crossing list
   passes on a placed database once the leftover scan nets are gone, which
   the stitch stage now removes.
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top's hold, routing, GDS, views and sign-off. After the tree its
-  setup is -36.97 ps and its hold -66.75 ps, with hold repair at its buffer
-  limit, because the sparse tree of the free registers reaches the lane
-  ports up to 160 ps after the gated registers beside them. Its global route
-  overflowed, mostly in tiles inside lanes, because logic had been placed in
-  the channels between lanes and the AHB pins sat beside lane 0. The
-  floorplan now blocks those channels and moves the pins, and that
-  placement (run 26) stopped in detailed placement on 11 long-wire buffers
-  (runs/, top clock tree and global route record).
+- The top's hold, detailed routing, GDS, views and sign-off. Run 27 placed
+  legally once the lanes' scan port nets were joined straight to their
+  pins and the channel blockages turned soft after global placement. Its
+  tree left -11.50 ps of setup and -73.86 ps of hold with 21,832 hold
+  buffers, because the sparse tree of the free registers reaches the east
+  lane ports through 320 um of repeated wire, up to 245 ps after the gated
+  registers beside them. Its global route has no overflow with M4 and M6 at
+  an adjustment of 0.10 (-42.34 ps setup, -66.25 ps hold).
+  Its detailed route (12 threads) went from 27,011 violations in its first
+  pass to 86 by its 13th iteration and stayed there; the ECO, fill, GDS,
+  views and sign-off of the top had not run when this was written. The
+  top's ECO stage only swaps cells to faster flavours, because a detailed
+  route over kept wires failed on the lane (509,277 violations).
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
   draws 19.0 mW against a 10 mW budget, and 28 pins over the fast library's
   slew limit.
