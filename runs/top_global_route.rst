@@ -221,21 +221,35 @@ overflow and 123,459 um2 of cells (run 27).
 9. Detailed route of run 27
 ===========================
 
-Detailed routing of run 27 ran on 12 threads with up to 26 GB of memory.
-The first pass took 35 minutes, and the violation count fell quickly and
-then stopped falling:
+Detailed routing of run 27 ran on 12 threads with up to 26 GB of memory for
+2 hours 20 minutes. The first pass took 35 minutes, and the violation count
+fell quickly and then stopped falling:
 
 .. table:: Violations after each iteration of run 27
 
-   ========== ======= ======= ======= ===== ===== ============
-   Iteration  0       1       2       3     4     5 to 27
-   ========== ======= ======= ======= ===== ===== ============
-   Violations 27,011  3,555   1,900   125   90    87, then 86
-   ========== ======= ======= ======= ===== ===== ============
+   ========== ======= ======= ======= ===== ===== ============= =====
+   Iteration  0       1       2       3     4     5 to 63       last
+   ========== ======= ======= ======= ===== ===== ============= =====
+   Violations 27,011  3,555   1,900   125   90    87, then 86   76
+   ========== ======= ======= ======= ===== ===== ============= =====
 
-The route was still running when this record was written, and the 86
-markers have not been read. ECO, fill, GDS, views and sign-off of the top
-have not run. A trial of an incremental ECO on the routed lane, with the
-changed nets rerouted over the kept wires, reached 509,277 violations and
-15.6 GB at 30% of its first pass and was stopped, so the top's ECO stage
-now only swaps cells to faster flavours.
+All 76 remaining markers lie at y = 207.36 um, the notch's lower edge,
+between x = 497 and 513 um, on the output pins of the trigger
+(``trig_valid``, ``trig_fine``) against the obstruction of the notch:
+
+.. code-block:: text
+
+   20 Short, 20 Cut Short, 15 Metal Spacing, 14 Lef58CutSpacingTable,
+    7 Lef58SpacingEndOfLine
+   srcs: obstruction: ... net:trig_fine[14]
+   bbox = (499.0610, 207.3600) - (499.1490, 207.3920) on Layer M6
+
+The pins are M5 shapes on the notch's edge, and the vias that reach them
+from M6 and M7 stand partly outside the L. The floorplan should set these
+pins back from the edge or move them to an edge that the router reaches
+from inside; that change reruns the whole top and was not made in this run.
+
+A trial of an incremental ECO on the routed lane, with the changed nets
+rerouted over the kept wires, reached 509,277 violations and 15.6 GB at 30%
+of its first pass and was stopped, so the top's ECO stage only swaps cells
+to faster flavours.

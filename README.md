@@ -39,7 +39,7 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 | --- | --- | --- | --- | --- |
 | Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -42.34 ps at global route (run 27) | lane met, top open |
 | Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -66.25 ps at global route, hold repair at its buffer limit after the tree (run 27) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | global route 0 overflow, 1,698,697 um (run 27); detailed route held at 86 violations from its 13th to 27th iteration, still running when this was written | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | global route 0 overflow, 1,698,697 um (run 27); detailed route left 76 violations, all on the trigger pins at the notch edge (run 27) | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -93,9 +93,9 @@ What is open, each in `signoff/pending` with its figure:
   lane ports through 320 um of repeated wire, up to 245 ps after the gated
   registers beside them. Its global route has no overflow with M4 and M6 at
   an adjustment of 0.10 (-42.34 ps setup, -66.25 ps hold).
-  Its detailed route (12 threads) went from 27,011 violations in its first
-  pass to 86 by its 13th iteration and stayed there; the ECO, fill, GDS,
-  views and sign-off of the top had not run when this was written. The
+  Its detailed route (12 threads, 2 hours 20 minutes) left 76 violations,
+  all on the `trig_valid` and `trig_fine` pins on the notch edge, whose
+  vias stand partly outside the L; the pins must move inside the edge. The
   top's ECO stage only swaps cells to faster flavours, because a detailed
   route over kept wires failed on the lane (509,277 violations).
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
