@@ -21,39 +21,13 @@ read_spef -corner fast $build/eco_input.spef
 report_corners
 
 # ----------------------------------------------------------------------------
-# Threshold-voltage swaps
+# Repair
 # ----------------------------------------------------------------------------
-# A full reroute of the top takes longer than its first route, and a
-# detailed route over the kept wires of a routed block gave 509,277
-# violations and 15.6 GB halfway through. The top's ECO therefore only swaps
-# cells to a faster flavour, which keeps every pin and wire in place.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-}
-
-repair_timing -setup -setup_margin 10 -sequence vt_swap
-
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        error "the ECO added $name"
-    }
-    set before [dict get $masters $name]
-    set after [$inst getMaster]
-    if {$before ne $after} {
-        if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
-            error "$name changed size from [$before getName] to [$after getName]"
-        }
-        incr swapped
-    }
-}
-if {[dict size $masters] != [llength [$block getInsts]]} {
-    error "the ECO removed cells"
-}
-puts "$swapped cells swapped to a faster flavour"
-
+# No repair runs on the routed top yet. A detailed route over the kept wires
+# of a routed block gave 509,277 violations halfway through its first pass,
+# and a swap-only repair with an incremental route open took the wires off
+# 1,210 nets and still sized two cells up and swapped pins on eleven. The
+# stage reports the extracted slack, and the misses stay open.
 report_corners
 report_worst_slack -max
 report_worst_slack -min
