@@ -354,11 +354,11 @@ slvt-share:
 	STRG_ROOT=$(CURDIR) timeout 10m $(OPENROAD) -exit -no_init scripts/slvt_share.tcl
 
 # The saved image is reduced to a 64-colour palette to keep it small.
-layout-pictures: $(LANE)/3_place.odb $(TOP)/3_place.odb
+layout-pictures: $(LANE)/3_place.odb $(TOP)/final.odb
 	STRG_DB=$(LANE)/3_place.odb STRG_PICTURE=$(LANE)/picture.png \
 	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl
 	convert $(LANE)/picture.png -resize 400x400 -colors 64 PNG8:runs/strg_lane.png
-	STRG_DB=$(TOP)/3_place.odb STRG_PICTURE=$(TOP)/picture.png \
+	STRG_DB=$(TOP)/final.odb STRG_PICTURE=$(TOP)/picture.png \
 	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl
 	convert $(TOP)/picture.png -resize 600x600 -colors 64 PNG8:runs/strg_top.png
 

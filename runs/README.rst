@@ -50,7 +50,7 @@ it.
    25    strg_top  f22a964  5_1_grt stopped  --        --          --       7,348     not run --           --       Top Clock Tree and Global Route
    26    strg_top  d2cbb2d  3_3_repair       -453.51   -12,677.44  not run  not run   not run --           --       Top Clock Tree and Global Route
    27    strg_top  4b9fa04  5_1_grt          -42.34    -675.47     -66.25   0         not run 123,459      --       Top Clock Tree and Global Route
-   27    strg_top  757c584  5_2_route        --        --          --       0         76      --           --       Top Clock Tree and Global Route
+   27    strg_top  f15e6be  final            -88.53    -2,721.97   -80.48   0         76      --           --       Top Clock Tree and Global Route
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -107,5 +107,5 @@ were removed from both top SDC files.
 - Top Clock Tree and Global Route
 
 The placed lane of run 9 is pictured in ``strg_lane.png``, and the top of
-run 11 in ``strg_top.png`` (macros only, at that scale). Both pictures are
+run 27's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are
 reduced to a 64-colour palette by ``make layout-pictures``.

@@ -249,6 +249,32 @@ from M6 and M7 stand partly outside the L. The floorplan should set these
 pins back from the edge or move them to an edge that the router reaches
 from inside; that change reruns the whole top and was not made in this run.
 
+10. ECO, fill and GDS of run 27
+===============================
+
+On extracted parasitics the routed top read -88.53 ps of setup at SS and
+-82.63 ps of hold at FF. A flavour-swap repair crashed in the global
+router's database callback (``grt::GlobalRouter::addDirtyNet`` under
+``dbInst::swapMaster``); with an incremental route opened first it took
+the wires off 1,210 nets and still sized two cells up and swapped pins on
+eleven, so the ECO stage now only reports. Fill, the final database, the
+netlist, SPEF and GDS followed:
+
+.. code-block:: text
+
+   worst slack max -88.53
+   worst slack min -80.48
+   tns max -2721.97
+   _054757_/Y            320.00  466.71 -146.71 (VIOLATED)
+   lane_trunk_0_buf/A    320.00  433.87 -113.87 (VIOLATED)
+   CORE_CLK  639.19 source latency gen_port[7].u_port.port_ready/CLK
+            -282.49 target latency u_deskew.g_slot[0].u_slot_gate.u_icg/CLK
+
+The final report lists 275 slew and capacitance violators at SS, the worst
+on nets that repair left long, and on the lane trunk once its
+double-spacing rule was removed. The report's setup skew of 380 ps pairs an
+east lane port register on the free-register tree with a clock gate's pin.
+
 A trial of an incremental ECO on the routed lane, with the changed nets
 rerouted over the kept wires, reached 509,277 violations and 15.6 GB at 30%
 of its first pass and was stopped, so the top's ECO stage only swaps cells

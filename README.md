@@ -14,11 +14,11 @@ PCS lane order, matches four masked 130-bit patterns on every lane in every
 cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 `fakeram7_256x256` SRAMs, and is configured and read over AHB-Lite.
 
-<img src="runs/strg_lane.png" alt="strg_lane routed" width="260">
+<img src="runs/strg_top.png" alt="strg_top final" width="420">
 
-The picture shows the routed lane partition (lane run 21 of `runs/`):
-samples enter at the south edge and the elastic buffer and read side sit to
-the north.
+The picture shows the top's final database of run 27 (macros and outline
+at this scale): eight lane partitions along the south edge, eight SRAMs
+above the band and the notch at the north-east corner.
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -42.34 ps at global route (run 27) | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -66.25 ps at global route, hold repair at its buffer limit after the tree (run 27) | lane met, top open |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -88.53 ps at the final stage, extracted, no ECO repair (run 27) | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -80.48 ps at the final stage, extracted; hold repair at its buffer limit after the tree (run 27) | lane met, top open |
 | Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | global route 0 overflow, 1,698,697 um (run 27); detailed route left 76 violations, all on the trigger pins at the notch edge (run 27) | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
