@@ -38,6 +38,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
 
+# Allowed structure
+[[allow]]
+what   = "unread_input"
+names  = ["hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
+reason = "the slave ignores the burst type and protection (Arenite-STRG Interface, section 7)"
+
 # Crossings
 # Resets
 [[crossing]]
