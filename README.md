@@ -48,9 +48,9 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 | Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.1%, 98.4% | met |
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | not measured flat | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | 505.4 ps register mean at SS, placement parasitics (run 27) | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | not routed | lane met, top open |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (run 27, `make clock-skew`): `CORE_CLK` 286.6 ps, `LANE_CLK` 47.4 ps | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 27): `CORE_CLK` 361.6 to 663.5 ps, `LANE_CLK` up to 244.6 ps | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 27, extracted, `make gray-bus`) | met |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | not run | open |
 | DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | not run | lane open, top open |
 
@@ -104,9 +104,14 @@ What is open, each in `signoff/pending` with its figure:
 - The top's cell count, above 1.5 times its locked planned size, and the
   lane's highest line rate (11.95 bits a lane cycle with offset, against a
   legal `cfg_rate` up to 12).
-- Flat timing, flat skew and the scan shift and four-state simulations of
-  the routed top; the scripts exist (`flow/checks.mk`) and have run on the
-  lane and on placed databases only.
+- Flat `CORE_CLK` skew and insertion of the routed top (286.6 ps and
+  663.5 ps, run 27), its flat timing, and its scan shift and four-state
+  simulations, which have run on the lane and on placed databases only. The
+  Gray-bus report passes on the routed top.
+- The top's sign-off: a run without DRC and the RTL groups failed
+  structure (one unread input), placement (fill cells far from taps in the
+  channels) and gate simulation (Gray pointer assertions in the lanes), and
+  had not finished its other groups when this was written.
 
 ## Use
 
