@@ -108,10 +108,13 @@ What is open, each in `signoff/pending` with its figure:
   663.5 ps, run 27), its flat timing, and its scan shift and four-state
   simulations, which have run on the lane and on placed databases only. The
   Gray-bus report passes on the routed top.
-- The top's sign-off: a run without DRC and the RTL groups failed
-  structure (one unread input), placement (fill cells far from taps in the
-  channels) and gate simulation (Gray pointer assertions in the lanes), and
-  had not finished its other groups when this was written.
+- The top's sign-off. A run on run 27 without DRC and the RTL groups
+  passed lock, design, equivalence, crossings, parasitics, corners and
+  grid, and failed structure (one unread input), placement (fill cells far
+  from taps in the channels), gate simulation (Gray pointer assertions in
+  the lanes), LVS (17 M2 shapes missing from the GDS), electrical (275 slew
+  violators at SS) and slack (setup -88.5 ps, hold -82.6 ps). Its other
+  groups had not finished when this was written, and DRC has not run.
 
 ## Use
 
