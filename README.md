@@ -32,7 +32,8 @@ open). Top flow figures come from top run 27 (flow of commit `5c8d9b7`,
 on the lane's final views; `runs/`, top clock tree and global route
 record). Bench, mutant and coverage figures of the top come from a
 CI run of `make -j3 ci` on commit `b374817`, on a clean clone with an empty
-HOME (31 minutes, exit 0, top bench runs 35.9 s together), and those of the
+HOME (31 minutes, exit 0, top bench runs 35.9 s together; CI passed again on
+commit `f4cb809`), and those of the
 lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
@@ -109,11 +110,12 @@ What is open, each in `signoff/pending` with its figure:
   simulations, which have run on the lane and on placed databases only. The
   Gray-bus report passes on the routed top.
 - The top's sign-off. A run on run 27 without DRC and the RTL groups
-  passed lock, design, equivalence, crossings, parasitics, corners and
-  grid, and failed structure (one unread input), placement (fill cells far
+  passed lock, design, equivalence, crossings, parasitics, corners, grid,
+  macros, exceptions and SDC checks, and failed structure (one unread input), placement (fill cells far
   from taps in the channels), gate simulation (Gray pointer assertions in
   the lanes), LVS (17 M2 shapes missing from the GDS), electrical (275 slew
-  violators at SS) and slack (setup -88.5 ps, hold -82.6 ps). Its other
+  violators at SS), slack (setup -88.5 ps, hold -82.6 ps) and clocks
+  (port skew 70.6 ps, clock slew 113.4 ps). Its other
   groups had not finished when this was written, and DRC has not run.
 
 ## Use
