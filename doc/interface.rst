@@ -243,7 +243,9 @@ block of the latest member lane counts.
 The slave accepts 32-bit accesses (``hsize`` = 2) on word addresses. Any other
 size, and a 32-bit access to an address that is not word aligned, ends with a
 two-cycle ERROR response and has no effect. ``hburst`` and
-``hprot`` are ignored. Undefined addresses read 0 and ignore writes, with OKAY.
+``hprot`` are ignored. A transfer starts when ``htrans[1]`` is set (NONSEQ or
+SEQ, each taken as a single access), so ``htrans[0]`` is not read and BUSY
+is answered as IDLE. Undefined addresses read 0 and ignore writes, with OKAY.
 Registers in the HCLK domain (offsets below 400h) complete with no wait state,
 except ``APPLY`` (section 7.2).
 Core-domain status (400h to 4FFh) and the history window (10000h to 1FFFFh)

@@ -208,7 +208,7 @@ module strg_sequencer
   logic [2:0]  a_lane_q;
   logic [15:0] window_count_q;
   logic        triggered_q;
-  logic [15:0] window_count_next;
+  logic [16:0] window_count_next;
   logic        within_window;
   logic        trigger;
   logic        arm_now;
@@ -216,8 +216,9 @@ module strg_sequencer
 
   assign arm_now           = core_load_pulse && seq_stage_q[9];
   assign disarm_now        = core_load_pulse && !seq_stage_q[9];
-  assign window_count_next = window_count_q + 16'(match_valid[a_lane_q]);
-  assign within_window     = (window_q == '0) || (window_count_next <= window_q);
+  // One bit wider than WINDOW, so a count past FFFFh ends the window.
+  assign window_count_next = {1'b0, window_count_q} + 17'(match_valid[a_lane_q]);
+  assign within_window     = (window_q == '0) || (window_count_next <= {1'b0, window_q});
   assign trigger           = !core_load_pulse && armed_q && (b_hit != '0)
                              && (b_alone_q || (a_seen_q && within_window));
 
@@ -249,7 +250,7 @@ module strg_sequencer
       end else if (a_seen_q && !within_window) begin
         a_seen_q <= 1'b0;
       end else if (a_seen_q) begin
-        window_count_q <= window_count_next;
+        window_count_q <= window_count_next[15:0];
       end
     end
   end

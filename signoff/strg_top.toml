@@ -41,8 +41,8 @@ reason = "scan flops are swapped and chains stitched after placement"
 # Allowed structure
 [[allow]]
 what   = "unread_input"
-names  = ["hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
-reason = "the slave ignores the burst type and protection (Arenite-STRG Interface, section 7)"
+names  = ["hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
+reason = "the slave ignores the burst type and protection, and starts a transfer on htrans[1] alone (Arenite-STRG Interface, section 7)"
 
 # Crossings
 # Resets

@@ -11,34 +11,47 @@ set block [ord::get_db_block]
 set dbu   [[$db getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Port nets of the lanes
+# Port buffers
 # ----------------------------------------------------------------------------
-# Samples, lane clocks, resets and scan run straight from a port to a lane
-# pin. They are left unbuffered from here on, because a port buffer has no
-# row south of its lane and would be legalized into the channels.
-set direct 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
+# Every port gets a buffer of its own before the tree, so that the routed top
+# needs no port ECO. buffer_ports leaves clock ports alone, so each port whose
+# net still reaches only macro pins gets one by hand, in the rows under its
+# lane. A net that keeps a port's name without its pin would be matched to
+# the RTL's port by the equivalence check, so such nets are renamed.
+buffer_ports -inputs -outputs
+
+proc macro_only {net} {
     if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} {
-        continue
+        return 0
     }
-    set macro_only 1
     foreach term [$net getITerms] {
         if {![[[$term getInst] getMaster] isBlock]} {
-            set macro_only 0
+            return 0
         }
     }
-    if {$macro_only} {
-        $net setDoNotTouch 1
-        incr direct
+    return 1
+}
+
+set port_row_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.5}]
+set by_hand 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![macro_only $net]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $port_row_y] \
+        -buffer_name port_buffer_$by_hand -net_name port_buffer_${by_hand}_net
+    incr by_hand
+}
+puts "$by_hand ports buffered by hand"
+foreach bterm [$block getBTerms] {
+    if {[macro_only [$bterm getNet]]} {
+        error "port [$bterm getName] still meets a macro pin with no buffer"
     }
 }
-puts "$direct port nets to macro pins left unbuffered"
 
-# Every other port gets a buffer of its own before the tree, so that the
-# routed top needs no port ECO. A net that keeps a port's name without its
-# pin would be matched to the RTL's port by the equivalence check.
-buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
     set net [$block findNet [$bterm getName]]
     if {$net ne "NULL" && $net ne [$bterm getNet]} {
@@ -75,7 +88,11 @@ set port_net [[$block findBTerm core_clk] getNet]
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer M5
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# The clock gates form the macro tree, and the builder grouped them four to a
+# buffer over up to 261 um. Groups of at most 60 um took 20 ps off the
+# latest register arrival.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 60 \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L
 
@@ -215,6 +232,89 @@ foreach term $lane_pins {
     lappend nodes [list $term {*}[pin_centre $term]]
 }
 set lane_root [row_tree lane_trunk $nodes 0.0 3.0]
+
+# ----------------------------------------------------------------------------
+# Late leaves of the register tree
+# ----------------------------------------------------------------------------
+# The free registers' tree reaches the port registers of the east lanes over
+# long repeated wires, about 100 ps after the mean. A leaf that late is fed
+# instead from the lane trunk net beside it through a delay chain, and the
+# trunk's delay line below then allows for the extra load.
+proc sink_mean {inst} {
+    set total 0.0
+    set count 0
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                set total [expr {$total + $arrival}]
+                incr count
+            }
+        }
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+set trunk_ends {}
+foreach term $lane_pins {
+    lappend trunk_ends [list [$term getNet] {*}[pin_centre $term]]
+}
+estimate_parasitics -placement
+set late_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+        continue
+    }
+    set late [expr {[sink_mean $inst] - $register_arrival}]
+    if {$late < 40.0} {
+        continue
+    }
+    lassign [pin_centre [$inst findITerm A]] x y
+    set best ""
+    set best_distance 60.0
+    foreach end $trunk_ends {
+        lassign $end net end_x end_y
+        set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "Leaf %s %.1f ps late, no lane trunk within 60 um" [$inst getName] $late]
+        continue
+    }
+    set input [$inst findITerm A]
+    set old_net [$input getNet]
+    set head $input
+    foreach stage {0 1} {
+        set delay [new_buffer [$inst getName]_early$stage BUFx4f_ASAP7_75t_L $x $y]
+        set net [new_net [$inst getName]_early${stage}_net]
+        $head disconnect
+        $head connect $net
+        [$delay findITerm Y] connect $net
+        set head [$delay findITerm A]
+    }
+    $head connect $best
+    puts [format "Leaf %s %.1f ps late, fed from %s %.0f um away" [$inst getName] $late [$best getName] $best_distance]
+    incr late_leaves
+
+    # Tree buffers left without a load
+    while {[llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        set buffer [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            break
+        }
+        set next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        set old_net $next
+    }
+}
+puts "$late_leaves late register leaves fed from the lane trunk"
+
 feed_trunk lane_trunk $lane_root $lane_pins [expr {$register_arrival - $lane_insertion}]
 
 set nodes {}

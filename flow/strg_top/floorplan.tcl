@@ -56,13 +56,15 @@ proc on_rows {value} {
 }
 
 set margin       [expr {8 * $row_height}]
+set port_rows    [expr {12 * $row_height}]
 set lane_channel [expr {floor(12.0 / $site_width) * $site_width}]
 set band_height  63.0
 set sram_channel 12.0
 set ahb_width    30.0
 
 set die_width  [on_sites [expr {2 * $margin + 8 * $lane_width + 7 * $lane_channel}]]
-set band_low   [on_rows [expr {$margin + $lane_height + $lane_channel}]]
+set lane_y     [expr {$margin + $port_rows}]
+set band_low   [on_rows [expr {$lane_y + $lane_height + $lane_channel}]]
 set band_high  [on_rows [expr {$band_low + $band_height}]]
 set die_height [on_rows [expr {max($band_high / 0.60,
                                    $band_high + $sram_channel + $sram_height + $margin + $sram_channel)}]]
@@ -102,19 +104,21 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # ----------------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------------
-# A row along the south edge in lane order, lane 0 at the west.
+# A row along the south edge in lane order, lane 0 at the west. The rows
+# below the lanes hold the buffers of the lane ports, each straight under its
+# pin. Tapcell cuts the 2 um next to a lane, so twelve rows leave four.
 dict for {lane inst} $lanes {
     set x [expr {$margin + $lane * ($lane_width + $lane_channel)}]
-    place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0
 }
 
 # The channels between lanes take no cells. Logic placed there was wired
 # straight across the next lane, where only M7 is free, and global routing
 # overflowed in over 5,000 tiles of the lanes.
-set lane_top [expr {$margin + $lane_height}]
+set lane_top [expr {$lane_y + $lane_height}]
 for {set lane 0} {$lane < 7} {incr lane} {
     set x [expr {$margin + ($lane + 1) * $lane_width + $lane * $lane_channel}]
-    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($margin * $dbu)}] \
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($lane_y * $dbu)}] \
         [expr {round(($x + $lane_channel) * $dbu)}] [expr {round($lane_top * $dbu)}]
 }
 
@@ -151,7 +155,7 @@ dict for {lane inst} $lanes {
     set x_low  [expr {[um $lane_x] + 1.0}]
     set x_high [expr {[um $lane_x] + $lane_width - 1.0}]
     set x $x_low
-    set y [on_rows [expr {$margin + $lane_height + 1.0}]]
+    set y [on_rows [expr {$lane_top + 1.0}]]
     set members 0
     foreach cell [$block getInsts] {
         if {![regexp {^gen_port\\?\[([0-7])\\?\]\.u_port\.} [$cell getName] -> owner] || $owner != $lane} {
@@ -197,14 +201,17 @@ dict for {lane inst} $lanes {
 }
 
 # Core clock, core reset and trigger on the notch's inner edges, with the
-# clock at the inner corner, near the centre of the L.
+# clock at the inner corner, near the centre of the L. A pin is centred on
+# its location, so each is set half its length inside the edge. Centred on
+# the edge, the trigger pins' vias stood partly outside the L.
 place_pin -pin_name core_clk -layer M4 -pin_size [list 0.240 0.024] \
-    -location [list $notch_x [expr {$notch_y + 2.0}]]
+    -location [list [expr {$notch_x - 0.120}] [expr {$notch_y + 2.0}]]
 place_pin -pin_name core_rst_n -layer M4 -pin_size [list 0.240 0.024] \
-    -location [list $notch_x [expr {$notch_y + 4.0}]]
+    -location [list [expr {$notch_x - 0.120}] [expr {$notch_y + 4.0}]]
 set x [expr {$notch_x + 2.0}]
 foreach port [get_ports trig_*] {
-    place_pin -pin_name [get_name $port] -layer M5 -pin_size $pin_size -location [list $x $notch_y]
+    place_pin -pin_name [get_name $port] -layer M5 -pin_size $pin_size \
+        -location [list [on_sites $x] [expr {$notch_y - 0.120}]]
     set x [expr {$x + 1.0}]
 }
 
@@ -255,5 +262,34 @@ tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
+
+# Tapcell leaves the short row pieces in the channels next to a lane's corner
+# without a tap, and fill there stood up to 187 um from one along its row.
+# Rows without a tap are removed.
+set tapped {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+        lassign [$inst getLocation] x y
+        dict lappend tapped $y $x
+    }
+}
+set untapped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set has_tap 0
+    if {[dict exists $tapped [$box yMin]]} {
+        foreach x [dict get $tapped [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set has_tap 1
+                break
+            }
+        }
+    }
+    if {!$has_tap} {
+        odb::dbRow_destroy $row
+        incr untapped
+    }
+}
+puts "$untapped rows without a tap removed"
 
 save_stage
