@@ -962,9 +962,10 @@ about 700 um from the west edge, which no repair can cover in 700 ps.
 Every port of the top has a buffer of its own, lane ports included. The lane
 row therefore stands twelve rows (3.24 um) above the core's south edge, and
 the four rows that the tap halo leaves below each lane hold the buffers of
-that lane's clock, reset, sample and scan ports, each under its pin. Rows that
-hold no tap, such as the short pieces in the channels beside a lane's
-corners, are removed, so no cell or filler stands where its well is not tied.
+that lane's clock, reset, sample and scan ports, each under its pin. Tapcell
+leaves the rows in the halo along a lane's edges with taps at their ends
+only, so a tap is added after global placement wherever a well runs more than
+40 um without one.
 
 Each lane's read register (``strg_lane_port``, 183 flops and a clock gate) is
 fenced in a 4.3 um strip just north of its lane. ``eb_pop`` depends on

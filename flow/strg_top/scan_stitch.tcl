@@ -18,6 +18,73 @@ puts "$freed lane port cells freed"
 
 source $::env(STRG_ROOT)/flow/common/scan_chains.tcl
 
+# ----------------------------------------------------------------------------
+# Taps in long gaps
+# ----------------------------------------------------------------------------
+# Tapcell leaves the rows in the halo along a lane's north and south edges
+# uncut but puts taps only at their ends, so cells there stood up to 187 um
+# from a tap. Each well is shared by two rows, whose taps alternate 25 um
+# apart. Wherever a well runs more than 40 um without a tap in either row, a
+# tap is added to the row.
+set block     [ord::get_db_block]
+set dbu       [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set tap       [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set tap_width [$tap getWidth]
+set tap_x     {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap} {
+        lassign [$inst getLocation] x y
+        dict lappend tap_x $y $x
+    }
+}
+
+proc well_marks {box rows} {
+    set marks [list [$box xMin] [$box xMax]]
+    foreach y $rows {
+        if {[dict exists $::tap_x $y]} {
+            foreach x [dict get $::tap_x $y] {
+                if {$x >= [$box xMin] && $x < [$box xMax]} {
+                    lappend marks $x
+                }
+            }
+        }
+    }
+    return [lsort -integer $marks]
+}
+
+set gap  [expr {40 * $dbu}]
+set step [expr {20 * $dbu}]
+set added 0
+foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set y      [$box yMin]
+    set height [expr {[$box yMax] - $y}]
+    set site   [[$row getSite] getWidth]
+    foreach rows [list [list $y [expr {$y + $height}]] [list $y [expr {$y - $height}]]] {
+        set marks [well_marks $box $rows]
+        for {set i 1} {$i < [llength $marks]} {incr i} {
+            set low  [lindex $marks [expr {$i - 1}]]
+            set high [lindex $marks $i]
+            if {$high - $low <= $gap} {
+                continue
+            }
+            for {set x [expr {$low + $step}]} {$x < $high - $step + $site} {set x [expr {$x + $step}]} {
+                set x_site [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+                if {$x_site + $tap_width > [$box xMax]} {
+                    continue
+                }
+                set inst [odb::dbInst_create $block $tap "TAP_GAP_$added"]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x_site $y
+                $inst setPlacementStatus FIRM
+                dict lappend tap_x $y $x_site
+                incr added
+            }
+        }
+    }
+}
+puts "$added taps added in long row gaps"
+
 # Global placement kept the channels between lanes clear. Their blockages are
 # soft from here on, because the taps and endcaps at the lane edges stand in
 # the channels and the legalizer reads a hard blockage as no row (DPL-0004).
@@ -79,7 +146,6 @@ proc remove_dead_drivers {net} {
     return $removed
 }
 
-set block [ord::get_db_block]
 set dead 0
 foreach port [$block getBTerms] {
     set name [$port getName]
