@@ -74,14 +74,21 @@ ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS   := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# KLayout drops the last few nanometres of a wire whose end segment is
+# shorter than half its width (a router pin access on M2), so the DEF is
+# streamed from a copy in which such segments stand alone.
+STREAM_DEF := flow/common/split_wire_ends.py
+
 # $(call stream_gds,level,extra lefs,extra gds)
 define stream_gds
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
 	    --lef-files $(CELL_LEFS) $(2) --reference-dir build/$(1) \
 	    > build/$(1)/logs/gds.log 2>&1
+	$(FLOW_PYTHON) $(STREAM_DEF) $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	    build/$(1)/final.def build/$(1)/final_stream.def >> build/$(1)/logs/gds.log 2>&1
 	cd build/$(1) && GDS_ALLOW_EMPTY='fakeram.*' timeout 1h klayout -zz -rd design_name=$(1) \
-	    -rd in_def=final.def -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" \
+	    -rd in_def=final_stream.def -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" \
 	    -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	test -s $@
@@ -179,7 +186,7 @@ $(LANE)/final.hash: $(LANE)/5_3_eco.odb flow/common/finish.tcl $(FLOW_POST) $(LA
 $(LANE)/final.odb: $(LANE)/final.hash
 	$(call run_stage,strg_lane,flow/common/finish.tcl,$(LANE)/5_3_eco.odb,$@,6_finish)
 
-$(LANE)/final.gds: $(LANE)/final.odb
+$(LANE)/final.gds: $(LANE)/final.odb $(STREAM_DEF)
 	$(call stream_gds,strg_lane,,)
 
 # The CI gate: stitched global placement, then the constraint and supply checks
@@ -314,7 +321,7 @@ $(TOP)/final.hash: $(TOP)/5_3_eco.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_3_eco.odb,$@,6_finish)
 
-$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)
 
 # Hand-off views of the top, one session for each corner
