@@ -262,6 +262,10 @@ is dropped, and the next core-domain read waits until the answer of the
 dropped one has arrived and been discarded. Other registers remain accessible
 during a core or lane reset.
 
+``hresetn`` acts only at a rising ``HCLK`` edge. After the first edge at which
+it is low, and until it is released, ``hreadyout`` is 1 and ``hresp`` is 0.
+Before that edge both outputs are undefined.
+
 7.1 Register map
 ----------------
 

@@ -435,13 +435,32 @@ module strg_elastic_buffer
 `ifndef SYNTHESIS
   // The clear under the handshake is the only step of more than one bit.
   // Pointers are not reset, so the check starts with the domain reset.
+  // The synchronised reset can start high from a random state and only
+  // falls at the first clock edge, so each check waits until its reset has
+  // been sampled low. A plain disable would compare against a $past value
+  // from before the first edge.
+  logic wr_reset_seen_q = 1'b0;
+  logic rd_reset_seen_q = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      wr_reset_seen_q <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rd_reset_seen_q <= 1'b1;
+    end
+  end
+
   wr_gray_one_bit: assert property (
-    @(posedge lane_clk) disable iff (!lane_rst_n)
+    @(posedge lane_clk) disable iff (!lane_rst_n || !wr_reset_seen_q)
     !$past(wr_clear) |-> $onehot0(wr_gray_q ^ $past(wr_gray_q))
   ) else $error("wr_gray_q changed by more than one bit");
 
   rd_gray_one_bit: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rd_reset_seen_q)
     !$past(rd_clear) |-> $onehot0(rd_gray_q ^ $past(rd_gray_q))
   ) else $error("rd_gray_q changed by more than one bit");
 `endif

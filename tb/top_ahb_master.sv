@@ -31,7 +31,11 @@ module top_ahb_master (
   logic seen_reset;
   logic last_ready = 1'b1;
   logic last_resp  = 1'b0;
-  logic last_reset = 1'b0;
+
+  // hresetn is the slave's synchronous reset, so its outputs are judged only
+  // from the second edge of a reset on. Before the first edge no reset has
+  // acted and the outputs are whatever the flops started with.
+  logic last_reset = 1'b1;
   bit   data_phase = 0;
 
   logic [31:0] seen_rdata;

@@ -14,12 +14,12 @@ set dbu   [[$db getTech] getDbUnitsPerMicron]
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every port gets a buffer of its own before the tree, so that the routed top
-# needs no port ECO. buffer_ports leaves clock ports alone, so each port whose
-# net still reaches only macro pins gets one by hand, in the rows under its
-# lane. A net that keeps a port's name without its pin would be matched to
-# the RTL's port by the equivalence check, so such nets are renamed.
-buffer_ports -inputs -outputs
-
+# needs no port ECO. The placement stage joined each lane port straight to
+# its lane pin and kept the net from repair. Such a port gets one buffer in
+# the rows under the lanes, at its own x, and both nets stay kept, so a scan
+# net runs as one wire from the buffer to the lane's north edge. A net that
+# keeps a port's name without its pin would be matched to the RTL's port by
+# the equivalence check, so such nets are renamed.
 proc macro_only {net} {
     if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} {
         return 0
@@ -39,13 +39,23 @@ foreach bterm [$block getBTerms] {
     if {![macro_only $net]} {
         continue
     }
+    set cell [expr {[string match lane*_clk [$bterm getName]] ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $port_row_y] \
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $port_row_y] \
         -buffer_name port_buffer_$by_hand -net_name port_buffer_${by_hand}_net
+    set buffer [$block findInst port_buffer_$by_hand]
+    foreach term [$buffer getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+            [$term getNet] setDoNotTouch 1
+        }
+    }
     incr by_hand
 }
-puts "$by_hand ports buffered by hand"
+puts "$by_hand lane ports buffered under the lanes"
+
+buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
     if {[macro_only [$bterm getNet]]} {
         error "port [$bterm getName] still meets a macro pin with no buffer"

@@ -171,6 +171,91 @@ foreach port [$block getBTerms] {
 }
 puts "$dead dead scan output buffers removed"
 
+# ----------------------------------------------------------------------------
+# Port nets of the lanes
+# ----------------------------------------------------------------------------
+# Global placement buffers the long scan nets between a south-edge port in a
+# channel and a lane's north edge, and legalization scatters those buffers:
+# run 28 lost 150 ps on such chains. Each port whose net reaches only lane
+# and SRAM pins through buffers is joined to those pins directly and kept
+# from repair. The tree stage then gives each port one buffer of its own.
+# Walks from a port's net through buffers only. Returns the macro pins
+# reached and the buffers passed, or an empty list if any other cell hangs
+# on the tree.
+proc buffer_tree {net} {
+    set pins {}
+    set buffers {}
+    set nets [list $net]
+    set seen [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach term [$current getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend pins $term
+                continue
+            }
+            if {![regexp {^BUF} [$master getName]]} {
+                return {}
+            }
+            if {[lsearch -exact $buffers $inst] >= 0} {
+                continue
+            }
+            lappend buffers $inst
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net eq "NULL" || [$other_net isSpecial] || [lsearch -exact $seen $other_net] >= 0} {
+                    continue
+                }
+                if {[llength [$other_net getBTerms]] > 0} {
+                    return {}
+                }
+                lappend seen $other_net
+                lappend nets $other_net
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    return [list $pins $buffers [lrange $seen 1 end]]
+}
+
+set joined 0
+set direct 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set tree [buffer_tree $net]
+    if {[llength $tree] == 0} {
+        continue
+    }
+    lassign $tree pins buffers inner
+    foreach inst $buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach term $pins {
+        if {[$term getNet] ne $net} {
+            $term disconnect
+            $term connect $net
+        }
+    }
+    foreach other $inner {
+        if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+            odb::dbNet_destroy $other
+        } else {
+            error "net [$other getName] still has pins after its buffers were removed"
+        }
+    }
+    incr joined [llength $buffers]
+    $net setDoNotTouch 1
+    incr direct
+}
+puts "$direct port nets to macro pins kept direct, $joined buffers removed from them"
+
 foreach port [$block getBTerms] {
     set name [$port getName]
     set net [$block findNet $name]
