@@ -30,8 +30,8 @@ proc straps {name} {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
                 continue
             }
-            lappend found [list [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}] \
-                                [expr {[$box xMax] / $::dbu}] [expr {[$box yMax] / $::dbu}]]
+            lappend found [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+                                [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
         }
     }
     if {![llength $found]} {
@@ -47,8 +47,8 @@ set lines {}
 foreach {name offset} {VDD 0.0 VSS 20.0} {
     set points {}
     set strap_list [straps $name]
-    for {set bx [expr {$offset + $pitch / 2}]} {$bx < [$die xMax] / $dbu} {set bx [expr {$bx + $pitch}]} {
-        for {set by [expr {$offset + $pitch / 2}]} {$by < [$die yMax] / $dbu} {set by [expr {$by + $pitch}]} {
+    for {set bx [expr {$offset + $pitch / 2}]} {$bx < [$die xMax] / double($dbu)} {set bx [expr {$bx + $pitch}]} {
+        for {set by [expr {$offset + $pitch / 2}]} {$by < [$die yMax] / double($dbu)} {set by [expr {$by + $pitch}]} {
             foreach strap $strap_list {
                 lassign $strap x1 y1 x2 y2
                 foreach step {-6.0 0.0 6.0} {
