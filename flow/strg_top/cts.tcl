@@ -45,7 +45,15 @@ foreach bterm [$block getBTerms] {
     $net setDoNotTouch 0
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $port_row_y] \
         -buffer_name port_buffer_$by_hand -net_name port_buffer_${by_hand}_net
-    set buffer [$block findInst port_buffer_$by_hand]
+    set buffer ""
+    foreach term [[$bterm getNet] getITerms] {
+        if {![[[$term getInst] getMaster] isBlock]} {
+            set buffer [$term getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        error "no buffer found on port [$bterm getName]"
+    }
     foreach term [$buffer getITerms] {
         if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
             [$term getNet] setDoNotTouch 1
