@@ -51,6 +51,12 @@ it.
    26    strg_top  d2cbb2d  3_3_repair       -453.51   -12,677.44  not run  not run   not run --           --       Top Clock Tree and Global Route
    27    strg_top  4b9fa04  5_1_grt          -42.34    -675.47     -66.25   0         not run 123,459      --       Top Clock Tree and Global Route
    27    strg_top  f15e6be  final            -88.53    -2,721.97   -80.48   0         76      --           --       Top Clock Tree and Global Route
+   28    strg_top  ae632ac  3_place          -271.68   -13,827.69  not run  not run   not run 121,163      --       Top Port Buffers, Taps and Tree Leaves
+   28    strg_top  ae632ac  4_cts            -150.67   -1,653.36   -87.18   not run   not run 122,947      --       Top Port Buffers, Taps and Tree Leaves
+   28    strg_top  ae632ac  5_1_grt stopped  -162.39   -1,330.20   -83.96   0         not run 122,969      --       Top Port Buffers, Taps and Tree Leaves
+   29    strg_top  c1fcde2  3_place          -271.68   -13,599.12  not run  not run   not run 121,108      --       Top Port Buffers, Taps and Tree Leaves
+   29    strg_top  c1fcde2  4_cts            -44.93    -491.53     -87.18   not run   not run 122,977      --       Top Port Buffers, Taps and Tree Leaves
+   29    strg_top  c1fcde2  5_1_grt          -98.70    -750.41     -89.97   0         not run 123,010      --       Top Port Buffers, Taps and Tree Leaves
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -105,6 +111,7 @@ were removed from both top SDC files.
 - Lane Sign-off Run
 - Top Placement and Tree Trials
 - Top Clock Tree and Global Route
+- Top Port Buffers, Taps and Tree Leaves
 
 The placed lane of run 9 is pictured in ``strg_lane.png``, and the top of
 run 27's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are
