@@ -30,17 +30,18 @@ the lane come from a whole `signoff` run on that database at commit
 `eec6c6a` (26 checks passed, `SIGNOFF OPEN` with IR drop and slew at FF
 open). Top flow figures come from top run 27 (flow of commit `5c8d9b7`,
 on the lane's final views; `runs/`, top clock tree and global route
-record). Bench, mutant and coverage figures of the top come from a
+record) and top run 29 (commit `c1fcde2`; `runs/`, top port buffers, taps
+and tree leaves record). Bench, mutant and coverage figures of the top come from a
 CI run of `make -j3 ci` on commit `b374817`, on a clean clone with an empty
 HOME (31 minutes, exit 0, top bench runs 35.9 s together; CI passed again on
-commit `f4cb809`), and those of the
+commits `f4cb809` and `c1fcde2`, the latter with the same mutant figures), and those of the
 lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -88.53 ps at the final stage, extracted, no ECO repair (run 27) | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -80.48 ps at the final stage, extracted; hold repair at its buffer limit after the tree (run 27) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | global route 0 overflow, 1,698,697 um (run 27); detailed route left 76 violations, all on the trigger pins at the notch edge (run 27) | lane met, top open |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -88.53 ps at the final stage, extracted, no ECO repair (run 27); -98.70 ps at global route (run 29) | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -80.48 ps at the final stage, extracted (run 27); -89.97 ps at global route (run 29) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route left 76 violations, all on the trigger pins at the notch edge (run 27); global route 0 overflow with the pins moved inside the edge (run 29) | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -86,19 +87,26 @@ The design is not signed off. What is closed:
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top's hold, detailed routing, GDS, views and sign-off. Run 27 placed
-  legally once the lanes' scan port nets were joined straight to their
-  pins and the channel blockages turned soft after global placement. Its
-  tree left -11.50 ps of setup and -73.86 ps of hold with 21,832 hold
-  buffers, because the sparse tree of the free registers reaches the east
-  lane ports through 320 um of repeated wire, up to 245 ps after the gated
-  registers beside them. Its global route has no overflow with M4 and M6 at
-  an adjustment of 0.10 (-42.34 ps setup, -66.25 ps hold).
-  Its detailed route (12 threads, 2 hours 20 minutes) left 76 violations,
-  all on the `trig_valid` and `trig_fine` pins on the notch edge, whose
-  vias stand partly outside the L; the pins must move inside the edge. The
-  top's ECO stage only swaps cells to faster flavours, because a detailed
-  route over kept wires failed on the lane (509,277 violations).
+- The top's timing after routing, its ECO stage, and its sign-off. Run 27
+  reached GDS: its tree left -11.50 ps of setup and -73.86 ps of hold, its
+  global route had no overflow (-42.34 ps), its detailed route left 76
+  violations on the trigger pins, and the final stage read -88.53 ps of
+  setup and -80.48 ps of hold on extracted parasitics, with no ECO repair.
+  Its sign-off run (all groups but DRC and the RTL groups) failed
+  structure, placement, gate simulation, LVS, electrical, slack, clocks,
+  power and IR drop. The flow now fixes each of those faults but timing:
+  every lane port has its own buffer in rows under the lanes, taps fill the
+  halo rows above the lanes, the trigger pins lie inside the notch edge,
+  the GDS keeps the router's short M2 wire ends, late register leaves are
+  fed from the lane trunk, the Gray-pointer assertions wait for the first
+  reset, and the IR sources lie on their straps (gate simulation and power
+  then passed on run 27's netlists). Run 29 carries these through global
+  route without overflow at -98.70 ps setup and -89.97 ps hold, worst on
+  the lane scan outputs, whose lane pins drive 220 um of wire to their port
+  buffers. A scripted repair on run 27's routed database reached -24.62 ps
+  setup and -24.27 ps hold before routing, but the incremental route of its
+  changed nets passed 15.5 GB and was stopped, so the ECO stage still
+  repairs nothing.
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
   draws 19.0 mW against a 10 mW budget, and 28 pins over the fast library's
   slew limit.
@@ -107,16 +115,10 @@ What is open, each in `signoff/pending` with its figure:
   legal `cfg_rate` up to 12).
 - Flat `CORE_CLK` skew and insertion of the routed top (286.6 ps and
   663.5 ps, run 27), its flat timing, and its scan shift and four-state
-  simulations, which have run on the lane and on placed databases only. The
-  Gray-bus report passes on the routed top.
-- The top's sign-off. A run on run 27 without DRC and the RTL groups
-  passed lock, design, equivalence, crossings, parasitics, corners, grid,
-  macros, exceptions and SDC checks, and failed structure (one unread input), placement (fill cells far
-  from taps in the channels), gate simulation (Gray pointer assertions in
-  the lanes), LVS (17 M2 shapes missing from the GDS), electrical (275 slew
-  violators at SS), slack (setup -88.5 ps, hold -82.6 ps) and clocks
-  (port skew 70.6 ps, clock slew 113.4 ps). Its other
-  groups had not finished when this was written, and DRC has not run.
+  simulations, which have run on the lane and on placed databases only.
+- Four top mutants that survive (28, 95, 102 and 104), and the window-count
+  limit at `WINDOW` FFFFh, which the RTL now ends at 65,536 blocks but no
+  bench run reaches.
 
 ## Use
 
