@@ -1164,16 +1164,18 @@ The runs of both testbenches are listed below.
                             descrambler state cleared, then a member lane reset,
                             realignment and descrambling after it
    top     ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
-   top     ``core_reset``   Core reset alone, applied values kept, offsets measured again
+   top     ``core_reset``   Core reset alone, applied values kept, offsets measured again,
+                            no block presented after core resets with the lane clocks held
    top     ``hreset``       Reset values, bus errors, access in the first cycle after
                             ``hresetn``
    top     ``resets``       Every reset at its minimum length, swept over applies and
                             history reads
-   top     ``lock_sweep``   One bit slip every 64 blocks on eight lanes, lock at all 66
-                            offsets, 16 entries per slip
-   top     ``pcie_slips``   Eight 128b/130b lanes, SKP of every length, EIEOS every 9 rows
-                            after slips of 1 to 20 bits, ending at every bit position of
-                            the lane cycle, scrambler restarts at SKP
+   top     ``lock_sweep``   No lock on a line whose only invalid headers fall on the first
+                            bit of a lane cycle, then one bit slip every 64 blocks on eight
+                            lanes, lock at all 66 offsets, 16 entries per slip
+   top     ``pcie_slips``   Eight 128b/130b lanes, every SKP length ending at every bit
+                            position of the lane cycle on every lane, EIEOS every 9 rows
+                            after slips of 1 to 20 bits, scrambler restarts at SKP
    top     ``rates``        64b/66b lanes at 4.5 to 11.9 Gb/s, levels near the threshold,
                             window boundary, an idle line drops CDR lock
    ======= ================ ================================================================

@@ -54,6 +54,7 @@ module strg_top_tb;
   localparam bit [19:0] RATE_10G  = 20'hA5000;
   localparam bit [19:0] RATE_PCIE = 20'h80000;
   localparam bit [19:0] RATE_FAST = 20'hBE666;
+  localparam bit [19:0] RATE_HUNT = 20'hBE400;
   localparam bit [19:0] RATE_SWEEP = 20'hA3333;
 
   // ==========================================================================
@@ -266,6 +267,19 @@ module strg_top_tb;
     end
   endtask
 
+  // Restarts the lane clocks after a whole number of periods, and moves
+  // every line on by the same time, so that each lane goes on with the bit
+  // after the last one it sampled. Blocks keep their place in the stream but
+  // their times move with it.
+  task automatic resume_lanes();
+    real held_ns;
+    held_ns = $ceil(($realtime - lanes_stopped_ns) / period_ns) * period_ns;
+    #(lanes_stopped_ns + held_ns - $realtime);
+    for (int lane = 0; lane < 8; lane++)
+      line_start[lane] += held_ns;
+    lanes_stopped = 0;
+  endtask
+
   task automatic run_hclk();
     #(hclk_phase);
     forever begin
@@ -279,8 +293,11 @@ module strg_top_tb;
   task automatic start_clocks();
     core_phase = 0.5 + random_real() * period_ns;
     hclk_phase = 0.5 + random_real() * hclk_ns;
-    for (int lane = 0; lane < 8; lane++)
-      lane_phase[lane] = $floor((0.5 + random_real() * period_ns) * 1000.0 + 0.5) / 1000.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_phase[lane]      = $floor((0.5 + random_real() * period_ns) * 1000.0 + 0.5) / 1000.0;
+      cycle_origin_ns[lane] = lane_phase[lane];
+    end
+    cycle_ns = period_ns;
     fork
       run_core_clock();
       run_hclk();
@@ -967,6 +984,18 @@ module strg_top_tb;
     end
   endfunction
 
+  // SKP ordered sets read back whole and right, by length (66 to 194 bits)
+  // and by the bit of the lane cycle that holds the centre of their last bit
+  bit skp_read [8][5][8];
+
+  function automatic void count_skp(int lane, int index);
+    real last_ns;
+    int  position;
+    last_ns  = first_bit_ns(lane, index) + (real'(blocks[lane][index].length) - 0.5) * bit_ns[lane];
+    position = int'($floor((last_ns - lane_edge_before(lane, last_ns)) / bit_ns[lane]));
+    skp_read[lane][(blocks[lane][index].length - 66) / 32][position % 8] = 1;
+  endfunction
+
   // Reads count entries of a lane ending at the last one written, and checks
   // each against the lane's stream. Every word is read for the last
   // full_entries of them. The others give their first word, and every
@@ -1000,6 +1029,9 @@ module strg_top_tb;
     bit [31:0] offset_word;
     bit [31:0] status;
     int        prior;
+    bit        block_ok;
+    bit        whole;
+    bit        follows;
 
     core_read(reg_lane_offset(lane), offset_word);
     core_read(reg_lane_stat(lane), status);
@@ -1025,26 +1057,30 @@ module strg_top_tb;
     for (int n = 0; n < count; n++) begin
       entry = (next - count + n + ENTRIES) % ENTRIES;
       full  = n >= count - full_entries;
+      whole = 0;
       for (int w = 0; w < 8; w++)
         word[w] = '0;
       core_read(reg_history(lane, entry, 0), word[0]);
+      follows = previous >= 0 && previous + 1 < blocks[lane].size()
+                && blocks[lane][previous + 1].seen[31:0] == word[0];
 
       // Ordered sets share their first word, so the expected one is read whole
       if (whole_ordered_sets && previous >= 0 && previous + 1 < blocks[lane].size()
           && blocks[lane][previous + 1].kind != KIND_DATA && blocks[lane][previous + 1].kind != KIND_CONTROL)
-        full = 1;
-      if (full) begin
+        whole = !full;
+      if (full || whole) begin
         core_read(reg_history(lane, entry, 1), word[1]);
         core_read(reg_history(lane, entry, 2), word[2]);
         core_read(reg_history(lane, entry, 3), word[3]);
       end
+
       // A block that does not follow its predecessor is always read in detail
-      detail = full || n % detail_stride == 0 || previous < 0 || previous + 1 >= blocks[lane].size()
-               || blocks[lane][previous + 1].seen[31:0] != word[0];
+      detail = full || whole || n % detail_stride == 0 || !follows;
       if (detail) begin
         core_read(reg_history(lane, entry, 4), word[4]);
         core_read(reg_history(lane, entry, 5), word[5]);
       end
+      full = full || whole;
       if (n == 0 || n == count - 1) begin
         core_read(reg_history(lane, entry, 6), word[6]);
         core_read(reg_history(lane, entry, 7), word[7]);
@@ -1092,7 +1128,8 @@ module strg_top_tb;
         care[129:32] = '0;
       if (!detail)
         care[129:128] = '0;
-      if ((block & care) != (expect_block & care))
+      block_ok = (block & care) == (expect_block & care);
+      if (!block_ok)
         fail($sformatf("lane %0d entry %0d block %0d: read %033h, sent %033h", lane, entry, index,
                        block, expect_block));
       previous = index;
@@ -1106,6 +1143,8 @@ module strg_top_tb;
         fail($sformatf("lane %0d entry %0d block %0d: type %0d marker %0d, expected %0d %0d", lane,
                        entry, index, word[4][4:2], word[4][5], blocks[lane][index].kind,
                        blocks[lane][index].marker));
+      else if (full && block_ok && blocks[lane][index].kind == KIND_SKP)
+        count_skp(lane, index);
       if (gap && prior >= 0 && index == prior + 1 && !blocks[lane][index].expect_gap)
         fail($sformatf("lane %0d entry %0d: eb_gap with no block lost", lane, entry));
       if (!gap && blocks[lane][index].expect_gap)
@@ -1730,9 +1769,17 @@ module strg_top_tb;
   // blocks there and loses lock at the 16th. The headers at the new offset
   // are valid from the slip on, so lock returns at its 64th block, the last
   // before the next slip. Each slip thus adds exactly 16 history entries.
-  // At 10.2 and 11.9 Gb/s the bit count of a lane cycle follows no short
+  // At 10.2 and 11.89 Gb/s the bit count of a lane cycle follows no short
   // period of blocks, so the header of every offset arrives at every
   // position of the cycle's bits.
+  //
+  // The lines first carry no valid frame (push_hunt_line). An invalid header
+  // at the oldest bit of a lane cycle reaches every offset's count there,
+  // which must keep the lanes from locking and recording. Lane 1 runs at
+  // 11.89 Gb/s rather than 11.9 because there every offset meets such a
+  // header within 29 headers, against up to 64 at 11.9 Gb/s.
+  localparam real HUNT_NS = 1400.0;
+
   task automatic run_lock_sweep();
     int        id [8];
     int        first_row;
@@ -1742,18 +1789,37 @@ module strg_top_tb;
     int        last_step [8];
     bit [7:0]  last_next [8];
     bit [19:0] rate;
+    real       hunt_end;
+    bit [31:0] pointer;
     first_row = 0;
+    hunt_end  = $realtime + HUNT_NS;
     for (int lane = 0; lane < 8; lane++) begin
       id[lane]  = add_group(CODING_40G, '{lane}, 0, 0, 0, skp);
-      rate      = lane == 1 ? RATE_FAST : RATE_SWEEP;
+      rate      = lane == 1 ? RATE_HUNT : RATE_SWEEP;
       groups[id[lane]].slip_every = SWEEP_EVERY;
       bit_ns[lane]     = 65536.0 / real'(rate);
       line_start[lane] = random_real() * 2.0;
+      push_hunt_line(lane, hunt_end);
       write_lane(lane, MODE_40G, rate, 23'(PCIE_SEED[lane]), MARKER_40G[lane % 4]);
     end
     write_link(8'h00, 0);
     write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
     apply_ok();
+
+    // No lane has recorded a block by the end of the line with no frame. A
+    // lane that locked at the first chance would have done so about 420 ns
+    // after the apply, so the check must come at least 500 ns after it.
+    if ($realtime < hunt_end - 330.0)
+      wait_ns(hunt_end - 330.0 - $realtime);
+    if ($realtime < last_apply_ns + 500.0)
+      fail($sformatf("line with no frame checked %0.0f ns after the apply", $realtime - last_apply_ns));
+    for (int lane = 0; lane < 8; lane++) begin
+      core_read(reg_hist_ptr(lane), pointer);
+      if (pointer[16:0] != 0)
+        fail($sformatf("lane %0d HIST_PTR %05h while its line holds no valid frame", lane, pointer));
+    end
+    if ($realtime > hunt_end)
+      fail("the line with no frame ended before its check");
     wait_lanes_ready(8'hFF, 4000.0);
     for (int lane = 0; lane < 8; lane++)
       if (groups[id[lane]].rows + 4 > first_row)
@@ -1792,11 +1858,16 @@ module strg_top_tb;
   localparam int SLIP_ENTRIES = 104;
   localparam int SLIP_BITS [10] = '{6, 1, 20, 3, 0, 2, 1, 1, 1, 1};
 
-  // Eight 128b/130b lanes outside a link. Each sends a SKP ordered set of
-  // random length in two blocks of five, often two in a row, an EIEOS every
-  // 9 blocks with 1 to 20 bits inserted ahead of most, and restarts its
-  // scrambler at every SKP after a data block. The last 104 entries of
-  // every lane hold at least ten EIEOS.
+  // Eight 128b/130b lanes outside a link. Every 9 rows run data, data, SKP,
+  // SKP, EIEOS, data, SKP, SKP, SKP, so data follows data, an EIEOS and a
+  // SKP, and SKP follow data and other SKP. Each end position of the lane
+  // cycle takes the SKP lengths in turn. Most EIEOS have 1 to 20 bits
+  // inserted ahead of them, and the scrambler restarts at every SKP after a
+  // data block. Any 99 entries in a row then hold every SKP length ending at
+  // every bit of the lane cycle, which the last 104 entries of every lane
+  // must show.
+  localparam bit [15:0] SLIP_SKP_ROWS = 16'b0000_0001_1100_1100;
+
   task automatic run_pcie_slips();
     int         id;
     int         lengths [$];
@@ -1805,7 +1876,7 @@ module strg_top_tb;
     lengths = '{66, 98, 130, 162, 194};
     for (int lane = 0; lane < 8; lane++) begin
       id = add_group(CODING_PCIE, '{lane}, 0, 0, SLIP_EVERY, lengths);
-      groups[id].skp_percent = 40;
+      groups[id].skp_rows = SLIP_SKP_ROWS;
       for (int k = 0; k < 10; k++)
         groups[id].eieos_slips.push_back(SLIP_BITS[(k + lane) % 10]);
       groups[id].lfsr_jumps  = 1;
@@ -1836,6 +1907,12 @@ module strg_top_tb;
     detail_stride      = 4;
     whole_ordered_sets = 1;
     check_histories(8'hFF, SLIP_ENTRIES, 4);
+    for (int lane = 0; lane < 8; lane++)
+      for (int k = 0; k < 5; k++)
+        for (int position = 0; position < 8; position++)
+          if (!skp_read[lane][k][position])
+            fail($sformatf("lane %0d: no SKP ordered set of %0d bits ending at bit %0d of a lane cycle read back",
+                           lane, 66 + 32 * k, position));
   endtask
 
   // ==========================================================================
@@ -2086,6 +2163,44 @@ module strg_top_tb;
     wait_ns(60.0);
     lanes_stopped = 1;
     check_histories(8'hFF, 12, 12);
+    held_core_resets();
+  endtask
+
+  // Core resets with every lane clock held from the moment the reset starts,
+  // at five points of the 6.4 ns block period, so that on every lane some
+  // start lands just after a block is written and before the read side has
+  // taken it. No write side can see the reset and clear, so no block may be
+  // presented after the reset, and the armed sequencer records nothing. The
+  // clocks then resume and the handshake runs.
+  localparam int HELD_STEPS = 5;
+
+  task automatic held_core_resets();
+    real       block_ns;
+    real       start_ns;
+    bit [31:0] pointer;
+    block_ns = 66.0 * bit_ns[0];
+    resume_lanes();
+    wait_ns(200.0);
+    for (int step = 0; step < HELD_STEPS; step++) begin
+      start_ns = line_start[0] + block_ns * ($ceil(($realtime + 20.0 - line_start[0]) / block_ns)
+                                             + real'(step) / real'(HELD_STEPS));
+      #(start_ns - $realtime);
+      core_rst_n    = 1'b0;
+      core_reset_ns = $realtime;
+      lanes_stopped = 1;
+      repeat (CORE_RESET_CYCLES)
+        @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b1;
+      wait_ns(60.0);
+      for (int lane = 0; lane < 8; lane++) begin
+        core_read(reg_hist_ptr(lane), pointer);
+        if (pointer[16:0] != 0)
+          fail($sformatf("lane %0d HIST_PTR %05h after a core reset with the lane clocks held", lane, pointer));
+      end
+      resume_lanes();
+      wait_ns(100.0);
+    end
   endtask
 
   // The first block that each lane records after a core reset follows the
@@ -2388,7 +2503,7 @@ module strg_top_tb;
     case (test_name)
       "two_links":  limit_ns = 200000.0;
       "lock_sweep": limit_ns = 60000.0;
-      "pcie_slips": limit_ns = 120000.0;
+      "pcie_slips": limit_ns = 150000.0;
       default:     limit_ns = 80000.0;
     endcase
     note($sformatf("run %s, seed %0d", test_name, seed));

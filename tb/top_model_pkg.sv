@@ -61,7 +61,8 @@ package top_model_pkg;
     bit [22:0]   lfsr [LANES];
     bit          parity [LANES];
     bit          after_data [LANES];
-    int          skp_percent;
+    bit [15:0]   skp_rows;
+    int          skp_turn [8];
     int          eieos_slips[$];
     int          eieos_slip_next;
     bit          lfsr_jumps;
@@ -197,7 +198,8 @@ package top_model_pkg;
     g.skp_lengths  = skp_lengths;
     g.skp_next     = 0;
     g.scrambler    = 58'(random64());
-    g.skp_percent  = 0;
+    g.skp_rows     = '0;
+    g.skp_turn     = '{default: 0};
     g.eieos_slips.delete();
     g.eieos_slip_next = 0;
     g.lfsr_jumps   = 0;
@@ -353,6 +355,18 @@ package top_model_pkg;
     return b;
   endfunction
 
+  // Each end position of the 8-bit lane cycle at 8 GT/s takes the SKP
+  // lengths in turn. Every length is a whole number of bytes plus 2 bits, so
+  // the position of the last bit does not depend on the length chosen.
+  function automatic int skp_length_at(int lane, int id);
+    int position;
+    int turn;
+    position = int'((line_bits[lane].size() + 1) % 8);
+    turn     = groups[id].skp_turn[position];
+    groups[id].skp_turn[position] = (turn + 1) % groups[id].skp_lengths.size();
+    return groups[id].skp_lengths[turn];
+  endfunction
+
   // ==========================================================================
   // Row generation
   // ==========================================================================
@@ -380,15 +394,13 @@ package top_model_pkg;
       marker_row = (row % groups[id].marker_every) == 0;
     if (groups[id].coding == CODING_PCIE && groups[id].marker_every > 0)
       marker_row = (row % groups[id].marker_every) == groups[id].marker_every - 1;
-    if (groups[id].skp_percent > 0)
-      marker_row = random_below(100) < groups[id].skp_percent;
+    if (groups[id].skp_rows != 0)
+      marker_row = groups[id].skp_rows[row % groups[id].eieos_every];
     eieos_row = 0;
     if (groups[id].coding == CODING_PCIE && groups[id].eieos_every > 0)
       eieos_row = (row % groups[id].eieos_every) == groups[id].eieos_every / 2;
     skp_length = 130;
-    if (marker_row && groups[id].skp_lengths.size() > 0 && groups[id].skp_percent > 0) begin
-      skp_length = groups[id].skp_lengths[random_below(groups[id].skp_lengths.size())];
-    end else if (marker_row && groups[id].skp_lengths.size() > 0) begin
+    if (marker_row && groups[id].skp_lengths.size() > 0 && groups[id].skp_rows == 0) begin
       skp_length = groups[id].skp_lengths[groups[id].skp_next];
       groups[id].skp_next = (groups[id].skp_next + 1) % groups[id].skp_lengths.size();
     end
@@ -431,6 +443,8 @@ package top_model_pkg;
           // keep their spacing
           if (eieos_row) begin
             b = pcie_eieos(lane, id);
+          end else if (marker_row && groups[id].skp_rows != 0) begin
+            b = pcie_skp(lane, id, skp_length_at(lane, id));
           end else if (marker_row) begin
             b = pcie_skp(lane, id, skp_length);
           end else begin
@@ -581,6 +595,50 @@ package top_model_pkg;
     if (code > 255)
       code = 255;
     return 8'(code);
+  endfunction
+
+  // ==========================================================================
+  // Line with no valid frame
+  // ==========================================================================
+
+  // A rising edge of each lane clock, and the clock period
+  real cycle_origin_ns [LANES];
+  real cycle_ns = 1.0;
+
+  // Alternating bits, except that the first bit of a lane cycle repeats the
+  // bit before it. That pair is an invalid sync header whose second bit is
+  // the oldest of the cycle, and every offset of the 66-bit frame meets one
+  // within about 30 headers at the rates used, so no offset may lock. Only
+  // cycles with the nominal bit count and both ends 0.15 bit clear of the
+  // cycle edges get the pair, so the recovered bit count and position of
+  // the pair are certain. Two blocks of zeros follow, which break the runs
+  // of every offset before the first block.
+  function automatic void push_hunt_line(int lane, real until_ns);
+    longint index;
+    real    edge_ns;
+    real    lead;
+    real    trail;
+    int     count;
+    int     nominal;
+    bit     value;
+    nominal = int'(cycle_ns / bit_ns[lane]);
+    index   = line_bits[lane].size();
+    value   = 1'b0;
+    while (line_start[lane] + real'(index) * bit_ns[lane] < until_ns) begin
+      edge_ns = cycle_origin_ns[lane]
+                + $ceil((line_start[lane] + real'(index) * bit_ns[lane] - cycle_origin_ns[lane]) / cycle_ns) * cycle_ns;
+      lead    = (line_start[lane] + real'(index) * bit_ns[lane] - (edge_ns - cycle_ns)) / bit_ns[lane];
+      count   = int'($ceil((edge_ns - line_start[lane]) / bit_ns[lane] - real'(index)));
+      trail   = cycle_ns / bit_ns[lane] - lead - real'(count - 1);
+      if (lead < 1.0 && lead >= 0.15 && trail >= 0.15 && count == nominal)
+        line_bits[lane].push_back(value);
+      else
+        line_bits[lane].push_back(~value);
+      value = line_bits[lane][$];
+      index += 1;
+    end
+    for (int i = 0; i < 132; i++)
+      line_bits[lane].push_back(1'b0);
   endfunction
 
   // ==========================================================================
