@@ -34,7 +34,8 @@ record) and top run 29 (commit `c1fcde2`; `runs/`, top port buffers, taps
 and tree leaves record). Bench, mutant and coverage figures of the top come from a
 CI run of `make -j3 ci` on commit `b374817`, on a clean clone with an empty
 HOME (31 minutes, exit 0, top bench runs 35.9 s together; CI passed again on
-commits `f4cb809` and `c1fcde2`, the latter with the same mutant figures), and those of the
+commits `f4cb809`, `c1fcde2` and `7c04c5e`; the last took 36 minutes, its
+top bench 35.8 s), and those of the
 lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
@@ -46,8 +47,8 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 19 | 27, 17 | met |
-| Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.1%, 98.4% | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 19 | 28, 19 (CI on `7c04c5e`) | met |
+| Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.2%, 98.5% (CI on `7c04c5e`) | met |
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (run 27, `make clock-skew`): `CORE_CLK` 286.6 ps, `LANE_CLK` 47.4 ps | lane met, top open |
@@ -68,9 +69,9 @@ The design is not signed off. What is closed:
   the slicer at slow rates with drift and forced the read flags low without
   a block. RTL freeze is not declared, because the top has not been routed.
 - Both benches pass every run (12 lane runs, 12 top runs) and catch 26 of 30
-  and at least 17 of 20 mutants, with over 97% line and branch coverage. CI
-  runs them with mutants and coverage. The top's twelve runs took 35.9 s
-  together in the CI run of commit `b374817`.
+  and at least 19 of 20 mutants, with over 97% line and branch coverage. CI
+  runs them with mutants and coverage. The top's twelve runs took 35.8 s
+  together in the CI run of commit `7c04c5e`.
 - The lane partition is carried through clock trees, global and detailed
   routing, an ECO stage, fill and GDS with `make lane-final`. Its whole
   `signoff` run passed 26 checks, among them timing in both modes at every
@@ -116,9 +117,9 @@ What is open, each in `signoff/pending` with its figure:
 - Flat `CORE_CLK` skew and insertion of the routed top (286.6 ps and
   663.5 ps, run 27), its flat timing, and its scan shift and four-state
   simulations, which have run on the lane and on placed databases only.
-- Four top mutants that survive (28, 95, 102 and 104), and the window-count
-  limit at `WINDOW` FFFFh, which the RTL now ends at 65,536 blocks but no
-  bench run reaches.
+- Top mutant 95, which needs a run of 32,769 blocks that the bench time
+  does not leave, and the window-count limit at `WINDOW` FFFFh, which the
+  RTL now ends at 65,536 blocks but no bench run reaches.
 
 ## Use
 
