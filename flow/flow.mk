@@ -76,21 +76,24 @@ CELL_GDS   := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 # KLayout drops the last few nanometres of a wire whose end segment is
 # shorter than half its width (a router pin access on M2), so the DEF is
-# streamed from a copy in which such segments stand alone.
+# streamed from a copy in which such segments stand alone. The copy lies in
+# a folder of its own, because the reader also loads every LEF beside the
+# DEF, and the top's own view LEFs there stopped the stream.
 STREAM_DEF := flow/common/split_wire_ends.py
 
 # $(call stream_gds,level,extra lefs,extra gds)
 define stream_gds
+	mkdir -p build/$(1)/stream
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
-	    --lef-files $(CELL_LEFS) $(2) --reference-dir build/$(1) \
+	    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output build/$(1)/stream/klayout.lyt \
+	    --lef-files $(CELL_LEFS) $(2) --reference-dir build/$(1)/stream \
 	    > build/$(1)/logs/gds.log 2>&1
 	$(FLOW_PYTHON) $(STREAM_DEF) $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-	    build/$(1)/final.def build/$(1)/final_stream.def >> build/$(1)/logs/gds.log 2>&1
-	cd build/$(1) && GDS_ALLOW_EMPTY='fakeram.*' timeout 1h klayout -zz -rd design_name=$(1) \
-	    -rd in_def=final_stream.def -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" \
-	    -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >> logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	    build/$(1)/final.def build/$(1)/stream/final.def >> build/$(1)/logs/gds.log 2>&1
+	cd build/$(1)/stream && GDS_ALLOW_EMPTY='fakeram.*' timeout 1h klayout -zz -rd design_name=$(1) \
+	    -rd in_def=final.def -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" \
+	    -rd out_file=../final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> ../logs/gds.log 2>&1 || { tail -20 ../logs/gds.log; exit 1; }
 	test -s $@
 endef
 
