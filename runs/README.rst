@@ -57,6 +57,8 @@ it.
    29    strg_top  c1fcde2  3_place          -271.68   -13,599.12  not run  not run   not run 121,108      --       Top Port Buffers, Taps and Tree Leaves
    29    strg_top  c1fcde2  4_cts            -44.93    -491.53     -87.18   not run   not run 122,977      --       Top Port Buffers, Taps and Tree Leaves
    29    strg_top  c1fcde2  5_1_grt          -98.70    -750.41     -89.97   0         not run 123,010      --       Top Port Buffers, Taps and Tree Leaves
+   29    strg_top  c1fcde2  5_2_route        --        --          --       0         0       123,010      --       Top Port Buffers, Taps and Tree Leaves
+   29    strg_top  c1fcde2  final            -104.66   -3,167.35   -97.51   0         0       123,010      --       Top Port Buffers, Taps and Tree Leaves
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -133,7 +133,40 @@ gates (-43.0 ps) and ``core_rst_n`` into lane port registers (-34.5 ps).
 Moving the scan outputs' buffers needs another tree stage, which the time
 left for run 29 did not allow.
 
-6. Simulation and drop checks
+6. Detailed route and final stage of run 29
+===========================================
+
+Detailed routing of run 29 ran on 10 threads with up to 26.5 GB of memory
+for 1 hour 53 minutes and ended clean, where run 27 had stopped at 76
+violations on the trigger pins:
+
+.. table:: Violations after each iteration of run 29
+
+   ========== ======= ======= ======= ===== ===== ===== =====
+   Iteration  0       1       2       3     4     5     6
+   ========== ======= ======= ======= ===== ===== ===== =====
+   Violations 26,894  3,406   1,841   22    2     2     0
+   ========== ======= ======= ======= ===== ===== ===== =====
+
+On extracted parasitics the final stage reads -104.66 ps of setup (TNS
+-3,167.35 ps) at SS and -97.51 ps of hold at FF, with no ECO repair. Slew
+is worst at the inputs of the scan output port buffers, up to 791.55 ps
+against 320 ps, because each lane's ``scan_out`` pin drives the whole wire
+down the channel:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   port_buffer_119927288/A               320.00  791.55 -471.55 (VIOLATED)
+   port_buffer_120327292/A               320.00  767.64 -447.64 (VIOLATED)
+   lane_trunk_0_buf/A                    320.00  581.64 -261.64 (VIOLATED)
+
+The GDS stream first stopped on a duplicate ``strg_top`` macro, because
+KLayout's DEF reader also loads every LEF beside the DEF and the top's view
+LEFs of run 27 lay in the build folder. The stream now runs in a folder of
+its own, and the GDS was written with 18 short wire ends split off.
+
+7. Simulation and drop checks
 =============================
 
 In the top's gate-level simulation the lanes are simulated from their RTL,

@@ -16,7 +16,7 @@ cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 
 <img src="runs/strg_top.png" alt="strg_top final" width="420">
 
-The picture shows the top's final database of run 27 (macros and outline
+The picture shows the top's final database of run 29 (macros and outline
 at this scale): eight lane partitions along the south edge, eight SRAMs
 above the band and the notch at the north-east corner.
 
@@ -40,9 +40,9 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -88.53 ps at the final stage, extracted, no ECO repair (run 27); -98.70 ps at global route (run 29) | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -80.48 ps at the final stage, extracted (run 27); -89.97 ps at global route (run 29) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route left 76 violations, all on the trigger pins at the notch edge (run 27); global route 0 overflow with the pins moved inside the edge (run 29) | lane met, top open |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -104.66 ps at the final stage, extracted, no ECO repair (run 29; run 27 read -88.53 ps) | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -97.51 ps at the final stage, extracted, no ECO repair (run 29; run 27 read -80.48 ps) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | global route 0 overflow, detailed route 0 violations, 1,516,473 um (run 29) | lane met, top flow met, sign-off open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.01 | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -101,10 +101,11 @@ What is open, each in `signoff/pending` with its figure:
   the GDS keeps the router's short M2 wire ends, late register leaves are
   fed from the lane trunk, the Gray-pointer assertions wait for the first
   reset, and the IR sources lie on their straps (gate simulation and power
-  then passed on run 27's netlists). Run 29 carries these through global
-  route without overflow at -98.70 ps setup and -89.97 ps hold, worst on
-  the lane scan outputs, whose lane pins drive 220 um of wire to their port
-  buffers. A scripted repair on run 27's routed database reached -24.62 ps
+  then passed on run 27's netlists). Run 29 carries these to GDS: global
+  route without overflow, detailed route with no violation, and -104.66 ps
+  setup and -97.51 ps hold at the final stage, worst on the lane scan
+  outputs, whose lane pins drive 220 um of wire to their port buffers
+  (slew up to 791.55 ps there). A scripted repair on run 27's routed database reached -24.62 ps
   setup and -24.27 ps hold before routing, but the incremental route of its
   changed nets passed 15.5 GB and was stopped, so the ECO stage still
   repairs nothing.
