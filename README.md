@@ -51,9 +51,9 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 | Coverage, lines and branches | 90% | 98.7%, 97.2% | 99.2%, 98.5% (CI on `7c04c5e`) | met |
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (run 27, `make clock-skew`): `CORE_CLK` 286.6 ps, `LANE_CLK` 47.4 ps | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 27): `CORE_CLK` 361.6 to 663.5 ps, `LANE_CLK` up to 244.6 ps | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 27, extracted, `make gray-bus`) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (run 29, `make clock-skew`): `CORE_CLK` 346.7 ps, `LANE_CLK` 48.2 ps | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 29): `CORE_CLK` 390.0 to 752.4 ps, `LANE_CLK` up to 254.2 ps | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 29, extracted, `make gray-bus`) | met |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | not run | open |
 | DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | not run | lane open, top open |
 
@@ -115,9 +115,10 @@ What is open, each in `signoff/pending` with its figure:
 - The top's cell count, above 1.5 times its locked planned size, and the
   lane's highest line rate (11.95 bits a lane cycle with offset, against a
   legal `cfg_rate` up to 12).
-- Flat `CORE_CLK` skew and insertion of the routed top (286.6 ps and
-  663.5 ps, run 27), its flat timing, and its scan shift and four-state
-  simulations, which have run on the lane and on placed databases only.
+- Flat `CORE_CLK` skew and insertion of the routed top (346.7 ps and
+  752.4 ps in run 29, 286.6 ps and 663.5 ps in run 27), its flat timing,
+  and its scan shift and four-state simulations, which have run on the
+  lane and on placed databases only.
 - Top mutant 95, which needs a run of 32,769 blocks that the bench time
   does not leave, and the window-count limit at `WINDOW` FFFFh, which the
   RTL now ends at 65,536 blocks but no bench run reaches.
