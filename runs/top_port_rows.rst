@@ -180,5 +180,31 @@ first ``HCLK`` edge of the reset, before the synchronous reset had acted,
 and now judges it from the second. On run 27's netlists the gatesim group
 then passed 24 of 24 and the power group 12 of 12. The drop group still
 rejected the VSS sources, because the source generator truncated strap
-edges to whole microns. It now uses real microns. These groups have not
-been run on run 29.
+edges to whole microns. It now uses real microns.
+
+8. Sign-off of run 29
+=====================
+
+A sign-off run of run 29 (all groups but drc, bench, coverage and mutants,
+12 jobs) gave:
+
+.. table:: Sign-off groups of runs 27 and 29
+
+   ============ ================================== ==================================================
+   Group        Run 27                             Run 29
+   ============ ================================== ==================================================
+   structure    fail, unread input                 pass
+   placement    fail, 804 cells far from a tap     pass
+   gatesim      fail, 0 of 24                      pass, 24 of 24
+   lvs          fail, 17 M2 wire ends missing      pass
+   power        error, workload failed             pass, 12 of 12
+   electrical   fail, 1,224 unbuffered ports,      fail, 273 slew violators at SS (ports pass)
+                275 slew violators at SS
+   slack        setup -88.5 ps, hold -82.6 ps      setup -74.9 ps, output -104.7 ps, hold -97.5 ps
+   clocks       port skew 70.6 ps, slew 113.4 ps   port skew 68.0 ps, slew 112.2 ps on 125 pins
+   ============ ================================== ==================================================
+
+Lock, design, equivalence, crossings, grid, macros, parasitics, corners,
+exceptions, constrained and sdc passed in both. Size stays open on the cell
+count. The ir and routing groups had not finished when this record was
+written, and drc was not run.
