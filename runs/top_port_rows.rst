@@ -206,5 +206,6 @@ A sign-off run of run 29 (all groups but drc, bench, coverage and mutants,
 
 Lock, design, equivalence, crossings, grid, macros, parasitics, corners,
 exceptions, constrained and sdc passed in both. Size stays open on the cell
-count. The ir and routing groups had not finished when this record was
-written, and drc was not run.
+count. The ir group passed with a static drop of 1.33% on VDD and 1.46% on
+VSS, each fed at its bump points on the M9 straps. The routing group had
+not finished when this record was written, and drc was not run.

@@ -54,7 +54,7 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 | Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (run 29, `make clock-skew`): `CORE_CLK` 346.7 ps, `LANE_CLK` 48.2 ps | lane met, top open |
 | Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 29): `CORE_CLK` 390.0 to 752.4 ps, `LANE_CLK` up to 254.2 ps | lane met, top open |
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 29, extracted, `make gray-bus`) | met |
-| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | not run | open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.33% VDD, 1.46% VSS (sign-off, run 29) | lane open, top met |
 | DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS, equivalence and gate simulation (24 of 24) pass; DRC not run (run 29) | lane open, top open |
 
 ## Status
@@ -112,8 +112,9 @@ What is open, each in `signoff/pending` with its figure:
   corners and the constraint groups, and failed electrical (273 slew
   violators at SS), slack (setup -74.9 ps, output setup -104.7 ps, hold
   -97.5 ps) and clocks (`CORE_CLK` port skew 68.0 ps against 50 ps, clock
-  slew 112.2 ps against 60 ps at TT); IR drop and routing had not finished
-  when this was written, and DRC has not run. A scripted repair on run 27's routed database reached -24.62 ps
+  slew 112.2 ps against 60 ps at TT). IR drop passed (1.33% on VDD, 1.46%
+  on VSS), the routing group had not finished when this was written, and
+  DRC has not run. A scripted repair on run 27's routed database reached -24.62 ps
   setup and -24.27 ps hold before routing, but the incremental route of its
   changed nets passed 15.5 GB and was stopped, so the ECO stage still
   repairs nothing.
