@@ -90,6 +90,42 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+# Same layer adjustments as the top's global route
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.25
+
+# The incremental route must be open before any net or cell changes, since
+# only nets changed after this point get new guides. Nets that the edits
+# below made before it was opened had no guide, and three split clock
+# leaves of run 30 were left unrouted.
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+
+# A net left without guides by an earlier round is joined again to one of
+# its pins, which puts it into the incremental route.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set term [lindex [$net getITerms] end]
+    $term disconnect
+    $term connect $net
+    $net setDoNotTouch $kept
+    incr touched
+}
+puts "$touched nets without guides joined to the incremental route"
+
+# ----------------------------------------------------------------------------
 # Buffers at the lanes' output pins
 # ----------------------------------------------------------------------------
 # A lane output that leaves the top (the scan outputs) was joined to its port
@@ -289,19 +325,6 @@ report_eco "after lane output buffers and clock leaf splits"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Same layer adjustments as the top's global route
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.25
-
-# The incremental route must be open before any cell changes, because
-# swapMaster marks the cell's nets dirty in the global router.
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-
 repair_design -slew_margin 10 -cap_margin 10
 report_eco "after electrical repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_buffer_percent 3
@@ -345,6 +368,20 @@ foreach inst [$block getInsts] {
 puts "$new_cells cells new, $moved_cells resized or moved"
 
 global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
+
+# Every net that joins two pins or more needs guides, or the router skips it.
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets have no guides: [lrange $unguided 0 19]"
+}
 
 # ----------------------------------------------------------------------------
 # Wires taken up
