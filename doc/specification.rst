@@ -1183,6 +1183,27 @@ The runs of both testbenches are listed below.
 The elastic-buffer unit test runs at every depth from 8 to 14 and asserts a
 one-bit change on both pointer buses.
 
+10.4 RTL freeze
+---------------
+
+The RTL of both levels is frozen at commit ``bebd796``, its last change.
+After freeze, an RTL change needs a reason from a timing or sign-off
+report, a review row or a failing test, and its commit message names that
+reason.
+
+The die outlines are frozen with the RTL. Each is set in one place, the
+floorplan stage of its level, and its bounding box is a goal on
+``die_area_um2`` in the level's sign-off configuration, as given below.
+
+.. table:: Frozen die outlines
+
+   ======== ===================== ==============
+   Level    Bounding box (um)     Area (um2)
+   ======== ===================== ==============
+   Lane     84.186 x 130.410      10,979
+   Top      761.724 x 351.000     267,366
+   ======== ===================== ==============
+
 11. References
 ==============
 

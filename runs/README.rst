@@ -59,6 +59,9 @@ it.
    29    strg_top  c1fcde2  5_1_grt          -98.70    -750.41     -89.97   0         not run 123,010      --       Top Port Buffers, Taps and Tree Leaves
    29    strg_top  c1fcde2  5_2_route        --        --          --       0         0       123,010      --       Top Port Buffers, Taps and Tree Leaves
    29    strg_top  c1fcde2  final            -104.66   -3,167.35   -97.51   0         0       123,010      --       Top Port Buffers, Taps and Tree Leaves
+   30    strg_top  4d91026  5_3_eco          -32.11    -116.98     +5.01    --        --      123,383      --       Top Routed Checks and ECO Repair
+   30    strg_top  4d91026  5_4_eco_route    --        --          --       0         0       123,383      --       Top Routed Checks and ECO Repair
+   30    strg_top  4d91026  final            -48.94    -2,334.03   -22.13   0         0       123,383      --       Top Routed Checks and ECO Repair
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -114,6 +117,7 @@ were removed from both top SDC files.
 - Top Placement and Tree Trials
 - Top Clock Tree and Global Route
 - Top Port Buffers, Taps and Tree Leaves
+- Top Routed Checks and ECO Repair
 
 The placed lane of run 9 is pictured in ``strg_lane.png``, and the top of
 run 27's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are

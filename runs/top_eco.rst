@@ -80,3 +80,103 @@ and the extraction drops the router's patches. The wire encodings show it:
 The new ECO stage extracts, repairs and then takes every wire up, and the
 next stage routes the whole top again and saves without extraction. The
 final stage already writes its database before it extracts.
+
+3. ECO Stage, Run 30
+====================
+
+Run 30 starts from run 29's detailed route and runs the new ECO stage
+(commit ``4d91026``). The stage reads the routed database, extracts it, and
+edits it before repair:
+
+- A ``BUFx12f`` at the lane's pin on each of the 96 lane outputs that leave
+  the top, so that the lane no longer drives the 210 um wire to its port
+  buffer.
+- A copy of each of the 18 clock leaves whose clock pins read over 65 ps of
+  slew at SS, placed at the centre of the half of the leaf's registers
+  further from it and fed from the leaf's own input.
+- The kept nets from the port buffers to lane input pins, 1,128 of them,
+  are opened to repair, except those of clock pins. A lane's scan inputs
+  had missed hold by 74 ps at FF with no net left to delay.
+
+It then repairs slew, setup at SS and hold at FF with the extracted
+parasitics, legalizes the new and resized cells with every other cell
+locked, updates the global route and takes up every wire. The next stage
+routes the whole top again from the guides.
+
+.. table:: Run 30's ECO stage, extracted parasitics, changed nets estimated
+
+   ================================== ============ ============ ============
+   Step                               Setup (ps)   Hold (ps)    Slew pins
+   ================================== ============ ============ ============
+   Run 29 routed database             -104.66      -97.51       273
+   Lane output buffers, leaves split  -74.91       -97.51       250
+   Electrical repair                  -74.91       -97.51       16
+   Setup repair                       -32.11       -97.51       16
+   Hold repair (1,258 buffers)        -32.11       +5.01        16
+   ================================== ============ ============ ============
+
+The stage added 4,594 cells and moved or resized 140, in 16 minutes. The
+detailed route of the whole top took 68 minutes at 14 threads with a peak
+of 28.0 GB, and its violations fell from 27,896 to 0 in seven iterations.
+The final stage read -48.94 ps of setup (TNS -2,334.03 ps) and -22.13 ps
+of hold on the extracted parasitics of the new route, with 27 pins over the
+slew limit at SS, against -104.66 ps, -97.51 ps and 273 pins on run 29.
+
+The route changed every net a little, so the repaired margins did not all
+survive it. The worst setup paths of the final database are lane status
+outputs into the deskew slot clock gates (-47.95 ps), which the lanes
+launch about 360 ps after the gates' clock, and matcher registers whose
+clock leaves were split (-34.12 ps), which now receive their clock earlier:
+
+::
+
+   u_deskew.g_slot[0].u_slot_gate.u_icg/ENA   1260.71 1308.66  -47.95 (VIOLATED)
+   u_matcher.differ_1_q[145]$_DFF_P_/D        1440.84 1474.96  -34.12 (VIOLATED)
+
+The lane trunk's first branch still reads 578.85 ps of slew at
+``lane_trunk_0_buf/A``, because the stage does not touch the designed trunk.
+
+4. Sign-off of Run 30
+=====================
+
+A whole ``signoff`` run on run 30's final database, with ``--record``, ran
+at commit ``22e0e19``. It passed lock, design, structure, crossings,
+equivalence, coverage, bench, grid, placement, corners, gate simulation (24
+of 24), power, macros, exceptions, constrained, sdc, rtl and IR drop. It
+failed these items:
+
+::
+
+   fail slew/func/SS: 38 pins over; worst lane_trunk_0_buf/A 0.5789 ns (at most 0.32)
+   fail SS: 3 of 96761 loaded nets have no or partial parasitics (unrouted or open?):
+        clknet_leaf_10_core_clk_split, clknet_leaf_106_core_clk_regs_split,
+        clknet_4_0_0_u_matcher.g_stage_1\[5\].lane_clk_split
+   fail setup/func/SS: -0.047949 ns, gen_lane[7].u_lane/st_block_lock to
+        u_deskew.g_slot[0].u_slot_gate.u_icg/ENA; 67 of 34314 endpoints miss
+   fail output_setup/func/SS: -0.006502 ns, gen_lane[2].u_lane/scan_out[1] to scan_out[25]
+   fail hold/func/FF: -0.02808 ns, haddr[13] to u_ahb.dp_addr_q[13]$_DFFE_PP_/D; 58 endpoints
+   fail setup/shift/SS: -0.048275 ns, core_rst_n to gen_port[5].u_port.port_offset[8]$_SDFFE_PN0P_/D
+   fail port_skew/func/SS/CORE_CLK: 0.06682 ns (at most 0.05); 3 of 86 port registers over
+   fail slew/func/TT: 96.305 ps (at most 60), u_matcher.g_stage_1[5].block_q[32]$_DFF_P_/CLK; 10 of 15268 pins over
+   fail opens: 3 of 96890 nets open: clknet_leaf_10_core_clk_split ...
+
+The three open nets are split clock leaves. The ECO stage made them before
+it opened the incremental global route, so the global router never saw
+them. Fifteen other split leaves got guides only because legalization moved
+their new buffers. The stage now opens the incremental route before any
+edit, and stops if a multi-pin net has no guides after it.
+
+The split leaves brought the clock-pin slew down from 125 pins (112.2 ps)
+to 10 pins (96.3 ps) at TT. They also clock half of each leaf's registers
+earlier, which made matcher setup paths fail by up to 34 ps.
+
+5. Second Round
+===============
+
+The flow now runs the ECO stage twice (``5_5_eco`` and ``5_6_eco_route``
+after ``5_4_eco_route``). On run 30's route the second round read -48.94 ps
+setup and -22.13 ps hold, and before routing it reached -39.02 ps setup and
++5.00 ps hold with 268 new cells. Joining a pin again or stepping a cell
+aside did not bring the three unguided nets into the incremental route, and
+the stage stopped on its guide check twice. Making each of them again as a
+new net did, and the stage went on to route.

@@ -119,3 +119,9 @@ scheme = "qualified"
 from   = ["cfg_threshold", "cfg_hysteresis", "cfg_kp", "cfg_ki", "cfg_rate", "cfg_mode", "cfg_seed", "cfg_marker"]
 modes  = ["func"]
 reason = "configuration words held static by the top while an apply is in flight, loaded on the synchronised cfg_load toggle"
+
+# The die outline is frozen with the RTL. Its bounding box (84.186 x 130.41 um) is
+# the largest die the floorplan may take from here on.
+[[goal]]
+figure = "die_area_um2"
+max    = 10979

@@ -133,3 +133,9 @@ from   = ["u_ahb.lane_cfg_mode", "u_ahb.lane_cfg_threshold", "u_ahb.lane_cfg_hys
 to     = ["gen_lane[*].u_lane.cfg_*"]
 modes  = ["func"]
 reason = "applied lane configuration, static at the lane inputs (Arenite-STRG Interface Specification, section 5.3). The applied copy changes only together with cfg_load, at an apply that finds every lane acknowledged or in reset, and at hresetn, after which every lane loads again"
+
+# The die outline is frozen with the RTL. Its bounding box (761.724 x 351.0 um) is
+# the largest die the floorplan may take from here on.
+[[goal]]
+figure = "die_area_um2"
+max    = 267366

@@ -107,23 +107,27 @@ set_global_routing_layer_adjustment M7 0.25
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 
-# A net left without guides by an earlier round is joined again to one of
-# its pins, which puts it into the incremental route.
+# A net left without guides by an earlier round is not taken into the
+# incremental route by joining a pin again or by moving its cells, but a
+# net made now is. Its pins move to a new net, and the old one goes.
 set touched 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getGuides]] > 0
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0
+        || [llength [$net getITerms]] < 2} {
         continue
     }
-    set kept [$net isDoNotTouch]
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block ${name}_rerouted]
+    $fresh setSigType [$net getSigType]
     $net setDoNotTouch 0
-    set term [lindex [$net getITerms] end]
-    $term disconnect
-    $term connect $net
-    $net setDoNotTouch $kept
+    foreach term [$net getITerms] {
+        $term disconnect
+        $term connect $fresh
+    }
+    odb::dbNet_destroy $net
     incr touched
 }
-puts "$touched nets without guides joined to the incremental route"
+puts "$touched nets without guides made again for the incremental route"
 
 # ----------------------------------------------------------------------------
 # Buffers at the lanes' output pins
@@ -263,10 +267,17 @@ foreach name [dict keys $leaves] {
         }
     }
     lassign $moved group cx cy
-    set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+    # A later round can split a leaf again, so the copy's name is numbered.
+    set suffix _split
+    set round 1
+    while {[$block findInst $name$suffix] ne "NULL" || [$block findNet [$out getName]$suffix] ne "NULL"} {
+        incr round
+        set suffix _split$round
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name$suffix]
     $copy setLocation [expr {$cx - [[$copy getBBox] getDX] / 2}] $cy
     $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block "[$out getName]_split"]
+    set copy_net [odb::dbNet_create $block [$out getName]$suffix]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $in
     [$copy findITerm Y] connect $copy_net
@@ -369,15 +380,27 @@ puts "$new_cells cells new, $moved_cells resized or moved"
 
 global_route -end_incremental -congestion_report_file $build/logs/congestion_eco.rpt
 
-# Every net that joins two pins or more needs guides, or the router skips it.
-set unguided {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+# Every net that joins two pins or more needs guides, or the router skips
+# it. Should the incremental route leave one out, the whole top is routed
+# globally again, since every wire is taken up below anyway.
+proc unguided_nets {} {
+    set unguided {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
-    }
+    return $unguided
+}
+
+set unguided [unguided_nets]
+if {[llength $unguided] > 0} {
+    puts "[llength $unguided] nets have no guides after the incremental route: [lrange $unguided 0 19]"
+    global_route -congestion_report_file $build/logs/congestion_eco_full.rpt
+    set unguided [unguided_nets]
 }
 if {[llength $unguided] > 0} {
     error "[llength $unguided] nets have no guides: [lrange $unguided 0 19]"
