@@ -324,24 +324,11 @@ $(TOP)/5_4_eco_route.hash: $(TOP)/5_3_eco.odb flow/strg_top/eco_route.tcl $(FLOW
 $(TOP)/5_4_eco_route.odb: $(TOP)/5_4_eco_route.hash
 	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_3_eco.odb,$@,5_4_eco_route)
 
-# A second round repairs what the first route moved.
-$(TOP)/5_5_eco.hash: $(TOP)/5_4_eco_route.odb flow/strg_top/eco.tcl $(FLOW_POST) $(TOP_SDC) FORCE
-	$(content_hash)
-
-$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.hash
-	$(call run_stage,strg_top,flow/strg_top/eco.tcl,$(TOP)/5_4_eco_route.odb,$@,5_5_eco)
-
-$(TOP)/5_6_eco_route.hash: $(TOP)/5_5_eco.odb flow/strg_top/eco_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
-	$(content_hash)
-
-$(TOP)/5_6_eco_route.odb: $(TOP)/5_6_eco_route.hash
-	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_5_eco.odb,$@,5_6_eco_route)
-
-$(TOP)/final.hash: $(TOP)/5_6_eco_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/final.hash: $(TOP)/5_4_eco_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_6_eco_route.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_4_eco_route.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)

@@ -62,6 +62,9 @@ it.
    30    strg_top  4d91026  5_3_eco          -32.11    -116.98     +5.01    --        --      123,383      --       Top Routed Checks and ECO Repair
    30    strg_top  4d91026  5_4_eco_route    --        --          --       0         0       123,383      --       Top Routed Checks and ECO Repair
    30    strg_top  4d91026  final            -48.94    -2,334.03   -22.13   0         0       123,383      --       Top Routed Checks and ECO Repair
+   31    strg_top  204f1cb  5_5_eco          -39.02    -176.20     +5.00    --        --      123,406      --       Top Routed Checks and ECO Repair
+   31    strg_top  204f1cb  5_6_eco_route    --        --          --       0         0       123,406      --       Top Routed Checks and ECO Repair
+   31    strg_top  204f1cb  final            -98.82    -5,832.76   -18.97   0         0       123,406      --       Top Routed Checks and ECO Repair
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -170,13 +170,32 @@ The split leaves brought the clock-pin slew down from 125 pins (112.2 ps)
 to 10 pins (96.3 ps) at TT. They also clock half of each leaf's registers
 earlier, which made matcher setup paths fail by up to 34 ps.
 
-5. Second Round
-===============
+5. Second Round, Run 31
+=======================
 
-The flow now runs the ECO stage twice (``5_5_eco`` and ``5_6_eco_route``
-after ``5_4_eco_route``). On run 30's route the second round read -48.94 ps
-setup and -22.13 ps hold, and before routing it reached -39.02 ps setup and
-+5.00 ps hold with 268 new cells. Joining a pin again or stepping a cell
-aside did not bring the three unguided nets into the incremental route, and
-the stage stopped on its guide check twice. Making each of them again as a
-new net did, and the stage went on to route.
+Run 31 ran the ECO stage of commit ``204f1cb`` a second time on run 30's
+route, then the route and final stages. Before routing it reached -39.02 ps
+setup and +5.00 ps hold with 268 new cells. Joining a pin again or stepping
+a cell aside did not bring the three unguided nets of run 30 into the
+incremental route, and the stage stopped on its guide check twice. Making
+each of them again as a new net did. The detailed route took 97 minutes at
+12 threads beside a sign-off run (27,698 violations to 0 in seven
+iterations, 1,518,995 um, peak 27.0 GB); a first attempt beside CI was
+killed for memory.
+
+The final stage read -98.82 ps setup (TNS -5,832.76 ps) and -18.97 ps
+hold, worse than run 30. The worst endpoints are matcher registers behind
+split clock leaves:
+
+::
+
+   u_matcher.differ_1_q[115]$_DFF_P_/D   1447.02 1545.84  -98.82 (VIOLATED)
+   u_matcher.differ_1_q[145]$_DFF_P_/D   1439.82 1523.80  -83.98 (VIOLATED)
+
+A split leaf is timed during repair with a placement estimate on its new
+net and the old leaf's extracted wire, so repair does not see how much
+earlier the split registers are clocked once routed. The flow therefore
+runs the ECO once, and the final database in the build is run 30's. Run 31
+was not signed off. Leaf splitting before the tree's last repair, instead
+of on the routed database, is the change that this points to, and it has
+not been tried.

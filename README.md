@@ -110,7 +110,9 @@ What is open, each in `signoff/pending` with its figure:
   parasitics and LVS: three split clock leaves were made before the ECO's
   incremental global route was opened, got no guides and were left
   unrouted. The ECO stage now opens that route first and stops on any net
-  without guides, and a second ECO round is part of the flow.
+  without guides. A second ECO round on run 30's route (run 31) came out
+  worse, at -98.82 ps setup and -18.97 ps hold, on matcher registers
+  behind split clock leaves, so the flow runs the ECO once.
 - `CORE_CLK` skew and insertion, measured flat (344.2 ps and 750.1 ps in
   run 30): the lanes' core clock arrives about 360 ps after the top's clock
   gates, because the designed lane trunk's long branches are slower routed
