@@ -160,6 +160,12 @@ failed these items:
    fail slew/func/TT: 96.305 ps (at most 60), u_matcher.g_stage_1[5].block_q[32]$_DFF_P_/CLK; 10 of 15268 pins over
    fail opens: 3 of 96890 nets open: clknet_leaf_10_core_clk_split ...
 
+It also passed DRC (3 of 3 items, on 36 of the die's 126 windows that the
+tool draws) and goals, wrote 15 figures to ``runs/signoff.csv``, and failed
+levels (``strg_lane: no run of its own has judged this GDS``), which was not
+looked into before this record. The verdict was ``SIGNOFF FAIL`` with 21
+checks passed.
+
 The three open nets are split clock leaves. The ECO stage made them before
 it opened the incremental global route, so the global router never saw
 them. Fifteen other split leaves got guides only because legalization moved

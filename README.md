@@ -26,11 +26,12 @@ The table gives every target of the requirements against the latest
 measured figure. Lane flow figures come from lane runs 17 to 21 of
 `runs/README.rst` (RTL and flow of commit `3d2df0c`), read from the stage
 reports with extracted parasitics at the final stage. Sign-off figures of
-the lane come from a whole `signoff` run on that database at commit
-`eec6c6a` (26 checks passed, `SIGNOFF OPEN` with IR drop and slew at FF
-open). Top flow figures come from top run 27 (flow of commit `5c8d9b7`,
+the lane come from a whole `signoff` run on that database, repeated at
+commit `4d91026` with the die-area goal (25 checks passed, `SIGNOFF OPEN`
+with IR drop and slew at FF open; the run at `eec6c6a` gave the same
+figures). Top flow figures come from top run 27 (flow of commit `5c8d9b7`,
 on the lane's final views; `runs/`, top clock tree and global route
-record) top run 29 (commit `c1fcde2`; `runs/`, top port buffers, taps
+record), top run 29 (commit `c1fcde2`; `runs/`, top port buffers, taps
 and tree leaves record) and top run 30, the ECO stage on run 29's route
 (commit `4d91026`; `runs/`, top routed checks and ECO repair record), whose
 whole sign-off run ran at commit `22e0e19`. Bench, mutant and coverage figures of the top come from a
@@ -58,7 +59,7 @@ lane from the CI run on commit `ce1c4f1` (37 minutes, exit 0).
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 30, extracted, `make gray-bus`) | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 30, `make flat-timing`): `CORE_CLK` -66.8 ps setup and -22.1 ps hold at SS, lane scan inputs up to -267.1 ps setup | top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | passes (sign-off, run 30); 1.33% VDD and 1.46% VSS on run 29 | lane open, top met |
-| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | equivalence and gate simulation (24 of 24) pass; LVS finds the three unrouted clock leaves (run 30) | lane open, top open |
+| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | DRC, equivalence and gate simulation (24 of 24) pass; LVS finds the three unrouted clock leaves (run 30) | lane open, top open |
 | Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 30's final netlist (124 chains, longest 547 cycles) | met |
 
 ## Status
@@ -95,7 +96,8 @@ The design is not signed off. What is closed:
   to -48.94 ps and -22.13 ps, and slew violators at SS from 273 to 38.
   Run 30's whole sign-off run passed lock, design, structure, crossings,
   equivalence, coverage, bench, grid, placement, corners, gate simulation
-  (24 of 24), power, macros, exceptions, constrained, sdc, rtl and IR drop.
+  (24 of 24), power, macros, exceptions, constrained, sdc, rtl, IR drop,
+  DRC and goals.
   The scan shift (124 chains), four-state and Gray-bus checks pass on its
   final netlist.
 
@@ -109,7 +111,8 @@ What is open, each in `signoff/pending` with its figure:
   against 50 ps, clock slew 96.3 ps against 60 ps at TT on 10 pins),
   parasitics and LVS: three split clock leaves were made before the ECO's
   incremental global route was opened, got no guides and were left
-  unrouted. The ECO stage now opens that route first and stops on any net
+  unrouted, and levels, which found no lane run for the lane's GDS and was
+  not looked into. The ECO stage now opens that route first and stops on any net
   without guides. A second ECO round on run 30's route (run 31) came out
   worse, at -98.82 ps setup and -18.97 ps hold, on matcher registers
   behind split clock leaves, so the flow runs the ECO once.
