@@ -339,11 +339,27 @@ $(TOP)/5_6_vt.odb: $(TOP)/5_6_vt.hash
 	export STRG_SWAPS=$(CURDIR)/$(TOP)/5_5_vt_swaps.txt; \
 	$(call run_stage,strg_top,flow/strg_top/vt_swap_apply.tcl,$(TOP)/5_4_eco_route.odb,$@,5_6_vt)
 
-$(TOP)/final.hash: $(TOP)/5_6_vt.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+# Last fixes on the routed top: the lane trunk's delay line set to the
+# routed arrivals, clock nets split for clock-pin slew, and repair; the
+# changed nets alone are routed again. The fix stage reads the parasitics
+# that the swap stage extracted, since a swap changes no wire.
+$(TOP)/5_7_fix.hash: $(TOP)/5_6_vt.odb $(TOP)/5_5_vt_swaps.txt flow/strg_top/fix.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_7_fix.odb: $(TOP)/5_7_fix.hash
+	$(call run_stage,strg_top,flow/strg_top/fix.tcl,$(TOP)/5_6_vt.odb,$@,5_7_fix)
+
+$(TOP)/5_8_fix_route.hash: $(TOP)/5_7_fix.odb flow/strg_top/fix_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_8_fix_route.odb: $(TOP)/5_8_fix_route.hash
+	$(call run_stage,strg_top,flow/strg_top/fix_route.tcl,$(TOP)/5_7_fix.odb,$@,5_8_fix_route)
+
+$(TOP)/final.hash: $(TOP)/5_8_fix_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_6_vt.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_8_fix_route.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)
@@ -364,6 +380,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-fix: $(TOP)/5_8_fix_route.odb
 top-final: $(TOP)/final.gds
 
 top-place: $(TOP)/3_1_global_place.odb
