@@ -6,6 +6,11 @@ FLOW_THREADS ?= 8
 OPENROAD     ?= openroad
 FLOW_PYTHON  ?= python3
 
+# A stage that fails leaves no target behind. The views write their marker
+# from each corner's session, and a later corner that stopped on a full
+# disk once left the marker of an earlier one in place.
+.DELETE_ON_ERROR:
+
 FLOW_DIR  := $(CURDIR)/flow
 ORFS_DIR  := $(FLOW_HOME)
 
