@@ -70,6 +70,9 @@ it.
    32    strg_top  29393df  final            -128.29   -4,432.92   -30.03   0         0       123,858      --       Top Routed Checks and ECO Repair
    33    strg_top  47f35ee  5_6_vt           -104.76   -1,268.30   -29.70   0         0       123,858      --       Top Routed Checks and ECO Repair
    33    strg_top  47f35ee  final            -104.76   -1,268.30   -29.70   0         0       123,858      --       Top Routed Checks and ECO Repair
+   34    strg_top  58b14e6  5_7_fix          -24.45    -150.66     +5.00    --        --      123,876      --       Top Routed Checks and ECO Repair
+   34    strg_top  58b14e6  5_8_fix_route    --        --          --       0         0       123,876      --       Top Routed Checks and ECO Repair
+   34    strg_top  58b14e6  final            -53.66    -624.52     -10.62   0         0       123,876      --       Top Routed Checks and ECO Repair
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -370,3 +370,131 @@ estimate about 12 ps a stage short), take the port registers of lanes 5 to
 7 off the lane trunk, place hold buffers at the failing loads rather than
 on shared drivers, and split the clock leaves before the tree's last repair
 instead of on the routed database.
+
+8. Fix Stages, Run 34
+=====================
+
+Two stages follow the threshold swaps (``flow/strg_top/fix.tcl`` and
+``fix_route.tcl``). The fix stage reads the routed database with the
+parasitics that the swap stage extracted from the same wires, and makes
+three edits before it repairs.
+
+The lane trunk's delay line is timed at each stage count, one BUFx2 stage
+taken out at a time at the launch buffer's end, and set to the count with
+the best worst setup slack at SS whose hold slack stays within 20 ps of
+the routed top's. The trials of run 34:
+
+::
+
+   delay line less 0 stages: lane pins 531.8 ps, setup -104.76 ps, hold -29.70 ps
+   delay line less 1 stages: lane pins 512.4 ps, setup -85.29 ps, hold -10.24 ps
+   delay line less 2 stages: lane pins 493.0 ps, setup -65.87 ps, hold -1.18 ps
+   delay line less 3 stages: lane pins 473.8 ps, setup -46.69 ps, hold -1.18 ps
+   delay line less 4 stages: lane pins 454.6 ps, setup -37.74 ps, hold -1.18 ps
+   delay line less 5 stages: lane pins 435.5 ps, setup -42.78 ps, hold -1.18 ps
+   delay line less 6 stages: lane pins 416.7 ps, setup -59.18 ps, hold -1.18 ps
+   delay line less 7 stages: lane pins 384.5 ps, setup -84.21 ps, hold -9.78 ps
+   delay line set to 4 stages fewer; lane core_clk pins at 448.7 ps
+
+Each stage moves the lanes by about 19.3 ps. Up to three stages, setup
+gains what the lanes move, since the worst paths run from the lane status
+outputs into the deskew slot clock gates; from five stages on, paths into
+the lanes and into the port registers on the lane trunk set the worst
+slack. The hold misses on the scan inputs of the port registers of lanes 6
+and 7 went with the first two stages.
+
+Clock nets whose register clock pins read more than 55 ps of slew at SS
+are split: their sinks are parted in two by distance, and the far group
+gets a BUFx12f of its own at its centre. At TT such a pin reads within 3%
+of its SS slew (114.5 against 118.0 ps on ``u_matcher.differ_1_q[13]``),
+because the wire sets it. Run 34 split 27 nets; the estimate then still
+counted 186 pins over 55 ps, since a split net keeps its old extraction
+until it is routed again.
+
+Kept nets between two standard cells, with no port and no lane pin on
+them, are opened to repair (96 in run 34): the lane output nets that leave
+the top ran from the buffer at the lane's pin to the port buffer over such
+a net, with up to 0.42 ns of slew. Repair then resized 11 cells and put 21
+buffers on 113 nets for slew (45 pins over to 26, estimated), then 8
+buffers, 16 upsizes, 111 flavour swaps and 34 pin swaps for setup, and 20
+hold buffers:
+
+::
+
+   ---- after hold repair, changed nets estimated
+   slow  max   worst    -24.45  tns     -150.66
+   slow  min   worst      6.38  tns        0.00
+   fast  max   worst     64.38  tns        0.00
+   fast  min   worst      5.00  tns        0.00
+   failing endpoints   setup 12 hold 0
+
+Buffer removal is left out of setup repair: merging the two nets' global
+routes stopped the first attempt with ``GRT-0703``. New and resized cells
+(114 new, 27 resized or moved) are legalized with every other cell locked,
+the global route is brought up to date, and the 344 nets whose pins
+changed lose their wires; the route stage keeps every other wire. Its
+first iteration met 3,357 violations, against 30,212 when the ECO route of
+run 32 rerouted the whole top from its guides.
+
+The route stage ended with 0 violations after 40 minutes at 14 threads,
+against 78 for the ECO route of run 32, and its final stage read
+-53.66 ps of setup (TNS -624.52 ps) and -10.62 ps of hold on the extracted
+top: the routed changed nets cost about 29 ps of setup against the fix
+stage's estimate. ``signoff`` runs of run 34's final database gave the
+following, beside run 33.
+
+.. table:: Sign-off groups of runs 33 and 34
+
+   ============================ ===================== =====================
+   Item                         Run 33                Run 34
+   ============================ ===================== =====================
+   Setup, func, SS              -104.8 ps, 27 ends    -27.6 ps, 54 ends
+   Output setup, func, SS       -16.4 ps              -53.7 ps (``scan_out[12]``)
+   Hold, func, SS               -29.7 ps, 22 ends     passed
+   Hold, func, TT               -14.6 ps, 11 ends     -3.7 ps, 2 ends
+   Hold, func, FF               -25.9 ps, 15 ends     -14.1 ps, 27 ends
+   Setup, shift, SS             -18.4 ps, 15 ends     -0.3 ps, 1 end
+   Slew pins over, SS           45 (422.9 ps)         28 (369.1 ps)
+   Clock-pin slew at TT         123 pins (114.6 ps)   16 pins (91.0 ps)
+   ``CORE_CLK`` port skew, SS   67.9 ps               67.8 ps
+   Parasitics, corners          pass                  pass
+   Routing                      6 of 6                6 of 6
+   LVS                          7 of 7                7 of 7
+   Equivalence, power           pass                  pass
+   Gate simulation              not run               24 of 24
+   IR drop, VSS and VDD         1.94%, 1.49%          1.94%, 1.49%
+   DRC                          not run               3 of 3 (555 windows)
+   ============================ ===================== =====================
+
+The worst setup paths of run 34 still run from lane 7's ``st_block_lock``
+into the deskew slot clock gates (-27.6 ps), beside a matcher register
+(-23.1 ps) and the port offset registers of lane 6 from the timebase
+(-19.6 ps). The hold misses at FF are all on AHB inputs (``haddr`` into
+``u_ahb``), where the fix stage estimated +5.00 ps. The slew misses are
+lane output nets into the port buffers and gates fed by lane outputs,
+which repair reached only in part. The scan output ``scan_out[12]`` lost
+37 ps: electrical repair put a buffer at the lane end of its long wire to
+the port buffer, whose input still reads 369 ps of slew, the worst of the
+top.
+
+The first sign-off runs of the clocks, routing, IR drop (VDD) and DRC
+groups on run 34, and the SS session of the top's views, stopped when the
+disk filled; old scratch folders were removed and each was run again, with
+the figures above. The views' marker, written by every corner's session,
+had survived the failed SS session, so the flow now deletes the target of
+any recipe that fails. The split clock nets took the clock-pin slew misses
+at TT from 123 pins to 16; the worst left are the gated sequencer entry
+trees. Port skew is unchanged: its worst register,
+``gen_history[2].u_history.hist_next_entry[5]`` at 431.1 ps against a
+mean of 498.9 ps, hangs on the register tree, which the fix stage left
+alone.
+
+The project's checks on run 34's final netlist: Gray-bus, scan shift (124
+chains, longest 547 cycles) and four-state pass; flat ``CORE_CLK`` skew is
+257.8 ps (382.4 to 658.6 ps, 238.5 ps on run 33); the split clock nets put
+a buffer ahead of their far sinks and the lanes' ``core_clk`` pins moved
+about 83 ps earlier (the fix stage's estimate), but which registers set the
+new extremes was not read; flat timing reads -34.0 ps of
+``CORE_CLK`` setup at SS (-111.5 ps on run 33), +6.1 ps of hold at SS, and
+-11.9 ps (``CORE_CLK``) and -14.1 ps (HCLK) of hold at FF; the lane scan
+input paths still read up to -278.7 ps at SS.
