@@ -464,6 +464,51 @@ module strg_sequencer_tb;
     return record;
   endfunction
 
+  // A on lane 4, then B on b_lane in the cycle of the A lane's block number
+  // distance after A. Lane 4 skips one cycle in 64 and lane 5 has a block in
+  // every cycle, to catch a window that counts cycles or the wrong lane.
+  task automatic b_after_a(input int distance, input int b_lane, input bit expected);
+    record_t record;
+    int      blocks;
+    int      triggers_before;
+    longint  b_time;
+
+    apply(1'b1);
+    drive_cycle(single(4, 4'b0001));
+
+    blocks = 0;
+    while (blocks < distance - 1) begin
+      record = single(5, 4'b0000);
+      if (cycle % 64 != 0) begin
+        record.valid[4]     = 1'b1;
+        record.full_time[4] = record.full_time[5];
+        blocks++;
+      end
+      drive_cycle(record);
+    end
+    repeat (4) drive_cycle(quiet_record());
+    check(seq_a_seen == (distance - 1 <= int'(window)),
+          $sformatf("A seen status after %0d blocks of the A lane", distance - 1));
+
+    triggers_before = triggers;
+    record = single(b_lane, 4'b0010);
+    record.valid[4]     = 1'b1;
+    record.full_time[4] = record.full_time[b_lane];
+    b_time = record.full_time[b_lane];
+    drive_cycle(record);
+    repeat (4) drive_cycle(quiet_record());
+
+    if (expected) begin
+      check(triggers == triggers_before + 1, $sformatf("B %0d blocks after A triggers", distance));
+      check(seq_triggered && !seq_armed && !seq_a_seen, "triggered status at the window end");
+      check(seq_trigger_lane == 3'(b_lane), "trigger lane at the window end");
+      check(seq_trigger_time == 64'(b_time), "TRIG_TIME at the window end");
+    end else begin
+      check(triggers == triggers_before, $sformatf("B %0d blocks after A does not trigger", distance));
+      check(seq_armed && !seq_triggered && !seq_a_seen, "A seen clears past the window end");
+    end
+  endtask
+
   initial begin
     int triggers_before;
 
@@ -500,6 +545,12 @@ module strg_sequencer_tb;
     drive_cycle(single(5, 4'b0010));
     repeat (4) drive_cycle(quiet_record());
     check(triggers == triggers_before, "B after the window does not trigger");
+
+    // End of the longest window
+    configure(4'b0001, 4'b0010, 1'b0, 16'hFFFF, 8'd5);
+    b_after_a(65535, 4, 1'b1);
+    b_after_a(65536, 6, 1'b0);
+    b_after_a(70000, 4, 1'b0);
 
     // A and B in one block set A only, a later B triggers
     apply(1'b1);
