@@ -11,6 +11,9 @@ CHECK_LANE_SPEF_SS ?= build/strg_lane/final_SS.spef
 CHECK_LANE_SPEF_FF ?= build/strg_lane/final_FF.spef
 CHECK_TOP_SPEF_SS  ?= build/strg_top/final_SS.spef
 CHECK_TOP_SPEF_FF  ?= build/strg_top/final_FF.spef
+CHECK_LANE_LIB_SS  ?= build/strg_lane/strg_lane.lib
+CHECK_LANE_LIB_FF  ?= build/strg_lane/strg_lane_FF.lib
+CHECK_MODES        ?= func shift
 CHECK_GRAY_LEVEL   ?= strg_top
 CHECK_STA          ?= sta
 OPENROAD           ?= openroad
@@ -101,7 +104,17 @@ gray-bus: $(CHECK_ESTIMATES)
 clock-skew: $(CHECK_ESTIMATES)
 	$(call sta_check,clock_skew.tcl,strg_top,SS,clock_skew)
 
+# $(call flat_check,mode,corner) reads the mode's constraints on the lane
+# models, as sign-off does, and times the flat netlist against them.
+define flat_check
+( export STRG_MODE=$(1) STRG_RESOLVED_SDC=$(CHECK_DIR)/flat_timing_$(1)_$(2).sdc; \
+  export STRG_LANE_VIEW=model STRG_LANE_LIB=$(CHECK_LANE_LIB_$(2)); \
+  $(call sta_check,flat_timing.tcl,strg_top,$(2),flat_constraints_$(1)_$(2)) && \
+  export STRG_LANE_VIEW=netlist && \
+  $(call sta_check,flat_timing.tcl,strg_top,$(2),flat_timing_$(1)_$(2)) )
+endef
+
 flat-timing: $(CHECK_ESTIMATES)
-	$(call sta_check,flat_timing.tcl,strg_top,SS,flat_timing_SS); slow=$$?; \
-	$(call sta_check,flat_timing.tcl,strg_top,FF,flat_timing_FF); fast=$$?; \
-	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
+	status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,$(call flat_check,$(mode),$(corner)) || status=1; )) \
+	exit $$status

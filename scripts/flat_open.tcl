@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_open.tcl  Flat netlist, libraries and parasitics of one corner
+# flat_open.tcl  Netlists, libraries and parasitics of one corner
 # ============================================================================
 
 proc setting {name default} {
@@ -14,9 +14,16 @@ proc fail {message} {
     exit 1
 }
 
-set level    [setting STRG_LEVEL strg_top]
-set corner   [setting STRG_CORNER SS]
-set platform $::env(FLOW_HOME)/platforms/asap7
+set level     [setting STRG_LEVEL strg_top]
+set corner    [setting STRG_CORNER SS]
+set lane_view [setting STRG_LANE_VIEW netlist]
+set platform  $::env(FLOW_HOME)/platforms/asap7
+if {$lane_view ni {netlist model}} {
+    fail "STRG_LANE_VIEW is $lane_view, not netlist or model"
+}
+if {$lane_view eq "model" && $level ne "strg_top"} {
+    fail "lane timing models apply to strg_top only"
+}
 
 # ----------------------------------------------------------------------------
 # Libraries of the corner
@@ -34,14 +41,27 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
 
+# The model view reads each lane as its timing model, as sign-off does.
+if {$lane_view eq "model"} {
+    set lane_libs {SS strg_lane.lib TT strg_lane_TT.lib FF strg_lane_FF.lib}
+    set lane_lib  [setting STRG_LANE_LIB build/strg_lane/[dict get $lane_libs $corner]]
+    if {![file readable $lane_lib]} {
+        fail "cannot read $lane_lib"
+    }
+    read_liberty $lane_lib
+}
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-# The top is linked with the lane's gate netlist in place of its timing
-# model, so every lane register is seen.
+# The netlist view links the top with the lane's gate netlist in place of
+# its timing model, so every lane register is seen.
 set lane_netlist [setting STRG_LANE_NETLIST build/strg_lane/final.v]
 set top_netlist  [setting STRG_TOP_NETLIST build/strg_top/final.v]
-set netlists [list $lane_netlist]
+set netlists {}
+if {$lane_view eq "netlist"} {
+    lappend netlists $lane_netlist
+}
 if {$level eq "strg_top"} {
     lappend netlists $top_netlist
 }
@@ -75,7 +95,10 @@ if {$level eq "strg_top"} {
     }
 }
 
-set spefs [list $lane_spef]
+set spefs {}
+if {$lane_view eq "netlist"} {
+    lappend spefs $lane_spef
+}
 if {$level eq "strg_top"} {
     lappend spefs $top_spef
 }
@@ -86,10 +109,12 @@ foreach spef $spefs {
 }
 if {$level eq "strg_top"} {
     read_spef $top_spef
-    foreach lane $lanes {
-        read_spef -path $lane $lane_spef
+    if {$lane_view eq "netlist"} {
+        foreach lane $lanes {
+            read_spef -path $lane $lane_spef
+        }
     }
 } else {
     read_spef $lane_spef
 }
-puts "Parasitics: $parasitics ([join $spefs {, }]), corner $corner"
+puts "Parasitics: $parasitics ([join $spefs {, }]), corner $corner, lanes as $lane_view"

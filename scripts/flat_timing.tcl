@@ -10,15 +10,72 @@ source [file join [file dirname [info script]] flat_open.tcl]
 # Placement estimates come before the clock tree, so their clocks stay
 # ideal. Extracted parasitics come with the tree, which is propagated.
 set ::clock_tree_built [expr {$parasitics eq "extracted"}]
-read_sdc [setting STRG_SDC constraints/strg_top.func.sdc]
+set mode [setting STRG_MODE func]
+if {$mode ni {func shift}} {
+    fail "STRG_MODE is $mode, not func or shift"
+}
+set sdc      [setting STRG_SDC constraints/strg_top.$mode.sdc]
+set resolved [setting STRG_RESOLVED_SDC build/checks/flat_timing_${mode}_$corner.sdc]
+
+# A port budget taken at a clock's mean arrival averages the registers that
+# the session sees, and flat those include every lane register. The model
+# view reads the mode's constraints as sign-off does, with each lane as its
+# timing model, and writes them out resolved for the netlist view to read.
+if {$lane_view eq "model"} {
+    read_sdc $sdc
+    write_sdc -digits 4 $resolved
+    puts "PASS  $mode constraints of $sdc resolved on the lane models at $corner into $resolved"
+    exit 0
+}
+if {![file readable $resolved]} {
+    fail "cannot read $resolved, which the model view writes"
+}
+
+# Sign-off took the lane budgets at a lane model's clock pin, which is a
+# hierarchical pin here. OpenSTA crashes on a hierarchical reference pin, so
+# each one is replaced by the first cell input on its net inside the lane.
+set file [open $resolved]
+set text [read $file]
+close $file
+set moved {}
+foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+    if {[dict exists $moved $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![get_property $pin is_hierarchical]} {
+        continue
+    }
+    set inputs {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+            lappend inputs [get_full_name $load]
+        }
+    }
+    if {![llength $inputs]} {
+        fail "no cell input inside reference pin $name"
+    }
+    dict set moved $name [lindex [lsort $inputs] 0]
+}
+dict for {name load} $moved {
+    set text [string map [list "-reference_pin \[get_pins \{$name\}\]" "-reference_pin \[get_pins \{$load\}\]"] $text]
+}
+set flat_sdc [file rootname $resolved]_flat.sdc
+set file [open $flat_sdc w]
+puts -nonewline $file $text
+close $file
+read_sdc $flat_sdc
+puts "Constraints: $mode, from $sdc as resolved on the lane models, [dict size $moved] lane clock pin references moved inside the lanes"
 puts "Clocks: [expr {$::clock_tree_built ? {propagated} : {ideal, no clock tree in a placement estimate}}]"
 
 # The top's constraints see a lane as its timing model, which hides the
 # lane's own crossings. They are restated here for each lane instance, with
-# that lane's clock in place of LANE_CLK.
+# that lane's clock in place of its clock in the lane's constraints.
+set lane_clock_names {func LANE_CLK shift SCAN_CLK_LANE}
+set core_clock_names {func CORE_CLK shift SCAN_CLK_CORE}
+set core_clock [get_clocks [dict get $core_clock_names $mode]]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set lane_clock [get_clocks LANE_CLK$lane]
-    set core_clock [get_clocks CORE_CLK]
+    set lane_clock [get_clocks [dict get $lane_clock_names $mode]$lane]
     set_max_delay 800 -ignore_clock_latency -from $lane_clock -to $core_clock
     set_max_delay 800 -ignore_clock_latency -from $core_clock -to $lane_clock
     set_false_path -hold -from $lane_clock -to $core_clock
@@ -104,7 +161,7 @@ foreach line $tables {
 puts ""
 
 if {$faults} {
-    puts "FAIL  $faults clock group checks with negative slack at $corner ($parasitics)"
+    puts "FAIL  $faults clock group checks with negative slack in $mode mode at $corner ($parasitics)"
     exit 1
 }
-puts "PASS  setup and hold met in every clock group at $corner ($parasitics)"
+puts "PASS  setup and hold met in every clock group in $mode mode at $corner ($parasitics)"
