@@ -360,11 +360,32 @@ $(TOP)/5_8_fix_route.hash: $(TOP)/5_7_fix.odb flow/strg_top/fix_route.tcl $(FLOW
 $(TOP)/5_8_fix_route.odb: $(TOP)/5_8_fix_route.hash
 	$(call run_stage,strg_top,flow/strg_top/fix_route.tcl,$(TOP)/5_7_fix.odb,$@,5_8_fix_route)
 
-$(TOP)/final.hash: $(TOP)/5_8_fix_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+# A second round on the first round's route, with that route's own
+# extraction, so that only the nets it changes are estimated
+$(TOP)/5_9_extract.hash: $(TOP)/5_8_fix_route.odb flow/strg_top/extract.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_9_extract.spef: $(TOP)/5_9_extract.hash
+	$(call run_stage,strg_top,flow/strg_top/extract.tcl,$(TOP)/5_8_fix_route.odb,$@,5_9_extract)
+
+$(TOP)/5_10_fix2.hash: $(TOP)/5_8_fix_route.odb $(TOP)/5_9_extract.spef flow/strg_top/fix2.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_10_fix2.odb: $(TOP)/5_10_fix2.hash
+	export STRG_SPEF=$(CURDIR)/$(TOP)/5_9_extract.spef; \
+	$(call run_stage,strg_top,flow/strg_top/fix2.tcl,$(TOP)/5_8_fix_route.odb,$@,5_10_fix2)
+
+$(TOP)/5_11_fix2_route.hash: $(TOP)/5_10_fix2.odb flow/strg_top/fix2_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_11_fix2_route.odb: $(TOP)/5_11_fix2_route.hash
+	$(call run_stage,strg_top,flow/strg_top/fix2_route.tcl,$(TOP)/5_10_fix2.odb,$@,5_11_fix2_route)
+
+$(TOP)/final.hash: $(TOP)/5_11_fix2_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_8_fix_route.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_11_fix2_route.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)
@@ -386,6 +407,7 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-fix: $(TOP)/5_8_fix_route.odb
+top-fix2: $(TOP)/5_11_fix2_route.odb
 top-final: $(TOP)/final.gds
 
 top-place: $(TOP)/3_1_global_place.odb
