@@ -73,6 +73,9 @@ it.
    34    strg_top  58b14e6  5_7_fix          -24.45    -150.66     +5.00    --        --      123,876      --       Top Routed Checks and ECO Repair
    34    strg_top  58b14e6  5_8_fix_route    --        --          --       0         0       123,876      --       Top Routed Checks and ECO Repair
    34    strg_top  58b14e6  final            -53.66    -624.52     -10.62   0         0       123,876      --       Top Routed Checks and ECO Repair
+   35    strg_top  e0193d9  5_10_fix2        -29.33    -159.78     +8.02    --        --      123,938      --       Top Routed Checks and ECO Repair
+   35    strg_top  e0193d9  5_11_fix2_route  --        --          --       0         0       123,938      --       Top Routed Checks and ECO Repair
+   35    strg_top  e0193d9  final            -49.42    -741.98     -15.29   0         0       123,938      --       Top Routed Checks and ECO Repair
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

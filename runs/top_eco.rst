@@ -498,3 +498,148 @@ new extremes was not read; flat timing reads -34.0 ps of
 ``CORE_CLK`` setup at SS (-111.5 ps on run 33), +6.1 ps of hold at SS, and
 -11.9 ps (``CORE_CLK``) and -14.1 ps (HCLK) of hold at FF; the lane scan
 input paths still read up to -278.7 ps at SS.
+
+9. Second Fix Round, Run 35
+===========================
+
+A second round works on run 34's route (``flow/strg_top/extract.tcl``,
+``fix2.tcl`` and ``fix2_route.tcl``). The extraction stage writes the
+route's SPEF in a session of its own, and the fix stage reads the routed
+database with it, so that only the nets it changes are estimated. The
+first round gave a changed net its old wires' values, because the SPEF
+annotates a net by name: a split clock net kept the load of all its old
+sinks. The second round renames every net whose pins changed before the
+SPEF is read. The routed database of run 34, as the stage read it:
+
+::
+
+   ---- routed database
+   slow  max   worst    -53.66  tns     -624.52
+   slow  min   worst      6.09  tns        0.00
+   fast  max   worst     64.28  tns        0.00
+   fast  min   worst    -11.87  tns      -32.41
+   failing endpoints   setup 55 hold 17
+   electrical          slew 28 capacitance 0
+
+The round made four edits before it repaired:
+
+- 19 clock nets whose register clock pins read over 52 ps of slew at SS
+  were split again, as in the first round. The new clock nets are
+  estimated on M5 (``set_wire_rc -clock -layer M5``), since the platform's
+  default of 51 ohm/um is well above the routed clock wires.
+- The 88 ``CORE_CLK`` port registers (launching to an output or capturing
+  from an input, with the scan enables held as in functional mode) had a
+  mean clock arrival of 534.9 ps at SS. The three more than 35 ps early
+  got five BUFx2 stages on their own clock pins
+  (``gen_history[2].u_history.hist_next_entry[5]`` at -75.0 ps took three),
+  and the leaf clock buffers of the late ones went a size up (four
+  buffers; ``u_matcher.g_stage_1[4].block_q[14]`` read +53.6 ps). A first
+  attempt moved the late registers one level up their tree, which changed
+  the trunk nets and the arrival of every register below them (hold TNS at
+  FF to -3,198 ps in the estimate), and was dropped. The estimate then read
+  the registers within 52.2 ps of their mean.
+- Ten port nets from lane output buffers to port buffers whose inputs read
+  over 250 ps of slew got a BUFx12f half way down the channel, at the
+  port buffer's x (``scan_out[12]``: input slew 370 ps, output setup
+  -53.66 ps to +2.83 ps in the estimate).
+- Repair with margins of 10 ps (setup) and 8 ps (hold): 57 buffers and 36
+  resizes for slew, 7 buffers, 26 resizes and 55 pin swaps for setup, and
+  hold buffers, which leave 573 new cells named ``hold`` (the repair's
+  message counts 20).
+
+::
+
+   ---- after hold repair, changed nets estimated
+   slow  max   worst    -29.33  tns     -159.78
+   slow  min   worst      8.33  tns        0.00
+   fast  max   worst     64.28  tns        0.00
+   fast  min   worst      8.02  tns        0.00
+   failing endpoints   setup 12 hold 0
+   electrical          slew 0 capacitance 0
+
+Legalization moved no unchanged cell (671 new, 48 resized or moved), and
+1,537 nets lost their wires. The first route stopped in its third
+iteration with ``DRT-1231`` on the scan enable pin of
+``u_deskew.g_hold[1].time_q[1]``, whose nets the round had not touched
+and the router had taken up near a violation. The route stage now takes
+up that register's nets as well; the second attempt went from 4,568
+violations after its first iteration to 0, in 39 minutes at 14 threads
+(peak 30.9 GB).
+
+The final stage of run 35 reads -49.42 ps of setup (TNS -741.98 ps) and
+-15.29 ps of hold on the extracted top, against -53.66 ps and -10.62 ps
+on run 34. ``scan_out[12]`` now meets, and one pin is left over the slew
+limit at SS (``place23760/A``, 324.2 ps, against 28 pins). The worst setup
+paths are again lane 7's ``st_block_lock`` into the deskew slot clock
+gates: the setup repair resized cells on the path, whose nets were routed
+again and longer (``place25300`` from 89.6 to 120.3 ps). The worst hold
+misses at FF are scan paths into the matcher trees that the round split
+(``u_matcher.g_stage_1[5].block_q[30]/SI``, -14.83 ps, with its capture
+clock 119 ps after the launch), where the fix stage's estimate had read at
+least +8.02 ps, and the AHB inputs
+(``haddr`` into ``u_ahb``, -12.55 ps). The flow's sessions free
+``scan_en`` and ``test_mode`` after reading the constraints, so that shift
+paths get hold repair too. A probe of run 34's final database with both
+held, as sign-off holds them, read the AHB inputs at -12.69 ps at FF,
+while the fix stage's session read -0.14 ps at worst in the HCLK group,
+so neither round repaired them. Where the freed enables change these
+paths in the timer was not found. A hold round with the enables held
+would see them as sign-off does; it was not run.
+
+``signoff`` runs of run 35's final database gave the following, beside
+run 34. The DRC run on run 35 was stopped for time after 123 of its 555
+windows, with no verdict.
+
+.. table:: Sign-off groups of runs 34 and 35
+
+   ============================ ======================= =====================
+   Item                         Run 34                  Run 35
+   ============================ ======================= =====================
+   Setup, func, SS              -27.6 ps, 54 ends       -49.4 ps, 53 ends
+   Output setup, func, SS       -53.7 ps                met
+   Hold, func, SS               met                     met
+   Hold, func, TT               -3.7 ps, 2 ends         -3.4 ps, 2 ends
+   Hold, func, FF               -14.1 ps, 27 ends       -14.8 ps, 27 ends
+   Setup, shift, SS             -0.3 ps, 1 end          -0.03 ps, 1 end
+   Slew pins over, SS           28 (369.1 ps)           1 (324.2 ps)
+   Clock-pin slew at TT         16 pins (91.0 ps)       17 pins (77.2 ps)
+   ``CORE_CLK`` port skew, SS   67.8 ps, 3 registers    50.5 ps, 1 register
+   Parasitics, corners          pass                    pass
+   Routing                      6 of 6                  6 of 6
+   LVS                          7 of 7                  7 of 7
+   Equivalence, power           pass                    pass
+   Gate simulation              24 of 24                24 of 24
+   IR drop, VSS                 1.94%                   1.94%
+   DRC                          3 of 3 (555 windows)    not completed
+   ============================ ======================= =====================
+
+The round traded: the electrical misses, ``scan_out[12]`` and most of the
+port skew went, and the setup paths from lane 7's status output got worse
+by 22 ps where repair resized their cells and the route lengthened their
+nets. The port register left over the skew limit is
+``u_matcher.match_valid[0]``, 50.5 ps after the mean, whose leaf clock
+buffer the round had upsized. The clock pins over the TT slew limit are
+the gated sequencer entry trees again (worst
+``u_sequencer.g_entry[0].block_q[25]`` at 77.2 ps, 91.0 ps on run 34).
+
+The project's checks on run 35's final netlists: Gray-bus, scan shift (124
+chains, longest 547 cycles) and four-state pass; flat
+``CORE_CLK`` skew is 271.5 ps (382.3 to 672.2 ps). Flat timing now reads
+the constraints of each mode on the lane models first, as sign-off does,
+and times the flat netlist against them: a port budget taken at a clock's
+mean arrival had averaged every lane register in the flat session, about
+200 ps later than the lane model's clock pin that sign-off takes, which
+made up most of the lane scan-input misses of run 34 (-278.7 ps). A bad
+input that gives lane 0's scan inputs 700 ps of input delay
+(``tests/cases/scripts_flat_timing_lane_scan.sdc``) fails the check on
+run 34's netlists at -303.7 ps (SS) and -305.2 ps (FF). On run 35, flat timing fails in
+functional mode at SS on ``CORE_CLK`` setup (-56.3 ps) and the scan
+inputs of lanes 3 and 5 (-57.4 and -89.2 ps), at FF on ``CORE_CLK`` hold
+(-14.8 ps), HCLK hold (-14.2 ps) and lane 5 setup (-14.4 ps), and in shift
+mode at SS on ``SCAN_CLK_CORE`` setup (-271.2 ps). The lane 5 scan input
+``scan_in[63]`` reaches the lane through 50.2 fF and 7.35 kohm of top wire
+with 824 ps of slew, which the lane models, with no slew limit on their
+pins, hide from repair and sign-off. The shift miss is the reset path from
+``core_rst_n``, which bypasses the synchronisers with ``test_mode`` set,
+to ``gen_lane[0].u_elastic_buffer.present_q[72]``: 1052.3 ps, where the
+top's and the lane's shift constraints each give their own part 800 ps.

@@ -16,7 +16,7 @@ cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 
 <img src="runs/strg_top.png" alt="strg_top final" width="420">
 
-The picture shows the top's final database of run 34 (macros and outline
+The picture shows the top's final database of run 35 (macros and outline
 at this scale): eight lane partitions along the south edge, eight SRAMs
 above the band and the notch at the north-east corner.
 
@@ -34,43 +34,44 @@ on the lane's final views; `runs/`, top clock tree and global route
 record), top run 29 (commit `c1fcde2`; `runs/`, top port buffers, taps
 and tree leaves record), top run 30, the first ECO stage on run 29's
 route (commit `4d91026`, whole sign-off run at commit `22e0e19`), and top
-runs 32 to 34 (`runs/`, top routed checks and ECO repair record): run 32
+runs 32 to 35 (`runs/`, top routed checks and ECO repair record): run 32
 is the ECO stage with lane trunk repeaters on run 29's route (commit
 `29393df`), run 33 adds threshold swaps on run 32's route (commit
-`47f35ee`), and run 34 adds the fix stages on run 33's route (commit
-`58b14e6`), the final database in the build. Run 34's sign-off figures
-come from `signoff` runs of the slack, electrical, parasitics, corners,
-levels, LVS, equivalence, power, gate simulation, clocks, routing, IR drop
-and DRC groups on it; its lock, design, bench, coverage, mutants, size,
-rtl, structure, crossings, placement, macros, grid, sdc, constrained,
+`47f35ee`), run 34 adds the fix stages on run 33's route (commit `58b14e6`), and
+run 35 a second fix round on run 34's route (commit `e0193d9`), the final
+database in the build. Run 35's sign-off figures come from `signoff` runs
+of the slack, electrical, clocks, parasitics, corners, LVS, equivalence,
+power, gate simulation, IR drop, routing and levels groups on it; its DRC
+run was stopped for time after 123 of its 555 windows, so DRC stands on
+run 34, and its lock, design, bench, coverage, mutants, size, rtl,
+structure, crossings, placement, macros, grid, sdc, constrained,
 exceptions and goals groups were not run on it (run 30's whole run passed
-them, with size open). Bench, mutant and coverage figures come from the CI run of `make -j3 ci`
-on commit `58b14e6`, on a clean clone with an empty HOME (19 minutes,
-exit 0; the top bench's twelve runs took 29.7 s together, the lane's 4.7 s);
-the line rate, latency, mutant and coverage figures equal those of the CI
-runs on `636359d` and `5cce55e` before it, and of the CI run on `7eff003`
-after it (20 minutes, exit 0, top bench 30.3 s).
+them, with size open). Bench, mutant and coverage figures come from the CI
+run of `make -j3 ci` on commit `e0193d9`, on a clean clone with an empty
+HOME (19 minutes, exit 0; the top bench's twelve runs took 29.7 s
+together, the lane's 4.3 s); the line rate, latency, mutant and coverage
+figures equal those of the CI runs on `58b14e6` and `7eff003` before it.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -27.6 ps (sign-off of run 34, func at SS, 54 endpoints; output `scan_out[12]` -53.7 ps; shift -0.3 ps on 1 endpoint); run 33 read -104.8 ps | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -14.1 ps (sign-off of run 34, FF, 27 endpoints from `haddr`), -3.7 ps at TT on 2, met at SS; run 33 read -25.9 ps at FF and -29.7 ps at SS | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route 0 violations (run 34, changed nets routed again), routing (6 of 6), parasitics and LVS pass (sign-off of run 34); DRC passes on run 34 (3 of 3, the deck on 555 of the die's 2,772 windows) | met |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `58b14e6`) | met |
-| Trigger latency | at most 32 core cycles | -- | 22.81 (CI on `58b14e6`) | met |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -49.4 ps (sign-off of run 35, func at SS, 53 endpoints, lane 7 status into the deskew slot clock gates; outputs met; shift -0.03 ps on 1 endpoint); run 34 read -27.6 ps inside the top and -53.7 ps on `scan_out[12]` | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -14.8 ps (sign-off of run 35, FF, 27 endpoints: scan paths into split matcher trees and `haddr` into `u_ahb`), -3.4 ps at TT on 2, met at SS; run 34 read -14.1 ps at FF | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route 0 violations (run 35, changed nets routed again), routing (6 of 6), parasitics and LVS pass (sign-off of run 35); DRC passes on run 34 (3 of 3, the deck on 555 of the die's 2,772 windows), not completed on run 35 | open on run 35 (DRC not completed), met on run 34 |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `e0193d9`) | met |
+| Trigger latency | at most 32 core cycles | -- | 22.81 (CI on `e0193d9`) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27, 20 (CI on `58b14e6`) | 28, 20 (CI on `58b14e6`) | met |
-| Coverage, lines and branches | 90% | 98.7%, 97.2% (CI on `58b14e6`) | 99.2%, 98.5% (CI on `58b14e6`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27, 20 (CI on `e0193d9`) | 28, 20 (CI on `e0193d9`) | met |
+| Coverage, lines and branches | 90% | 98.7%, 97.2% (CI on `e0193d9`) | 99.2%, 98.5% (CI on `e0193d9`) | met |
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (`make clock-skew`): `CORE_CLK` 257.8 ps on run 34 (238.5 ps on run 33), `LANE_CLK` 48.1 ps; sign-off of run 34: `CORE_CLK` port skew 67.8 ps against 50 ps on 3 of 86 port registers, clock-pin slew at TT 91.0 ps against 60 ps on 16 pins (123 on run 33) | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 34): `CORE_CLK` 382.4 to 658.6 ps, `LANE_CLK` up to 254.2 ps | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 34, extracted, `make gray-bus`) | met |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 34, `make flat-timing`): `CORE_CLK` -34.0 ps setup at SS (run 33: -111.5 ps), hold met at SS, -11.9 ps hold at FF; HCLK -14.1 ps hold at FF; lane scan inputs up to -278.7 ps setup at SS | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.94% on VSS on run 34 (sign-off, 207.6 mW with each lane at the 19.0 mW of its own run), 1.49% on VDD | lane open, top open |
-| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6) and gate simulation (24 of 24) pass on run 34, and DRC (3 of 3, 555 of 2,772 windows); 28 pins over the slew limit at SS (worst 369.1 ps at a port buffer) | lane open, top open |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 34's final netlist (124 chains, longest 547 cycles) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (`make clock-skew`): `CORE_CLK` 271.5 ps on run 35 (257.8 ps on run 34), `LANE_CLK` 48.1 ps; sign-off of run 35: `CORE_CLK` port skew 50.5 ps against 50 ps on 1 of 86 port registers (67.8 ps on 3 in run 34), clock-pin slew at TT 77.2 ps against 60 ps on 17 pins (91.0 ps on 16 in run 34) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 35): `CORE_CLK` 382.3 to 672.2 ps, `LANE_CLK` up to 254.2 ps | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 35, extracted, `make gray-bus`) | met |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 35, `make flat-timing`, port budgets as sign-off resolves them): func at SS `CORE_CLK` -56.3 ps setup, lane scan inputs -89.2 ps (lane 5); func at FF `CORE_CLK` -14.8 ps and HCLK -14.2 ps hold; shift at SS `SCAN_CLK_CORE` -271.2 ps on the reset path; run 34 read -34.0 ps `CORE_CLK` setup at SS | top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.94% on VSS on run 35 (sign-off, with each lane at the 19.0 mW of its own run; 1.94% on run 34), VDD passes | lane open, top open |
+| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6) and gate simulation (24 of 24) pass on run 35; DRC passes on run 34 (3 of 3, 555 of 2,772 windows); 1 pin over the slew limit at SS on run 35 (324.2 ps; 28 pins on run 34) | lane open, top open |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 35's final netlist (124 chains, longest 547 cycles) | met |
 
 ## Status
 
@@ -80,7 +81,10 @@ The design is not signed off. What is closed:
   (`doc/`), the reference model and its vectors, and the range analysis that
   sets the interpolator and loop-filter widths.
 - The full RTL of both levels at full size (eight lanes, eight SRAMs,
-  `EB_DEPTH` = 8), with 26 unit tests that pass. The RTL is frozen at
+  `EB_DEPTH` = 8), with 26 unit tests that pass; the sequencer's unit test
+  reaches the window end at `WINDOW` FFFFh (a B block 65,535 blocks after
+  A triggers, 65,536 and 70,000 after do not), and fails against a window
+  count compared 16 bits wide. The RTL is frozen at
   commit `bebd796`, its last change, and the die outlines with it: their
   bounding boxes are goals on `die_area_um2` in both sign-off
   configurations (specification, section 10.4).
@@ -90,10 +94,9 @@ The design is not signed off. What is closed:
   top's rates run now reaches the end of a window of 8000h blocks, which
   catches the sequencer mutant with the window count's bit 15 held at 0,
   and the lane bench now catches lane mutants 94 and 7. In the CI run of
-  commit `58b14e6` (19 minutes, exit 0) the benches caught 27 of 30 and 20
+  commit `e0193d9` (19 minutes, exit 0) the benches caught 27 of 30 and 20
   of 20 (lane) and 28 of 30 and 20 of 20 (top), and the top's twelve runs
-  took 29.7 s together, against a limit of 40 s (35.6 s on `5cce55e` and
-  31.2 s on `636359d`, with the same bench).
+  took 29.7 s together, against a limit of 40 s.
 - The lane partition is carried to GDS with `make lane-final`. Its whole
   `signoff` run, repeated on its current GDS and RTL (commit `4d91026`, with
   the die-area goal),
@@ -106,8 +109,8 @@ The design is not signed off. What is closed:
   per lane port in rows under the lanes, its clock tree with its own trunks
   to the lanes and SRAMs, global and detailed route (run 29), an ECO stage
   on the routed database and a second detailed route of the whole top,
-  threshold swaps on the routed database (runs 32 and 33), and two fix
-  stages (run 34). The ECO buffers the lane outputs at their pins, puts
+  threshold swaps on the routed database (runs 32 and 33), two fix
+  stages (run 34) and a second fix round (run 35). The ECO buffers the lane outputs at their pins, puts
   repeaters on the lane trunk, and repairs slew, setup and hold on
   extracted parasitics. The fix stage times the lane trunk's delay line at
   each stage count on the extracted route and keeps the best (four stages
@@ -115,34 +118,45 @@ The design is not signed off. What is closed:
   nets whose register clock pins exceed 55 ps of slew, repairs, and routes
   only the nets it changed (344 nets, 40 minutes against 78 for a whole
   route). Setup at SS went from -104.8 ps to -27.6 ps at sign-off and hold
-  at SS from -29.7 ps to met. Run 34 passed parasitics, corners, LVS,
-  equivalence, power and gate simulation (24 of 24) in `signoff`, and routing (6 of 6) and DRC
-  (3 of 3);
-  run 30's whole sign-off run passed lock, design, structure, crossings,
-  coverage, bench, grid, placement, macros, exceptions, constrained, sdc,
-  rtl and goals. The Gray-bus, scan shift (124 chains) and four-state
-  checks pass on run 34's final netlist.
+  at SS from -29.7 ps to met. The second round reads its own extraction of
+  that route, splits 19 more clock nets, brings the `CORE_CLK` port
+  registers toward their mean arrival, puts repeaters on ten port nets
+  down the channels and routes the 1,537 nets it changed: slew pins over
+  the limit went from 28 to 1, `scan_out[12]` from -53.7 ps to met and
+  port skew from 67.8 to 50.5 ps, while setup inside the top went from
+  -27.6 to -49.4 ps. Run 35 passed parasitics, corners, LVS, equivalence,
+  power and gate simulation (24 of 24) in `signoff`, and routing (6 of 6); DRC passed
+  on run 34 (3 of 3); run 30's whole sign-off run passed lock, design,
+  structure, crossings, coverage, bench, grid, placement, macros,
+  exceptions, constrained, sdc, rtl and goals. The Gray-bus check passes
+  on run 35's final netlist, and the scan shift (124 chains) and
+  four-state checks pass on it.
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top's timing and sign-off. Run 34's sign-off groups fail slack
-  (setup -27.6 ps at SS on 54 endpoints, worst from lane 7's status output
-  into the deskew slot clock gates; `scan_out[12]` -53.7 ps; hold -14.1 ps
-  at FF on 27 AHB inputs and -3.7 ps at TT; shift setup -0.3 ps),
-  electrical (28 pins over the slew limit at SS, on lane output nets, worst
-  a port buffer at 369.1 ps) and clocks (`CORE_CLK` port skew 67.8 ps
-  against 50 ps on 3 of 86 port registers, clock-pin slew 91.0 ps against
-  60 ps at TT on 16 pins, 123 on run 33 before the fix stage split 27
-  clock nets). IR drop fails at 1.94% on VSS
-  against 1.7%, worst at lane 4, since each lane counts with the 19.0 mW of
-  its own run (the lane's budget is 10 mW). Levels stays open while the
-  lane's own verdict is open.
-- `CORE_CLK` skew and insertion, measured flat (257.8 ps and 658.6 ps on
-  run 34): the lanes' registers, at about 545 ps by estimate, lie inside
-  the span of 382 to 659 ps, so the spread is the top's own tree.
-  Flat timing fails on `CORE_CLK` setup at SS (-34.0 ps) and hold at FF,
-  and on lane scan inputs, whose functional-mode budget is not met through
-  the lane's own hold buffers and the top wire.
+- The top's timing and sign-off. Run 35's sign-off groups fail slack
+  (setup -49.4 ps at SS on 53 endpoints, worst from lane 7's status output
+  into the deskew slot clock gates; hold -14.8 ps at FF on 27 endpoints,
+  scan paths into the matcher trees that the second round split and AHB
+  inputs, which the flow's sessions read about 12 ps better than sign-off,
+  and -3.4 ps at TT; shift setup -0.03 ps), electrical (1 pin over the
+  slew limit at SS, 324.2 ps) and clocks (`CORE_CLK` port skew 50.5 ps
+  against 50 ps on 1 of 86 port registers, clock-pin slew 77.2 ps against
+  60 ps at TT on 17 pins). IR drop fails at 1.94% on VSS against 1.7%,
+  worst at lane 4, since each lane counts with the 19.0 mW of its own run
+  (the lane's budget is 10 mW). DRC was not completed on run 35. Levels
+  stays open while the lane's own verdict is open.
+- `CORE_CLK` skew and insertion, measured flat (271.5 ps and 672.2 ps on
+  run 35): the lanes' registers lie inside the span of 382 to 672 ps, so
+  the spread is the top's own tree. Flat timing, with the port budgets as
+  sign-off resolves them on the lane models, fails on `CORE_CLK` setup at
+  SS (-56.3 ps), on hold at FF (`CORE_CLK` -14.8 ps, HCLK -14.2 ps), and
+  on the scan inputs of lanes 3 and 5 (up to -89.2 ps), whose top wires
+  reach the lanes with up to 824 ps of slew: the lane models carry no slew
+  limit on their inputs, so neither the top's repair nor sign-off sees
+  them (273 lane input pins over 320 ps, flat, on run 34). In shift mode
+  the reset path from `core_rst_n` into the lanes takes 1052.3 ps against
+  the 800 ps that each level's constraints give their own part of it.
 - The lane's sign-off: IR drop of 0.357% against 0.3%, since the workload
   draws 19.0 mW against a 10 mW budget, and 28 pins over the fast library's
   slew limit. A lane run for either changes the lane's timing model, which
@@ -151,8 +165,7 @@ What is open, each in `signoff/pending` with its figure:
 - The top's cell count, above 1.5 times its locked planned size, and the
   lane's highest line rate (11.95 bits a lane cycle with offset, against a
   legal `cfg_rate` up to 12).
-- The window end at `WINDOW` FFFFh, which needs a run of 65,536 blocks
-  that the bench time does not leave, and the mutants that survive: top
+- The mutants that survive: top
   10 and 15 and lane 4 and 22, which change nothing at the ports, and lane
   9, which only a bit-exact CDR model could catch.
 
