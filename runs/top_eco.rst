@@ -577,14 +577,16 @@ misses at FF are scan paths into the matcher trees that the round split
 (``u_matcher.g_stage_1[5].block_q[30]/SI``, -14.83 ps, with its capture
 clock 119 ps after the launch), where the fix stage's estimate had read at
 least +8.02 ps, and the AHB inputs
-(``haddr`` into ``u_ahb``, -12.55 ps). The flow's sessions free
-``scan_en`` and ``test_mode`` after reading the constraints, so that shift
-paths get hold repair too. A probe of run 34's final database with both
-held, as sign-off holds them, read the AHB inputs at -12.69 ps at FF,
-while the fix stage's session read -0.14 ps at worst in the HCLK group,
-so neither round repaired them. Where the freed enables change these
-paths in the timer was not found. A hold round with the enables held
-would see them as sign-off does; it was not run.
+(``haddr`` into ``u_ahb``, -12.55 ps), which neither round repaired.
+The fix stages read the constraints before the SPEF, and the AHB inputs'
+budget is taken at the mean HCLK arrival when the constraints are read. A
+probe of run 35's final database that read the SDC before the SPEF put
+the inputs' reference at 299.45 ps at FF and read +10.42 ps from
+``haddr[5]`` into ``u_ahb.state_q[1]``, against 276.49 ps and -12.55 ps
+with the SDC read after the SPEF, as sign-off reads it; freeing
+``scan_en`` and ``test_mode`` changed neither figure. A fix stage must
+read the constraints again once the SPEF is read, and no round has done
+so yet.
 
 ``signoff`` runs of run 35's final database gave the following, beside
 run 34. The DRC run on run 35 was stopped for time after 123 of its 555

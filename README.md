@@ -138,8 +138,8 @@ What is open, each in `signoff/pending` with its figure:
   (setup -49.4 ps at SS on 53 endpoints, worst from lane 7's status output
   into the deskew slot clock gates; hold -14.8 ps at FF on 27 endpoints,
   scan paths into the matcher trees that the second round split and AHB
-  inputs, which the flow's sessions read about 12 ps better than sign-off,
-  and -3.4 ps at TT; shift setup -0.03 ps), electrical (1 pin over the
+  inputs, whose budget the fix stages took before reading the SPEF, 23 ps
+  later than sign-off, and -3.4 ps at TT; shift setup -0.03 ps), electrical (1 pin over the
   slew limit at SS, 324.2 ps) and clocks (`CORE_CLK` port skew 50.5 ps
   against 50 ps on 1 of 86 port registers, clock-pin slew 77.2 ps against
   60 ps at TT on 17 pins). IR drop fails at 1.94% on VSS against 1.7%,
