@@ -589,8 +589,9 @@ read the constraints again once the SPEF is read, and no round has done
 so yet.
 
 ``signoff`` runs of run 35's final database gave the following, beside
-run 34. The DRC run on run 35 was stopped for time after 123 of its 555
-windows, with no verdict.
+run 34. A first DRC run, beside the other groups at six jobs, was stopped
+for time after 123 of its 555 windows; a second at 14 jobs took 55
+minutes.
 
 .. table:: Sign-off groups of runs 34 and 35
 
@@ -612,7 +613,7 @@ windows, with no verdict.
    Equivalence, power           pass                    pass
    Gate simulation              24 of 24                24 of 24
    IR drop, VSS                 1.94%                   1.94%
-   DRC                          3 of 3 (555 windows)    not completed
+   DRC                          3 of 3 (555 windows)    3 of 3 (555 windows)
    ============================ ======================= =====================
 
 The round traded: the electrical misses, ``scan_out[12]`` and most of the

@@ -41,9 +41,9 @@ is the ECO stage with lane trunk repeaters on run 29's route (commit
 run 35 a second fix round on run 34's route (commit `e0193d9`), the final
 database in the build. Run 35's sign-off figures come from `signoff` runs
 of the slack, electrical, clocks, parasitics, corners, LVS, equivalence,
-power, gate simulation, IR drop, routing and levels groups on it; its DRC
-run was stopped for time after 123 of its 555 windows, so DRC stands on
-run 34, and its lock, design, bench, coverage, mutants, size, rtl,
+power, gate simulation, IR drop, routing, levels and DRC groups on it
+(DRC in a second run, after a first was stopped for time), and its lock,
+design, bench, coverage, mutants, size, rtl,
 structure, crossings, placement, macros, grid, sdc, constrained,
 exceptions and goals groups were not run on it (run 30's whole run passed
 them, with size open). Bench, mutant and coverage figures come from the CI
@@ -56,7 +56,7 @@ figures equal those of the CI runs on `58b14e6` and `7eff003` before it.
 | --- | --- | --- | --- | --- |
 | Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -49.4 ps (sign-off of run 35, func at SS, 53 endpoints, lane 7 status into the deskew slot clock gates; outputs met; shift -0.03 ps on 1 endpoint); run 34 read -27.6 ps inside the top and -53.7 ps on `scan_out[12]` | lane met, top open |
 | Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -14.8 ps (sign-off of run 35, FF, 27 endpoints: scan paths into split matcher trees and `haddr` into `u_ahb`), -3.4 ps at TT on 2, met at SS; run 34 read -14.1 ps at FF | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route 0 violations (run 35, changed nets routed again), routing (6 of 6), parasitics and LVS pass (sign-off of run 35); DRC passes on run 34 (3 of 3, the deck on 555 of the die's 2,772 windows), not completed on run 35 | open on run 35 (DRC not completed), met on run 34 |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route 0 violations (run 35, changed nets routed again), routing (6 of 6), parasitics and LVS pass (sign-off of run 35); DRC passes on run 35 (3 of 3, the deck on 555 of the die's 2,772 windows) | met |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `e0193d9`) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.81 (CI on `e0193d9`) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -70,7 +70,7 @@ figures equal those of the CI runs on `58b14e6` and `7eff003` before it.
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 35, extracted, `make gray-bus`) | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 35, `make flat-timing`, port budgets as sign-off resolves them): func at SS `CORE_CLK` -56.3 ps setup, lane scan inputs -89.2 ps (lane 5); func at FF `CORE_CLK` -14.8 ps and HCLK -14.2 ps hold; shift at SS `SCAN_CLK_CORE` -271.2 ps on the reset path; run 34 read -34.0 ps `CORE_CLK` setup at SS | top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.94% on VSS on run 35 (sign-off, with each lane at the 19.0 mW of its own run; 1.94% on run 34), VDD passes | lane open, top open |
-| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6) and gate simulation (24 of 24) pass on run 35; DRC passes on run 34 (3 of 3, 555 of 2,772 windows); 1 pin over the slew limit at SS on run 35 (324.2 ps; 28 pins on run 34) | lane open, top open |
+| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6) and gate simulation (24 of 24) pass on run 35, and DRC (3 of 3, 555 of 2,772 windows); 1 pin over the slew limit at SS on run 35 (324.2 ps; 28 pins on run 34) | lane open, top open |
 | Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 35's final netlist (124 chains, longest 547 cycles) | met |
 
 ## Status
@@ -125,8 +125,8 @@ The design is not signed off. What is closed:
   the limit went from 28 to 1, `scan_out[12]` from -53.7 ps to met and
   port skew from 67.8 to 50.5 ps, while setup inside the top went from
   -27.6 to -49.4 ps. Run 35 passed parasitics, corners, LVS, equivalence,
-  power and gate simulation (24 of 24) in `signoff`, and routing (6 of 6); DRC passed
-  on run 34 (3 of 3); run 30's whole sign-off run passed lock, design,
+  power and gate simulation (24 of 24) in `signoff`, and routing (6 of 6) and DRC
+  (3 of 3); run 30's whole sign-off run passed lock, design,
   structure, crossings, coverage, bench, grid, placement, macros,
   exceptions, constrained, sdc, rtl and goals. The Gray-bus check passes
   on run 35's final netlist, and the scan shift (124 chains) and
@@ -144,8 +144,7 @@ What is open, each in `signoff/pending` with its figure:
   against 50 ps on 1 of 86 port registers, clock-pin slew 77.2 ps against
   60 ps at TT on 17 pins). IR drop fails at 1.94% on VSS against 1.7%,
   worst at lane 4, since each lane counts with the 19.0 mW of its own run
-  (the lane's budget is 10 mW). DRC was not completed on run 35. Levels
-  stays open while the lane's own verdict is open.
+  (the lane's budget is 10 mW). Levels stays open while the lane's own verdict is open.
 - `CORE_CLK` skew and insertion, measured flat (271.5 ps and 672.2 ps on
   run 35): the lanes' registers lie inside the span of 382 to 672 ps, so
   the spread is the top's own tree. Flat timing, with the port budgets as
