@@ -209,3 +209,44 @@ exceptions, constrained and sdc passed in both. Size stays open on the cell
 count. The ir group passed with a static drop of 1.33% on VDD and 1.46% on
 VSS, each fed at its bump points on the M9 straps. The routing group had
 not finished when this record was written, and drc was not run.
+
+9. Placed setup of run 29
+=========================
+
+The placed top is judged at SS with scan, clock gates, OCV and the 30 ps
+uncertainty in. The placement stage (``3_place``) times ideal clocks, and
+its stage report of run 29 gives the worst endpoint of each group:
+
+.. table:: Worst setup endpoint of each group at 3_place, run 29, ideal clocks
+
+   ======== ====================================== ================ ==============================================
+   Group    Endpoint                               Slack (ps)       Cause
+   ======== ====================================== ================ ==============================================
+   CORE_CLK ``scan_out[96]``                       -271.68          port buffered only in the tree stage
+   CORE_CLK ``gen_port[6].u_port.port_offset[15]`` -9.44            worst register endpoint of the top's own logic
+   LANE_CLK lanes 1, 3, 5 and 7 ``scan_in[0]``     -84.79 to -84.84 lane tree subtracted from the capture edge
+   LANE_CLK lanes 0, 2, 4 and 6 ``scan_in[0]``     -30.38 to -30.42 same
+   HCLK     ``hrdata[5]``                          +319.71          --
+   ======== ====================================== ================ ==============================================
+
+Neither miss of more than 50 ps lies in the top's logic. The top's ports
+get their buffers in the tree stage (one under the lanes for each lane
+port, ``buffer_ports`` for the rest), so at placement ``scan_out[96]`` is
+still driven over 112.7 fF of wire (861.5 ps). With ideal clocks OpenSTA subtracts the
+lane's own clock tree (``-175.5 macro clock tree delay``) from the capture
+edge of a lane input, while the lane's model already holds the capture
+registers that far behind the pin. The next stage builds the tree on the
+same placement and still times placement parasitics, with the trunk plan
+holding the lanes' ``core_clk`` pins one lane insertion delay ahead of the
+top's registers. Its report of run 29 reads:
+
+.. code-block:: text
+
+   worst slack max -44.93
+   worst slack min -87.18
+   tns max -491.53
+
+The placed top therefore meets the placement target of -50 ps (5% of the
+period) once its clocks are built, at -44.93 ps on run 29's ``4_cts``
+database, and its own register paths met -9.44 ps before the tree. Hold
+after the tree (-87.18 ps) was left to the repair of the later stages.

@@ -105,6 +105,15 @@ The design is not signed off. What is closed:
   goals and bench, and wrote its figures to `runs/signoff.csv`; IR drop and
   fast-corner slew stay open. The project's Gray-bus, four-state and scan
   shift checks pass on it.
+- Both levels meet the placement target of -50 ps (5% of the period) at
+  SS with scan, clock gates and OCV in: the lane at -11.82 ps after
+  placement (run 18), the top at -44.93 ps once its clock tree is built
+  on the placed database, still on placement parasitics (run 29, `4_cts`).
+  The top's placement stage itself, with ideal clocks, reads -271.68 ps on
+  `scan_out[96]`, whose port buffer the tree stage adds, and up to
+  -84.84 ps on lane scan inputs, where ideal clocks subtract the lane's
+  own tree from the capture edge; its own register paths read -9.44 ps
+  (`runs/`, top port buffers, taps and tree leaves record).
 - The top is carried to GDS with `make top-final`: placement with a buffer
   per lane port in rows under the lanes, its clock tree with its own trunks
   to the lanes and SRAMs, global and detailed route (run 29), an ECO stage
