@@ -76,6 +76,9 @@ it.
    35    strg_top  e0193d9  5_10_fix2        -29.33    -159.78     +8.02    --        --      123,938      --       Top Routed Checks and ECO Repair
    35    strg_top  e0193d9  5_11_fix2_route  --        --          --       0         0       123,938      --       Top Routed Checks and ECO Repair
    35    strg_top  e0193d9  final            -49.42    -741.98     -15.29   0         0       123,938      --       Top Routed Checks and ECO Repair
+   36    strg_top  3262298  5_13_fix3        -15.97    -81.37      +10.00   --        --      124,113      --       Top Routed Checks and ECO Repair
+   36    strg_top  3262298  5_14_fix3_route  --        --          --       0         0       124,113      --       Top Routed Checks and ECO Repair
+   36    strg_top  3262298  final            -85.48    -936.70     -33.58   0         0       124,113      --       Top Routed Checks and ECO Repair
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -646,3 +646,64 @@ pins, hide from repair and sign-off. The shift miss is the reset path from
 ``core_rst_n``, which bypasses the synchronisers with ``test_mode`` set,
 to ``gen_lane[0].u_elastic_buffer.present_q[72]``: 1052.3 ps, where the
 top's and the lane's shift constraints each give their own part 800 ps.
+
+10. Third Fix Round, Run 36
+===========================
+
+A third round on run 35's route (``fix3.tcl`` and ``fix3_route.tcl`` of
+commit ``3262298``, after its own extraction) read the constraints after
+the SPEF, so that the port budgets' mean clock arrivals came from routed
+clocks as in sign-off. The stage then read the routed database exactly as
+sign-off had (setup -49.42 ps, hold -14.83 ps at FF, the AHB inputs at
+-12.55 ps, one slew pin). It split 18 clock nets whose register clock pins
+read over 48 ps of slew at SS, upsized three late port register leaves
+(``u_matcher.match_valid[0]`` to BUFx24), put a BUFx6f beside the driver
+of six deskew slot gate enables (up to 173.4 ps of slew at the enable),
+and applied the library's 320 ps slew limit to every pin, the lane models'
+inputs among them (245 over 305 ps), before repairing with margins of
+15 ps (setup) and 10 ps (hold). A first version moved the late port
+registers one level up their tree instead, and the stage's estimate put
+one of them 88.7 ps from the mean, so that version was not routed.
+
+.. code-block:: text
+
+   ---- after hold repair, changed nets estimated
+   slow  max   worst    -15.97  tns      -81.37
+   slow  min   worst     10.63  tns        0.00
+   fast  max   worst    110.66  tns        0.00
+   fast  min   worst     10.00  tns        0.00
+   failing endpoints   setup 11 hold 0
+   electrical          slew 0 capacitance 0
+
+Slew repair put 482 buffers on 292 nets. The round added 1,095 cells and
+changed 2,123 nets. The first route stopped with ``DRT-1231`` on the scan
+enable pin of ``u_sequencer.hist_wr_valid[1]``, a register that the round
+had not touched, after 31 minutes; with that register's nets taken up,
+the second went from 13,013 violations to 0 in four iterations and 40
+minutes at 14 threads (peak 28.8 GB).
+
+.. table:: Final stage of runs 35 and 36, extracted, worst of SS and FF
+
+   ============================ =============== ===============
+   Item                         Run 35          Run 36
+   ============================ =============== ===============
+   Setup WNS                    -49.42 ps       -85.48 ps
+   Setup TNS                    -741.98 ps      -936.70 ps
+   Hold WNS                     -15.29 ps       -33.58 ps
+   Worst AHB input hold, FF     -12.55 ps       -4.21 ps
+   Slew pins over 320 ps, SS    1               0
+   ============================ =============== ===============
+
+The slot gate enables got worse. The new buffer, upsized to BUFx12f by
+repair, drives the same 24.9 fF of wire to the gate, which still arrives
+with 151.8 ps of slew after 50.5 ps of wire, and the routed wires from
+lane 7's ``st_block_lock`` to the deskew logic take 38.3, 89.1, 112.0 and
+82.0 ps in four stages. Hold failed at FF on scan and data inputs behind
+the clock nets split again (``u_matcher.g_stage_1[5].block_q[32]/SI``,
+-34.08 ps, read with the SPEF before the constraints), as in every round
+that split clock nets on estimates. The reset bound from ``core_rst_n``
+into ``gen_port[7]``'s offset registers went from -0.67 to -15.6 ps. Run 36 was not signed off, and the
+final database stays on run 35's route. What the round showed stands for
+a later run: the constraints must follow the SPEF, the lane pins' slew is
+repaired with the limit applied to the design, and clock nets must not be
+split on estimates in a round that repairs hold.

@@ -139,7 +139,10 @@ The design is not signed off. What is closed:
   structure, crossings, coverage, bench, grid, placement, macros,
   exceptions, constrained, sdc, rtl and goals. The Gray-bus check passes
   on run 35's final netlist, and the scan shift (124 chains) and
-  four-state checks pass on it.
+  four-state checks pass on it. A third round (run 36, commit `3262298`)
+  read the constraints after the SPEF and repaired slew at the lane
+  models' inputs, but its route read -85.48 ps setup and -33.58 ps hold,
+  so the final database stays on run 35.
 
 What is open, each in `signoff/pending` with its figure:
 
