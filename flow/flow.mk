@@ -381,11 +381,32 @@ $(TOP)/5_11_fix2_route.hash: $(TOP)/5_10_fix2.odb flow/strg_top/fix2_route.tcl $
 $(TOP)/5_11_fix2_route.odb: $(TOP)/5_11_fix2_route.hash
 	$(call run_stage,strg_top,flow/strg_top/fix2_route.tcl,$(TOP)/5_10_fix2.odb,$@,5_11_fix2_route)
 
-$(TOP)/final.hash: $(TOP)/5_11_fix2_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+# Hold and slew repair on the second round's route, with clock nets left
+# as routed
+$(TOP)/5_12_extract.hash: $(TOP)/5_11_fix2_route.odb flow/strg_top/extract.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_12_extract.spef: $(TOP)/5_12_extract.hash
+	$(call run_stage,strg_top,flow/strg_top/extract.tcl,$(TOP)/5_11_fix2_route.odb,$@,5_12_extract)
+
+$(TOP)/5_13_hold.hash: $(TOP)/5_11_fix2_route.odb $(TOP)/5_12_extract.spef flow/strg_top/hold_fix.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_13_hold.odb: $(TOP)/5_13_hold.hash
+	export STRG_SPEF=$(CURDIR)/$(TOP)/5_12_extract.spef; \
+	$(call run_stage,strg_top,flow/strg_top/hold_fix.tcl,$(TOP)/5_11_fix2_route.odb,$@,5_13_hold)
+
+$(TOP)/5_14_hold_route.hash: $(TOP)/5_13_hold.odb flow/strg_top/hold_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_14_hold_route.odb: $(TOP)/5_14_hold_route.hash
+	$(call run_stage,strg_top,flow/strg_top/hold_route.tcl,$(TOP)/5_13_hold.odb,$@,5_14_hold_route)
+
+$(TOP)/final.hash: $(TOP)/5_14_hold_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_11_fix2_route.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_14_hold_route.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)
@@ -408,6 +429,7 @@ top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-fix: $(TOP)/5_8_fix_route.odb
 top-fix2: $(TOP)/5_11_fix2_route.odb
+top-hold: $(TOP)/5_14_hold_route.odb
 top-final: $(TOP)/final.gds
 
 top-place: $(TOP)/3_1_global_place.odb
