@@ -79,6 +79,9 @@ it.
    36    strg_top  3262298  5_13_fix3        -15.97    -81.37      +10.00   --        --      124,113      --       Top Routed Checks and ECO Repair
    36    strg_top  3262298  5_14_fix3_route  --        --          --       0         0       124,113      --       Top Routed Checks and ECO Repair
    36    strg_top  3262298  final            -85.48    -936.70     -33.58   0         0       124,113      --       Top Routed Checks and ECO Repair
+   37    strg_top  c0ad084  5_13_hold        -49.42    -741.98     +10.00   --        --      123,977      --       Top Routed Checks and ECO Repair
+   37    strg_top  c0ad084  5_14_hold_route  --        --          --       0         0       123,977      --       Top Routed Checks and ECO Repair
+   37    strg_top  c0ad084  final            -49.44    -667.81     +3.21    0         0       123,977      --       Top Routed Checks and ECO Repair
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -707,3 +707,74 @@ final database stays on run 35's route. What the round showed stands for
 a later run: the constraints must follow the SPEF, the lane pins' slew is
 repaired with the limit applied to the design, and clock nets must not be
 split on estimates in a round that repairs hold.
+
+11. Hold and Slew Repair, Run 37
+================================
+
+Run 36 showed two ways in which every round had lost at its route: clock
+nets split on estimates came out with other arrivals once routed, and the
+constraints, read before the SPEF, took the port budgets' references
+from estimated clocks. A repair stage on run 35's route
+(``flow/strg_top/hold_fix.tcl`` and ``hold_route.tcl``) therefore leaves
+every clock net as routed, reads the constraints after the SPEF, and
+changes only data nets. It reads the routed database as sign-off does
+(hold -14.83 ps at FF on 26 endpoints, the AHB inputs at -12.55 ps, one
+slew pin). ``repair_design`` judged the one wire over the slew limit by
+its estimate and left it, so the stage puts a BUFx12f half way along it:
+
+.. code-block:: text
+
+   place23760/A at 324.19 ps, repeater half way from wire41079
+   ---- after hold repair, changed nets estimated
+   slow  max   worst    -49.42  tns     -741.98
+   slow  min   worst     10.64  tns        0.00
+   fast  max   worst     71.30  tns        0.00
+   fast  min   worst     10.00  tns        0.00
+   failing endpoints   setup 53 hold 0
+   electrical          slew 0 capacitance 0
+
+Hold repair at a margin of 10 ps left 540 new cells and changed 1,082
+nets. The route stage takes up the nets of the two registers on which the
+earlier rounds' first routes had stopped with ``DRT-1231``, and went from
+1,010 violations to 0 in four iterations and 38 minutes at 14 threads
+(peak 28.3 GB). Its final stage reads -49.44 ps of setup (TNS
+-667.81 ps, against -741.98 ps) and +3.21 ps of hold, against -49.42 ps
+and -15.29 ps on run 35. Setup is left as it was: the worst paths are
+still lane 7's ``st_block_lock`` into the deskew slot clock gates, which
+no round has repaired.
+
+``signoff`` runs of run 37's final database gave the following, beside
+run 35. DRC was not run on run 37.
+
+.. table:: Sign-off groups of runs 35 and 37
+
+   ============================ ======================= =====================
+   Item                         Run 35                  Run 37
+   ============================ ======================= =====================
+   Setup, func, SS              -49.4 ps, 53 ends       -49.4 ps, 49 ends
+   Hold, func, TT               -3.4 ps, 2 ends         met
+   Hold, func, FF               -14.8 ps, 27 ends       -5.6 ps, 1 end
+   Setup, shift, SS             -0.03 ps, 1 end         met
+   Slew pins over, SS           1 (324.2 ps)            none
+   Clock-pin slew at TT         17 pins (77.2 ps)       17 pins (77.2 ps)
+   ``CORE_CLK`` port skew, SS   50.5 ps, 1 register     50.5 ps, 1 register
+   Parasitics, corners          pass                    pass
+   LVS                          7 of 7                  7 of 7
+   Equivalence, power           pass                    pass
+   Gate simulation              24 of 24                24 of 24
+   Routing                      6 of 6                  6 of 6
+   IR drop, VSS                 1.94%                   1.94%
+   ============================ ======================= =====================
+
+The hold miss left is ``haddr[15]`` into ``u_ahb.dp_addr_q[15]``
+(-5.6 ps), whose new hold buffer drives a routed wire faster than its
+estimate. The clock figures are run 35's, since the stage changed no
+clock net.
+
+The project's checks on run 37's final netlists: Gray-bus and four-state
+pass, and flat ``CORE_CLK`` skew is 271.4 ps (382.3 to 672.1 ps). Flat
+timing fails in functional mode at SS as on run 35 (``CORE_CLK`` setup
+-56.3 ps, the scan inputs of lanes 3 and 5 at -57.4 and -89.2 ps), at FF
+on HCLK hold (-5.6 ps, the same ``haddr[15]`` path) and lane 5 setup
+(-14.4 ps), where ``CORE_CLK`` hold now meets, and in shift mode at SS on
+``SCAN_CLK_CORE`` setup (-271.2 ps).

@@ -16,7 +16,7 @@ cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 
 <img src="runs/strg_top.png" alt="strg_top final" width="420">
 
-The picture shows the top's final database of run 35 (macros and outline
+The picture shows the top's final database of run 37 (macros and outline
 at this scale): eight lane partitions along the south edge, eight SRAMs
 above the band and the notch at the north-east corner.
 
@@ -38,39 +38,43 @@ runs 32 to 35 (`runs/`, top routed checks and ECO repair record): run 32
 is the ECO stage with lane trunk repeaters on run 29's route (commit
 `29393df`), run 33 adds threshold swaps on run 32's route (commit
 `47f35ee`), run 34 adds the fix stages on run 33's route (commit `58b14e6`), and
-run 35 a second fix round on run 34's route (commit `e0193d9`), the final
-database in the build. Run 35's sign-off figures come from `signoff` runs
-of the slack, electrical, clocks, parasitics, corners, LVS, equivalence,
-power, gate simulation, IR drop, routing, levels and DRC groups on it
-(DRC in a second run, after a first was stopped for time), and its lock,
-design, bench, coverage, mutants, size, rtl,
-structure, crossings, placement, macros, grid, sdc, constrained,
-exceptions and goals groups were not run on it (run 30's whole run passed
-them, with size open). Bench, mutant and coverage figures come from the CI
-run of `make -j3 ci` on commit `e0193d9`, on a clean clone with an empty
-HOME (19 minutes, exit 0; the top bench's twelve runs took 29.7 s
-together, the lane's 4.3 s); the line rate, latency, mutant and coverage
-figures equal those of the CI runs on `58b14e6` and `7eff003` before it.
+run 35 a second fix round on run 34's route (commit `e0193d9`). Run 36, a
+third round on run 35's route (commit `3262298`), read worse and was not
+kept. Run 37 is a hold and slew repair stage on run 35's route (commit
+`c0ad084`), the final database in the build. Run 37's sign-off figures
+come from `signoff` runs of the slack, electrical, clocks, parasitics,
+corners, LVS, equivalence, power, gate simulation, IR drop, routing and
+levels groups on it. DRC was not run on run 37; it passed on run 35, whose
+route run 37 keeps but for the 1,082 nets it changed. The lock, design,
+bench, coverage, mutants, size, rtl, structure, crossings, placement,
+macros, grid, sdc, constrained, exceptions and goals groups were not run
+on runs 35 to 37 (run 30's whole run passed them, with size open). Bench,
+mutant and coverage figures come from the CI run of `make -j3 ci` on
+commit `c0ad084`, on a clean clone with an empty HOME (23 minutes with
+sign-off runs beside it, exit 0; the top bench's twelve runs took 33.3 s
+together, the lane's 6.3 s); the line rate, latency, mutant and coverage
+figures equal those of the CI runs on `e0193d9` and `122eb52` (18
+minutes) before it.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -49.4 ps (sign-off of run 35, func at SS, 53 endpoints, lane 7 status into the deskew slot clock gates; outputs met; shift -0.03 ps on 1 endpoint); run 34 read -27.6 ps inside the top and -53.7 ps on `scan_out[12]` | lane met, top open |
-| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -14.8 ps (sign-off of run 35, FF, 27 endpoints: scan paths into split matcher trees and `haddr` into `u_ahb`), -3.4 ps at TT on 2, met at SS; run 34 read -14.1 ps at FF | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route 0 violations (run 35, changed nets routed again), routing (6 of 6), parasitics and LVS pass (sign-off of run 35); DRC passes on run 35 (3 of 3, the deck on 555 of the die's 2,772 windows) | met |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `e0193d9`) | met |
-| Trigger latency | at most 32 core cycles | -- | 22.81 (CI on `e0193d9`) | met |
+| Setup at SS | WNS at least 0 | +23.19 ps (sign-off, func at SS) | -49.4 ps (sign-off of run 37, func at SS, 49 endpoints, lane 7 status into the deskew slot clock gates; outputs and shift met); run 35 read -49.4 ps on 53 endpoints and -0.03 ps in shift | lane met, top open |
+| Hold at FF | WNS at least 0 | +7.80 ps (sign-off, shift mode at FF) | -5.6 ps (sign-off of run 37, FF, 1 endpoint: `haddr[15]` into `u_ahb`), met at TT and SS; run 35 read -14.8 ps at FF on 27 endpoints and -3.4 ps at TT on 2 | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, 221,227 um | detailed route 0 violations (run 37, 1,082 changed nets routed again), routing (6 of 6), parasitics and LVS pass (sign-off of run 37); DRC passes on run 35 (3 of 3, the deck on 555 of the die's 2,772 windows) and was not run on run 37 | met but DRC of run 37 |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `c0ad084`) | met |
+| Trigger latency | at most 32 core cycles | -- | 22.81 (CI on `c0ad084`) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`, unit test) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27, 20 (CI on `e0193d9`) | 28, 20 (CI on `e0193d9`) | met |
-| Coverage, lines and branches | 90% | 98.7%, 97.2% (CI on `e0193d9`) | 99.2%, 98.5% (CI on `e0193d9`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27, 20 (CI on `c0ad084`) | 28, 20 (CI on `c0ad084`) | met |
+| Coverage, lines and branches | 90% | 98.7%, 97.2% (CI on `c0ad084`) | 99.2%, 98.5% (CI on `c0ad084`) | met |
 | SLVT share | at most 28% | 13.0% at final, at most 19.3% at any stage (run 21, `make slvt-share`) | 4.3% at placement (run 11) | met |
 | Cells at synthesis | 1.5 times the planned size | 41,771 (limit 72,000) | 65,155 (limit 48,000) | lane met, top open |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (`make clock-skew`): `CORE_CLK` 271.5 ps on run 35 (257.8 ps on run 34), `LANE_CLK` 48.1 ps; sign-off of run 35: `CORE_CLK` port skew 50.5 ps against 50 ps on 1 of 86 port registers (67.8 ps on 3 in run 34), clock-pin slew at TT 77.2 ps against 60 ps on 17 pins (91.0 ps on 16 in run 34) | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 35): `CORE_CLK` 382.3 to 672.2 ps, `LANE_CLK` up to 254.2 ps | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 35, extracted, `make gray-bus`) | met |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 35, `make flat-timing`, port budgets as sign-off resolves them): func at SS `CORE_CLK` -56.3 ps setup, lane scan inputs -89.2 ps (lane 5); func at FF `CORE_CLK` -14.8 ps and HCLK -14.2 ps hold; shift at SS `SCAN_CLK_CORE` -271.2 ps on the reset path; run 34 read -34.0 ps `CORE_CLK` setup at SS | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.94% on VSS on run 35 (sign-off, with each lane at the 19.0 mW of its own run; 1.94% on run 34), VDD passes | lane open, top open |
-| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6) and gate simulation (24 of 24) pass on run 35, and DRC (3 of 3, 555 of 2,772 windows); 1 pin over the slew limit at SS on run 35 (324.2 ps; 28 pins on run 34) | lane open, top open |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 31.9 ps (sign-off) | flat, extracted (`make clock-skew`): `CORE_CLK` 271.4 ps on run 37 (271.5 ps on run 35), `LANE_CLK` 48.2 ps; sign-off of run 37, whose clock nets are run 35's: `CORE_CLK` port skew 50.5 ps against 50 ps on 1 of 86 port registers (67.8 ps on 3 in run 34), clock-pin slew at TT 77.2 ps against 60 ps on 17 pins (91.0 ps on 16 in run 34) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 207 ps (sign-off, `LANE_CLK` at SS) | flat, extracted at SS (run 37): `CORE_CLK` 382.3 to 672.1 ps, `LANE_CLK` up to 254.2 ps | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 21.2 ps spread, 95.0 ps (run 21, extracted, `make gray-bus`) | 16 buses, at most 21.2 ps spread and 95.0 ps (run 37, extracted, `make gray-bus`) | met |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 37, `make flat-timing`, port budgets as sign-off resolves them): func at SS `CORE_CLK` -56.3 ps setup, lane scan inputs -89.2 ps (lane 5); func at FF HCLK -5.6 ps hold and lane 5 setup -14.4 ps, `CORE_CLK` hold met (-14.8 ps on run 35); shift at SS `SCAN_CLK_CORE` -271.2 ps on the reset path | top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.94% on VSS on run 37 (sign-off, 13.6 mV at lane 4, with each lane at the 19.0 mW of its own run; 1.94% on run 35), VDD passes | lane open, top open |
+| DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6), gate simulation (24 of 24) and electrical (13 of 13, no pin over the slew limit; 1 on run 35) pass on run 37; DRC passes on run 35 (3 of 3, 555 of 2,772 windows) and was not run on run 37 | lane open, top open on DRC not run |
 | Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 35's final netlist (124 chains, longest 547 cycles) | met |
 
 ## Status
@@ -119,7 +123,8 @@ The design is not signed off. What is closed:
   to the lanes and SRAMs, global and detailed route (run 29), an ECO stage
   on the routed database and a second detailed route of the whole top,
   threshold swaps on the routed database (runs 32 and 33), two fix
-  stages (run 34) and a second fix round (run 35). The ECO buffers the lane outputs at their pins, puts
+  stages (run 34), a second fix round (run 35) and a hold and slew repair
+  stage (run 37). The ECO buffers the lane outputs at their pins, puts
   repeaters on the lane trunk, and repairs slew, setup and hold on
   extracted parasitics. The fix stage times the lane trunk's delay line at
   each stage count on the extracted route and keeps the best (four stages
@@ -142,27 +147,32 @@ The design is not signed off. What is closed:
   four-state checks pass on it. A third round (run 36, commit `3262298`)
   read the constraints after the SPEF and repaired slew at the lane
   models' inputs, but its route read -85.48 ps setup and -33.58 ps hold,
-  so the final database stays on run 35.
+  and was not kept. The hold and slew stage of run 37 leaves every clock
+  net as routed, reads the constraints after the SPEF and routes the
+  1,082 nets it changed: at sign-off, hold at FF went from -14.8 ps on 27
+  endpoints to -5.6 ps on 1, hold at TT and shift setup to met, and the
+  electrical group to a pass, with setup unchanged. Run 37 passed
+  electrical, parasitics, corners, LVS, equivalence, power and gate
+  simulation in `signoff`.
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top's timing and sign-off. Run 35's sign-off groups fail slack
-  (setup -49.4 ps at SS on 53 endpoints, worst from lane 7's status output
-  into the deskew slot clock gates; hold -14.8 ps at FF on 27 endpoints,
-  scan paths into the matcher trees that the second round split and AHB
-  inputs, whose budget the fix stages took before reading the SPEF, 23 ps
-  later than sign-off, and -3.4 ps at TT; shift setup -0.03 ps), electrical (1 pin over the
-  slew limit at SS, 324.2 ps) and clocks (`CORE_CLK` port skew 50.5 ps
-  against 50 ps on 1 of 86 port registers, clock-pin slew 77.2 ps against
-  60 ps at TT on 17 pins). IR drop fails at 1.94% on VSS against 1.7%,
+- The top's timing and sign-off. Run 37's sign-off groups fail slack
+  (setup -49.4 ps at SS on 49 endpoints, worst from lane 7's status output
+  into the deskew slot clock gates, which no round has repaired; hold
+  -5.6 ps at FF on 1 endpoint, `haddr[15]` into `u_ahb`) and clocks
+  (`CORE_CLK` port skew 50.5 ps against 50 ps on 1 of 86 port registers,
+  clock-pin slew 77.2 ps against 60 ps at TT on 17 pins). DRC was not run
+  on run 37. IR drop fails at 1.94% on VSS against 1.7%,
   worst at lane 4, since each lane counts with the 19.0 mW of its own run
   (the lane's budget is 10 mW). Levels stays open while the lane's own verdict is open.
-- `CORE_CLK` skew and insertion, measured flat (271.5 ps and 672.2 ps on
-  run 35): the lanes' registers lie inside the span of 382 to 672 ps, so
+- `CORE_CLK` skew and insertion, measured flat (271.4 ps and 672.1 ps on
+  run 37): the lanes' registers lie inside the span of 382 to 672 ps, so
   the spread is the top's own tree. Flat timing, with the port budgets as
   sign-off resolves them on the lane models, fails on `CORE_CLK` setup at
-  SS (-56.3 ps), on hold at FF (`CORE_CLK` -14.8 ps, HCLK -14.2 ps), and
-  on the scan inputs of lanes 3 and 5 (up to -89.2 ps), whose top wires
+  SS (-56.3 ps), on HCLK hold at FF (-5.6 ps) and lane 5 setup at FF
+  (-14.4 ps), and on the scan inputs of lanes 3 and 5 at SS (up to
+  -89.2 ps), whose top wires
   reach the lanes with up to 824 ps of slew: the lane models carry no slew
   limit on their inputs, so neither the top's repair nor sign-off sees
   them (273 lane input pins over 320 ps, flat, on run 34). In shift mode
