@@ -771,8 +771,8 @@ The hold miss left is ``haddr[15]`` into ``u_ahb.dp_addr_q[15]``
 estimate. The clock figures are run 35's, since the stage changed no
 clock net.
 
-The project's checks on run 37's final netlists: Gray-bus and four-state
-pass, and flat ``CORE_CLK`` skew is 271.4 ps (382.3 to 672.1 ps). Flat
+The project's checks on run 37's final netlists: Gray-bus, scan shift (124
+chains, longest 547 cycles) and four-state pass, and flat ``CORE_CLK`` skew is 271.4 ps (382.3 to 672.1 ps). Flat
 timing fails in functional mode at SS as on run 35 (``CORE_CLK`` setup
 -56.3 ps, the scan inputs of lanes 3 and 5 at -57.4 and -89.2 ps), at FF
 on HCLK hold (-5.6 ps, the same ``haddr[15]`` path) and lane 5 setup

@@ -75,7 +75,7 @@ minutes) before it.
 | Flat timing across the hierarchy | setup and hold met at SS and FF | -- | fails (run 37, `make flat-timing`, port budgets as sign-off resolves them): func at SS `CORE_CLK` -56.3 ps setup, lane scan inputs -89.2 ps (lane 5); func at FF HCLK -5.6 ps hold and lane 5 setup -14.4 ps, `CORE_CLK` hold met (-14.8 ps on run 35); shift at SS `SCAN_CLK_CORE` -271.2 ps on the reset path | top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.357% at 19.0 mW (sign-off) | 1.94% on VSS on run 37 (sign-off, 13.6 mV at lane 4, with each lane at the 19.0 mW of its own run; 1.94% on run 35), VDD passes | lane open, top open |
 | DRC, LVS, equivalence, gate simulation | signoff | 0 DRC, LVS, equivalence and gate simulation pass; 28 pins over the FF slew limit | LVS (7 of 7), equivalence (6 of 6), gate simulation (24 of 24) and electrical (13 of 13, no pin over the slew limit; 1 on run 35) pass on run 37; DRC passes on run 35 (3 of 3, 555 of 2,772 windows) and was not run on run 37 | lane open, top open on DRC not run |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 35's final netlist (124 chains, longest 547 cycles) | met |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains) | pass on run 37's final netlist (124 chains, longest 547 cycles) | met |
 
 ## Status
 
@@ -142,9 +142,8 @@ The design is not signed off. What is closed:
   power and gate simulation (24 of 24) in `signoff`, and routing (6 of 6) and DRC
   (3 of 3); run 30's whole sign-off run passed lock, design,
   structure, crossings, coverage, bench, grid, placement, macros,
-  exceptions, constrained, sdc, rtl and goals. The Gray-bus check passes
-  on run 35's final netlist, and the scan shift (124 chains) and
-  four-state checks pass on it. A third round (run 36, commit `3262298`)
+  exceptions, constrained, sdc, rtl and goals. The Gray-bus, scan shift (124
+  chains) and four-state checks pass on run 37's final netlists. A third round (run 36, commit `3262298`)
   read the constraints after the SPEF and repaired slew at the lane
   models' inputs, but its route read -85.48 ps setup and -33.58 ps hold,
   and was not kept. The hold and slew stage of run 37 leaves every clock
