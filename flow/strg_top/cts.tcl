@@ -615,7 +615,19 @@ proc split_net {net name} {
         $term disconnect
         $term connect $out
     }
-    [$buffer findITerm A] connect $net
+    # The far group is fed from the net that feeds the leaf driver, so
+    # that it hangs beside the leaf rather than behind it: fed from the
+    # leaf net, a far group 91 um off ran 57 ps after its leaf.
+    set feed $net
+    set driver_inst [$driver getInst]
+    set driver_in [$driver_inst findITerm A]
+    if {$driver_in ne "" && [string match BUF* [[$driver_inst getMaster] getName]]} {
+        set upstream [$driver_in getNet]
+        if {$upstream ne ""} {
+            set feed $upstream
+        }
+    }
+    [$buffer findITerm A] connect $feed
     return 1
 }
 
