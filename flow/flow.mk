@@ -305,11 +305,18 @@ $(TOP)/4_cts.hash: $(TOP)/3_place.odb $(LANE)/strg_lane.lib $(LANE)/strg_lane_FF
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call run_stage,strg_top,flow/strg_top/cts.tcl,$(TOP)/3_place.odb,$@,4_cts)
 
-$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/strg_top/global_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+# Hold in shift mode, in a session that reads the shift constraints alone.
+$(TOP)/4_1_shift_hold.hash: $(TOP)/4_cts.odb flow/strg_top/shift_hold.tcl $(FLOW_POST) constraints/strg_top.shift.sdc FORCE
+	$(content_hash)
+
+$(TOP)/4_1_shift_hold.odb: $(TOP)/4_1_shift_hold.hash
+	$(call run_stage,strg_top,flow/strg_top/shift_hold.tcl,$(TOP)/4_cts.odb,$@,4_1_shift_hold)
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_1_shift_hold.odb flow/strg_top/global_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
-	$(call run_stage,strg_top,flow/strg_top/global_route.tcl,$(TOP)/4_cts.odb,$@,5_1_grt)
+	$(call run_stage,strg_top,flow/strg_top/global_route.tcl,$(TOP)/4_1_shift_hold.odb,$@,5_1_grt)
 
 $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
