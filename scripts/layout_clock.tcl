@@ -1,0 +1,49 @@
+# ============================================================================
+# layout_clock.tcl  Clock nets over a faded placement
+# ============================================================================
+
+read_db $::env(STRG_DB)
+set block [ord::get_db_block]
+gui::fit
+
+# Cell outlines only
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+
+# Clock nets, one highlight group for each clock port in STRG_CLOCKS
+set groups [dict create]
+foreach port $::env(STRG_CLOCKS) {
+    dict set groups $port [dict size $groups]
+}
+set count 0
+set listing [open $::env(STRG_CLOCK_NETS)]
+while {[gets $listing line] >= 0} {
+    # Names keep their escaped brackets, so the line is not read as a list.
+    set port [string range $line 0 [expr {[string first " " $line] - 1}]]
+    set name [string range $line [expr {[string first " " $line] + 1}] end]
+    if {![dict exists $groups $port]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts stderr "Error: clock net $name is not in [$block getName]"
+        exit 1
+    }
+    gui::highlight_net $name [dict get $groups $port]
+    incr count
+}
+close $listing
+if {$count == 0} {
+    puts stderr "Error: no clock net of $::env(STRG_CLOCKS) listed in $::env(STRG_CLOCK_NETS)"
+    exit 1
+}
+
+set die [$block getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+               [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set resolution [format %.3f [expr {[ord::dbu_to_microns [$die dx]] / $::env(STRG_WIDTH)}]]
+save_image -area $area -resolution $resolution $::env(STRG_PICTURE)
+puts "Written $::env(STRG_PICTURE) with $count clock nets"
+exit
