@@ -21,7 +21,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: lane-synth lane-floorplan lane-place lane-placed lane-views \
         top-synth top-place top-placed top-views floorplan-check floorplan-check-top slvt-share top-power-sources top-grid-ir \
-        layout-pictures flow-clean FORCE
+        layout-pictures layout-maps-lane layout-maps-top flow-clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -399,6 +399,64 @@ layout-pictures: $(LANE)/3_place.odb $(TOP)/final.odb
 	STRG_DB=$(TOP)/final.odb STRG_PICTURE=$(TOP)/picture.png \
 	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -gui scripts/layout_picture.tcl
 	convert $(TOP)/picture.png -resize 600x600 -colors 64 PNG8:runs/strg_top.png
+
+# ----------------------------------------------------------------------------
+# Hand-off maps
+# ----------------------------------------------------------------------------
+# Cells by unit, clock nets and static IR drop of one level, drawn from its
+# final database and from the IR pin voltages of its sign-off run. MAP_RUN
+# names the run in each picture's title (MAP_RUN="lane run 38").
+MAP_RUN    ?=
+MAP_DIR    ?= runs
+LANE_MAP_DB ?= $(LANE)/final.odb
+LANE_MAP_IR ?= build/signoff/strg_lane/ir
+TOP_MAP_DB  ?= $(TOP)/final.odb
+TOP_MAP_IR  ?= build/signoff/strg_top/ir
+
+# The sign-off's IR runs hold VDD at 0.70 V and VSS at 0 V.
+MAP_VDD := 0.70
+
+comma := ,
+map_title = $(1)$(if $(MAP_RUN),$(comma) $(MAP_RUN))
+
+# $(call unit_clock_maps,level,database,clock ports,drawn clocks,long edge)
+define unit_clock_maps
+	mkdir -p build/$(1)/maps
+	STRG_DB=$(2) STRG_CLOCKS="$(3)" STRG_OUT=build/$(1)/maps \
+	    timeout 10m $(OPENROAD) -exit -no_init -threads 2 scripts/layout_cells.tcl
+	$(FLOW_PYTHON) scripts/layout_maps.py units --cells build/$(1)/maps/cells.csv \
+	    --outline build/$(1)/maps/outline.csv --size $(5) \
+	    --title "$(call map_title,$(1) $(notdir $(2)))" --out $(MAP_DIR)/$(1)_units.png
+	STRG_DB=$(2) STRG_CLOCKS="$(4)" STRG_CLOCK_NETS=build/$(1)/maps/clock_nets.txt \
+	    STRG_SIZE=$(5) STRG_PICTURE=$(CURDIR)/build/$(1)/maps/clock_nets.png \
+	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -threads 2 -gui scripts/layout_clock.tcl
+	$(FLOW_PYTHON) scripts/layout_maps.py clock --picture build/$(1)/maps/clock_nets.png \
+	    --cells build/$(1)/maps/cells.csv --outline build/$(1)/maps/outline.csv \
+	    --clocks build/$(1)/maps/clocks.csv --ports $(4) --size $(5) \
+	    --title "$(call map_title,$(1) $(notdir $(2)))" --out $(MAP_DIR)/$(1)_clock.png
+endef
+
+# $(call ir_maps,level,IR folder,long edge)
+define ir_maps
+	$(FLOW_PYTHON) scripts/layout_maps.py ir --voltages $(2)/VDD.voltage.csv \
+	    --outline build/$(1)/maps/outline.csv --nominal $(MAP_VDD) --supply $(MAP_VDD) --size $(3) \
+	    --title "$(call map_title,$(1) VDD static IR drop)" --out $(MAP_DIR)/$(1)_ir_vdd.png
+	$(FLOW_PYTHON) scripts/layout_maps.py ir --voltages $(2)/VSS.voltage.csv \
+	    --outline build/$(1)/maps/outline.csv --nominal 0 --supply $(MAP_VDD) --size $(3) \
+	    --title "$(call map_title,$(1) VSS static IR drop)" --out $(MAP_DIR)/$(1)_ir_vss.png
+endef
+
+layout-maps-lane: $(LANE_MAP_DB) $(LANE_MAP_IR)/VDD.voltage.csv $(LANE_MAP_IR)/VSS.voltage.csv
+	$(call unit_clock_maps,strg_lane,$(LANE_MAP_DB),lane_clk core_clk,lane_clk core_clk,520)
+	$(call ir_maps,strg_lane,$(LANE_MAP_IR),520)
+
+# Every clock port is traced, so that no clock's buffers are counted in a
+# unit, and CORE_CLK alone is drawn.
+TOP_CLOCK_PORTS := core_clk hclk $(foreach lane,0 1 2 3 4 5 6 7,lane$(lane)_clk)
+
+layout-maps-top: $(TOP_MAP_DB) $(TOP_MAP_IR)/VDD.voltage.csv $(TOP_MAP_IR)/VSS.voltage.csv
+	$(call unit_clock_maps,strg_top,$(TOP_MAP_DB),$(TOP_CLOCK_PORTS),core_clk,800)
+	$(call ir_maps,strg_top,$(TOP_MAP_IR),800)
 
 flow-clean:
 	rm -rf $(LANE) $(TOP)

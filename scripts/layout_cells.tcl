@@ -31,6 +31,7 @@ foreach port $clock_ports {
     }
     set queue [list [$bterm getNet]]
     set nets 0
+    set routed 0
     set pins 0
     while {[llength $queue] > 0} {
         set net [lindex $queue 0]
@@ -40,6 +41,9 @@ foreach port $clock_ports {
         }
         dict set clock_net_owner $net $port
         incr nets
+        if {[$net getWire] ne "NULL"} {
+            incr routed
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -69,7 +73,7 @@ foreach port $clock_ports {
             }
         }
     }
-    lappend clock_summary [list $port $nets $pins]
+    lappend clock_summary [list $port $nets $routed $pins]
 }
 
 set clock_file [open $out_dir/clock_nets.txt w]
@@ -79,7 +83,7 @@ dict for {net port} $clock_net_owner {
 close $clock_file
 
 set clock_file [open $out_dir/clocks.csv w]
-puts $clock_file "port,nets,pins"
+puts $clock_file "port,nets,routed,pins"
 foreach clock $clock_summary {
     puts $clock_file [join $clock ,]
 }
@@ -236,6 +240,6 @@ puts [format "  %-22s %7d" "by fan-in" $by_fanin]
 puts [format "  %-22s %7d" "port and scan trees" $trees]
 puts "Clock nets of $top_name"
 foreach clock $clock_summary {
-    puts [format "  %-12s %6d nets %7d clock pins" {*}$clock]
+    puts [format "  %-12s %6d nets %6d routed %7d clock pins" {*}$clock]
 }
 exit

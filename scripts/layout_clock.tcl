@@ -1,16 +1,16 @@
 # ============================================================================
-# layout_clock.tcl  Clock nets over a faded placement
+# layout_clock.tcl  Highlighted clock nets of one level
 # ============================================================================
 
 read_db $::env(STRG_DB)
 set block [ord::get_db_block]
 gui::fit
 
-# Cell outlines only
+# Highlights alone, the placement is drawn beneath them later
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Misc/*" visible false
 
 # Clock nets, one highlight group for each clock port in STRG_CLOCKS
 set groups [dict create]
@@ -43,7 +43,8 @@ if {$count == 0} {
 set die [$block getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
                [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set resolution [format %.3f [expr {[ord::dbu_to_microns [$die dx]] / $::env(STRG_WIDTH)}]]
+set long_edge [expr {max([$die dx], [$die dy])}]
+set resolution [expr {[ord::dbu_to_microns $long_edge] / $::env(STRG_SIZE)}]
 save_image -area $area -resolution $resolution $::env(STRG_PICTURE)
 puts "Written $::env(STRG_PICTURE) with $count clock nets"
 exit

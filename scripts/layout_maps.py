@@ -34,6 +34,9 @@ PALETTE = [
 # Pale colours for macros, which cover large areas
 MACROS = [(186, 176, 220), (240, 200, 150), (170, 210, 200), (230, 180, 190)]
 
+# Clock highlight groups on white
+CLOCKS = [(0, 70, 200), (220, 80, 0)]
+
 # Viridis at five stops
 HEAT = [
     (0.00, (68, 1, 84)), (0.25, (59, 82, 139)), (0.50, (33, 145, 140)),
@@ -119,6 +122,34 @@ class Canvas:
         x0, x1, y0, y1 = self.span(box)
         self.image[y0:y1, x0:x1] = colour
 
+    def paint(self, rows, cells, merged, order, colour, macros):
+        for box in rows:
+            self.fill(box, ROWS)
+
+        # Area of each group in each pixel
+        index_of = {group: index for index, group in enumerate(order)}
+        area = numpy.zeros((len(order), self.height, self.width))
+        for group, box in cells:
+            x0, x1, y0, y1 = self.span(box)
+            cell_area = (box[2] - box[0]) * (box[3] - box[1])
+            area[index_of[merged[group]], y0:y1, x0:x1] += cell_area / ((x1 - x0) * (y1 - y0))
+
+        # Each pixel shows the largest group of the 3 by 3 pixels round it,
+        # paler where cells cover little of them
+        padded = numpy.pad(area, ((0, 0), (1, 1), (1, 1)))
+        area = sum(padded[:, 1 + dy:1 + dy + self.height, 1 + dx:1 + dx + self.width]
+                   for dy in (-1, 0, 1) for dx in (-1, 0, 1)) / 9.0
+        covered = area.sum(axis=0)
+        largest = area.argmax(axis=0)
+        strength = numpy.clip(covered / (0.5 * self.step ** 2), 0.55, 1.0)[..., None]
+        palette = numpy.array([colour[group] for group in order], dtype=numpy.float64)
+        painted = self.image * (1 - strength) + palette[largest] * strength
+        self.image = numpy.where((covered > 0)[..., None], painted, self.image)
+        for group, box in cells:
+            if merged[group] in macros:
+                self.border(box)
+        self.frame()
+
     def border(self, box):
         x0, x1, y0, y1 = self.span(box)
         self.image[y0:y1, [x0, x1 - 1]] = OUTLINE
@@ -148,7 +179,7 @@ def compose(map_path, out_path, lines, colours_out):
                           capture_output=True, text=True, check=True).stdout.split()
     width, height = int(size[0]), int(size[1])
     panel_height = 16 + 16 * len(lines)
-    panel_width = 40 + 6.4 * max(len(text) for _, text in lines)
+    panel_width = 40 + 6.0 * max(len(text) for _, text in lines)
     command = ["convert", map_path, "-background", "white", "-gravity", "northwest",
                "-extent", f"{width + round(panel_width)}x{max(height, panel_height)}",
                "-font", FONT, "-pointsize", "11"]
@@ -164,13 +195,7 @@ def compose(map_path, out_path, lines, colours_out):
     subprocess.run(command, check=True)
 
 
-# ----------------------------------------------------------------------------
-# Cells by unit
-# ----------------------------------------------------------------------------
-def units(args):
-    die, rows = read_outline(args.outline)
-    cells = read_boxes(args.cells, "unit")
-
+def census(cells):
     counts = {}
     areas = {}
     for group, box in cells:
@@ -178,7 +203,18 @@ def units(args):
         areas[group] = areas.get(group, 0.0) + (box[2] - box[0]) * (box[3] - box[1])
 
     # A unit whose cells average over 50 um2 is a macro
-    macros = [group for group in counts if areas[group] / counts[group] > 50.0]
+    macros = sorted(group for group in counts if areas[group] / counts[group] > 50.0)
+    return counts, macros
+
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+def units(args):
+    die, rows = read_outline(args.outline)
+    cells = read_boxes(args.cells, "unit")
+
+    counts, macros = census(cells)
     standard = sum(count for group, count in counts.items() if group not in macros)
 
     # Units of fewer than the threshold's share of the standard cells join the
@@ -201,32 +237,7 @@ def units(args):
     colour.update({group: FIXED[group] for group in FIXED})
 
     canvas = Canvas(die, args.size)
-    for box in rows:
-        canvas.fill(box, ROWS)
-
-    # Area of each unit in each pixel
-    index_of = {group: index for index, group in enumerate(order)}
-    area = numpy.zeros((len(order), canvas.height, canvas.width))
-    for group, box in cells:
-        x0, x1, y0, y1 = canvas.span(box)
-        cell_area = (box[2] - box[0]) * (box[3] - box[1])
-        area[index_of[merged[group]], y0:y1, x0:x1] += cell_area / ((x1 - x0) * (y1 - y0))
-
-    # Each pixel shows the largest unit of the 3 by 3 pixels round it, paler
-    # where cells cover little of them
-    padded = numpy.pad(area, ((0, 0), (1, 1), (1, 1)))
-    area = sum(padded[:, 1 + dy:1 + dy + canvas.height, 1 + dx:1 + dx + canvas.width]
-               for dy in (-1, 0, 1) for dx in (-1, 0, 1)) / 9.0
-    covered = area.sum(axis=0)
-    largest = area.argmax(axis=0)
-    strength = numpy.clip(covered / (0.5 * canvas.step ** 2), 0.55, 1.0)[..., None]
-    palette = numpy.array([colour[group] for group in order], dtype=numpy.float64)
-    painted = canvas.image * (1 - strength) + palette[largest] * strength
-    canvas.image = numpy.where((covered > 0)[..., None], painted, canvas.image)
-    for group, box in cells:
-        if merged[group] in macros:
-            canvas.border(box)
-    canvas.frame()
+    canvas.paint(rows, cells, merged, order, colour, macros)
 
     lines = [(None, args.title), (None, f"{len(cells):,} cells, {canvas.step:.2f} um a pixel")]
     for group in order:
@@ -246,6 +257,73 @@ def units(args):
     print(f"{args.out}: {len(cells)} cells in {len(order)} groups")
     for group in order:
         print(f"  {group:<24} {totals[group]:>7}")
+
+
+# ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+def read_picture(path, width, height):
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    raw = subprocess.run(["convert", path, "-filter", "box", "-resize", f"{width}x{height}!",
+                          "-depth", "8", "ppm:-"], capture_output=True, check=True).stdout
+    fields = raw.split(maxsplit=4)
+    if fields[0] != b"P6" or int(fields[3]) != 255:
+        fail(f"{path} is not an 8-bit RGB picture")
+    width, height = int(fields[1]), int(fields[2])
+    pixels = numpy.frombuffer(fields[4], dtype=numpy.uint8)[:width * height * 3]
+    return pixels.reshape(height, width, 3).astype(numpy.float64)
+
+
+def clock(args):
+    die, rows = read_outline(args.outline)
+    cells = read_boxes(args.cells, "unit")
+    counts, macros = census(cells)
+    clocks = {row["port"]: row for row in read_rows(args.clocks, ["port", "nets", "pins", "routed"])}
+    for port in args.ports:
+        if port not in clocks:
+            fail(f"{args.clocks} lists no clock {port}")
+
+    # Placement in grey, macros in their outline
+    canvas = Canvas(die, args.size)
+    merged = {group: group if group in macros else "cells" for group in counts}
+    order = ["cells"] + macros
+    colour = {group: (236, 236, 236) for group in macros}
+    colour["cells"] = (196, 196, 196)
+    canvas.paint(rows, cells, merged, order, colour, macros)
+
+    # The GUI draws each highlight group on black in its own pure colour
+    # (green, then yellow), and the picture is scaled to the canvas. Those
+    # pixels are drawn again over the placement in colours that read on white.
+    picture = read_picture(args.picture, canvas.width, canvas.height)
+    low = picture.min(axis=2)
+    high = picture.max(axis=2)
+    red, green, blue = picture[..., 0], picture[..., 1], picture[..., 2]
+    hues = [(green > red + 40) & (green > blue + 40),
+            (red > blue + 40) & (green > blue + 40)]
+    strength = numpy.clip((high - low) / 128.0, 0.0, 1.0)[..., None]
+    for index, port in enumerate(args.ports):
+        target = numpy.array(CLOCKS[index % len(CLOCKS)], dtype=numpy.float64)
+        mask = hues[index % len(hues)][..., None]
+        canvas.image = numpy.where(mask, canvas.image * (1 - strength) + target * strength,
+                                   canvas.image)
+    canvas.frame()
+
+    routed = all(clocks[port]["routed"] == clocks[port]["nets"] for port in args.ports)
+    lines = [(None, args.title),
+             (None, "clock nets as routed, cells in grey" if routed else
+              "clock nets unrouted, drawn from driver to sinks")]
+    for index, port in enumerate(args.ports):
+        lines.append((CLOCKS[index % len(CLOCKS)],
+                      f"{port}  {int(clocks[port]['nets']):,} nets, "
+                      f"{int(clocks[port]['pins']):,} clock pins"))
+
+    with tempfile.TemporaryDirectory() as scratch:
+        raw = os.path.join(scratch, "map.ppm")
+        canvas.write(raw)
+        compose(raw, args.out, lines, 64)
+
+    print(f"{args.out}: clock nets of {' '.join(args.ports)}")
 
 
 # ----------------------------------------------------------------------------
@@ -338,6 +416,17 @@ def main():
     unit_parser.add_argument("--size", type=int, default=520)
     unit_parser.add_argument("--smallest", type=float, default=0.5)
     unit_parser.set_defaults(run=units)
+
+    clock_parser = commands.add_parser("clock")
+    clock_parser.add_argument("--picture", required=True)
+    clock_parser.add_argument("--cells", required=True)
+    clock_parser.add_argument("--outline", required=True)
+    clock_parser.add_argument("--size", type=int, default=520)
+    clock_parser.add_argument("--clocks", required=True)
+    clock_parser.add_argument("--ports", nargs="+", required=True)
+    clock_parser.add_argument("--title", required=True)
+    clock_parser.add_argument("--out", required=True)
+    clock_parser.set_defaults(run=clock)
 
     ir_parser = commands.add_parser("ir")
     ir_parser.add_argument("--voltages", required=True)
