@@ -427,6 +427,7 @@ define unit_clock_maps
 	$(FLOW_PYTHON) scripts/layout_maps.py units --cells build/$(1)/maps/cells.csv \
 	    --outline build/$(1)/maps/outline.csv --size $(5) \
 	    --title "$(call map_title,$(1) $(notdir $(2)))" --out $(MAP_DIR)/$(1)_units.png
+	rm -f build/$(1)/maps/clock_nets.png
 	STRG_DB=$(2) STRG_CLOCKS="$(4)" STRG_CLOCK_NETS=build/$(1)/maps/clock_nets.txt \
 	    STRG_SIZE=$(5) STRG_PICTURE=$(CURDIR)/build/$(1)/maps/clock_nets.png \
 	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -threads 2 -gui scripts/layout_clock.tcl

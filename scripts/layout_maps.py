@@ -283,6 +283,8 @@ def clock(args):
     for port in args.ports:
         if port not in clocks:
             fail(f"{args.clocks} lists no clock {port}")
+    if len(args.ports) > len(CLOCKS):
+        fail(f"at most {len(CLOCKS)} clocks can be drawn in one picture")
 
     # Placement in grey, macros in their outline
     canvas = Canvas(die, args.size)
