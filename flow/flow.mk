@@ -406,8 +406,8 @@ layout-pictures: $(LANE)/3_place.odb $(TOP)/final.odb
 # Cells by unit, clock nets and static IR drop of one level, drawn from its
 # final database and from the IR pin voltages of its sign-off run. MAP_RUN
 # names the run in each picture's title (MAP_RUN="lane run 38").
-MAP_RUN    ?=
-MAP_DIR    ?= runs
+MAP_RUN     ?=
+MAP_DIR     ?= runs
 LANE_MAP_DB ?= $(LANE)/final.odb
 LANE_MAP_IR ?= build/signoff/strg_lane/ir
 TOP_MAP_DB  ?= $(TOP)/final.odb
@@ -419,21 +419,21 @@ MAP_VDD := 0.70
 comma := ,
 map_title = $(1)$(if $(MAP_RUN),$(comma) $(MAP_RUN))
 
-# $(call unit_clock_maps,level,database,clock ports,drawn clocks,long edge)
+# $(call unit_clock_maps,level,database,clock ports,drawn ports,their clocks,long edge)
 define unit_clock_maps
 	mkdir -p build/$(1)/maps
 	STRG_DB=$(2) STRG_CLOCKS="$(3)" STRG_OUT=build/$(1)/maps \
 	    timeout 10m $(OPENROAD) -exit -no_init -threads 2 scripts/layout_cells.tcl
 	$(FLOW_PYTHON) scripts/layout_maps.py units --cells build/$(1)/maps/cells.csv \
-	    --outline build/$(1)/maps/outline.csv --size $(5) \
+	    --outline build/$(1)/maps/outline.csv --size $(6) \
 	    --title "$(call map_title,$(1) $(notdir $(2)))" --out $(MAP_DIR)/$(1)_units.png
 	rm -f build/$(1)/maps/clock_nets.png
 	STRG_DB=$(2) STRG_CLOCKS="$(4)" STRG_CLOCK_NETS=build/$(1)/maps/clock_nets.txt \
-	    STRG_SIZE=$(5) STRG_PICTURE=$(CURDIR)/build/$(1)/maps/clock_nets.png \
+	    STRG_SIZE=$(6) STRG_PICTURE=$(CURDIR)/build/$(1)/maps/clock_nets.png \
 	    QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) -no_init -threads 2 -gui scripts/layout_clock.tcl
 	$(FLOW_PYTHON) scripts/layout_maps.py clock --picture build/$(1)/maps/clock_nets.png \
 	    --cells build/$(1)/maps/cells.csv --outline build/$(1)/maps/outline.csv \
-	    --clocks build/$(1)/maps/clocks.csv --ports $(4) --size $(5) \
+	    --clocks build/$(1)/maps/clocks.csv --ports $(4) --names $(5) --size $(6) \
 	    --title "$(call map_title,$(1) $(notdir $(2)))" --out $(MAP_DIR)/$(1)_clock.png
 endef
 
@@ -448,7 +448,7 @@ define ir_maps
 endef
 
 layout-maps-lane: $(LANE_MAP_DB) $(LANE_MAP_IR)/VDD.voltage.csv $(LANE_MAP_IR)/VSS.voltage.csv
-	$(call unit_clock_maps,strg_lane,$(LANE_MAP_DB),lane_clk core_clk,lane_clk core_clk,520)
+	$(call unit_clock_maps,strg_lane,$(LANE_MAP_DB),lane_clk core_clk,lane_clk core_clk,LANE_CLK CORE_CLK,520)
 	$(call ir_maps,strg_lane,$(LANE_MAP_IR),520)
 
 # Every clock port is traced, so that no clock's buffers are counted in a
@@ -456,7 +456,7 @@ layout-maps-lane: $(LANE_MAP_DB) $(LANE_MAP_IR)/VDD.voltage.csv $(LANE_MAP_IR)/V
 TOP_CLOCK_PORTS := core_clk hclk $(foreach lane,0 1 2 3 4 5 6 7,lane$(lane)_clk)
 
 layout-maps-top: $(TOP_MAP_DB) $(TOP_MAP_IR)/VDD.voltage.csv $(TOP_MAP_IR)/VSS.voltage.csv
-	$(call unit_clock_maps,strg_top,$(TOP_MAP_DB),$(TOP_CLOCK_PORTS),core_clk,800)
+	$(call unit_clock_maps,strg_top,$(TOP_MAP_DB),$(TOP_CLOCK_PORTS),core_clk,CORE_CLK,800)
 	$(call ir_maps,strg_top,$(TOP_MAP_IR),800)
 
 flow-clean:

@@ -285,6 +285,8 @@ def clock(args):
             fail(f"{args.clocks} lists no clock {port}")
     if len(args.ports) > len(CLOCKS):
         fail(f"at most {len(CLOCKS)} clocks can be drawn in one picture")
+    if len(args.names) != len(args.ports):
+        fail("give one clock name for each port")
 
     # Placement in grey, macros in their outline
     canvas = Canvas(die, args.size)
@@ -317,7 +319,7 @@ def clock(args):
               "clock nets unrouted, drawn from driver to sinks")]
     for index, port in enumerate(args.ports):
         lines.append((CLOCKS[index % len(CLOCKS)],
-                      f"{port}  {int(clocks[port]['nets']):,} nets, "
+                      f"{args.names[index]} ({port})  {int(clocks[port]['nets']):,} nets, "
                       f"{int(clocks[port]['pins']):,} clock pins"))
 
     with tempfile.TemporaryDirectory() as scratch:
@@ -426,6 +428,7 @@ def main():
     clock_parser.add_argument("--size", type=int, default=520)
     clock_parser.add_argument("--clocks", required=True)
     clock_parser.add_argument("--ports", nargs="+", required=True)
+    clock_parser.add_argument("--names", nargs="+", required=True)
     clock_parser.add_argument("--title", required=True)
     clock_parser.add_argument("--out", required=True)
     clock_parser.set_defaults(run=clock)
