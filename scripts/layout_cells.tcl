@@ -173,8 +173,8 @@ set by_fanout [expr {[dict size $unit] - $named}]
 # Gates by their fan-in
 # What is left feeds no register's data pin of a unit: output buffers, and
 # the scan enable, scan chain and reset trees. A gate takes the unit of the
-# cell that drives its first input, repeated until nothing changes, so the
-# trees stay with the registers or ports they start from.
+# driver of its first input that has one, repeated until nothing changes, so
+# the trees stay with the registers they start from.
 set changed 1
 while {$changed} {
     set changed 0

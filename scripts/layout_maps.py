@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# layout_maps.py  Unit and IR drop pictures of one level
+# layout_maps.py  Unit, clock and IR drop maps of one level
 # ============================================================================
 
 import argparse
@@ -191,7 +191,8 @@ def compose(map_path, out_path, lines, colours_out):
                         "-draw", f"rectangle {x},{y + 2} {x + 11},{y + 12}"]
         command += ["-fill", "black", "-stroke", "none",
                     "-annotate", f"+{x + (16 if swatch is not None else 0)}+{y}", text]
-    command += ["-colors", str(colours_out), f"PNG8:{out_path}"]
+    command += ["-strip", "-define", "png:exclude-chunks=date,time",
+                "-colors", str(colours_out), f"PNG8:{out_path}"]
     subprocess.run(command, check=True)
 
 
@@ -383,7 +384,7 @@ def ir(args):
     canvas.image[(distance > 5) & (distance < 7.5)] = (255, 0, 0)
     canvas.frame()
 
-    supply = args.supply if args.supply else args.nominal
+    supply = args.supply
     percent = 100.0 * top / supply
     millivolts = 1000.0 * top
     lines = [
@@ -409,7 +410,7 @@ def ir(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
     unit_parser = commands.add_parser("units")
@@ -437,7 +438,7 @@ def main():
     ir_parser.add_argument("--voltages", required=True)
     ir_parser.add_argument("--outline", required=True)
     ir_parser.add_argument("--nominal", type=float, required=True)
-    ir_parser.add_argument("--supply", type=float, default=0.0)
+    ir_parser.add_argument("--supply", type=float, required=True)
     ir_parser.add_argument("--title", required=True)
     ir_parser.add_argument("--out", required=True)
     ir_parser.add_argument("--size", type=int, default=520)
