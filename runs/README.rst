@@ -157,7 +157,12 @@ were removed from both top SDC files.
 - Top CORE_CLK Arrivals by Sink Group
 - Top CORE_CLK Tree Built to a Plan
 - Top Rebuild
+- Layout Maps
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 37's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are
-reduced to a 64-colour palette by ``make layout-pictures``.
+reduced to a 64-colour palette by ``make layout-pictures``. The lane's final
+database of run 38 is also drawn by unit, by clock net and by static IR drop
+on each rail (``strg_lane_units.png``, ``strg_lane_clock.png``,
+``strg_lane_ir_vdd.png`` and ``strg_lane_ir_vss.png``, from
+``make layout-maps-lane``), as the Layout Maps record describes.

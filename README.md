@@ -165,10 +165,12 @@ project's own checks (`make checks`).
 The hand-off views of both levels (GDS, LEF, timing models, netlist, SPEF,
 constraints of both modes and the power assumptions) are packaged from the
 final databases with `make handoff` into `build/handoff`, with a manifest
-that `make handoff-check` holds them to. `make gray-bus-report` writes the
-Arenite-STRG Gray Pointer Bus Report, and `make abstract-timing`
-compares the timing models with flat timing (Arenite-STRG Integration
-Notes, sections 8 and 9).
+that `make handoff-check` holds them to. `make layout-maps-lane` and
+`make layout-maps-top` draw a level's cells by unit, its clock nets and its
+static IR drop from its final database and sign-off run into `runs/`.
+`make gray-bus-report` writes the Arenite-STRG Gray Pointer Bus Report, and
+`make abstract-timing` compares the timing models with flat timing
+(Arenite-STRG Integration Notes, sections 8 and 9).
 
 | Folder | Contents |
 | --- | --- |
