@@ -22,7 +22,7 @@ FONT = "DejaVu-Sans"
 FIXED = {
     "clock tree": (0, 0, 0),
     "other": (150, 150, 150),
-    "port and scan trees": (255, 221, 0),
+    "port and scan trees": (255, 0, 255),
 }
 PALETTE = [
     (31, 119, 180), (255, 127, 14), (44, 160, 44), (214, 39, 40),
@@ -253,7 +253,7 @@ def units(args):
     with tempfile.TemporaryDirectory() as scratch:
         raw = os.path.join(scratch, "map.ppm")
         canvas.write(raw)
-        compose(raw, args.out, lines, 64)
+        compose(raw, args.out, lines, 128)
 
     print(f"{args.out}: {len(cells)} cells in {len(order)} groups")
     for group in order:
