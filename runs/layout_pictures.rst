@@ -170,8 +170,11 @@ not routed yet, so its CORE_CLK map shows each net from its driver to its
 sinks. That try traced 1,673 CORE_CLK nets to 12,611 clock pins, those of
 the eight lanes and eight SRAMs included, and gave 89,751 cells in the units
 ``u_matcher``, ``gen_history``, ``u_ahb``, ``u_deskew``, ``u_sequencer``,
-``gen_port`` and ``u_link_descramble``. ``make layout-maps-top`` needs
-``build/strg_top/final.odb`` and the top's sign-off IR folder.
+``gen_port`` and ``u_link_descramble``. The top's IR maps were not tried on
+any top data, because no top IR output exists, and the target was run to its
+end with the lane's voltage files in their place only to exercise its steps.
+``make layout-maps-top`` needs ``build/strg_top/final.odb`` and the top's
+sign-off IR folder.
 
 The maps show no routing layers, no power straps and no congestion, and the
 IR maps show the pins' voltages only, not the drop along the straps. Pictures
