@@ -297,28 +297,31 @@ $(TOP)/3_place.hash: $(TOP)/3_3_repair.odb flow/common/detail_place.tcl $(FLOW_C
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call run_stage,strg_top,flow/common/detail_place.tcl,$(TOP)/3_3_repair.odb,$@,3_place)
 
-# The top's tree taps the lanes and SRAMs from its register tree, so it
-# reads the lane's SS model for the lane's own insertion delay.
-$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(LANE)/strg_lane.lib $(LANE)/strg_lane_FF.lib flow/strg_top/cts.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+# Every stage from the tree on reads the lane's SS and FF models. The tree
+# taps the lanes and SRAMs from its register tree, so it reads the lane's SS
+# model for the lane's own insertion delay.
+TOP_LANE_MODELS := $(LANE)/strg_lane.lib $(LANE)/strg_lane_FF.lib
+
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TOP_LANE_MODELS) flow/strg_top/cts.tcl $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call run_stage,strg_top,flow/strg_top/cts.tcl,$(TOP)/3_place.odb,$@,4_cts)
 
 # Hold in shift mode, in a session that reads the shift constraints alone.
-$(TOP)/4_1_shift_hold.hash: $(TOP)/4_cts.odb flow/strg_top/shift_hold.tcl $(FLOW_POST) constraints/strg_top.shift.sdc FORCE
+$(TOP)/4_1_shift_hold.hash: $(TOP)/4_cts.odb flow/strg_top/shift_hold.tcl $(TOP_LANE_MODELS) $(FLOW_POST) constraints/strg_top.shift.sdc FORCE
 	$(content_hash)
 
 $(TOP)/4_1_shift_hold.odb: $(TOP)/4_1_shift_hold.hash
 	$(call run_stage,strg_top,flow/strg_top/shift_hold.tcl,$(TOP)/4_cts.odb,$@,4_1_shift_hold)
 
-$(TOP)/5_1_grt.hash: $(TOP)/4_1_shift_hold.odb flow/strg_top/global_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_1_grt.hash: $(TOP)/4_1_shift_hold.odb flow/strg_top/global_route.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(call run_stage,strg_top,flow/strg_top/global_route.tcl,$(TOP)/4_1_shift_hold.odb,$@,5_1_grt)
 
-$(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
@@ -326,26 +329,26 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 
 # One ECO round on the routed top, with the route's own extraction read
 # before the constraints, so that only the nets it changes are estimated
-$(TOP)/5_3_extract.hash: $(TOP)/5_2_route.odb flow/strg_top/extract.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_3_extract.hash: $(TOP)/5_2_route.odb flow/strg_top/extract.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_3_extract.spef: $(TOP)/5_3_extract.hash
 	$(call run_stage,strg_top,flow/strg_top/extract.tcl,$(TOP)/5_2_route.odb,$@,5_3_extract)
 
-$(TOP)/5_4_eco.hash: $(TOP)/5_2_route.odb $(TOP)/5_3_extract.spef flow/strg_top/eco.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_4_eco.hash: $(TOP)/5_2_route.odb $(TOP)/5_3_extract.spef flow/strg_top/eco.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.hash
 	export STRG_SPEF=$(CURDIR)/$(TOP)/5_3_extract.spef; \
 	$(call run_stage,strg_top,flow/strg_top/eco.tcl,$(TOP)/5_2_route.odb,$@,5_4_eco)
 
-$(TOP)/5_5_eco_route.hash: $(TOP)/5_4_eco.odb flow/strg_top/eco_route.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_5_eco_route.hash: $(TOP)/5_4_eco.odb flow/strg_top/eco_route.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_5_eco_route.odb: $(TOP)/5_5_eco_route.hash
 	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_4_eco.odb,$@,5_5_eco_route)
 
-$(TOP)/final.hash: $(TOP)/5_5_eco_route.odb flow/common/finish.tcl $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/final.hash: $(TOP)/5_5_eco_route.odb flow/common/finish.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash

@@ -149,7 +149,46 @@ The split should rather feed its far group from the leaf tree's root, or
 the leaf trees should be built with a smaller clustering diameter; neither
 has been tried. Setup and hold after repair are no worse than run 29's.
 
-5. Not Checked
+5. Split Leaves Fed Beside Their Leaf
+=====================================
+
+The far group of a split leaf was fed from the leaf net itself, so its
+buffer hung behind the leaf driver, at the end of a wire as long as the
+one that the split was meant to shorten. The split buffer now takes its
+input from the net that feeds the leaf driver (commit ``f5c106c``), so the
+far group hangs beside the leaf at the same depth. Where the leaf is
+driven straight by a clock gate, the split stays on the leaf net.
+
+A smaller clustering of the leaf trees (at most 16 sinks within 35 um, in
+place of the builder's own choice of 20 to 30 within 50 um) was tried
+beside it, alone and with the new feed. All three trials ran the tree
+stage on run 39's placement with lane run 38's models, at five threads.
+The following table gives their figures, from ``make clock-arrivals`` on
+placement estimates at SS and the stage's own report after repair.
+
+.. table:: Split feed and clustering trials at the tree stage (ps)
+
+   =================================== ======= ============= ============= =================
+   Figure                              Limit   New feed      Clustering    New feed and
+                                                             16 in 35 um   clustering
+   =================================== ======= ============= ============= =================
+   Leaf nets split                     --      15            22            22
+   Flat skew, falling edge             100     92.9          132.2         91.8
+   Insertion, falling edge             600     532.0         572.3         532.0
+   Port registers, spread              --      47.9          78.9          47.9
+   Latest port register from mean      50      +33.7         +66.0         +34.0
+   Highest register clock-pin slew, SS --      55.1          88.3          72.1
+   Setup WNS after repair, SS          --      -25.40        -29.59        -26.01
+   Hold WNS after repair, FF           --      -12.49        -13.14        -13.18
+   =================================== ======= ============= ============= =================
+
+The new feed alone was kept: the smaller clusters added split leaves and
+clock-pin slew and gained nothing on skew. The latest port register is
+still ``u_sequencer.g_entry[6].block_q[73]``, now 33.7 ps after the mean
+of the port registers, and the bulk of the top's registers lies between
+460 and 490 ps. This tree stage is the tree of run 41.
+
+6. Not Checked
 ==============
 
 The planned tree was not routed, extracted or signed off, so none of its

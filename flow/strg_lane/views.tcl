@@ -44,6 +44,14 @@ read_sdc $root/constraints/strg_lane.func.sdc
 # functional ones.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# The reset synchronisers release asynchronously in both modes, and in
+# shift mode their output reaches no register, so neither mode checks
+# removal at their first flops. Left in, that check gave lane_rst_n a hold
+# arc of 188 ps at SS, which the top can meet only with a delay line that
+# breaks the functional reset bound on the same pin.
+set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}] \
+    -to [get_pins {u_lane_reset.stage_q*/RESETN u_core_reset.stage_q*/RESETN}]
+
 # Routed views read the extracted parasitics of their corner.
 set spef $build/final_$corner.spef
 if {[string match *final.odb $::env(STRG_INPUT)]} {

@@ -172,9 +172,12 @@ estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_fix "after slew repeaters"
-# Setup repair on the routed top stopped with GRT-0703 in its first pass,
-# with and without the repeaters' nets routed again, so setup is left to
-# the stages before the route.
+# Setup repair with buffering stopped with GRT-0703 in its first pass,
+# with and without the repeaters' nets routed again, so setup is repaired
+# here by sizing and threshold swaps alone, which keep every net.
+repair_timing -setup -setup_margin 5 -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+report_fix "after setup repair by sizing"
 # After the tree over 5,000 endpoints miss hold at FF, the SRAM write
 # data by up to 167 ps, which is more than a 2% buffer budget can cover.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
