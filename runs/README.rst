@@ -95,6 +95,9 @@ it.
    39    strg_top  9728e3f  4_cts            -44.93    -339.13     -100.43  not run   not run 123,133      --       Top Rebuild
    39    strg_top  9728e3f  5_1_grt          -98.70    -2,494.97   -115.39  0         not run 123,200      --       Top Rebuild
    40    strg_top  ec1cefa  4_cts (trial)    -44.93    -328.67     -13.21   not run   not run --           --       Top CORE_CLK Tree Built to a Plan
+   41    strg_top  f5c106c  4_cts            -25.40    -220.63     -12.49   not run   not run 123,363      --       Top Planned Tree Route
+   41    strg_top  b0728b7  5_1_grt          -78.36    -1,111.39   -39.04   0         not run 123,438      --       Top Planned Tree Route
+   41    strg_top  b0728b7  5_2_route        --        --          --       0         0       --           --       Top Planned Tree Route
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -158,6 +161,7 @@ were removed from both top SDC files.
 - Top CORE_CLK Tree Built to a Plan
 - Top Rebuild
 - Layout Maps
+- Top Planned Tree Route
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 37's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are

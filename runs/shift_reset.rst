@@ -190,7 +190,41 @@ The eight lane resets read -204.3 ps at SS, -157.8 ps at TT and -130.7 ps
 at FF there, and ``core_rst_n`` meets into every lane model. Closing it
 needs about 45 ps (SS) more from each ``lane_rst_n`` pin to the lane's
 synchronous reset logic, and a lane model without the removal arc, or a
-top budget that counts from the lane's registers. Neither was tried.
+top budget that counts from the lane's registers. Section 5 gives the
+model without the removal arc and the delay line that followed.
 
 The top's shift slack, the top's whole sign-off and the other modes of
 flat timing were not run on these constraints.
+
+5. Lane Models and the Reset Delay Line
+=======================================
+
+The lane's models of run 38 carry both modes' arcs, and the removal check
+at the first flop of each reset synchroniser became the hold arc of its
+reset pin: 188.1 ps at SS on ``lane_rst_n``. The same model gives the pin
+a setup arc of 538.6 ps (falling), from the bypassed reset to the lane's
+flops, which the functional 800 ps bound at the top then leaves 261.4 ps
+of. A first delay line sized for the removal arc (17 ``BUFx2`` a lane
+reset) met hold in shift by 54.2 ps and missed the functional bound by
+264.5 ps at global route, so no line could serve both arcs.
+
+Neither mode checks removal at the synchronisers, as section 2 gives, so
+the models are now written with that check false (commit ``b0728b7``). The
+following table gives the reset arcs before and after, rise and fall.
+
+.. table:: Lane model reset arcs, lane run 38 (ps)
+
+   ============== ======= ================ ================ ================
+   Pin            Corner  Hold before      Hold after       Setup
+   ============== ======= ================ ================ ================
+   ``lane_rst_n`` SS      188.1            24.7, 47.4       564.1, 538.6
+   ``lane_rst_n`` FF      118.3            33.6, 44.7       310.8
+   ``core_rst_n`` SS      91.9             -66.8            465.1
+   ============== ======= ================ ================ ================
+
+The top's new stage ``4_1_shift_hold`` reads the shift constraints alone
+after the tree, and puts a line of RVT ``BUFx2`` cells beside each lane
+reset's port buffer until its pin meets hold by 20 ps. On run 41 each
+lane reset took seven, which moved hold at the pins from -67.0 ps to
++20.4 ps (placement estimates, worst corner). Each buffer adds about
+29 ps at SS late, so the functional bound keeps about 40 ps.

@@ -1,0 +1,67 @@
+..
+   ============================================================================
+   top_planned_tree.rst  Top run 41, planned tree to sign-off
+   ============================================================================
+
+==========================
+Top Planned Tree Route
+==========================
+
+1. Changes
+==========
+
+Run 41 takes run 39's placement (RTL ``9ea54dc``, flow ``9728e3f``) from
+the tree stage on, with three changes.
+
+- The planned ``CORE_CLK`` tree, with each split leaf's far group fed
+  beside its leaf (commit ``f5c106c``, Top CORE_CLK Tree Built to a Plan,
+  section 5).
+- The lane's timing models of run 38, rewritten without the removal check
+  at the reset synchronisers (commit ``b0728b7``, Shift Mode Reset Budget,
+  section 5). Every top stage from the tree on now hashes the models.
+- A stage after the tree, ``4_1_shift_hold``, which delays the eight lane
+  reset pins for hold in shift mode, and setup repair by sizing in the ECO
+  stage.
+
+The tree stage is the trial of section 5 of the clock plan record, run at
+five threads on run 39's ``3_place.odb`` with the lane's models before
+the reset arcs changed. Its database was taken over, because the change
+touches only the reset pins' hold arcs, which the functional constraints
+do not check. Make holds it with ``-o build/strg_top/4_cts.odb``; a
+rebuild from the committed files runs the stage again on the new models.
+The later stages ran at twelve threads.
+
+2. Stages
+=========
+
+The following table gives each stage's own report, setup at SS and hold
+at FF, with estimates up to global route.
+
+.. table:: Run 41 by stage
+
+   ===================== ============ ============ ============ ============ ==========
+   Stage                 Setup WNS    Setup TNS    Hold WNS     Area (um2)   Overflow
+   ===================== ============ ============ ============ ============ ==========
+   ``4_cts``             -25.40       -220.63      -12.49       123,363      --
+   ``5_1_grt``           -78.36       -1,111.39    -39.04       123,438      0
+   ===================== ============ ============ ============ ============ ==========
+
+At global route the worst setup path ends at ``scan_out[62]``, a lane 5
+scan output timed in the functional mode with ``scan_en`` free, and 22
+endpoints fail after repair (411 before). Setup read -186.09 ps before
+repair, against -25.40 ps at the tree stage on placement estimates, the
+worst then at ``u_matcher.differ_1_q[140]``.
+
+The shift-mode stage put seven buffers on each lane reset and reported
+nothing else, since it times the shift mode alone (Shift Mode Reset
+Budget, section 5).
+
+3. Detailed Route
+=================
+
+The detailed route started with no overflow and setup at -78.36 ps on
+global-route estimates, which is not nearly met. A new placement would
+have taken about two hours more, so the route went ahead, and the ECO
+stage on the extraction takes the rest. It ended with 0 violations after
+77.9 minutes at twelve threads (27,736 after the first pass), with
+1,524,692 um of wire and 1,026,578 vias, at a peak of 28.1 GB.
