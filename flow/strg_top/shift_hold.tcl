@@ -67,7 +67,8 @@ for {set round 0} {$round < 4} {incr round} {
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set master [[ord::get_db] findMaster $delay_cell]
         for {set stage 0} {$stage < $stages} {incr stage} {
-            set index [dict incr chains $lane]
+            dict incr chains $lane
+            set index [dict get $chains $lane]
             set buffer [odb::dbInst_create $block $master lane${lane}_rst_delay_$index]
             $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
             $buffer setPlacementStatus PLACED
