@@ -13,8 +13,18 @@ bounding box of 761.724 x 351.0 um that holds eight hardened lane partitions
 function, ports and registers are given in the Arenite-STRG Interface
 Specification, and its sizes and budgets in the Arenite-STRG Specification.
 These notes give what the chip must provide at the boundary and what the
-delivered views contain. The figures below come from top run 37 and lane run
-21, the final databases of the build. The block is not signed off, and
+delivered views contain.
+
+The lane figures come from lane run 38 (flow of commit ``9cdb481``), whose
+whole sign-off on commit ``24137b1`` reads ``SIGNOFF PASS`` with 27 checks.
+Its timing models were written again from its final database on commit
+``b0728b7``. The top's routed and signed-off figures come from top run 37
+(commit ``c0ad084``), the last top with a final database, which was built
+on the lane views of run 21. Top run 41 (RTL ``9ea54dc``, flow of commits
+``f5c106c`` and ``b0728b7``) takes run 39's placement through the planned
+``CORE_CLK`` tree, the lane models of run 38 and the lane reset delay
+lines, and has reached a detailed route with 0 violations. Its figures are
+stage estimates and are marked so. The top is not signed off, and
 section 11 lists what is open.
 
 1. Physical View
@@ -62,7 +72,10 @@ given below, with coordinates of pin centres.
 The north and east edges carry no pins. The lane partition is 84.186 x
 130.41 um. Its ``lane_clk``, ``lane_rst_n`` and ``lane_sample`` pins are on
 its south edge on M5, with ``lane_clk`` at x = 42.1 um, and every other signal
-pin is on its north edge on M5. Its supply pins are the M6 straps.
+pin is on its north edge on M5. Its supply pins are the M6 straps, 24 for
+each rail. Lane run 38 keeps the outline, the signal pins and the supply
+pins of run 21 and adds M5 straps at 2.7 um inside, so the top's M7 straps
+land on the lane as before.
 
 2. Clocks
 =========
@@ -105,42 +118,92 @@ The mode is set by two static inputs, with the case values below.
 -----------------
 
 The block adds the insertion delay of its own trees between each clock port
-and its registers. The figures below were measured flat on top run 37 and
-lane run 21 with the lanes as netlists and extracted parasitics, with
-``BUFx4_ASAP7_75t_L`` driving each clock port (``make abstract-timing``,
-its ``flat`` sessions). The mean is the arrival at the register that
-sign-off takes as the mean of each clock, the reference of the port budgets.
+and its registers. The last routed figures of the top are those of run 37,
+measured flat with the lanes of run 21 as netlists and extracted
+parasitics, with ``BUFx4_ASAP7_75t_L`` driving each clock port (``make
+abstract-timing``, its ``flat`` sessions). The mean is the arrival at the
+register that sign-off takes as the mean of each clock, the reference of
+the port budgets. The top's clocks of run 37 are given below.
 
-.. table:: Clock arrival at the registers, run 37
+.. table:: Clock arrival at the top's registers, run 37
 
    ============== ====================== ============= ====================== =============
    Clock          Registers at SS (ps)   Mean at SS    Registers at FF (ps)   Mean at FF
    ============== ====================== ============= ====================== =============
    ``CORE_CLK``   363.2 to 663.5         497.5         239.7 to 425.1         312.6
    ``HCLK``       355.5 to 518.0         438.2         231.9 to 361.8         298.0
-   ``LANE_CLKi``  183.7 to 251.9         207           113.5 to 161.2         126
    ============== ====================== ============= ====================== =============
 
 The register figures carry the 5% OCV derate, early for the first and late
 for the last, and include the SRAM clock pins, which are tapped ahead of the
 history registers. A mean is taken midway between the early and late arrival
-at that register. The lane clock's mean comes from the lane's own sign-off
-of run 21, with the clock ideal at its pin.
+at that register.
+
+The lane's own trees are given by the lane's sign-off of run 38, with each
+clock ideal at its pin, in the table below.
+
+.. table:: Clock arrival inside the lane, sign-off of run 38
+
+   ============== ============= ============= ============= =============
+   Clock          Mean at SS    Mean at TT    Mean at FF    Skew at SS
+   ============== ============= ============= ============= =============
+   ``LANE_CLK``   210.1 ps      157.1 ps      128.0 ps      39.1 ps
+   ``CORE_CLK``   98.4 ps       74.4 ps       61.3 ps       --
+   ============== ============= ============= ============= =============
 
 ``CORE_CLK`` is the clock that the chip must balance, because ``trig_valid``
 and ``trig_fine`` are captured by the timebase on the same clock. The chip's
 tree must treat the ``core_clk`` pin as a sink with the block's mean
 insertion delay, so the edge must reach the pin that much ahead of the
-timebase's capture registers: 497.5 ps at SS and 312.6 ps at FF. The
-trigger's 400 ps output delay and 30 ps hold are counted from that mean.
-Within the block the arrival spreads over 300.3 ps at SS with OCV, or
-271.4 ps without it, against the specification's 100 ps skew and 600 ps
-insertion limits (section 11).
+timebase's capture registers. For the views of run 37 that is 497.5 ps at
+SS and 312.6 ps at FF. The trigger's 400 ps output delay and 30 ps hold are
+counted from that mean. Within run 37 the arrival spreads over 300.3 ps at
+SS with OCV, or 271.4 ps without it, against the specification's 100 ps
+skew and 600 ps insertion limits (section 11).
+
+Run 41 builds ``CORE_CLK`` to a plan in place of the stock tree of run 37.
+Each clock gate is placed at the centre of the registers that it drives,
+and the free registers of each region of an 8 by 4 grid over the die get a
+``BUFx12f`` of their own. A trunk of ``BUFx12f`` repeater lines, one for
+every 90 um, runs from a launch buffer at the ``core_clk`` port to one
+``BUFx16f`` tap a region. Leaf trees are built on the gate and region nets
+alone. A leaf whose registers see more than 45 ps of clock slew at SS is
+split once, with the far group fed from the net above its leaf driver, and
+every leaf tree is padded with ``BUFx2`` stages to the latest leaf tree's
+mean register arrival. The lanes' ``core_clk`` pins are tapped the lane
+model's insertion ahead of the top's mean register arrival, and the SRAM
+clock pins 55 ps ahead of it.
+
+The tree stage of run 41 gives the estimates below (``make
+clock-arrivals`` on placement estimates with clock wires on M5 and without
+the OCV derate). Each lane's registers are taken as its ``core_clk`` pin
+plus the lane's own insertion from its model, and the SRAM clock pins are
+left out.
+
+.. table:: CORE_CLK at the tree stage of run 41 *(estimate)*
+
+   ====================================== ============ ============ ============
+   Figure                                 Limit        SS           TT
+   ====================================== ============ ============ ============
+   Flat skew, top and lanes               100 ps       92.9 ps      69.6 ps
+   Insertion, latest register             600 ps       532.0 ps     404.8 ps
+   Latest port register from their mean   50 ps        +33.7 ps     +20.5 ps
+   Highest register clock-pin slew        60 ps at TT  55.1 ps      41.7 ps
+   ====================================== ============ ============ ============
+
+Skew and insertion are those of the falling edge, the later one. The bulk
+of the top's registers lies between 460 and 490 ps at SS, and the latest
+port register is ``u_sequencer.g_entry[6].block_q[73]``. These figures are
+not routed, extracted or signed off. Run 37's routed tree read 42 ps more
+insertion than the tree-stage estimate of the placement that it was built
+on (672.1 against 630.4 ps). ``make clock-skew`` also counts the SRAM
+clock pins, which lead by design, and read 271.4 ps on run 37 where the
+method above reads 230.0 ps.
 
 Each lane clock needs no balancing against the core, because its samples
 are timed against the ``lane<i>_clk`` pin and every path to the core clock
-is a bounded crossing. The lane's own tree adds 207 ps at SS (lane sign-off
-of run 21). ``hclk`` crosses to the other clocks only through synchronisers,
+is a bounded crossing. The lane's own tree adds 210 ps at SS (sign-off of
+run 38). ``hclk`` crosses to the other clocks only through synchronisers,
 and its AHB budgets are counted from its mean arrival.
 
 3. Port Budgets
