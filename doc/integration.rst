@@ -237,17 +237,20 @@ mean register arrival of section 2.1.
    ``scan_en``, ``test_mode``     static      Held by case analysis          --
    ============================== =========== ============================== ==========================
 
-In shift mode every input and output gets 30% of the 10 ns period, 3.0 ns
-maximum delay and 0 minimum, on the scan clock of its domain and against that
-clock's mean arrival. The lane samples count as inputs of their lane's scan
-clock and the trigger outputs as outputs of ``SCAN_CLK_CORE``. The resets keep
-their 800 ps bound. Every crossing between two clocks, in both modes, is
-bounded by an 800 ps ``set_max_delay`` without clock latency and has no hold
-check. The chip's timing must keep these bounds.
+In shift mode every input and output, the resets among them, gets 30% of
+the 10 ns period, 3.0 ns maximum delay and 0 minimum, on the scan clock of
+its domain and against that clock's mean arrival. The lane samples and
+``lane<i>_rst_n`` count as inputs of their lane's scan clock, and
+``core_rst_n`` as an input and the trigger outputs as outputs of
+``SCAN_CLK_CORE``. The resets are timed as inputs there because
+``test_mode`` passes each reset pin straight to the flops of its domain
+(section 4.1). Every crossing between two clocks, in both modes, is bounded
+by an 800 ps ``set_max_delay`` without clock latency and has no hold check,
+and in ``func`` mode the resets keep the same 800 ps bound. The chip's
+timing must keep these bounds.
 
 The lane partition is timed with the budgets below at its own ports in
-``func`` mode. In shift mode every lane port gets 3.0 ns on the scan clock
-of its domain, as at the top.
+``func`` mode.
 
 .. table:: Port budgets of strg_lane, func mode
 
@@ -262,6 +265,30 @@ of its domain, as at the top.
    ``cfg_*``, ``lane_rst_n``, ``core_rst_n``,   --          800 ps maximum delay, no hold    --
    ``cfg_load_ack``, ``lane_in_reset``
    ============================================ =========== ================================ ================
+
+The lane's budgets in shift mode are given below. Each reset budget adds
+the top's path from its own reset pin to the lane's pin to the top's
+3.0 ns, as measured on run 37 at SS with the lane models and extracted
+parasitics: up to 431.1 ps on ``core_rst_n``, one buffered net from the
+top's pin to all eight lanes (lane 0 the farthest), and up to 22.1 ps on
+``lane<i>_rst_n``. The ``-min`` of both stays at 0, the most that the
+lane's port rule allows.
+
+.. table:: Port budgets of strg_lane, shift mode
+
+   ============================================ ================= ================================ ================
+   Ports                                        Clock             Budget                           Reference
+   ============================================ ================= ================================ ================
+   ``lane_sample[127:0]``                       SCAN_CLK_LANE     Input 3000 ps max, 0 min         Mean arrival
+   ``lane_rst_n``                               SCAN_CLK_LANE     Input 3030 ps max, 0 min         Mean arrival
+   ``scan_in``, ``scan_out`` [10:0]             SCAN_CLK_LANE     3000 ps max, 0 min               At the pin
+   ``eb_pop``                                   SCAN_CLK_CORE     Input 3000 ps max, 0 min         Mean arrival
+   ``eb_*`` outputs, ``st_*``                   SCAN_CLK_CORE     Output 3000 ps max, 0 min        Mean arrival
+   ``core_rst_n``                               SCAN_CLK_CORE     Input 3450 ps max, 0 min         Mean arrival
+   ``scan_in[11]``, ``scan_out[11]``            SCAN_CLK_CORE     3000 ps max, 0 min               At the pin
+   ``cfg_*``, ``cfg_load_ack``,                 --                800 ps maximum delay, no hold    --
+   ``lane_in_reset``
+   ============================================ ================= ================================ ================
 
 4. Resets
 =========
@@ -296,8 +323,54 @@ later lane reset. A core reset keeps the applied configuration, the arm state
 and the history SRAM contents, and restarts the timestamp counter.
 ``hresetn`` returns the configuration of the whole block to its reset values.
 
-In shift mode ``test_mode`` bypasses the reset synchronisers, and the tester
-holds the resets through a shift.
+4.1 Resets in shift mode
+------------------------
+
+In shift mode ``test_mode`` selects each reset pin over its synchroniser's
+output, so ``core_rst_n`` and ``lane<i>_rst_n`` reach every flop of their
+domain through its synchronous reset logic, and the tester holds the resets
+through a shift. Each reset is then timed as an input of its scan clock
+with the 3.0 ns budget of section 3, with setup and hold, and with recovery
+and removal at the top's own core synchroniser. The functional 800 ps bound
+no longer applies to the resets in this mode. Flat on run 37, with that
+bound on both levels, the path from ``core_rst_n`` to a flop in lane 0 took
+1052.3 ps, because each level had given its own part the whole 800 ps. The
+bound now serves the crossings between scan clocks alone, and the resets in
+``func`` mode.
+
+The two flops of each lane reset synchroniser keep the recovery check and
+have no removal check in either mode. Their release is asynchronous in both
+modes, and in shift mode their output reaches no register. The lane's
+timing models are written with that removal check false (commit
+``b0728b7``), and ask the following of the top's reset paths. Where rise
+and fall differ, both are given.
+
+.. table:: Reset arcs of the lane models, lane run 38
+
+   ================ ======= ================ ================
+   Pin              Corner  Hold (ps)        Setup (ps)
+   ================ ======= ================ ================
+   ``lane_rst_n``   SS      24.7, 47.4       564.1, 538.6
+   ``lane_rst_n``   FF      33.6, 44.7       310.8
+   ``core_rst_n``   SS      -66.8            465.1
+   ================ ======= ================ ================
+
+With the removal check in the model, ``lane_rst_n`` had a hold arc of
+188.1 ps at SS, which no delay on the pin could meet without breaking the
+functional bound on the same pin. A line of 17 ``BUFx2`` a lane reset met
+hold in shift by 54.2 ps and missed the functional bound by 264.5 ps at
+global route.
+
+The top's budget for ``lane<i>_rst_n`` counts from the lane's clock pin,
+the only register of ``SCAN_CLK_LANEi`` that the top sees, while the lane's
+registers are clocked about 210 ps later at SS. The top therefore puts a
+delay line on each lane reset. Its stage ``4_1_shift_hold`` reads the shift
+constraints alone after the clock tree and places ``BUFx2_ASAP7_75t_R``
+cells beside each lane reset's port buffer until the lane's reset pin meets
+hold by 20 ps. On run 41 each lane reset took seven, which moved hold at
+the lane pins from -67.0 ps to +20.4 ps at the worst corner (placement
+estimates). Each buffer adds about 29 ps at SS, so about 40 ps of the
+functional 800 ps bound is left on these pins. ``core_rst_n`` gets no line.
 
 5. Configuration
 ================
