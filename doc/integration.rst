@@ -414,8 +414,9 @@ domain, so no lockup latch is needed at the boundary. Shift mode needs
 ``scan_out`` is numbered as ``scan_in``. Within a chain the flops are ordered
 by placement, in stripes from south to north, with falling-edge flops at the
 head. The reset synchroniser flops are not on any chain. The scan shift
-simulation of run 37's final netlists shifted every chain, the longest in 547
-cycles.
+simulation of top run 37's final netlists shifted every chain, the longest
+in 547 cycles, and that of lane run 38's final netlist its 12 chains, the
+longest in 458 cycles.
 
 7. Power and IR Drop
 ====================
@@ -426,23 +427,42 @@ every 40 um in both directions, each feeding the M9 straps under its 16 um
 pad, as ``signoff/strg_top.power.toml`` lists them (143 VDD and 126 VSS
 bumps). The static IR-drop limit of 2% per rail is shared between the levels,
 because their drops add, and the chip must deliver the supply at the bumps.
-The power and drop of each level are given below.
+Sign-off solves the drop at the typical corner and states it against the
+0.7 V supply. The power and drop of each level are given below.
 
-.. table:: Power and static IR drop at 0.63 V
+.. table:: Power and static IR drop
 
-   ============================ ============================== ============ ======================
+   ============================ ============================== ============ ===================================
    Level                        Power                          IR share     IR measured
-   ============================ ============================== ============ ======================
-   Lane partition, from its     19.0 mW (workload, TT, run     0.3%,        0.357% on VSS
-   M6 pins                      21), budget 10 mW *(estimate)* 1.9 mV       (run 21)
-   Top, from the bumps          19.0 mW for each lane, 3 mW    1.7%,        1.94% on VSS (run 37)
-                                for each SRAM *(estimate)*     10.7 mV
-   ============================ ============================== ============ ======================
+   ============================ ============================== ============ ===================================
+   Lane partition, from its     19.01 mW (workload, TT, run    0.3%,        0.189% on VSS (1.32 mV) and
+   M6 pins                      38), budget 10 mW *(estimate)* 2.1 mV       0.164% on VDD (1.15 mV), sign-off
+                                                                            of run 38
+   Top, from the bumps          19.0 mW for each lane, 3 mW    1.7%,        1.94% on VSS, sign-off of run 37;
+                                for each SRAM *(estimate)*     11.9 mV      0.987% on VSS and 0.975% on VDD
+                                                                            on the current grid *(estimate)*
+   ============================ ============================== ============ ===================================
 
-The lane's 19.0 mW comes from its routed database with the activity of the
-lane bench's workload run, 3.8 mW of it in the clock network. The SRAM figure
-is an assumption, because the SRAM model is typical only. The package's
-power notes repeat these figures with the bump model.
+The lane's 19.01 mW comes from its routed database of run 38 with the
+activity of the lane bench's workload run, 3.8 mW of it in the clock
+network. Its M5 straps lie at 2.7 um, half the pitch of its M6 pin straps,
+which brought its drop from 0.357% on run 21 to 0.189% at nearly twice the
+10 mW budget. The worst nodes are the ``LANE_CLK`` tree buffers. The SRAM
+figure is an assumption, because the SRAM model is typical only.
+
+The top's M8 and M9 straps repeat every 10 um, with the same 1.6 um
+straps, 0.8 um spacing and via arrays as the 20 um grid of run 37, so each
+bump pad covers two straps of its net. ``make top-grid-ir`` solves the
+grid database with each lane and SRAM drawing the power above through its
+own pins. The lanes then read 4.89 to 6.82 mV on VDD and 4.73 to 6.91 mV on
+VSS, and no SRAM more than 1.3 mV, against 9.93 mV and 12.64 mV on the
+grid of run 37. The estimate leaves out the top's own cells, which are not
+placed on that database and added about 1 mV at lane 4 on run 37 (13.6 mV
+at sign-off against 12.64 mV on the estimate). Runs 39 and 41 are built on
+the 10 um grid, and neither has a final database, so the grid has no
+sign-off figure yet. The package's power notes give the lane's sign-off
+power and drop, the lane and SRAM powers assumed at the top and the bump
+model.
 
 8. Hand-off Views
 =================
@@ -468,15 +488,30 @@ handoff-check`` checks it. Each level's folder holds the files below.
    ``NAME.power.txt``               Power and IR assumptions                               ``scripts/handoff.py``
    ================================ ====================================================== ==============================
 
-Every timing model that the views stage writes is packaged. At run 37 these
-are the three models of each level above, written from the ``func``
-constraints, so the models do not cover shift mode. The kit's extraction
-rules hold one corner, so the three SPEF files of a level carry the same
-parasitics under the names of the corners. ``MANIFEST`` lists every file with
-its sha256, size, source and generator, and names the commit and the run of
-each level. The check fails on a missing or empty file, a file whose sha256
-no longer matches, a file not in the manifest, a manifest of another commit
-than ``HEAD`` and a shape in the top's notch in its LEF or GDS.
+Every timing model that the views stage writes is packaged, one for each
+corner, each written in its own session. The lane's models of run 38 are
+written from the ``func`` constraints with ``scan_en`` and ``test_mode``
+freed, so each carries the arcs of both modes, because sign-off reads one
+model a corner in every mode. Removal at the first flop of each reset
+synchroniser is false in them (section 4.1). Every input pin carries the
+``max_transition`` of the cell pins that it drives (320 ps) and every
+output pin the ``max_capacitance`` of its driver (92.16 fF), the tighter of
+the SS and FF libraries, so that the top repairs and checks what crosses
+the lane's pins. The top's models of run 37 were written from the ``func``
+constraints alone and do not cover shift mode. The top's views stage now
+frees ``scan_en`` and ``test_mode`` as the lane's does (commit
+``438ceeb``), and no top run has written its views with it yet. The kit's
+extraction rules hold one corner, so the three SPEF files of a level carry
+the same parasitics under the names of the corners. ``MANIFEST`` lists
+every file with its sha256, size, source and generator, and names the
+commit and the run of each level. The check fails on a missing or empty
+file, a file whose sha256 no longer matches, a file not in the manifest, a
+manifest of another commit than ``HEAD`` and a shape in the top's notch in
+its LEF or GDS.
+
+The top's database of run 37 holds the lane of run 21, so its GDS pairs
+with the lane views of run 21. The lane of run 38 has the same outline,
+signal pins and supply pins.
 
 Every view is rebuilt from the repository with the commands below, in order.
 
@@ -504,7 +539,11 @@ the packaged lane GDS.
 ====================================
 
 The timing models were compared with flat timing of the same netlists on top
-run 37 and lane run 21 (``make abstract-timing``). Each mode was timed at
+run 37 and lane run 21 (``make abstract-timing``), with the lane models of
+run 21 and the shift-mode constraints from before the resets were timed as
+inputs of the scan clocks. The comparison has not been run on the lane
+models of run 38, which carry the port limits and no removal arc at the
+reset synchronisers. Each mode was timed at
 SS and FF in three views: flat, with every lane as its netlist and SPEF; with
 the lanes as their models, as sign-off times the top; and, in ``func`` mode,
 with the whole top as its own model in a wrapper. Every view read the same
@@ -550,8 +589,8 @@ The largest differences lie on the paths that the constraints bound by an
 configuration. Each level's constraints give their own part of such a path
 the whole 800 ps, and a model ends the path at its pin, so the part inside
 the block is lost. With the lane models the reset path in shift mode reads
-+435.9 ps at SS and flat -271.2 ps, a difference of 707.1 ps (the reset
-budget item of section 11). The top's own model shows the same on its reset
++435.9 ps at SS and flat -271.2 ps, a difference of 707.1 ps. That
+shift-mode bound has since given way to the reset budgets of section 4.1. The top's own model shows the same on its reset
 inputs (+570.2 ps at SS in ``func``). The lane status in shift mode reads
 198.3 ps worse with the models, because the lane's clock-to-output arc keeps
 the lane's own tree (207 ps at SS) that the crossing's
@@ -562,7 +601,8 @@ Of the clocked paths, the largest difference is on the scan inputs:
 ``scan_in[63]`` into lane 5 at SS. The models' input checks are single
 values without a slew index, so the 824 ps slew at which the top's wire
 reaches the lane pin, which costs the lane's first hold buffer 274.4 ps
-flat, costs nothing in the models (the lane input slew item of section 11).
+flat, costs nothing in the models (the lane input slew item of section 11,
+which the port limits of run 38's models address).
 The second is on the top's AHB inputs (+93.6 ps at SS): the model's setup
 value at ``haddr[16]`` is 927.7 ps, within 10 ps of the flat path figure
 without the 5% derate (917.9 ps) and 78.8 ps below it with the derate
