@@ -620,83 +620,143 @@ margin and 5% of the internal path of setup margin at the other ports.
 ================
 
 The block works within the limits below, which a chip must respect. Each is
-stated with its figure and the run or test that gave it.
+stated with its figure and the run or test that gave it, and with its key
+in ``signoff/pending`` where it stands there.
 
 .. table:: Known limits
 
-   ================================== ===============================================================
-   Limit                              Figure and source
-   ================================== ===============================================================
-   Line rate per lane                 11.95 bits a lane cycle with frequency offset, although
-                                      ``cfg_rate`` accepts up to C0000h (12 bits). A bench probe
-                                      saw bit errors from about 11.96, because the loop can count
-                                      13 edges while the slicer keeps 12. The lowest measured
-                                      64b/66b rate is 10.312 Gb/s (CI run on commit ``c0ad084``).
-   Deskew range                       ``EB_DEPTH - 4`` blocks, 4 blocks at the delivered depth of 8
-   ``lane<i>_clk`` duty cycle         35% to 64% at the pin, jitter included, not checked by static
-                                      timing
-   ``trig_fine``                      Saturates at FFFFh, reached only under contention
-   SRAM timing and power              ``fakeram7_256x256`` has a typical model only. Its paths
-                                      carry a 10% derate, and every SRAM figure is an estimate.
-   Timing models                      Written in ``func`` mode only. Shift mode is timed from the
-                                      netlists and SPEF (section 9).
-   Surviving mutants                  Top mutants 10 and 15 (``hrdata`` outside the data phase,
-                                      slicer times beyond the bit count) and lane mutants 4 and 22
-                                      change nothing at the ports. Lane mutant 9 (CDR operand bit 3)
-                                      moves the phase by 2^-22 UI an update only with ``cfg_kp`` of
-                                      12 or more and needs a bit-exact CDR model. The benches catch
-                                      28 of 30 (top) and 27 of 30 (lane) mutants, 20 of 20 control
-                                      mutants each (CI run on commit ``c0ad084``).
-   Elastic-buffer unit test           Allows one stale block when the reset request arrives two
-                                      core cycles behind the write pointer, which equal
-                                      synchronisers cannot produce but the test does not exclude
-   ================================== ===============================================================
+   ============================== ================================================================== ============================
+   Limit                          Figure and source                                                  Key
+   ============================== ================================================================== ============================
+   Line rate per lane             11.95 bits a lane cycle with frequency offset, although            ``lane_rate_limit``
+                                  ``cfg_rate`` accepts up to C0000h (12 bits). A bench probe saw bit
+                                  errors from about 11.96, because the loop can count 13 edges while
+                                  the slicer keeps 12. The lowest measured 64b/66b rate is 10.312
+                                  Gb/s (top bench on commit ``9ea54dc``).
+   Deskew range                   ``EB_DEPTH - 4`` blocks, 4 blocks at the delivered depth of 8      --
+   ``lane<i>_clk`` duty cycle     35% to 64% at the pin, jitter included, not checked by static      --
+                                  timing
+   ``trig_fine``                  Saturates at FFFFh, reached only under contention                  --
+   SRAM timing and power          ``fakeram7_256x256`` has a typical model only. Its paths carry a   --
+                                  10% derate, and every SRAM figure is an estimate.
+   Lane timing models             Sign-off takes one model a corner for a macro and none for a mode  ``lane_mode_models``
+                                  (``signoff`` 1.6d), so each lane model carries the arcs of both
+                                  modes with ``scan_en`` and ``test_mode`` free. Flat timing across
+                                  the hierarchy (``make flat-timing``, both modes at SS and FF)
+                                  stands in for the top's shift-mode paths into the lanes.
+   Top timing models              The models of run 37 are written from the ``func`` constraints     ``top_model_modes``
+                                  alone, so no delivered model of the top covers shift mode (section
+                                  8).
+   Surviving top mutants          The top bench catches 28 of 30 mutants and 20 of 20 control        ``top_mutant_survivors``
+                                  mutants on commit ``9ea54dc``. Mutant 10
+                                  (``u_ahb.hold_data_q[17]`` stuck at 1) sets ``hrdata[17]`` only
+                                  after the data phase of a core read has ended, and mutant 15
+                                  changes the slicer times of slots beyond the bit count, which no
+                                  later stage reads.
+   Surviving lane mutants         The lane bench catches 27 of 30 and 20 of 20 on commit             ``lane_mutant_survivors``
+                                  ``960f25c``. Mutants 4 (gearbox count reset constant) and 22
+                                  (descrambler valid reset) change nothing at the ports. Mutant 9
+                                  (bit 3 of a gain-shifted CDR slot error stuck at 0) moves the
+                                  phase by 2^-22 UI an update only with ``cfg_kp`` of 12 or more.
+                                  The bit-exact unit test of the loop filter fails on it (41,911 of
+                                  164,827 updates), but the mutants check runs the lane bench alone,
+                                  which compares ``eb_time`` within 14 units.
+   Elastic-buffer unit test       Allows one stale block when the reset request arrives two core     ``elastic_buffer_late_request``
+                                  cycles behind the write pointer, which equal synchronisers cannot
+                                  produce but the test does not exclude
+   ============================== ================================================================== ============================
 
 11. Open Items
 ==============
 
-The views are those of top run 37 (flow of commit ``c0ad084``) and lane run 21
-(commit ``3d2df0c``). Commit ``9ea54dc`` registers each lane's block lock
-beside its lane port, a change of the RTL after the freeze made to repair the
-worst setup paths below, and no run has built it yet, so the delivered
-netlist does not contain it. The items below stand open in
-``signoff/pending`` with their figures.
+The lane is signed off on run 38, and its rows of run 21 (static IR drop and
+slew at FF) have left ``signoff/pending``. The top's figures that need a
+final database are still those of run 37 (flow of commit ``c0ad084``, lane
+views of run 21): its sign-off, flat clock skew and insertion, flat timing,
+DRC, the Gray-bus figures, the views and the pin map. Run 41 has no final
+database yet. Runs 39 and 41 are built on RTL ``9ea54dc``, which registers
+each lane's block lock beside its lane port, a change after the first freeze
+made to repair the worst setup paths of run 37, so the netlist of run 37
+does not contain it. Their figures are those of their stages, and run 41's
+up to its global route rest on placement and global-route estimates. The
+sign-off of run 37 passes its electrical (13 of 13), LVS (7 of 7),
+equivalence (6 of 6), power (12 of 12), gate simulation (24 of 24) and
+routing (6 of 6) groups. The items below stand open in ``signoff/pending``
+with their figures.
 
 .. table:: Open items
 
-   =================================== ==================================================================
-   Item                                Figure and run
-   =================================== ==================================================================
-   Top setup at SS                     -49.4 ps on 49 endpoints, from lane 7's ``st_block_lock`` into
-                                       the deskew slot clock gates (sign-off of run 37)
-   Top hold at FF                      -5.6 ps on 1 endpoint, ``haddr[15]`` into ``u_ahb``
-                                       (sign-off of run 37); met at TT and SS
-   ``CORE_CLK`` port skew and slew     Port skew 50.5 ps against 50 ps on 1 of 86 port registers,
-                                       clock-pin slew 77.2 ps against 60 ps at TT on 17 pins (sign-off
-                                       of run 37)
-   ``CORE_CLK`` skew and insertion     271.4 ps against 100 ps and 672.1 ps against 600 ps, flat at SS
-                                       (run 37, ``make clock-skew``); every lane clock meets its
-                                       targets (48.2 ps, 254.2 ps)
-   Flat timing                         ``func`` at SS: ``CORE_CLK`` setup -56.3 ps, lane scan inputs
-                                       -89.2 ps (lane 5); ``func`` at FF: HCLK hold -5.6 ps, lane 5
-                                       setup -14.4 ps; ``shift`` at SS: ``SCAN_CLK_CORE`` setup
-                                       -271.2 ps (run 37, ``make flat-timing``)
-   Reset budget in shift mode          The path from ``core_rst_n`` into the lanes takes 1052.3 ps
-                                       against the 800 ps that each level's constraints give their own
-                                       part (run 34, flat)
-   Slew at lane inputs                 The lane models carry no slew limit on their inputs, so 273 lane
-                                       input pins read over 320 ps flat, worst ``test_mode`` at lane 7
-                                       with 1977 ps (run 34)
-   Static IR drop, top                 1.94% on VSS against 1.7%, 13.6 mV at lane 4, with each lane at
-                                       19.0 mW (sign-off of run 37)
-   Static IR drop, lane                0.357% on VSS and 0.325% on VDD against 0.3% (run 21), since
-                                       the workload draws 19.0 mW against a 10 mW budget
-   Lane slew at FF                     28 pins over the fast library's 0.32 ns limit, worst 0.345 ns
-                                       (run 21)
-   DRC of the top                      Not run on run 37; run 35, whose route run 37 keeps but for
-                                       1,082 nets, passed (3 of 3 on 555 windows)
-   Levels                              Open while the lane's own sign-off verdict is open
-   Timing model accuracy               Optimistic by up to 707.1 ps on bounded reset paths and
-                                       150.2 ps on clocked paths against flat timing (section 9); the
-                                       top's models cover ``func`` mode only
-   =================================== ==================================================================
+   ============================== ================================================================== ============================
+   Item                           Figure and run                                                     Key
+   ============================== ================================================================== ============================
+   Top setup at SS                -49.4 ps on 49 endpoints at sign-off of run 37 (-49.44 ps, TNS     ``top_signoff``,
+                                  -667.81 ps at its final stage), from lane 7's ``st_block_lock``    ``top_final_timing``
+                                  into the deskew slot clock gates, over long routed wires and an
+                                  enable net whose 25 fF of wire gives the gate 150 to 175 ps of
+                                  slew. Run 39, with the lock registered in the lane port, reads
+                                  -78.84 ps on its extracted route. Its worst path starts at
+                                  ``gen_port[7].u_port.port_lock``, which a late leaf of the old
+                                  tree clocks at 662 ps while the slot gate is clocked at 425 ps.
+                                  Run 41 reads -25.40 ps at the tree stage and -78.36 ps at global
+                                  route, worst at the lane 5 scan output ``scan_out[62]``
+                                  *(estimates)*.
+   Top hold at FF                 -5.6 ps on 1 endpoint, ``haddr[15]`` into ``u_ahb.dp_addr_q[15]``, ``top_signoff``,
+                                  whose new hold buffer routed faster than estimated (sign-off of    ``top_final_timing``
+                                  run 37). TT hold and shift setup are met. Run 39 reads -92.02 ps
+                                  on its extracted route before its ECO stage, and run 41 -12.49 ps
+                                  at the tree stage and -39.04 ps at global route *(estimates)*.
+   ``CORE_CLK`` port skew and     Port skew 50.5 ps against 50 ps on 1 of 86 port registers          ``top_signoff``
+   clock-pin slew                 (``u_matcher.match_valid[0]``), and clock-pin slew 77.2 ps against
+                                  60 ps at TT on 17 pins of the ``u_sequencer.g_entry[0]`` trees
+                                  (sign-off of run 37). At the tree stage of run 41 the latest port
+                                  register lies +33.7 ps from their mean at SS, and the highest
+                                  clock-pin slew is 41.7 ps at TT *(estimates)*.
+   ``CORE_CLK`` skew and          271.4 ps against 100 ps and 672.1 ps against 600 ps, flat at SS on ``clock_skew_insertion``
+   insertion                      run 37 (``make clock-skew``), the spread of the top's own tree.
+                                  Every lane clock meets its targets there (48.1 ps, 254.2 ps). The
+                                  planned tree of commit ``ec1cefa`` read 120.4 ps and 571.8 ps at
+                                  the tree stage on run 39's placement (run 40), and with split
+                                  leaves fed beside their leaf (commit ``f5c106c``) 92.9 ps and
+                                  532.0 ps at the tree stage of run 41 *(estimates, section 2.1)*.
+   Flat timing                    On run 37 (``make flat-timing``), ``func`` at SS fails             ``flat_timing``
+                                  ``CORE_CLK`` setup at -56.3 ps and the lane scan inputs at -57.4
+                                  ps (``LANE_CLK3``) and -89.2 ps (``LANE_CLK5``). ``func`` at FF
+                                  fails ``HCLK`` hold at -5.6 ps and ``LANE_CLK5`` setup at -14.4
+                                  ps. Shift mode meets setup at SS and FF (``SCAN_CLK_CORE`` +33.0
+                                  ps at SS) and fails hold at the lane reset pins, -178.9 ps at SS
+                                  and -110.4 ps at FF, with removal at the core synchronisers of
+                                  lanes 3 and 4 at -2.7 ps at SS.
+   Reset hold in shift mode       With the budgets of section 4.1, the path from ``core_rst_n`` into ``shift_reset_budget``
+                                  the lanes meets setup at SS by 5850.9 ps flat on run 37. Hold and
+                                  removal from the lane reset pins fail there, -178.9 ps at SS and
+                                  -110.4 ps at FF at the ``u_lane_reset`` flops and -44.3 ps at SS
+                                  behind the bypass, and -204.3 ps at SS against the lane models'
+                                  earlier 183.4 ps hold arc in the top's sign-off sessions. On run
+                                  41 the delay lines give the lane reset pins +20.4 ps of hold
+                                  against the models of commit ``b0728b7`` *(placement estimates)*.
+   Slew at lane inputs            Flat on run 34, 273 lane input pins read over 320 ps at SS (worst  ``lane_input_slew``
+                                  ``test_mode`` at lane 7 with 1977 ps), and ``scan_in[63]`` reached
+                                  lane 5 with 824 ps. The lane models of run 38 carry the library's
+                                  320 ps ``max_transition`` on every input and its
+                                  ``max_capacitance`` on every output, so the top repairs and checks
+                                  the lane pins. Run 39's ECO stage put repeaters on the 63 lane
+                                  pins that its route left over the limit (up to 838 ps). Run 41 is
+                                  the first top built on the models with the limits.
+   Static IR drop, top            1.94% on VSS against 1.7%, 13.6 mV at ``gen_lane[4]``, with each   ``top_signoff``
+                                  lane at 19.0 mW (sign-off of run 37, 20 um grid). VDD passes. The
+                                  10 um grid reads 0.987% on VSS *(estimate, section 7)*.
+   DRC of the top                 Not run on run 37. Run 35, whose route run 37 keeps but for 1,082  ``top_signoff``
+                                  nets, passed (3 of 3 on 555 windows).
+   Levels and size                The levels check was open on run 37 while the lane's verdict of    ``top_signoff``
+                                  run 21 was open. The lane passes on run 38. The size check is open
+                                  on the cell count.
+   Timing model accuracy          Optimistic by up to 707.1 ps on bounded reset paths and 150.2 ps   ``timing_models``
+                                  on clocked paths against flat timing, on top run 37 and lane run
+                                  21 (section 9)
+   128b/130b deskew flag          ``make deskew-sim`` on commit ``9ea54dc`` passes 36 of 44 runs.    ``deskew_pcie_skew_flag``
+                                  The eight runs of an eight-lane 128b/130b link at skews of 1 to 4
+                                  blocks find every block in order and in its slot with the right
+                                  trigger, history and timestamps, but read ``LINK_STAT`` bit 1
+                                  (skew beyond the range) set after the link aligns. Both runs at a
+                                  skew of 0 pass.
+   ============================== ================================================================== ============================
