@@ -69,13 +69,14 @@ given below, with coordinates of pin centres.
    ``VDD``, ``VSS``               Top        M9      38 vertical straps each
    ============================== ========== ======= =================================================
 
-The north and east edges carry no pins. The lane partition is 84.186 x
-130.41 um. Its ``lane_clk``, ``lane_rst_n`` and ``lane_sample`` pins are on
-its south edge on M5, with ``lane_clk`` at x = 42.1 um, and every other signal
-pin is on its north edge on M5. Its supply pins are the M6 straps, 24 for
-each rail. Lane run 38 keeps the outline, the signal pins and the supply
-pins of run 21 and adds M5 straps at 2.7 um inside, so the top's M7 straps
-land on the lane as before.
+The north and east edges carry no pins. The M9 supply straps of run 37
+repeat every 20 um for each net, and those of runs 39 and 41 every 10 um
+(section 7). The lane partition is 84.186 x 130.41 um. Its ``lane_clk``,
+``lane_rst_n`` and ``lane_sample`` pins are on its south edge on M5, with
+``lane_clk`` at x = 42.1 um, and every other signal pin is on its north edge
+on M5. Its supply pins are the M6 straps, 24 for each rail. Lane run 38
+keeps the outline, the signal pins and the supply pins of run 21 and adds M5
+straps at 2.7 um inside, so the top's M7 straps land on the lane as before.
 
 2. Clocks
 =========
@@ -338,12 +339,11 @@ bound on both levels, the path from ``core_rst_n`` to a flop in lane 0 took
 bound now serves the crossings between scan clocks alone, and the resets in
 ``func`` mode.
 
-The two flops of each lane reset synchroniser keep the recovery check and
-have no removal check in either mode. Their release is asynchronous in both
-modes, and in shift mode their output reaches no register. The lane's
-timing models are written with that removal check false (commit
-``b0728b7``), and ask the following of the top's reset paths. Where rise
-and fall differ, both are given.
+Neither mode checks removal at the two flops of each lane reset
+synchroniser, because their release is asynchronous in both modes and in
+shift mode their output reaches no register. The lane's timing models are
+written with that check false (commit ``b0728b7``), and ask the following
+of the top's reset paths. Where rise and fall differ, both are given.
 
 .. table:: Reset arcs of the lane models, lane run 38
 
@@ -440,27 +440,27 @@ Sign-off solves the drop at the typical corner and states it against the
                                                                             of run 38
    Top, from the bumps          19.0 mW for each lane, 3 mW    1.7%,        1.94% on VSS, sign-off of run 37;
                                 for each SRAM *(estimate)*     11.9 mV      0.987% on VSS and 0.975% on VDD
-                                                                            on the current grid *(estimate)*
+                                                                            on the 10 um grid *(estimate)*
    ============================ ============================== ============ ===================================
 
 The lane's 19.01 mW comes from its routed database of run 38 with the
 activity of the lane bench's workload run, 3.8 mW of it in the clock
 network. Its M5 straps lie at 2.7 um, half the pitch of its M6 pin straps,
 which brought its drop from 0.357% on run 21 to 0.189% at nearly twice the
-10 mW budget. The worst nodes are the ``LANE_CLK`` tree buffers. The SRAM
-figure is an assumption, because the SRAM model is typical only.
+10 mW budget. The SRAM figure is an assumption, because the SRAM model is
+typical only.
 
-The top's M8 and M9 straps repeat every 10 um, with the same 1.6 um
-straps, 0.8 um spacing and via arrays as the 20 um grid of run 37, so each
-bump pad covers two straps of its net. ``make top-grid-ir`` solves the
-grid database with each lane and SRAM drawing the power above through its
-own pins. The lanes then read 4.89 to 6.82 mV on VDD and 4.73 to 6.91 mV on
-VSS, and no SRAM more than 1.3 mV, against 9.93 mV and 12.64 mV on the
-grid of run 37. The estimate leaves out the top's own cells, which are not
-placed on that database and added about 1 mV at lane 4 on run 37 (13.6 mV
-at sign-off against 12.64 mV on the estimate). Runs 39 and 41 are built on
-the 10 um grid, and neither has a final database, so the grid has no
-sign-off figure yet. The package's power notes give the lane's sign-off
+The top's M8 and M9 straps repeat every 10 um, with the same 1.6 um straps,
+0.8 um spacing and via arrays as the 20 um grid of run 37, so each bump pad
+covers two straps of its net. ``make top-grid-ir`` solves the grid database
+with each lane and SRAM drawing the power above through its own pins. The
+lanes then read 4.89 to 6.82 mV on VDD and 4.73 to 6.91 mV on VSS, and no
+SRAM more than 1.3 mV, against a worst of 9.93 mV on VDD and 12.64 mV on VSS
+on the grid of run 37. The estimate leaves out the top's own cells, which
+are not placed on that database and added about 1 mV at lane 4 on run 37
+(13.6 mV at sign-off against 12.64 mV on the estimate). Runs 39 and 41 are
+built on the 10 um grid, and neither has a final database, so the grid has
+no sign-off figure yet. The package's power notes give the lane's sign-off
 power and drop, the lane and SRAM powers assumed at the top and the bump
 model.
 
