@@ -171,9 +171,9 @@ every 90 um, runs from a launch buffer at the ``core_clk`` port to one
 alone. A leaf whose registers see more than 45 ps of clock slew at SS is
 split once, with the far group fed from the net above its leaf driver, and
 every leaf tree is padded with ``BUFx2`` stages to the latest leaf tree's
-mean register arrival. The lanes' ``core_clk`` pins are tapped the lane
-model's insertion ahead of the top's mean register arrival, and the SRAM
-clock pins 55 ps ahead of it.
+mean register arrival. The lanes' ``core_clk`` pins are clocked ahead of
+the top's mean register arrival by the lane model's own insertion, and the
+SRAM clock pins by 55 ps.
 
 The tree stage of run 41 gives the estimates below (``make
 clock-arrivals`` on placement estimates with clock wires on M5 and without
@@ -543,16 +543,16 @@ run 37 and lane run 21 (``make abstract-timing``), with the lane models of
 run 21 and the shift-mode constraints from before the resets were timed as
 inputs of the scan clocks. The comparison has not been run on the lane
 models of run 38, which carry the port limits and no removal arc at the
-reset synchronisers. Each mode was timed at
-SS and FF in three views: flat, with every lane as its netlist and SPEF; with
-the lanes as their models, as sign-off times the top; and, in ``func`` mode,
-with the whole top as its own model in a wrapper. Every view read the same
-constraints, the mode's constraints as ``make handoff`` resolves them, with
-each port budget taken against its clock at the port, because a register
-inside the top cannot be a reference in the top's model. The slacks thus
-differ from sign-off's, and the difference between two views is the error of
-the model. The worst slack of each class is taken through the lane pins of
-that class in all eight lanes, or from or to the top's ports of that class.
+reset synchronisers. Each mode was timed at SS and FF in three views: flat,
+with every lane as its netlist and SPEF; with the lanes as their models, as
+sign-off times the top; and, in ``func`` mode, with the whole top as its own
+model in a wrapper. Every view read the same constraints, the mode's
+constraints as ``make handoff`` resolves them, with each port budget taken
+against its clock at the port, because a register inside the top cannot be a
+reference in the top's model. The slacks thus differ from sign-off's, and
+the difference between two views is the error of the model. The worst slack
+of each class is taken through the lane pins of that class in all eight
+lanes, or from or to the top's ports of that class.
 
 The table below gives each class's difference, the model's slack less the
 flat slack, so a positive figure means the model is optimistic. The lane
