@@ -590,11 +590,12 @@ configuration. Each level's constraints give their own part of such a path
 the whole 800 ps, and a model ends the path at its pin, so the part inside
 the block is lost. With the lane models the reset path in shift mode reads
 +435.9 ps at SS and flat -271.2 ps, a difference of 707.1 ps. That
-shift-mode bound has since given way to the reset budgets of section 4.1. The top's own model shows the same on its reset
-inputs (+570.2 ps at SS in ``func``). The lane status in shift mode reads
-198.3 ps worse with the models, because the lane's clock-to-output arc keeps
-the lane's own tree (207 ps at SS) that the crossing's
-``-ignore_clock_latency`` takes out flat.
+shift-mode bound has since given way to the reset budgets of section 4.1.
+The top's own model shows the same on its reset inputs (+570.2 ps at SS in
+``func``). The lane status in shift mode reads 198.3 ps worse with the
+models, because the lane's clock-to-output arc keeps the lane's own tree
+(207 ps at SS on run 21) that the crossing's ``-ignore_clock_latency`` takes
+out flat.
 
 Of the clocked paths, the largest difference is on the scan inputs:
 +140.8 ps with the lane models and +150.2 ps with the top's model, on
