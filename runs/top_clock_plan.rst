@@ -188,6 +188,12 @@ still ``u_sequencer.g_entry[6].block_q[73]``, now 33.7 ps after the mean
 of the port registers, and the bulk of the top's registers lies between
 460 and 490 ps. This tree stage is the tree of run 41.
 
+At TT the same database reads 69.6 ps of flat skew and 404.8 ps of
+insertion, the latest port register 20.5 ps after the mean, and register
+clock-pin slew of 41.7 ps at most against the 60 ps limit
+(``scripts/clock_arrivals.tcl`` with ``STRG_CORNER=TT``, placement
+estimates).
+
 6. Not Checked
 ==============
 
