@@ -65,3 +65,40 @@ have taken about two hours more, so the route went ahead, and the ECO
 stage on the extraction takes the rest. It ended with 0 violations after
 77.9 minutes at twelve threads (27,736 after the first pass), with
 1,524,692 um of wire and 1,026,578 vias, at a peak of 28.1 GB.
+
+The route stage's database held the delay lines under names built from a
+whole Tcl dictionary (``lane1_rst_delay_net_0 7 1 3``), and the SPEF of the
+extraction stage stopped at the first of them. The 56 cells and 56 nets
+were renamed on the routed database by ``dbInst rename`` and ``dbNet
+rename`` to the names that the corrected stage gives
+(``lane1_rst_delay_net_3``), which changes no cell, connection or wire,
+and the stage script was corrected (commit ``d89bb23``). Make holds the
+renamed database with ``-o build/strg_top/5_2_route.odb``; a rebuild runs
+the stages from ``4_1_shift_hold`` again.
+
+4. ECO Stage
+============
+
+The ECO stage read the route's extraction, then the constraints. The
+following table gives its reports, with new nets estimated.
+
+.. table:: Run 41 ECO stage, SS setup and hold at both corners (ps)
+
+   ============================== ========== =========== ========= ========= ===========
+   Step                           Setup WNS  Setup TNS   Hold, SS  Hold, FF  Failing
+   ============================== ========== =========== ========= ========= ===========
+   Routed and extracted           -115.91    -8,111.56   -37.90    -44.22    312, 535
+   Electrical repair              -115.91    -9,100.94   -37.90    -44.22    277, 536
+   70 slew repeaters              -61.23     -2,198.37   -37.90    -44.22    115, 536
+   Setup repair by sizing         -25.11     -60.54      -37.90    -44.22    6, 536
+   Hold repair (285 buffers)      -25.04     -60.43      +13.04    +10.00    6, 0
+   ============================== ========== =========== ========= ========= ===========
+
+Failing endpoints are given as setup, hold. Against run 39's ECO stage
+(-77.54 ps setup and 18,885 new cells after hold repair), the planned tree
+left hold at -44.22 ps on 535 endpoints instead of -107.40 ps on 4,162,
+and the stage added 2,544 cells. The slew repeaters took most of the
+setup misses, which ran through the long port and lane input nets. The
+six setup misses left are three ``u_matcher.differ_1_q`` bits (worst
+-25.04 ps at bit 125) and the enables of two deskew slot clock gates
+(-10.06 ps).
