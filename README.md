@@ -22,7 +22,10 @@ above the band and the notch at the north-east corner.
 
 The design is not signed off. The lane partition is: a whole `signoff`
 run on lane run 38 reads `SIGNOFF PASS strg_lane: 27 passed` (commit
-`24137b1`). The top has no whole run that passes.
+`24137b1`). The top has no whole run that passes. Top run 41 (planned
+`CORE_CLK` tree, lane reset delay lines, flow of commit `d89bb23`) is
+routed with 0 violations and has been through its ECO stage; its ECO
+route, final database and sign-off were running when this was written.
 
 ## Targets and results
 
@@ -36,13 +39,12 @@ measured figure, and names the run and commit of each. Runs are listed in
   and both-mode timing models (`runs/`, lane IR drop and fast-corner slew
   record).
 - Top sign-off figures come from `signoff` groups on top run 37 (commit
-  `c0ad084`), the last top with a final database. Top run 39 rebuilds the top from
-  synthesis on the RTL with the registered lock (commit `9ea54dc`) and the
-  flow of commit `9728e3f` (new grid, slew limit on the lane inputs, one ECO
-  stage, whose last form is commit `4512f40`), placed and routed on the
-  lane views of run 21; its figures are the stage reports' (`runs/`, top
-  rebuild record), and its ECO route had not ended when these figures were
-  written.
+  `c0ad084`), the last top with a final database. Top run 41 takes run 39's
+  placement (RTL `9ea54dc`) from the tree stage on with the planned tree
+  (commit `f5c106c`), the lane models of run 38 rewritten without the
+  synchronisers' removal arc (`b0728b7`), a shift-mode stage that delays
+  the lane resets, and setup repair by sizing in the ECO stage; its
+  figures are the stage reports' (`runs/`, Top Planned Tree Route record).
 - Function figures come from the function groups as CI runs them, on
   commit `9ea54dc`, and from the CI runs on commits `c0ad084`, `8072dba`
   and `3ebaafd` (18 to 22 minutes, exit 0), which gave the same line rate,
@@ -50,9 +52,9 @@ measured figure, and names the run and commit of each. Runs are listed in
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +17.68 ps (sign-off of run 38, func at SS) | -49.4 ps (sign-off of run 37, lane 7's lock into the deskew slot clock gates); run 39: -44.93 ps after the tree, -98.70 ps at global route, -78.84 ps routed and extracted (deskew slot gate enables) | lane met, top open |
-| Hold at FF | WNS at least 0 | +8.97 ps (sign-off of run 38, shift at FF) | -5.6 ps (sign-off of run 37, `haddr[15]`); run 39: -92.02 ps routed and extracted, left to the ECO stage | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 38) | run 37: 0 violations, routing 6 of 6; DRC passed on run 35 (3 of 3) and was not run on run 37; run 39: 0 overflow at global route, detailed route 0 violations | lane met, top open |
+| Setup at SS | WNS at least 0 | +17.68 ps (sign-off of run 38, func at SS) | -49.4 ps (sign-off of run 37, lane 7's lock into the deskew slot clock gates); run 41: -25.40 ps after the tree, -78.36 ps at global route, -115.91 ps routed and extracted, -25.04 ps after the ECO stage with its new nets estimated (`u_matcher.differ_1_q[125]`, 6 endpoints) | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.97 ps (sign-off of run 38, shift at FF) | -5.6 ps (sign-off of run 37, `haddr[15]`); run 41: -44.22 ps routed and extracted, +10.00 ps after the ECO stage's 285 hold buffers (estimates) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 38) | run 37: 0 violations, routing 6 of 6; DRC passed on run 35 (3 of 3) and was not run on run 37; run 41: 0 overflow at global route, detailed route 0 violations, ECO route running | lane met, top open |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, `9ea54dc`) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.81 (`9ea54dc`) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
@@ -62,10 +64,10 @@ measured figure, and names the run and commit of each. Runs are listed in
 | SLVT share | at most 28% | 12.8% at final, at most 14.4% at any stage (run 38, `make slvt-share`) | 4.3% at placement (run 11); not measured on a final top | lane met, top open |
 | Cells at synthesis | the size limit of each level | 41,771 (limit 72,000) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 39.1 ps (sign-off of run 38) | flat `CORE_CLK` 271.4 ps (run 37, `make clock-skew`); the planned tree of commit `ec1cefa` reads 120.4 ps at the tree stage on run 39's placement (estimate); port skew 50.5 ps against 50 ps and clock-pin slew 77.2 ps at TT (sign-off of run 37) | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 210 ps (sign-off of run 38) | 672.1 ps flat (run 37); 571.8 ps with the planned tree at the tree stage (estimate) | lane met, top open |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 39.1 ps (sign-off of run 38) | flat `CORE_CLK` 271.4 ps (run 37, `make clock-skew`); run 41's planned tree reads 92.9 ps at SS and 69.6 ps at TT at the tree stage (estimates, `make clock-arrivals`), port registers within +33.7 ps of their mean and clock-pin slew at most 41.7 ps at TT; port skew 50.5 ps against 50 ps and clock-pin slew 77.2 ps at TT (sign-off of run 37) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 210 ps (sign-off of run 38) | 672.1 ps flat (run 37); 532.0 ps with run 41's planned tree at the tree stage (estimate) | lane met, top open |
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 22.1 ps, 95.8 ps (run 38, `make gray-bus`) | 16 buses, at most 21.2 ps and 95.0 ps at SS, TT and FF (run 37, `make gray-bus-report`) | met |
-| Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 37 (`make flat-timing`): func at SS `CORE_CLK` -56.3 ps and lane 5's scan input -89.2 ps, func at FF HCLK hold -5.6 ps and lane 5 setup -14.4 ps; shift meets setup at SS and FF with the resets timed as inputs, and fails hold at the lane reset pins (-178.9 ps at SS, -110.4 ps at FF) | top open |
+| Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 37 (`make flat-timing`): func at SS `CORE_CLK` -56.3 ps and lane 5's scan input -89.2 ps, func at FF HCLK hold -5.6 ps and lane 5 setup -14.4 ps; shift meets setup at SS and FF with the resets timed as inputs, and fails hold at the lane reset pins (-178.9 ps at SS, -110.4 ps at FF); run 41 delays each lane reset by seven buffers (+20.4 ps at the pins against the new lane models, tree stage, estimate), not yet measured flat | top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.189% (sign-off of run 38) | 1.94% on VSS (sign-off of run 37); 0.987% VSS, 0.975% VDD on run 39's grid with macros loaded (`make top-grid-ir`, estimate) | lane met, top open |
 | DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 38: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 37: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24, electrical 13 of 13; DRC not run on run 37 | lane met, top open |
 | Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 458 cycles, run 38) | pass on run 37 (124 chains, longest 547 cycles) | met |
@@ -94,22 +96,29 @@ What is closed:
   carry both modes' arcs and the library's limits on every port) passes a
   whole `signoff` run, 27 checks, with 0.189% static drop and no pin over
   a limit. Its Gray-bus, scan shift, four-state and SLVT checks pass.
-- The top to GDS (run 37) with sign-off groups run, and run 39 rebuilding
-  it through a clean detailed route (0 violations) and into its ECO stage. The flow after the detailed
-  route is one ECO stage, which repairs slew and hold on the route's
-  extraction (setup repair there stopped with `GRT-0703` on run 39), and
-  the earlier fix rounds have left the make path (their records stay in
-  `runs/`). The top grid's M8 and M9 straps
-  repeat every 10 um, which the grid estimate puts at under 1% drop. The
-  shift-mode constraints time the resets as inputs of the scan clocks.
-- A planned `CORE_CLK` tree (commit `ec1cefa`): clock gates at the centre
-  of their registers, free registers gathered per region behind their own
-  buffer, a trunk of repeater lines to one tap a region, and padding to the
-  latest leaf tree. At the tree stage on run 39's placement it reads
-  571.8 ps of insertion and 120.4 ps of flat skew, against 630.4 ps and
-  151.0 ps for the tree of run 29 (`runs/`, top clock plan record). Run 39
-  was built with the earlier tree, since the plan landed after its tree
-  stage.
+- The top to GDS (run 37) with sign-off groups run, and run 41 through a
+  clean detailed route (0 violations) and its ECO stage. The flow after
+  the tree has a shift-mode stage that delays each lane reset for hold,
+  global route, detailed route and one ECO stage, which repairs slew,
+  setup by sizing and hold on the route's extraction; the earlier fix
+  rounds have left the make path (their records stay in `runs/`). The top
+  grid's M8 and M9 straps repeat every 10 um, which the grid estimate puts
+  at under 1% drop. The shift-mode constraints time the resets as inputs
+  of the scan clocks.
+- A planned `CORE_CLK` tree: clock gates at the centre of their
+  registers, free registers gathered per region behind their own buffer, a
+  trunk of repeater lines to one tap a region, padding to the latest leaf
+  tree, and split leaves fed beside their leaf (commits `ec1cefa` and
+  `f5c106c`). At run 41's tree stage it reads 532.0 ps of insertion and
+  92.9 ps of flat skew at SS, against 630.4 ps and 151.0 ps for the tree
+  of run 29 (`runs/`, top clock plan record, estimates).
+- Lane timing models that carry both modes' arcs and the library's port
+  limits, written without the removal check at the reset synchronisers,
+  which neither mode checks (commit `b0728b7`); with it, the lane reset's
+  hold arc of 188 ps could be met at the top only by a delay that broke the
+  functional reset bound.
+- Layout maps of the lane (cells by unit, clock nets, static IR drop on
+  each rail) from lane run 38 (`make layout-maps-lane`).
 - The hand-off package (`make handoff`, `make handoff-check`), the Gray
   pointer bus report (`make gray-bus-report`) and the comparison of the
   timing models with flat timing (`make abstract-timing`).
@@ -117,21 +126,17 @@ What is closed:
 What is open, each in `signoff/pending` with its figure:
 
 - Top timing. Run 37's sign-off fails setup (-49.4 ps) and FF hold
-  (-5.6 ps). On run 39 the lock register moved the start of the worst path
-  but not its slack: after the tree the register in the lane port is
-  clocked at 662 ps, late leaves of the old tree, while the slot gate is
-  clocked at 425 ps, and the path reads -53.8 ps. The planned tree brings
-  both to a common latency but has not been routed.
-- Run 39's ECO route, final database, GDS, views and sign-off, which had
-  not run when these figures were written. Setup repair in the ECO stage
-  stops with `GRT-0703` on the routed top, so the stage repairs slew and
-  hold only.
+  (-5.6 ps). Run 41's ECO stage leaves setup at -25.04 ps on six endpoints
+  (three `u_matcher.differ_1_q` bits and two deskew slot clock gate
+  enables) with hold met, on estimates for its new nets.
+- Run 41's ECO route, final database, GDS, views and sign-off, which were
+  running when these figures were written.
 - `CORE_CLK` skew and insertion, port skew and clock-pin slew at TT.
 - Top IR drop at sign-off (1.94% on run 37) until a routed top with the new
   grid is signed off; top DRC on the last route.
-- Flat timing: the func paths above, and in shift mode the hold at the lane
-  reset pins, where the top counts each lane reset from the lane's clock
-  pin, about 207 ps ahead of the lane's registers.
+- Flat timing: the func paths above on run 37, and in shift mode the hold
+  at the lane reset pins, which run 41's delay lines address but which no
+  flat run has measured yet.
 - The timing models against flat timing (`timing_models`), and the lane
   models' modes (`lane_mode_models`, a fault of the sign-off tool: a macro
   takes one model a corner, so flat timing stands in for shift mode).
