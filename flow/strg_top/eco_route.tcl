@@ -21,7 +21,18 @@ for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
     }
+    # The error returns only its code, so the pins are read from the log.
     set instances {}
+    set log [open $build/logs/5_5_eco_route.log]
+    set log_text [read $log]
+    close $log
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+        foreach candidate [list [file dirname $pin] [string map {"\\" ""} [file dirname $pin]]] {
+            if {[$block findInst $candidate] ne "NULL"} {
+                lappend instances $candidate
+            }
+        }
+    }
     foreach line [split $message "\n"] {
         if {![string match *1231* $line]} {
             continue
