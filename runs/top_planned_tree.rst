@@ -102,3 +102,17 @@ setup misses, which ran through the long port and lane input nets. The
 six setup misses left are three ``u_matcher.differ_1_q`` bits (worst
 -25.04 ps at bit 125) and the enables of two deskew slot clock gates
 (-10.06 ps).
+
+5. ECO Route
+============
+
+The ECO route of the changed nets started from 11,531 violations after its
+first pass over the whole top (33 minutes at twelve threads), and had 518
+left after the first optimization pass. In the second it stopped with
+``DRT-1231``, ``u_matcher.g_stage[1].g_word[3].value_q[5]`` pin ``SI``
+without an access point. The stage's retry, which takes up the wires of
+the named cells' nets and routes again, found no cell in the error's
+returned text, which holds only the code, so the stage failed about 70
+minutes in and saved nothing. The retry now reads the pins from the
+stage log (commit ``94f5d04``), and the stage was started again at
+fourteen threads.
