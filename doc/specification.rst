@@ -1074,8 +1074,10 @@ The lane budget is derived below at 0.7 V and 1 GHz, with about 1.5 fF of
 switched capacitance per cell pin and its wire. Every figure is an estimate.
 The power analysis of the routed lane with the activity of the lane bench's
 ``workload`` run gave 19.0 mW at TT (3.8 mW of it in the clock network, 6.9 mW
-sequential), nearly twice the budget, and a static drop of 0.36% against the
-lane's 0.3% share, so the split of the IR limit is open.
+sequential), nearly twice the budget, and a static drop of 0.36% on the first
+lane grid against the lane's 0.3% share. With M5 straps at half the M6 pitch
+the lane drops 0.189%, and with M8 and M9 straps every 10 um the top is
+estimated at 0.99%, so the split of the IR limit stands.
 
 .. table:: Lane power budget *(estimate)*
 
