@@ -98,6 +98,7 @@ it.
    41    strg_top  f5c106c  4_cts            -25.40    -220.63     -12.49   not run   not run 123,363      --       Top Planned Tree Route
    41    strg_top  b0728b7  5_1_grt          -78.36    -1,111.39   -39.04   0         not run 123,438      --       Top Planned Tree Route
    41    strg_top  b0728b7  5_2_route        --        --          --       0         0       --           --       Top Planned Tree Route
+   41    strg_top  b0728b7  5_4_eco          -25.04    -60.43      +10.00   --        --      123,669      --       Top Planned Tree Route
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
