@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl  Detailed route of the ECO's changed nets
+# eco_route.tcl  Detailed route of the top after its ECO stage
 # ============================================================================
 
 source $::env(STRG_ROOT)/flow/common/open_post.tcl
@@ -10,22 +10,49 @@ read_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Wires taken up
+# ----------------------------------------------------------------------------
+# Every incremental route of an ECO round on this top (runs 35, 36 and 41)
+# stopped with DRT-1231 on a pin of a net that the round had not touched,
+# once the router took that net up near a violation. In run 41 the
+# incremental route reached its second optimization pass after about 70
+# minutes, against 78 minutes for the whole detailed route of the placed
+# top. Every signal and clock net therefore loses its wires here and is
+# routed again from its guide, which the ECO stage keeps for every net, so
+# that each pin's access is computed afresh.
+set taken_up 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr taken_up
+}
+puts "wires of $taken_up nets taken up"
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# An incremental route on a routed top can stop with DRT-1231, a pin
-# without an access point, on nets that the ECO did not touch. The wires of
-# every net on the named instances are then taken up, and the route runs
-# again from their guides.
+# Should the route still stop with DRT-1231, a pin without an access point,
+# the wires of every net on the named instances are taken up, and the route
+# runs again from their guides.
 set route_args [list -output_drc $build/logs/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
     }
-    # The error returns only its code, so the pins are read from the log.
+    # The error returns only its code, so the pins are read from the
+    # stage's output and log; the log is written in blocks, so the output,
+    # which is written line by line, is read as well.
     set instances {}
-    set log [open $build/logs/5_5_eco_route.log]
-    set log_text [read $log]
-    close $log
+    set log_text ""
+    foreach path [list $build/logs/5_5_eco_route.out $build/logs/5_5_eco_route.log] {
+        if {[file exists $path]} {
+            set log [open $path]
+            append log_text [read $log]
+            close $log
+        }
+    }
     foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
         foreach candidate [list [file dirname $pin] [string map {"\\" ""} [file dirname $pin]]] {
             if {[$block findInst $candidate] ne "NULL"} {
