@@ -124,6 +124,53 @@ foreach line [split $slew_report "\n"] {
         continue
     }
 
+    # A driver's own pin can be over its limit too, such as a lane's scan
+    # output on a long net. Run 41 treated such a pin as a sink: the lane
+    # output moved to the repeater's output net, which then had two drivers,
+    # and the repeater's input net none, which broke five scan chains. Here
+    # the driver keeps a short net into the repeater, which takes every
+    # sink, half way to the farthest of them.
+    if {[$term isOutputSignal]} {
+        set driver_box [$term getBBox]
+        set far ""
+        set far_distance -1
+        foreach other [$net getITerms] {
+            if {$other eq $term} {
+                continue
+            }
+            set box [$other getBBox]
+            set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+            if {$distance > $far_distance} {
+                set far $other
+                set far_distance $distance
+            }
+        }
+        if {$far eq ""} {
+            puts "  $pin_name at $slew ps drives no cell pin, left to sign-off"
+            continue
+        }
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set far_box [$far getBBox]
+        set x [expr {([$driver_box xMin] + [$far_box xMin]) / 2}]
+        set y [expr {([$driver_box yMin] + [$far_box yMin]) / 2}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] slew_repeater_$repeaters]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set in [odb::dbNet_create $block slew_repeater_${repeaters}_in]
+        $term disconnect
+        $term connect $in
+        [$buffer findITerm A] connect $in
+        [$buffer findITerm Y] connect $net
+        if {$kept} {
+            $net setDoNotTouch 1
+            $in setDoNotTouch 1
+        }
+        puts "  $pin_name at $slew ps drives its net through a repeater half way to [[$far getInst] getName]"
+        incr repeaters
+        continue
+    }
+
     # The nets from the port buffers to the lane pins are kept from repair,
     # and run up to 250 um round a lane. The lane pins carry the 320 ps
     # limit, so such a net gets its repeater too and is kept again.
@@ -150,6 +197,30 @@ foreach line [split $slew_report "\n"] {
 }
 puts "$repeaters slew repeaters inserted"
 global_connect
+
+# Every repeater's nets have one driver each.
+foreach inst [$block getInsts] {
+    if {![string match slew_repeater_* [$inst getName]]} {
+        continue
+    }
+    foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        set drivers 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                incr drivers
+            }
+        }
+        foreach other [$net getBTerms] {
+            if {[$other getIoType] eq "INPUT"} {
+                incr drivers
+            }
+        }
+        if {$drivers != 1} {
+            error "[$inst getName]/$pin is on [$net getName], which has $drivers drivers"
+        }
+    }
+}
 
 # Setup repair reads the repeaters' nets from the global router, which
 # stopped with GRT-0703 while their routes still ended at the old pins. The
@@ -184,6 +255,19 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 report_fix "after hold repair, changed nets estimated"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+# Repair estimates every net whose driver it resizes, and on two reset
+# nets of run 41 the placement estimate read 19% and 25% less wire
+# capacitance than the extraction. Run 41's stage read -25.04 ps on those
+# estimates (the reset path into gen_port[7] +16.49 ps, -71.2 ps before
+# it), and its routed top -97.74 ps on that path. Read again, the
+# extraction restores each net whose wires stay, which gives a truer
+# figure for the route to come; the nets that the stage splits or adds
+# keep a partial or estimated load.
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_fix "extraction read again for nets whose wires stay"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
 # ----------------------------------------------------------------------------
 # 3. Legalization, global route and wires of the changed nets
