@@ -335,7 +335,7 @@ $(TOP)/5_3_extract.hash: $(TOP)/5_2_route.odb flow/strg_top/extract.tcl $(TOP_LA
 $(TOP)/5_3_extract.spef: $(TOP)/5_3_extract.hash
 	$(call run_stage,strg_top,flow/strg_top/extract.tcl,$(TOP)/5_2_route.odb,$@,5_3_extract)
 
-$(TOP)/5_4_eco.hash: $(TOP)/5_2_route.odb $(TOP)/5_3_extract.spef flow/strg_top/eco.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+$(TOP)/5_4_eco.hash: $(TOP)/5_2_route.odb $(TOP)/5_3_extract.spef flow/strg_top/eco.tcl flow/strg_top/eco_procs.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.hash
@@ -346,13 +346,29 @@ $(TOP)/5_5_eco_route.hash: $(TOP)/5_4_eco.odb flow/strg_top/eco_route.tcl $(TOP_
 	$(content_hash)
 
 $(TOP)/5_5_eco_route.odb: $(TOP)/5_5_eco_route.hash
+	export STRG_TAKE_UP_ALL=1; \
 	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_4_eco.odb,$@,5_5_eco_route)
 
-$(TOP)/final.hash: $(TOP)/5_5_eco_route.odb flow/common/finish.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+# A second repair on the ECO route's own extraction, by threshold swaps,
+# repeaters and hold buffers, and a route of the nets that it changes
+$(TOP)/5_6_eco_fix.hash: $(TOP)/5_5_eco_route.odb flow/strg_top/eco_fix.tcl flow/strg_top/eco_procs.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_6_eco_fix.odb: $(TOP)/5_6_eco_fix.hash
+	$(call run_stage,strg_top,flow/strg_top/eco_fix.tcl,$(TOP)/5_5_eco_route.odb,$@,5_6_eco_fix)
+
+$(TOP)/5_7_fix_route.hash: $(TOP)/5_6_eco_fix.odb flow/strg_top/eco_route.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_7_fix_route.odb: $(TOP)/5_7_fix_route.hash
+	export STRG_TAKE_UP_ALL=0; \
+	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_6_eco_fix.odb,$@,5_7_fix_route)
+
+$(TOP)/final.hash: $(TOP)/5_7_fix_route.odb flow/common/finish.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_5_eco_route.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_7_fix_route.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)

@@ -19,14 +19,18 @@ set block [ord::get_db_block]
 # minutes, against 78 minutes for the whole detailed route of the placed
 # top. Every signal and clock net therefore loses its wires here and is
 # routed again from its guide, which the ECO stage keeps for every net, so
-# that each pin's access is computed afresh.
+# that each pin's access is computed afresh. The route after the second
+# repair (STRG_TAKE_UP_ALL = 0) keeps every wire that its stage left, since
+# that stage takes up only the wires of the few nets that it changes.
 set taken_up 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
+if {$::env(STRG_TAKE_UP_ALL)} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr taken_up
     }
-    odb::dbWire_destroy [$net getWire]
-    incr taken_up
 }
 puts "wires of $taken_up nets taken up"
 
@@ -36,7 +40,7 @@ puts "wires of $taken_up nets taken up"
 # Should the route still stop with DRT-1231, a pin without an access point,
 # the wires of every net on the named instances are taken up, and the route
 # runs again from their guides.
-set route_args [list -output_drc $build/logs/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $build/logs/[file rootname [file tail $::env(STRG_OUTPUT)]]_drc.rpt -droute_end_iter 64 -verbose 1]
 for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
@@ -46,7 +50,8 @@ for {set attempt 0} {1} {incr attempt} {
     # which is written line by line, is read as well.
     set instances {}
     set log_text ""
-    foreach path [list $build/logs/5_5_eco_route.out $build/logs/5_5_eco_route.log] {
+    set stage [file rootname [file tail $::env(STRG_OUTPUT)]]
+    foreach path [list $build/logs/$stage.out $build/logs/$stage.log] {
         if {[file exists $path]} {
             set log [open $path]
             append log_text [read $log]
