@@ -26,7 +26,20 @@ under 60 kB. The committed pictures are listed in the table below.
    ``strg_lane_clock.png``    LANE_CLK and CORE_CLK nets as routed over a grey placement   lane run 38, ``final.odb``
    ``strg_lane_ir_vdd.png``   VDD static IR drop over the die, worst point ringed          sign-off of lane run 38, ``ir/VDD``
    ``strg_lane_ir_vss.png``   VSS static IR drop over the die, worst point ringed          sign-off of lane run 38, ``ir/VSS``
+   ``strg_top_units.png``     every placed cell coloured by its RTL unit, with a legend    top run 41, ``final.odb``
+   ``strg_top_clock.png``     CORE_CLK nets as routed over a grey placement                top run 41, ``final.odb``
+   ``strg_top_ir_vdd.png``    VDD static IR drop over the die, worst point ringed          sign-off of top run 41, ``ir/VDD``
+   ``strg_top_ir_vss.png``    VSS static IR drop over the die, worst point ringed          sign-off of top run 41, ``ir/VSS``
    ========================== ============================================================ ======================================
+
+The top's maps come from top run 41's final database (flow of commit
+``b7d18f9``) and the IR pin voltages of the whole sign-off run on it, which
+does not pass. They give 95,813 cells in 12 groups (``u_matcher`` 33,392,
+``gen_history`` 22,289, ``u_deskew`` 10,065, ``u_ahb`` 9,687,
+``u_sequencer`` 8,680, ``gen_port`` 4,380, clock tree 3,161), 1,879
+CORE_CLK nets to 12,611 clock pins, and a worst static drop of 7.066 mV
+(1.009%) on VDD at ``gen_lane[2]`` and 7.160 mV (1.023%) on VSS at
+``gen_lane[3]``.
 
 The placement picture ``strg_lane.png`` (``3_place.odb`` of run 38) and the
 README's top picture ``strg_top.png`` stay as ``make layout-pictures``
@@ -162,19 +175,6 @@ on the missing picture.
 
 6. What was not made
 ====================
-
-No top maps are committed, because the top has no final database and no
-sign-off IR output of one. The top's unit and clock maps were tried on the
-tree-stage database of the main build (``4_cts.odb``), whose clock nets are
-not routed yet, so its CORE_CLK map shows each net from its driver to its
-sinks. That try traced 1,673 CORE_CLK nets to 12,611 clock pins, those of
-the eight lanes and eight SRAMs included, and gave 89,751 cells in the units
-``u_matcher``, ``gen_history``, ``u_ahb``, ``u_deskew``, ``u_sequencer``,
-``gen_port`` and ``u_link_descramble``. The top's IR maps were not tried on
-any top data, because no top IR output exists, and the target was run to its
-end with the lane's voltage files in their place only to exercise its steps.
-``make layout-maps-top`` needs ``build/strg_top/final.odb`` and the top's
-sign-off IR folder.
 
 The maps show no routing layers, no power straps and no congestion, and the
 IR maps show the pins' voltages only, not the drop along the straps. Pictures
