@@ -23,9 +23,13 @@ Its timing models were written again from its final database on commit
 on the lane views of run 21. Top run 41 (RTL ``9ea54dc``, flow of commits
 ``f5c106c`` and ``b0728b7``) takes run 39's placement through the planned
 ``CORE_CLK`` tree, the lane models of run 38 and the lane reset delay
-lines, and has reached a detailed route with 0 violations. Its figures are
-stage estimates and are marked so. The top is not signed off, and
-section 11 lists what is open.
+lines to a final database and GDS (flow of commit ``b7d18f9``), on which a
+whole sign-off run does not pass: setup at SS, hold at FF, port skew and
+slew on eight lane scan inputs fail, and five scan chains are broken.
+Its tree-stage figures are estimates and are marked so; its routed clock
+figures are given in section 2.1. The port budgets and pin maps below are
+still those of run 37. The top is not signed off, and section 11 lists
+what is open.
 
 1. Physical View
 ================
@@ -200,6 +204,15 @@ insertion than the tree-stage estimate of the placement that it was built
 on (672.1 against 630.4 ps). ``make clock-skew`` also counts the SRAM
 clock pins, which lead by design, and read 271.4 ps on run 37 where the
 method above reads 230.0 ps.
+
+Routed, the planned tree misses its estimate. On run 41's final database
+``make clock-skew`` (extracted, SS, lanes as netlists, SRAM clock pins
+counted, no OCV derate) reads ``CORE_CLK`` from 359.8 to 561.0 ps, a skew
+of 186.1 ps against 100 ps with insertion within the 600 ps limit, and
+sign-off reads the port registers within 60.6 ps of their mean against
+50 ps, with clock-pin slew met at TT. The routed clock nets are slower and
+more uneven than the tree stage's M5 estimate; no stage yet rebalances the
+tree on its routed wires.
 
 Each lane clock needs no balancing against the core, because its samples
 are timed against the ``lane<i>_clk`` pin and every path to the core clock
@@ -671,62 +684,49 @@ in ``signoff/pending`` where it stands there.
 ==============
 
 The lane is signed off on run 38, and its rows of run 21 (static IR drop and
-slew at FF) have left ``signoff/pending``. The top's figures that need a
-final database are still those of run 37 (flow of commit ``c0ad084``, lane
-views of run 21): its sign-off, flat clock skew and insertion, flat timing,
-DRC, the Gray-bus figures, the views and the pin map. Run 41 has no final
-database yet. Runs 39 and 41 are built on RTL ``9ea54dc``, which registers
-each lane's block lock beside its lane port, a change after the first freeze
-made to repair the worst setup paths of run 37, so the netlist of run 37
-does not contain it. Their figures are those of their stages, and run 41's
-up to its global route rest on placement and global-route estimates. The
-sign-off of run 37 passes its electrical (13 of 13), LVS (7 of 7),
-equivalence (6 of 6), power (12 of 12), gate simulation (24 of 24) and
-routing (6 of 6) groups. The items below stand open in ``signoff/pending``
-with their figures.
+slew at FF) have left ``signoff/pending``. Top run 41 (RTL ``9ea54dc``,
+flow of commit ``b7d18f9``, lane views of run 38) has a final database and
+GDS, and a whole sign-off run on it passes lock, size, design, bench,
+equivalence (6 of 6), placement, crossings, coverage, parasitics,
+electrical corners, gate simulation (24 of 24), power (12 of 12), grid,
+RTL, IR drop (2 of 2), macros, exceptions, SDC, mutants, LVS (7 of 7),
+routing (6 of 6), DRC (3 of 3 on 555 windows), levels and goals. The
+port budgets, pin maps and timing-model comparison below are still those
+of run 37 (flow of commit ``c0ad084``, lane views of run 21). The items
+below stand open in ``signoff/pending`` with their figures.
 
 .. table:: Open items
 
    ============================== ================================================================== ============================
    Item                           Figure and run                                                     Key
    ============================== ================================================================== ============================
-   Top setup at SS                -49.4 ps on 49 endpoints at sign-off of run 37 (-49.44 ps, TNS     ``top_signoff``,
-                                  -667.81 ps at its final stage), from lane 7's ``st_block_lock``    ``top_final_timing``
-                                  into the deskew slot clock gates, over long routed wires and an
-                                  enable net whose 25 fF of wire gives the gate 150 to 175 ps of
-                                  slew. Run 39, with the lock registered in the lane port, reads
-                                  -78.84 ps on its extracted route. Its worst path starts at
-                                  ``gen_port[7].u_port.port_lock``, which a late leaf of the old
-                                  tree clocks at 662 ps while the slot gate is clocked at 425 ps.
-                                  Run 41 reads -25.40 ps at the tree stage and -78.36 ps at global
-                                  route, worst at the lane 5 scan output ``scan_out[62]``
-                                  *(estimates)*.
-   Top hold at FF                 -5.6 ps on 1 endpoint, ``haddr[15]`` into ``u_ahb.dp_addr_q[15]``, ``top_signoff``,
-                                  whose new hold buffer routed faster than estimated (sign-off of    ``top_final_timing``
-                                  run 37). TT hold and shift setup are met. Run 39 reads -92.02 ps
-                                  on its extracted route before its ECO stage, and run 41 -12.49 ps
-                                  at the tree stage and -39.04 ps at global route *(estimates)*.
-   ``CORE_CLK`` port skew and     Port skew 50.5 ps against 50 ps on 1 of 86 port registers          ``top_signoff``
-   clock-pin slew                 (``u_matcher.match_valid[0]``), and clock-pin slew 77.2 ps against
-                                  60 ps at TT on 17 pins of the ``u_sequencer.g_entry[0]`` trees
-                                  (sign-off of run 37). At the tree stage of run 41 the latest port
-                                  register lies +33.7 ps from their mean at SS, and the highest
-                                  clock-pin slew is 41.7 ps at TT *(estimates)*.
-   ``CORE_CLK`` skew and          271.4 ps against 100 ps and 672.1 ps against 600 ps, flat at SS on ``clock_skew_insertion``
-   insertion                      run 37 (``make clock-skew``), the spread of the top's own tree.
-                                  Every lane clock meets its targets there (48.1 ps, 254.2 ps). The
-                                  planned tree of commit ``ec1cefa`` read 120.4 ps and 571.8 ps at
-                                  the tree stage on run 39's placement (run 40), and with split
-                                  leaves fed beside their leaf (commit ``f5c106c``) 92.9 ps and
-                                  532.0 ps at the tree stage of run 41 *(estimates, section 2.1)*.
-   Flat timing                    On run 37 (``make flat-timing``), ``func`` at SS fails             ``flat_timing``
-                                  ``CORE_CLK`` setup at -56.3 ps and the lane scan inputs at -57.4
-                                  ps (``LANE_CLK3``) and -89.2 ps (``LANE_CLK5``). ``func`` at FF
-                                  fails ``HCLK`` hold at -5.6 ps and ``LANE_CLK5`` setup at -14.4
-                                  ps. Shift mode meets setup at SS and FF (``SCAN_CLK_CORE`` +33.0
-                                  ps at SS) and fails hold at the lane reset pins, -178.9 ps at SS
-                                  and -110.4 ps at FF, with removal at the core synchronisers of
-                                  lanes 3 and 4 at -2.7 ps at SS.
+   Top setup at SS                -83.3 ps on 117 endpoints at sign-off of run 41, from              ``top_signoff``,
+                                  ``core_rst_n`` into lane 0's ``core_rst_n`` against the 800 ps     ``top_final_timing``
+                                  functional reset bound across the die, then the matcher's
+                                  ``differ_1_q`` registers
+                                  (-49.3 ps). The ECO stage read -25.04 ps on estimates for the nets
+                                  that it changed. A second repair by threshold swaps reads -72.14
+                                  ps on the route's extraction, not yet routed. Run 37 read -49.4
+                                  ps.
+   Top hold at FF                 -6.7 ps on 3 endpoints at sign-off of run 41 (a history scan       ``top_signoff``,
+                                  input, both modes). The second repair's 137 hold buffers read      ``top_final_timing``
+                                  +1.69 ps, their nets estimated. Run 37 read -5.6 ps.
+   ``CORE_CLK`` port skew         60.6 ps against 50 ps on 17 of 86 port registers (sign-off of run  ``top_signoff``
+                                  41, ``core_scan_q[20]`` at 390.3 ps, mean 450.8 ps). Clock-pin
+                                  slew at TT passes.
+   ``CORE_CLK`` skew              186.1 ps against 100 ps flat at SS on run 41 (``make               ``clock_skew_insertion``
+                                  clock-skew``), with insertion within the 600 ps limit (561.0 ps);
+                                  92.9 ps and 532.0 ps at its tree stage *(estimates)*; 271.4 ps and
+                                  672.1 ps on run 37. Every lane clock meets its targets (55.3 ps,
+                                  263.9 ps).
+   Flat timing                    On run 41 (``make flat-timing``), ``func`` at SS fails             ``flat_timing``
+                                  ``CORE_CLK`` setup at -60.2 ps with every lane clock met, and
+                                  ``func`` at FF ``CORE_CLK`` hold at -6.7 ps. Shift mode meets
+                                  setup and fails hold at the first stage of each lane's reset
+                                  synchroniser (-30.0 ps at SS, -36.3 ps at FF), a check that the
+                                  lane's models leave out, and on ``SCAN_CLK_CORE`` (-20.7 ps at
+                                  FF). Run 37 read -56.3 ps, the lane scan inputs at -89.2 ps and
+                                  the lane reset pins at -178.9 ps.
    Reset hold in shift mode       With the budgets of section 4.1, the path from ``core_rst_n`` into ``shift_reset_budget``
                                   the lanes meets setup at SS by 5850.9 ps flat on run 37. Hold and
                                   removal from the lane reset pins fail there, -178.9 ps at SS and
@@ -743,11 +743,12 @@ with their figures.
                                   the lane pins. Run 39's ECO stage put repeaters on the 63 lane
                                   pins that its route left over the limit (up to 838 ps). Run 41 is
                                   the first top built on the models with the limits.
-   Static IR drop, top            1.94% on VSS against 1.7%, 13.6 mV at ``gen_lane[4]``, with each   ``top_signoff``
-                                  lane at 19.0 mW (sign-off of run 37, 20 um grid). VDD passes. The
-                                  10 um grid reads 0.987% on VSS *(estimate, section 7)*.
-   DRC of the top                 Not run on run 37. Run 35, whose route run 37 keeps but for 1,082  ``top_signoff``
-                                  nets, passed (3 of 3 on 555 windows).
+   Scan chains and slew of run 41 Five scan chains are broken by the ECO stage's repeaters on        ``top_signoff``
+                                  lane scan outputs (structure, constrained and scan shift fail),
+                                  and 8 lane scan input pins are over the slew limit (382.0 ps
+                                  against 320 ps). The ECO stage is fixed, and the second repair
+                                  turns the repeaters round and adds repeaters for the pins, not
+                                  yet routed.
    Levels and size                The levels check was open on run 37 while the lane's verdict of    ``top_signoff``
                                   run 21 was open. The lane passes on run 38. The size check is open
                                   on the cell count.

@@ -99,6 +99,9 @@ it.
    41    strg_top  b0728b7  5_1_grt          -78.36    -1,111.39   -39.04   0         not run 123,438      --       Top Planned Tree Route
    41    strg_top  b0728b7  5_2_route        --        --          --       0         0       --           --       Top Planned Tree Route
    41    strg_top  b0728b7  5_4_eco          -25.04    -60.43      +10.00   --        --      123,669      --       Top Planned Tree Route
+   41    strg_top  b7d18f9  5_5_eco_route    --        --          --       --        0       123,669      --       Top Planned Tree Route
+   41    strg_top  b7d18f9  final            -97.74    -12,238.61  -6.67    --        0       123,669      95,797   Top Planned Tree Route
+   41    strg_top  d024c4d  5_6_eco_fix      -72.14    -4,700.99   +1.69    --        --      123,688      96,038   Top Planned Tree Route
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -183,7 +183,8 @@ no driver).
 ================================
 
 A whole ``signoff run signoff/strg_top.toml -j 8 --record`` ran on run 41's
-final database (commit ``b7d18f9``). The groups gave the following.
+final database (commit ``b7d18f9``), with the top's views written on it
+beforehand. The groups gave the following.
 
 .. table:: Sign-off groups on run 41
 
@@ -225,7 +226,19 @@ final database (commit ``b7d18f9``). The groups gave the following.
    sdc            pass         29 of 29
    mutants        pass         2 of 2
    lvs            pass         7 of 7
+   routing        pass         6 of 6
+   drc            pass         3 of 3, on 555 windows
+   levels         pass         1 of 1, the lane's whole run of run 38
+   goals          pass         4 of 4
+   record         --           15 figures written to ``runs/signoff.csv``
    ============== ============ ==================================================================
+
+The verdict is ``SIGNOFF FAIL strg_top (not signed off): 24 passed;
+failed: structure, slack, clocks, electrical, constrained``. The run took
+164 minutes at eight jobs, DRC most of it, beside the second repair stage
+and CI. Its figures: 207.2 mW at the workload, ``cell_area_um2`` 12,896,
+1,527,100 um of wire, 69,007 timed endpoints, 21 exceptions on 8,111
+endpoints.
 
 The project's checks on the same database (``make -f flow/checks.mk``,
 extracted, SS unless named):
@@ -252,3 +265,43 @@ extracted, SS unless named):
   for 400 core cycles after reset.
 - SLVT share (``slvt-share``): 6.3% of the top's cells at the final
   stage (6,072 of 95,797), pass.
+
+8. Second Repair
+================
+
+A stage after the ECO route, ``5_6_eco_fix`` (commit ``d024c4d``),
+extracts that route itself and repairs with moves that keep almost every
+wire, reading the extraction again after each repair so that each figure
+stands on routed wires wherever the wires stay. It ran at six threads on
+run 41's ECO route, held by ``make -o``.
+
+.. table:: Run 41 second repair stage, SS setup and FF hold (ps)
+
+   ===================================== ========== ============ ========= ===========
+   Step                                  Setup WNS  Setup TNS    Hold, FF  Failing
+   ===================================== ========== ============ ========= ===========
+   ECO route, extracted                  -97.74     -12,238.61   -6.67     388, 3
+   Five scan repeaters turned round      -97.74     -12,238.61   -6.67     388, 3
+   Threshold swaps (636), read again     -72.14     -4,700.37    -6.67     146, 3
+   Threshold swaps (4 more), read again  -72.14     -4,700.99    -6.67     146, 3
+   8 slew repeaters                      -72.14     -4,700.99    -6.67     146, 3
+   137 hold buffers, estimated           -72.14     -4,700.99    +10.00    146, 0
+   137 hold buffers, read again          -72.14     -4,700.99    +1.69     146, 0
+   ===================================== ========== ============ ========= ===========
+
+Failing endpoints are given as setup, hold. No pin is over its slew or
+capacitance limit after the repeaters. The stage added 241 cells, moved
+none of the 95,797 others, and left 492 nets to route (123,688 um2).
+Threshold swaps keep each cell's footprint, so their wires stay and the
+setup figure is the extraction's; the swaps are all to faster flavours. The
+worst paths left are the functional reset bound from ``core_rst_n`` into
+``gen_port[7]`` (-72.14 ps), whose fourteen buffers are SLVT already, and
+``u_matcher.differ_1_q[125]`` (-49.34 ps).
+
+The route of the changed nets (``5_7_fix_route``) keeps every other wire.
+It was started three times beside the sign-off run and stopped each time
+in its first pass: at six threads at 30 GB, at seven threads when less
+than 1 GB of the machine's memory was left, and at eight threads once
+``make layout-pictures`` had started it through its dependency on the
+final database. It has not been run alone, so the stage has no routed or
+signed-off result.

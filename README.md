@@ -16,16 +16,22 @@ cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 
 <img src="runs/strg_top.png" alt="strg_top final" width="420">
 
-The picture shows the top's final database of run 37 (macros and outline
+The picture shows the top's final database of run 41 (macros and outline
 at this scale): eight lane partitions along the south edge, eight SRAMs
-above the band and the notch at the north-east corner.
+above the band and the notch at the north-east corner. Cells by unit,
+clock nets and static drop of the same database are drawn in `runs/`
+(top layout maps).
 
 The design is not signed off. The lane partition is: a whole `signoff`
 run on lane run 38 reads `SIGNOFF PASS strg_lane: 27 passed` (commit
-`24137b1`). The top has no whole run that passes. Top run 41 (planned
-`CORE_CLK` tree, lane reset delay lines, flow of commit `d89bb23`) is
-routed with 0 violations and has been through its ECO stage; its ECO
-route, final database and sign-off were running when this was written.
+`24137b1`). The top is not: a whole `signoff` run on top run 41's final
+database (planned `CORE_CLK` tree, lane reset delay lines, flow of commit
+`b7d18f9`) reads `SIGNOFF FAIL strg_top: 24 passed`, failing setup (-83.3 ps), hold at FF
+(-6.7 ps), `CORE_CLK` port skew, slew on 8 lane scan input pins, and the
+structure and constraint checks on five scan chains that its ECO stage
+broke. A second repair stage on that route (commit `d024c4d`) fixes the
+chains and the slew pins, meets hold and takes setup to -72.14 ps on the
+route's extraction; its route and sign-off have not been run.
 
 ## Targets and results
 
@@ -38,39 +44,43 @@ measured figure, and names the run and commit of each. Runs are listed in
   rebuilt the lane with a denser M5 grid, repair margins at both corners
   and both-mode timing models (`runs/`, lane IR drop and fast-corner slew
   record).
-- Top sign-off figures come from `signoff` groups on top run 37 (commit
-  `c0ad084`), the last top with a final database. Top run 41 takes run 39's
-  placement (RTL `9ea54dc`) from the tree stage on with the planned tree
-  (commit `f5c106c`), the lane models of run 38 rewritten without the
-  synchronisers' removal arc (`b0728b7`), a shift-mode stage that delays
-  the lane resets, and setup repair by sizing in the ECO stage; its
-  figures are the stage reports' (`runs/`, Top Planned Tree Route record).
+- Top figures come from the whole `signoff` run on top run 41's final
+  database (flow of commit `b7d18f9`, run on that commit) and from the
+  project's checks on the same database (`make -f flow/checks.mk`,
+  `make slvt-share`). Run 41 takes run 39's placement (RTL `9ea54dc`)
+  from the tree stage on with the planned tree (commit `f5c106c`), the
+  lane models of run 38 rewritten without the synchronisers' removal arc
+  (`b0728b7`), a shift-mode stage that delays the lane resets, an ECO stage
+  and a route of every net from its guides (`runs/`, Top Planned Tree
+  Route record). Figures named "second repair" are that stage's own
+  reports on run 41's route, before any route of its changes.
 - Function figures come from the function groups as CI runs them, on
-  commit `9ea54dc`, and from the CI runs on commits `c0ad084`, `8072dba`
-  and `3ebaafd` (18 to 22 minutes, exit 0), which gave the same line rate,
-  latency, mutant and coverage figures.
+  commit `9ea54dc`, and from the CI runs on commits `c0ad084`, `8072dba`,
+  `3ebaafd` and `e8d5517` (18 to 29 minutes, exit 0) and the bench of the
+  whole top run, which gave the same line rate, latency, mutant and
+  coverage figures.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +17.68 ps (sign-off of run 38, func at SS) | -49.4 ps (sign-off of run 37, lane 7's lock into the deskew slot clock gates); run 41: -25.40 ps after the tree, -78.36 ps at global route, -115.91 ps routed and extracted, -25.04 ps after the ECO stage with its new nets estimated (`u_matcher.differ_1_q[125]`, 6 endpoints) | lane met, top open |
-| Hold at FF | WNS at least 0 | +8.97 ps (sign-off of run 38, shift at FF) | -5.6 ps (sign-off of run 37, `haddr[15]`); run 41: -44.22 ps routed and extracted, +10.00 ps after the ECO stage's 285 hold buffers (estimates) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 38) | run 37: 0 violations, routing 6 of 6; DRC passed on run 35 (3 of 3) and was not run on run 37; run 41: 0 overflow at global route, detailed route 0 violations, ECO route running | lane met, top open |
+| Setup at SS | WNS at least 0 | +17.68 ps (sign-off of run 38, func at SS) | -83.3 ps (sign-off of run 41, func at SS, `core_rst_n` into lane 0's `core_rst_n` against the 800 ps reset bound, 117 endpoints); second repair: -72.14 ps on the route's extraction, after 640 threshold swaps | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.97 ps (sign-off of run 38, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints, a history scan input); second repair: +1.69 ps with 137 hold buffers, their nets estimated | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 38) | run 41: 0 overflow at global route, detailed route of every net 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows (sign-off of run 41) | met |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, `9ea54dc`) | met |
 | Trigger latency | at most 32 core cycles | -- | 22.81 (`9ea54dc`) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27, 20 (`9ea54dc` and `960f25c`) | 28, 20 (`9ea54dc`) | met |
 | Coverage, lines and branches | 90% | 98.7%, 97.2% (`9ea54dc`) | 99.2%, 98.6% (`9ea54dc`) | met |
-| SLVT share | at most 28% | 12.8% at final, at most 14.4% at any stage (run 38, `make slvt-share`) | 4.3% at placement (run 11); not measured on a final top | lane met, top open |
+| SLVT share | at most 28% | 12.8% at final, at most 14.4% at any stage (run 38, `make slvt-share`) | 6.3% at final, at most 6.3% at any stage (run 41, `make slvt-share`) | met |
 | Cells at synthesis | the size limit of each level | 41,771 (limit 72,000) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 39.1 ps (sign-off of run 38) | flat `CORE_CLK` 271.4 ps (run 37, `make clock-skew`); run 41's planned tree reads 92.9 ps at SS and 69.6 ps at TT at the tree stage (estimates, `make clock-arrivals`), port registers within +33.7 ps of their mean and clock-pin slew at most 41.7 ps at TT; port skew 50.5 ps against 50 ps and clock-pin slew 77.2 ps at TT (sign-off of run 37) | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 210 ps (sign-off of run 38) | 672.1 ps flat (run 37); 532.0 ps with run 41's planned tree at the tree stage (estimate) | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 22.1 ps, 95.8 ps (run 38, `make gray-bus`) | 16 buses, at most 21.2 ps and 95.0 ps at SS, TT and FF (run 37, `make gray-bus-report`) | met |
-| Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 37 (`make flat-timing`): func at SS `CORE_CLK` -56.3 ps and lane 5's scan input -89.2 ps, func at FF HCLK hold -5.6 ps and lane 5 setup -14.4 ps; shift meets setup at SS and FF with the resets timed as inputs, and fails hold at the lane reset pins (-178.9 ps at SS, -110.4 ps at FF); run 41 delays each lane reset by seven buffers (+20.4 ps at the pins against the new lane models, tree stage, estimate), not yet measured flat | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.189% (sign-off of run 38) | 1.94% on VSS (sign-off of run 37); 0.987% VSS, 0.975% VDD on run 39's grid with macros loaded (`make top-grid-ir`, estimate) | lane met, top open |
-| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 38: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 37: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24, electrical 13 of 13; DRC not run on run 37 | lane met, top open |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 458 cycles, run 38) | pass on run 37 (124 chains, longest 547 cycles) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 39.1 ps (sign-off of run 38) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`; 92.9 ps estimated at its tree stage); port skew 60.6 ps against 50 ps on 17 of 86 port registers; clock-pin slew at TT passes (sign-off of run 41) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 210 ps (sign-off of run 38) | 561.0 ps flat (run 41, `make clock-skew`) | met |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 22.1 ps, 95.8 ps (run 38, `make gray-bus`) | 16 buses, at most 22.1 ps and 95.8 ps at SS (run 41, `make gray-bus`) | met |
+| Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 41 (`make flat-timing`): func at SS `CORE_CLK` setup -60.2 ps with every lane clock met, func at FF `CORE_CLK` hold -6.7 ps; shift meets setup and fails hold at the lane reset synchronisers' first stage (-30.0 ps at SS, -36.3 ps at FF; run 37: -178.9 and -110.4 ps) and on `SCAN_CLK_CORE` (-20.7 ps at FF) | top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.189% (sign-off of run 38) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
+| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 38: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 41: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (8 lane scan input pins over the slew limit, 382.0 ps against 320 ps); DRC 3 of 3 on 555 windows | lane met, top open |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 458 cycles, run 38) | run 41: four-state pass; scan shift fails on 5 of 124 chains, which the ECO stage's repeaters broke (fixed by the second repair, not yet routed); run 37 passed | lane met, top open |
 
 ## Status
 
@@ -96,15 +106,19 @@ What is closed:
   carry both modes' arcs and the library's limits on every port) passes a
   whole `signoff` run, 27 checks, with 0.189% static drop and no pin over
   a limit. Its Gray-bus, scan shift, four-state and SLVT checks pass.
-- The top to GDS (run 37) with sign-off groups run, and run 41 through a
-  clean detailed route (0 violations) and its ECO stage. The flow after
-  the tree has a shift-mode stage that delays each lane reset for hold,
-  global route, detailed route and one ECO stage, which repairs slew,
-  setup by sizing and hold on the route's extraction; the earlier fix
-  rounds have left the make path (their records stay in `runs/`). The top
-  grid's M8 and M9 straps repeat every 10 um, which the grid estimate puts
-  at under 1% drop. The shift-mode constraints time the resets as inputs
-  of the scan clocks.
+- The top to GDS in run 41 with a whole `signoff` run on it, which passes
+  24 checks, DRC (3 of 3 on 555 windows), routing (6 of 6) and LVS (7 of 7)
+  among them, and static drop of
+  1.02% against 1.7% on the top grid whose M8 and M9 straps repeat every
+  10 um. The flow after the tree has a shift-mode stage that delays each
+  lane reset for hold, global route, detailed route, an ECO stage on the
+  route's extraction, a route of every net again from its guides (each
+  incremental ECO route had stopped with `DRT-1231`), and a second repair
+  stage on that route's own extraction by threshold swaps, repeaters and
+  hold buffers, with a route of its changed nets. The shift-mode
+  constraints time the resets as inputs of the scan clocks.
+- Layout maps of the top (cells by unit, clock nets as routed, static drop
+  on each rail) from run 41 (`make layout-maps-top`).
 - A planned `CORE_CLK` tree: clock gates at the centre of their
   registers, free registers gathered per region behind their own buffer, a
   trunk of repeater lines to one tap a region, padding to the latest leaf
@@ -125,18 +139,27 @@ What is closed:
 
 What is open, each in `signoff/pending` with its figure:
 
-- Top timing. Run 37's sign-off fails setup (-49.4 ps) and FF hold
-  (-5.6 ps). Run 41's ECO stage leaves setup at -25.04 ps on six endpoints
-  (three `u_matcher.differ_1_q` bits and two deskew slot clock gate
-  enables) with hold met, on estimates for its new nets.
-- Run 41's ECO route, final database, GDS, views and sign-off, which were
-  running when these figures were written.
-- `CORE_CLK` skew and insertion, port skew and clock-pin slew at TT.
-- Top IR drop at sign-off (1.94% on run 37) until a routed top with the new
-  grid is signed off; top DRC on the last route.
-- Flat timing: the func paths above on run 37, and in shift mode the hold
-  at the lane reset pins, which run 41's delay lines address but which no
-  flat run has measured yet.
+- Top timing. Run 41's sign-off fails setup at SS (-83.3 ps, the 800 ps
+  functional reset bound from `core_rst_n` across the die, and the
+  matcher's `differ_1_q` registers) and hold at FF (-6.7 ps on 3
+  endpoints). Its ECO stage had read -25.04 ps, because repair estimates
+  the nets that it changes and the placement estimate reads about a fifth
+  less wire than the route; read on the extraction again, the same stage
+  gives -53.96 ps. The second repair stage reads -72.14 ps with hold met on
+  the route's extraction, and its route has not been run.
+- Five scan chains of run 41, broken by the ECO stage's slew repeaters on
+  lane scan outputs (structure, constrained and the scan shift check fail
+  on them); the ECO stage is fixed and the second repair turns the five
+  repeaters round, not yet routed.
+- 8 lane scan input pins over the slew limit (382.0 ps against 320 ps),
+  which the second repair gives repeaters.
+- `CORE_CLK` skew (186.1 ps flat on run 41, 92.9 ps estimated at its tree
+  stage) and port skew (60.6 ps against 50 ps); insertion and clock-pin
+  slew are met.
+- Flat timing: func `CORE_CLK` setup and FF hold as above, and in shift
+  mode the removal check at the lane reset synchronisers' first stage,
+  which the top's shift constraints keep and the lane's models leave out
+  (-36.3 ps at FF).
 - The timing models against flat timing (`timing_models`), and the lane
   models' modes (`lane_mode_models`, a fault of the sign-off tool: a macro
   takes one model a corner, so flat timing stands in for shift mode).
