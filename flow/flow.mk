@@ -351,10 +351,19 @@ $(TOP)/5_5_eco_route.odb: $(TOP)/5_5_eco_route.hash
 
 # A second repair on the ECO route's own extraction, by threshold swaps,
 # repeaters and hold buffers, and a route of the nets that it changes
-$(TOP)/5_6_eco_fix.hash: $(TOP)/5_5_eco_route.odb flow/strg_top/eco_fix.tcl flow/strg_top/eco_procs.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+# The extraction runs in a session of its own, because it drops the
+# router's patches from the database that it reads.
+$(TOP)/5_6_extract.hash: $(TOP)/5_5_eco_route.odb flow/strg_top/extract.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_6_extract.spef: $(TOP)/5_6_extract.hash
+	$(call run_stage,strg_top,flow/strg_top/extract.tcl,$(TOP)/5_5_eco_route.odb,$@,5_6_extract)
+
+$(TOP)/5_6_eco_fix.hash: $(TOP)/5_5_eco_route.odb $(TOP)/5_6_extract.spef flow/strg_top/eco_fix.tcl flow/strg_top/eco_procs.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/5_6_eco_fix.odb: $(TOP)/5_6_eco_fix.hash
+	export STRG_SPEF=$(CURDIR)/$(TOP)/5_6_extract.spef; \
 	$(call run_stage,strg_top,flow/strg_top/eco_fix.tcl,$(TOP)/5_5_eco_route.odb,$@,5_6_eco_fix)
 
 $(TOP)/5_7_fix_route.hash: $(TOP)/5_6_eco_fix.odb flow/strg_top/eco_route.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE

@@ -270,8 +270,8 @@ extracted, SS unless named):
 ================
 
 A stage after the ECO route, ``5_6_eco_fix`` (commit ``d024c4d``),
-extracts that route itself and repairs with moves that keep almost every
-wire, reading the extraction again after each repair so that each figure
+reads that route's own extraction and repairs with moves that keep almost
+every wire, reading the extraction again after each repair so that each figure
 stands on routed wires wherever the wires stay. It ran at six threads on
 run 41's ECO route, held by ``make -o``.
 
@@ -293,9 +293,10 @@ Failing endpoints are given as setup, hold. No pin is over its slew or
 capacitance limit after the repeaters. The stage added 241 cells, moved
 none of the 95,797 others, and left 492 nets to route (123,688 um2).
 Threshold swaps keep each cell's footprint, so their wires stay and the
-setup figure is the extraction's; the swaps are all to faster flavours. The
-worst paths left are the functional reset bound from ``core_rst_n`` into
-``gen_port[7]`` (-72.14 ps), whose fourteen buffers are SLVT already, and
+setup figure is the extraction's (repair reports 0 cells sized up or down,
+636 and then 4 threshold swaps). The worst paths left are the functional
+reset bound from ``core_rst_n`` into ``gen_port[7]`` (-72.14 ps), whose
+buffers were SLVT before the swaps but for the last few cells, and
 ``u_matcher.differ_1_q[125]`` (-49.34 ps).
 
 The route of the changed nets (``5_7_fix_route``) keeps every other wire.
@@ -303,5 +304,11 @@ It was started three times beside the sign-off run and stopped each time
 in its first pass: at six threads at 30 GB, at seven threads when less
 than 1 GB of the machine's memory was left, and at eight threads once
 ``make layout-pictures`` had started it through its dependency on the
-final database. It has not been run alone, so the stage has no routed or
-signed-off result.
+final database. A fourth start, alone at fourteen threads after the
+sign-off run, counted 1.6 million violations at a fifth of its first pass
+and was stopped: the stage had extracted the route in its own session and
+then saved the database, and the extraction drops the router's patches,
+as the ECO stage of run 29 had shown (Top Routed Checks and ECO Repair,
+section 2). The extraction is now a stage of its own, ``5_6_extract``,
+whose SPEF the repair stage reads, and the repair stage was run again from
+it. The second repair has no routed or signed-off result.

@@ -3,7 +3,7 @@
 # ============================================================================
 # The ECO stage repairs on the route before it, and estimates every net
 # that it changes; run 41 read -25.04 ps there and -97.74 ps once routed.
-# This stage extracts the ECO route itself and repairs with moves that keep
+# This stage reads the ECO route's own extraction and repairs with moves that keep
 # almost every wire: threshold swaps for setup, which keep each cell's
 # footprint, repeaters for the pins still over their slew limit, hold
 # buffers, and the slew repeaters that the first ECO stage of run 41 put in
@@ -26,10 +26,13 @@ proc read_route_extraction {} {
 # ----------------------------------------------------------------------------
 # 1. Extraction of the routed top
 # ----------------------------------------------------------------------------
-set spef $build/5_6_eco_fix_input.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+# The extraction is a stage of its own (5_6_extract): run in this session,
+# it dropped the router's patches from the database that this stage saves,
+# and the route after it then started from 1.6 million violations.
+set spef $::env(STRG_SPEF)
+if {![file exists $spef]} {
+    error "no extraction of the ECO route at $spef"
+}
 
 set pins_before [net_pins]
 set cells_before [dict create]
