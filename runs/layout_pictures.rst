@@ -42,8 +42,9 @@ CORE_CLK nets to 12,611 clock pins, and a worst static drop of 7.066 mV
 ``gen_lane[3]``.
 
 The placement picture ``strg_lane.png`` (``3_place.odb`` of run 38) and the
-README's top picture ``strg_top.png`` stay as ``make layout-pictures``
-writes them.
+top's outline picture ``strg_top.png`` (final database of run 41) stay as
+``make layout-pictures`` writes them. The README shows
+``strg_top_units.png``.
 
 2. Cells by unit
 ================

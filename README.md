@@ -14,22 +14,24 @@ PCS lane order, matches four masked 130-bit patterns on every lane in every
 cycle, runs an A-then-B sequencer with a 256-block history per lane in eight
 `fakeram7_256x256` SRAMs, and is configured and read over AHB-Lite.
 
-<img src="runs/strg_top.png" alt="strg_top final" width="420">
+<img src="runs/strg_top_units.png" alt="strg_top final, cells by unit" width="540">
 
-The picture shows the top's final database of run 41 (macros and outline
-at this scale): eight lane partitions along the south edge, eight SRAMs
-above the band and the notch at the north-east corner. Cells by unit,
-clock nets and static drop of the same database are drawn in `runs/`
-(top layout maps).
+The picture shows the top's final database of run 41 with every cell
+coloured by its unit (`make layout-maps-top`): eight lane partitions along
+the south edge, eight SRAMs above the band, the matcher and history logic
+between them, and the notch at the north-east corner. The clock nets and
+static drop of the same database are drawn beside it in `runs/`, and the
+plain outline in `runs/strg_top.png`.
 
 The design is not signed off. The lane partition is: a whole `signoff`
 run on lane run 38 reads `SIGNOFF PASS strg_lane: 27 passed` (commit
 `24137b1`). The top is not: a whole `signoff` run on top run 41's final
 database (planned `CORE_CLK` tree, lane reset delay lines, flow of commit
-`b7d18f9`) reads `SIGNOFF FAIL strg_top: 24 passed`, failing setup (-83.3 ps), hold at FF
-(-6.7 ps), `CORE_CLK` port skew, slew on 8 lane scan input pins, and the
-structure and constraint checks on five scan chains that its ECO stage
-broke. A second repair stage on that route (commit `d024c4d`) fixes the
+`b7d18f9`) reads `SIGNOFF FAIL strg_top: 24 passed`, failing setup
+(-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8 lane scan
+input pins, and the structure and constraint checks on five scan chains
+that its ECO stage broke. A second repair stage on that route (commits
+`d024c4d` and `db92d73`) fixes the
 chains and the slew pins, meets hold and takes setup to -72.14 ps on the
 route's extraction; its route and sign-off have not been run.
 
