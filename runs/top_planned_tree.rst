@@ -310,5 +310,7 @@ and was stopped: the stage had extracted the route in its own session and
 then saved the database, and the extraction drops the router's patches,
 as the ECO stage of run 29 had shown (Top Routed Checks and ECO Repair,
 section 2). The extraction is now a stage of its own, ``5_6_extract``,
-whose SPEF the repair stage reads, and the repair stage was run again from
-it. The second repair has no routed or signed-off result.
+whose SPEF the repair stage reads. Run again from it at fourteen threads,
+the repair stage gave the same figures as the table above and a database
+of 200.6 MB, against 202.2 MB for the ECO route and 261.9 MB for the first
+version. The second repair has no routed or signed-off result.

@@ -58,7 +58,7 @@ measured figure, and names the run and commit of each. Runs are listed in
   reports on run 41's route, before any route of its changes.
 - Function figures come from the function groups as CI runs them, on
   commit `9ea54dc`, and from the CI runs on commits `c0ad084`, `8072dba`,
-  `3ebaafd` and `e8d5517` (18 to 29 minutes, exit 0) and the bench of the
+  `3ebaafd`, `e8d5517` and `db92d73` (18 to 29 minutes, exit 0) and the bench of the
   whole top run, which gave the same line rate, latency, mutant and
   coverage figures.
 
