@@ -124,8 +124,8 @@ The lane classifies each block as follows.
    Code  Name             Block
    ===== ================ ============================================================
    0     ``DATA``         Sync header 0,1 (first bit 0)
-   1     ``CONTROL``      64b/66b sync header 1,0 that is not an alignment marker
-   2     ``MARKER``       40GBASE-R alignment marker equal to ``cfg_marker``
+   1     ``CONTROL``      64b/66b sync header 1,0 that is not ``MARKER``
+   2     ``MARKER``       In mode 2, an alignment marker equal to ``cfg_marker``
    3     ``ORDERED_SET``  128b/130b sync header 1,0 other than EIEOS and SKP
    4     ``EIEOS``        128b/130b electrical idle exit ordered set
    5     ``SKP``          128b/130b SKP ordered set of 66 to 194 bits
@@ -161,11 +161,13 @@ is M0, M1, M2, BIP3, M4, M5, M6, BIP7 with M4 to M6 the complements of M0 to
 M2. It matches when M0 to M2 and M4 to M6 agree with ``cfg_marker``. BIP3 and
 BIP7 are not compared.
 
-In mode 3 the scrambler is the per-lane LFSR X^23 + X^21 + X^16 + X^8 + X^5 +
-X^2 + 1 of the 8 GT/s PCI Express physical layer. It advances by 128 bits
-for every block except SKP. It is loaded with ``cfg_seed`` after each EIEOS.
-After a SKP that follows a data block, it is loaded from the SKP's LFSR field.
-Data block payloads are descrambled. Ordered set payloads are presented as
+Mode 3 needs ``cfg_rate`` 80000h, with the line within 300 ppm of 8 GT/s.
+Its scrambler is the per-lane LFSR X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1
+of the 8 GT/s PCI Express physical layer. It advances by 128 bits for every
+block except SKP, a block with an invalid sync header included. It is loaded
+with ``cfg_seed`` after each EIEOS. After a SKP that follows a data block, it
+is loaded from the SKP's LFSR field. Data block payloads are descrambled.
+Ordered sets and blocks with an invalid sync header are presented as
 received.
 
 An EIEOS is sync header 1,0 followed by sixteen symbols alternating 00h and FFh.
@@ -176,11 +178,14 @@ bits.
 5.2 Lock
 --------
 
-In modes 1 and 2, block lock is gained when the sync header is valid at one
-offset for 64 consecutive blocks, and lost after 16 invalid headers in 64
-blocks. In mode 3 lock is gained at an EIEOS or a SKP ordered set found at any
-offset, and lost after 8 invalid headers in 64 blocks. A later EIEOS or SKP at
-a new offset re-aligns the lane. Blocks are written only while locked.
+In modes 1 and 2, ``st_block_lock`` rises when the sync header has been valid
+at one offset for 63 consecutive blocks, and falls again if the 64th header is
+invalid. The 64th block is the first block written. Lock is lost after 16
+invalid headers in 64 blocks. In mode 3 lock is gained at an EIEOS or a SKP
+ordered set found at any offset, and lost after 8 invalid headers in 64
+blocks. A later EIEOS or SKP at a new offset re-aligns the lane. Blocks are
+written only while locked. Block lock does not wait for ``st_cdr_lock``, and
+bits recovered before ``st_cdr_lock`` is set may slip.
 
 5.3 Configuration loading
 -------------------------

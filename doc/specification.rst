@@ -573,18 +573,16 @@ the proportional term reaches the phase's least significant bits.
 The lock and decoding rules are those of the Arenite-STRG Interface
 Specification, sections 4 and 5. The points below complete them.
 
-- The block at which lock is gained is the first block written and carries
-  ``eb_gap`` = 1. In modes 1 and 2 it is the 64th block with a valid header.
-  In mode 3 it is the EIEOS or SKP ordered set that was found.
-- In modes 1 and 2 lock is taken at the 63rd valid header and confirmed at
-  the 64th, whose block is then written. The loss window starts after the
-  lock block and restarts at every 64th block, whose header counts in the new
-  window.
+- In mode 3 the first block written after lock is gained is the EIEOS or SKP
+  ordered set that was found.
+- The loss window starts after the first block written and restarts at every
+  64th block, whose header counts in the new window.
 - The block at which lock is lost is not written.
 - An ordered set found at a new offset that ends in the same lane cycle as a
   block at the old boundary is presented one lane cycle after that block.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
-  first 58 payload bits of that first block are not the transmitted data.
+  first 58 payload bits of the first block written are not the transmitted
+  data.
 - In mode 3 the LFSR also loads from the LFSR field of the SKP ordered set at
   which lock is gained or the lane re-aligns, because the block before it was
   not seen. This lets a link that is already in L0 lock and descramble within
