@@ -255,17 +255,18 @@ Registers in the HCLK domain (offsets below 400h) complete with no wait state,
 except ``APPLY`` (section 7.2).
 Core-domain status (400h to 4FFh) and the history window (10000h to 1FFFFh)
 are read through a handshake to the core clock, with ``hreadyout`` low until
-the data is back. Writes there are ignored.
+the data is back. Writes there are ignored, with OKAY.
 
-A read of the core-domain status or the history window while ``core_rst_n``
-is asserted, or before the core reset synchroniser has released, ends with
-ERROR. The release reaches HCLK through a synchroniser, so such a read can
-still end with ERROR up to three HCLK cycles after the core has left reset.
-Reads from the fourth HCLK cycle on are served. A core reset that starts
-during such a read also ends it with ERROR. A read that ``hresetn`` cuts off
-is dropped, and the next core-domain read waits until the answer of the
-dropped one has arrived and been discarded. Other registers remain accessible
-during a core or lane reset.
+A read of the core-domain status or the history window while ``core_rst_n`` is
+asserted, or before the core reset synchroniser has released, ends with ERROR.
+The release reaches HCLK through a synchroniser, so such a read can still end
+with ERROR up to three HCLK cycles after the core has left reset. Reads from
+the fourth HCLK cycle on are served. A core reset that starts during such a
+read also ends it with ERROR, unless the core's answer has already reached
+HCLK. The read then ends with OKAY and that answer, which is valid. A read
+that ``hresetn`` cuts off is dropped, and the next core-domain read waits
+until the answer of the dropped one has arrived and been discarded. Other
+registers remain accessible during a core or lane reset.
 
 ``hresetn`` acts only at a rising ``HCLK`` edge. After the first edge at which
 it is low, and until it is released, ``hreadyout`` is 1 and ``hresp`` is 0.
@@ -347,9 +348,9 @@ apply with bit 9 clear disarms the sequencer and stops recording.
 
 A core reset alone clears ``TRIG_STAT`` and every ``HIST_PTR``. When it ends,
 the sequencer is armed again, and recording starts from entry 0, if the last
-apply armed it. An apply that a core reset cuts off after the lanes have
-loaded leaves the lanes with the new values and the core with the old ones,
-and ends with ERROR, so software must apply again.
+apply armed it. An apply that a core reset cuts off after the copy leaves the
+lanes with the new values, whether or not the core has loaded them, and ends
+with ERROR, so software must apply again.
 
 8. Link Deskew and Matching
 ===========================

@@ -214,13 +214,14 @@ Shadows are kept through core and lane resets, and only ``hresetn`` clears
 them. After a lane reset the HCLK side loads the lane once from the applied
 copy, before the lane recovers any bits, so a staging write made after the
 last apply never reaches it. After a core reset the core runs with the values
-of the last successful apply. If that apply armed the sequencer, the sequencer
-is armed again when the reset ends, with the history pointers at 0.
+that it loaded last. If they arm the sequencer, the sequencer is armed again
+when the reset ends, with the history pointers at 0.
 
 An apply that meets a core reset ends with ERROR and sets ``APPLY_STAT``
 bit 1. If the reset comes before the copy, nothing changes. If it comes after
-the copy, the lanes hold the new values and the core the old ones, and the
-apply must be repeated after the core reset.
+the copy, the lanes hold the new values. The core holds the old ones, or the
+new ones if it loaded them before the reset. Either way the apply must be
+repeated after the core reset.
 
 3.4 Toggles across a reset
 --------------------------
@@ -1140,8 +1141,8 @@ events is visible at the ports, and it settles these behaviours:
 - A core reset keeps the applied values and the arm state of the last apply.
   It drops the lane writes until the clear handshake ends and restarts the
   timebase, and every offset is measured again before the lane's blocks move.
-- An apply cut by a core reset after the copy leaves the lanes with the new
-  values and the core with the old ones.
+- An apply cut by a core reset after the copy, before the core loads, leaves
+  the lanes with the new values and the core with the old ones.
 - A member that loses block lock ends the alignment at the edge after
   ``port_lock`` falls. A slot of the cycle before still passes, and no link
   slot passes after it until the link aligns again at a later marker.
