@@ -311,7 +311,7 @@ hysteresis 4, kp 4, ki 8) and ``LANE_RATE`` (A5000h, 10.3125 Gb/s).
    =========== ================ ===========================================================
    400h+10h*i  ``LANE_STAT``    [0] block lock, [1] CDR lock, [2] lane in reset, [3] offset measured, [15:8] overflow count
    404h+10h*i  ``LANE_OFFSET``  [15:0] core cycle count minus lane cycle count
-   480h        ``LINK_STAT``    [0] aligned, [1] skew beyond range seen, [2] realigned since apply, [15:8] members present
+   480h        ``LINK_STAT``    [0] aligned, [1] skew beyond range seen, [2] realigned since apply, [15:8] member lanes whose offset is measured
    484h        ``TRIG_STAT``    [0] armed, [1] A seen, [2] triggered, [3] a lane's history has frozen
    488h        ``TRIG_TIME_LO`` Start time of the B block, bits 31:0
    48Ch        ``TRIG_TIME_HI`` Start time of the B block, bits 63:32
@@ -414,13 +414,13 @@ and word w of the entry at 4h*w.
    7     0
    ===== ==============================================================================
 
-The start time is the lane's ``eb_time`` converted to core time with the lane's
-measured offset, in units of 2^-10 ns from the end of the core reset. The offset
-is measured after each lane reset and after each core reset. Until it is
-measured the lane's blocks wait in its elastic buffer, and none is dropped for
-that reason. The
-link slot count counts link slots from alignment, and is 0 for a lane outside
-the link.
+The start time is the lane's ``eb_time`` converted to core time with the
+lane's measured offset, in units of 2^-10 ns from the end of the core reset. A
+block that began before the end of the core reset carries a negative start
+time, in two's complement. The offset is measured after each lane reset and
+after each core reset. Until it is measured the lane's blocks wait in its
+elastic buffer, and none is dropped for that reason. The link slot count
+counts link slots from alignment, and is 0 for a lane outside the link.
 
 A history read and a history write of the same lane in one core cycle are
 served write first. The read then waits, and returns the entry as it is after

@@ -813,8 +813,9 @@ values with 130-bit masks, on every lane in every core cycle, in two pipeline
 stages. The sequencer follows the Arenite-STRG Interface Specification,
 section 8, with the rules below.
 
-- A B match triggers only after an A match in an earlier core cycle. A block
-  that matches both sets A and does not trigger.
+- Unless ``SEQ`` bit 8 is set, a B match triggers only after an A match in an
+  earlier core cycle, and a block that matches both sets A and does not
+  trigger.
 - The window counts the blocks of the A lane that reach the matcher after the
   A block, including those of the B match's cycle. A B match triggers while the
   count is at most ``WINDOW``.
@@ -902,9 +903,11 @@ cycle are served write first.
 ``trig_valid`` and ``trig_fine`` leave from registers at the notch's inner
 corner, with 400 ps output delay and 30 ps hold on ``CORE_CLK``.
 ``trig_fine`` spans 64 cycles. The largest value in normal operation is the
-duration of a 128b/130b block (16.25 cycles) plus the latency of section 6
-(25 cycles) plus the offset bound (1 cycle), about 42 cycles, so the
-saturation at FFFFh is reached only under contention.
+duration of the longest block, a 194-bit SKP ordered set at 8 GT/s
+(24.25 cycles), plus the latency budget of section 6 (26 cycles), about
+50 cycles, so the saturation at FFFFh is reached only under contention. The
+offset error of section 5.5 makes converted times late, so it only shortens
+``trig_fine``.
 
 6. Trigger Latency
 ==================
