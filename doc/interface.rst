@@ -124,8 +124,8 @@ The lane classifies each block as follows.
    Code  Name             Block
    ===== ================ ============================================================
    0     ``DATA``         Sync header 0,1 (first bit 0)
-   1     ``CONTROL``      64b/66b sync header 1,0 that is not an alignment marker
-   2     ``MARKER``       40GBASE-R alignment marker equal to ``cfg_marker``
+   1     ``CONTROL``      64b/66b sync header 1,0 that is not ``MARKER``
+   2     ``MARKER``       In mode 2, an alignment marker equal to ``cfg_marker``
    3     ``ORDERED_SET``  128b/130b sync header 1,0 other than EIEOS and SKP
    4     ``EIEOS``        128b/130b electrical idle exit ordered set
    5     ``SKP``          128b/130b SKP ordered set of 66 to 194 bits
@@ -161,11 +161,13 @@ is M0, M1, M2, BIP3, M4, M5, M6, BIP7 with M4 to M6 the complements of M0 to
 M2. It matches when M0 to M2 and M4 to M6 agree with ``cfg_marker``. BIP3 and
 BIP7 are not compared.
 
-In mode 3 the scrambler is the per-lane LFSR X^23 + X^21 + X^16 + X^8 + X^5 +
-X^2 + 1 of the 8 GT/s PCI Express physical layer. It advances by 128 bits
-for every block except SKP. It is loaded with ``cfg_seed`` after each EIEOS.
-After a SKP that follows a data block, it is loaded from the SKP's LFSR field.
-Data block payloads are descrambled. Ordered set payloads are presented as
+Mode 3 needs ``cfg_rate`` 80000h, with the line within 300 ppm of 8 GT/s.
+Its scrambler is the per-lane LFSR X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1
+of the 8 GT/s PCI Express physical layer. It advances by 128 bits for every
+block except SKP, a block with an invalid sync header included. It is loaded
+with ``cfg_seed`` after each EIEOS. After a SKP that follows a data block, it
+is loaded from the SKP's LFSR field. Data block payloads are descrambled.
+Ordered sets and blocks with an invalid sync header are presented as
 received.
 
 An EIEOS is sync header 1,0 followed by sixteen symbols alternating 00h and FFh.
@@ -176,11 +178,14 @@ bits.
 5.2 Lock
 --------
 
-In modes 1 and 2, block lock is gained when the sync header is valid at one
-offset for 64 consecutive blocks, and lost after 16 invalid headers in 64
-blocks. In mode 3 lock is gained at an EIEOS or a SKP ordered set found at any
-offset, and lost after 8 invalid headers in 64 blocks. A later EIEOS or SKP at
-a new offset re-aligns the lane. Blocks are written only while locked.
+In modes 1 and 2, ``st_block_lock`` rises when the sync header has been valid
+at one offset for 63 consecutive blocks, and falls again if the 64th header is
+invalid. The 64th block is the first block written. Lock is lost after 16
+invalid headers in 64 blocks. In mode 3 lock is gained at an EIEOS or a SKP
+ordered set found at any offset, and lost after 8 invalid headers in 64
+blocks. A later EIEOS or SKP at a new offset re-aligns the lane. Blocks are
+written only while locked. Block lock does not wait for ``st_cdr_lock``, and
+bits recovered before ``st_cdr_lock`` is set may slip.
 
 5.3 Configuration loading
 -------------------------
@@ -250,17 +255,18 @@ Registers in the HCLK domain (offsets below 400h) complete with no wait state,
 except ``APPLY`` (section 7.2).
 Core-domain status (400h to 4FFh) and the history window (10000h to 1FFFFh)
 are read through a handshake to the core clock, with ``hreadyout`` low until
-the data is back. Writes there are ignored.
+the data is back. Writes there are ignored, with OKAY.
 
-A read of the core-domain status or the history window while ``core_rst_n``
-is asserted, or before the core reset synchroniser has released, ends with
-ERROR. The release reaches HCLK through a synchroniser, so such a read can
-still end with ERROR up to three HCLK cycles after the core has left reset.
-Reads from the fourth HCLK cycle on are served. A core reset that starts
-during such a read also ends it with ERROR. A read that ``hresetn`` cuts off
-is dropped, and the next core-domain read waits until the answer of the
-dropped one has arrived and been discarded. Other registers remain accessible
-during a core or lane reset.
+A read of the core-domain status or the history window while ``core_rst_n`` is
+asserted, or before the core reset synchroniser has released, ends with ERROR.
+The release reaches HCLK through a synchroniser, so such a read can still end
+with ERROR up to three HCLK cycles after the core has left reset. Reads from
+the fourth HCLK cycle on are served. A core reset that starts during such a
+read also ends it with ERROR, unless the core's answer has already reached
+HCLK. The read then ends with OKAY and that answer, which is valid. A read
+that ``hresetn`` cuts off is dropped, and the next core-domain read waits
+until the answer of the dropped one has arrived and been discarded. Other
+registers remain accessible during a core or lane reset.
 
 ``hresetn`` acts only at a rising ``HCLK`` edge. After the first edge at which
 it is low, and until it is released, ``hreadyout`` is 1 and ``hresp`` is 0.
@@ -305,7 +311,7 @@ hysteresis 4, kp 4, ki 8) and ``LANE_RATE`` (A5000h, 10.3125 Gb/s).
    =========== ================ ===========================================================
    400h+10h*i  ``LANE_STAT``    [0] block lock, [1] CDR lock, [2] lane in reset, [3] offset measured, [15:8] overflow count
    404h+10h*i  ``LANE_OFFSET``  [15:0] core cycle count minus lane cycle count
-   480h        ``LINK_STAT``    [0] aligned, [1] skew beyond range seen, [2] realigned since apply, [15:8] members present
+   480h        ``LINK_STAT``    [0] aligned, [1] skew beyond range seen, [2] realigned since apply, [15:8] member lanes whose offset is measured
    484h        ``TRIG_STAT``    [0] armed, [1] A seen, [2] triggered, [3] a lane's history has frozen
    488h        ``TRIG_TIME_LO`` Start time of the B block, bits 31:0
    48Ch        ``TRIG_TIME_HI`` Start time of the B block, bits 63:32
@@ -342,9 +348,9 @@ apply with bit 9 clear disarms the sequencer and stops recording.
 
 A core reset alone clears ``TRIG_STAT`` and every ``HIST_PTR``. When it ends,
 the sequencer is armed again, and recording starts from entry 0, if the last
-apply armed it. An apply that a core reset cuts off after the lanes have
-loaded leaves the lanes with the new values and the core with the old ones,
-and ends with ERROR, so software must apply again.
+apply armed it. An apply that a core reset cuts off after the copy leaves the
+lanes with the new values, whether or not the core has loaded them, and ends
+with ERROR, so software must apply again.
 
 8. Link Deskew and Matching
 ===========================
@@ -408,13 +414,13 @@ and word w of the entry at 4h*w.
    7     0
    ===== ==============================================================================
 
-The start time is the lane's ``eb_time`` converted to core time with the lane's
-measured offset, in units of 2^-10 ns from the end of the core reset. The offset
-is measured after each lane reset and after each core reset. Until it is
-measured the lane's blocks wait in its elastic buffer, and none is dropped for
-that reason. The
-link slot count counts link slots from alignment, and is 0 for a lane outside
-the link.
+The start time is the lane's ``eb_time`` converted to core time with the
+lane's measured offset, in units of 2^-10 ns from the end of the core reset. A
+block that began before the end of the core reset carries a negative start
+time, in two's complement. The offset is measured after each lane reset and
+after each core reset. Until it is measured the lane's blocks wait in its
+elastic buffer, and none is dropped for that reason. The link slot count
+counts link slots from alignment, and is 0 for a lane outside the link.
 
 A history read and a history write of the same lane in one core cycle are
 served write first. The read then waits, and returns the entry as it is after

@@ -214,13 +214,14 @@ Shadows are kept through core and lane resets, and only ``hresetn`` clears
 them. After a lane reset the HCLK side loads the lane once from the applied
 copy, before the lane recovers any bits, so a staging write made after the
 last apply never reaches it. After a core reset the core runs with the values
-of the last successful apply. If that apply armed the sequencer, the sequencer
-is armed again when the reset ends, with the history pointers at 0.
+that it loaded last. If they arm the sequencer, the sequencer is armed again
+when the reset ends, with the history pointers at 0.
 
 An apply that meets a core reset ends with ERROR and sets ``APPLY_STAT``
 bit 1. If the reset comes before the copy, nothing changes. If it comes after
-the copy, the lanes hold the new values and the core the old ones, and the
-apply must be repeated after the core reset.
+the copy, the lanes hold the new values. The core holds the old ones, or the
+new ones if it loaded them before the reset. Either way the apply must be
+repeated after the core reset.
 
 3.4 Toggles across a reset
 --------------------------
@@ -573,18 +574,16 @@ the proportional term reaches the phase's least significant bits.
 The lock and decoding rules are those of the Arenite-STRG Interface
 Specification, sections 4 and 5. The points below complete them.
 
-- The block at which lock is gained is the first block written and carries
-  ``eb_gap`` = 1. In modes 1 and 2 it is the 64th block with a valid header.
-  In mode 3 it is the EIEOS or SKP ordered set that was found.
-- In modes 1 and 2 lock is taken at the 63rd valid header and confirmed at
-  the 64th, whose block is then written. The loss window starts after the
-  lock block and restarts at every 64th block, whose header counts in the new
-  window.
+- In mode 3 the first block written after lock is gained is the EIEOS or SKP
+  ordered set that was found.
+- The loss window starts after the first block written and restarts at every
+  64th block, whose header counts in the new window.
 - The block at which lock is lost is not written.
 - An ordered set found at a new offset that ends in the same lane cycle as a
   block at the old boundary is presented one lane cycle after that block.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
-  first 58 payload bits of that first block are not the transmitted data.
+  first 58 payload bits of the first block written are not the transmitted
+  data.
 - In mode 3 the LFSR also loads from the LFSR field of the SKP ordered set at
   which lock is gained or the lane re-aligns, because the block before it was
   not seen. This lets a link that is already in L0 lock and descramble within
@@ -814,8 +813,9 @@ values with 130-bit masks, on every lane in every core cycle, in two pipeline
 stages. The sequencer follows the Arenite-STRG Interface Specification,
 section 8, with the rules below.
 
-- A B match triggers only after an A match in an earlier core cycle. A block
-  that matches both sets A and does not trigger.
+- Unless ``SEQ`` bit 8 is set, a B match triggers only after an A match in an
+  earlier core cycle, and a block that matches both sets A and does not
+  trigger.
 - The window counts the blocks of the A lane that reach the matcher after the
   A block, including those of the B match's cycle. A B match triggers while the
   count is at most ``WINDOW``.
@@ -903,9 +903,11 @@ cycle are served write first.
 ``trig_valid`` and ``trig_fine`` leave from registers at the notch's inner
 corner, with 400 ps output delay and 30 ps hold on ``CORE_CLK``.
 ``trig_fine`` spans 64 cycles. The largest value in normal operation is the
-duration of a 128b/130b block (16.25 cycles) plus the latency of section 6
-(25 cycles) plus the offset bound (1 cycle), about 42 cycles, so the
-saturation at FFFFh is reached only under contention.
+duration of the longest block, a 194-bit SKP ordered set at 8 GT/s
+(24.25 cycles), plus the latency budget of section 6 (26 cycles), about
+50 cycles, so the saturation at FFFFh is reached only under contention. The
+offset error of section 5.5 makes converted times late, so it only shortens
+``trig_fine``.
 
 6. Trigger Latency
 ==================
@@ -1142,8 +1144,8 @@ events is visible at the ports, and it settles these behaviours:
 - A core reset keeps the applied values and the arm state of the last apply.
   It drops the lane writes until the clear handshake ends and restarts the
   timebase, and every offset is measured again before the lane's blocks move.
-- An apply cut by a core reset after the copy leaves the lanes with the new
-  values and the core with the old ones.
+- An apply cut by a core reset after the copy, before the core loads, leaves
+  the lanes with the new values and the core with the old ones.
 - A member that loses block lock ends the alignment at the edge after
   ``port_lock`` falls. A slot of the cycle before still passes, and no link
   slot passes after it until the link aligns again at a later marker.
