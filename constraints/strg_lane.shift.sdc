@@ -114,6 +114,15 @@ set read_sync  [get_pins -hierarchical *u_sync_rd_gray*meta_q*/D]
 set_max_delay 200 -ignore_clock_latency -from $write_gray -to $write_sync
 set_max_delay 200 -ignore_clock_latency -from $read_gray  -to $read_sync
 
+# The handshake phases get the same bound, so that a stop reaches its
+# synchroniser within the spread limit of the last pointer change.
+set write_phase      [get_pins -hierarchical *wr_phase_q*/CLK]
+set read_phase       [get_pins -hierarchical *rd_phase_q*/CLK]
+set write_phase_sync [get_pins -hierarchical *u_sync_wr_phase*meta_q*/D]
+set read_phase_sync  [get_pins -hierarchical *u_sync_rd_phase*meta_q*/D]
+set_max_delay 200 -ignore_clock_latency -from $write_phase -to $write_phase_sync
+set_max_delay 200 -ignore_clock_latency -from $read_phase  -to $read_phase_sync
+
 # The remaining paths between the scan clocks end in synchronisers or carry
 # qualified data, as in functional mode.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks SCAN_CLK_LANE] -to [get_clocks SCAN_CLK_CORE]

@@ -81,7 +81,10 @@ Samples are unsigned codes. A code above the threshold is a 1 bit.
 counted from sample 0 of the lane word with the given lane cycle count. The
 lane cycle count is a free-running 16-bit count of ``lane_clk`` cycles that
 restarts at 0 when the lane reset ends. ``eb_lane_cycle`` follows it through a
-Gray-coded crossing and lags it by three to four core cycles.
+Gray-coded crossing and lags it by three to four core cycles. It holds its
+value while the read side of the buffer is stopped, from a reset until the
+end of the clear handshake after it, and follows the count again from the
+first core cycle after the handshake.
 
 3. Read Interface
 =================
@@ -106,7 +109,7 @@ outputs ``eb_valid``, ``eb_block``, ``eb_type``, ``eb_marker``, ``eb_gap`` and
 
 While either reset of the lane is asserted, and until both sides of the buffer
 have been cleared after it, ``eb_valid`` is 0, except that after a lane reset
-is asserted the reset request takes up to three core cycles to reach the read
+is asserted the reset request takes up to five core cycles to reach the read
 side. A block presented in those cycles was written completely before the
 reset and may be removed. No block written before a lane
 or core reset is presented after it. Blocks that the lane writes during the

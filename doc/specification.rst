@@ -188,12 +188,18 @@ phase through a two-flop synchroniser.
 Either side stops writing or reading as soon as it sees the other side in
 STOP. The read side uses the write pointer one cycle after it is seen, so that
 a stop that arrives up to one core cycle behind the last pointer change still
-stops the reader before it fetches that block. The write pointer thus clears
-only after the read side has stopped, and reading resumes only after both
-pointers are clear. No block written before a
-lane or core reset is presented after it. A reset in RELEASED changes both
-phase bits, and the other side can then see 00b or 11b for one cycle. Either
-leads it to STOP. Blocks that the lane decodes while its write side is stopped
+stops the reader before it fetches that block. The stop leaves the write side
+up to one lane cycle after the last pointer change, and the phase buses are
+held to the pointer buses' 200 ps bound (section 4.6). A stop that meets a
+core edge between the two arrivals, or whose synchroniser resolves a cycle
+late, arrives two core cycles behind, and the block written in the last lane
+cycle before the reset can then be presented within the time given in the
+Arenite-STRG Interface Specification, section 3. Such a block was written
+completely before the reset. The write pointer clears only after the read
+side has stopped, and reading resumes only after both pointers are clear. No
+other block written before a lane or core reset is presented after it. A reset
+in RELEASED changes both phase bits, and the other side can then see 00b or
+11b for one cycle. Either leads it to STOP. Blocks that the lane decodes while its write side is stopped
 are dropped without a count, and the first block written after the handshake
 carries ``eb_gap`` = 1. The handshake ends about 16 core cycles after the
 later of the two resets *(estimate)*.
@@ -630,7 +636,9 @@ buffer and an empty one differ. They cross in Gray code, every bit through a
 two-flop synchroniser, as the 16 Gray pointer buses of the block (two per
 lane). Each bus must meet a bit-to-bit spread under 200 ps and a maximum delay
 of 800 ps, so that a sample never sees bits from two launches more than one
-step apart.
+step apart. The two-bit phases of the clear handshake (section 3.2) cross beside the
+pointers and are held to the same bounds, which the Gray-bus check reports
+with them.
 
 The pointer codes are the 5-bit reflected Gray codes ``16 - EB_DEPTH`` to
 ``15 + EB_DEPTH``. The reflected code satisfies
@@ -679,7 +687,9 @@ are cleared by the core reset, except the read register, which has no reset.
                                loaded through a clock gate when ``eb_pop`` is 1
    ``valid_q``          1      The read register holds a block (``port_valid``), cleared while
                                the offset is not measured
-   ``settle_count_q``   4      Core cycles since ``st_lane_reset`` cleared, cleared by it
+   ``armed_q``          1      ``st_lane_reset`` and the core reset were clear in the previous
+                               cycle
+   ``cycle_low_q``      2      Bits 1 and 0 of ``eb_lane_cycle`` in the previous cycle
    ``measured_q``       1      The offset is measured (``port_ready``), cleared by
                                ``st_lane_reset``
    ``offset_q``         16     ``LANE_OFFSET`` (section 5.5)
@@ -836,9 +846,14 @@ number that added to a lane cycle gives the core cycle, and every block's
 start time converts to core time with it.
 
 The lane port measures the offset after each lane reset and after each core
-reset. It waits until the core reset has ended and the lane's synchronised
-reset status (``st_lane_reset``) has been clear for 8 core cycles, then
-samples ``eb_lane_cycle`` and holds
+reset. The elastic buffer holds ``eb_lane_cycle`` while its read side is
+stopped, through either reset and the clear handshake after it, and loads it
+in every core cycle after that. Once the core reset has ended and the lane's
+synchronised reset status (``st_lane_reset``) is clear, the port waits for
+the first cycle in which bits 1 and 0 of ``eb_lane_cycle`` differ from those
+of the cycle before. Only a load can change them, so the count is then a
+current one whatever the handshake's length and the synchroniser and wire
+delays. The port samples ``eb_lane_cycle`` in that cycle and holds
 
     ``LANE_OFFSET = core cycle - eb_lane_cycle - 3``
 
@@ -1151,7 +1166,7 @@ events is visible at the ports, and it settles these behaviours:
 ``python3 -m model.selftest`` checks the coders, the Gray codes, the lane, the
 top and these behaviours, including that descrambling each 40GBASE-R PCS lane
 alone gives wrong payloads. The model times the clear handshake and the offset
-measurement with fixed cycle counts (16 and 8 core cycles), so a bench
+measurement with fixed cycle counts (16 and 18 core cycles), so a bench
 compares the blocks around a reset by the rules of section 10.2 rather than
 cycle for cycle. A lock change of a lane is placed 3 lane cycles before the
 write of the block at which it happens, and the deskew sees it 3 core cycles

@@ -21,10 +21,6 @@ LINK_128B130B = 2
 # Core cycles from the pop of a block to the edge that launches trig_valid
 TRIGGER_LATENCY = 7
 
-# Core cycles from the end of a reset, as the core sees it, to a measured
-# lane offset. Blocks of the lane wait in its buffer until then.
-OFFSET_MEASURE_CYCLES = 8
-
 # Core cycles from a change of a lane's block lock to the deskew: the lane's
 # two-flop status synchroniser and the lock register of the lane port
 LOCK_SEEN_CYCLES = 3
@@ -32,6 +28,12 @@ LOCK_SEEN_CYCLES = 3
 # Core cycles after a core reset ends until the buffers finish their clear
 # handshake. Lane writes before then are lost, and the next carries the gap.
 CLEAR_HANDSHAKE_CYCLES = 16
+
+# Core cycles from the end of a reset, as the core sees it, to a measured
+# lane offset: the clear handshake, the first load of eb_lane_cycle after it
+# and the lane port's sample of the change. Blocks of the lane wait in its
+# buffer until then.
+OFFSET_MEASURE_CYCLES = CLEAR_HANDSHAKE_CYCLES + 2
 
 # Core cycles that a partial hunt or a partial slot may wait
 DESKEW_TIMEOUT_CYCLES = (1 << 14) - 1

@@ -38,27 +38,37 @@ module strg_lane_port
   // eb_lane_cycle passes a lane Gray register and three core flops, so a
   // count seen now was current on the lane three to four core cycles ago.
   // Subtracting three makes converted times late by 0 to 1 core cycle.
-  localparam int          LANE_CYCLE_DELAY = 3;
-  localparam int          SETTLE_CYCLES    = 8;
+  localparam int LANE_CYCLE_DELAY = 3;
 
   // --------------------------------------------------------------------------
   // Offset measurement
   // --------------------------------------------------------------------------
 
-  logic [3:0]  settle_count_q;
+  // The buffer holds eb_lane_cycle through a reset and its clear handshake,
+  // and loads it in every cycle after. The count is sampled at the first
+  // change of its two low bits, which only a load can make, so the sample
+  // never depends on how long the handshake took.
+  logic        armed_q;
+  logic [1:0]  cycle_low_q;
   logic        measured_q;
   logic [15:0] offset_q;
   logic        measure_now;
 
-  assign measure_now = !measured_q && (settle_count_q == 4'(SETTLE_CYCLES - 1));
+  assign measure_now = armed_q && !measured_q && (eb_lane_cycle[1:0] != cycle_low_q);
+
+  always_ff @(posedge clk) begin
+    cycle_low_q <= eb_lane_cycle[1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || st_lane_reset) begin
-      settle_count_q <= '0;
-      measured_q     <= 1'b0;
-    end else if (!measured_q) begin
-      settle_count_q <= settle_count_q + 4'd1;
-      measured_q     <= measure_now;
+      armed_q    <= 1'b0;
+      measured_q <= 1'b0;
+    end else begin
+      armed_q <= 1'b1;
+      if (measure_now) begin
+        measured_q <= 1'b1;
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# gray_bus.tcl  Delay and bit spread of the Gray pointer buses
+# gray_bus.tcl  Delay and bit spread of the crossing buses
 # ============================================================================
 
 source [file join [file dirname [info script]] flat_open.tcl]
@@ -36,27 +36,28 @@ if {$parasitics eq "extracted"} {
 # ----------------------------------------------------------------------------
 # Bits of each bus
 # ----------------------------------------------------------------------------
-# A bus is named by its lane instance and its direction. The write pointer
-# is launched on the lane clock and the read pointer on the core clock.
+# A bus is named by its lane instance and its register. The write pointer
+# and phase are launched on the lane clock, the read ones on the core clock.
+set widths {wr_gray 5 rd_gray 5 wr_phase 2 rd_phase 2}
 set buses {}
-foreach direction {wr rd} {
-    foreach pin [get_pins -hierarchical *${direction}_gray_q*/CLK] {
+foreach register [dict keys $widths] {
+    foreach pin [get_pins -hierarchical *${register}_q*/CLK] {
         set name [get_full_name $pin]
-        if {[regexp "^(.*?)u_elastic_buffer\\.${direction}_gray_q\\\[(\\d+)\\\]" $name -> prefix bit]} {
-            dict set buses "${prefix}${direction}_gray" $bit launch $pin
+        if {[regexp "^(.*?)u_elastic_buffer\\.${register}_q\\\[(\\d+)\\\]" $name -> prefix bit]} {
+            dict set buses "${prefix}${register}" $bit launch $pin
         }
     }
-    foreach pin [get_pins -hierarchical *u_sync_${direction}_gray*meta_q*/D] {
+    foreach pin [get_pins -hierarchical *u_sync_${register}*meta_q*/D] {
         set name [get_full_name $pin]
-        if {[regexp "^(.*?)u_elastic_buffer\\.u_sync_${direction}_gray\\.meta_q\\\[(\\d+)\\\]" $name -> prefix bit]} {
-            dict set buses "${prefix}${direction}_gray" $bit capture $pin
+        if {[regexp "^(.*?)u_elastic_buffer\\.u_sync_${register}\\.meta_q\\\[(\\d+)\\\]" $name -> prefix bit]} {
+            dict set buses "${prefix}${register}" $bit capture $pin
         }
     }
 }
 
-set expected [expr {$level eq "strg_top" ? 16 : 2}]
+set expected [expr {$level eq "strg_top" ? 32 : 4}]
 if {[dict size $buses] != $expected} {
-    fail "[dict size $buses] Gray pointer buses found in $level, not $expected"
+    fail "[dict size $buses] pointer and phase buses found in $level, not $expected"
 }
 
 # ----------------------------------------------------------------------------
@@ -84,8 +85,9 @@ proc bit_delay {launch capture side} {
 }
 
 dict for {bus bits} $buses {
-    if {[dict size $bits] != 5} {
-        fail "$bus has [dict size $bits] bits, not 5"
+    set width [dict get $widths [regsub {^.*/} $bus {}]]
+    if {[dict size $bits] != $width} {
+        fail "$bus has [dict size $bits] bits, not $width"
     }
     dict for {bit pins} $bits {
         if {![dict exists $pins launch] || ![dict exists $pins capture]} {
@@ -147,7 +149,7 @@ if {$table ne ""} {
 }
 
 if {$faults} {
-    puts "FAIL  $faults of [dict size $buses] Gray pointer buses over ${max_delay} ps or spread at ${max_spread} ps or more ($parasitics)"
+    puts "FAIL  $faults of [dict size $buses] pointer and phase buses over ${max_delay} ps or spread at ${max_spread} ps or more ($parasitics)"
     exit 1
 }
-puts "PASS  [dict size $buses] Gray pointer buses within ${max_delay} ps and a spread under ${max_spread} ps ($parasitics)"
+puts "PASS  [dict size $buses] pointer and phase buses within ${max_delay} ps and a spread under ${max_spread} ps ($parasitics)"

@@ -86,7 +86,7 @@ def bounding_lines(repo):
         path = os.path.join(repo, "constraints", name)
         with open(path) as stream:
             for number, line in enumerate(stream, 1):
-                if re.match(r"set_max_delay\s+\S+.*\$(write|read)_gray", line):
+                if re.match(r"set_max_delay\s+\S+.*\$(write|read)_(gray|phase)", line):
                     found.append((name, number, line.strip()))
     if not found:
         fail("no set_max_delay on the Gray buses in the lane's constraints")
@@ -107,6 +107,10 @@ def table(caption, header, rows):
     return lines
 
 
+def bus_width(bus):
+    return 2 if bus.endswith("_phase") else 5
+
+
 def summarise(measured):
     buses = {}
     for corner, bits in measured.items():
@@ -117,8 +121,9 @@ def summarise(measured):
             entry["bits"].setdefault(bit, []).append((corner, late, early))
             entry["corners"].setdefault(corner, []).append((late, early))
     for bus, entry in buses.items():
-        if sorted(entry["bits"]) != list(range(5)):
-            fail("{} has bits {}, not 0 to 4".format(bus, sorted(entry["bits"])))
+        width = bus_width(bus)
+        if sorted(entry["bits"]) != list(range(width)):
+            fail("{} has bits {}, not 0 to {}".format(bus, sorted(entry["bits"]), width - 1))
         spreads = {corner: max(late for late, _ in pairs) - min(early for _, early in pairs)
                    for corner, pairs in entry["corners"].items()}
         entry["spread"], entry["spread_corner"] = max((value, corner) for corner, value in spreads.items())
@@ -181,7 +186,7 @@ def level_section(number, level, run, lane_run, buses, sources, verdicts):
     rows = []
     for bus in sorted(buses, key=lambda name: [int(part) if part.isdigit() else part
                                                 for part in re.split(r"(\d+)", name)]):
-        for bit in range(5):
+        for bit in range(bus_width(bus)):
             samples = buses[bus]["bits"][bit]
             shortest = min(samples, key=lambda sample: sample[2])
             longest = max(samples, key=lambda sample: sample[1])
@@ -297,7 +302,7 @@ def main():
         for corner in CORNERS:
             measured[corner], verdicts[level][corner] = measure(level, corner, args, args.work)
         sections[level] = summarise(measured)
-        expected = 16 if level == "strg_top" else 2
+        expected = 32 if level == "strg_top" else 4
         if len(sections[level]) != expected:
             fail("{} buses in {}, not {}".format(len(sections[level]), level, expected))
 
@@ -328,7 +333,9 @@ def main():
         "to the lane clock as 5-bit Gray codes, every bit through a two-flop synchroniser. The eight "
         "lanes give the 16 Gray pointer buses of the block. Each bus must keep a bit-to-bit spread "
         "under 200 ps and a maximum delay of 800 ps at SS, 0.63 V, 100 C with 5% OCV "
-        "(Arenite-STRG Specification, section 4.6). This report gives the figures of top run {} and "
+        "(Arenite-STRG Specification, section 4.6). The two-bit phases of the buffer's clear "
+        "handshake cross beside them and are held to the same limits (section 3.2), so they are "
+        "reported as buses too. This report gives the figures of top run {} and "
         "lane run {}.".format(runs["strg_top"], runs["strg_lane"]),
         "",
         "A bit's delay runs from the clock pin of its launch register to the D pin of its first "
