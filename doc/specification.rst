@@ -372,12 +372,17 @@ code of ``threshold - 2`` or less clears it.
 Compare and interpolation look at 17 samples, the sixteen of the word and the
 last of the previous word. Interval ``j`` (0 to 15) lies between sample
 ``j - 1`` and sample ``j``, where sample -1 is the last of the previous word.
-An interval holds a crossing when both the plain decision and the hysteresis
-level change across it, so the pair of samples straddles the threshold. An edge
-that leaves a sample inside the band is not timed. This only thins the
-crossings seen by the phase detector. The sixteen intervals form four slots of
-four, and the first crossing of each slot is timed, so at most four crossings
-a word reach the CDR.
+An interval holds a crossing when the plain decision changes across it and
+the hysteresis level changes across it or across the next interval, with the
+decision held there. The pair of samples of that interval straddles the
+threshold, so an edge that leaves one sample inside the band is timed from
+that sample and the one before it. A decision change in interval 15 whose
+level follows in the next word is timed in that word as interval -1, from the
+two last samples of the previous word. An edge that leaves two or more
+samples inside the band is not timed. This only thins the crossings seen by
+the phase detector. The sixteen intervals form four slots of four, with
+interval -1 in slot 0, and the first crossing of each slot is timed, so at
+most four crossings a word reach the CDR.
 
 A crossing is timed by linear interpolation to the decision level. For a
 rising pair (codes ``b`` before and ``a`` after) the fraction of the interval
@@ -386,8 +391,9 @@ pair uses ``d = b - threshold - 1`` and ``s = b - a``. The span is normalised
 by a left shift to 128 to 255, its bits 6 to 1 select one of 64 reciprocal
 entries, and the product with the normalised numerator is rounded to a 6-bit
 fraction. The crossing time leaves as ``{interval[3:0], fraction[5:0]}`` in
-units of 1/64 sample, counted from sample -1. A fraction that rounds to 64
-saturates at 63.
+units of 1/64 sample, counted from sample -1. Interval -1 leaves as interval 15
+of slot 0, and the CDR reads a slot 0 time at or above interval 8 as 16
+samples earlier. A fraction that rounds to 64 saturates at 63.
 
 The error bound is one least significant bit of the 6-bit fraction, 1/64
 sample (2^-10 ns, about 0.98 ps), on every crossing time, against exact linear
@@ -436,7 +442,7 @@ narrower than needed or a bound is broken.
    product            table      64.75 to 129,795       17        0          17
    fraction           sample     0 to 63/64             0         6          6
    rate_per_sample    UI         0.25 to 0.75           0         13         13
-   (t - 1) r          UI         -0.75 to 11.24         dropped   19         19
+   (t - 1) r          UI         -1.5 to 11.24          dropped   19         19
    error              UI         -0.5 to 0.499          0         10         10
    error_sum          UI         -2 to 1.996            2         10         12
    proportional       UI         -2 to 1.996            2         25         27
@@ -546,12 +552,12 @@ channel itself, where no sample falls on an edge ramp.
    ====================== ===== ===== ============ ============ ================
    10.3125 Gb/s, 0 ppm    3     8     1,029        0.097 UI     10.3125
    10.3125 Gb/s, +300 ppm 3     8     1,037        0.100 UI     10.3153
-   10.3125 Gb/s, -300 ppm 3     8     1,029        0.120 UI     10.3097
-   8 GT/s, +300 ppm       3     8     1,037        0.112 UI     8.0024
-   8 GT/s, -300 ppm       3     8     1,036        0.112 UI     7.9976
-   8 GT/s, -300 ppm       2     6     1,036        0.112 UI     7.9976
-   10.3125 Gb/s, +300 ppm 4     10    1,029        0.061 UI     10.3153
-   10.3125 Gb/s, +300 ppm 5     11    1,038        0.051 UI     10.3153
+   10.3125 Gb/s, -300 ppm 3     8     1,028        0.121 UI     10.3093
+   8 GT/s, +300 ppm       3     8     1,031        0.112 UI     8.0024
+   8 GT/s, -300 ppm       3     8     1,033        0.112 UI     7.9976
+   8 GT/s, -300 ppm       2     6     1,033        0.115 UI     7.9976
+   10.3125 Gb/s, +300 ppm 4     10    1,045        0.064 UI     10.3157
+   10.3125 Gb/s, +300 ppm 5     11    1,047        0.046 UI     10.3153
    ====================== ===== ===== ============ ============ ================
 
 The mean signed phase error stays below 0.01 UI in every run, and the edge

@@ -72,6 +72,8 @@ class LaneBlock:
 def find_crossings(samples, threshold, hysteresis):
     # Comparator with hysteresis. Each crossing is timed by linear
     # interpolation at the threshold on the pair of samples that straddles it.
+    # The pair must end at the sample that changes the level or at the one
+    # before, which then lies inside the band.
     codes = samples.reshape(-1).astype(np.int64)
     state = codes[0] > threshold
     last_straddle = None
@@ -87,7 +89,7 @@ def find_crossings(samples, threshold, hysteresis):
             state = False
         else:
             continue
-        if last_straddle is None:
+        if last_straddle is None or last_straddle < index - 2:
             continue
         low = codes[last_straddle]
         high = codes[last_straddle + 1]

@@ -366,9 +366,10 @@ def main():
          interp["FRACTION_BITS"], interp["FRACTION_BITS"], "saturates at the top code")
 
     # Loop filter. The rate per sample is r, the crossing time t in samples
-    # from the last sample of the previous word.
+    # from the last sample of the previous word, from -1 for a crossing
+    # carried into slot 0.
     rate_sample = Interval(RATE_MIN / SAMPLES, RATE_MAX / SAMPLES)
-    time = Interval(0, SAMPLES - 2.0 ** -6)
+    time = Interval(-1, SAMPLES - 2.0 ** -6)
     rate_affine = Affine.from_range(rate_sample.low, rate_sample.high)
     time_affine = Affine.from_range(time.low, time.high)
     word("rate_per_sample", "UI", rate_sample, None, False, cdr["RATE_BITS"], cdr["RATE_BITS"])

@@ -52,10 +52,13 @@ module strg_cdr #(
 
   // cfg_rate / 2^20 is the bit phase advance per sample in UI. It is rounded
   // once here, away from the detector.
-  logic [RATE_BITS-1:0] rate_per_sample;
+  logic [RATE_BITS-1:0]                  rate_per_sample;
+  logic [TIME_FRAC_BITS + RATE_BITS-1:0] rate_early;
 
   always_ff @(posedge clk) begin
     rate_per_sample <= RATE_BITS'((21'(cfg_rate) + 21'(1 << (19 - RATE_BITS))) >> (20 - RATE_BITS));
+    rate_early      <= (TIME_FRAC_BITS + RATE_BITS)'({rate_per_sample, 6'd0})
+                     + (TIME_FRAC_BITS + RATE_BITS)'({rate_per_sample, 10'd0});
   end
 
   // --------------------------------------------------------------------------
@@ -66,14 +69,23 @@ module strg_cdr #(
   // phase at a crossing is time * rate - rate - phase. Only the fraction is
   // kept, and read as a signed value it is the distance from the nearest
   // recovered edge.
+  //
+  // Slot 0 can carry a crossing of interval -1, which the interpolator gives
+  // as interval 15. Its time is 16 samples less, so it subtracts 17 r in
+  // place of r, from a register beside the rate.
   logic [DETECT_PHASE_BITS-1:0] detect_phase;
+  logic [DETECT_BITS-1:0]       rate_offset [SLOTS];
   logic [DETECT_BITS-1:0]       bit_phase [SLOTS];
   logic signed [ERROR_BITS-1:0] error     [SLOTS];
   always_comb begin
-    detect_phase = phase[PHASE_BITS-1 -: DETECT_PHASE_BITS];
+    detect_phase   = phase[PHASE_BITS-1 -: DETECT_PHASE_BITS];
+    rate_offset[0] = it_time[9] ? rate_early : DETECT_BITS'({rate_per_sample, 6'd0});
+    for (int g = 1; g < SLOTS; g++) begin
+      rate_offset[g] = DETECT_BITS'({rate_per_sample, 6'd0});
+    end
     for (int g = 0; g < SLOTS; g++) begin
       bit_phase[g] = DETECT_BITS'(DETECT_BITS'(it_time[10*g +: 10]) * DETECT_BITS'(rate_per_sample))
-                   - DETECT_BITS'({rate_per_sample, 6'd0})
+                   - rate_offset[g]
                    - DETECT_BITS'({detect_phase, (DETECT_BITS - DETECT_PHASE_BITS)'(0)});
       error[g]     = it_valid[g] ? $signed(bit_phase[g][DETECT_BITS-1 -: ERROR_BITS]) : '0;
     end

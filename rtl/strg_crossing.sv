@@ -16,6 +16,7 @@ module strg_crossing (
   output logic [3:0]   cr_valid,
   output logic [3:0]   cr_rising,
   output logic [7:0]   cr_offset,
+  output logic         cr_early,
   output logic [31:0]  cr_before,
   output logic [31:0]  cr_after
 );
@@ -94,29 +95,47 @@ module strg_crossing (
   // --------------------------------------------------------------------------
 
   // Interval j lies between sample j-1 and sample j. It holds a crossing when
-  // both the plain decision and the hysteresis level change across it.
+  // the plain decision changes across it and the hysteresis level changes
+  // across it or, after one sample inside the band, across the next one.
   logic [15:0] crossing;
   logic [15:0] decision_before;
   logic [15:0] level_before;
+  logic [15:0] decision_change;
+  logic [15:0] level_change;
+  logic [15:0] level_next;
 
   always_comb begin
     decision_before = {decision[14:0], last_decision};
     level_before    = {level[14:0], last_level};
-    crossing        = (decision_before ^ decision) & (level_before ^ level);
+    decision_change = decision_before ^ decision;
+    level_change    = level_before ^ level;
+    level_next      = {1'b0, level_change[15:1] & ~decision_change[15:1]};
+    crossing        = decision_change & (level_change | level_next);
   end
+
+  // A decision change in interval 15 whose level follows in the next word is
+  // carried over and timed there as interval -1, from samples 14 and 15.
+  logic       carry_q;
+  logic [7:0] carry_sample_q;
+  logic       early;
+
+  assign early = carry_q & level_change[0] & ~decision_change[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_level    <= 1'b0;
       last_decision <= 1'b0;
+      carry_q       <= 1'b0;
     end else begin
       last_level    <= level[SAMPLES-1];
       last_decision <= decision[SAMPLES-1];
+      carry_q       <= decision_change[SAMPLES-1] & ~level_change[SAMPLES-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    last_sample <= sample[SAMPLES-1];
+    last_sample    <= sample[SAMPLES-1];
+    carry_sample_q <= sample[SAMPLES-2];
   end
 
   // --------------------------------------------------------------------------
@@ -146,9 +165,10 @@ module strg_crossing (
         end
       end
     end
+    first[SLOT_INTERVALS-1:0] = first[SLOT_INTERVALS-1:0] & ~{SLOT_INTERVALS{early}};
     for (int g = 0; g < SLOTS; g++) begin
       slot_valid[g]  = |crossing[SLOT_INTERVALS*g +: SLOT_INTERVALS];
-      slot_rising[g] = |(first[SLOT_INTERVALS*g +: SLOT_INTERVALS] & level[SLOT_INTERVALS*g +: SLOT_INTERVALS]);
+      slot_rising[g] = |(first[SLOT_INTERVALS*g +: SLOT_INTERVALS] & decision[SLOT_INTERVALS*g +: SLOT_INTERVALS]);
       slot_offset[g] = {first[SLOT_INTERVALS*g + 2] | first[SLOT_INTERVALS*g + 3],
                         first[SLOT_INTERVALS*g + 1] | first[SLOT_INTERVALS*g + 3]};
       slot_before[g] = '0;
@@ -158,6 +178,12 @@ module strg_crossing (
         slot_after[g]  = slot_after[g]  | ({8{first[SLOT_INTERVALS*g + i]}} & sample[SLOT_INTERVALS*g + i]);
       end
     end
+
+    // Carried crossing
+    slot_valid[0]  = slot_valid[0] | early;
+    slot_rising[0] = slot_rising[0] | (early & last_decision);
+    slot_before[0] = slot_before[0] | ({8{early}} & carry_sample_q);
+    slot_after[0]  = slot_after[0]  | ({8{early}} & last_sample);
   end
 
   // --------------------------------------------------------------------------
@@ -175,6 +201,7 @@ module strg_crossing (
   always_ff @(posedge clk) begin
     cr_decision <= decision;
     cr_rising   <= slot_rising;
+    cr_early    <= early;
     for (int g = 0; g < SLOTS; g++) begin
       cr_offset[2*g +: 2] <= slot_offset[g];
       cr_before[8*g +: 8] <= slot_before[g];

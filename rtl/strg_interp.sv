@@ -10,6 +10,7 @@ module strg_interp (
   input  logic [3:0]  cr_valid,
   input  logic [3:0]  cr_rising,
   input  logic [7:0]  cr_offset,
+  input  logic        cr_early,
   input  logic [31:0] cr_before,
   input  logic [31:0] cr_after,
   output logic [15:0] it_decision,
@@ -111,8 +112,12 @@ module strg_interp (
 
   always_ff @(posedge clk) begin
     s1_decision <= cr_decision;
+    // A crossing carried from the previous word lies in interval -1
+    s1_interval[0] <= cr_early ? 4'hF : {2'd0, cr_offset[1:0]};
+    for (int g = 1; g < SLOTS; g++) begin
+      s1_interval[g] <= {2'(g), cr_offset[2*g +: 2]};
+    end
     for (int g = 0; g < SLOTS; g++) begin
-      s1_interval[g]  <= {2'(g), cr_offset[2*g +: 2]};
       s1_numerator[g] <= numerator_norm[g];
       s1_recip[g]     <= recip[g];
     end

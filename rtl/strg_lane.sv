@@ -185,6 +185,7 @@ module strg_lane
   logic [3:0]  cr_valid;
   logic [3:0]  cr_rising;
   logic [7:0]  cr_offset;
+  logic        cr_early;
   logic [31:0] cr_before;
   logic [31:0] cr_after;
 
@@ -198,6 +199,7 @@ module strg_lane
     .cr_valid       (cr_valid),
     .cr_rising      (cr_rising),
     .cr_offset      (cr_offset),
+    .cr_early       (cr_early),
     .cr_before      (cr_before),
     .cr_after       (cr_after)
   );
@@ -215,6 +217,7 @@ module strg_lane
     .cr_valid      (cr_valid),
     .cr_rising     (cr_rising),
     .cr_offset     (cr_offset),
+    .cr_early      (cr_early),
     .cr_before     (cr_before),
     .cr_after      (cr_after),
     .it_decision   (it_decision),

@@ -104,6 +104,15 @@ module strg_cdr_filter_tb;
     return error;
   endfunction
 
+  // Slot 0 reads interval 15 as interval -1, a crossing carried from the
+  // previous word
+  function automatic longint slot_time(input int slot, input logic [9:0] time_code);
+    if (slot == 0 && time_code[9]) begin
+      return longint'(time_code) - 1024;
+    end
+    return longint'(time_code);
+  endfunction
+
   function automatic longint limit(input longint value, input longint low, input longint high);
     if (value > high) begin
       return high;
@@ -142,7 +151,7 @@ module strg_cdr_filter_tb;
 
     rate = rate_per_sample(cfg_rate);
     for (int g = 0; g < SLOTS; g++) begin
-      error[g] = it_valid[g] ? detect(longint'(it_time[10*g +: 10]), rate, model_phase) : 0;
+      error[g] = it_valid[g] ? detect(slot_time(g, it_time[10*g +: 10]), rate, model_phase) : 0;
     end
     sum          = error_sum();
     proportional = sum <<< (GAIN_SHIFT_MAX - model_kp);

@@ -44,6 +44,7 @@ module strg_cdr_tb;
     logic [3:0]   cr_valid;
     logic [3:0]   cr_rising;
     logic [7:0]   cr_offset;
+    logic         cr_early;
     logic [31:0]  cr_before;
     logic [31:0]  cr_after;
     logic [15:0]  it_decision;
@@ -67,6 +68,7 @@ module strg_cdr_tb;
       .cr_valid       (cr_valid),
       .cr_rising      (cr_rising),
       .cr_offset      (cr_offset),
+      .cr_early       (cr_early),
       .cr_before      (cr_before),
       .cr_after       (cr_after)
     );
@@ -79,6 +81,7 @@ module strg_cdr_tb;
       .cr_valid      (cr_valid),
       .cr_rising     (cr_rising),
       .cr_offset     (cr_offset),
+      .cr_early      (cr_early),
       .cr_before     (cr_before),
       .cr_after      (cr_after),
       .it_decision   (it_decision),

@@ -18,6 +18,7 @@ module strg_crossing_tb;
   logic [3:0]   cr_valid;
   logic [3:0]   cr_rising;
   logic [7:0]   cr_offset;
+  logic         cr_early;
   logic [31:0]  cr_before;
   logic [31:0]  cr_after;
 
@@ -33,6 +34,7 @@ module strg_crossing_tb;
     .cr_valid       (cr_valid),
     .cr_rising      (cr_rising),
     .cr_offset      (cr_offset),
+    .cr_early       (cr_early),
     .cr_before      (cr_before),
     .cr_after       (cr_after)
   );
@@ -59,6 +61,7 @@ module strg_crossing_tb;
     logic [3:0]  valid;
     logic [3:0]  rising;
     logic [7:0]  offset;
+    logic        early;
     logic [31:0] code_before;
     logic [31:0] code_after;
   } expect_t;
@@ -68,11 +71,18 @@ module strg_crossing_tb;
   bit       golden_level = 1'b0;
   bit       golden_decision = 1'b0;
   int       golden_last_sample = 0;
+  bit       golden_carry = 1'b0;
+  int       golden_carry_sample = 0;
   int       found = 0;
   int       found_in_band = 0;
+  int       found_carried = 0;
 
   // The level follows a code above threshold + h/2 or at or below
-  // threshold - h/2, both rounded down, and holds in between.
+  // threshold - h/2, both rounded down, and holds in between. A decision
+  // change is a crossing when the level changes across the same interval
+  // or, with the decision held, across the next one. One in the last
+  // interval whose level follows in the next word is timed there as
+  // interval -1.
   function automatic expect_t golden(input logic [127:0] word, input bit in_reset);
     expect_t entry;
     int      code [SAMPLES + 1];
@@ -98,15 +108,27 @@ module strg_crossing_tb;
     entry.valid       = '0;
     entry.rising      = '0;
     entry.offset      = '0;
+    entry.early       = 1'b0;
     entry.code_before = '0;
     entry.code_after  = '0;
+    if (golden_carry && level[0] != level[1] && decision[0] == decision[1]) begin
+      entry.valid[0]         = !in_reset;
+      entry.rising[0]        = decision[0];
+      entry.early            = 1'b1;
+      entry.code_before[7:0] = 8'(golden_carry_sample);
+      entry.code_after[7:0]  = 8'(code[0]);
+      found_carried++;
+    end
     for (int g = 0; g < SLOTS; g++) begin
       for (int i = 0; i < 4; i++) begin
         int k;
+        bit level_follows;
         k = 4 * g + i;
-        if (!entry.valid[g] && decision[k] != decision[k+1] && level[k] != level[k+1]) begin
+        level_follows = k < SAMPLES - 1 && level[k+1] != level[k+2] && decision[k+1] == decision[k+2];
+        if (!entry.valid[g] && !(g == 0 && entry.early) && decision[k] != decision[k+1]
+            && (level[k] != level[k+1] || level_follows)) begin
           entry.valid[g]              = !in_reset;
-          entry.rising[g]             = level[k+1];
+          entry.rising[g]             = decision[k+1];
           entry.offset[2*g +: 2]      = 2'(i);
           entry.code_before[8*g +: 8] = 8'(code[k]);
           entry.code_after[8*g +: 8]  = 8'(code[k+1]);
@@ -121,6 +143,8 @@ module strg_crossing_tb;
         found++;
       end
     end
+    golden_carry        = !in_reset && decision[SAMPLES-1] != decision[SAMPLES] && level[SAMPLES-1] == level[SAMPLES];
+    golden_carry_sample = code[SAMPLES-1];
     golden_last_sample = code[SAMPLES];
     golden_decision    = in_reset ? 1'b0 : decision[SAMPLES];
     golden_level       = in_reset ? 1'b0 : level[SAMPLES];
@@ -135,6 +159,9 @@ module strg_crossing_tb;
     for (int g = 0; g < SLOTS; g++) begin
       if (entry.valid[g]) begin
         check(cr_rising[g] == entry.rising[g], $sformatf("slot %0d direction", g));
+        if (g == 0) begin
+          check(cr_early == entry.early, $sformatf("slot 0 carried flag %0d, expected %0d", cr_early, entry.early));
+        end
         check(cr_offset[2*g +: 2] == entry.offset[2*g +: 2],
               $sformatf("slot %0d offset %0d, expected %0d", g, cr_offset[2*g +: 2], entry.offset[2*g +: 2]));
         check(cr_before[8*g +: 8] == entry.code_before[8*g +: 8], $sformatf("slot %0d code before", g));
@@ -267,8 +294,8 @@ module strg_crossing_tb;
     @(negedge clk);
     compare_oldest();
 
-    $display("strg_crossing_tb: %0d crossings flagged, %0d threshold changes inside the band",
-             found, found_in_band);
+    $display("strg_crossing_tb: %0d crossings flagged, %0d threshold changes inside the band, %0d carried",
+             found, found_in_band, found_carried);
     $display("strg_crossing_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0 && found > 10000 && found_in_band > 100) begin
       $display("BENCH PASS");

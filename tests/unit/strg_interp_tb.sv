@@ -16,6 +16,7 @@ module strg_interp_tb;
   logic [3:0]  cr_valid = '0;
   logic [3:0]  cr_rising = '0;
   logic [7:0]  cr_offset = '0;
+  logic        cr_early = 1'b0;
   logic [31:0] cr_before = '0;
   logic [31:0] cr_after = '0;
   logic [15:0] it_decision;
@@ -32,6 +33,7 @@ module strg_interp_tb;
     .cr_valid      (cr_valid),
     .cr_rising     (cr_rising),
     .cr_offset     (cr_offset),
+    .cr_early      (cr_early),
     .cr_before     (cr_before),
     .cr_after      (cr_after),
     .it_decision   (it_decision),
