@@ -188,12 +188,18 @@ phase through a two-flop synchroniser.
 Either side stops writing or reading as soon as it sees the other side in
 STOP. The read side uses the write pointer one cycle after it is seen, so that
 a stop that arrives up to one core cycle behind the last pointer change still
-stops the reader before it fetches that block. The write pointer thus clears
-only after the read side has stopped, and reading resumes only after both
-pointers are clear. No block written before a
-lane or core reset is presented after it. A reset in RELEASED changes both
-phase bits, and the other side can then see 00b or 11b for one cycle. Either
-leads it to STOP. Blocks that the lane decodes while its write side is stopped
+stops the reader before it fetches that block. The stop leaves the write side
+up to one lane cycle after the last pointer change, and the phase buses are
+held to the pointer buses' 200 ps bound (section 4.6). A stop that meets a
+core edge between the two arrivals, or whose synchroniser resolves a cycle
+late, arrives two core cycles behind, and the block written in the last lane
+cycle before the reset can then be presented within the time given in the
+Arenite-STRG Interface Specification, section 3. Such a block was written
+completely before the reset. The write pointer clears only after the read
+side has stopped, and reading resumes only after both pointers are clear. No
+other block written before a lane or core reset is presented after it. A reset
+in RELEASED changes both phase bits, and the other side can then see 00b or
+11b for one cycle. Either leads it to STOP. Blocks that the lane decodes while its write side is stopped
 are dropped without a count, and the first block written after the handshake
 carries ``eb_gap`` = 1. The handshake ends about 16 core cycles after the
 later of the two resets *(estimate)*.
@@ -367,12 +373,17 @@ code of ``threshold - 2`` or less clears it.
 Compare and interpolation look at 17 samples, the sixteen of the word and the
 last of the previous word. Interval ``j`` (0 to 15) lies between sample
 ``j - 1`` and sample ``j``, where sample -1 is the last of the previous word.
-An interval holds a crossing when both the plain decision and the hysteresis
-level change across it, so the pair of samples straddles the threshold. An edge
-that leaves a sample inside the band is not timed. This only thins the
-crossings seen by the phase detector. The sixteen intervals form four slots of
-four, and the first crossing of each slot is timed, so at most four crossings
-a word reach the CDR.
+An interval holds a crossing when the plain decision changes across it and
+the hysteresis level changes across it or across the next interval, with the
+decision held there. The pair of samples of that interval straddles the
+threshold, so an edge that leaves one sample inside the band is timed from
+that sample and the one before it. A decision change in interval 15 whose
+level follows in the next word is timed in that word as interval -1, from the
+two last samples of the previous word. An edge that leaves two or more
+samples inside the band is not timed. This only thins the crossings seen by
+the phase detector. The sixteen intervals form four slots of four, with
+interval -1 in slot 0, and the first crossing of each slot is timed, so at
+most four crossings a word reach the CDR.
 
 A crossing is timed by linear interpolation to the decision level. For a
 rising pair (codes ``b`` before and ``a`` after) the fraction of the interval
@@ -381,8 +392,9 @@ pair uses ``d = b - threshold - 1`` and ``s = b - a``. The span is normalised
 by a left shift to 128 to 255, its bits 6 to 1 select one of 64 reciprocal
 entries, and the product with the normalised numerator is rounded to a 6-bit
 fraction. The crossing time leaves as ``{interval[3:0], fraction[5:0]}`` in
-units of 1/64 sample, counted from sample -1. A fraction that rounds to 64
-saturates at 63.
+units of 1/64 sample, counted from sample -1. Interval -1 leaves as interval 15
+of slot 0, and the CDR reads a slot 0 time at or above interval 8 as 16
+samples earlier. A fraction that rounds to 64 saturates at 63.
 
 The error bound is one least significant bit of the 6-bit fraction, 1/64
 sample (2^-10 ns, about 0.98 ps), on every crossing time, against exact linear
@@ -431,7 +443,7 @@ narrower than needed or a bound is broken.
    product            table      64.75 to 129,795       17        0          17
    fraction           sample     0 to 63/64             0         6          6
    rate_per_sample    UI         0.25 to 0.75           0         13         13
-   (t - 1) r          UI         -0.75 to 11.24         dropped   19         19
+   (t - 1) r          UI         -1.5 to 11.24          dropped   19         19
    error              UI         -0.5 to 0.499          0         10         10
    error_sum          UI         -2 to 1.996            2         10         12
    proportional       UI         -2 to 1.996            2         25         27
@@ -541,12 +553,12 @@ channel itself, where no sample falls on an edge ramp.
    ====================== ===== ===== ============ ============ ================
    10.3125 Gb/s, 0 ppm    3     8     1,029        0.097 UI     10.3125
    10.3125 Gb/s, +300 ppm 3     8     1,037        0.100 UI     10.3153
-   10.3125 Gb/s, -300 ppm 3     8     1,029        0.120 UI     10.3097
-   8 GT/s, +300 ppm       3     8     1,037        0.112 UI     8.0024
-   8 GT/s, -300 ppm       3     8     1,036        0.112 UI     7.9976
-   8 GT/s, -300 ppm       2     6     1,036        0.112 UI     7.9976
-   10.3125 Gb/s, +300 ppm 4     10    1,029        0.061 UI     10.3153
-   10.3125 Gb/s, +300 ppm 5     11    1,038        0.051 UI     10.3153
+   10.3125 Gb/s, -300 ppm 3     8     1,028        0.121 UI     10.3093
+   8 GT/s, +300 ppm       3     8     1,031        0.112 UI     8.0024
+   8 GT/s, -300 ppm       3     8     1,033        0.112 UI     7.9976
+   8 GT/s, -300 ppm       2     6     1,033        0.115 UI     7.9976
+   10.3125 Gb/s, +300 ppm 4     10    1,045        0.064 UI     10.3157
+   10.3125 Gb/s, +300 ppm 5     11    1,047        0.046 UI     10.3153
    ====================== ===== ===== ============ ============ ================
 
 The mean signed phase error stays below 0.01 UI in every run, and the edge
@@ -629,7 +641,9 @@ buffer and an empty one differ. They cross in Gray code, every bit through a
 two-flop synchroniser, as the 16 Gray pointer buses of the block (two per
 lane). Each bus must meet a bit-to-bit spread under 200 ps and a maximum delay
 of 800 ps, so that a sample never sees bits from two launches more than one
-step apart.
+step apart. The two-bit phases of the clear handshake (section 3.2) cross beside the
+pointers and are held to the same bounds, which the Gray-bus check reports
+with them.
 
 The pointer codes are the 5-bit reflected Gray codes ``16 - EB_DEPTH`` to
 ``15 + EB_DEPTH``. The reflected code satisfies
@@ -678,7 +692,9 @@ are cleared by the core reset, except the read register, which has no reset.
                                loaded through a clock gate when ``eb_pop`` is 1
    ``valid_q``          1      The read register holds a block (``port_valid``), cleared while
                                the offset is not measured
-   ``settle_count_q``   4      Core cycles since ``st_lane_reset`` cleared, cleared by it
+   ``armed_q``          1      ``st_lane_reset`` and the core reset were clear in the previous
+                               cycle
+   ``cycle_low_q``      2      Bits 1 and 0 of ``eb_lane_cycle`` in the previous cycle
    ``measured_q``       1      The offset is measured (``port_ready``), cleared by
                                ``st_lane_reset``
    ``offset_q``         16     ``LANE_OFFSET`` (section 5.5)
@@ -836,9 +852,14 @@ number that added to a lane cycle gives the core cycle, and every block's
 start time converts to core time with it.
 
 The lane port measures the offset after each lane reset and after each core
-reset. It waits until the core reset has ended and the lane's synchronised
-reset status (``st_lane_reset``) has been clear for 8 core cycles, then
-samples ``eb_lane_cycle`` and holds
+reset. The elastic buffer holds ``eb_lane_cycle`` while its read side is
+stopped, through either reset and the clear handshake after it, and loads it
+in every core cycle after that. Once the core reset has ended and the lane's
+synchronised reset status (``st_lane_reset``) is clear, the port waits for
+the first cycle in which bits 1 and 0 of ``eb_lane_cycle`` differ from those
+of the cycle before. Only a load can change them, so the count is then a
+current one whatever the handshake's length and the synchroniser and wire
+delays. The port samples ``eb_lane_cycle`` in that cycle and holds
 
     ``LANE_OFFSET = core cycle - eb_lane_cycle - 3``
 
@@ -1153,7 +1174,7 @@ events is visible at the ports, and it settles these behaviours:
 ``python3 -m model.selftest`` checks the coders, the Gray codes, the lane, the
 top and these behaviours, including that descrambling each 40GBASE-R PCS lane
 alone gives wrong payloads. The model times the clear handshake and the offset
-measurement with fixed cycle counts (16 and 8 core cycles), so a bench
+measurement with fixed cycle counts (16 and 18 core cycles), so a bench
 compares the blocks around a reset by the rules of section 10.2 rather than
 cycle for cycle. A lock change of a lane is placed 3 lane cycles before the
 write of the block at which it happens, and the deskew sees it 3 core cycles
