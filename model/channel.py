@@ -16,7 +16,7 @@ def sample_nrz(bits, rate_gbps, words, ppm=0.0, delay_ns=0.0, rise_ps=30.0,
     bits = np.asarray(bits, dtype=np.int64)
     unit_interval = 1.0 / (rate_gbps * (1.0 + ppm * 1e-6))
     ramp = rise_ps * 1e-3 / 0.8
-    if ramp >= unit_interval:
+    if ramp > unit_interval:
         raise ValueError("edge longer than one unit interval")
 
     times = np.arange(words * SAMPLES_PER_WORD) * SAMPLE_NS

@@ -114,6 +114,56 @@ def lane_pcie(directory, name, lane, skip_blocks, skp_lengths, ppm):
     write_lane_run(directory, name, config, samples, channel)
 
 
+# Front end at sampling phases on the edges
+
+# A line at exactly 8 bits a lane cycle keeps its sampling phase, so a sample
+# sits at the same small offset from every bit boundary. Edges ramp over one
+# UI between levels 36 codes either side of 80h + 1/2, so that sample lies
+# inside a hysteresis band of 6 to 8 at every offset below. A pattern of
+# BAND_BITS random bits repeats every BAND_WORDS words, which lets the bench
+# loop one period of samples for as long as it runs.
+BAND_THRESHOLD = 0x80
+BAND_SWING = 36.0
+BAND_WORDS = 512
+BAND_BITS = 8 * BAND_WORDS
+BAND_OFFSETS_PS = (-4.0, -3.0, -2.5, -2.0, -1.5, -1.0, -0.5, 0.0, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 4.0)
+
+
+def frontend_band(directory):
+    generator = random.Random(80)
+    pattern = [generator.getrandbits(1) for _ in range(BAND_BITS)]
+    level = BAND_THRESHOLD + 0.5
+    unit_ps = 1000.0 / RATE_PCIE
+    runs = []
+    lines = []
+    for offset in BAND_OFFSETS_PS:
+        delay = 0.25 - offset * 1e-3
+        samples = sample_nrz(pattern * 3, RATE_PCIE, 3 * BAND_WORDS, delay_ns=delay, rise_ps=0.8 * unit_ps,
+                             low=level - BAND_SWING, high=level + BAND_SWING)
+        lines.extend("{:032x}".format(word_to_int(word)) for word in samples[BAND_WORDS:2 * BAND_WORDS])
+        runs.append("{:5.1f} {:.4f}".format(offset, delay))
+    header = [
+        "8 GT/s, 0 ppm, edges ramped over one UI, levels {:.1f} and {:.1f}, no noise".format(
+            level - BAND_SWING, level + BAND_SWING),
+        "each line: nearest sample minus bit boundary in ps, channel delay in ns",
+        "bit boundary n of a run lies at delay + n UI from sample 0 of its first word",
+        "and starts bit n mod {} of the pattern".format(BAND_BITS),
+    ]
+    write(os.path.join(directory, "frontend_band_runs.txt"), header, runs)
+    header = [
+        "{} words per run, in the order of frontend_band_runs.txt, each run one period of the pattern".format(
+            BAND_WORDS),
+        "one 128-bit word per line, sample k in bits 8k+7:8k",
+    ]
+    write(os.path.join(directory, "frontend_band_samples.hex"), header, lines)
+    lines = ["{:032x}".format(sum(bit << index for index, bit in enumerate(pattern[start:start + 128])))
+             for start in range(0, BAND_BITS, 128)]
+    header = [
+        "{} bits sent in every run, repeated, bit n in line n / 128 at bit n % 128".format(BAND_BITS),
+    ]
+    write(os.path.join(directory, "frontend_band_bits.hex"), header, lines)
+
+
 # Top runs
 
 def top_deskew40g(directory):
@@ -159,6 +209,7 @@ def main(directory):
     lane_pcie(directory, "lane_pcie_eieos", 0, 0, (130,), 100.0)
     top_deskew40g(directory)
     top_pcie_x4(directory)
+    frontend_band(directory)
 
 
 if __name__ == "__main__":
