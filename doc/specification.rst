@@ -567,6 +567,18 @@ while the loop is held off, so the delay of a rate load is not compared. The
 run compares 164,827 updates, 41,726 of them at ``cfg_kp`` 12 or more, where
 the proportional term reaches the phase's least significant bits.
 
+A third unit testbench runs capture, crossing search, interpolator, CDR and
+slicer on a line at exactly 8 bits a lane cycle, so the sampling phase stays
+where it starts. The edges ramp over one UI between levels 36 codes either
+side of the decision level, and one sample of every edge lies within 4 ps of
+the bit boundary, inside the hysteresis band at ``cfg_hysteresis`` 6, 7 and 8.
+It sweeps 15 such phases from 4 ps before to 4 ps after the boundary at each
+hysteresis, with ``cfg_kp`` 4 and ``cfg_ki`` 8. Each run must declare lock
+within 4,000 cycles and keep it for the 2,000 cycles that follow. In that time
+every bit must be right and in sequence, the slicer's start time of every bit
+must lie within 1/8 UI plus 2 units of the true boundary, as in section 10.2,
+and at least one crossing must be timed for every four edges.
+
 4.5 Block lock and decoding
 ---------------------------
 

@@ -29,7 +29,7 @@ else
 fi
 
 # Unit benches
-for unit in strg_crossing strg_interp strg_cdr strg_cdr_filter strg_slicer; do
+for unit in strg_crossing strg_interp strg_cdr strg_cdr_filter strg_slicer strg_recovery; do
   work="$build/$unit"
   rm -rf "$work"
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
