@@ -25,6 +25,7 @@ module strg_elastic_buffer_tb #(
 
   initial begin
     lane_phase = 1 + int'($urandom(SEED) % 997);
+    void'($value$plusargs("lane_phase=%d", lane_phase));
     #(lane_phase);
     forever #(LANE_HALF) lane_clk = ~lane_clk;
   end
@@ -80,6 +81,62 @@ module strg_elastic_buffer_tb #(
     .eb_lane_cycle     (eb_lane_cycle),
     .st_overflow_count (st_overflow_count)
   );
+
+  // ==========================================================================
+  // Phase bus delay
+  // ==========================================================================
+
+  // +phase_delay (ps) puts a transport delay on both phase buses ahead of
+  // their synchronisers, where the constraints allow up to 800 ps.
+  // +late_sync=wr_phase or rd_phase makes that synchroniser see every change
+  // one of its own cycles late, as after a metastable first stage. The force
+  // is repeated at every change because Verilator evaluates a forced
+  // expression only once. Both buses start in STOP (10b), their reset value.
+  int         phase_delay     = 0;
+  logic       wr_phase_late   = 1'b0;
+  logic       rd_phase_late   = 1'b0;
+  logic       phase_forced    = 1'b0;
+  logic [1:0] wr_phase_wire   = 2'b10;
+  logic [1:0] rd_phase_wire   = 2'b10;
+  logic [1:0] wr_phase_late_q = 2'b10;
+  logic [1:0] rd_phase_late_q = 2'b10;
+  logic [1:0] wr_phase_arrival;
+  logic [1:0] rd_phase_arrival;
+
+  initial begin
+    string late_sync;
+    void'($value$plusargs("phase_delay=%d", phase_delay));
+    if ($value$plusargs("late_sync=%s", late_sync)) begin
+      wr_phase_late = (late_sync == "wr_phase");
+      rd_phase_late = (late_sync == "rd_phase");
+      if (!wr_phase_late && !rd_phase_late) begin
+        $display("FAIL (unknown synchroniser %s)", late_sync);
+        $finish;
+      end
+    end
+    phase_forced = (phase_delay > 0) || wr_phase_late || rd_phase_late;
+  end
+
+  always @(dut.wr_phase_q) wr_phase_wire <= #(phase_delay) dut.wr_phase_q;
+  always @(dut.rd_phase_q) rd_phase_wire <= #(phase_delay) dut.rd_phase_q;
+
+  always @(posedge core_clk) wr_phase_late_q <= wr_phase_wire;
+  always @(posedge lane_clk) rd_phase_late_q <= rd_phase_wire;
+
+  assign wr_phase_arrival = wr_phase_late ? wr_phase_late_q : wr_phase_wire;
+  assign rd_phase_arrival = rd_phase_late ? rd_phase_late_q : rd_phase_wire;
+
+  always @(wr_phase_arrival or phase_forced) begin
+    if (phase_forced) begin
+      force dut.u_sync_wr_phase.async_in = wr_phase_arrival;
+    end
+  end
+
+  always @(rd_phase_arrival or phase_forced) begin
+    if (phase_forced) begin
+      force dut.u_sync_rd_phase.async_in = rd_phase_arrival;
+    end
+  end
 
   // ==========================================================================
   // Error reporting
@@ -418,8 +475,8 @@ module strg_elastic_buffer_tb #(
     lane_cycles(500);
     drain_and_check("stream after resets");
 
-    $display("strg_elastic_buffer_tb DEPTH=%0d phase=%0d: %0d offered, %0d popped, worst latency %0d ps",
-             DEPTH, lane_phase, next_number - 1, popped, worst_latency);
+    $display("strg_elastic_buffer_tb DEPTH=%0d phase=%0d delay=%0d: %0d offered, %0d popped, worst latency %0d ps",
+             DEPTH, lane_phase, phase_delay, next_number - 1, popped, worst_latency);
     if (errors == 0 && popped > 1000) begin
       $display("PASS");
     end else begin
