@@ -116,6 +116,26 @@ if selected "elastic_buffer_margin"; then
   fi
 fi
 
+# Lane offset after resets of each side through the buffer and the lane
+# port, with wire delay on the phase buses and with either phase
+# synchroniser a cycle late. Flops without a reset start from random values.
+if selected "lane_offset" && build_test "lane_offset" strg_lane_offset_tb \
+     --x-assign unique --x-initial unique \
+     "$rtl/strg_pkg.sv" "$rtl/strg_sync.sv" "$rtl/strg_reset_sync.sv" "$rtl/strg_clock_gate.sv" \
+     "$rtl/strg_elastic_buffer.sv" "$rtl/strg_timebase.sv" "$rtl/strg_lane_port.sv" \
+     tests/unit/strg_lane_offset_tb.sv; then
+  for late in none wr_phase rd_phase; do
+    for delay in 0 100 400 600 800; do
+      cases=()
+      for phase in $phases; do
+        seed=$((phase + delay + 1))
+        cases+=("$build/lane_offset/Vstrg_lane_offset_tb +verilator+rand+reset+2 +verilator+seed+$seed +lane_phase=$phase +phase_delay=$delay +late_sync=$late")
+      done
+      run_cases "lane_offset_delay${delay}_late_$late" "${cases[@]}"
+    done
+  done
+fi
+
 # Gearbox fill count and window
 run_test "gearbox" strg_gearbox_tb \
   "$rtl/strg_pkg.sv" "$rtl/strg_clock_gate.sv" "$rtl/strg_gearbox.sv" tests/unit/strg_gearbox_tb.sv
