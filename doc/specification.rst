@@ -1247,7 +1247,14 @@ The runs of both testbenches are listed below.
    ======= ================ ================================================================
 
 The elastic-buffer unit test runs at every depth from 8 to 14 and asserts a
-one-bit change on both pointer buses.
+one-bit change on both pointer buses. At depth 8 it runs again with 0, 400
+and 800 ps of wire delay on both phase buses of the clear handshake, and with
+either phase synchroniser one cycle late, at nine lane phases across a core
+cycle. The delay is modelled in the testbench ahead of each synchroniser. A
+second unit test joins the buffer and the lane port, applies core, lane and
+both resets at their minimum length with 0 to 800 ps on the phase buses, and
+checks ``LANE_OFFSET`` and every converted start time against the bound of
+section 5.5.
 
 Every lane clock of the top bench has its own random phase to the core
 clock. Lane clocks that a run no longer checks are held, and HCLK is held
