@@ -675,12 +675,6 @@ in ``signoff/pending`` where it stands there.
                                   The bit-exact unit test of the loop filter fails on it (41,911 of
                                   164,827 updates), but the mutants check runs the lane bench alone,
                                   which compares ``eb_time`` within 14 units.
-   Elastic-buffer unit test       A phase bus later than the pointer bus, or a phase synchroniser    ``elastic_buffer_late_request``
-                                  that resolves a cycle late, can bring the reset request two core
-                                  cycles behind the last write-pointer change. A second late
-                                  pointer register would cover it, but its extra cycle of read
-                                  latency makes the depth-8 buffer drop blocks when streaming at
-                                  90% writes.
    ============================== ================================================================== ============================
 
 11. Open Items

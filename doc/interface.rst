@@ -99,7 +99,7 @@ outputs ``eb_valid``, ``eb_block``, ``eb_type``, ``eb_marker``, ``eb_gap`` and
 - ``eb_pop`` is ignored while ``eb_valid`` is 0.
 - ``eb_marker`` and ``eb_gap`` are 0 while ``eb_valid`` is 0, from the first
   core clock edge of a reset on.
-- A block that is written into the buffer is presented at most five core cycles
+- A block that is written into the buffer is presented at most six core cycles
   after the write, and blocks are presented in the order written.
 - While the buffer holds ``EB_DEPTH`` blocks, a new block is dropped,
   ``st_overflow_count`` increases by one, and the next block that is written
@@ -109,7 +109,7 @@ outputs ``eb_valid``, ``eb_block``, ``eb_type``, ``eb_marker``, ``eb_gap`` and
 
 While either reset of the lane is asserted, and until both sides of the buffer
 have been cleared after it, ``eb_valid`` is 0, except that after a lane reset
-is asserted the reset request takes up to five core cycles to reach the read
+is asserted the reset request takes up to four core cycles to reach the read
 side. A block presented in those cycles was written completely before the
 reset and may be removed. No block written before a lane
 or core reset is presented after it. Blocks that the lane writes during the

@@ -186,18 +186,17 @@ phase through a two-flop synchroniser.
 - A side in RELEASED moves to RUN when the other has left CLEARED.
 
 Either side stops writing or reading as soon as it sees the other side in
-STOP. The read side uses the write pointer one cycle after it is seen, so that
-a stop that arrives up to one core cycle behind the last pointer change still
-stops the reader before it fetches that block. The stop leaves the write side
-up to one lane cycle after the last pointer change, and the phase buses are
-held to the pointer buses' 200 ps bound (section 4.6). A stop that meets a
-core edge between the two arrivals, or whose synchroniser resolves a cycle
-late, arrives two core cycles behind, and the block written in the last lane
-cycle before the reset can then be presented within the time given in the
-Arenite-STRG Interface Specification, section 3. Such a block was written
-completely before the reset. The write pointer clears only after the read
+STOP. The stop leaves the write side up to one lane cycle after the last
+pointer change, and skew between the buses or a synchroniser that resolves a
+cycle late can add one core cycle. The read side therefore uses the write
+pointer two cycles after it is seen, so that a stop that arrives up to two
+core cycles behind the last pointer change still stops the reader before it
+fetches that block. The write side converts the read pointer straight from
+its synchroniser, which keeps the pointer round trip, and so the depth that
+streaming needs, as it was. The phase buses are held to the pointer buses'
+200 ps bound (section 4.6). The write pointer clears only after the read
 side has stopped, and reading resumes only after both pointers are clear. No
-other block written before a lane or core reset is presented after it. A reset
+block written before a lane or core reset is presented after it. A reset
 in RELEASED changes both phase bits, and the other side can then see 00b or
 11b for one cycle. Either leads it to STOP. Blocks that the lane decodes while its write side is stopped
 are dropped without a count, and the first block written after the handshake

@@ -8,11 +8,11 @@ from collections import deque
 EB_DEPTH = 8
 DESKEW_MARGIN = 4
 
-# Core cycles from the write edge to the block at eb_* (at most five)
-PRESENT_LATENCY = 3
+# Core cycles from the write edge to the block at eb_* (at most six)
+PRESENT_LATENCY = 4
 
 # Cycles for a pop to reach the write side through the read-pointer synchroniser
-POP_SEEN_LATENCY = 3
+POP_SEEN_LATENCY = 2
 
 
 def gray(value):

@@ -103,14 +103,12 @@ module strg_elastic_buffer
   );
 
   // Occupancy
-  // The read pointer is converted to binary into a register, which keeps
-  // the conversion out of the full flag and the write enable. Pops are then
-  // seen one cycle later, which only delays freed entries.
+  // The read pointer is converted straight from its synchroniser, so that
+  // pops are seen as early as possible. This makes up for the extra cycle
+  // that the read side waits on the write pointer.
   logic [4:0] rd_index_seen;
 
-  always_ff @(posedge lane_clk) begin
-    rd_index_seen <= gray_to_index(rd_gray_seen);
-  end
+  assign rd_index_seen = gray_to_index(rd_gray_seen);
 
   logic [4:0] wr_used;
   logic       wr_full;
@@ -275,13 +273,17 @@ module strg_elastic_buffer
     .sync_out (cycle_seen)
   );
 
-  // Use the write pointer one cycle after it is seen, so that a reset
-  // request that arrives up to one core cycle behind the pointer stops the
-  // reader before it fetches the last block written before the reset.
+  // Use the write pointer two cycles after it is seen. The stop leaves the
+  // write side up to one lane cycle after the last pointer change, and skew
+  // between the buses or a late synchroniser can add a core cycle, so a
+  // stop up to two cycles behind must still stop the reader before it
+  // fetches the last block written before the reset.
+  logic [4:0] wr_index_seen_q;
   logic [4:0] wr_index_late_q;
 
   always_ff @(posedge core_clk) begin
-    wr_index_late_q <= gray_to_index(wr_gray_seen);
+    wr_index_seen_q <= gray_to_index(wr_gray_seen);
+    wr_index_late_q <= wr_index_seen_q;
   end
 
   logic rd_running;

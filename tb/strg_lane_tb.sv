@@ -46,9 +46,9 @@ module strg_lane_tb;
   localparam int  LAG_MAX             = 5;
 
   // Pins to buffer write is 12.5 lane cycles and the write is presented
-  // within five core cycles. Two cycles are added because the model's
+  // within six core cycles. Two cycles are added because the model's
   // decision instant and the recovered one differ.
-  localparam real PRESENT_LIMIT       = 12.5 + 5.0 + 2.0;
+  localparam real PRESENT_LIMIT       = 12.5 + 6.0 + 2.0;
 
   // The model's write cycle is nominal, so write-time comparisons allow this
   localparam int  WRITE_TOLERANCE     = 3;

@@ -95,7 +95,8 @@ run_test "elastic_buffer_drift" strg_elastic_buffer_tb \
 phases="10 125 250 375 500 625 750 875 990"
 
 # Clear handshake with wire delay on both phase buses, or with one phase
-# synchroniser a cycle late, at three seeds and at every phase of the list
+# synchroniser a cycle late, at three seeds and at every phase of the list.
+# The phase buses are bounded at 200 ps, and the longer delays show margin.
 if selected "elastic_buffer_margin"; then
   built=yes
   for seed in 1 2 3; do
@@ -103,7 +104,7 @@ if selected "elastic_buffer_margin"; then
       -GDEPTH=8 -GSEED=$seed $buffer || built=no
   done
   if [ $built = yes ]; then
-    for variant in phase_delay=0 phase_delay=400 phase_delay=800 late_sync=wr_phase late_sync=rd_phase; do
+    for variant in phase_delay=0 phase_delay=200 phase_delay=400 phase_delay=800 late_sync=wr_phase late_sync=rd_phase; do
       cases=()
       for seed in 1 2 3; do
         cases+=("$build/elastic_buffer_margin_seed$seed/Vstrg_elastic_buffer_tb +$variant")

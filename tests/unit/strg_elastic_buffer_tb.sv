@@ -244,7 +244,7 @@ module strg_elastic_buffer_tb #(
           fail($sformatf("block %0d written before a reset is presented after it", number));
         end
         // Presented at the edge before this one
-        if (check_latency && $time - CORE_PERIOD - offer_time[number] > 5 * CORE_PERIOD) begin
+        if (check_latency && $time - CORE_PERIOD - offer_time[number] > 6 * CORE_PERIOD) begin
           fail($sformatf("block %0d presented %0d ps after its write", number,
                          $time - CORE_PERIOD - offer_time[number]));
         end
@@ -288,7 +288,7 @@ module strg_elastic_buffer_tb #(
   always @(posedge core_clk) begin
     lane_reset_cycles = lane_rst_n ? 0 : lane_reset_cycles + 1;
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
-    if (eb_valid && (core_reset_cycles > 1 || lane_reset_cycles > 4)) begin
+    if (eb_valid && (core_reset_cycles > 1 || lane_reset_cycles > 5)) begin
       fail("eb_valid during a reset");
     end
   end
