@@ -353,18 +353,30 @@ Lanes named in ``LINK`` form one link. In 128b/130b the deskew marker is an
 EIEOS or a SKP ordered set, and in 40GBASE-R the lane's own alignment marker.
 The top holds each member lane at a marker until every member presents one,
 then removes one block from every member in the same cycle, which is one link
-slot. While aligned it checks that the members present markers in the same
-slot. The link leaves alignment, drops its held blocks, and hunts for a new
-common marker in these cases:
+slot. The markers of that slot are of one type (EIEOS or SKP in 128b/130b),
+and every member has block lock. While aligned the top checks that the
+members present markers in the same slot. The link leaves alignment, drops
+its held blocks, and hunts for a new common marker in these cases:
 
 - the members' markers are more than ``EB_DEPTH - 4`` blocks apart;
 - a member's block carries ``eb_gap`` (an overflow or a regained lock), apart
-  from a held marker and the first slot;
+  from a held marker, the first slot, and a discarded block of a hunt in
+  which a member has been without block lock;
 - a member's marker comes in a slot where another member has none;
 - the markers are not all held, or a slot is not complete, within 16,383 core
   cycles;
-- a member is in reset, has no measured offset or has lost block lock;
+- a member is in reset or has no measured offset;
+- a member loses block lock while the link is aligned;
+- a member has been without block lock while markers were held, and the
+  markers are not all held ``EB_DEPTH - 3`` blocks after the first of them,
+  at 6.4 ns a block in 40GBASE-R and 16.25 ns in 128b/130b;
 - the core is reset, or an apply changes ``LINK``.
+
+While hunting, a member without block lock does not make the other members
+drop their held markers before that wait ends, so its first block after lock
+can meet them. When held markers are of two types, the type held last is
+dropped, unless one of its markers carries ``eb_gap``, in which case the
+type held before is dropped.
 
 While hunting, blocks that are not markers are discarded. No link block
 reaches the matcher until the link is aligned.

@@ -702,19 +702,46 @@ either hunting or aligned. A member is ready once its lane is out of reset and
 its offset is measured (section 5.5).
 
 While hunting, a member whose held block is a deskew marker keeps it, and
-every other block is discarded. When every member holds a marker, the markers
-pass together as link slot 0 and the link is aligned. ``eb_gap`` is ignored
-on a held marker and on slot 0, because the first block after lock can carry
-it. Once one member holds a marker, the top counts the blocks discarded on
-each other member. The hunt starts again, and the held markers are dropped,
-when one of the following occurs:
+every other block is discarded. When every member has block lock and holds a
+marker of the same type, the markers pass together as link slot 0 and the
+link is aligned. ``eb_gap`` is ignored on a held marker and on slot 0,
+because the first block after lock can carry it. Once one member holds a
+marker, the top counts the blocks discarded on each other member. The hunt
+starts again, and the held markers are dropped, when one of the following
+occurs:
 
 - A member discards more than ``EB_DEPTH - 4`` blocks. Its marker is then
   beyond the deskew range, and ``LINK_STAT`` bit 1 is set.
 - A discarded block carries ``eb_gap``. Blocks were lost on that member, so
   its count no longer measures the skew.
+- A member has been without block lock while markers were held, and the
+  markers are not all held after the lock wait given below.
 - The markers are not all held within 16,383 core cycles, for example because
   a member delivers nothing.
+
+In 128b/130b an EIEOS and a SKP ordered set are both markers, and they can
+be a few blocks apart. Held markers of the two types are of different rows,
+so the deskew keeps one type and drops the held markers of the other. It
+drops the type that was held last, unless one of those markers carries
+``eb_gap``. Such a marker follows a lock or an overflow, so its lane cannot
+present the earlier rows, and the type held before is dropped instead. When
+the type held before is dropped, the discard counts and the hunt's cycle
+count start again.
+
+A member without block lock ends an alignment. While the link hunts, it
+holds the link in the hunt but does not drop the other members' held
+markers, because the first block after its lane gains lock is often its own
+copy of the same marker (in 128b/130b it always is a marker). The held
+markers wait for it for ``EB_DEPTH - 3`` blocks at the block rate of the link
+coding (6.4 ns for 40GBASE-R, 16.25 ns for 128b/130b), which is 32 and 82
+core cycles at depth 8, counted from the first held marker. The hunt then
+starts again without setting ``LINK_STAT`` bit 1, so no held member's buffer
+fills while a member stays without lock. During such a hunt a discarded
+block with ``eb_gap`` does not restart it, because the member's first block
+after lock carries it and its count only starts there. A link whose lanes
+run below the nominal rate of the coding waits fewer blocks. A member that
+gains lock after the wait can set ``LINK_STAT`` bit 1 before the link aligns
+at a later marker.
 
 While aligned, the top passes one block from every member in the same cycle
 once every member presents one. It drops that slot and returns to hunting when
@@ -724,8 +751,8 @@ after 16,383 cycles. The timeout also bounds the age of every block that
 reaches the matcher, which the 26-bit start times rely on.
 
 In either state, the link drops every held block and returns to hunting when
-a member is not ready or has lost block lock, when the core is reset, or when
-an apply changes ``LINK``.
+a member is not ready, when the core is reset, or when an apply changes
+``LINK``. An aligned link also does so when a member loses block lock.
 
 The deskew takes block lock from ``port_lock`` and acts on it at the next core
 edge. A change of the lane's own lock register passes the lane's two-flop
@@ -739,11 +766,12 @@ registers before the deskew holds it, so the link never drops it for a lock
 that has not yet arrived. While a member is not ready, the other members' blocks are dropped
 as they arrive, so their buffers drain and hold only blocks that arrive after
 the member is ready again. A new hunt therefore starts from empty hold
-registers, and two different markers can be paired only if they are within
-the deskew range of each other. In 40GBASE-R the markers are 16,384 blocks
-apart, so this cannot happen. In 128b/130b an EIEOS and a SKP ordered set can
-be that close. A link aligned on such a pair disagrees at its next marker
-slot and hunts again, so its slots are wrong for at most one marker interval.
+registers, and markers of two different rows can be held together only if
+they are within the deskew range of each other. In 40GBASE-R the markers are
+16,384 blocks apart, so this cannot happen. In 128b/130b an EIEOS and a SKP
+ordered set can be that close, and they are told apart by type. Two ordered
+sets of the same type within the deskew range of each other are not told
+apart.
 
 No block of a link reaches the matcher or the history while the link is
 hunting. Lanes outside the link pass every block as it arrives.

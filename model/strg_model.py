@@ -36,6 +36,10 @@ CLEAR_HANDSHAKE_CYCLES = 16
 # Core cycles that a partial hunt or a partial slot may wait
 DESKEW_TIMEOUT_CYCLES = (1 << 14) - 1
 
+# Nominal block length in core cycles: 10.3125 Gb/s for 40GBASE-R, 8 GT/s
+# for 128b/130b
+BLOCK_CYCLES = {LINK_40GBASE: 6.4, LINK_128B130B: 16.25}
+
 TRIG_FINE_MAX = 0xFFFF
 
 
@@ -156,6 +160,8 @@ class StrgTop:
         self.discarded = [0] * LANES
         self.wait = 0
         self.skew_beyond_range = False
+        self.lock_wait = False
+        self.kind = 0
         self.realigned = 0
         self.slot = 0
         self.descrambler = Scrambler58()
@@ -202,24 +208,64 @@ class StrgTop:
         self.discarded = [0] * LANES
         self.aligned = False
         self.wait = 0
+        self.lock_wait = False
+
+    def _lock_wait_cycles(self):
+        blocks = deskew_range(self.config.eb_depth) + 1
+        return math.ceil(blocks * BLOCK_CYCLES.get(self.config.link_coding, 6.4))
+
+    def _drop_kind(self, members, heads, core_cycle):
+        # Held markers of two kinds (EIEOS and SKP) are of different rows.
+        # The kind held last is dropped, unless one of its markers carries
+        # the gap, whose lane cannot present the earlier rows.
+        held = [lane for lane in members if self.held[lane]]
+        kinds = {heads[lane].type & 1 for lane in held}
+        if len(kinds) < 2:
+            return
+        other = [lane for lane in held if heads[lane].type & 1 != self.kind]
+        keep_other = any(heads[lane].gap for lane in other)
+        drop = [lane for lane in held if lane not in other] if keep_other else other
+        for lane in drop:
+            self.buffers[lane].pop(core_cycle)
+            self.held[lane] = False
+        if keep_other:
+            self.kind ^= 1
+            self.discarded = [0] * LANES
+            self.wait = 0
 
     def _deskew(self, members, core_cycle):
-        # A member in reset, with its offset not yet measured or without
-        # block lock holds the link in the hunt, and the other members'
-        # blocks are dropped.
-        if not all(self._ready(lane) and self.locked[lane] for lane in members):
+        # A member in reset or with its offset not yet measured holds the
+        # link in the hunt, and the other members' blocks are dropped.
+        if not all(self._ready(lane) for lane in members):
             self._hunt_again(members, core_cycle)
             return []
 
+        # A member without lock ends the alignment. While hunting, the held
+        # markers wait for its lock block up to the lock wait.
+        unlocked = not all(self.locked[lane] for lane in members)
         heads = {lane: self.buffers[lane].head(core_cycle) for lane in members}
+        if self.aligned and unlocked:
+            self._hunt_again(members, core_cycle)
+            self.lock_wait = True
+            return []
         if self.aligned:
             return self._aligned_slot(members, heads, core_cycle)
+        if unlocked:
+            self.lock_wait = True
 
         for lane in members:
             if heads[lane] is not None and heads[lane].marker:
                 self.held[lane] = True
+        self._drop_kind(members, heads, core_cycle)
+        heads = {lane: self.buffers[lane].head(core_cycle) for lane in members}
         any_held = any(self.held[lane] for lane in members)
         all_held = all(self.held[lane] for lane in members)
+        if not any_held and not unlocked:
+            self.lock_wait = False
+        for lane in members:
+            if self.held[lane]:
+                self.kind = heads[lane].type & 1
+        aligning = all_held and not unlocked
         restart = False
         for lane in members:
             head = heads[lane]
@@ -233,17 +279,19 @@ class StrgTop:
             if self.discarded[lane] > deskew_range(self.config.eb_depth):
                 self.skew_beyond_range = True
                 restart = True
-            if block.gap:
+            if block.gap and not self.lock_wait:
                 restart = True
 
-        if any_held and not all_held:
+        if any_held and not aligning:
             self.wait += 1
             if self.wait >= DESKEW_TIMEOUT_CYCLES:
+                restart = True
+            if self.lock_wait and self.wait > self._lock_wait_cycles():
                 restart = True
         if restart:
             self._hunt_again(members, core_cycle)
             return []
-        if not all_held:
+        if not aligning:
             return []
 
         # Slot 0: the common markers
@@ -251,6 +299,7 @@ class StrgTop:
         self.realigned += 1
         self.slot = 0
         self.wait = 0
+        self.lock_wait = False
         self.held = [False] * LANES
         self.discarded = [0] * LANES
         return self._pop_slot(members, core_cycle)
@@ -301,6 +350,7 @@ class StrgTop:
         self.discarded = [0] * LANES
         self.wait = 0
         self.skew_beyond_range = False
+        self.lock_wait = False
         self.realigned = 0
         self.slot = 0
 

@@ -51,6 +51,11 @@ module strg_deskew
   localparam int SKEW_LIMIT   = EB_DEPTH - 4;
   localparam int TIMEOUT_BITS = 14;
 
+  // SKEW_LIMIT + 1 blocks in core cycles, rounded up: 6.4 ns blocks at
+  // 10.3125 Gb/s for 40GBASE-R, 16.25 ns blocks at 8 GT/s for 128b/130b
+  localparam int LOCK_WAIT_40G  = ((SKEW_LIMIT + 1) * 32 + 4) / 5;
+  localparam int LOCK_WAIT_PCIE = ((SKEW_LIMIT + 1) * 65 + 3) / 4;
+
   // --------------------------------------------------------------------------
   // LINK register, staging and core shadow
   // --------------------------------------------------------------------------
@@ -157,26 +162,58 @@ module strg_deskew
   logic             all_present;
   logic             slot_markers_mixed;
   logic             slot_gap_seen;
+  logic             member_absent;
   logic             member_lost;
   logic             discard_gap;
   logic             skew_over;
   logic             timed_out;
+  logic             lock_wait_q;
+  logic             lock_wait_over;
+  logic             kind_q;
 
   logic [LANES-1:0][3:0]    skew_count_q;
   logic [TIMEOUT_BITS-1:0]  wait_count_q;
 
-  assign present     = hold_valid_q & member;
-  assign held        = present & hold_marker_q;
-  assign discard     = present & ~hold_marker_q;
-  assign any_held    = |held;
-  assign all_held    = (held == member);
-  assign all_present = (present == member);
-  assign member_lost = |(member & ~(port_ready & port_lock));
+  assign present       = hold_valid_q & member;
+  assign held          = present & hold_marker_q;
+  assign discard       = present & ~hold_marker_q;
+  assign any_held      = |held;
+  assign all_held      = (held == member);
+  assign all_present   = (present == member);
+  assign member_absent = |(member & ~port_ready);
+  assign member_lost   = |(member & ~(port_ready & port_lock));
 
   assign slot_markers_mixed = |(present & hold_marker_q) && !(&(~member | hold_marker_q));
   assign slot_gap_seen      = |(present & hold_gap_q);
-  assign discard_gap        = |(discard & hold_gap_q);
   assign timed_out          = &wait_count_q;
+
+  // A member's first block after lock carries eb_gap. While a member has
+  // been without lock in this hunt, that gap does not restart the hunt.
+  assign discard_gap = |(discard & hold_gap_q) && !lock_wait_q;
+
+  // Markers held while a member has no lock wait for its lock block for
+  // SKEW_LIMIT + 1 blocks at most, so that no held member's buffer fills.
+  assign lock_wait_over = lock_wait_q &&
+                          (wait_count_q >= TIMEOUT_BITS'(link_coding == 2'd2 ? LOCK_WAIT_PCIE : LOCK_WAIT_40G));
+
+  // Marker kinds
+  logic [LANES-1:0] held_kind;
+  logic [LANES-1:0] other_kind;
+  logic [LANES-1:0] kind_drop;
+  logic             kinds_mixed;
+  logic             keep_other;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_kind
+    assign held_kind[lane] = hold_type_q[lane][0];
+  end
+
+  // EIEOS and SKP differ in type bit 0. Markers of two kinds are of
+  // different rows, so the kind that arrived last is dropped, unless one of
+  // its markers carries eb_gap: that lane cannot present the earlier rows.
+  assign kinds_mixed = |(held & held_kind) && |(held & ~held_kind);
+  assign other_kind  = held & (held_kind ^ {LANES{kind_q}});
+  assign keep_other  = |(other_kind & hold_gap_q);
+  assign kind_drop   = !kinds_mixed ? '0 : (keep_other ? (held & ~other_kind) : other_kind);
 
   always_comb begin
     skew_over = 1'b0;
@@ -196,11 +233,13 @@ module strg_deskew
   logic link_take_all;
   logic link_pass;
 
-  assign hunt_align   = !aligned_q && link_active && all_held;
-  assign hunt_restart = !aligned_q && any_held && !all_held && (skew_over || discard_gap || timed_out);
+  assign hunt_align   = !aligned_q && link_active && all_held && !kinds_mixed && !member_lost;
+  assign hunt_restart = !aligned_q && any_held && (!all_held || kinds_mixed || lock_wait_q) &&
+                        (skew_over || discard_gap || timed_out || lock_wait_over);
   assign slot_good    = aligned_q && all_present && !slot_markers_mixed && !slot_gap_seen;
   assign slot_bad     = aligned_q && all_present && (slot_markers_mixed || slot_gap_seen);
-  assign leave        = link_change || member_lost || slot_bad || (aligned_q && timed_out);
+  assign leave        = link_change || member_absent || (aligned_q && member_lost) || slot_bad ||
+                        (aligned_q && timed_out);
 
   assign link_pass     = !link_change && !member_lost && (hunt_align || slot_good);
   assign link_take_all = hunt_align || hunt_restart || slot_good || leave;
@@ -212,7 +251,7 @@ module strg_deskew
       end else if (link_take_all) begin
         take[lane] = hold_valid_q[lane];
       end else if (!aligned_q) begin
-        take[lane] = discard[lane];
+        take[lane] = discard[lane] || kind_drop[lane];
       end else begin
         take[lane] = 1'b0;
       end
@@ -243,7 +282,7 @@ module strg_deskew
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !any_held || link_take_all) begin
+    if (!rst_n || !any_held || link_take_all || (kinds_mixed && keep_other)) begin
       skew_count_q <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -257,12 +296,30 @@ module strg_deskew
   // A block held longer than 2^14 cycles is dropped. This bounds the age of
   // every block that reaches the matcher, which the 26-bit times rely on.
   always_ff @(posedge clk) begin
-    if (!rst_n || present == '0 || link_take_all) begin
+    if (!rst_n || present == '0 || link_take_all || (kinds_mixed && keep_other)) begin
       wait_count_q <= '0;
     end else if (!aligned_q && !any_held) begin
       wait_count_q <= '0;
     end else begin
       wait_count_q <= wait_count_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_wait_q <= 1'b0;
+    end else if ((member & ~port_lock) != '0) begin
+      lock_wait_q <= 1'b1;
+    end else if (link_take_all || !any_held) begin
+      lock_wait_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_q <= 1'b0;
+    end else begin
+      kind_q <= |(held & ~kind_drop & held_kind);
     end
   end
 
@@ -279,7 +336,7 @@ module strg_deskew
       if (hunt_restart && skew_over) begin
         skew_seen_q <= 1'b1;
       end
-      if (hunt_align && !member_lost) begin
+      if (hunt_align) begin
         aligned_once_q <= 1'b1;
         if (aligned_once_q) begin
           realigned_q <= 1'b1;
