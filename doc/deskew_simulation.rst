@@ -20,13 +20,12 @@ own phase.
 =========
 
 The runs use the top testbench ``strg_top_tb`` on the RTL of commit
-``9ea54dc``, built with Verilator as the sign-off bench is built, with the
+``f556492``, built with Verilator as the sign-off bench is built, with the
 ASAP7 clock-gate and ``fakeram7_256x256`` models of ``tests/unit/models``.
 ``make deskew-sim`` runs the list ``tests/cases/deskew_runs.txt`` three runs
 side by side and prints one line per run. It is not part of CI. The twelve
-CI runs of the bench pass unchanged with these runs added to it (24 of 24
-bench items in ``signoff``, 36.6 s of CPU together). No run was made on a
-netlist.
+CI runs of the bench pass on the same build (37.4 s of CPU together). No run
+was made on a netlist.
 
 The clocks and lines of every run are set as follows.
 
@@ -83,7 +82,7 @@ the lane phases (Arenite-STRG Specification, section 5.2).
 Every skew run arms the sequencer before the link aligns, sends a B block on
 a random member about 80 blocks after the alignment and records 96 more. Each
 member's history then holds every link slot from the alignment marker on,
-194 to 214 entries. The checks of a skew run are listed below.
+199 to 214 entries. The checks of a skew run are listed below.
 
 .. table:: Checks of a skew run
 
@@ -126,9 +125,9 @@ arming. A trigger at any other time fails every run.
 4. Results
 ==========
 
-The runs were made with ``make deskew-sim`` on commit ``9ea54dc``'s RTL,
-three at a time beside other work. The results are given below, with the
-entries per member and the worst trigger latency in core cycles.
+The runs were made with ``make deskew-sim`` on commit ``f556492``'s RTL, two
+at a time beside other work. The results are given below, with the entries
+per member and the worst trigger latency in core cycles.
 
 .. table:: Results
 
@@ -136,62 +135,50 @@ entries per member and the worst trigger latency in core cycles.
    Case       Skew   Seeds            Passed    Entries per member Latency      Wall time
    ========== ====== ================ ========= ================== ============ =========
    66b_x4     0      101, 102         2 of 2    203, 204           23.95        5 s
-   66b_x4     1      111, 112         2 of 2    203, 204           23.21        5 s
-   66b_x4     2      121, 122         2 of 2    204, 199           23.74        4 s
+   66b_x4     1      111, 112         2 of 2    203, 204           23.21        4 s
+   66b_x4     2      121, 122         2 of 2    204, 199           23.74        3 s
    66b_x4     3      131, 132         2 of 2    204, 204           23.29        3 s
-   66b_x4     4      141, 142         2 of 2    204, 203           22.93        4 s
+   66b_x4     4      141, 142         2 of 2    204, 203           22.93        3 s
    66b_x8     0      201, 202         2 of 2    214, 213           23.39        7 s
    66b_x8     1      211, 212         2 of 2    213, 213           23.63        7 s
-   66b_x8     2      221, 222         2 of 2    214, 213           23.93        7 s
+   66b_x8     2      221, 222         2 of 2    214, 213           23.93        6 s
    66b_x8     3      231, 232         2 of 2    213, 213           23.74        7 s
-   66b_x8     4      241, 242         2 of 2    214, 213           23.88        8 s
-   pcie_x8    0      301, 302         2 of 2    207, 207           23.86        7 s
-   pcie_x8    1      311, 312         0 of 2    196, 196           23.69        7 s
-   pcie_x8    2      321, 322         0 of 2    194, 196           23.75        8 s
-   pcie_x8    3      331, 332         0 of 2    198, 196           23.48        8 s
-   pcie_x8    4      341, 342         0 of 2    198, 196           23.34        10 s
-   40g        0      401, 402         2 of 2    202, 202           23.97        21 s
-   40g        1      411, 412         2 of 2    203, 202           23.41        19 s
-   40g        2      421, 422         2 of 2    204, 204           23.72        21 s
-   40g        3      431, 432         2 of 2    205, 205           23.58        21 s
+   66b_x8     4      241, 242         2 of 2    214, 213           23.88        7 s
+   pcie_x8    0      301, 302         2 of 2    207, 207           23.86        8 s
+   pcie_x8    1      311, 312         2 of 2    207, 207           23.69        8 s
+   pcie_x8    2      321, 322         2 of 2    205, 207           23.75        7 s
+   pcie_x8    3      331, 332         2 of 2    209, 207           23.48        9 s
+   pcie_x8    4      341, 342         2 of 2    209, 207           23.34        8 s
+   40g        0      401, 402         2 of 2    202, 202           23.97        24 s
+   40g        1      411, 412         2 of 2    203, 202           23.41        26 s
+   40g        2      421, 422         2 of 2    204, 204           23.72        19 s
+   40g        3      431, 432         2 of 2    205, 205           23.58        18 s
    40g        4      441, 442         2 of 2    206, 206           23.58        20 s
    beyond     0 to 6 501, 502         2 of 2    --                 23.78        3 s
    lock_loss  --     601, 602         2 of 2    --                 23.23        3 s
    ========== ====== ================ ========= ================== ============ =========
 
-Of the 44 runs, 36 pass. Every run, including those that fail, found every
-block of every member in order and in its slot, with the right trigger,
-history and timestamps. The worst start time error was 7 units of 2^-10 ns
-(66b_x8 and pcie_x8), against 14 units at 10.3125 Gb/s and 18 at 8 GT/s. The
-beyond runs left alignment, flagged the skew, passed no block while hunting,
-kept every overflow count at 0, and aligned again once the skew was back
-within the range. The lock-loss runs on lanes 7 and 4 left alignment while
-the member had no lock and aligned again after it locked.
+All 44 runs pass. Every run found every block of every member in order and
+in its slot, with the right trigger, history and timestamps. The worst start
+time error was 7 units of 2^-10 ns (66b_x8 and pcie_x8), against 14 units at
+10.3125 Gb/s and 18 at 8 GT/s. The beyond runs left alignment, flagged the
+skew, passed no block while hunting, kept every overflow count at 0, and
+aligned again once the skew was back within the range. The lock-loss runs
+left alignment while the member had no lock and aligned again after it
+locked.
 
-The eight pcie_x8 runs with a skew of 1 to 4 blocks fail on ``LINK_STAT``
-alone. The link aligns, but with bit 1 (skew beyond the range) set, while
-the skew is within the range. The rules of section 5.2 explain it as below,
-which was not traced in a waveform. Each lane gains lock at its first
-ordered set, and the lock block is itself a deskew marker. The earlier
-members' markers reach the deskew's hold registers a few core cycles after
-their lanes gain lock, while the latest member gains lock only at its own
-copy of that marker, 16.25 ns a block later. The deskew drops the earlier
-markers because a member has no lock yet, and then holds the latest member's
-marker while the others discard the blocks up to their next marker, 10 or
-more. That count sets the skew flag and restarts the hunt, and the link
-aligns at the next common marker. At a skew of 0 the lock reaches the deskew
-before the first markers, and both runs pass. The CI run ``two_links`` does
-not read bit 1, so it does not show this. These runs stay in the list as
-a miss. Either the specification and the interface must allow bit 1 in the
-first hunt of a 128b/130b link, or the deskew must not count discards
-against a marker held while the other members' markers were dropped for a
-member without lock. This was not changed here.
+In the pcie_x8 runs each lane gains lock at its first ordered set, which is
+also its first deskew marker, and the earlier members present that marker
+while the latest member has no lock yet. The earlier members keep it until
+the latest member's lock block arrives (Arenite-STRG Specification, section
+5.2), so the link aligns once, on that marker, with neither ``LINK_STAT``
+bit 1 nor bit 2 set. The CI run ``two_links`` does not read bit 1.
 
 5. Runs on faulty RTL
 =====================
 
-The runs were also made once on RTL with a fault edited in, which was not
-kept. The outcomes are given below.
+The runs were also made once on the RTL of commit ``9ea54dc`` with a fault
+edited in, which was not kept. The outcomes are given below.
 
 .. table:: Runs on faulty RTL
 

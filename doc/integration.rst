@@ -755,10 +755,4 @@ below stand open in ``signoff/pending`` with their figures.
    Timing model accuracy          Optimistic by up to 707.1 ps on bounded reset paths and 150.2 ps   ``timing_models``
                                   on clocked paths against flat timing, on top run 37 and lane run
                                   21 (section 9)
-   128b/130b deskew flag          ``make deskew-sim`` on commit ``9ea54dc`` passes 36 of 44 runs.    ``deskew_pcie_skew_flag``
-                                  The eight runs of an eight-lane 128b/130b link at skews of 1 to 4
-                                  blocks find every block in order and in its slot with the right
-                                  trigger, history and timestamps, but read ``LINK_STAT`` bit 1
-                                  (skew beyond the range) set after the link aligns. Both runs at a
-                                  skew of 0 pass.
    ============================== ================================================================== ============================

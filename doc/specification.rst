@@ -1301,6 +1301,10 @@ across the band into the enables of the deskew's slot clock gates in one
 cycle, and three repair rounds on the routed top did not remove them. The
 freeze now stands at commit ``9ea54dc``.
 
+The deskew was changed after that freeze at commit ``f556492`` for failing
+deskew runs of the top bench, whose 128b/130b links flagged skew within the
+range (section 5.2). No layout of that RTL has been made yet.
+
 The die outlines are frozen with the RTL. Each is set in one place, the
 floorplan stage of its level, and its bounding box is a goal on
 ``die_area_um2`` in the level's sign-off configuration, as given below.

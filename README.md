@@ -95,13 +95,16 @@ What is closed:
   commit changed the RTL after the first freeze (`bebd796`): each lane's
   block lock passes a register in its lane port before the deskew, because
   run 37's sign-off failed setup from lane 7's lock into the deskew slot
-  clock gates in one cycle (specification, section 10.4). The die outlines
+  clock gates in one cycle (specification, section 10.4). The deskew was
+  changed after it at commit `f556492`, and no layout of that RTL has been
+  made yet. The die outlines
   are goals on `die_area_um2` in both sign-off configurations, and the
   restated limits put the top's cell limit at 130,000.
 - The unit tests, among them a bit-exact test of the CDR loop filter
   (164,827 updates over all 256 gain pairs) and tests of the lane port's
   lock register; both benches with mutants and coverage in CI; 44 deskew runs
-  outside CI (`make deskew-sim`, 36 pass, see below).
+  outside CI (`make deskew-sim`), all of which pass on the RTL of commit
+  `f556492`.
 - The lane partition, signed off: lane run 38 (M5 straps at half the M6
   pitch, repair 20% and 10% below the slew and capacitance limits at both
   corners with the extraction read for each corner, timing models that
@@ -165,8 +168,6 @@ What is open, each in `signoff/pending` with its figure:
 - The timing models against flat timing (`timing_models`), and the lane
   models' modes (`lane_mode_models`, a fault of the sign-off tool: a macro
   takes one model a corner, so flat timing stands in for shift mode).
-- The eight 128b/130b deskew runs at skews of 1 to 4 blocks, which find
-  every block in order but read `LINK_STAT` bit 1 set after the first hunt.
 - The lane's highest line rate (11.95 bits a lane cycle with offset,
   against a legal `cfg_rate` up to 12).
 - The mutants that survive: top 10 and 15 and lane 4 and 22, which change
