@@ -6,11 +6,13 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 
-build_root="${UNIT_BUILD:-build/unit}/topb"
+# STRG_RTL points the tests at another copy of the RTL
+rtl="${STRG_RTL:-rtl}"
+build_root="${STRG_BUILD:-${UNIT_BUILD:-build/unit}}/topb"
 seed="${UNIT_SEED:-1}"
 mkdir -p "$build_root"
 
-common=(rtl/strg_pkg.sv rtl/strg_sync.sv rtl/strg_clock_gate.sv
+common=("$rtl/strg_pkg.sv" "$rtl/strg_sync.sv" "$rtl/strg_clock_gate.sv"
         tests/unit/models/ICGx2_ASAP7_75t_L.sv)
 
 # A test passes only when it builds, exits with status 0 and prints its
@@ -43,9 +45,9 @@ run_test() {
 }
 
 status=0
-run_test strg_lane_port_tb rtl/strg_lane_port.sv || status=1
-run_test strg_deskew_tb rtl/strg_deskew.sv || status=1
-run_test strg_link_descramble_tb rtl/strg_link_descramble.sv || status=1
-run_test strg_matcher_tb rtl/strg_matcher.sv || status=1
-run_test strg_sequencer_tb rtl/strg_sequencer.sv || status=1
+run_test strg_lane_port_tb "$rtl/strg_lane_port.sv" || status=1
+run_test strg_deskew_tb "$rtl/strg_deskew.sv" || status=1
+run_test strg_link_descramble_tb "$rtl/strg_link_descramble.sv" || status=1
+run_test strg_matcher_tb "$rtl/strg_matcher.sv" || status=1
+run_test strg_sequencer_tb "$rtl/strg_sequencer.sv" || status=1
 exit $status
