@@ -123,6 +123,7 @@ module strg_deskew_tb;
   // a marker when k is a multiple of MARKER_PERIOD. The queue stands for the
   // elastic buffer, so a full queue drops the block and flags the next.
   logic [BLOCK_BITS-1:0] queue_block [LANES][$];
+  logic [2:0]            queue_type  [LANES][$];
   logic                  queue_gap   [LANES][$];
   int                    skew        [LANES];
   bit                    running     [LANES];
@@ -148,6 +149,7 @@ module strg_deskew_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (take_seen[lane] && queue_block[lane].size() > 0) begin
         void'(queue_block[lane].pop_front());
+        void'(queue_type[lane].pop_front());
         void'(queue_gap[lane].pop_front());
       end
     end
@@ -171,6 +173,7 @@ module strg_deskew_tb;
             gap_next[lane] = 1'b1;
           end else begin
             queue_block[lane].push_back(block);
+            queue_type[lane].push_back(is_marker(block) ? TYPE_MARKER : TYPE_DATA);
             queue_gap[lane].push_back(gap_next[lane]);
             gap_next[lane] = 1'b0;
           end
@@ -183,7 +186,7 @@ module strg_deskew_tb;
       if (port_valid[lane]) begin
         port_block[lane]  = queue_block[lane][0];
         port_marker[lane] = is_marker(queue_block[lane][0]);
-        port_type[lane]   = is_marker(queue_block[lane][0]) ? TYPE_MARKER : TYPE_DATA;
+        port_type[lane]   = queue_type[lane][0];
         port_gap[lane]    = queue_gap[lane][0];
         port_time[lane]   = TIME_BITS'(queue_block[lane][0][15:0]);
       end
@@ -192,6 +195,7 @@ module strg_deskew_tb;
 
   task automatic clear_lane(input int lane);
     queue_block[lane].delete();
+    queue_type[lane].delete();
     queue_gap[lane].delete();
     gap_next[lane] = 1'b1;
   endtask
@@ -212,8 +216,11 @@ module strg_deskew_tb;
   int  outside_gaps = 0;
   bit  outside_gap_expected = 1'b0;
 
+  // Start-up runs have their own monitor
+  bit  startup_run = 1'b0;
+
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !startup_run) begin
       if ((slot_valid & member_mask) != '0) begin
         int k;
         k = int'(slot_block[0][15:0]);
@@ -265,7 +272,10 @@ module strg_deskew_tb;
   always @(negedge clk) begin
     check((slot_valid & slot_discard) == '0, "slot both passed and discarded");
     check((slot_discard & ~member_mask) == '0, "block discarded outside the link");
-    for (int lane = 0; lane < LINK_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!member_mask[lane]) begin
+        continue;
+      end
       if (!rst_n || !port_ready[lane]) begin
         left_last[lane] = -1;
       end else if (slot_valid[lane] || slot_discard[lane]) begin
@@ -277,6 +287,51 @@ module strg_deskew_tb;
         end
         left_last[lane] = k;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Start-up monitor
+  // ==========================================================================
+
+  // In a start-up run every member sends the same numbered rows, so each
+  // slot must hold one row on every member, and only an aligned link with
+  // every member locked may pass one.
+  string startup_name = "";
+  int    startup_slots = 0;
+  int    startup_row = -1;
+
+  always @(negedge clk) begin
+    if (rst_n && startup_run && (slot_valid & member_mask) != '0) begin
+      int first;
+      int row;
+      first = -1;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (member_mask[lane]) begin
+          first = lane;
+        end
+      end
+      row = int'(slot_block[first][15:0]);
+      check(link_aligned, $sformatf("%s: row %0d passed while the link is not aligned", startup_name, row));
+      check((slot_valid & member_mask) == member_mask,
+            $sformatf("%s: row %0d passed on lanes %h of members %h", startup_name, row, slot_valid & member_mask, member_mask));
+      check((port_lock & member_mask) == member_mask,
+            $sformatf("%s: row %0d passed before every member has lock", startup_name, row));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (member_mask[lane] && slot_valid[lane]) begin
+          check(int'(slot_block[lane][15:0]) == row,
+                $sformatf("%s: slot %0d holds row %0d on lane %0d and row %0d on lane %0d",
+                          startup_name, startup_slots, row, first, slot_block[lane][15:0], lane));
+        end
+      end
+      if (slot_count == 16'd0) begin
+        check((slot_marker & member_mask) == member_mask,
+              $sformatf("%s: first slot of an alignment, row %0d, is not a marker on every member", startup_name, row));
+      end else begin
+        check(row == startup_row + 1, $sformatf("%s: row %0d follows row %0d", startup_name, row, startup_row));
+      end
+      startup_row = row;
+      startup_slots++;
     end
   end
 
@@ -358,6 +413,128 @@ module strg_deskew_tb;
     check(!link_skew_seen, "skew flagged within range");
     for (int lane = 0; lane < LINK_LANES; lane++) begin
       check(dropped[lane] == 0, $sformatf("lane %0d dropped %0d blocks", lane, dropped[lane]));
+    end
+  endtask
+
+  // Start-up streams. Every member sends the same rows from its lock row on,
+  // and row r reaches the port (r - first_row) block periods plus the lane's
+  // own skew after the start. A lane writes nothing before it gains lock,
+  // and its first block carries eb_gap. Its port_lock rises lock_lead
+  // cycles before that block, as the lock passes fewer stages than the
+  // block does. Periods are in hundredths of a core cycle and skews in
+  // hundredths of a block.
+  int         stream_skew   [LANES];
+  logic [2:0] stream_marker [int];
+
+  function automatic int arrival(input int lane, input int row, input int first_row, input int period);
+    return 8 + ((row - first_row) * 100 + stream_skew[lane]) * period / 10000;
+  endfunction
+
+  task automatic push_row(input int lane, input int row, input bit first);
+    logic [BLOCK_BITS-1:0] block;
+    logic [2:0]            kind;
+    block = make_block(lane, row);
+    kind  = TYPE_DATA;
+    if (stream_marker.exists(row)) begin
+      block[BLOCK_BITS-1] = 1'b1;
+      kind = stream_marker[row];
+    end
+    if (queue_block[lane].size() >= EB_DEPTH) begin
+      dropped[lane]++;
+      gap_next[lane] = 1'b1;
+    end else begin
+      queue_block[lane].push_back(block);
+      queue_type[lane].push_back(kind);
+      queue_gap[lane].push_back(first || gap_next[lane]);
+      gap_next[lane] = 1'b0;
+    end
+  endtask
+
+  task automatic startup(input string name, input logic [9:0] link, input int period,
+                         input int first_row, input int last_row, input int lock_lead);
+    int next_row [LANES];
+    int end_cycle;
+
+    // Idle link with no member locked
+    startup_name = name;
+    startup_run  = 1'b1;
+    rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      running[lane] = 1'b0;
+      clear_lane(lane);
+      gap_next[lane] = 1'b0;
+      dropped[lane]  = 0;
+      next_row[lane] = first_row;
+    end
+    port_ready = '1;
+    port_lock  = ~link[7:0];
+    write_link(link);
+    member_mask = link[7:0];
+    core_cycles(4);
+    startup_slots = 0;
+    startup_row   = -1;
+    rst_n = 1'b1;
+
+    // Streams
+    end_cycle = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (link[lane] && arrival(lane, last_row, first_row, period) > end_cycle) begin
+        end_cycle = arrival(lane, last_row, first_row, period);
+      end
+    end
+    for (int cycle = 0; cycle <= end_cycle; cycle++) begin
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (link[lane]) begin
+          if (cycle >= arrival(lane, first_row, first_row, period) - lock_lead) begin
+            port_lock[lane] = 1'b1;
+          end
+          if (next_row[lane] <= last_row && cycle >= arrival(lane, next_row[lane], first_row, period)) begin
+            push_row(lane, next_row[lane], next_row[lane] == first_row);
+            next_row[lane]++;
+          end
+        end
+      end
+    end
+    core_cycles(40);
+
+    // Outcome
+    check(link_aligned, $sformatf("%s: link not aligned at the end", name));
+    check(startup_slots >= 20, $sformatf("%s: %0d slots passed", name, startup_slots));
+    check(!link_skew_seen, $sformatf("%s: skew beyond range flagged (LINK_STAT bit 1)", name));
+    check(!link_realigned, $sformatf("%s: realignment flagged (LINK_STAT bit 2)", name));
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(dropped[lane] == 0, $sformatf("%s: lane %0d dropped %0d blocks", name, lane, dropped[lane]));
+    end
+  endtask
+
+  // 128b/130b start-up. Every member gains lock at the EIEOS of row 161 and
+  // sends data up to row 230, with SKP ordered sets in row 164 when near is
+  // set and in row 200.
+  task automatic startup_pcie(input string name, input logic [7:0] lanes, input bit near,
+                              input int lock_lead);
+    stream_marker.delete();
+    stream_marker[161] = TYPE_EIEOS;
+    if (near) begin
+      stream_marker[164] = TYPE_SKP;
+    end
+    stream_marker[200] = TYPE_SKP;
+    startup(name, {2'd2, lanes}, 1625, 161, 230, lock_lead);
+  endtask
+
+  // Skews of up to spread hundredths of a block, spread over the n members
+  // in an order that does not follow the lane index
+  task automatic spread_skews(input logic [7:0] lanes, input int spread);
+    int count;
+    int index;
+    count = $countones(lanes);
+    index = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_skew[lane] = 0;
+      if (lanes[lane]) begin
+        stream_skew[lane] = spread * (((count == 5 ? 3 : 5) * index) % count) / (count - 1);
+        index++;
+      end
     end
   endtask
 
@@ -466,6 +643,49 @@ module strg_deskew_tb;
     check(aligned, "no realignment after a missing marker");
     core_cycles(2);
     check(alignments == alignments_before + 1, "one realignment after a missing marker");
+
+    // Members gain lock at their EIEOS of row 161, lane 1 the latest, so
+    // the earlier members present their EIEOS before lane 1 has lock. The
+    // slots must still hold one row on every member.
+    stream_skew = '{default: 0};
+    stream_skew[1] = 187;
+    stream_skew[6] = 95;
+    startup_pcie("lanes 1 5 6, skew 1.87, SKP in row 164", 8'h62, 1'b1, 3);
+    stream_skew = '{default: 0};
+    stream_skew[0] = 187;
+    startup_pcie("lanes 0 3, skew 1.87, SKP in row 164", 8'h09, 1'b1, 1);
+    stream_skew = '{31, 187, 112, 0, 150, 62, 95, 125};
+    startup_pcie("lanes 0 to 7, skew 1.87, SKP in row 164", 8'hFF, 1'b1, 5);
+
+    // The same start-up with the next marker 39 blocks after the EIEOS.
+    // A skew within the range must be neither flagged nor realigned.
+    for (int count = 2; count <= LANES; count++) begin
+      for (int spread = 1; spread <= SKEW_LIMIT; spread++) begin
+        logic [7:0] lanes;
+        lanes = '0;
+        for (int index = 0; index < count; index++) begin
+          lanes[(3 * index + count) % LANES] = 1'b1;
+        end
+        spread_skews(lanes, 100 * spread);
+        startup_pcie($sformatf("%0d lanes %h, skew %0d, no SKP in row 164", count, lanes, spread),
+                     lanes, 1'b0, 1 + (count + spread) % 5);
+      end
+    end
+
+    // 40GBASE-R link of lanes 3 and 5, 2.09 blocks apart (6.4 core cycles a
+    // block). Both gain lock in the same row, 0 to 2 blocks before the
+    // marker of row 40, and the next marker follows 40 blocks later.
+    for (int ahead = 0; ahead <= 2; ahead++) begin
+      for (int late_lane = 3; late_lane <= 5; late_lane += 2) begin
+        stream_marker.delete();
+        stream_marker[40] = TYPE_MARKER;
+        stream_marker[80] = TYPE_MARKER;
+        stream_skew = '{default: 0};
+        stream_skew[late_lane] = 209;
+        startup($sformatf("40GBASE-R lanes 3 5, lane %0d 2.09 later, lock %0d before the marker", late_lane, ahead),
+                {2'd1, 8'h28}, 640, 40 - ahead, 110, 3);
+      end
+    end
 
     $display("strg_deskew_tb: %0d checks, %0d slots, %0d errors", checks, slots, errors);
     if (errors == 0) begin
