@@ -577,9 +577,10 @@ Specification, sections 4 and 5. The points below complete them.
   ``eb_gap`` = 1. In modes 1 and 2 it is the 64th block with a valid header.
   In mode 3 it is the EIEOS or SKP ordered set that was found.
 - In modes 1 and 2 lock is taken at the 63rd valid header and confirmed at
-  the 64th, whose block is then written. The loss window starts after the
-  lock block and restarts at every 64th block, whose header counts in the new
-  window.
+  the 64th, whose block is then written.
+- The loss window starts after the lock block. Every later block counts in it
+  once, up to and including the block at which lock is lost, and the window
+  restarts at every 64th such block, whose header counts in the new window.
 - The block at which lock is lost is not written.
 - An ordered set found at a new offset that ends in the same lane cycle as a
   block at the old boundary is presented one lane cycle after that block.
@@ -594,6 +595,13 @@ Specification, sections 4 and 5. The points below complete them.
   is not.
 - A SKP ordered set shorter than 130 bits is presented with zeros above its
   length.
+- In mode 3 a block at the boundary whose header and sixteen symbols are
+  those of a SKP ordered set of 162 or 194 bits is held until a SKP of 194
+  bits would end. If no SKP ends by then, the block is written there, 64 bit
+  times (8 lane cycles) after its own last bit, as the ``ORDERED_SET`` that it
+  is, and the LFSR advances by 128 bits for it. Any other block at the
+  boundary that begins like a SKP ordered set but is none is written when it
+  ends, as received.
 - ``eb_time`` is the recovered boundary before the block's first bit,
   truncated to the 1/64-sample unit. Lane cycle 0 is the first lane cycle after
   the lane reset synchroniser releases, and a lane word belongs to the cycle
@@ -932,7 +940,10 @@ without contention. The budget is given below.
    ================================================================= ========
 
 The plan leaves 6 cycles against the limit, which can take further transport
-stages if placement needs them. The top bench reports the measured latency as
+stages if placement needs them. A 128b/130b block held as the head of a long
+SKP ordered set that it turns out not to be (section 4.5) is written 8 lane
+cycles late and exceeds the limit by about 2 cycles. Only a corrupted SKP
+ordered set gives such a block. The top bench reports the measured latency as
 ``FIGURE trigger_latency_cycles``.
 
 7. Memories

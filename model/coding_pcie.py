@@ -40,6 +40,13 @@ def skp_length(block, available_bits=194):
     return 0
 
 
+def is_skp_head(block):
+    # Header and sixteen symbols of a SKP ordered set of 162 or 194 bits
+    if block & 3 != HEADER_ORDERED_SET:
+        return False
+    return all(get_byte(block, index) == SKP_SYMBOL for index in range(16))
+
+
 def skp_lfsr_field(block):
     end = next(index for index in range(4, 21) if get_byte(block, index) == SKP_END)
     high = get_byte(block, end + 1) & 0x7F

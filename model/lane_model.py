@@ -9,7 +9,7 @@ import numpy as np
 from .bits import mask
 from .channel import SAMPLE_NS, SAMPLES_PER_WORD
 from .coding_40g import is_marker
-from .coding_pcie import is_eieos, skp_length, skp_lfsr_field
+from .coding_pcie import SKP_LENGTHS, is_eieos, is_skp_head, skp_length, skp_lfsr_field
 from .pcie_lfsr import PcieLfsr
 from .scrambler58 import Scrambler58
 
@@ -310,6 +310,7 @@ class LaneModel:
             raw = self._block_at(bits, position, 130)
             header = raw & 3
             length = 130
+            held = 0
             marker = 0
             if header == 0b10:
                 block_type = TYPE_DATA
@@ -335,6 +336,10 @@ class LaneModel:
                 else:
                     block_type = TYPE_ORDERED_SET
                     lfsr.keystream(128)
+                    # The head of a long SKP is written when the longest
+                    # SKP would have ended
+                    if is_skp_head(raw):
+                        held = SKP_LENGTHS[-1] - 130
                 previous_data = False
             else:
                 block_type = TYPE_INVALID
@@ -355,10 +360,10 @@ class LaneModel:
                         position += 1
                         continue
 
-            if position + length > len(bits):
+            if position + length + held > len(bits):
                 break
             result.append(self._lane_block(block, block_type, marker, gap, starts[position],
-                                           centres[position + length - 1]))
+                                           centres[position + length + held - 1]))
             gap = 0
             realigned = False
             last_end = position + length - 1

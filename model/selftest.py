@@ -11,7 +11,7 @@ from .channel import sample_nrz
 from .config_model import CORE_RESET_AFTER_COPY, ERROR, OKAY, ConfigRegisters
 from .elastic_buffer import bit_changes, code_to_index, offset_choices, plain_codes, pointer_codes
 from .lane_model import (LOCK_LEAD_CYCLES, MODE_10GBASE, MODE_40GBASE, MODE_PCIE, TYPE_DATA, TYPE_EIEOS,
-                         TYPE_MARKER, TYPE_SKP, LaneBlock, LaneConfig, LaneModel)
+                         TYPE_MARKER, TYPE_ORDERED_SET, TYPE_SKP, LaneBlock, LaneConfig, LaneModel)
 from .pcie_lfsr import LANE_SEEDS, PcieLfsr
 from .strg_model import (CLEAR_HANDSHAKE_CYCLES, LINK_40GBASE, LOCK_SEEN_CYCLES, OFFSET_MEASURE_CYCLES,
                          CoreReset, LaneSegment, Pattern, StrgTop, TopConfig)
@@ -246,6 +246,41 @@ def lane_pcie_locks_mid_link_on_skp():
     data = [block.block >> 2 for block in blocks if block.type == TYPE_DATA]
     expected = [payload for _, _, payload in sent[60:] if payload is not None]
     assert data == expected[:len(data)] and len(data) > 300
+
+
+@test
+def lane_pcie_skp_lookalikes():
+    # Ordered sets that begin like a SKP are presented as received, the LFSR
+    # advances over them, and the head of a long SKP is written 64 bits
+    # after its last bit
+    skp = coding_pcie.SKP_SYMBOL
+    lookalikes = {
+        40: [skp] * 4 + [0x1E] + [0x33] * 11,
+        80: [skp] * 16,
+        81: [skp] * 12 + [coding_pcie.SKP_END ^ 0x01, 1, 2, 3],
+        120: [skp] * 16,
+    }
+    schedule = coding_pcie.link_schedule(200, skp_every=1000)
+    for index in lookalikes:
+        schedule[index] = ("os", None)
+    sent = coding_pcie.TransmitterPcie(2).send(schedule)
+    for index, symbols in lookalikes.items():
+        sent[index] = (130, coding_pcie.block_from_bytes(coding_pcie.HEADER_ORDERED_SET, symbols), None)
+    bits = coding_pcie.blocks_to_bits(sent)
+    config = LaneConfig(mode=MODE_PCIE, rate=0x80000, seed=LANE_SEEDS[2])
+    blocks = lane_blocks(config, [0] * 40 + bits, RATE_PCIE, words_for(len(bits), RATE_PCIE) + 5, delay_ns=0.3)
+    assert len(blocks) == len(sent) - 1
+    assert blocks[0].type == TYPE_EIEOS and sum(block.gap for block in blocks) == 1
+    for index, block in enumerate(blocks):
+        _, raw, payload = sent[index]
+        if payload is not None:
+            assert block.type == TYPE_DATA and block.block >> 2 == payload
+        if index in lookalikes:
+            assert block.type == TYPE_ORDERED_SET and block.block == raw
+    held = [8 if coding_pcie.is_skp_head(raw) else 0 for _, raw, _ in sent[:len(blocks)]]
+    for index in range(1, len(blocks)):
+        step = 16 + held[index] - held[index - 1]
+        assert blocks[index].write_cycle - blocks[index - 1].write_cycle in (step, step + 1)
 
 
 # Top

@@ -77,6 +77,7 @@ module strg_block_lock
   logic [25:0] start_q;
   logic        gap_q;
   logic        skp_wait_q;
+  logic [25:0] wait_start_q;
   logic [5:0]  blocks_q;
   logic [4:0]  errors_q;
 
@@ -107,6 +108,7 @@ module strg_block_lock
   logic [11:0]          present;
   logic [11:0]          eieos_found;
   logic [11:0]          skp_head;
+  logic [11:0]          long_head;
   logic [SKP_KINDS-1:0] skp_found [12];
   logic [11:0]          skp_any;
 
@@ -116,6 +118,10 @@ module strg_block_lock
       eieos_found[f] = (gb_window[W - 130 - f +: 130] == EIEOS);
       skp_head[f]    = (gb_window[W - 130 - f +: 2] == 2'b01)
                      & (gb_window[W - 128 - f +: 8] == SYMBOL_SKP);
+      long_head[f]   = skp_head[f];
+      for (int s = 1; s < 16; s++) begin
+        long_head[f] = long_head[f] & (gb_window[W - 128 - f + 8 * s +: 8] == SYMBOL_SKP);
+      end
       for (int j = 0; j < SKP_KINDS; j++) begin
         skp_found[f][j] = (gb_window[W - 66 - 32 * j - f +: 2] == 2'b01)
                         & (gb_window[W - 32 - f +: 8] == SYMBOL_SKP_END);
@@ -145,6 +151,7 @@ module strg_block_lock
   logic [129:0]         distance_hot_q;
   logic [11:0]          eieos_found_q;
   logic [11:0]          skp_head_q;
+  logic [11:0]          long_head_q;
   logic [SKP_KINDS-1:0] skp_found_q [12];
   logic [11:0]          skp_any_q;
   logic [15:0]          cycle_back_q [SKP_KINDS][2];
@@ -168,6 +175,7 @@ module strg_block_lock
     distance_hot_q <= distance_hot;
     eieos_found_q  <= eieos_found;
     skp_head_q     <= skp_head;
+    long_head_q    <= long_head;
     skp_found_q    <= skp_found;
     skp_any_q      <= skp_any;
     for (int j = 0; j < SKP_KINDS; j++) begin
@@ -188,10 +196,15 @@ module strg_block_lock
   // Block end events
   // --------------------------------------------------------------------------
 
+  // A block at the boundary that holds the header and sixteen symbols of a
+  // SKP of 162 or 194 bits is held until a SKP of 194 bits would end. If no
+  // SKP ends by then, the block is presented there, rebuilt from that fixed
+  // pattern, as the ordered set it is. The boundary does not move for it.
   logic [11:0] end_normal;
   logic [11:0] end_skp;
   logic [11:0] end_realign;
   logic [11:0] end_suppress;
+  logic [11:0] end_unmatched;
   logic [11:0] end_any;
 
   always_comb begin
@@ -207,19 +220,22 @@ module strg_block_lock
       eieos_aligned = eieos_found_q[f] & locked_q & distance_hot_q[f];
 
       if (pcie_on) begin
-        end_normal[f]   = locked_q & distance_hot_q[f] & ~skp_head_q[f];
-        end_skp[f]      = skp_aligned;
-        end_realign[f]  = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
-        end_suppress[f] = locked_q & distance_hot_q[f] & skp_head_q[f] & ~skp_any_q[f];
+        end_normal[f]    = locked_q & distance_hot_q[f] & ~long_head_q[f] & ~(skp_head_q[f] & skp_any_q[f]);
+        end_skp[f]       = skp_aligned;
+        end_realign[f]   = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
+        end_suppress[f]  = locked_q & distance_hot_q[f] & long_head_q[f] & ~skp_any_q[f];
+        end_unmatched[f] = locked_q & skp_wait_q & distance_hot_q[SKP_ALIGN[SKP_KINDS-1] + f]
+                         & ~skp_found_q[f][SKP_KINDS-1];
       end else begin
-        end_normal[f]   = base_r_on & locked_q & distance_hot_q[f];
-        end_skp[f]      = 1'b0;
-        end_realign[f]  = 1'b0;
-        end_suppress[f] = 1'b0;
+        end_normal[f]    = base_r_on & locked_q & distance_hot_q[f];
+        end_skp[f]       = 1'b0;
+        end_realign[f]   = 1'b0;
+        end_suppress[f]  = 1'b0;
+        end_unmatched[f] = 1'b0;
       end
 
       end_any[f] = present_q[f] & ~hold_q
-                 & (end_normal[f] | end_skp[f] | end_realign[f] | end_suppress[f]);
+                 & (end_normal[f] | end_skp[f] | end_realign[f] | end_suppress[f] | end_unmatched[f]);
     end
   end
 
@@ -295,6 +311,7 @@ module strg_block_lock
   logic                 event_skp;
   logic                 event_realign;
   logic                 event_suppress;
+  logic                 event_unmatched;
   logic                 event_eieos;
   logic [SKP_KINDS-1:0] event_skp_kind;
   logic [23:0]          event_tail;
@@ -319,6 +336,7 @@ module strg_block_lock
     event_skp        = 1'b0;
     event_realign    = 1'b0;
     event_suppress   = 1'b0;
+    event_unmatched  = 1'b0;
     event_eieos      = 1'b0;
     event_skp_kind   = '0;
     event_tail       = '0;
@@ -341,15 +359,16 @@ module strg_block_lock
         end
       end
 
-      event_normal   = event_normal | (select[f] & end_normal[f]);
-      event_skp      = event_skp | (select[f] & end_skp[f]);
-      event_realign  = event_realign | (select[f] & end_realign[f]);
-      event_suppress = event_suppress | (select[f] & end_suppress[f]);
-      event_eieos    = event_eieos | (select[f] & eieos_found_q[f]);
-      event_skp_kind = event_skp_kind | (select[f] ? skp_found_q[f] : '0);
-      event_tail     = event_tail | (select[f] ? window_q[W - 24 - f +: 24] : '0);
-      event_position = event_position | (select[f] ? offset_position[f] : '0);
-      event_end_time = event_end_time | (select[f] ? back_time_q[f] : '0);
+      event_normal    = event_normal | (select[f] & end_normal[f]);
+      event_skp       = event_skp | (select[f] & end_skp[f]);
+      event_realign   = event_realign | (select[f] & end_realign[f]);
+      event_suppress  = event_suppress | (select[f] & end_suppress[f]);
+      event_unmatched = event_unmatched | (select[f] & end_unmatched[f]);
+      event_eieos     = event_eieos | (select[f] & eieos_found_q[f]);
+      event_skp_kind  = event_skp_kind | (select[f] ? skp_found_q[f] : '0);
+      event_tail      = event_tail | (select[f] ? window_q[W - 24 - f +: 24] : '0);
+      event_position  = event_position | (select[f] ? offset_position[f] : '0);
+      event_end_time  = event_end_time | (select[f] ? back_time_q[f] : '0);
 
       second_eieos    = second_eieos | (second[f] & eieos_found_q[f]);
       second_kind     = second_kind | (second[f] ? skp_found_q[f] : '0);
@@ -367,7 +386,7 @@ module strg_block_lock
 
   assign event_any        = |select;
   assign event_at_newest  = select[0];
-  assign second_any       = |second & (event_normal | event_skp);
+  assign second_any       = |second & (event_normal | event_skp | event_unmatched);
   assign second_at_newest = second[0];
 
   logic [25:0] found_start;
@@ -404,16 +423,21 @@ module strg_block_lock
   // avoids a second extract mux over every SKP length.
   logic [SKP_KINDS-1:0] build_kind;
   logic [23:0]          build_tail;
+  logic                 build_head;
   logic [129:0]         skp_block;
   logic [22:0]          skp_field;
 
   assign build_kind = pend_q ? pend_kind_q : event_skp_kind;
   assign build_tail = pend_q ? pend_tail_q : event_tail;
+  assign build_head = ~pend_q & event_unmatched;
 
   always_comb begin
     skp_block      = '0;
     skp_block[1:0] = 2'b01;
     for (int s = 0; s < 16; s++) begin
+      if (build_head) begin
+        skp_block[2 + 8 * s +: 8] = SYMBOL_SKP;
+      end
       for (int j = 0; j < SKP_KINDS; j++) begin
         if (build_kind[j]) begin
           if (s < 4 + 4 * j) begin
@@ -538,8 +562,8 @@ module strg_block_lock
 
   assign header_error = (event_block[0] == event_block[1]);
   assign error_limit  = pcie_on ? 5'd8 : 5'd16;
-  assign emit         = (event_normal & ~skp_wait_q) | event_skp;
-  assign counted      = have_start_q & ~confirm_q & (event_normal | event_skp | (event_realign & locked_q));
+  assign emit         = event_normal | event_skp | event_unmatched;
+  assign counted      = have_start_q & ~confirm_q & (emit | (event_realign & locked_q));
   assign window_end   = (blocks_q == 6'd63);
   assign errors_base  = window_end ? 5'd0 : errors_q;
   assign errors_next  = errors_base + 5'(event_normal & header_error);
@@ -565,9 +589,9 @@ module strg_block_lock
       pend_q <= 1'b0;
 
       // Next block start
-      if (event_any) begin
+      if (event_any && !event_unmatched) begin
         have_start_q    <= 1'b1;
-        start_pending_q <= event_at_newest & ~event_suppress;
+        start_pending_q <= event_at_newest;
       end else if (start_pending_q && count_q != 4'd0) begin
         start_pending_q <= 1'b0;
       end
@@ -576,14 +600,13 @@ module strg_block_lock
       if (event_any && emit && have_start_q) begin
         gap_q <= 1'b0;
       end
+
+      // Held SKP head
       if (event_suppress) begin
         skp_wait_q <= 1'b1;
       end
-      if (event_normal || event_skp) begin
+      if (event_skp || event_unmatched || event_realign) begin
         skp_wait_q <= 1'b0;
-      end
-      if (event_normal && skp_wait_q) begin
-        gap_q <= 1'b1;
       end
 
       // Loss window
@@ -647,14 +670,21 @@ module strg_block_lock
     end
   end
 
-  // The boundary that falls inside a long SKP is not a block start
+  // Block starts. The start of a held SKP head is kept aside, and start_q
+  // goes on to the block after it.
   always_ff @(posedge clk) begin
     if (second_any && !second_at_newest) begin
       start_q <= {cycle_q, second_next_time};
-    end else if (event_any && !event_suppress && !event_at_newest) begin
+    end else if (event_any && !event_unmatched && !event_at_newest) begin
       start_q <= {cycle_q, next_time};
     end else if (start_pending_q && count_q != 4'd0) begin
       start_q <= {cycle_q, first_time_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_suppress) begin
+      wait_start_q <= start_q;
     end
   end
 
@@ -685,8 +715,8 @@ module strg_block_lock
       bl_time  <= pend_start_q;
       bl_gap   <= 1'b1;
     end else begin
-      bl_block <= (event_skp | (event_realign & ~event_eieos)) ? skp_block : event_block;
-      bl_time  <= event_realign ? found_start : start_q;
+      bl_block <= (event_skp | (event_realign & ~event_eieos) | event_unmatched) ? skp_block : event_block;
+      bl_time  <= event_realign ? found_start : skp_wait_q ? wait_start_q : start_q;
       bl_gap   <= gap_q | event_realign;
     end
     bl_skp_field <= skp_field;
