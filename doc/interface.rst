@@ -191,9 +191,13 @@ it sees ``cfg_load`` change, and then sets ``cfg_load_ack`` equal to it. After
 the lane reset ends, ``cfg_load_ack`` is 0 and the lane loads again when
 ``cfg_load`` next changes. The lane recovers no bits until its first load.
 
-Blocks that have passed block lock when a load is seen are finished in the
-mode in which they were framed. Blocks still in the search stage are dropped.
-``cfg_seed`` and ``cfg_marker`` take effect at once.
+A load that leaves ``cfg_mode`` unchanged keeps block lock and the
+descrambler state and loses no block. A load that changes ``cfg_mode``
+restarts block lock in the new mode. Blocks that have passed block lock when
+such a load is seen are finished in the mode in which they were framed, and
+blocks still in the search stage are dropped. No other block is written until
+the lane has gained lock in the new mode, and the block at which it does
+carries ``eb_gap`` = 1. ``cfg_seed`` and ``cfg_marker`` take effect at once.
 
 6. Top Ports
 ============

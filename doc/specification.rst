@@ -582,6 +582,12 @@ Specification, sections 4 and 5. The points below complete them.
   once, up to and including the block at which lock is lost, and the window
   restarts at every 64th such block, whose header counts in the new window.
 - The block at which lock is lost is not written.
+- A load that changes ``cfg_mode`` clears the lock, the header run counters
+  and the loss window, and holds them clear for three lane cycles, until the
+  gearbox's frame position and the search register are in the new block
+  length. Blocks then in the search register are dropped. The descrambler
+  needs no clear of its own, because its state restarts at the next lock in
+  every mode.
 - An ordered set found at a new offset that ends in the same lane cycle as a
   block at the old boundary is presented one lane cycle after that block.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the

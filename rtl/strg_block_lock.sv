@@ -65,6 +65,29 @@ module strg_block_lock
   assign base_r_on    = cfg_enable & ((cfg_mode == MODE_10GBASE) | (cfg_mode == MODE_40GBASE));
   assign block_length = pcie_on ? 8'd130 : 8'd66;
 
+  // A mode change restarts lock. The clear is held for three cycles, until
+  // the gearbox's frame position and the search register are both in the
+  // new block length, so that no lock is taken at a stale position.
+  logic [1:0] mode_seen_q;
+  logic       mode_change;
+  logic [1:0] restart_q;
+  logic       restart;
+
+  assign mode_change = (cfg_mode != mode_seen_q);
+  assign restart     = mode_change | (|restart_q);
+
+  always_ff @(posedge clk) begin
+    mode_seen_q <= cfg_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_q <= '0;
+    end else begin
+      restart_q <= {restart_q[0], mode_change};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -489,7 +512,7 @@ module strg_block_lock
         end
       end
 
-      if (!rst_n || !base_r_on) begin
+      if (!rst_n || !base_r_on || restart) begin
         run_q[k] <= 7'd0;
       end else if (hit) begin
         if (!valid) begin
@@ -528,7 +551,7 @@ module strg_block_lock
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !base_r_on) begin
+    if (!rst_n || !base_r_on || restart) begin
       run_hit      <= 1'b0;
       run_boundary <= '0;
     end else begin
@@ -571,7 +594,7 @@ module strg_block_lock
   assign confirm_fail = confirm_q & have_start_q & event_normal & header_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !(pcie_on || base_r_on)) begin
+    if (!rst_n || !(pcie_on || base_r_on) || restart) begin
       locked_q        <= 1'b0;
       boundary_q      <= 8'd0;
       hold_q          <= 1'b0;
@@ -700,7 +723,7 @@ module strg_block_lock
       bl_skp     <= 1'b0;
       bl_lock    <= 1'b0;
     end else begin
-      bl_valid   <= (event_any & emit & have_start_q & ~loss & ~confirm_fail) | event_realign | pend_q;
+      bl_valid   <= ((event_any & emit & have_start_q & ~loss & ~confirm_fail) | event_realign | pend_q) & ~restart;
       bl_realign <= event_realign | pend_q;
       bl_eieos   <= pend_q ? pend_eieos_q : pcie_on & event_eieos & (event_normal | event_realign);
       bl_skp     <= pend_q ? ~pend_eieos_q : event_skp | (event_realign & ~event_eieos);
