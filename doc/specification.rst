@@ -1159,7 +1159,8 @@ after the first core edge that follows it (section 5.2).
 ``python3 -m model.vectors`` writes the vector files in ``tests/cases/``, each
 of which says that it is generated, and ``python3 -m model.bench_lane_cases``
 adds the lane bench's traffic, near-level, narrow-swing, near-miss,
-slow-rate drift, lock-loss and EIEOS cases.
+slow-rate drift, lock-loss and EIEOS cases. ``python3 -m model.lane_lock_cases``
+writes the cases of the lane lock unit test (section 10.3).
 
 10.2 Comparison rules
 ---------------------
@@ -1248,6 +1249,23 @@ The runs of both testbenches are listed below.
 
 The elastic-buffer unit test runs at every depth from 8 to 14 and asserts a
 one-bit change on both pointer buses.
+
+The lane lock unit test (``strg_lane_lock_tb``) runs the whole lane at 8 bits
+a lane cycle on three cases. In ``lane_reload`` the line changes its coding at
+loads from mode 1 to 3, 3 to 2, 2 to 1, 1 to 2, 2 to 3 and 3 to 1, with no
+EIEOS or SKP for 900 ns after each change to mode 3, and loads that keep the
+mode come between them. After a load that changes the mode, a block at the
+old boundary is either written in the old mode or dropped, no other block is
+written until lock in the new mode, ``st_block_lock`` falls, and the first
+block of the new lock carries ``eb_gap`` = 1. In modes 1 and 2 that block
+starts at least 60 blocks after the load. A load that keeps the mode keeps
+lock and every block. ``lane_lookalike`` sends a mode 3 block of header 1,0
+with symbols AAh, AAh, AAh, AAh and 1Eh between data blocks, and
+``lane_realign`` sends such a block at the old boundary of two bit slips
+before an EIEOS. Every block is compared with the model, and both cases place
+eight invalid headers across the boundary of the second and third loss
+windows, which keeps lock, and eight in the fourth window, which loses it at
+the 255th block after the lock block.
 
 Every lane clock of the top bench has its own random phase to the core
 clock. Lane clocks that a run no longer checks are held, and HCLK is held
