@@ -978,8 +978,8 @@ cycle are served write first.
 corner, with 400 ps output delay and 30 ps hold on ``CORE_CLK``.
 ``trig_fine`` spans 64 cycles. The largest value in normal operation is the
 duration of the longest block, a 194-bit SKP ordered set at 8 GT/s
-(24.25 cycles), plus the latency budget of section 6 (26 cycles), about
-50 cycles, so the saturation at FFFFh is reached only under contention. The
+(24.25 cycles), plus the latency budget of section 6 (27 cycles), about
+51 cycles, so the saturation at FFFFh is reached only under contention. The
 offset error of section 5.5 makes converted times late, so it only shortens
 ``trig_fine``.
 
@@ -996,7 +996,7 @@ without contention. The budget is given below.
    Step                                                              Cycles
    ================================================================= ========
    Lane pipeline, pins to buffer write (section 4.1)                 13.5
-   Write-pointer synchroniser, late pointer register and phase       4
+   Write-pointer synchroniser, two late pointer registers and phase 5
    Buffer read                                                       1
    Lane port register                                                1
    Transport to the band centre                                      1
@@ -1004,13 +1004,13 @@ without contention. The budget is given below.
    Matcher, two stages                                               2
    Sequencer                                                         1
    Output register                                                   1
-   Total, rounded up                                                 26
+   Total, rounded up                                                 27
    ================================================================= ========
 
-The plan leaves 6 cycles against the limit, which can take further transport
+The plan leaves 5 cycles against the limit, which can take further transport
 stages if placement needs them. A 128b/130b block held as the head of a long
 SKP ordered set that it turns out not to be (section 4.5) is written 8 lane
-cycles late and exceeds the limit by about 2 cycles. Only a corrupted SKP
+cycles late, so its budget is 35 cycles, 3 above the limit. Only a corrupted SKP
 ordered set gives such a block. The top bench reports the measured latency as
 ``FIGURE trigger_latency_cycles``.
 
@@ -1327,7 +1327,7 @@ The runs of both testbenches are listed below.
    ======= ================ ================================================================
 
 The elastic-buffer unit test runs at every depth from 8 to 14 and asserts a
-one-bit change on both pointer buses. At depth 8 it runs again with 0, 400
+one-bit change on both pointer buses. At depth 8 it runs again with 0, 200, 400
 and 800 ps of wire delay on both phase buses of the clear handshake, and with
 either phase synchroniser one cycle late, at nine lane phases across a core
 cycle. The delay is modelled in the testbench ahead of each synchroniser. A
