@@ -81,10 +81,9 @@ Samples are unsigned codes. A code above the threshold is a 1 bit.
 counted from sample 0 of the lane word with the given lane cycle count. The
 lane cycle count is a free-running 16-bit count of ``lane_clk`` cycles that
 restarts at 0 when the lane reset ends. ``eb_lane_cycle`` follows it through a
-Gray-coded crossing and lags it by three to four core cycles. It holds its
-value while the read side of the buffer is stopped, from a reset until the
-end of the clear handshake after it, and follows the count again from the
-first core cycle after the handshake.
+Gray-coded crossing and lags it by three to four core cycles from the end of
+the buffer's clear handshake after a reset. Until then it holds its last
+value, which is 0 after a core reset.
 
 3. Read Interface
 =================
