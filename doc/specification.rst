@@ -620,7 +620,8 @@ Specification, sections 4 and 5. The points below complete them.
   one SKP interval.
 - The lane re-aligns when the last bit of the ordered set arrives. A block at
   the old boundary that ends earlier is written, and one that would end later
-  is not.
+  is not. The ordered set at which the lane re-aligns carries ``eb_gap`` = 1
+  and counts as a block of the loss window, which runs on.
 - A SKP ordered set shorter than 130 bits is presented with zeros above its
   length.
 - In mode 3 a block at the boundary whose header and sixteen symbols are
