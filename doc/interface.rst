@@ -373,8 +373,8 @@ its held blocks, and hunts for a new common marker in these cases:
 
 - the members' markers are more than ``EB_DEPTH - 4`` blocks apart;
 - a member's block carries ``eb_gap`` (an overflow or a regained lock), apart
-  from a held marker, the first slot, and a discarded block of a hunt in
-  which a member has been without block lock;
+  from a held marker, the first slot, and a block that is discarded between
+  the member's gain of block lock and its first held marker;
 - a member's marker comes in a slot where another member has none;
 - the markers are not all held, or a slot is not complete, within 16,383 core
   cycles;
@@ -387,9 +387,12 @@ its held blocks, and hunts for a new common marker in these cases:
 
 While hunting, a member without block lock does not make the other members
 drop their held markers before that wait ends, so its first block after lock
-can meet them. When held markers are of two types, the type held last is
-dropped, unless one of its markers carries ``eb_gap``, in which case the
-type held before is dropped.
+can meet them. A member's blocks between its gain of block lock and its first
+held marker are discarded without a new hunt while the member discards at
+most ``EB_DEPTH - 4`` of them. If it discards more, the link hunts again
+without setting ``LINK_STAT`` bit 1. When held markers are of two types, the
+type held last is dropped, unless one of its markers carries ``eb_gap``, in
+which case the type held before is dropped.
 
 While hunting, blocks that are not markers are discarded. No link block
 reaches the matcher until the link is aligned.

@@ -751,9 +751,11 @@ starts again, and the held markers are dropped, when one of the following
 occurs:
 
 - A member discards more than ``EB_DEPTH - 4`` blocks. Its marker is then
-  beyond the deskew range, and ``LINK_STAT`` bit 1 is set.
-- A discarded block carries ``eb_gap``. Blocks were lost on that member, so
-  its count no longer measures the skew.
+  beyond the deskew range, and ``LINK_STAT`` bit 1 is set, except for the
+  first blocks after lock described below.
+- A discarded block carries ``eb_gap`` and is not one of the first blocks
+  after lock. Blocks were lost on that member, so its count no longer
+  measures the skew.
 - A member has been without block lock while markers were held, and the
   markers are not all held after the lock wait given below.
 - The markers are not all held within 16,383 core cycles, for example because
@@ -776,12 +778,22 @@ markers wait for it for ``EB_DEPTH - 3`` blocks at the block rate of the link
 coding (6.4 ns for 40GBASE-R, 16.25 ns for 128b/130b), which is 32 and 82
 core cycles at depth 8, counted from the first held marker. The hunt then
 starts again without setting ``LINK_STAT`` bit 1, so no held member's buffer
-fills while a member stays without lock. During such a hunt a discarded
-block with ``eb_gap`` does not restart it, because the member's first block
-after lock carries it and its count only starts there. A link whose lanes
-run below the nominal rate of the coding waits fewer blocks. A member that
-gains lock after the wait can set ``LINK_STAT`` bit 1 before the link aligns
-at a later marker.
+fills while a member stays without lock. A link whose lanes run below the
+nominal rate of the coding waits fewer blocks. A member that gains lock after
+the wait can set ``LINK_STAT`` bit 1 before the link aligns at a later marker.
+
+The first blocks after lock of a member are those from the block at which its
+lane gains block lock up to the member's first held marker. While another
+member holds a marker they are discarded and counted like other blocks, but
+their ``eb_gap`` does not restart the hunt, because the first of them carries
+it and the count only starts there. This holds whether the lane gains lock
+before or after the first marker of the hunt is held. A 40GBASE-R lane gains
+lock at any block, so the later member's lock block is often a data block
+that is discarded while the earlier members hold their markers. When a member
+that has held no marker since its lane gained lock discards more than
+``EB_DEPTH - 4`` blocks, the hunt starts again without setting ``LINK_STAT``
+bit 1, because its lane may have gained lock after its own copy of the held
+marker. Its later discards count as usual.
 
 While aligned, the top passes one block from every member in the same cycle
 once every member presents one. It drops that slot and returns to hunting when

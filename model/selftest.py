@@ -483,6 +483,28 @@ def top_member_lock_loss():
 
 
 @test
+def top_40g_late_lock_before_marker():
+    # Every lane gains lock two blocks before its first marker, and lane 3 is
+    # 2.09 blocks later than the others. Its lock block and the block after
+    # it are discarded while the others hold their markers, which must
+    # neither restart the hunt nor flag the skew.
+    aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 2.09 * 6.4])
+    segments = {}
+    for lane in range(4):
+        marker = next(index for index, block in enumerate(results[lane]) if block.marker)
+        blocks = [copy.copy(block) for block in results[lane][marker - 2:]]
+        blocks[0].gap = 1
+        unlocked = [(0, blocks[0].write_cycle - LOCK_LEAD_CYCLES)]
+        segments[lane] = [LaneSegment(delta=0.3 + 0.2 * lane, blocks=blocks, unlocked=unlocked)]
+    top = StrgTop(TopConfig(link_lanes=0x0F, link_coding=LINK_40GBASE))
+    top.run(segments, cycles=max(block.write_cycle for block in results[3]) + 40)
+    assert top.aligned and top.realigned == 1 and not top.skew_beyond_range
+    _, slot, blocks = top.link_passed[0]
+    assert slot == 0
+    assert all(block.block == segments[lane][0].blocks[2].block for lane, block in blocks)
+
+
+@test
 def top_lane_reset_presents_no_stale_block():
     aggregate, lanes, results = forty_gig_link([0.0, 0.0, 0.0, 0.0], blocks_per_lane=300)
     blocks = results[0]

@@ -163,6 +163,7 @@ class StrgTop:
         self.wait = 0
         self.skew_beyond_range = False
         self.lock_wait = False
+        self.new_lock = [False] * LANES
         self.kind = 0
         self.realigned = 0
         self.slot = 0
@@ -236,6 +237,10 @@ class StrgTop:
             self.wait = 0
 
     def _deskew(self, members, core_cycle):
+        for lane in members:
+            if not self.locked[lane]:
+                self.new_lock[lane] = True
+
         # A member in reset or with its offset not yet measured holds the
         # link in the hunt, and the other members' blocks are dropped.
         if not all(self._ready(lane) for lane in members):
@@ -258,6 +263,7 @@ class StrgTop:
         for lane in members:
             if heads[lane] is not None and heads[lane].marker:
                 self.held[lane] = True
+                self.new_lock[lane] = False
         self._drop_kind(members, heads, core_cycle)
         heads = {lane: self.buffers[lane].head(core_cycle) for lane in members}
         any_held = any(self.held[lane] for lane in members)
@@ -277,11 +283,16 @@ class StrgTop:
             self._follow_last_member(members, lane, block)
             if not any_held:
                 continue
+            # A member's blocks from its lock to its first marker restart
+            # the hunt neither by their gap nor, within the range, by their
+            # count. Beyond the range they restart it without the flag.
+            new_lock = self.new_lock[lane]
             self.discarded[lane] += 1
             if self.discarded[lane] > deskew_range(self.config.eb_depth):
-                self.skew_beyond_range = True
+                self.skew_beyond_range |= not new_lock
+                self.new_lock[lane] = False
                 restart = True
-            if block.gap and not self.lock_wait:
+            if block.gap and not new_lock:
                 restart = True
 
         if any_held and not aligning:
@@ -353,6 +364,7 @@ class StrgTop:
         self.wait = 0
         self.skew_beyond_range = False
         self.lock_wait = False
+        self.new_lock = [False] * LANES
         self.realigned = 0
         self.slot = 0
 

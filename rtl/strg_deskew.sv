@@ -171,6 +171,9 @@ module strg_deskew
   logic             lock_wait_over;
   logic             kind_q;
 
+  logic [LANES-1:0]         new_lock_q;
+  logic [LANES-1:0]         count_over;
+
   logic [LANES-1:0][3:0]    skew_count_q;
   logic [TIMEOUT_BITS-1:0]  wait_count_q;
 
@@ -187,9 +190,8 @@ module strg_deskew
   assign slot_gap_seen      = |(present & hold_gap_q);
   assign timed_out          = &wait_count_q;
 
-  // A member's first block after lock carries eb_gap. While a member has
-  // been without lock in this hunt, that gap does not restart the hunt.
-  assign discard_gap = |(discard & hold_gap_q) && !lock_wait_q;
+  // Gap outside a member's first blocks after lock
+  assign discard_gap = |(discard & hold_gap_q & ~new_lock_q);
 
   // Markers held while a member has no lock wait for its lock block for
   // SKEW_LIMIT + 1 blocks at most, so that no held member's buffer fills.
@@ -215,14 +217,14 @@ module strg_deskew
   assign keep_other  = |(other_kind & hold_gap_q);
   assign kind_drop   = !kinds_mixed ? '0 : (keep_other ? (held & ~other_kind) : other_kind);
 
-  always_comb begin
-    skew_over = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (any_held && discard[lane] && skew_count_q[lane] == 4'(SKEW_LIMIT)) begin
-        skew_over = 1'b1;
-      end
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_over
+    assign count_over[lane] = any_held && discard[lane] && skew_count_q[lane] == 4'(SKEW_LIMIT);
   end
+
+  // A member that has held no marker since it gained lock may have locked
+  // after its own copy of the held marker, so its count beyond the range
+  // restarts the hunt without the skew flag.
+  assign skew_over = |(count_over & ~new_lock_q);
 
   // Outcome of this cycle for the link
   logic hunt_align;
@@ -235,7 +237,7 @@ module strg_deskew
 
   assign hunt_align   = !aligned_q && link_active && all_held && !kinds_mixed && !member_lost;
   assign hunt_restart = !aligned_q && any_held && (!all_held || kinds_mixed || lock_wait_q) &&
-                        (skew_over || discard_gap || timed_out || lock_wait_over);
+                        (|count_over || discard_gap || timed_out || lock_wait_over);
   assign slot_good    = aligned_q && all_present && !slot_markers_mixed && !slot_gap_seen;
   assign slot_bad     = aligned_q && all_present && (slot_markers_mixed || slot_gap_seen);
   assign leave        = link_change || member_absent || (aligned_q && member_lost) || slot_bad ||
@@ -312,6 +314,15 @@ module strg_deskew
       lock_wait_q <= 1'b1;
     end else if (link_take_all || !any_held) begin
       lock_wait_q <= 1'b0;
+    end
+  end
+
+  // Members without a held marker since lock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_lock_q <= '0;
+    end else begin
+      new_lock_q <= (member & ~port_lock) | (new_lock_q & member & ~held & ~count_over);
     end
   end
 
