@@ -1303,6 +1303,7 @@ module strg_lane_tb;
 
     run_near_misses();
     run_slipped_eieos();
+    run_skp_lookalikes();
   endtask
 
   // The lane is switched off to end its lock, then hunts in the stream of
@@ -1433,6 +1434,71 @@ module strg_lane_tb;
     if (slip_others != SLIP_GROUPS - 1) begin
       fail($sformatf("%0d blocks at an old boundary were presented in the slip stream, expected %0d",
                      slip_others, SLIP_GROUPS - 1));
+    end
+  endtask
+
+  // Blocks at the boundary that begin like a SKP, in the stream of
+  // tests/cases/lane_skp_lookalike, are compared exactly with the model.
+  // The lane is switched off and on again in mode 3 to start it.
+  localparam int LOOKALIKES_MIN = 50;
+
+  lane_case lookalike;
+
+  function automatic bit long_head(logic [129:0] block);
+    return block[1:0] == 2'b01 && block[129:2] == {16{8'hAA}};
+  endfunction
+
+  task automatic run_skp_lookalikes();
+    lane_config stream;
+    int         heads;
+    int         near_heads;
+    int         short_sets;
+    int         aa_symbols;
+
+    stream      = settings;
+    stream.mode = 2'(MODE_OFF);
+    load_config(stream);
+    miss_on = 0;
+    lane_cycles(100);
+
+    lookalike.move(lane_edges + 40);
+    vectors     = lookalike;
+    block_count = vectors.blocks.size();
+    last_index  = -1;
+    while (lane_edges < lookalike.first_line - DRIFT_ENABLE_LEAD) begin
+      @(posedge lane_clk);
+    end
+    stream = case_config();
+    take_rate(stream.rate);
+    need_sync = SYNC_LOCK;
+    load_config(stream);
+    wait_synced(relock_ns());
+    wait_index(block_count - 20);
+
+    // Kinds of lookalike among the blocks read
+    heads      = 0;
+    near_heads = 0;
+    short_sets = 0;
+    for (int index = lock_index + 1; index <= last_index; index++) begin
+      if (vectors.blocks[index].kind != KIND_ORDERED_SET) begin
+        continue;
+      end
+      aa_symbols = 0;
+      for (int s = 0; s < 16; s++) begin
+        aa_symbols += int'(vectors.blocks[index].bits[2 + 8 * s +: 8] == 8'hAA);
+      end
+      if (long_head(vectors.blocks[index].bits)) begin
+        heads++;
+      end else if (aa_symbols == 15) begin
+        near_heads++;
+      end else if (vectors.blocks[index].bits[34 +: 8] == 8'h1E) begin
+        short_sets++;
+      end
+    end
+    note($sformatf("lookalikes read: %0d long SKP heads, %0d heads with one other symbol, %0d of AAh x4 1Eh",
+                   heads, near_heads, short_sets));
+    if (heads < LOOKALIKES_MIN || near_heads < LOOKALIKES_MIN || short_sets < LOOKALIKES_MIN) begin
+      fail($sformatf("fewer than %0d lookalikes of a kind were read", LOOKALIKES_MIN));
     end
   endtask
 
@@ -2043,6 +2109,11 @@ module strg_lane_tb;
     end
     if (test_name == "pcie_skp") begin
       limit_ns += 120000.0 * period;
+      lookalike = new("lane_skp_lookalike");
+      if (!lookalike.load("tests/cases")) begin
+        fail("vector files of lane_skp_lookalike could not be read");
+      end
+      limit_ns += lane_edge_time(lookalike.words.size() + 400);
     end
     if (test_name == "config_load") begin
       limit_ns += 16.0 * real'(LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES + 64 + 2 * SWEEP_QUIET_CYCLES) * period;
