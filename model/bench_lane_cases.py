@@ -9,7 +9,7 @@ import sys
 from . import coding_10g, coding_pcie, vectors
 from .bits import block_from_bytes
 from .channel import sample_nrz, word_to_int
-from .lane_model import MODE_10GBASE, MODE_PCIE, TYPE_ORDERED_SET, LaneConfig, LaneModel
+from .lane_model import MODE_10GBASE, MODE_40GBASE, MODE_PCIE, TYPE_ORDERED_SET, LaneConfig, LaneModel
 from .pcie_lfsr import LANE_SEEDS
 from .vectors import RATE_10G, RATE_PCIE, config_line, write_lane_run
 
@@ -42,7 +42,7 @@ NEAR_PPM = 250.0
 
 
 def lane_near(directory):
-    sent = coding_10g.traffic(1400, seed=25, idle_every=7)
+    sent = coding_10g.traffic(1800, seed=25, idle_every=7)
     bits = coding_10g.blocks_to_bits(coding_10g.Transmitter10G().send(sent))
     words = int(len(bits) / NEAR_RATE) - 2
     samples = sample_nrz(bits, NEAR_RATE, words, ppm=NEAR_PPM, delay_ns=0.52, low=NEAR_LEVELS[0],
@@ -51,6 +51,18 @@ def lane_near(directory):
     channel = "6 Gb/s 64b/66b, {:.0f} ppm, delay 0.52 ns, 30 ps edges, no noise, levels {:02X}h and {:02X}h".format(
         NEAR_PPM, NEAR_LEVELS[0], NEAR_LEVELS[1])
     write_lane_run(directory, "lane_near", config, samples, channel)
+
+    # The same line in mode 2, for loads that change cfg_mode between 1 and 2
+    config = LaneConfig(mode=MODE_40GBASE, hysteresis=NEAR_HYSTERESIS, rate=int(NEAR_RATE * 65536))
+    blocks = LaneModel(config).run(samples)
+    header = [
+        config_line(config),
+        "blocks of the line of lane_near_samples.hex in mode 2",
+        "each line: block[129:0], type, marker, gap, eb_time, nominal write lane cycle",
+    ]
+    lines = ["{:033x} {} {} {} {:07x} {}".format(block.block, block.type, block.marker, block.gap, block.eb_time,
+                                                 block.write_cycle) for block in blocks]
+    vectors.write(os.path.join(directory, "lane_near_40g_blocks.txt"), header, lines)
 
 
 # A swing of six codes about the decision level with one edge a block, at

@@ -566,6 +566,9 @@ module strg_lane_tb;
   int          shift;
   longint      visible_line = 0;
   bit          check_lock_delay = 0;
+  bit          mode_switch = 0;
+  int          switch_old_blocks = 0;
+  lane_case    switch_vectors;
   bit          overflow_allowed = 0;
   bit          lock_low_seen = 0;
   int          extra_invalid = 0;
@@ -858,6 +861,17 @@ module strg_lane_tb;
     end
     last_pop_time = $realtime;
 
+    // After a load that changes cfg_mode, the block with eb_gap is the
+    // lock block of the new mode, and the model list of that mode applies
+    if (mode_switch && eb_gap) begin
+      mode_switch = 0;
+      vectors     = switch_vectors;
+      block_count = vectors.blocks.size();
+      coding      = vectors.mode;
+      last_index  = -1;
+      need_sync   = SYNC_LOCK;
+    end
+
     if (need_sync == SYNC_LOCK) begin
       index = check_lock_block();
     end else if (need_sync == SYNC_CORE) begin
@@ -884,6 +898,10 @@ module strg_lane_tb;
         index = identify(last_index + 1, 0, found);
       end else if (vectors.blocks[index].gap) begin
         fail($sformatf("block %0d has eb_gap = 0, where the model re-aligns or locks", index));
+      end
+      switch_old_blocks += int'(mode_switch);
+      if (mode_switch && vectors.blocks[index].write_cycle > toggle_line + ACK_EDGES_MAX + WRITE_TOLERANCE) begin
+        fail($sformatf("block %0d of the old mode was written after the load that changed cfg_mode", index));
       end
     end
 
@@ -1839,9 +1857,41 @@ module strg_lane_tb;
       wait_blocks(40 + random.below(20));
     end
 
+    // Loads between modes 1 and 2 on the same line, at several phases of
+    // the block in flight. Old blocks stop at the load, and the next block
+    // is the lock block of the new mode, 64 headers or more after it.
+    for (int round = 0; round < 4; round++) begin
+      lane_cycles(random.below(11));
+      if (round % 2 == 0) begin
+        changed.mode   = 2'(MODE_40GBASE);
+        switch_vectors = near_40g;
+      end else begin
+        changed.mode   = 2'(MODE_10GBASE);
+        switch_vectors = near_10g;
+      end
+      mode_switch       = 1;
+      switch_old_blocks = 0;
+      load_config(changed);
+      visible_line     = toggle_line;
+      check_lock_delay = 1;
+      while ((mode_switch || need_sync != SYNC_NONE) && $realtime < lane_edge_time(toggle_line) + relock_ns()) begin
+        @(posedge core_clk);
+      end
+      if (mode_switch || need_sync != SYNC_NONE) begin
+        fail($sformatf("no lock in mode %0d within %0.0f ns of the load", changed.mode, relock_ns()));
+      end else begin
+        note($sformatf("load to mode %0d: %0d old blocks after it, lock %0.1f blocks after it", changed.mode,
+                       switch_old_blocks, real'(start_line(lock_index) - toggle_line) / block_cycles));
+      end
+      wait_blocks(20);
+    end
+
     run_crossing_sweep();
     run_narrow_swing();
   endtask
+
+  lane_case near_10g;
+  lane_case near_40g;
 
   // Crossings in one interval at a time, from a steady line. The CDR
   // must declare lock 1,024 cycles after the crossings start, and lose it
@@ -2116,6 +2166,12 @@ module strg_lane_tb;
       limit_ns += lane_edge_time(lookalike.words.size() + 400);
     end
     if (test_name == "config_load") begin
+      near_10g = vectors;
+      near_40g = new("lane_near_40g");
+      if (!near_40g.load_blocks("tests/cases/lane_near_40g_blocks.txt") || !near_40g.config_found) begin
+        fail("blocks of lane_near_40g could not be read");
+      end
+      near_40g.words = vectors.words;
       limit_ns += 16.0 * real'(LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES + 64 + 2 * SWEEP_QUIET_CYCLES) * period;
       narrow = new("lane_narrow");
       if (!narrow.load("tests/cases")) begin
