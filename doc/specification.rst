@@ -1279,7 +1279,10 @@ The runs of both testbenches are listed below.
                             no lock from EIEOS and SKP ordered sets with one bit inverted,
                             then lock and re-alignment at 10 bits a lane cycle on groups of
                             three EIEOS, each group 7 bits later, ending on every bit
-                            position of a lane cycle
+                            position of a lane cycle, then every block against the model
+                            on a line at 300 ppm of long SKP heads with no SKP_END, blocks
+                            of AAh x4 then 1Eh, heads with one other symbol, and SKP of
+                            162 and 194 bits
    lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after bit slips of
                             1 to 100 bits before 71 EIEOS, and SKP ordered sets of every
                             length after slips
@@ -1293,7 +1296,9 @@ The runs of both testbenches are listed below.
    lane    ``core_reset``   Core reset alone in mid-traffic, no stale block
    lane    ``reset_sweep``  Resets at their minimum length in every cycle of a transfer
    lane    ``both_resets``  Both resets together from a random start state
-   lane    ``config_load``  Loads during traffic, new values take effect, a three-code swing
+   lane    ``config_load``  Loads during traffic, new values take effect, loads between
+                            modes 1 and 2 with no block between the old mode's last block
+                            and the new lock block, a three-code swing
                             at 6 Gb/s with hysteresis 2, CDR lock at 1,024 cycles and loss
                             at 64 cycles for crossings in each interval, and ``eb_time`` on
                             a six-code swing at 11 Gb/s with every crossing in the first
