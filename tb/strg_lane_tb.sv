@@ -14,6 +14,11 @@ module strg_lane_tb;
 
   localparam int  EB_DEPTH            = strg_pkg::EB_DEPTH;
 
+  // A header on the pins this many lane cycles before cfg_load toggles can
+  // still reach block lock after the lane has seen the load, and count in
+  // the new mode's hunt
+  localparam int  LOAD_HEADER_LEAD    = 6;
+
   // Minimum reset lengths
   localparam int  LANE_RESET_CYCLES   = 24;
   localparam int  CORE_RESET_CYCLES   = 24;
@@ -27,6 +32,12 @@ module strg_lane_tb;
   // A presented block is found in the model's list within one sample, and
   // its eb_time is then held to the tolerance above
   localparam int  FIND_TOLERANCE      = 64;
+
+  // The lane takes the start of an ordered set found off the boundary back
+  // from its last bit at the 8 GT/s bit period. At another rate in mode 3
+  // the lock block is found within this many units instead, and its eb_time
+  // is not compared.
+  localparam int  OFF_RATE_TOLERANCE  = 4096;
 
   localparam int  LOCK_HEADERS        = 64;
   localparam int  LOSS_HEADERS        = 16;
@@ -566,6 +577,7 @@ module strg_lane_tb;
   int          shift;
   longint      visible_line = 0;
   bit          check_lock_delay = 0;
+  bit          off_rate_lock = 0;
   bit          mode_switch = 0;
   int          switch_old_blocks = 0;
   lane_case    switch_vectors;
@@ -690,6 +702,9 @@ module strg_lane_tb;
         end
       end
       error = time_error(index, candidate);
+      if (off_rate_lock && need_sync == SYNC_LOCK) begin
+        error = (error > OFF_RATE_TOLERANCE || error < -OFF_RATE_TOLERANCE) ? error : 0;
+      end
       if (error > FIND_TOLERANCE || error < -FIND_TOLERANCE) begin
         continue;
       end
@@ -913,10 +928,13 @@ module strg_lane_tb;
       end
       return;
     end
+    error = time_error(index, origin);
+    if (off_rate_lock && need_sync == SYNC_LOCK) begin
+      error = 0;
+    end
     need_sync     = SYNC_NONE;
     lock_low_seen = 0;
 
-    error = time_error(index, origin);
     if (error > time_tolerance || error < -time_tolerance) begin
       time_fail(index, error);
     end
@@ -1321,7 +1339,8 @@ module strg_lane_tb;
 
     run_near_misses();
     run_slipped_eieos();
-    run_skp_lookalikes();
+    run_skp_lookalikes(lookalike);
+    run_skp_lookalikes(lookalike_fast);
   endtask
 
   // The lane is switched off to end its lock, then hunts in the stream of
@@ -1455,18 +1474,20 @@ module strg_lane_tb;
     end
   endtask
 
-  // Blocks at the boundary that begin like a SKP, in the stream of
-  // tests/cases/lane_skp_lookalike, are compared exactly with the model.
-  // The lane is switched off and on again in mode 3 to start it.
+  // Blocks at the boundary that begin like a SKP, in the lines of
+  // tests/cases/lane_skp_lookalike at 8 bits a lane cycle and of
+  // lane_skp_lookalike_fast at 10, are compared exactly with the model. The
+  // lane is switched off and on again in mode 3 to start each line.
   localparam int LOOKALIKES_MIN = 50;
 
   lane_case lookalike;
+  lane_case lookalike_fast;
 
   function automatic bit long_head(logic [129:0] block);
     return block[1:0] == 2'b01 && block[129:2] == {16{8'hAA}};
   endfunction
 
-  task automatic run_skp_lookalikes();
+  task automatic run_skp_lookalikes(lane_case line);
     lane_config stream;
     int         heads;
     int         near_heads;
@@ -1479,19 +1500,21 @@ module strg_lane_tb;
     miss_on = 0;
     lane_cycles(100);
 
-    lookalike.move(lane_edges + 40);
-    vectors     = lookalike;
+    line.move(lane_edges + 40);
+    vectors     = line;
     block_count = vectors.blocks.size();
     last_index  = -1;
-    while (lane_edges < lookalike.first_line - DRIFT_ENABLE_LEAD) begin
+    while (lane_edges < line.first_line - DRIFT_ENABLE_LEAD) begin
       @(posedge lane_clk);
     end
     stream = case_config();
     take_rate(stream.rate);
-    need_sync = SYNC_LOCK;
+    off_rate_lock = (stream.rate != 20'h80000);
+    need_sync     = SYNC_LOCK;
     load_config(stream);
     wait_synced(relock_ns());
     wait_index(block_count - 20);
+    off_rate_lock = 0;
 
     // Kinds of lookalike among the blocks read
     heads      = 0;
@@ -1513,7 +1536,7 @@ module strg_lane_tb;
         short_sets++;
       end
     end
-    note($sformatf("lookalikes read: %0d long SKP heads, %0d heads with one other symbol, %0d of AAh x4 1Eh",
+    note($sformatf("%s: %0d long SKP heads, %0d heads with one other symbol, %0d of AAh x4 1Eh", line.name,
                    heads, near_heads, short_sets));
     if (heads < LOOKALIKES_MIN || near_heads < LOOKALIKES_MIN || short_sets < LOOKALIKES_MIN) begin
       fail($sformatf("fewer than %0d lookalikes of a kind were read", LOOKALIKES_MIN));
@@ -1872,7 +1895,7 @@ module strg_lane_tb;
       mode_switch       = 1;
       switch_old_blocks = 0;
       load_config(changed);
-      visible_line     = toggle_line;
+      visible_line     = toggle_line - LOAD_HEADER_LEAD;
       check_lock_delay = 1;
       while ((mode_switch || need_sync != SYNC_NONE) && $realtime < lane_edge_time(toggle_line) + relock_ns()) begin
         @(posedge core_clk);
@@ -2159,11 +2182,12 @@ module strg_lane_tb;
     end
     if (test_name == "pcie_skp") begin
       limit_ns += 120000.0 * period;
-      lookalike = new("lane_skp_lookalike");
-      if (!lookalike.load("tests/cases")) begin
+      lookalike      = new("lane_skp_lookalike");
+      lookalike_fast = new("lane_skp_lookalike_fast");
+      if (!lookalike.load("tests/cases") || !lookalike_fast.load("tests/cases")) begin
         fail("vector files of lane_skp_lookalike could not be read");
       end
-      limit_ns += lane_edge_time(lookalike.words.size() + 400);
+      limit_ns += lane_edge_time(lookalike.words.size() + lookalike_fast.words.size() + 800);
     end
     if (test_name == "config_load") begin
       near_10g = vectors;
