@@ -7,8 +7,9 @@ import random
 import sys
 
 from . import coding_10g, coding_pcie, vectors
+from .bits import block_from_bytes
 from .channel import sample_nrz, word_to_int
-from .lane_model import MODE_10GBASE, MODE_PCIE, LaneConfig, LaneModel
+from .lane_model import MODE_10GBASE, MODE_40GBASE, MODE_PCIE, TYPE_ORDERED_SET, LaneConfig, LaneModel
 from .pcie_lfsr import LANE_SEEDS
 from .vectors import RATE_10G, RATE_PCIE, config_line, write_lane_run
 
@@ -41,7 +42,7 @@ NEAR_PPM = 250.0
 
 
 def lane_near(directory):
-    sent = coding_10g.traffic(1400, seed=25, idle_every=7)
+    sent = coding_10g.traffic(1800, seed=25, idle_every=7)
     bits = coding_10g.blocks_to_bits(coding_10g.Transmitter10G().send(sent))
     words = int(len(bits) / NEAR_RATE) - 2
     samples = sample_nrz(bits, NEAR_RATE, words, ppm=NEAR_PPM, delay_ns=0.52, low=NEAR_LEVELS[0],
@@ -50,6 +51,18 @@ def lane_near(directory):
     channel = "6 Gb/s 64b/66b, {:.0f} ppm, delay 0.52 ns, 30 ps edges, no noise, levels {:02X}h and {:02X}h".format(
         NEAR_PPM, NEAR_LEVELS[0], NEAR_LEVELS[1])
     write_lane_run(directory, "lane_near", config, samples, channel)
+
+    # The same line in mode 2, for loads that change cfg_mode between 1 and 2
+    config = LaneConfig(mode=MODE_40GBASE, hysteresis=NEAR_HYSTERESIS, rate=int(NEAR_RATE * 65536))
+    blocks = LaneModel(config).run(samples)
+    header = [
+        config_line(config),
+        "blocks of the line of lane_near_samples.hex in mode 2",
+        "each line: block[129:0], type, marker, gap, eb_time, nominal write lane cycle",
+    ]
+    lines = ["{:033x} {} {} {} {:07x} {}".format(block.block, block.type, block.marker, block.gap, block.eb_time,
+                                                 block.write_cycle) for block in blocks]
+    vectors.write(os.path.join(directory, "lane_near_40g_blocks.txt"), header, lines)
 
 
 # A swing of six codes about the decision level with one edge a block, at
@@ -330,6 +343,80 @@ def lane_near_miss(directory):
     vectors.write(os.path.join(directory, "lane_near_miss_bits.hex"), header, lines)
 
 
+# Blocks that begin like a SKP at the boundary, between SKPs of 162 and
+# 194 bits. A long head holds the header and sixteen AAh and is followed by
+# no SKP_END. A short lookalike has four AAh and then 1Eh. A near head has
+# one of its sixteen symbols other than AAh. The groups are placed with a
+# varying number of data blocks between them. At 8 GT/s the 300 ppm offset
+# moves the bit grid by one bit every 26 blocks or so, so that every kind
+# ends at each of the eight positions of the lane word. The second line
+# runs at 10 bits a lane cycle, which also reaches the positions that only
+# a lane cycle of ten bits has.
+LOOKALIKE_GROUPS = 64
+LOOKALIKE_FAST_GROUPS = 192
+LOOKALIKE_PPM = 300.0
+LOOKALIKE_FAST_RATE = 10.0
+
+
+def lookalike_set(transmitter, symbols):
+    # An ordered set other than SKP advances the transmitter's LFSR too
+    transmitter.lfsr.keystream(128)
+    transmitter.previous_data = False
+    return 130, block_from_bytes(coding_pcie.HEADER_ORDERED_SET, symbols), None
+
+
+def lookalike_bits(lane, seed, groups):
+    transmitter = coding_pcie.TransmitterPcie(lane, seed=seed)
+    generator = random.Random(seed)
+    sent = transmitter.send([("data", None)] * 3 + [("eieos", None)] + [("data", None)] * 4)
+    for group in range(groups):
+        kinds = ["long", "short", "near", ("skp", 162), ("skp", 194)]
+        generator.shuffle(kinds)
+        if group % 8 == 7:
+            kinds.append(("eieos", None))
+        for kind in kinds:
+            if kind == "long":
+                sent.append(lookalike_set(transmitter, [coding_pcie.SKP_SYMBOL] * 16))
+            elif kind == "short":
+                symbols = [coding_pcie.SKP_SYMBOL] * 4 + [0x1E] + [generator.getrandbits(8) for _ in range(11)]
+                sent.append(lookalike_set(transmitter, symbols))
+            elif kind == "near":
+                symbols = [coding_pcie.SKP_SYMBOL] * 16
+                symbols[generator.randrange(16)] = generator.choice((0x2A, 0xAB, 0x55, 0xEA))
+                sent.append(lookalike_set(transmitter, symbols))
+            else:
+                sent.extend(transmitter.send([kind]))
+            sent.extend(transmitter.send([("data", None)] * (1 + generator.randrange(3))))
+    sent.extend(transmitter.send([("data", None)] * 30))
+
+    # A long head must not run on into a SKP_END at 162 or 194 bits
+    bits = coding_pcie.blocks_to_bits(sent)
+    start = 0
+    for length, block, _ in sent:
+        window = sum(bit << index for index, bit in enumerate(bits[start:start + 194]))
+        if coding_pcie.is_skp_head(block) and length == 130 and coding_pcie.skp_length(window):
+            raise SystemExit("a long SKP head of the lookalike line ends in a SKP")
+        start += length
+    return bits[130 * 2 + 53:]
+
+
+def lane_skp_lookalike(directory):
+    runs = (("lane_skp_lookalike", 3, 61, RATE_PCIE, LOOKALIKE_PPM, LOOKALIKE_GROUPS),
+            ("lane_skp_lookalike_fast", 6, 62, LOOKALIKE_FAST_RATE, -LOOKALIKE_PPM, LOOKALIKE_FAST_GROUPS))
+    for name, lane, seed, rate, ppm, groups in runs:
+        bits = lookalike_bits(lane, seed, groups)
+        words = int(len(bits) / rate) - 2
+        samples = sample_nrz(bits, rate, words, ppm=ppm, delay_ns=0.33, noise_codes=1.0, seed=seed)
+        config = LaneConfig(mode=MODE_PCIE, rate=int(rate * 65536), seed=LANE_SEEDS[lane])
+        channel = ("128b/130b lane {} at {:g} bits a lane cycle, {:.0f} ppm, {} groups of a long SKP head with no "
+                   "SKP_END, a block of AAh AAh AAh AAh 1Eh, a head with one symbol other than AAh, and SKPs of "
+                   "162 and 194 bits, in shuffled order with 1 to 3 data blocks after each, and an EIEOS in every "
+                   "eighth group").format(lane, rate, ppm, groups)
+        blocks = write_lane_run(directory, name, config, samples, channel)
+        heads = sum(1 for block in blocks if block.type == TYPE_ORDERED_SET and coding_pcie.is_skp_head(block.block))
+        if heads < groups - 2:
+            raise SystemExit("the model presents only {} long SKP heads of {} as ORDERED_SET".format(heads, name))
+
 def main(directory):
     vectors.GENERATED = "// Generated by python3 -m model.bench_lane_cases, do not edit"
     os.makedirs(directory, exist_ok=True)
@@ -340,6 +427,7 @@ def main(directory):
     lane_near_miss(directory)
     lane_lock_loss(directory)
     lane_eieos(directory)
+    lane_skp_lookalike(directory)
 
 
 if __name__ == "__main__":

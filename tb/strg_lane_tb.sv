@@ -14,6 +14,11 @@ module strg_lane_tb;
 
   localparam int  EB_DEPTH            = strg_pkg::EB_DEPTH;
 
+  // A header on the pins this many lane cycles before cfg_load toggles can
+  // still reach block lock after the lane has seen the load, and count in
+  // the new mode's hunt
+  localparam int  LOAD_HEADER_LEAD    = 6;
+
   // Minimum reset lengths
   localparam int  LANE_RESET_CYCLES   = 24;
   localparam int  CORE_RESET_CYCLES   = 24;
@@ -27,6 +32,12 @@ module strg_lane_tb;
   // A presented block is found in the model's list within one sample, and
   // its eb_time is then held to the tolerance above
   localparam int  FIND_TOLERANCE      = 64;
+
+  // The lane takes the start of an ordered set found off the boundary back
+  // from its last bit at the 8 GT/s bit period. At another rate in mode 3
+  // the lock block is found within this many units instead, and its eb_time
+  // is not compared.
+  localparam int  OFF_RATE_TOLERANCE  = 4096;
 
   localparam int  LOCK_HEADERS        = 64;
   localparam int  LOSS_HEADERS        = 16;
@@ -566,6 +577,10 @@ module strg_lane_tb;
   int          shift;
   longint      visible_line = 0;
   bit          check_lock_delay = 0;
+  bit          off_rate_lock = 0;
+  bit          mode_switch = 0;
+  int          switch_old_blocks = 0;
+  lane_case    switch_vectors;
   bit          overflow_allowed = 0;
   bit          lock_low_seen = 0;
   int          extra_invalid = 0;
@@ -687,6 +702,9 @@ module strg_lane_tb;
         end
       end
       error = time_error(index, candidate);
+      if (off_rate_lock && need_sync == SYNC_LOCK) begin
+        error = (error > OFF_RATE_TOLERANCE || error < -OFF_RATE_TOLERANCE) ? error : 0;
+      end
       if (error > FIND_TOLERANCE || error < -FIND_TOLERANCE) begin
         continue;
       end
@@ -858,6 +876,17 @@ module strg_lane_tb;
     end
     last_pop_time = $realtime;
 
+    // After a load that changes cfg_mode, the block with eb_gap is the
+    // lock block of the new mode, and the model list of that mode applies
+    if (mode_switch && eb_gap) begin
+      mode_switch = 0;
+      vectors     = switch_vectors;
+      block_count = vectors.blocks.size();
+      coding      = vectors.mode;
+      last_index  = -1;
+      need_sync   = SYNC_LOCK;
+    end
+
     if (need_sync == SYNC_LOCK) begin
       index = check_lock_block();
     end else if (need_sync == SYNC_CORE) begin
@@ -885,6 +914,10 @@ module strg_lane_tb;
       end else if (vectors.blocks[index].gap) begin
         fail($sformatf("block %0d has eb_gap = 0, where the model re-aligns or locks", index));
       end
+      switch_old_blocks += int'(mode_switch);
+      if (mode_switch && vectors.blocks[index].write_cycle > toggle_line + ACK_EDGES_MAX + WRITE_TOLERANCE) begin
+        fail($sformatf("block %0d of the old mode was written after the load that changed cfg_mode", index));
+      end
     end
 
     // Keep searching until the presented blocks are found again
@@ -895,10 +928,13 @@ module strg_lane_tb;
       end
       return;
     end
+    error = time_error(index, origin);
+    if (off_rate_lock && need_sync == SYNC_LOCK) begin
+      error = 0;
+    end
     need_sync     = SYNC_NONE;
     lock_low_seen = 0;
 
-    error = time_error(index, origin);
     if (error > time_tolerance || error < -time_tolerance) begin
       time_fail(index, error);
     end
@@ -1303,6 +1339,8 @@ module strg_lane_tb;
 
     run_near_misses();
     run_slipped_eieos();
+    run_skp_lookalikes(lookalike);
+    run_skp_lookalikes(lookalike_fast);
   endtask
 
   // The lane is switched off to end its lock, then hunts in the stream of
@@ -1433,6 +1471,75 @@ module strg_lane_tb;
     if (slip_others != SLIP_GROUPS - 1) begin
       fail($sformatf("%0d blocks at an old boundary were presented in the slip stream, expected %0d",
                      slip_others, SLIP_GROUPS - 1));
+    end
+  endtask
+
+  // Blocks at the boundary that begin like a SKP, in the lines of
+  // tests/cases/lane_skp_lookalike at 8 bits a lane cycle and of
+  // lane_skp_lookalike_fast at 10, are compared exactly with the model. The
+  // lane is switched off and on again in mode 3 to start each line.
+  localparam int LOOKALIKES_MIN = 50;
+
+  lane_case lookalike;
+  lane_case lookalike_fast;
+
+  function automatic bit long_head(logic [129:0] block);
+    return block[1:0] == 2'b01 && block[129:2] == {16{8'hAA}};
+  endfunction
+
+  task automatic run_skp_lookalikes(lane_case line);
+    lane_config stream;
+    int         heads;
+    int         near_heads;
+    int         short_sets;
+    int         aa_symbols;
+
+    stream      = settings;
+    stream.mode = 2'(MODE_OFF);
+    load_config(stream);
+    miss_on = 0;
+    lane_cycles(100);
+
+    line.move(lane_edges + 40);
+    vectors     = line;
+    block_count = vectors.blocks.size();
+    last_index  = -1;
+    while (lane_edges < line.first_line - DRIFT_ENABLE_LEAD) begin
+      @(posedge lane_clk);
+    end
+    stream = case_config();
+    take_rate(stream.rate);
+    off_rate_lock = (stream.rate != 20'h80000);
+    need_sync     = SYNC_LOCK;
+    load_config(stream);
+    wait_synced(relock_ns());
+    wait_index(block_count - 20);
+    off_rate_lock = 0;
+
+    // Kinds of lookalike among the blocks read
+    heads      = 0;
+    near_heads = 0;
+    short_sets = 0;
+    for (int index = lock_index + 1; index <= last_index; index++) begin
+      if (vectors.blocks[index].kind != KIND_ORDERED_SET) begin
+        continue;
+      end
+      aa_symbols = 0;
+      for (int s = 0; s < 16; s++) begin
+        aa_symbols += int'(vectors.blocks[index].bits[2 + 8 * s +: 8] == 8'hAA);
+      end
+      if (long_head(vectors.blocks[index].bits)) begin
+        heads++;
+      end else if (aa_symbols == 15) begin
+        near_heads++;
+      end else if (vectors.blocks[index].bits[34 +: 8] == 8'h1E) begin
+        short_sets++;
+      end
+    end
+    note($sformatf("%s: %0d long SKP heads, %0d heads with one other symbol, %0d of AAh x4 1Eh", line.name,
+                   heads, near_heads, short_sets));
+    if (heads < LOOKALIKES_MIN || near_heads < LOOKALIKES_MIN || short_sets < LOOKALIKES_MIN) begin
+      fail($sformatf("fewer than %0d lookalikes of a kind were read", LOOKALIKES_MIN));
     end
   endtask
 
@@ -1773,9 +1880,41 @@ module strg_lane_tb;
       wait_blocks(40 + random.below(20));
     end
 
+    // Loads between modes 1 and 2 on the same line, at several phases of
+    // the block in flight. Old blocks stop at the load, and the next block
+    // is the lock block of the new mode, 64 headers or more after it.
+    for (int round = 0; round < 4; round++) begin
+      lane_cycles(random.below(11));
+      if (round % 2 == 0) begin
+        changed.mode   = 2'(MODE_40GBASE);
+        switch_vectors = near_40g;
+      end else begin
+        changed.mode   = 2'(MODE_10GBASE);
+        switch_vectors = near_10g;
+      end
+      mode_switch       = 1;
+      switch_old_blocks = 0;
+      load_config(changed);
+      visible_line     = toggle_line - LOAD_HEADER_LEAD;
+      check_lock_delay = 1;
+      while ((mode_switch || need_sync != SYNC_NONE) && $realtime < lane_edge_time(toggle_line) + relock_ns()) begin
+        @(posedge core_clk);
+      end
+      if (mode_switch || need_sync != SYNC_NONE) begin
+        fail($sformatf("no lock in mode %0d within %0.0f ns of the load", changed.mode, relock_ns()));
+      end else begin
+        note($sformatf("load to mode %0d: %0d old blocks after it, lock %0.1f blocks after it", changed.mode,
+                       switch_old_blocks, real'(start_line(lock_index) - toggle_line) / block_cycles));
+      end
+      wait_blocks(20);
+    end
+
     run_crossing_sweep();
     run_narrow_swing();
   endtask
+
+  lane_case near_10g;
+  lane_case near_40g;
 
   // Crossings in one interval at a time, from a steady line. The CDR
   // must declare lock 1,024 cycles after the crossings start, and lose it
@@ -2043,8 +2182,20 @@ module strg_lane_tb;
     end
     if (test_name == "pcie_skp") begin
       limit_ns += 120000.0 * period;
+      lookalike      = new("lane_skp_lookalike");
+      lookalike_fast = new("lane_skp_lookalike_fast");
+      if (!lookalike.load("tests/cases") || !lookalike_fast.load("tests/cases")) begin
+        fail("vector files of lane_skp_lookalike could not be read");
+      end
+      limit_ns += lane_edge_time(lookalike.words.size() + lookalike_fast.words.size() + 800);
     end
     if (test_name == "config_load") begin
+      near_10g = vectors;
+      near_40g = new("lane_near_40g");
+      if (!near_40g.load_blocks("tests/cases/lane_near_40g_blocks.txt") || !near_40g.config_found) begin
+        fail("blocks of lane_near_40g could not be read");
+      end
+      near_40g.words = vectors.words;
       limit_ns += 16.0 * real'(LOCK_GOOD_CYCLES + LOCK_SETTLE_CYCLES + 64 + 2 * SWEEP_QUIET_CYCLES) * period;
       narrow = new("lane_narrow");
       if (!narrow.load("tests/cases")) begin
