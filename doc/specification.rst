@@ -1291,10 +1291,12 @@ The runs of both testbenches are listed below.
                             no lock from EIEOS and SKP ordered sets with one bit inverted,
                             then lock and re-alignment at 10 bits a lane cycle on groups of
                             three EIEOS, each group 7 bits later, ending on every bit
-                            position of a lane cycle, then every block against the model
-                            on lines at 8 and 10 bits a lane cycle, 300 ppm off, of long
-                            SKP heads with no SKP_END, blocks of AAh x4 then 1Eh, heads
-                            with one other symbol, and SKP of 162 and 194 bits
+                            position of a lane cycle, with the block at the old boundary
+                            before each group written unless lock is lost at its random
+                            header, then every block against the model on lines at 8
+                            and 10 bits a lane cycle, 300 ppm off, of long SKP heads with
+                            no SKP_END, blocks of AAh x4 then 1Eh, heads with one other
+                            symbol, and SKP of 162 and 194 bits
    lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after bit slips of
                             1 to 100 bits before 71 EIEOS, and SKP ordered sets of every
                             length after slips

@@ -41,6 +41,8 @@ module strg_lane_tb;
 
   localparam int  LOCK_HEADERS        = 64;
   localparam int  LOSS_HEADERS        = 16;
+  localparam int  PCIE_LOSS_HEADERS   = 8;
+  localparam int  LOSS_WINDOW         = 64;
 
   // Crossing latencies in edges of the receiving clock
   localparam int  RELEASE_EDGES_MIN   = 2;
@@ -1389,6 +1391,10 @@ module strg_lane_tb;
   // of a group's first EIEOS falls twice on every bit position of the lane
   // cycle. The lane locks at the first EIEOS, re-aligns at the first of
   // every later group, and writes one block at the old boundary before it.
+  // That block starts with the random bits before the group, so about half
+  // of these headers are invalid, and lock is lost at the eighth invalid
+  // header of a loss window. Such a block is not written, and the EIEOS
+  // after it is the lock block.
   localparam int SLIP_GROUPS     = 20;
   localparam int SLIP_BITS       = 7;
   localparam int SLIP_REPEAT     = 3;
@@ -1430,20 +1436,57 @@ module strg_lane_tb;
     end
   endfunction
 
+  // One block of the loss window, which restarts at every 64th block after
+  // the lock block. Returns 1 where lock is lost at the block.
+  function automatic bit count_in_window(bit invalid, inout int blocks, inout int errors);
+    if (blocks % LOSS_WINDOW == LOSS_WINDOW - 1) begin
+      errors = 0;
+    end
+    errors += int'(invalid);
+    blocks++;
+    return errors == PCIE_LOSS_HEADERS;
+  endfunction
+
   task automatic run_slipped_eieos();
     logic [129:0] eieos;
     longint       stop_line;
+    bit           header [2];
+    int           window_blocks;
+    int           window_errors;
+    int           expected_others;
+    int           expected_losses;
 
     eieos = eieos_block();
     miss_bits.delete();
     for (int b = 0; b < SLIP_LEAD_BITS; b++) begin
       miss_bits.push_back(random.next() & 1);
     end
+
+    // Loss window from the lock block at the first EIEOS
+    window_blocks   = 0;
+    window_errors   = 0;
+    expected_others = 0;
+    expected_losses = 0;
+
     for (int group = 0; group < SLIP_GROUPS; group++) begin
       if (group > 0) begin
         for (int b = 0; b < SLIP_BITS; b++) begin
           miss_bits.push_back(random.next() & 1);
+          if (b < 2) begin
+            header[b] = miss_bits[$];
+          end
         end
+        if (count_in_window(header[0] == header[1], window_blocks, window_errors)) begin
+          expected_losses++;
+          window_blocks = 0;
+          window_errors = 0;
+        end else begin
+          expected_others++;
+          void'(count_in_window(0, window_blocks, window_errors));
+        end
+      end
+      for (int repeat_count = 1; repeat_count < SLIP_REPEAT; repeat_count++) begin
+        void'(count_in_window(0, window_blocks, window_errors));
       end
       for (int repeat_count = 0; repeat_count < SLIP_REPEAT; repeat_count++) begin
         for (int b = 0; b < 130; b++) begin
@@ -1460,7 +1503,8 @@ module strg_lane_tb;
     end
     slip_on = 0;
 
-    note($sformatf("slip stream: %0d EIEOS and %0d other blocks presented", slip_eieos, slip_others));
+    note($sformatf("slip stream: %0d EIEOS and %0d other blocks presented, %0d lock losses expected",
+                   slip_eieos, slip_others, expected_losses));
     if (slip_first_gap != 1) begin
       fail("the first block of the slip stream has eb_gap = 0");
     end
@@ -1468,9 +1512,9 @@ module strg_lane_tb;
       fail($sformatf("%0d EIEOS of the slip stream were presented, expected %0d", slip_eieos,
                      SLIP_GROUPS * SLIP_REPEAT));
     end
-    if (slip_others != SLIP_GROUPS - 1) begin
+    if (slip_others != expected_others) begin
       fail($sformatf("%0d blocks at an old boundary were presented in the slip stream, expected %0d",
-                     slip_others, SLIP_GROUPS - 1));
+                     slip_others, expected_others));
     end
   endtask
 
