@@ -1009,7 +1009,7 @@ without contention. The budget is given below.
    Step                                                              Cycles
    ================================================================= ========
    Lane pipeline, pins to buffer write (section 4.1)                 13.5
-   Write-pointer synchroniser, two late pointer registers and phase 5
+   Write-pointer synchroniser, two late pointer registers, phase     5
    Buffer read                                                       1
    Lane port register                                                1
    Transport to the band centre                                      1
