@@ -1027,6 +1027,17 @@ module strg_top_tb;
     skp_read[lane][(blocks[lane][index].length - 66) / 32][position % 8] = 1;
   endfunction
 
+  // SKP lookalikes read back whole and right, by kind and end position
+  bit lookalike_read [8][16][8];
+
+  function automatic void count_lookalike(int lane, int index);
+    real last_ns;
+    int  position;
+    last_ns  = first_bit_ns(lane, index) + 129.5 * bit_ns[lane];
+    position = int'($floor((last_ns - lane_edge_before(lane, last_ns)) / bit_ns[lane]));
+    lookalike_read[lane][blocks[lane][index].lookalike - 1][position % 8] = 1;
+  endfunction
+
   // Reads count entries of a lane ending at the last one written, and checks
   // each against the lane's stream. Every word is read for the last
   // full_entries of them. The others give their first word, and every
@@ -1176,6 +1187,8 @@ module strg_top_tb;
                        blocks[lane][index].marker));
       else if (full && block_ok && blocks[lane][index].kind == KIND_SKP)
         count_skp(lane, index);
+      else if (full && block_ok && blocks[lane][index].lookalike > 0)
+        count_lookalike(lane, index);
       if (gap && prior >= 0 && index == prior + 1 && !blocks[lane][index].expect_gap)
         fail($sformatf("lane %0d entry %0d: eb_gap with no block lost", lane, entry));
       if (!gap && blocks[lane][index].expect_gap)
@@ -1908,6 +1921,13 @@ module strg_top_tb;
   // must show. The lanes are outside any link and share one clock phase.
   localparam bit [15:0] SLIP_SKP_ROWS = 16'b0000_0001_1100_1100;
 
+  // Lanes 2 and 7 replace rows 0, 3, 7 and 8 with SKP lookalikes, so their
+  // rows run L, data, SKP, L, EIEOS, data, SKP, L, L. No SKP follows a
+  // lookalike. All 256 entries of these lanes are read, and every kind of
+  // lookalike must come back on each of them.
+  localparam bit [7:0]  LOOKALIKE_LANES = 8'h84;
+  localparam bit [15:0] LOOKALIKE_ROWS  = 16'b0000_0001_1000_1001;
+
   task automatic run_pcie_slips();
     int         id;
     int         lengths [$];
@@ -1920,6 +1940,8 @@ module strg_top_tb;
       for (int k = 0; k < 10; k++)
         groups[id].eieos_slips.push_back(SLIP_BITS[(k + lane) % 10]);
       groups[id].lfsr_jumps  = 1;
+      if (LOOKALIKE_LANES[lane])
+        groups[id].lookalike_rows = LOOKALIKE_ROWS;
       bit_ns[lane]     = 1.0 / 8.0;
       line_start[lane] = random_real() * 2.0;
       write_lane(lane, MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[lane]), 24'h0);
@@ -1928,15 +1950,16 @@ module strg_top_tb;
     b_lane_in = random_below(8);
     b_value   = special_value(b_lane_in);
     write_pattern(0, b_value, exact_mask(b_lane_in), 12'(1 << b_lane_in));
-    write_pattern(3, '0, '0, 12'hBFF);
+    write_pattern(3, '0, '0, {4'hB, ~LOOKALIKE_LANES});
     write_sequencer(4'b0000, 4'b1001, 1'b1, 1'b1, 0, 4);
     apply_ok();
     wait_lanes_ready(8'hFF, 4000.0);
 
-    // Pattern 3 takes any ordered set other than EIEOS and SKP, of which
-    // none are sent, so it must never trigger. Fill the entries to be read
-    // with 16 rows to spare, then trigger on the B block.
-    wait_ns(real'(SLIP_ENTRIES + 16) * 16.25);
+    // Pattern 3 takes any ordered set other than EIEOS and SKP on the lanes
+    // without lookalikes, where none are sent, so it must never trigger.
+    // Fill the entries to be read with 16 rows to spare, then trigger on the
+    // B block.
+    wait_ns(real'(ENTRIES + 16) * 16.25);
     trigger_allowed = 1;
     b_id = request_special(b_lane_in, b_value);
     wait_special(b_id, 2000.0);
@@ -1946,11 +1969,20 @@ module strg_top_tb;
     lanes_stopped = 1;
     detail_stride      = 4;
     whole_ordered_sets = 1;
-    check_histories(8'hFF, SLIP_ENTRIES, 4);
+    check_histories(~LOOKALIKE_LANES, SLIP_ENTRIES, 4);
+    check_histories(LOOKALIKE_LANES, ENTRIES, 4);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!LOOKALIKE_LANES[lane])
+        continue;
+      for (int k = 0; k < 16; k++)
+        if (!(lookalike_read[lane][k].or()))
+          fail($sformatf("lane %0d: no %s read back", lane,
+                         k == 0 ? "long SKP head" : $sformatf("near SKP head with symbol %0d changed", k)));
+    end
     for (int lane = 0; lane < 8; lane++)
       for (int k = 0; k < 5; k++)
         for (int position = 0; position < 8; position++)
-          if (!skp_read[lane][k][position])
+          if (!LOOKALIKE_LANES[lane] && !skp_read[lane][k][position])
             fail($sformatf("lane %0d: no SKP ordered set of %0d bits ending at bit %0d of a lane cycle read back",
                            lane, 66 + 32 * k, position));
   endtask
@@ -2956,7 +2988,7 @@ module strg_top_tb;
     case (test_name)
       "two_links":  limit_ns = 200000.0;
       "lock_sweep": limit_ns = 60000.0;
-      "pcie_slips": limit_ns = 150000.0;
+      "pcie_slips": limit_ns = 300000.0;
       "rates":      limit_ns = 250000.0;
       "deskew_sweep":  limit_ns = 1500000.0;
       "deskew_beyond": limit_ns = 1500000.0;

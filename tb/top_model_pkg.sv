@@ -51,6 +51,7 @@ package top_model_pkg;
     int         row;
     int         special;
     bit         expect_gap;
+    int         lookalike;
   } block_t;
 
   typedef struct {
@@ -74,6 +75,8 @@ package top_model_pkg;
     int          slip_row;
     int          slip_every;
     int          slips_left;
+    bit [15:0]   lookalike_rows;
+    int          lookalike_turn [8];
   } group_t;
 
   // ==========================================================================
@@ -220,6 +223,8 @@ package top_model_pkg;
     g.slip_row     = -1;
     g.slip_every   = 0;
     g.slips_left   = 0;
+    g.lookalike_rows = '0;
+    g.lookalike_turn = '{default: 0};
     for (int lane = 0; lane < LANES; lane++) begin
       g.lfsr[lane]       = 23'(random64()) | 23'h1;
       g.parity[lane]     = 0;
@@ -369,6 +374,37 @@ package top_model_pkg;
     return b;
   endfunction
 
+  // An ordered set that begins like a SKP of 162 or 194 bits but is none.
+  // A long head is the header and sixteen AAh, and a near head has one of
+  // symbols 1 to 15 changed. Each end position of the lane cycle takes the
+  // long head and the sixteen near heads in turn. The set is not
+  // scrambled, and steps the LFSR as every ordered set other than SKP does.
+  localparam bit [7:0] NEAR_SYMBOLS [4] = '{8'h2A, 8'hAB, 8'h55, 8'hEA};
+
+  function automatic block_t pcie_lookalike(int lane, int group);
+    block_t b;
+    bit     key;
+    int     position;
+    int     turn;
+    position = int'((line_bits[lane].size() + 129) % 8);
+    turn     = groups[group].lookalike_turn[position];
+    groups[group].lookalike_turn[position] = (turn + 1) % 16;
+    b           = '{default: 0};
+    b.length    = 130;
+    b.line[1:0] = 2'b01;
+    for (int s = 0; s < 16; s++)
+      put_byte(b.line, s, 8'hAA);
+    if (turn > 0)
+      put_byte(b.line, turn, NEAR_SYMBOLS[random_below(4)]);
+    for (int i = 0; i < 128; i++)
+      key = pcie_step(groups[group].lfsr[lane]);
+    b.seen      = b.line[129:0];
+    b.kind      = KIND_ORDERED_SET;
+    b.lookalike = turn + 1;
+    groups[group].after_data[lane] = 0;
+    return b;
+  endfunction
+
   // Each end position of the 8-bit lane cycle at 8 GT/s takes the SKP
   // lengths in turn. Every length is a whole number of bytes plus 2 bits, so
   // the position of the last bit does not depend on the length chosen.
@@ -465,6 +501,8 @@ package top_model_pkg;
           // keep their spacing
           if (eieos_row) begin
             b = pcie_eieos(lane, id);
+          end else if (groups[id].lookalike_rows != 0 && groups[id].lookalike_rows[row % groups[id].eieos_every]) begin
+            b = pcie_lookalike(lane, id);
           end else if (marker_row && groups[id].skp_rows != 0) begin
             b = pcie_skp(lane, id, skp_length_at(lane, id));
           end else if (marker_row) begin
