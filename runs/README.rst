@@ -102,6 +102,12 @@ it.
    41    strg_top  b7d18f9  5_5_eco_route    --        --          --       --        0       123,669      --       Top Planned Tree Route
    41    strg_top  b7d18f9  final            -97.74    -12,238.61  -6.67    --        0       123,669      95,797   Top Planned Tree Route
    41    strg_top  d024c4d  5_6_eco_fix      -72.14    -4,700.99   +1.69    --        --      123,688      96,038   Top Planned Tree Route
+   42    strg_lane 288e2d7  synthesis        --        --          not run  not run   not run 5,302.8      42,183   Lane Rebuild on Repaired RTL
+   42    strg_lane 288e2d7  3_place          -11.69    -1,412.62   not run  not run   not run 5,612        39,940   Lane Rebuild on Repaired RTL
+   42    strg_lane 288e2d7  4_cts            +3.95     0           +10.41   not run   not run 6,035        43,348   Lane Rebuild on Repaired RTL
+   42    strg_lane 288e2d7  5_1_grt          +4.00     0           +11.46   0         not run 6,045        --       Lane Rebuild on Repaired RTL
+   42    strg_lane 288e2d7  5_2_route        --        --          --       0         0       6,045        --       Lane Rebuild on Repaired RTL
+   42    strg_lane 288e2d7  final            +9.52     0           +10.27   0         0       6,085        44,002   Lane Rebuild on Repaired RTL
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -166,6 +172,7 @@ were removed from both top SDC files.
 - Top Rebuild
 - Layout Maps
 - Top Planned Tree Route
+- Lane Rebuild on Repaired RTL
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 41's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are

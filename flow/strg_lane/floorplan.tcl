@@ -9,26 +9,27 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Die and rows
 # ----------------------------------------------------------------------------
-# The core is sized for 50% utilization of the synthesized cell area, with
-# the 64:100 aspect of the first plan. The width is a whole number of sites
-# and the height of rows, with a 1.08 um ring (four rows) between the die
-# edge and the core for pins and endcaps.
+# The die is the outline frozen with the RTL, 84.186 x 130.41 um: 1,519
+# sites by 475 rows inside a 1.08 um ring (four rows) for pins and endcaps.
+# The stage stops if the synthesized cells would fill more than 55% of the
+# core.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
-set utilization 0.50
-set aspect      [expr {64.0 / 100.0}]
-set core_area   [expr {$cell_area / $utilization}]
 
 set site_width 0.054
 set row_height 0.270
 set margin     [expr {4 * $row_height}]
-set core_sites [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
-set core_rows  [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+set core_sites 1519
+set core_rows  475
 set die_width  [expr {$core_sites * $site_width + 2 * $margin}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin}]
+set core_fill  [expr {$cell_area / ($core_sites * $site_width * $core_rows * $row_height)}]
+if {$core_fill > 0.55} {
+    error [format "%.1f um2 of cells fill %.1f%% of the frozen lane core" $cell_area [expr {100 * $core_fill}]]
+}
 puts [format "Lane die %.3f x %.3f um for %.1f um2 of cells" $die_width $die_height $cell_area]
 
 initialize_floorplan \

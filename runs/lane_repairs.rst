@@ -1,0 +1,103 @@
+..
+   ============================================================================
+   lane_repairs.rst  Lane run 42 on the repaired lane RTL
+   ============================================================================
+
+============================
+Lane Rebuild on Repaired RTL
+============================
+
+1. Changes
+==========
+
+Run 42 rebuilds the lane from synthesis on the lane RTL of commit
+``288e2d7``, with the flow and constraints of run 38 apart from the phase
+bus bounds below. The RTL changes since run 38 are the following.
+
+- Block lock restarts when a load changes ``cfg_mode``. Blocks framed
+  before the load finish in the old mode, and nothing else is written
+  until lock in the new mode (Arenite-STRG Interface Specification,
+  section 5.3).
+- In mode 3 a block that begins like a SKP ordered set but is none is
+  written as received, counted in the loss window, and the LFSR advances
+  for it. A block that looks like the head of a SKP of 162 or 194 bits is
+  held until such a SKP would end (Arenite-STRG Specification, section
+  4.5).
+- The crossing search times an edge whose middle sample lies inside the
+  hysteresis band (section 4.3), which the CDR never saw before at a
+  constant sampling phase.
+- The elastic buffer's read side uses the write pointer two core cycles
+  after it is seen, and the write side converts the read pointer straight
+  from its synchroniser. The clear handshake then holds with up to 800 ps
+  on the phase buses or with a synchroniser that resolves a cycle late
+  (section 3.2), and the phase buses carry the Gray pointers' 200 ps bound
+  in both lane SDC files.
+
+2. Stages
+=========
+
+Each stage ran at eight threads beside other work. The following table
+gives each stage's own report, setup at SS and hold at FF, with estimates
+up to global route.
+
+.. table:: Run 42 by stage
+
+   ============== ========= ========= ======== ========= ============ ===========================
+   Stage          WNS (ps)  TNS (ps)  Hold     Overflow  Area (um2)   Note
+   ============== ========= ========= ======== ========= ============ ===========================
+   synthesis      --        --        --       --        5,302.8      42,183 cells (41,771 in
+                                                                      run 38)
+   3_place        -11.69    -1,412.62 not run  --        5,612        --
+   4_cts          +3.95     0         +10.41   --        6,035        --
+   5_1_grt        +4.00     0         +11.46   0         6,045        306,214 um estimated
+   5_2_route      --        --        --       --        6,045        0 violations, 224,392 um,
+                                                                      70 min
+   5_3_eco        +5.39     0         +6.68    --        --           before its repair
+   final          +9.52     0         +10.27   --        6,085        227,472 um
+   ============== ========= ========= ======== ========= ============ ===========================
+
+The ECO stage buffered 223 inputs and 203 outputs, repaired one slew pin,
+swapped the threshold of 80 cells for 31 setup endpoints and put in 109
+hold buffers. Its route went through every net again, from 2,684
+violations to 0 in 60.5 minutes. The lane's timing at each stage is within
+a few picoseconds of run 38's, so the repairs cost no timing.
+
+3. Sign-off
+===========
+
+``signoff run signoff/strg_lane.toml -j 12 --record`` on run 42's final
+database (commit ``bfcfeca``) ended with ``SIGNOFF FAIL strg_lane (not
+signed off): 26 passed; failed: goals``. The main figures are given below.
+
+.. table:: Sign-off of run 42
+
+   ============================== ================ ==================================
+   Figure                         Value            Limit or note
+   ============================== ================ ==================================
+   Setup slack                    +9.52 ps         func at SS
+   Hold slack                     +10.27 ps        func and shift at FF
+   Clock skew                     36.0 ps          80 ps
+   Clock latency                  213.3 ps         350 ps, ``LANE_CLK`` at SS
+   Port skew                      23.4 ps          50 ps
+   Power, workload at TT          19.30 mW         --
+   Static IR drop                 0.214% VDD,      0.3%
+                                  0.185% VSS
+   DRC                            3 of 3           36 of 126 windows
+   Die area                       11,074 um2       goal at most 10,979 um2
+   Cells at synthesis             42,183           72,000
+   ============================== ================ ==================================
+
+Every other group passed: lock, placement, size, structure, design, grid,
+crossings, equivalence (5 of 5), bench, parasitics, electrical (13 of 13),
+slack (36 of 36), corners, coverage, LVS (7 of 7), exceptions,
+constrained, clocks, SDC, routing (6 of 6), power, gate simulation (24 of
+24), IR drop, mutants (26 of 30 and 20 of 20) and RTL. The lane has no
+antenna rules, macros, frozen layout or rebuilt views, so those checks did
+not apply.
+
+The goal fails because the floorplan sized the die from the synthesized
+cell area, which grew by 53 um2 with the repairs, so the die grew to
+84.564 x 130.950 um past the outline frozen with the RTL. The floorplan now
+takes the frozen outline, 1,519 sites by 475 rows, and stops if the cells
+would fill more than 55% of the core (50.4% for this netlist). That run has
+not been made, so run 42 stays unsigned.
