@@ -610,7 +610,9 @@ Specification, sections 4 and 5. The points below complete them.
   needs no clear of its own, because its state restarts at the next lock in
   every mode.
 - An ordered set found at a new offset that ends in the same lane cycle as a
-  block at the old boundary is presented one lane cycle after that block.
+  block at the old boundary is presented one lane cycle after that block. So
+  is a 66-bit SKP ordered set that directly follows a held block (below) and
+  ends in the lane cycle in which that block is written.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
   first 58 payload bits of the first block written are not the transmitted
   data.
@@ -1023,9 +1025,10 @@ without contention. The budget is given below.
 The plan leaves 5 cycles against the limit, which can take further transport
 stages if placement needs them. A 128b/130b block held as the head of a long
 SKP ordered set that it turns out not to be (section 4.5) is written 8 lane
-cycles late, so its budget is 35 cycles, 3 above the limit. Only a corrupted SKP
-ordered set gives such a block. The top bench reports the measured latency as
-``FIGURE trigger_latency_cycles``.
+cycles late, so its budget is 35 cycles, 3 above the limit. A 66-bit SKP
+ordered set right after it can be written one lane cycle late. Only a
+corrupted SKP ordered set gives such a block. The top bench reports the
+measured latency as ``FIGURE trigger_latency_cycles``.
 
 7. Memories
 ===========

@@ -229,6 +229,7 @@ module strg_block_lock
   logic [11:0] end_suppress;
   logic [11:0] end_unmatched;
   logic [11:0] end_any;
+  logic [11:0] skp_after_held;
 
   always_comb begin
     for (int f = 0; f < 12; f++) begin
@@ -243,18 +244,24 @@ module strg_block_lock
       eieos_aligned = eieos_found_q[f] & locked_q & distance_hot_q[f];
 
       if (pcie_on) begin
-        end_normal[f]    = locked_q & distance_hot_q[f] & ~long_head_q[f] & ~(skp_head_q[f] & skp_any_q[f]);
-        end_skp[f]       = skp_aligned;
-        end_realign[f]   = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
-        end_suppress[f]  = locked_q & distance_hot_q[f] & long_head_q[f] & ~skp_any_q[f];
-        end_unmatched[f] = locked_q & skp_wait_q & distance_hot_q[SKP_ALIGN[SKP_KINDS-1] + f]
-                         & ~skp_found_q[f][SKP_KINDS-1];
+        end_normal[f]     = locked_q & distance_hot_q[f] & ~long_head_q[f] & ~(skp_head_q[f] & skp_any_q[f]);
+        end_skp[f]        = skp_aligned;
+        end_realign[f]    = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
+        end_suppress[f]   = locked_q & distance_hot_q[f] & long_head_q[f] & ~skp_any_q[f];
+        end_unmatched[f]  = locked_q & skp_wait_q & distance_hot_q[SKP_ALIGN[SKP_KINDS-1] + f]
+                          & ~skp_found_q[f][SKP_KINDS-1];
+        skp_after_held[f] = 1'b0;
+        if (f + 2 < 12) begin
+          skp_after_held[f] = locked_q & skp_wait_q & skp_found_q[f][0] & distance_hot_q[SKP_ALIGN[0] + f]
+                            & present_q[f + 2];
+        end
       end else begin
-        end_normal[f]    = base_r_on & locked_q & distance_hot_q[f];
-        end_skp[f]       = 1'b0;
-        end_realign[f]   = 1'b0;
-        end_suppress[f]  = 1'b0;
-        end_unmatched[f] = 1'b0;
+        end_normal[f]     = base_r_on & locked_q & distance_hot_q[f];
+        end_skp[f]        = 1'b0;
+        end_realign[f]    = 1'b0;
+        end_suppress[f]   = 1'b0;
+        end_unmatched[f]  = 1'b0;
+        skp_after_held[f] = 1'b0;
       end
 
       end_any[f] = present_q[f] & ~hold_q
@@ -264,7 +271,8 @@ module strg_block_lock
 
   // The earliest end bit of the cycle is taken. Two block ends are at least
   // 66 bits apart, except where an ordered set at a new offset ends a few
-  // bits after a block at the old boundary. That ordered set is kept as the
+  // bits after a block at the old boundary, or a 66-bit SKP ends 2 bits
+  // after a held SKP head is presented. That ordered set is kept as the
   // second event and presented in the next cycle.
   logic [11:0] earlier_end;
   logic [11:0] select;
@@ -279,7 +287,7 @@ module strg_block_lock
       for (int g = f + 1; g < 12; g++) begin
         earlier_end[f] = earlier_end[f] | end_any[g];
       end
-      second_hit[f] = present_q[f] & ~hold_q & end_realign[f] & earlier_end[f];
+      second_hit[f] = present_q[f] & ~hold_q & ((end_realign[f] & earlier_end[f]) | skp_after_held[f]);
     end
     for (int f = 0; f < 12; f++) begin
       for (int g = f + 1; g < 12; g++) begin
@@ -346,6 +354,7 @@ module strg_block_lock
   logic                 event_at_newest;
 
   logic                 second_any;
+  logic                 second_realign;
   logic                 second_eieos;
   logic [SKP_KINDS-1:0] second_kind;
   logic [23:0]          second_tail;
@@ -367,6 +376,7 @@ module strg_block_lock
     event_end_time   = '0;
     next_time        = '0;
     event_block      = '0;
+    second_realign   = 1'b0;
     second_eieos     = 1'b0;
     second_kind      = '0;
     second_tail      = '0;
@@ -393,6 +403,7 @@ module strg_block_lock
       event_position  = event_position | (select[f] ? offset_position[f] : '0);
       event_end_time  = event_end_time | (select[f] ? back_time_q[f] : '0);
 
+      second_realign  = second_realign | (second[f] & end_realign[f]);
       second_eieos    = second_eieos | (second[f] & eieos_found_q[f]);
       second_kind     = second_kind | (second[f] ? skp_found_q[f] : '0);
       second_tail     = second_tail | (second[f] ? window_q[W - 24 - f +: 24] : '0);
@@ -426,16 +437,19 @@ module strg_block_lock
   // waits a cycle, and hold_q masks every end event in that cycle.
   logic                 pend_q;
   logic                 pend_count_q;
+  logic                 pend_realign_q;
   logic                 pend_eieos_q;
   logic [SKP_KINDS-1:0] pend_kind_q;
   logic [23:0]          pend_tail_q;
   logic [25:0]          pend_start_q;
 
+  // A SKP at the boundary keeps the start of its block
   always_ff @(posedge clk) begin
-    pend_eieos_q <= second_eieos;
-    pend_kind_q  <= second_eieos ? '0 : second_kind;
-    pend_tail_q  <= second_tail;
-    pend_start_q <= second_start;
+    pend_realign_q <= second_realign;
+    pend_eieos_q   <= second_eieos;
+    pend_kind_q    <= second_eieos ? '0 : second_kind;
+    pend_tail_q    <= second_tail;
+    pend_start_q   <= second_realign ? second_start : start_q;
   end
 
   // --------------------------------------------------------------------------
@@ -724,7 +738,7 @@ module strg_block_lock
       bl_lock    <= 1'b0;
     end else begin
       bl_valid   <= ((event_any & emit & have_start_q & ~loss & ~confirm_fail) | event_realign | pend_q) & ~restart;
-      bl_realign <= event_realign | pend_q;
+      bl_realign <= event_realign | (pend_q & pend_realign_q);
       bl_eieos   <= pend_q ? pend_eieos_q : pcie_on & event_eieos & (event_normal | event_realign);
       bl_skp     <= pend_q ? ~pend_eieos_q : event_skp | (event_realign & ~event_eieos);
       bl_lock    <= locked_q;
@@ -736,7 +750,7 @@ module strg_block_lock
     if (pend_q) begin
       bl_block <= pend_eieos_q ? EIEOS : skp_block;
       bl_time  <= pend_start_q;
-      bl_gap   <= 1'b1;
+      bl_gap   <= pend_realign_q;
     end else begin
       bl_block <= (event_skp | (event_realign & ~event_eieos) | event_unmatched) ? skp_block : event_block;
       bl_time  <= event_realign ? found_start : skp_wait_q ? wait_start_q : start_q;
