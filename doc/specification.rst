@@ -1358,7 +1358,7 @@ checks ``LANE_OFFSET`` and every converted start time against the bound of
 section 5.5.
 
 The lane lock unit test (``strg_lane_lock_tb``) runs the whole lane at 8 bits
-a lane cycle on three cases. In ``lane_reload`` the line changes its coding at
+a lane cycle on four cases. In ``lane_reload`` the line changes its coding at
 loads from mode 1 to 3, 3 to 2, 2 to 1, 1 to 2, 2 to 3 and 3 to 1, with no
 EIEOS or SKP for 900 ns after each change to mode 3, and loads that keep the
 mode come between them. After a load that changes the mode, a block at the
@@ -1369,10 +1369,14 @@ starts at least 60 blocks after the load. A load that keeps the mode keeps
 lock and every block. ``lane_lookalike`` sends a mode 3 block of header 1,0
 with symbols AAh, AAh, AAh, AAh and 1Eh between data blocks, and
 ``lane_realign`` sends such a block at the old boundary of two bit slips
-before an EIEOS. Every block is compared with the model, and both cases place
-eight invalid headers across the boundary of the second and third loss
-windows, which keeps lock, and eight in the fourth window, which loses it at
-the 255th block after the lock block.
+before an EIEOS. ``lane_skp_after_head`` sends long SKP heads (header and
+sixteen AAh) each followed directly by a SKP of 66, 98, 130, 162 or 194 bits
+or by a second long head, then data, with the heads ending at four bit
+positions of a lane cycle. Every head is written as ``ORDERED_SET`` and every
+SKP as ``SKP``. Every block is compared with the model, and the last three
+cases place eight invalid headers across the boundary of the second and third
+loss windows, which keeps lock, and eight in the fourth window, which loses it
+at the 255th block after the lock block.
 
 Every lane clock of the top bench has its own random phase to the core
 clock. Lane clocks that a run no longer checks are held, and HCLK is held

@@ -222,6 +222,11 @@ def lookalike_block(generator):
     return block_from_bytes(coding_pcie.HEADER_ORDERED_SET, symbols)
 
 
+# Header and sixteen AAh, the head of a SKP of 162 or 194 bits
+def long_head_block():
+    return block_from_bytes(coding_pcie.HEADER_ORDERED_SET, [coding_pcie.SKP_SYMBOL] * 16)
+
+
 class PcieLine:
 
     def __init__(self, seed):
@@ -250,13 +255,13 @@ class PcieLine:
         for _ in range(count):
             self.send("data")
 
-    def lookalike(self, tag):
+    def lookalike(self, tag, block=None):
         # An ordered set other than SKP advances the transmitter's LFSR too
         start = len(self.bits)
         self.transmitter.lfsr.keystream(128)
         self.transmitter.previous_data = False
         self.starts.append(start)
-        self.bits.extend(to_bits(lookalike_block(self.generator), 130))
+        self.bits.extend(to_bits(lookalike_block(self.generator) if block is None else block, 130))
         self.marks[start] = tag
 
     def junk(self, bits, tag_at=None, tag=None):
@@ -401,11 +406,85 @@ def realign_case(directory):
     write_case(directory, "lane_realign", config, channel, line.bits, entries)
 
 
+# ============================================================================
+# Mode 3 SKP ordered sets straight after a long SKP head
+# ============================================================================
+
+# Blocks from the lock EIEOS to the relock EIEOS, as in lane_lookalike
+LOCK_TO_RELOCK_BLOCKS = 267
+
+
+def skp_after_head_case(directory):
+    config = config_for(MODE_PCIE)
+    head = long_head_block()
+
+    # Four rounds of a head then a SKP of each length, and two heads in a
+    # row, each followed by data. The number of data blocks between them
+    # varies, so the heads end at four different bits of a lane cycle.
+    def build(invalid):
+        line = PcieLine(seed=53)
+        line.invalid = invalid
+        line.data(160)
+        line.send("eieos", tag="lock_eieos")
+        first = len(line.starts) - 1
+        line.data(9)
+        for round_number in range(4):
+            for order, length in enumerate(coding_pcie.SKP_LENGTHS):
+                line.lookalike("head_before_skp{}_{}".format(length, round_number), head)
+                line.send("skp", length, tag="skp{}_after_head_{}".format(length, round_number))
+                line.send("data", tag="data_after_skp{}_{}".format(length, round_number))
+                line.data((round_number + order) % 3)
+            line.lookalike("head_before_head_{}".format(round_number), head)
+            line.lookalike("head_after_head_{}".format(round_number), head)
+            line.send("data", tag="data_after_heads_{}".format(round_number))
+            line.data(round_number % 2)
+        line.send("skp", 130, tag="skp_after_data")
+        line.data(LOCK_TO_RELOCK_BLOCKS - (len(line.starts) - first))
+        line.send("eieos", tag="relock_eieos")
+        line.data(20)
+        return line
+
+    line = build(window_blocks(config, build))
+    if any(start not in line.payloads for start in line.invalid):
+        raise SystemExit("an invalid header of skp_after_head falls on an ordered set")
+    entries = lookalike_entries(config, line, "skp_after_head")
+
+    # Every head is an ORDERED_SET as sent, every SKP a SKP of its length
+    # cut to 130 bits, and only the lock blocks carry eb_gap
+    found = {entry["tag"]: entry for entry in entries}
+    for start, tag in line.marks.items():
+        entry = found.get(tag)
+        if entry is None:
+            raise SystemExit("model does not write {}".format(tag))
+        if tag.startswith("head_"):
+            wanted = (head, TYPE_ORDERED_SET)
+        elif tag.startswith("skp"):
+            length = 130 if tag == "skp_after_data" else int(tag.split("_")[0][3:])
+            sent = line.bits[start:start + min(length, 130)]
+            wanted = (sum(bit << index for index, bit in enumerate(sent)), TYPE_SKP)
+        else:
+            continue
+        if (entry["block"], entry["type"]) != wanted:
+            raise SystemExit("model writes {} as {:033x} type {}".format(tag, entry["block"], entry["type"]))
+    gaps = [entry["tag"] for entry in entries if entry["gap"]]
+    if gaps != ["lock_eieos", "relock_eieos"]:
+        raise SystemExit("model writes eb_gap at {}".format(", ".join(gaps)))
+
+    channel = ("8 GT/s lane {}, 0 ppm, delay {} ns; 160 data blocks, EIEOS, 9 data, four rounds of a long SKP head "
+               "(header and sixteen AAh) followed directly by a SKP of 66, 98, 130, 162 and 194 bits, and two long "
+               "heads in a row, each followed by 1 to 3 data blocks, a SKP after data, invalid headers at blocks {} "
+               "to {} and {} to {} after the lock block, EIEOS").format(LANE, DELAY_NS, KEEP_WINDOW[0],
+                                                                       KEEP_WINDOW[-1], LOSS_WINDOW[0],
+                                                                       LOSS_WINDOW[-1])
+    write_case(directory, "lane_skp_after_head", config, channel, line.bits, entries)
+
+
 def main(directory):
     os.makedirs(directory, exist_ok=True)
     reload_case(directory)
     lookalike_case(directory)
     realign_case(directory)
+    skp_after_head_case(directory)
 
 
 if __name__ == "__main__":

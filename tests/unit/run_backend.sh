@@ -148,12 +148,12 @@ for case in lane_workload lane_am40g lane_pcie_eieos lane_pcie_skp; do
   run_test "block_lock_$case" strg_block_lock_tb -GCASE="\"$case\"" $backend
 done
 
-# Whole lane at the ports: mode-changing loads, a SKP lookalike and
-# re-alignment after a slip
+# Whole lane at the ports: mode-changing loads, a SKP lookalike,
+# re-alignment after a slip and SKP ordered sets straight after long heads
 lane_lock="$build/lane_lock"
 if selected "lane_lock" && build_test "lane_lock" strg_lane_lock_tb \
      -y "$rtl" "$rtl/strg_pkg.sv" "$rtl/strg_lane.sv" tests/unit/strg_lane_lock_tb.sv; then
-  for case in lane_reload lane_lookalike lane_realign; do
+  for case in lane_reload lane_lookalike lane_realign lane_skp_after_head; do
     log="$build/lane_lock_$case.log"
     if run_binary "$log" "$lane_lock/Vstrg_lane_lock_tb" +case=$case; then
       echo "PASS lane_lock_$case"
