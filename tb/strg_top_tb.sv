@@ -1016,8 +1016,10 @@ module strg_top_tb;
   endfunction
 
   // SKP ordered sets read back whole and right, by length (66 to 194 bits)
-  // and by the bit of the lane cycle that holds the centre of their last bit
+  // and by the bit of the lane cycle that holds the centre of their last bit,
+  // and by length for those straight after a long SKP head
   bit skp_read [8][5][8];
+  bit skp_after_head_read [8][5];
 
   function automatic void count_skp(int lane, int index);
     real last_ns;
@@ -1025,6 +1027,8 @@ module strg_top_tb;
     last_ns  = first_bit_ns(lane, index) + (real'(blocks[lane][index].length) - 0.5) * bit_ns[lane];
     position = int'($floor((last_ns - lane_edge_before(lane, last_ns)) / bit_ns[lane]));
     skp_read[lane][(blocks[lane][index].length - 66) / 32][position % 8] = 1;
+    if (index > 0 && blocks[lane][index - 1].lookalike == 1)
+      skp_after_head_read[lane][(blocks[lane][index].length - 66) / 32] = 1;
   endfunction
 
   // SKP lookalikes read back whole and right, by kind and end position
@@ -1921,12 +1925,15 @@ module strg_top_tb;
   // must show. The lanes are outside any link and share one clock phase.
   localparam bit [15:0] SLIP_SKP_ROWS = 16'b0000_0001_1100_1100;
 
-  // Lanes 2 and 7 replace rows 0, 3, 7 and 8 with SKP lookalikes, so their
-  // rows run L, data, SKP, L, EIEOS, data, SKP, L, L. No SKP follows a
-  // lookalike. All 256 entries of these lanes are read, and every kind of
-  // lookalike must come back on each of them.
+  // Lanes 2 and 7 replace rows 0, 1, 3, 7 and 8 with SKP lookalikes, and
+  // row 1 always carries the long head, so their rows run L, H, SKP, L,
+  // EIEOS, data, SKP, L, L. A SKP then follows a long head in every 9 rows,
+  // and a long head follows a long head where row 0 takes its turn. All 256
+  // entries of these lanes are read. Every kind of lookalike, and a SKP of
+  // every length straight after a long head, must come back on each of them.
   localparam bit [7:0]  LOOKALIKE_LANES = 8'h84;
-  localparam bit [15:0] LOOKALIKE_ROWS  = 16'b0000_0001_1000_1001;
+  localparam bit [15:0] LOOKALIKE_ROWS  = 16'b0000_0001_1000_1011;
+  localparam bit [15:0] LONG_HEAD_ROWS  = 16'b0000_0000_0000_0010;
 
   task automatic run_pcie_slips();
     int         id;
@@ -1940,8 +1947,10 @@ module strg_top_tb;
       for (int k = 0; k < 10; k++)
         groups[id].eieos_slips.push_back(SLIP_BITS[(k + lane) % 10]);
       groups[id].lfsr_jumps  = 1;
-      if (LOOKALIKE_LANES[lane])
+      if (LOOKALIKE_LANES[lane]) begin
         groups[id].lookalike_rows = LOOKALIKE_ROWS;
+        groups[id].long_head_rows = LONG_HEAD_ROWS;
+      end
       bit_ns[lane]     = 1.0 / 8.0;
       line_start[lane] = random_real() * 2.0;
       write_lane(lane, MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[lane]), 24'h0);
@@ -1978,6 +1987,10 @@ module strg_top_tb;
         if (!(lookalike_read[lane][k].or()))
           fail($sformatf("lane %0d: no %s read back", lane,
                          k == 0 ? "long SKP head" : $sformatf("near SKP head with symbol %0d changed", k)));
+      for (int k = 0; k < 5; k++)
+        if (!skp_after_head_read[lane][k])
+          fail($sformatf("lane %0d: no SKP ordered set of %0d bits straight after a long SKP head read back",
+                         lane, 66 + 32 * k));
     end
     for (int lane = 0; lane < 8; lane++)
       for (int k = 0; k < 5; k++)

@@ -76,6 +76,7 @@ package top_model_pkg;
     int          slip_every;
     int          slips_left;
     bit [15:0]   lookalike_rows;
+    bit [15:0]   long_head_rows;
     int          lookalike_turn [8];
   } group_t;
 
@@ -224,6 +225,7 @@ package top_model_pkg;
     g.slip_every   = 0;
     g.slips_left   = 0;
     g.lookalike_rows = '0;
+    g.long_head_rows = '0;
     g.lookalike_turn = '{default: 0};
     for (int lane = 0; lane < LANES; lane++) begin
       g.lfsr[lane]       = 23'(random64()) | 23'h1;
@@ -377,18 +379,22 @@ package top_model_pkg;
   // An ordered set that begins like a SKP of 162 or 194 bits but is none.
   // A long head is the header and sixteen AAh, and a near head has one of
   // symbols 1 to 15 changed. Each end position of the lane cycle takes the
-  // long head and the sixteen near heads in turn. The set is not
-  // scrambled, and steps the LFSR as every ordered set other than SKP does.
+  // long head and the fifteen near heads in turn, apart from the rows that
+  // always carry a long head. The set is not scrambled, and steps the LFSR
+  // as every ordered set other than SKP does.
   localparam bit [7:0] NEAR_SYMBOLS [4] = '{8'h2A, 8'hAB, 8'h55, 8'hEA};
 
-  function automatic block_t pcie_lookalike(int lane, int group);
+  function automatic block_t pcie_lookalike(int lane, int group, bit long_head);
     block_t b;
     bit     key;
     int     position;
     int     turn;
     position = int'((line_bits[lane].size() + 129) % 8);
-    turn     = groups[group].lookalike_turn[position];
-    groups[group].lookalike_turn[position] = (turn + 1) % 16;
+    turn     = 0;
+    if (!long_head) begin
+      turn = groups[group].lookalike_turn[position];
+      groups[group].lookalike_turn[position] = (turn + 1) % 16;
+    end
     b           = '{default: 0};
     b.length    = 130;
     b.line[1:0] = 2'b01;
@@ -502,7 +508,7 @@ package top_model_pkg;
           if (eieos_row) begin
             b = pcie_eieos(lane, id);
           end else if (groups[id].lookalike_rows != 0 && groups[id].lookalike_rows[row % groups[id].eieos_every]) begin
-            b = pcie_lookalike(lane, id);
+            b = pcie_lookalike(lane, id, groups[id].long_head_rows[row % groups[id].eieos_every]);
           end else if (marker_row && groups[id].skp_rows != 0) begin
             b = pcie_skp(lane, id, skp_length_at(lane, id));
           end else if (marker_row) begin
