@@ -680,8 +680,12 @@ in ``signoff/pending`` where it stands there.
 11. Open Items
 ==============
 
-The lane is signed off on run 38, and its rows of run 21 (static IR drop and
-slew at FF) have left ``signoff/pending``. Top run 41 (RTL ``9ea54dc``,
+The RTL was repaired after top run 41 in block lock, the crossing search,
+the elastic buffer's clear handshake, the lane port's offset measurement
+and the deskew. The lane was laid out again on the repaired lane RTL as run
+42, whose sign-off passes every group but the die-area goal (11,074 um2
+against the frozen 10,979 um2). The top has not been laid out on the
+current RTL, so its figures below are those of run 41. Top run 41 (RTL ``9ea54dc``,
 flow of commit ``b7d18f9``, lane views of run 38) has a final database and
 GDS, and a whole sign-off run on it passes lock, size, design, bench,
 equivalence (6 of 6), placement, crossings, coverage, parasitics,
@@ -697,6 +701,14 @@ below stand open in ``signoff/pending`` with their figures.
    ============================== ================================================================== ============================
    Item                           Figure and run                                                     Key
    ============================== ================================================================== ============================
+   Top on the current RTL         No top layout of the repaired RTL yet. Every top figure below is   ``top_layout_current_rtl``
+                                  of run 41 on RTL ``9ea54dc``.
+   Lane die outline               Run 42's die is 11,074 um2 against the 10,979 um2 goal, because    ``lane_die_outline``
+                                  its floorplan sized the die from the grown cell area. The
+                                  floorplan now takes the frozen outline, not yet run.
+   Latency of a held lookalike    A 128b/130b block held as the head of a long SKP ordered set that  ``trigger_latency_lookalike``
+                                  is none is written 8 lane cycles late, a budget of 35 cycles
+                                  against 32.
    Top setup at SS                -83.3 ps on 117 endpoints at sign-off of run 41, from              ``top_signoff``,
                                   ``core_rst_n`` into lane 0's ``core_rst_n`` against the 800 ps     ``top_final_timing``
                                   functional reset bound across the die, then the matcher's
