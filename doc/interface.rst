@@ -51,7 +51,7 @@ section 5.3).
    ``cfg_hysteresis``       in    4      static      Hysteresis in codes
    ``cfg_rate``             in    20     static      Nominal bits per lane cycle, unsigned 4.16, 40000h to C0000h
    ``cfg_kp``               in    4      static      Proportional gain, right shift of the phase error
-   ``cfg_ki``               in    4      static      Integral gain, right shift of the phase error
+   ``cfg_ki``               in    4      static      Integral gain, right shift of the phase error, at least ``cfg_kp`` + 3
    ``cfg_seed``             in    23     static      128b/130b scrambler seed of this lane
    ``cfg_marker``           in    24     static      40GBASE-R alignment marker bytes M2, M1, M0
    ``cfg_load``             in    1      HCLK        Load toggle for the configuration inputs
