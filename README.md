@@ -141,6 +141,8 @@ What is open, each in `signoff/pending` with its figure:
 - The trigger latency of a 128b/130b block held as the head of a long SKP
   ordered set that it turns out not to be (`trigger_latency_lookalike`,
   budget 35 cycles against 32).
+- Three cases of a bit slip right beside a held SKP head in mode 3, found
+  by reasoning and not yet tested or fixed (`block_lock_held_head_realign`).
 - The lane's highest line rate (11.95 bits a lane cycle with offset,
   against a legal `cfg_rate` up to 12).
 - The mutants that survive (`top_mutant_survivors`,
