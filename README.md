@@ -64,9 +64,9 @@ measured figure, and names the run and commit of each. Runs are listed in
   final database (RTL `9ea54dc`, flow of commit `b7d18f9`) and from the
   project's checks on the same database (`runs/`, Top Planned Tree Route
   record). They predate the RTL repairs.
-- Function figures come from CI on commit `1a364d6` (27.4 minutes, exit 0)
-  and from the function groups of `signoff` on the top bench of commit
-  `13225f4`.
+- Function figures come from CI on commit `21d8daf` (21.8 minutes, exit 0),
+  the last commit that changed RTL, benches or tests; CI also passed on
+  `1a364d6` (27.4 minutes).
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
@@ -74,12 +74,12 @@ measured figure, and names the run and commit of each. Runs are listed in
 | Hold at FF | WNS at least 0 | +10.27 ps (sign-off of run 42) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
 | Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 42) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
 | Die outline | frozen outline of each level | 11,074 um2 against 10,979 um2 (sign-off of run 42; run 38 met it) | met on run 41 | lane open |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `1a364d6`) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `1a364d6`; a held SKP lookalike adds 8 lane cycles, budget 35) | met, one exception open |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `21d8daf`) | met |
+| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `21d8daf`; a held SKP lookalike adds 8 lane cycles, budget 35) | met, one exception open |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (sign-off of run 42 and CI on `1a364d6`) | 27, 18 (top bench of commit `13225f4`) | met |
-| Coverage, lines and branches | 90% | 99.2%, 97.9% (CI on `1a364d6`) | 99.4%, 98.3% (top bench of commit `13225f4`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `21d8daf`) | 26, 18 (CI on `21d8daf`) | met |
+| Coverage, lines and branches | 90% | 99.2%, 97.9% (CI on `21d8daf`) | 99.4%, 98.3% (CI on `21d8daf`) | met |
 | SLVT share | at most 28% | 11.0% at final, at most 17.0% at any stage (run 42, `make slvt-share`) | 6.3% at final (run 41) | met |
 | Cells at synthesis | the size limit of each level | 42,183 (limit 72,000, run 42) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
