@@ -108,6 +108,11 @@ it.
    42    strg_lane 288e2d7  5_1_grt          +4.00     0           +11.46   0         not run 6,045        --       Lane Rebuild on Repaired RTL
    42    strg_lane 288e2d7  5_2_route        --        --          --       0         0       6,045        --       Lane Rebuild on Repaired RTL
    42    strg_lane 288e2d7  final            +9.52     0           +10.27   0         0       6,085        44,002   Lane Rebuild on Repaired RTL
+   43    strg_lane 21d8daf  synthesis        --        --          not run  not run   not run 5,248.0      41,673   Lane Rebuild on Repaired RTL
+   43    strg_lane 21d8daf  3_place          -11.78    -1,413.41   not run  not run   not run 5,573        --       Lane Rebuild on Repaired RTL
+   43    strg_lane 21d8daf  4_cts            +4.46     0           +11.43   not run   not run 5,988        --       Lane Rebuild on Repaired RTL
+   43    strg_lane 21d8daf  5_1_grt          +5.28     0           +12.00   0         not run 5,996        --       Lane Rebuild on Repaired RTL
+   43    strg_lane 21d8daf  route stopped    --        --          --       --        --      --           --       Lane Rebuild on Repaired RTL
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

@@ -101,3 +101,23 @@ cell area, which grew by 53 um2 with the repairs, so the die grew to
 takes the frozen outline, 1,519 sites by 475 rows, and stops if the cells
 would fill more than 55% of the core (50.4% for this netlist). That run has
 not been made, so run 42 stays unsigned.
+
+4. Run 43 on the Frozen Outline
+===============================
+
+Run 43 started from synthesis on commit ``21d8daf``, with the floorplan on
+the frozen outline and the block-lock fix of commit ``955d449`` (a 66-bit
+SKP ordered set right after a held SKP head). The die came out at 84.186 x
+130.41 um. It was stopped in detailed route, so it has no final database
+and no sign-off. The stages it finished are given below, with estimates.
+
+.. table:: Run 43 by stage
+
+   ============== ========= ========= ======== ========= ============ ===========================
+   Stage          WNS (ps)  TNS (ps)  Hold     Overflow  Area (um2)   Note
+   ============== ========= ========= ======== ========= ============ ===========================
+   synthesis      --        --        --       --        5,248.0      41,673 cells
+   3_place        -11.78    -1,413.41 not run  --        5,573        --
+   4_cts          +4.46     0         +11.43   --        5,988        --
+   5_1_grt        +5.28     0         +12.00   0         5,996        --
+   ============== ========= ========= ======== ========= ============ ===========================

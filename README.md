@@ -39,8 +39,9 @@ before it.
   (setup +9.52 ps, hold +10.27 ps, DRC, LVS, IR 0.214%), and the die of
   11,074 um2 exceeds the frozen outline of 10,979 um2, because the
   floorplan sized it from the grown cell area. The floorplan now takes the
-  frozen outline; that run has not been made. The block-lock fix of commit
-  `955d449` (a SKP directly after a long SKP head) came after run 42.
+  frozen outline. Run 43 on it, with the block-lock fix of commit `955d449`
+  (a SKP directly after a long SKP head), reached global route (+5.28 ps,
+  0 overflow) and was stopped in detailed route.
 - The top has not been laid out on the current RTL. Its last layout, run
   41 on RTL `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing
   setup (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8
