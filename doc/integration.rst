@@ -646,7 +646,7 @@ in ``signoff/pending`` where it stands there.
                                   ``cfg_rate`` accepts up to C0000h (12 bits). A bench probe saw bit
                                   errors from about 11.96, because the loop can count 13 edges while
                                   the slicer keeps 12. The lowest measured 64b/66b rate is 10.312
-                                  Gb/s (top bench on commit ``9ea54dc``).
+                                  Gb/s (top bench on commit ``21d8daf``).
    Deskew range                   ``EB_DEPTH - 4`` blocks, 4 blocks at the delivered depth of 8      --
    ``lane<i>_clk`` duty cycle     35% to 64% at the pin, jitter included, not checked by static      --
                                   timing
@@ -658,23 +658,26 @@ in ``signoff/pending`` where it stands there.
                                   modes with ``scan_en`` and ``test_mode`` free. Flat timing across
                                   the hierarchy (``make flat-timing``, both modes at SS and FF)
                                   stands in for the top's shift-mode paths into the lanes.
-   Top timing models              The models of run 37 are written from the ``func`` constraints     ``top_model_modes``
-                                  alone, so no delivered model of the top covers shift mode (section
-                                  8).
-   Surviving top mutants          The top bench catches 28 of 30 mutants and 20 of 20 control        ``top_mutant_survivors``
-                                  mutants on commit ``9ea54dc``. Mutant 10
+   Top timing models              The models of run 41 are written with ``scan_en`` and              --
+                                  ``test_mode`` free, so they carry both modes' arcs, and they
+                                  describe RTL ``9ea54dc`` (section 8).
+   Surviving top mutants          The top bench catches 26 of 30 mutants and 18 of 20 control        ``top_mutant_survivors``
+                                  mutants on commit ``21d8daf``. Mutant 10
                                   (``u_ahb.hold_data_q[17]`` stuck at 1) sets ``hrdata[17]`` only
                                   after the data phase of a core read has ended, and mutant 15
                                   changes the slicer times of slots beyond the bit count, which no
-                                  later stage reads.
-   Surviving lane mutants         The lane bench catches 27 of 30 and 20 of 20 on commit             ``lane_mutant_survivors``
-                                  ``960f25c``. Mutants 4 (gearbox count reset constant) and 22
+                                  later stage reads. Mutants 4 and 13 and control mutants 104 and
+                                  108 are not analysed.
+   Surviving lane mutants         The lane bench catches 26 of 30 and 20 of 20 on commit             ``lane_mutant_survivors``
+                                  ``21d8daf``. Mutants 4 (gearbox count reset constant) and 23
                                   (descrambler valid reset) change nothing at the ports. Mutant 9
                                   (bit 3 of a gain-shifted CDR slot error stuck at 0) moves the
                                   phase by 2^-22 UI an update only with ``cfg_kp`` of 12 or more.
-                                  The bit-exact unit test of the loop filter fails on it (41,911 of
-                                  164,827 updates), but the mutants check runs the lane bench alone,
-                                  which compares ``eb_time`` within 14 units.
+                                  The bit-exact unit test of the loop filter fails on it, but the
+                                  mutants check runs the lane bench alone, which compares
+                                  ``eb_time`` within 14 units. Mutant 19 (the hold flag's reset
+                                  value in block lock) acts like a restart one cycle longer at a
+                                  mode change, for which the interface gives no latency.
    ============================== ================================================================== ============================
 
 11. Open Items
