@@ -670,7 +670,8 @@ in ``signoff/pending`` where it stands there.
                                   108 are not analysed.
    Surviving lane mutants         The lane bench catches 26 of 30 and 20 of 20 on commit             ``lane_mutant_survivors``
                                   ``21d8daf``. Mutants 4 (gearbox count reset constant) and 23
-                                  (descrambler valid reset) change nothing at the ports. Mutant 9
+                                  (descrambler valid reset) change nothing at the ports, by
+                                  reasoning on the RTL. Mutant 9
                                   (bit 3 of a gain-shifted CDR slot error stuck at 0) moves the
                                   phase by 2^-22 UI an update only with ``cfg_kp`` of 12 or more.
                                   The bit-exact unit test of the loop filter fails on it, but the
