@@ -38,11 +38,27 @@ if {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0} {
 }
 read_sdc $root/constraints/strg_lane.func.sdc
 
-# The models carry both modes' arcs, because sign-off reads one model a
-# corner in every mode. scan_en and test_mode are freed, so the shift paths
+# Sign-off reads one model a corner in every mode, so the models carry
+# both modes' arcs. scan_en and test_mode are freed, so the shift paths
 # from the scan ports and the bypassed resets are written beside the
 # functional ones.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# core_rst_n crosses the whole top to reach the lanes, and its bypass
+# through the core reset tree took 565 ps of the 800 ps reset bound (lane
+# run 42 at SS) where the functional path to the synchroniser takes 52 ps.
+# Only the synchroniser is kept in its arcs, and flat timing covers the
+# bypass in shift mode. lane_rst_n keeps the bypass, which gives the top's
+# shift-mode hold its arc.
+set core_reset_sync [get_pins u_core_reset.stage_q*/RESETN]
+set core_reset_bypass {}
+foreach pin [concat [all_registers -edge_triggered -data_pins] [get_pins -hierarchical */RESETN]] {
+    if {[lsearch -exact $core_reset_sync $pin] < 0} {
+        lappend core_reset_bypass $pin
+    }
+}
+set_false_path -from [get_ports core_rst_n] -to $core_reset_bypass
+set_false_path -from [get_ports core_rst_n] -to [all_outputs]
 
 # The reset synchronisers release asynchronously in both modes, and in
 # shift mode their output reaches no register, so neither mode checks
