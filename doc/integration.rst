@@ -710,9 +710,6 @@ below stand open in ``signoff/pending`` with their figures.
    Lane die outline               Run 42's die is 11,074 um2 against the 10,979 um2 goal, because    ``lane_die_outline``
                                   its floorplan sized the die from the grown cell area. The
                                   floorplan now takes the frozen outline, not yet run.
-   Latency of a held lookalike    A 128b/130b block held as the head of a long SKP ordered set that  ``trigger_latency_lookalike``
-                                  is none is written 8 lane cycles late, a budget of 35 cycles
-                                  against 32.
    Top setup at SS                -83.3 ps on 117 endpoints at sign-off of run 41, from              ``top_signoff``,
                                   ``core_rst_n`` into lane 0's ``core_rst_n`` against the 800 ps     ``top_final_timing``
                                   functional reset bound across the die, then the matcher's

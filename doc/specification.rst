@@ -610,9 +610,7 @@ Specification, sections 4 and 5. The points below complete them.
   needs no clear of its own, because its state restarts at the next lock in
   every mode.
 - An ordered set found at a new offset that ends in the same lane cycle as a
-  block at the old boundary is presented one lane cycle after that block. So
-  is a 66-bit SKP ordered set that directly follows a held block (below) and
-  ends in the lane cycle in which that block is written.
+  block at the old boundary is presented one lane cycle after that block.
 - In mode 1 the x^58 descrambler state is cleared when lock is gained, so the
   first 58 payload bits of the first block written are not the transmitted
   data.
@@ -627,12 +625,16 @@ Specification, sections 4 and 5. The points below complete them.
 - A SKP ordered set shorter than 130 bits is presented with zeros above its
   length.
 - In mode 3 a block at the boundary whose header and sixteen symbols are
-  those of a SKP ordered set of 162 or 194 bits is held until a SKP of 194
-  bits would end. If no SKP ends by then, the block is written there, 64 bit
-  times (8 lane cycles) after its own last bit, as the ``ORDERED_SET`` that it
-  is, and the LFSR advances by 128 bits for it. Any other block at the
-  boundary that begins like a SKP ordered set but is none is written when it
-  ends, as received.
+  those of a SKP ordered set of 162 or 194 bits is held until a later symbol
+  rules out every SKP length. Counting the block's symbols from 0, that is
+  symbol 16 if it is neither AAh nor E1h, symbol 17, 18 or 19 if it is not
+  AAh, or symbol 20 if it is not E1h. The block is written when that symbol
+  ends, 8 to 40 bit times (1 to 5 lane cycles) after its own last bit, as the
+  ``ORDERED_SET`` that it is, and the LFSR advances by 128 bits for it. With
+  E1h as symbol 16, or AAh as symbols 16 to 19 and E1h as symbol 20, the
+  block is the head of a SKP ordered set of 162 or 194 bits, which is written
+  as such. Any other block at the boundary that begins like a SKP ordered set
+  but is none is written when it ends, as received.
 - ``eb_time`` is the recovered boundary before the block's first bit,
   truncated to the 1/64-sample unit. Lane cycle 0 is the first lane cycle after
   the lane reset synchroniser releases, and a lane word belongs to the cycle
@@ -1022,13 +1024,15 @@ without contention. The budget is given below.
    Total, rounded up                                                 27
    ================================================================= ========
 
-The plan leaves 5 cycles against the limit, which can take further transport
-stages if placement needs them. A 128b/130b block held as the head of a long
-SKP ordered set that it turns out not to be (section 4.5) is written 8 lane
-cycles late, so its budget is 35 cycles, 3 above the limit. A 66-bit SKP
-ordered set right after it can be written one lane cycle late. Only a
-corrupted SKP ordered set gives such a block. The top bench reports the
-measured latency as ``FIGURE trigger_latency_cycles``.
+A block that is written when it ends leaves 5 cycles against the limit. A
+128b/130b block held as the head of a long SKP ordered set that it turns out
+not to be (section 4.5) is written when the symbol that rules out every SKP
+length ends. That symbol ends at most 40 bit times after the block, which is
+5 lane cycles at 8 GT/s, so the budget of such a block is 27 cycles plus at
+most 5 lane cycles, 32 cycles in all. It meets the limit with no margin, so a
+further transport stage would break it. Only a corrupted SKP ordered set
+gives such a block. The top bench reports the measured latency as
+``FIGURE trigger_latency_cycles``.
 
 7. Memories
 ===========

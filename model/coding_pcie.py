@@ -47,6 +47,20 @@ def is_skp_head(block):
     return all(get_byte(block, index) == SKP_SYMBOL for index in range(16))
 
 
+def skp_head_hold(window):
+    # Bits after a long SKP head up to the end of the first symbol that no
+    # SKP length allows: symbol 16 other than AAh or E1h, symbols 17 to 19
+    # other than AAh, or symbol 20 other than E1h
+    for index in range(16, 21):
+        symbol = get_byte(window, index)
+        if index == 16 and symbol == SKP_END:
+            break
+        if symbol != (SKP_END if index == 20 else SKP_SYMBOL):
+            return 8 * (index - 15)
+    # A whole SKP, or too few bits to tell
+    return SKP_LENGTHS[-1] - 130
+
+
 def skp_lfsr_field(block):
     end = next(index for index in range(4, 21) if get_byte(block, index) == SKP_END)
     high = get_byte(block, end + 1) & 0x7F

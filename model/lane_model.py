@@ -9,7 +9,7 @@ import numpy as np
 from .bits import mask
 from .channel import SAMPLE_NS, SAMPLES_PER_WORD
 from .coding_40g import is_marker
-from .coding_pcie import SKP_LENGTHS, is_eieos, is_skp_head, skp_length, skp_lfsr_field
+from .coding_pcie import is_eieos, is_skp_head, skp_head_hold, skp_length, skp_lfsr_field
 from .pcie_lfsr import PcieLfsr
 from .scrambler58 import Scrambler58
 
@@ -338,10 +338,10 @@ class LaneModel:
                 else:
                     block_type = TYPE_ORDERED_SET
                     lfsr.keystream(128)
-                    # The head of a long SKP is written when the longest
-                    # SKP would have ended
+                    # The head of a long SKP is written when a later symbol
+                    # rules out every SKP length
                     if is_skp_head(raw):
-                        held = SKP_LENGTHS[-1] - 130
+                        held = skp_head_hold(self._block_at(bits, position, min(194, len(bits) - position)))
                 previous_data = False
             else:
                 block_type = TYPE_INVALID

@@ -251,14 +251,23 @@ def lane_pcie_locks_mid_link_on_skp():
 @test
 def lane_pcie_skp_lookalikes():
     # Ordered sets that begin like a SKP are presented as received, the LFSR
-    # advances over them, and the head of a long SKP is written 64 bits
-    # after its last bit
+    # advances over them, and the head of a long SKP is written at the end of
+    # the first later symbol that rules out every SKP length. Data blocks
+    # whose first bytes on the line are AAh move that symbol to 18 to 20.
     skp = coding_pcie.SKP_SYMBOL
     lookalikes = {
         40: [skp] * 4 + [0x1E] + [0x33] * 11,
         80: [skp] * 16,
         81: [skp] * 12 + [coding_pcie.SKP_END ^ 0x01, 1, 2, 3],
         120: [skp] * 16,
+        140: [skp] * 16,
+        150: [skp] * 16,
+        160: [skp] * 16,
+    }
+    data_after = {
+        141: [skp] * 2 + [0x33] * 14,
+        151: [skp] * 4 + [0x33] * 12,
+        161: [skp] * 3 + [coding_pcie.SKP_END] + [0x33] * 12,
     }
     schedule = coding_pcie.link_schedule(200, skp_every=1000)
     for index in lookalikes:
@@ -266,6 +275,8 @@ def lane_pcie_skp_lookalikes():
     sent = coding_pcie.TransmitterPcie(2).send(schedule)
     for index, symbols in lookalikes.items():
         sent[index] = (130, coding_pcie.block_from_bytes(coding_pcie.HEADER_ORDERED_SET, symbols), None)
+    for index, symbols in data_after.items():
+        sent[index] = (130, int.from_bytes(bytes(symbols), "little"), None)
     bits = coding_pcie.blocks_to_bits(sent)
     config = LaneConfig(mode=MODE_PCIE, rate=0x80000, seed=LANE_SEEDS[2])
     blocks = lane_blocks(config, [0] * 40 + bits, RATE_PCIE, words_for(len(bits), RATE_PCIE) + 5, delay_ns=0.3)
@@ -277,7 +288,11 @@ def lane_pcie_skp_lookalikes():
             assert block.type == TYPE_DATA and block.block >> 2 == payload
         if index in lookalikes:
             assert block.type == TYPE_ORDERED_SET and block.block == raw
-    held = [8 if coding_pcie.is_skp_head(raw) else 0 for _, raw, _ in sent[:len(blocks)]]
+    held = [0] * len(blocks)
+    for index in range(len(blocks)):
+        if coding_pcie.is_skp_head(sent[index][1]):
+            held[index] = coding_pcie.skp_head_hold(sent[index][1] | (sent[index + 1][1] << 130)) // 8
+    assert [held[index] for index in (80, 120, 140, 150, 160)] == [1, 1, 3, 5, 4]
     for index in range(1, len(blocks)):
         step = 16 + held[index] - held[index - 1]
         assert blocks[index].write_cycle - blocks[index - 1].write_cycle in (step, step + 1)

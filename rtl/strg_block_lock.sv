@@ -41,6 +41,9 @@ module strg_block_lock
   localparam int SKP_KINDS = 5;
   localparam int SKP_ALIGN [SKP_KINDS] = '{66, 98, 0, 32, 64};
 
+  // Symbols 16 to 20, which decide a long SKP head
+  localparam int HEAD_SYMBOLS = 5;
+
   function automatic logic [129:0] eieos_pattern();
     logic [129:0] pattern;
     pattern      = '0;
@@ -128,15 +131,19 @@ module strg_block_lock
   // --------------------------------------------------------------------------
 
   // Offset f is the distance of a candidate end bit from the newest bit.
-  logic [11:0]          present;
-  logic [11:0]          eieos_found;
-  logic [11:0]          skp_head;
-  logic [11:0]          long_head;
-  logic [SKP_KINDS-1:0] skp_found [12];
-  logic [11:0]          skp_any;
+  logic [11:0]             present;
+  logic [11:0]             eieos_found;
+  logic [11:0]             skp_head;
+  logic [11:0]             long_head;
+  logic [SKP_KINDS-1:0]    skp_found [12];
+  logic [11:0]             skp_any;
+  logic [HEAD_SYMBOLS-1:0] skp_ruled_out [12];
 
   always_comb begin
     for (int f = 0; f < 12; f++) begin
+      logic [HEAD_SYMBOLS-1:0] symbol_skp;
+      logic                    symbol_end;
+
       present[f]     = (4'(f) < gb_count);
       eieos_found[f] = (gb_window[W - 130 - f +: 130] == EIEOS);
       skp_head[f]    = (gb_window[W - 130 - f +: 2] == 2'b01)
@@ -154,6 +161,26 @@ module strg_block_lock
         end
       end
       skp_any[f] = |skp_found[f];
+
+      // For a long head that ended 8k + 8 bits before offset f, symbol
+      // 16 + k - i ends at offset f + 8i. Bit k is set when symbols 16 to
+      // 15 + k are AAh and symbol 16 + k is one that no SKP length allows.
+      for (int i = 0; i < HEAD_SYMBOLS; i++) begin
+        symbol_skp[i] = (gb_window[W - 8 - 8 * i - f +: 8] == SYMBOL_SKP);
+      end
+      symbol_end = (gb_window[W - 8 - f +: 8] == SYMBOL_SKP_END);
+      for (int k = 0; k < HEAD_SYMBOLS; k++) begin
+        if (k == 0) begin
+          skp_ruled_out[f][k] = ~symbol_skp[0] & ~symbol_end;
+        end else if (k == HEAD_SYMBOLS - 1) begin
+          skp_ruled_out[f][k] = ~symbol_end;
+        end else begin
+          skp_ruled_out[f][k] = ~symbol_skp[0];
+        end
+        for (int i = 1; i <= k; i++) begin
+          skp_ruled_out[f][k] = skp_ruled_out[f][k] & symbol_skp[i];
+        end
+      end
     end
   end
 
@@ -165,20 +192,21 @@ module strg_block_lock
   // the window, which splits the search from the event select. A boundary
   // set at lock or realignment reaches the registered distance one cycle
   // late, in the cycle that hold_q already masks.
-  logic [W-1:0]         window_q;
-  logic [3:0]           count_q;
-  logic [7:0]           last_q;
-  logic [9:0]           first_time_q;
-  logic [15:0]          cycle_q;
-  logic [11:0]          present_q;
-  logic [129:0]         distance_hot_q;
-  logic [11:0]          eieos_found_q;
-  logic [11:0]          skp_head_q;
-  logic [11:0]          long_head_q;
-  logic [SKP_KINDS-1:0] skp_found_q [12];
-  logic [11:0]          skp_any_q;
-  logic [15:0]          cycle_back_q [SKP_KINDS][2];
-  logic [9:0]           back_time_q [12];
+  logic [W-1:0]            window_q;
+  logic [3:0]              count_q;
+  logic [7:0]              last_q;
+  logic [9:0]              first_time_q;
+  logic [15:0]             cycle_q;
+  logic [11:0]             present_q;
+  logic [129:0]            distance_hot_q;
+  logic [11:0]             eieos_found_q;
+  logic [11:0]             skp_head_q;
+  logic [11:0]             long_head_q;
+  logic [SKP_KINDS-1:0]    skp_found_q [12];
+  logic [11:0]             skp_any_q;
+  logic [HEAD_SYMBOLS-1:0] skp_ruled_out_q [12];
+  logic [15:0]             cycle_back_q [SKP_KINDS][2];
+  logic [9:0]              back_time_q [12];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,16 +219,17 @@ module strg_block_lock
   end
 
   always_ff @(posedge clk) begin
-    window_q       <= gb_window;
-    last_q         <= gb_last;
-    first_time_q   <= gb_time[9:0];
-    cycle_q        <= gb_cycle;
-    distance_hot_q <= distance_hot;
-    eieos_found_q  <= eieos_found;
-    skp_head_q     <= skp_head;
-    long_head_q    <= long_head;
-    skp_found_q    <= skp_found;
-    skp_any_q      <= skp_any;
+    window_q        <= gb_window;
+    last_q          <= gb_last;
+    first_time_q    <= gb_time[9:0];
+    cycle_q         <= gb_cycle;
+    distance_hot_q  <= distance_hot;
+    eieos_found_q   <= eieos_found;
+    skp_head_q      <= skp_head;
+    long_head_q     <= long_head;
+    skp_found_q     <= skp_found;
+    skp_any_q       <= skp_any;
+    skp_ruled_out_q <= skp_ruled_out;
     for (int j = 0; j < SKP_KINDS; j++) begin
       for (int b = 0; b < 2; b++) begin
         cycle_back_q[j][b] <= gb_cycle - 16'(8 + 4 * j + b);
@@ -220,21 +249,25 @@ module strg_block_lock
   // --------------------------------------------------------------------------
 
   // A block at the boundary that holds the header and sixteen symbols of a
-  // SKP of 162 or 194 bits is held until a SKP of 194 bits would end. If no
-  // SKP ends by then, the block is presented there, rebuilt from that fixed
-  // pattern, as the ordered set it is. The boundary does not move for it.
+  // SKP of 162 or 194 bits is held until a later symbol rules out every SKP
+  // length, 8 to 40 bits on. It is then presented, rebuilt from that fixed
+  // pattern, as the ordered set it is, and the boundary does not move for
+  // it. A real SKP ends through end_skp. When symbol 16 already rules the
+  // block out in the cycle in which it ends, it is written at once, because
+  // skp_wait_q would be set too late for that symbol.
   logic [11:0] end_normal;
   logic [11:0] end_skp;
   logic [11:0] end_realign;
   logic [11:0] end_suppress;
   logic [11:0] end_unmatched;
   logic [11:0] end_any;
-  logic [11:0] skp_after_held;
 
   always_comb begin
     for (int f = 0; f < 12; f++) begin
       logic skp_aligned;
       logic eieos_aligned;
+      logic head_ruled_out;
+      logic head_at_once;
 
       skp_aligned = 1'b0;
       for (int j = 0; j < SKP_KINDS; j++) begin
@@ -243,25 +276,28 @@ module strg_block_lock
       skp_aligned   = skp_aligned & locked_q;
       eieos_aligned = eieos_found_q[f] & locked_q & distance_hot_q[f];
 
+      head_ruled_out = 1'b0;
+      for (int k = 0; k < HEAD_SYMBOLS; k++) begin
+        head_ruled_out = head_ruled_out | (skp_ruled_out_q[f][k] & distance_hot_q[8 + 8 * k + f]);
+      end
+      head_at_once = 1'b0;
+      if (f >= 8) begin
+        head_at_once = long_head_q[f] & skp_ruled_out_q[f - 8][0];
+      end
+
       if (pcie_on) begin
-        end_normal[f]     = locked_q & distance_hot_q[f] & ~long_head_q[f] & ~(skp_head_q[f] & skp_any_q[f]);
-        end_skp[f]        = skp_aligned;
-        end_realign[f]    = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
-        end_suppress[f]   = locked_q & distance_hot_q[f] & long_head_q[f] & ~skp_any_q[f];
-        end_unmatched[f]  = locked_q & skp_wait_q & distance_hot_q[SKP_ALIGN[SKP_KINDS-1] + f]
-                          & ~skp_found_q[f][SKP_KINDS-1];
-        skp_after_held[f] = 1'b0;
-        if (f + 2 < 12) begin
-          skp_after_held[f] = locked_q & skp_wait_q & skp_found_q[f][0] & distance_hot_q[SKP_ALIGN[0] + f]
-                            & present_q[f + 2];
-        end
+        end_normal[f]    = locked_q & distance_hot_q[f] & ~(long_head_q[f] & ~head_at_once)
+                         & ~(skp_head_q[f] & skp_any_q[f]);
+        end_skp[f]       = skp_aligned;
+        end_realign[f]   = (skp_any_q[f] & ~skp_aligned) | (eieos_found_q[f] & ~eieos_aligned);
+        end_suppress[f]  = locked_q & distance_hot_q[f] & long_head_q[f] & ~head_at_once & ~skp_any_q[f];
+        end_unmatched[f] = locked_q & skp_wait_q & head_ruled_out;
       end else begin
-        end_normal[f]     = base_r_on & locked_q & distance_hot_q[f];
-        end_skp[f]        = 1'b0;
-        end_realign[f]    = 1'b0;
-        end_suppress[f]   = 1'b0;
-        end_unmatched[f]  = 1'b0;
-        skp_after_held[f] = 1'b0;
+        end_normal[f]    = base_r_on & locked_q & distance_hot_q[f];
+        end_skp[f]       = 1'b0;
+        end_realign[f]   = 1'b0;
+        end_suppress[f]  = 1'b0;
+        end_unmatched[f] = 1'b0;
       end
 
       end_any[f] = present_q[f] & ~hold_q
@@ -269,10 +305,9 @@ module strg_block_lock
     end
   end
 
-  // The earliest end bit of the cycle is taken. Two block ends are at least
-  // 66 bits apart, except where an ordered set at a new offset ends a few
-  // bits after a block at the old boundary, or a 66-bit SKP ends 2 bits
-  // after a held SKP head is presented. That ordered set is kept as the
+  // The earliest end bit of the cycle is taken. Two block ends never fall in
+  // one cycle, except where an ordered set at a new offset ends a few bits
+  // after a block at the old boundary. That ordered set is kept as the
   // second event and presented in the next cycle.
   logic [11:0] earlier_end;
   logic [11:0] select;
@@ -287,7 +322,7 @@ module strg_block_lock
       for (int g = f + 1; g < 12; g++) begin
         earlier_end[f] = earlier_end[f] | end_any[g];
       end
-      second_hit[f] = present_q[f] & ~hold_q & ((end_realign[f] & earlier_end[f]) | skp_after_held[f]);
+      second_hit[f] = present_q[f] & ~hold_q & end_realign[f] & earlier_end[f];
     end
     for (int f = 0; f < 12; f++) begin
       for (int g = f + 1; g < 12; g++) begin
@@ -354,7 +389,6 @@ module strg_block_lock
   logic                 event_at_newest;
 
   logic                 second_any;
-  logic                 second_realign;
   logic                 second_eieos;
   logic [SKP_KINDS-1:0] second_kind;
   logic [23:0]          second_tail;
@@ -376,7 +410,6 @@ module strg_block_lock
     event_end_time   = '0;
     next_time        = '0;
     event_block      = '0;
-    second_realign   = 1'b0;
     second_eieos     = 1'b0;
     second_kind      = '0;
     second_tail      = '0;
@@ -403,7 +436,6 @@ module strg_block_lock
       event_position  = event_position | (select[f] ? offset_position[f] : '0);
       event_end_time  = event_end_time | (select[f] ? back_time_q[f] : '0);
 
-      second_realign  = second_realign | (second[f] & end_realign[f]);
       second_eieos    = second_eieos | (second[f] & eieos_found_q[f]);
       second_kind     = second_kind | (second[f] ? skp_found_q[f] : '0);
       second_tail     = second_tail | (second[f] ? window_q[W - 24 - f +: 24] : '0);
@@ -437,19 +469,16 @@ module strg_block_lock
   // waits a cycle, and hold_q masks every end event in that cycle.
   logic                 pend_q;
   logic                 pend_count_q;
-  logic                 pend_realign_q;
   logic                 pend_eieos_q;
   logic [SKP_KINDS-1:0] pend_kind_q;
   logic [23:0]          pend_tail_q;
   logic [25:0]          pend_start_q;
 
-  // A SKP at the boundary keeps the start of its block
   always_ff @(posedge clk) begin
-    pend_realign_q <= second_realign;
-    pend_eieos_q   <= second_eieos;
-    pend_kind_q    <= second_eieos ? '0 : second_kind;
-    pend_tail_q    <= second_tail;
-    pend_start_q   <= second_realign ? second_start : start_q;
+    pend_eieos_q <= second_eieos;
+    pend_kind_q  <= second_eieos ? '0 : second_kind;
+    pend_tail_q  <= second_tail;
+    pend_start_q <= second_start;
   end
 
   // --------------------------------------------------------------------------
@@ -738,7 +767,7 @@ module strg_block_lock
       bl_lock    <= 1'b0;
     end else begin
       bl_valid   <= ((event_any & emit & have_start_q & ~loss & ~confirm_fail) | event_realign | pend_q) & ~restart;
-      bl_realign <= event_realign | (pend_q & pend_realign_q);
+      bl_realign <= event_realign | pend_q;
       bl_eieos   <= pend_q ? pend_eieos_q : pcie_on & event_eieos & (event_normal | event_realign);
       bl_skp     <= pend_q ? ~pend_eieos_q : event_skp | (event_realign & ~event_eieos);
       bl_lock    <= locked_q;
@@ -750,7 +779,7 @@ module strg_block_lock
     if (pend_q) begin
       bl_block <= pend_eieos_q ? EIEOS : skp_block;
       bl_time  <= pend_start_q;
-      bl_gap   <= pend_realign_q;
+      bl_gap   <= 1'b1;
     end else begin
       bl_block <= (event_skp | (event_realign & ~event_eieos) | event_unmatched) ? skp_block : event_block;
       bl_time  <= event_realign ? found_start : skp_wait_q ? wait_start_q : start_q;
