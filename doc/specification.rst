@@ -1339,7 +1339,12 @@ The runs of both testbenches are listed below.
    top     ``core_reset``   Core reset alone, applied values kept, offsets measured again,
                             no block presented after core resets with the lane clocks held
    top     ``hreset``       Reset values, bus errors, access in the first cycle after
-                            ``hresetn``
+                            ``hresetn``, then ``held_head`` on one lane
+   top     ``held_head``    One 128b/130b lane with the others off, a long SKP head
+                            (header and sixteen AAh) followed by data every 24th row,
+                            six triggers on the held head and six on a data block at
+                            each of three lane phases a third of a cycle apart, every
+                            latency at most 32 cycles
    top     ``resets``       Every reset at its minimum length, swept over applies and
                             history reads
    top     ``lock_sweep``   No lock on a line whose only invalid headers fall on the first

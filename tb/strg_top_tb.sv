@@ -779,7 +779,7 @@ module strg_top_tb;
   // The simulator copies a task into every caller, so the long checks run in
   // one process each and a caller only posts a request.
   int   trigger_lane_in;
-  int   trigger_id_in;
+  int   trigger_index_in;
   real  trigger_timeout;
   int   trigger_requests = 0;
   int   trigger_served   = 0;
@@ -787,8 +787,12 @@ module strg_top_tb;
   event trigger_done;
 
   task automatic expect_trigger(int lane, int id, real timeout_ns);
+    expect_trigger_on(lane, special_block(id), timeout_ns);
+  endtask
+
+  task automatic expect_trigger_on(int lane, int index, real timeout_ns);
     trigger_lane_in   = lane;
-    trigger_id_in     = id;
+    trigger_index_in  = index;
     trigger_timeout   = timeout_ns;
     trigger_requests += 1;
     -> trigger_posted;
@@ -799,21 +803,22 @@ module strg_top_tb;
   initial forever begin
     while (trigger_served == trigger_requests)
       @(trigger_posted);
-    check_trigger(trigger_lane_in, trigger_id_in, trigger_timeout);
+    check_trigger(trigger_lane_in, trigger_index_in, trigger_timeout);
     trigger_served += 1;
     -> trigger_done;
   end
 
   // Expects exactly one trigger on the B block and checks trig_fine, the
   // trigger registers and the latency.
-  task automatic check_trigger(int lane, int id, real timeout_ns);
+  real last_latency;
+
+  task automatic check_trigger(int lane, int index, real timeout_ns);
     real       deadline;
     int        count;
     real       launch;
     int        fine;
     real       first_ns;
     real       last_end;
-    int        index;
     bit        is_link;
     int        group;
     longint    expected;
@@ -823,6 +828,7 @@ module strg_top_tb;
     longint    trig_time;
     real       latency;
 
+    last_latency = -1.0;
     count    = trigger_times.size();
     deadline = $realtime + timeout_ns;
     while (trigger_times.size() == count && $realtime < deadline)
@@ -834,7 +840,6 @@ module strg_top_tb;
     end
     launch = trigger_times[count];
     fine   = trigger_fines[count];
-    index  = special_block(id);
     group  = lane_group[lane];
     is_link = groups[group].top_link && groups[group].coding != CODING_10G
               && applied_link[lane] && applied_link[9:8] != 0;
@@ -869,6 +874,7 @@ module strg_top_tb;
       fail($sformatf("trig_fine %0d, expected %0d less 0 to 1 cycle", fine, expected));
 
     latency = (launch - lane_edge_before(lane, last_end - 0.001)) / period_ns;
+    last_latency = latency;
     if (latency > worst_latency)
       worst_latency = latency;
     note($sformatf("trigger on lane %0d, trig_fine %0d, latency %0.2f cycles", b_lane, fine, latency));
@@ -2447,24 +2453,163 @@ module strg_top_tb;
     end
     reg_expect(REG_APPLY_STAT, 32'h0, 32'h2, "APPLY_STAT after hresetn");
 
-    // The lanes have reloaded the reset values, so everything is applied again
-    write_link(8'h00, 0);
-    write_lane(lane, MODE_10G, RATE_10G, 23'(PCIE_SEED[lane]), 24'h0);
-    write_pattern(2, b_value, exact_mask(lane), 12'(1 << lane));
-    write_sequencer(4'b0000, 4'b0100, 1'b1, 1'b1, 0, 2);
-    apply_ok();
+    // Every lane has reloaded mode 0, which the held-head latency run takes
+    // as its start
+    held_head_latency(lane);
+  endtask
 
-    // Only the B lane is used from here, so the others are held
+  // ==========================================================================
+  // Run: held_head
+  // ==========================================================================
+
+  // One 128b/130b lane with the others off. Every 24th row is a long SKP
+  // head (header and sixteen AAh) followed by data, which the lane holds
+  // before it writes it as ORDERED_SET. Pattern 0 takes the head as set B
+  // with B alone, and the sequencer is armed again after each trigger. At
+  // each of three lane phases, a third of a core cycle apart, six heads in a
+  // row trigger, then six data blocks with pattern 1 as set B, and every
+  // latency must be within the limit.
+  localparam int        HEAD_EVERY    = 24;
+  localparam bit [31:0] HEAD_ROWS     = 32'h0000_0001;
+  localparam int        HEAD_TRIGGERS = 6;
+  localparam int        HEAD_PHASES   = 3;
+  localparam real       LATENCY_LIMIT = 32.0;
+
+  // The lane is reset across the stop, because its lock and offset belong
+  // to the old phase
+  task automatic move_lane_phase(int lane, real phase_ns);
+    lanes_held[lane] = 1'b1;
+    #(2.0 * period_ns);
+    lane_rst_n[lane]      = 1'b0;
+    lane_phase[lane]      = phase_ns;
+    cycle_origin_ns[lane] = phase_ns;
+    lanes_held[lane]      = 1'b0;
+    wait_lane_edges(lane, LANE_RESET_CYCLES);
+    #(period_ns * 0.3);
+    lane_rst_n[lane] = 1'b1;
+    ahb.align();
+  endtask
+
+  // First long head of a lane that starts after a time
+  task automatic next_head(int lane, real after_ns, output int index);
+    real deadline;
+    deadline = $realtime + real'(2 * HEAD_EVERY) * 16.25;
+    index    = -1;
+    while (index < 0 && $realtime < deadline) begin
+      for (int i = blocks[lane].size() - 1; i >= 0 && first_bit_ns(lane, i) > after_ns; i--)
+        if (blocks[lane][i].lookalike == 1)
+          index = i;
+      if (index < 0)
+        #(10.0);
+    end
+    if (index < 0)
+      fail($sformatf("lane %0d sent no long SKP head", lane));
+  endtask
+
+  task automatic held_head_latency(int lane);
+    bit [129:0] head_value;
+    bit [129:0] data_value;
+    real        starts [$];
+    int         lengths [$];
+    int         index;
+    int         data_id;
+    int         count;
+    real        phase_ns;
+    real        relative;
+    int         heads;
+    int         data_blocks;
+    real        head_min;
+    real        head_max;
+    real        data_min;
+    real        data_max;
+
+    clear_streams();
+    starts = '{$realtime + random_real() * 2.0};
+    stream_pcie('{lane}, starts, 0, HEAD_EVERY, lengths);
+    groups[lane_group[lane]].lookalike_rows = HEAD_ROWS;
+    groups[lane_group[lane]].long_head_rows = HEAD_ROWS;
+
+    head_value[1:0] = 2'b01;
+    for (int s = 0; s < 16; s++)
+      head_value[2 + 8 * s +: 8] = 8'hAA;
+    data_value = special_value(lane);
+    write_link(8'h00, 0);
+    write_lane(lane, MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[lane]), 24'h0);
+    write_pattern(0, head_value, '1, {1'b1, KIND_ORDERED_SET, 8'(1 << lane)});
+    write_pattern(1, data_value, exact_mask(lane), 12'(1 << lane));
+    write_sequencer(4'b0000, 4'b0001, 1'b1, 1'b0, 0, 2);
+    apply_ok();
     lanes_held = ~8'(1 << lane);
-    wait_lanes_ready(8'(1 << lane), 3000.0);
-    trigger_allowed = 1;
-    b_id = request_special(lane, b_value);
-    wait_special(b_id, 2000.0);
-    expect_trigger(lane, b_id, 2000.0);
-    trigger_allowed = 0;
+
+    for (int k = 0; k < HEAD_PHASES; k++) begin
+      phase_ns = core_phase + period_ns * (real'(k) + 0.1 + 0.8 * random_real()) / real'(HEAD_PHASES);
+      phase_ns = $floor(phase_ns * 1000.0 + 0.5) / 1000.0;
+      relative = (phase_ns - core_phase) / period_ns;
+      move_lane_phase(lane, phase_ns);
+      wait_lanes_ready(8'(1 << lane), 3000.0);
+      heads       = 0;
+      data_blocks = 0;
+      head_min    = 1.0e9;
+      head_max    = 0.0;
+      data_min    = 1.0e9;
+      data_max    = 0.0;
+
+      // Held heads, one every 24 rows
+      write_sequencer(4'b0000, 4'b0001, 1'b1, 1'b1, 0, 2);
+      for (int n = 0; n < HEAD_TRIGGERS; n++) begin
+        apply_ok();
+        next_head(lane, $realtime, index);
+        if (index < 0)
+          break;
+        count = trigger_times.size();
+        trigger_allowed = 1;
+        expect_trigger_on(lane, index, 2000.0);
+        trigger_allowed = 0;
+        if (trigger_times.size() > count && last_latency >= 0.0) begin
+          heads   += 1;
+          head_min = last_latency < head_min ? last_latency : head_min;
+          head_max = last_latency > head_max ? last_latency : head_max;
+          if (last_latency > LATENCY_LIMIT)
+            fail($sformatf("held SKP head on lane %0d at lane phase %0.3f: latency %0.2f cycles, limit %0.0f",
+                           lane, relative, last_latency, LATENCY_LIMIT));
+        end
+      end
+
+      // Data blocks
+      write_sequencer(4'b0000, 4'b0010, 1'b1, 1'b1, 0, 2);
+      for (int n = 0; n < HEAD_TRIGGERS; n++) begin
+        apply_ok();
+        count = trigger_times.size();
+        trigger_allowed = 1;
+        data_id = request_special(lane, data_value);
+        wait_special(data_id, 2000.0);
+        expect_trigger(lane, data_id, 2000.0);
+        trigger_allowed = 0;
+        if (trigger_times.size() > count && last_latency >= 0.0) begin
+          data_blocks += 1;
+          data_min = last_latency < data_min ? last_latency : data_min;
+          data_max = last_latency > data_max ? last_latency : data_max;
+          if (last_latency > LATENCY_LIMIT)
+            fail($sformatf("data block on lane %0d at lane phase %0.3f: latency %0.2f cycles, limit %0.0f",
+                           lane, relative, last_latency, LATENCY_LIMIT));
+        end
+      end
+
+      if (heads < HEAD_TRIGGERS || data_blocks < HEAD_TRIGGERS)
+        fail($sformatf("lane phase %0.3f: %0d triggers on held heads and %0d on data blocks, %0d each expected",
+                       relative, heads, data_blocks, HEAD_TRIGGERS));
+      $display("HELD_HEAD lane %0d phase %0.3f: held head latency %0.2f to %0.2f cycles (%0d), data block %0.2f to %0.2f cycles (%0d)",
+               lane, relative, head_min, head_max, heads, data_min, data_max, data_blocks);
+    end
+
     wait_ns(40.0);
-    lanes_stopped = 1;
+    lanes_stopped      = 1;
+    whole_ordered_sets = 1;
     check_histories(8'(1 << lane), 8, 8);
+  endtask
+
+  task automatic run_held_head();
+    held_head_latency(random_below(8));
   endtask
 
   // ==========================================================================
@@ -3020,6 +3165,7 @@ module strg_top_tb;
       "lane_reset":   run_lane_reset();
       "core_reset":   run_core_reset();
       "hreset":       run_hreset();
+      "held_head":    run_held_head();
       "resets":       run_resets();
       "lock_sweep":   run_lock_sweep();
       "pcie_slips":   run_pcie_slips();

@@ -75,8 +75,8 @@ package top_model_pkg;
     int          slip_row;
     int          slip_every;
     int          slips_left;
-    bit [15:0]   lookalike_rows;
-    bit [15:0]   long_head_rows;
+    bit [31:0]   lookalike_rows;
+    bit [31:0]   long_head_rows;
     int          lookalike_turn [8];
   } group_t;
 
