@@ -2490,13 +2490,36 @@ module strg_top_tb;
     ahb.align();
   endtask
 
-  // First long head of a lane that starts after a time
-  task automatic next_head(int lane, real after_ns, output int index);
+  // An arming apply must not meet a head on its way to the matcher, so it
+  // waits until no head ends from 50 ns before its start to HEAD_APPLY_NS
+  // after it. The head that must trigger is then the first to end after the
+  // apply starts.
+  localparam real HEAD_APPLY_NS = 120.0;
+
+  task automatic arm_for_head(int lane, output int index);
+    real start_ns;
     real deadline;
+    ensure_bits(lane, longint'(($realtime + 400.0 - line_start[lane]) / bit_ns[lane]));
+    forever begin
+      index = -1;
+      for (int i = blocks[lane].size() - 1; i >= 0 && end_ns(lane, i) > $realtime - 50.0; i--)
+        if (blocks[lane][i].lookalike == 1 && end_ns(lane, i) < $realtime + HEAD_APPLY_NS)
+          index = i;
+      if (index < 0)
+        break;
+      wait_ns(end_ns(lane, index) + 50.0 - $realtime);
+    end
+    start_ns = $realtime;
+    apply_ok();
+    if ($realtime > start_ns + HEAD_APPLY_NS)
+      fail($sformatf("arming apply took %0.1f ns, more than the %0.0f ns kept clear of heads",
+                     $realtime - start_ns, HEAD_APPLY_NS));
+
+    // First head to end after the start
     deadline = $realtime + real'(2 * HEAD_EVERY) * 16.25;
     index    = -1;
     while (index < 0 && $realtime < deadline) begin
-      for (int i = blocks[lane].size() - 1; i >= 0 && first_bit_ns(lane, i) > after_ns; i--)
+      for (int i = blocks[lane].size() - 1; i >= 0 && end_ns(lane, i) > start_ns; i--)
         if (blocks[lane][i].lookalike == 1)
           index = i;
       if (index < 0)
@@ -2557,8 +2580,7 @@ module strg_top_tb;
       // Held heads, one every 24 rows
       write_sequencer(4'b0000, 4'b0001, 1'b1, 1'b1, 0, 2);
       for (int n = 0; n < HEAD_TRIGGERS; n++) begin
-        apply_ok();
-        next_head(lane, $realtime, index);
+        arm_for_head(lane, index);
         if (index < 0)
           break;
         count = trigger_times.size();
