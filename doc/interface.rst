@@ -75,7 +75,23 @@ section 5.3).
    ``scan_out``             out   12     scan        Scan chain outputs
    ======================== ===== ====== =========== ==============================================
 
-Samples are unsigned codes. A code above the threshold is a 1 bit.
+Samples are unsigned codes. A code above ``cfg_threshold`` is a 1 bit, so the
+decision level is threshold + 1/2. With ``cfg_kp`` 4 and ``cfg_ki`` 8, the lane
+sets ``st_cdr_lock`` within 2 us of the load and recovers every bit after it,
+with none wrong, lost or repeated, on a noise-free line that meets the
+following conditions:
+
+- The line is within 300 ppm of ``cfg_rate`` and carries at most 11.95 bits a
+  lane cycle.
+- Both levels lie at least 2h + 4 codes from the decision level, where h is
+  ``cfg_hysteresis`` halved and rounded down. From ``cfg_rate`` 50000h
+  (3.2 samples a UI) up, h + 4 codes are enough.
+- Each edge ramps linearly over at least one sample (62.5 ps) and at most one
+  UI. Up to ``cfg_rate`` 60000h (2.67 samples a UI), a ramp of 1/4 sample is
+  enough.
+
+Above ``cfg_rate`` 60000h, ``st_cdr_lock`` can stay 0 on edges sharper than one
+sample.
 
 ``eb_time`` gives the time of the leading edge of the block's first bit,
 counted from sample 0 of the lane word with the given lane cycle count. The

@@ -591,6 +591,44 @@ every bit must be right and in sequence, the slicer's start time of every bit
 must lie within 1/8 UI plus 2 units of the true boundary, as in section 10.2,
 and at least one crossing must be timed for every four edges.
 
+A fourth unit testbench holds the same chain to the line conditions of the
+Arenite-STRG Interface Specification, section 2, with ``cfg_kp`` 4 and
+``cfg_ki`` 8. It sends PRBS31 over noise-free lines whose edges ramp linearly
+about the bit boundaries, at the rates and ramps of
+``tests/cases/line_conditions.txt``, each at ``cfg_hysteresis`` 0, 2, 4, 8
+and 15 and at -300 and +300 ppm, or less where the line would pass 11.95 bits
+a cycle. At the documented distance of the levels from the decision level, at
+1, 2, 5 and 12 codes beyond it and at 100.5 codes, every line must lock within
+2,000 cycles and then give 3,000 cycles of bits with none wrong, lost or
+repeated. Below the documented distance the testbench steps down one code at a
+time until a line fails, and prints the smallest distance that passed. The
+largest of these over the ramps of each rate is given below, in codes from the
+decision level, with one column for each ``cfg_hysteresis``.
+
+.. table:: Smallest level distance that recovers every bit
+
+   ========================== ============ ====== ====== ====== ====== ======
+   ``cfg_rate``               Samples/UI   0      2      4      8      15
+   ========================== ============ ====== ====== ====== ====== ======
+   40000h                     4.00         2.5    2.5    3.5    6.5    11.5
+   44000h                     3.76         0.5    1.5    2.5    5.5    8.5
+   48000h                     3.56         0.5    1.5    2.5    5.5    8.5
+   50000h                     3.20         0.5    1.5    2.5    4.5    7.5
+   60000h                     2.67         1.5    1.5    2.5    4.5    7.5
+   64000h                     2.56         1.5    1.5    2.5    4.5    7.5
+   70000h                     2.29         1.5    1.5    2.5    4.5    7.5
+   80000h                     2.00         2.5    2.5    2.5    4.5    7.5
+   A5000h                     1.55         1.5    1.5    2.5    4.5    7.5
+   BF333h                     1.34         2.5    1.5    2.5    4.5    7.5
+   Documented, below 50000h   --           4      6      8      12     18
+   Documented, from 50000h    --           4      5      6      8      11
+   ========================== ============ ====== ====== ====== ====== ======
+
+Levels are whole codes, so each distance is a whole number and a half, and a
+documented distance is tested at the next such value. No line can do with
+less than h + 1/2 codes, because its levels must leave the hysteresis band for
+any crossing to be timed.
+
 4.5 Block lock and decoding
 ---------------------------
 

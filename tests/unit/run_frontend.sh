@@ -29,7 +29,7 @@ else
 fi
 
 # Unit benches
-for unit in strg_crossing strg_interp strg_cdr strg_cdr_filter strg_slicer strg_recovery; do
+for unit in strg_crossing strg_interp strg_cdr strg_cdr_filter strg_slicer strg_recovery strg_line; do
   work="$build/$unit"
   rm -rf "$work"
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -43,7 +43,7 @@ for unit in strg_crossing strg_interp strg_cdr strg_cdr_filter strg_slicer strg_
     continue
   fi
   (cd "$repo" && "$work/V${unit}_tb") > "$work.log" 2>&1
-  grep -v '^- ' "$work.log" | grep -E '^(ERROR|FIGURE|strg_)' | head -30
+  grep -v '^- ' "$work.log" | grep -E '^(ERROR|FIGURE|strg_)' | head -40
   if [ "$(grep -v '^- ' "$work.log" | tail -n 1)" = "BENCH PASS" ]; then
     echo "PASS ${unit}_tb"
   else
