@@ -374,13 +374,13 @@ last of the previous word. Interval ``j`` (0 to 15) lies between sample
 ``j - 1`` and sample ``j``, where sample -1 is the last of the previous word.
 An interval holds a crossing when the plain decision changes across it and
 the hysteresis level changes across it or across the next interval, with the
-decision held there. The pair of samples of that interval straddles the
-threshold, so an edge that leaves one sample inside the band is timed from
-that sample and the one before it. A decision change in interval 15 whose
-level follows in the next word is timed in that word as interval -1, from the
-two last samples of the previous word. An edge that leaves two or more
-samples inside the band is not timed. This only thins the crossings seen by
-the phase detector. The sixteen intervals form four slots of four, with
+decision held there. The edge is timed from the pair of samples of that
+interval, which straddles the threshold, however many samples before the
+pair lie inside the band. A decision change in interval 15 whose level
+follows in the next word is timed in that word as interval -1, from the two
+last samples of the previous word. An edge with two or more samples inside
+the band on the new side of the threshold is not timed. This only thins the
+crossings seen by the phase detector. The sixteen intervals form four slots of four, with
 interval -1 in slot 0, and the first crossing of each slot is timed, so at
 most four crossings a word reach the CDR.
 
