@@ -68,8 +68,9 @@ def skp_lfsr_field(block):
 
 
 class TransmitterPcie:
-    # One lane. Blocks are (kind, argument) with kind "data", "eieos",
-    # "skp" (argument: length in bits) or "os" (a generic SDS ordered set).
+    # One lane. Blocks are (kind, argument) with kind "data" (argument: the
+    # payload, or None for a random one), "eieos", "skp" (argument: length
+    # in bits) or "os" (a generic SDS ordered set).
 
     def __init__(self, lane, seed=None):
         self.lane = lane
@@ -78,8 +79,9 @@ class TransmitterPcie:
         self.previous_data = False
         self.parity = 0
 
-    def _data(self):
-        payload = self.generator.getrandbits(128)
+    def _data(self, payload=None):
+        if payload is None:
+            payload = self.generator.getrandbits(128)
         scrambled = self.lfsr.apply(payload)
         self.parity ^= bin(scrambled).count("1") & 1
         self.previous_data = True
@@ -113,7 +115,7 @@ class TransmitterPcie:
         result = []
         for kind, argument in schedule:
             if kind == "data":
-                result.append(self._data())
+                result.append(self._data(argument))
             elif kind == "eieos":
                 result.append(self._eieos())
             elif kind == "skp":
