@@ -1409,7 +1409,7 @@ checks ``LANE_OFFSET`` and every converted start time against the bound of
 section 5.5.
 
 The lane lock unit test (``strg_lane_lock_tb``) runs the whole lane at 8 bits
-a lane cycle on four cases. In ``lane_reload`` the line changes its coding at
+a lane cycle on five cases. In ``lane_reload`` the line changes its coding at
 loads from mode 1 to 3, 3 to 2, 2 to 1, 1 to 2, 2 to 3 and 3 to 1, with no
 EIEOS or SKP for 900 ns after each change to mode 3, and loads that keep the
 mode come between them. After a load that changes the mode, a block at the
@@ -1424,10 +1424,23 @@ before an EIEOS. ``lane_skp_after_head`` sends long SKP heads (header and
 sixteen AAh) each followed directly by a SKP of 66, 98, 130, 162 or 194 bits
 or by a second long head, then data, with the heads ending at four bit
 positions of a lane cycle. Every head is written as ``ORDERED_SET`` and every
-SKP as ``SKP``. Every block is compared with the model, and the last three
+SKP as ``SKP``. Every block is compared with the model, and these three
 cases place eight invalid headers across the boundary of the second and third
 loss windows, which keeps lock, and eight in the fourth window, which loses it
 at the 255th block after the lock block.
+
+``lane_head_decisions`` sends long SKP heads each followed by a data block
+whose first symbols rule out every SKP length at 8, 16, 24, 32 or 40 bits
+(section 4.5), with the deciding symbol E1h, one bit off AAh or E1h, or
+random. It also sends two heads in a row followed by such data, and SKP
+ordered sets of 162 and 194 bits after data and after a head. The heads end
+at the four even bit positions of a lane cycle, and after a one-bit slip
+before an EIEOS at the four odd ones. Besides its content, type and
+``eb_time``, every block must be written into the buffer at the lane edge 13
+cycles after the sample line that carries the centre of its last bit, where
+the last bit of a held head is that of its deciding symbol. An ordered set at
+a new offset that ends in the lane cycle of the block before it is written
+one edge later. The edge is read at the buffer's write port.
 
 Every lane clock of the top bench has its own random phase to the core
 clock. Lane clocks that a run no longer checks are held, and HCLK is held

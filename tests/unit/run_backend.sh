@@ -153,7 +153,7 @@ done
 lane_lock="$build/lane_lock"
 if selected "lane_lock" && build_test "lane_lock" strg_lane_lock_tb \
      -y "$rtl" "$rtl/strg_pkg.sv" "$rtl/strg_lane.sv" tests/unit/strg_lane_lock_tb.sv; then
-  for case in lane_reload lane_lookalike lane_realign lane_skp_after_head; do
+  for case in lane_reload lane_lookalike lane_realign lane_skp_after_head lane_head_decisions; do
     log="$build/lane_lock_$case.log"
     if run_binary "$log" "$lane_lock/Vstrg_lane_lock_tb" +case=$case; then
       echo "PASS lane_lock_$case"

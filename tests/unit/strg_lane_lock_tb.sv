@@ -141,6 +141,7 @@ module strg_lane_lock_tb;
   byte          expected_role   [$];
   string        expected_group  [$];
   string        expected_tag    [$];
+  int           expected_write  [$];
 
   int           load_line [$];
   int           load_mode [$];
@@ -173,6 +174,8 @@ module strg_lane_lock_tb;
     string        role;
     string        group;
     string        tag;
+    int           write_cycle;
+    int           fields;
     int           at_line;
     int           new_mode;
     file = $fopen(path, "r");
@@ -190,8 +193,13 @@ module strg_lane_lock_tb;
           load_mode.push_back(new_mode);
         end
       end else if (line.substr(0, 1) != "//") begin
-        if ($sscanf(line, "%h %d %d %d %h %s %s %s", block, block_type, block_marker, gap, start, role, group,
-                    tag) == 8) begin
+        fields = $sscanf(line, "%h %d %d %d %h %s %s %s %d", block, block_type, block_marker, gap, start, role,
+                         group, tag, write_cycle);
+        if (fields != 9) begin
+          fields = $sscanf(line, "%h %d %d %d %h %s %s %s", block, block_type, block_marker, gap, start, role,
+                           group, tag);
+        end
+        if (fields >= 8) begin
           expected_block.push_back(block);
           expected_type.push_back(3'(block_type));
           expected_marker.push_back(block_marker[0]);
@@ -199,6 +207,7 @@ module strg_lane_lock_tb;
           expected_role.push_back(role[0]);
           expected_group.push_back(group);
           expected_tag.push_back(tag);
+          expected_write.push_back(fields == 9 ? write_cycle : -1);
         end
       end
     end
@@ -360,6 +369,48 @@ module strg_lane_lock_tb;
   endfunction
 
   // ==========================================================================
+  // Buffer writes
+  // ==========================================================================
+
+  // Each write by the lane edge that takes it, for cases that give the
+  // write lane cycle
+  int          write_edge [$];
+  logic [25:0] write_time [$];
+  int          timed = 0;
+
+  always @(negedge lane_clk) begin
+    if (dut.u_elastic_buffer.wr_write === 1'b1) begin
+      write_edge.push_back(lane_edge + 1);
+      write_time.push_back(dut.u_elastic_buffer.wr_time);
+    end
+  end
+
+  // The presented block is the oldest write with its start time, and
+  // writes before it were dropped at a full buffer
+  function automatic void check_write_cycle(int index, string group);
+    int taken;
+    taken = -1;
+    while (write_time.size() > 0 && taken < 0) begin
+      if (write_time[0] == eb_time) begin
+        taken = write_edge[0];
+      end
+      void'(write_time.pop_front());
+      void'(write_edge.pop_front());
+    end
+    if (expected_write[index] < 0) begin
+      return;
+    end
+    if (taken < 0) begin
+      fail(group, "write_cycle", $sformatf("%s presented with no buffer write at its eb_time", describe(index)));
+    end else if (taken != expected_write[index]) begin
+      fail(group, "write_cycle", $sformatf("%s written at lane edge %0d, expected %0d", describe(index), taken,
+                                           expected_write[index]));
+    end else begin
+      timed++;
+    end
+  endfunction
+
+  // ==========================================================================
   // Checker
   // ==========================================================================
 
@@ -449,6 +500,8 @@ module strg_lane_lock_tb;
       end
     end
 
+    check_write_cycle(index, group);
+
     gap_wanted = (expected_role[index] == "L") || (index != last_index + 1) || (last_index < 0);
     if (eb_gap !== gap_wanted) begin
       fail(group, gap_wanted ? "lock_block_gap" : "gap", $sformatf("%s carries eb_gap %0d, expected %0d",
@@ -531,8 +584,8 @@ module strg_lane_lock_tb;
       fail(case_name, "setup", "empty case");
     end
 
-    $display("strg_lane_lock_tb %s: %0d blocks presented, %0d matched, %0d in the line", case_name, presented,
-             matched, expected_block.size());
+    $display("strg_lane_lock_tb %s: %0d blocks presented, %0d matched, %0d written in their lane cycle, %0d in the line",
+             case_name, presented, matched, timed, expected_block.size());
     foreach (failure_count[name]) begin
       $display("FAIL %s: %0d times", name, failure_count[name]);
     end
