@@ -1296,8 +1296,9 @@ after the first core edge that follows it (section 5.2).
 ``python3 -m model.vectors`` writes the vector files in ``tests/cases/``, each
 of which says that it is generated, and ``python3 -m model.bench_lane_cases``
 adds the lane bench's traffic, near-level, narrow-swing, near-miss,
-slow-rate drift, lock-loss and EIEOS cases. ``python3 -m model.lane_lock_cases``
-writes the cases of the lane lock unit test (section 10.3).
+slow-rate drift, lock-loss, EIEOS and SKP lookalike cases.
+``python3 -m model.lane_lock_cases`` writes the cases of the lane lock unit
+test (section 10.3).
 
 10.2 Comparison rules
 ---------------------
@@ -1338,10 +1339,12 @@ The runs of both testbenches are listed below.
                             three EIEOS, each group 7 bits later, ending on every bit
                             position of a lane cycle, with the block at the old boundary
                             before each group written unless lock is lost at its random
-                            header, then every block against the model on lines at 8
-                            and 10 bits a lane cycle, 300 ppm off, of long SKP heads with
-                            no SKP_END, blocks of AAh x4 then 1Eh, heads with one other
-                            symbol, and SKP of 162 and 194 bits
+                            header, then every block against the model on lines at 8,
+                            10 and 11.9 bits a lane cycle, 300 ppm off, of long SKP heads
+                            with no SKP_END, blocks of AAh x4 then 1Eh, heads with one
+                            other symbol, and SKP of 162 and 194 bits, where at 11.9 bits
+                            every head is held and blocks and held heads end on every bit
+                            position of a lane cycle
    lane    ``pcie_eieos``   Lock and LFSR seed from EIEOS, re-alignment after bit slips of
                             1 to 100 bits before 71 EIEOS, and SKP ordered sets of every
                             length after slips

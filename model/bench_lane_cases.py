@@ -2,6 +2,7 @@
 # bench_lane_cases.py  Extra lane bench vectors from the model
 # ============================================================================
 
+import math
 import os
 import random
 import sys
@@ -10,7 +11,7 @@ from . import coding_10g, coding_pcie, vectors
 from .bits import block_from_bytes
 from .channel import sample_nrz, word_to_int
 from .lane_model import MODE_10GBASE, MODE_40GBASE, MODE_PCIE, TYPE_ORDERED_SET, LaneConfig, LaneModel
-from .pcie_lfsr import LANE_SEEDS
+from .pcie_lfsr import LANE_SEEDS, PcieLfsr
 from .vectors import RATE_10G, RATE_PCIE, config_line, write_lane_run
 
 INVALID_HEADERS = (0b00, 0b11)
@@ -357,6 +358,21 @@ LOOKALIKE_FAST_GROUPS = 192
 LOOKALIKE_PPM = 300.0
 LOOKALIKE_FAST_RATE = 10.0
 
+# The third line runs at 11.9 bits a lane cycle, 11.896 with its offset,
+# where blocks also end 10 and 11 bits before the newest bit of a cycle.
+# Every long head there is followed by AAh as symbol 16, so it is held
+# wherever it ends. Its seed and group count are the fewest groups found
+# that end a long head and another block at every offset, and at least
+# LOOKALIKE_OFFSET_ENDS other blocks at each of those two. Its edges ramp
+# over one sample, as the line conditions ask above 60000h.
+LOOKALIKE_FASTEST_GROUPS = 19
+LOOKALIKE_FASTEST_RATE = 11.9
+LOOKALIKE_FASTEST_SEED = 79
+LOOKALIKE_FASTEST_RISE_PS = 50.0
+LOOKALIKE_OFFSET_ENDS = 20
+LOOKALIKE_OFFSETS = 12
+LOOKALIKE_DELAY = 0.33
+
 
 def lookalike_set(transmitter, symbols):
     # An ordered set other than SKP advances the transmitter's LFSR too
@@ -365,10 +381,11 @@ def lookalike_set(transmitter, symbols):
     return 130, block_from_bytes(coding_pcie.HEADER_ORDERED_SET, symbols), None
 
 
-def lookalike_bits(lane, seed, groups):
+def lookalike_bits(lane, seed, groups, held_heads=False):
     transmitter = coding_pcie.TransmitterPcie(lane, seed=seed)
     generator = random.Random(seed)
     sent = transmitter.send([("data", None)] * 3 + [("eieos", None)] + [("data", None)] * 4)
+    first_group = len(sent)
     for group in range(groups):
         kinds = ["long", "short", "near", ("skp", 162), ("skp", 194)]
         generator.shuffle(kinds)
@@ -386,7 +403,17 @@ def lookalike_bits(lane, seed, groups):
                 sent.append(lookalike_set(transmitter, symbols))
             else:
                 sent.extend(transmitter.send([kind]))
-            sent.extend(transmitter.send([("data", None)] * (1 + generator.randrange(3))))
+            data_blocks = 1 + generator.randrange(3)
+            if kind == "long" and held_heads:
+                # The data header and the first six payload bits on the
+                # wire make symbol 16 of the head AAh, so that no symbol
+                # rules the head out in the lane cycle in which it ends
+                payload = transmitter.generator.getrandbits(128) & ~0x3F
+                payload |= PcieLfsr(transmitter.lfsr.state).keystream(6) ^ 0x2A
+                sent.extend(transmitter.send([("data", payload)]))
+                data_blocks -= 1
+            sent.extend(transmitter.send([("data", None)] * data_blocks))
+    last_group = len(sent)
     sent.extend(transmitter.send([("data", None)] * 30))
 
     # A long head must not run on into a SKP_END at 162 or 194 bits
@@ -397,25 +424,63 @@ def lookalike_bits(lane, seed, groups):
         if coding_pcie.is_skp_head(block) and length == 130 and coding_pcie.skp_length(window):
             raise SystemExit("a long SKP head of the lookalike line ends in a SKP")
         start += length
-    return bits[130 * 2 + 53:]
+
+    # Last bits of the 130-bit blocks of the groups, on the line
+    skipped = 130 * 2 + 53
+    ends = []
+    start = 0
+    for number, (length, block, _) in enumerate(sent):
+        if first_group <= number < last_group and length == 130:
+            ends.append((start + length - 1 - skipped, coding_pcie.is_skp_head(block)))
+        start += length
+    return bits[skipped:], ends
+
+
+def end_offset(bit, rate, ppm, delay):
+    # Bits before the newest bit of the lane cycle, which holds the bits
+    # that start in its word
+    unit = 1.0 / (rate * (1.0 + ppm * 1e-6))
+    word = math.floor(delay + bit * unit)
+    newest = math.ceil((word + 1 - delay) / unit) - 1
+    return newest - bit
+
+
+def check_end_offsets(ends, rate, ppm):
+    others = [0] * LOOKALIKE_OFFSETS
+    heads = [0] * LOOKALIKE_OFFSETS
+    for bit, head in ends:
+        offset = end_offset(bit, rate, ppm, LOOKALIKE_DELAY)
+        (heads if head else others)[offset] += 1
+    if min(others) == 0 or min(others[-2:]) < LOOKALIKE_OFFSET_ENDS or min(heads) == 0:
+        raise SystemExit("block ends by offset {} and long heads by offset {} miss the offsets of 11.9 bits "
+                         "a lane cycle".format(others, heads))
 
 
 def lane_skp_lookalike(directory):
-    runs = (("lane_skp_lookalike", 3, 61, RATE_PCIE, LOOKALIKE_PPM, LOOKALIKE_GROUPS),
-            ("lane_skp_lookalike_fast", 6, 62, LOOKALIKE_FAST_RATE, -LOOKALIKE_PPM, LOOKALIKE_FAST_GROUPS))
-    for name, lane, seed, rate, ppm, groups in runs:
-        bits = lookalike_bits(lane, seed, groups)
+    runs = (("lane_skp_lookalike", 3, 61, RATE_PCIE, LOOKALIKE_PPM, LOOKALIKE_GROUPS, 30.0),
+            ("lane_skp_lookalike_fast", 6, 62, LOOKALIKE_FAST_RATE, -LOOKALIKE_PPM, LOOKALIKE_FAST_GROUPS, 30.0),
+            ("lane_skp_lookalike_fastest", 1, LOOKALIKE_FASTEST_SEED, LOOKALIKE_FASTEST_RATE, -LOOKALIKE_PPM,
+             LOOKALIKE_FASTEST_GROUPS, LOOKALIKE_FASTEST_RISE_PS))
+    for name, lane, seed, rate, ppm, groups, rise in runs:
+        fastest = rate == LOOKALIKE_FASTEST_RATE
+        bits, ends = lookalike_bits(lane, seed, groups, held_heads=fastest)
+        if fastest:
+            check_end_offsets(ends, rate, ppm)
         words = int(len(bits) / rate) - 2
-        samples = sample_nrz(bits, rate, words, ppm=ppm, delay_ns=0.33, noise_codes=1.0, seed=seed)
+        samples = sample_nrz(bits, rate, words, ppm=ppm, delay_ns=LOOKALIKE_DELAY, rise_ps=rise, noise_codes=1.0,
+                             seed=seed)
         config = LaneConfig(mode=MODE_PCIE, rate=int(rate * 65536), seed=LANE_SEEDS[lane])
         channel = ("128b/130b lane {} at {:g} bits a lane cycle, {:.0f} ppm, {} groups of a long SKP head with no "
                    "SKP_END, a block of AAh AAh AAh AAh 1Eh, a head with one symbol other than AAh, and SKPs of "
                    "162 and 194 bits, in shuffled order with 1 to 3 data blocks after each, and an EIEOS in every "
                    "eighth group").format(lane, rate, ppm, groups)
+        if fastest:
+            channel += ", symbol 16 of each long head AAh, {:g} ps edges".format(rise)
         blocks = write_lane_run(directory, name, config, samples, channel)
         heads = sum(1 for block in blocks if block.type == TYPE_ORDERED_SET and coding_pcie.is_skp_head(block.block))
         if heads < groups - 2:
             raise SystemExit("the model presents only {} long SKP heads of {} as ORDERED_SET".format(heads, name))
+
 
 def main(directory):
     vectors.GENERATED = "// Generated by python3 -m model.bench_lane_cases, do not edit"

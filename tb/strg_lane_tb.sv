@@ -36,8 +36,9 @@ module strg_lane_tb;
   // The lane takes the start of an ordered set found off the boundary back
   // from its last bit at the 8 GT/s bit period. At another rate in mode 3
   // the lock block is found within this many units instead, and its eb_time
-  // is not compared.
-  localparam int  OFF_RATE_TOLERANCE  = 4096;
+  // is not compared. A SKP of 194 bits at 12 bits a lane cycle is 8,277
+  // units off.
+  localparam int  OFF_RATE_TOLERANCE  = 8448;
 
   localparam int  LOCK_HEADERS        = 64;
   localparam int  LOSS_HEADERS        = 16;
@@ -1341,8 +1342,9 @@ module strg_lane_tb;
 
     run_near_misses();
     run_slipped_eieos();
-    run_skp_lookalikes(lookalike);
-    run_skp_lookalikes(lookalike_fast);
+    run_skp_lookalikes(lookalike, LOOKALIKES_MIN);
+    run_skp_lookalikes(lookalike_fast, LOOKALIKES_MIN);
+    run_skp_lookalikes(lookalike_fastest, LOOKALIKES_FASTEST_MIN);
   endtask
 
   // The lane is switched off to end its lock, then hunts in the stream of
@@ -1519,19 +1521,24 @@ module strg_lane_tb;
   endtask
 
   // Blocks at the boundary that begin like a SKP, in the lines of
-  // tests/cases/lane_skp_lookalike at 8 bits a lane cycle and of
-  // lane_skp_lookalike_fast at 10, are compared exactly with the model. The
-  // lane is switched off and on again in mode 3 to start each line.
-  localparam int LOOKALIKES_MIN = 50;
+  // tests/cases/lane_skp_lookalike at 8 bits a lane cycle, of
+  // lane_skp_lookalike_fast at 10 and of lane_skp_lookalike_fastest at 11.9,
+  // are compared exactly with the model. The lane is switched off and on
+  // again in mode 3 to start each line. The line at 11.9 bits is short, but
+  // it is the one whose blocks end 10 and 11 bits before the newest bit of
+  // a lane cycle.
+  localparam int LOOKALIKES_MIN         = 50;
+  localparam int LOOKALIKES_FASTEST_MIN = 16;
 
   lane_case lookalike;
   lane_case lookalike_fast;
+  lane_case lookalike_fastest;
 
   function automatic bit long_head(logic [129:0] block);
     return block[1:0] == 2'b01 && block[129:2] == {16{8'hAA}};
   endfunction
 
-  task automatic run_skp_lookalikes(lane_case line);
+  task automatic run_skp_lookalikes(lane_case line, int minimum);
     lane_config stream;
     int         heads;
     int         near_heads;
@@ -1582,8 +1589,8 @@ module strg_lane_tb;
     end
     note($sformatf("%s: %0d long SKP heads, %0d heads with one other symbol, %0d of AAh x4 1Eh", line.name,
                    heads, near_heads, short_sets));
-    if (heads < LOOKALIKES_MIN || near_heads < LOOKALIKES_MIN || short_sets < LOOKALIKES_MIN) begin
-      fail($sformatf("fewer than %0d lookalikes of a kind were read", LOOKALIKES_MIN));
+    if (heads < minimum || near_heads < minimum || short_sets < minimum) begin
+      fail($sformatf("fewer than %0d lookalikes of a kind were read", minimum));
     end
   endtask
 
@@ -2226,12 +2233,15 @@ module strg_lane_tb;
     end
     if (test_name == "pcie_skp") begin
       limit_ns += 120000.0 * period;
-      lookalike      = new("lane_skp_lookalike");
-      lookalike_fast = new("lane_skp_lookalike_fast");
-      if (!lookalike.load("tests/cases") || !lookalike_fast.load("tests/cases")) begin
+      lookalike         = new("lane_skp_lookalike");
+      lookalike_fast    = new("lane_skp_lookalike_fast");
+      lookalike_fastest = new("lane_skp_lookalike_fastest");
+      if (!lookalike.load("tests/cases") || !lookalike_fast.load("tests/cases")
+          || !lookalike_fastest.load("tests/cases")) begin
         fail("vector files of lane_skp_lookalike could not be read");
       end
-      limit_ns += lane_edge_time(lookalike.words.size() + lookalike_fast.words.size() + 800);
+      limit_ns += lane_edge_time(lookalike.words.size() + lookalike_fast.words.size()
+                                 + lookalike_fastest.words.size() + 1200);
     end
     if (test_name == "config_load") begin
       near_10g = vectors;
