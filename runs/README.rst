@@ -113,6 +113,10 @@ it.
    43    strg_lane 21d8daf  4_cts            +4.46     0           +11.43   not run   not run 5,988        --       Lane Rebuild on Repaired RTL
    43    strg_lane 21d8daf  5_1_grt          +5.28     0           +12.00   0         not run 5,996        --       Lane Rebuild on Repaired RTL
    43    strg_lane 21d8daf  route stopped    --        --          --       --        --      --           --       Lane Rebuild on Repaired RTL
+   45    strg_top  88b935c  synthesis        --        --          not run  not run   not run 30,772       66,692   Top Trial on Functional Reset Models
+   45    strg_top  88b935c  3_place          -276.50   -5,622.46   not run  not run   not run 121,998      --       Top Trial on Functional Reset Models
+   45    strg_top  88b935c  4_cts            -24.24    -207.55     -42.36   not run   not run 124,237      --       Top Trial on Functional Reset Models
+   45    strg_top  88b935c  5_1_grt          -50.85    -519.89     -60.61   0         not run 124,276      --       Top Trial on Functional Reset Models
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -178,6 +182,7 @@ were removed from both top SDC files.
 - Layout Maps
 - Top Planned Tree Route
 - Lane Rebuild on Repaired RTL
+- Top Trial on Functional Reset Models
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 41's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are
