@@ -1,18 +1,18 @@
 name,figure,value
 strg_lane,bench_line_rate_gbps,10.3134
-strg_lane,cell_area_um2,6035.96
-strg_lane,core_area_um2,10612.8
-strg_lane,die_area_um2,11073.7
+strg_lane,cell_area_um2,6072.37
+strg_lane,core_area_um2,10519.8
+strg_lane,die_area_um2,10978.7
 strg_lane,excepted_endpoints,1672
 strg_lane,exceptions,26
-strg_lane,hold_slack_ns,0.010272
+strg_lane,hold_slack_ns,0.008184
 strg_lane,max_delays_ns,1
 strg_lane,period_ns,1
-strg_lane,power_mw,19.3027
-strg_lane,setup_slack_ns,0.009517
-strg_lane,synth_cells,42183
-strg_lane,timed_endpoints,22546
-strg_lane,wire_length_um,227473
+strg_lane,power_mw,19.5162
+strg_lane,setup_slack_ns,0.001875
+strg_lane,synth_cells,42402
+strg_lane,timed_endpoints,22898
+strg_lane,wire_length_um,227137
 strg_top,bench_line_rate_gbps,10.3123
 strg_top,bench_trigger_latency_cycles,22.81
 strg_top,cell_area_um2,12896.1
