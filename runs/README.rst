@@ -113,6 +113,12 @@ it.
    43    strg_lane 21d8daf  4_cts            +4.46     0           +11.43   not run   not run 5,988        --       Lane Rebuild on Repaired RTL
    43    strg_lane 21d8daf  5_1_grt          +5.28     0           +12.00   0         not run 5,996        --       Lane Rebuild on Repaired RTL
    43    strg_lane 21d8daf  route stopped    --        --          --       --        --      --           --       Lane Rebuild on Repaired RTL
+   44    strg_lane 75821e8  synthesis        --        --          not run  not run   not run 5,336.1      42,402   Lane Rebuild on Repaired RTL
+   44    strg_lane 75821e8  3_place          -11.62    -1,410.79   not run  not run   not run 5,648        --       Lane Rebuild on Repaired RTL
+   44    strg_lane 75821e8  4_cts            +4.37     0           +11.24   not run   not run 6,077        --       Lane Rebuild on Repaired RTL
+   44    strg_lane 75821e8  5_1_grt          +3.89     0           +12.00   0         not run 6,083        --       Lane Rebuild on Repaired RTL
+   44    strg_lane 75821e8  5_2_route        --        --          --       0         0       6,083        --       Lane Rebuild on Repaired RTL
+   44    strg_lane 75821e8  final            +1.87     0           +9.94    0         0       6,121        44,171   Lane Rebuild on Repaired RTL
    45    strg_top  88b935c  synthesis        --        --          not run  not run   not run 30,772       66,692   Top Trial on Functional Reset Models
    45    strg_top  88b935c  3_place          -276.50   -5,622.46   not run  not run   not run 121,998      --       Top Trial on Functional Reset Models
    45    strg_top  88b935c  4_cts            -24.24    -207.55     -42.36   not run   not run 124,237      --       Top Trial on Functional Reset Models

@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   lane_repairs.rst  Lane run 42 on the repaired lane RTL
+   lane_repairs.rst  Lane runs 42 to 44 on the repaired lane RTL
    ============================================================================
 
 ============================
@@ -121,3 +121,79 @@ and no sign-off. The stages it finished are given below, with estimates.
    4_cts          +4.46     0         +11.43   --        5,988        --
    5_1_grt        +5.28     0         +12.00   0         5,996        --
    ============== ========= ========= ======== ========= ============ ===========================
+
+5. Run 44 on the Frozen Outline
+===============================
+
+Run 44 started from synthesis on commit ``75821e8``, whose lane RTL writes
+a held SKP head at the first symbol that rules out every SKP length
+(Arenite-STRG Specification, section 4.5), with the floorplan on the frozen
+outline. The flow and constraints are those of run 43. Route and the ECO
+route each ran at eight threads beside other work, and the lane reached GDS
+in 147 minutes from synthesis, views included. Figures to ``5_3_eco`` are
+the stages' own reports, and ``final`` is read on extracted parasitics.
+
+.. table:: Run 44 by stage
+
+   ============== ========= ========= ======== ========= ============ ===========================
+   Stage          WNS (ps)  TNS (ps)  Hold     Overflow  Area (um2)   Note
+   ============== ========= ========= ======== ========= ============ ===========================
+   synthesis      --        --        --       --        5,336.1      42,402 cells
+   3_place        -11.62    -1,410.79 not run  --        5,648        --
+   4_cts          +4.37     0         +11.24   --        6,077        --
+   5_1_grt        +3.89     0         +12.00   0         6,083        --
+   5_2_route      --        --        --       0         6,083        0 violations
+   5_3_eco        +2.06     0         +7.65    --        --           0 violations
+   final          +1.87     0         +9.94    --        6,121        --
+   ============== ========= ========= ======== ========= ============ ===========================
+
+``signoff run signoff/strg_lane.toml -j 12 --record`` on run 44's final
+database ended with ``SIGNOFF PASS strg_lane: 27 passed``. Frozen, macros,
+antenna, rebuilt, levels, faults and record did not apply.
+
+.. table:: Sign-off of run 44
+
+   ============================== ================ ==================================
+   Figure                         Value            Limit or note
+   ============================== ================ ==================================
+   Setup slack                    +1.875 ps        func at SS, ``mode_q[0]`` to
+                                                   ``u_block_lock.bl_time[20]``
+   Hold slack                     +8.184 ps        shift at FF
+   Clock skew                     33.3 ps          80 ps
+   Clock latency                  212.0 ps         350 ps, ``LANE_CLK`` at SS
+   Port skew                      14.1 ps          50 ps
+   Power, workload at TT          19.52 mW         --
+   Static IR drop                 0.180% VDD,      0.3%
+                                  0.201% VSS
+   DRC                            3 of 3           36 of 126 windows
+   Die area                       10,978.7 um2     goal at most 10,979 um2
+   Cells at synthesis             42,402           72,000
+   Mutants                        26 of 30,        --
+                                  20 of 20
+   ============================== ================ ==================================
+
+The setup margin is small. Run 42, before the held-head change, closed at
++9.52 ps, and the worst path now ends at the block-lock output register,
+behind the event select that the change widened.
+
+The project's checks on run 44's final database pass: ``make scan-sim-lane``
+(all 5,593 scan flops in 12 chains, longest 471 cycles), ``make
+four-state-lane`` (control outputs known for 400 cycles after reset),
+``make gray-bus CHECK_GRAY_LEVEL=strg_lane`` and ``STRG_LEVELS=strg_lane
+make slvt-share`` (12.8% at final, at most 18.9% at synthesis). The Gray
+report reads the following.
+
+.. table:: Pointer and phase buses of run 44, extracted, SS
+
+   ========== ====== ========== =========== ==========
+   Bus        Bits   Late (ps)  Early (ps)  Spread
+   ========== ====== ========== =========== ==========
+   rd_gray    5      91.8       72.5        19.3
+   rd_phase   2      127.6      83.4        44.2
+   wr_gray    5      91.4       73.4        18.0
+   wr_phase   2      118.6      89.7        28.9
+   ========== ====== ========== =========== ==========
+
+The lane views were written from this final database, one corner a
+session, without the core reset bypass in ``core_rst_n``'s arcs (setup arc
+-69.28 ps at SS and -47.89 ps at FF).
