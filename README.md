@@ -23,30 +23,32 @@ and history logic between them, and the notch at the north-east corner.
 The clock nets and static drop of the same database are drawn beside it in
 `runs/`, and the plain outline in `runs/strg_top.png`.
 
-The design is not signed off. The RTL was repaired after run 41: block lock
-restarts when a load changes `cfg_mode`, a 128b/130b block that begins like
-a SKP ordered set is written as received, the crossing search times edges
-with a sample inside the hysteresis band, the elastic buffer's clear
-handshake has a second core cycle of margin, the lane port measures the lane
-offset on the buffer's first new count after a reset, and the deskew keeps
-its held markers while a member waits for lock (commits `288e2d7` to
-`955d449`). Each repair has a unit or bench test that failed on the RTL
-before it.
+The lane is signed off and the top is not. The RTL was repaired after run
+41: block lock restarts when a load changes `cfg_mode`, a 128b/130b block
+that begins like a SKP ordered set is written as received, and one that
+holds the head of a long SKP is written at the first symbol that rules out
+every SKP length, the crossing search times edges with a sample inside the
+hysteresis band, the elastic buffer's clear handshake has a second core
+cycle of margin, the lane port measures the lane offset on the buffer's
+first new count after a reset, and the deskew keeps its held markers while
+a member waits for lock (commits `288e2d7` to `75821e8`). Each repair has a
+unit or bench test that failed on the RTL before it.
 
-- The lane was laid out again on the repaired lane RTL of commit `288e2d7`
-  as run 42. A whole `signoff` run on it reads `SIGNOFF FAIL strg_lane: 26
-  passed; failed: goals`: every timing, physical and function group passes
-  (setup +9.52 ps, hold +10.27 ps, DRC, LVS, IR 0.214%), and the die of
-  11,074 um2 exceeds the frozen outline of 10,979 um2, because the
-  floorplan sized it from the grown cell area. The floorplan now takes the
-  frozen outline. Run 43 on it, with the block-lock fix of commit `955d449`
-  (a SKP directly after a long SKP head), reached global route (+5.28 ps,
-  0 overflow) and was stopped in detailed route.
-- The top has not been laid out on the current RTL. Its last layout, run
-  41 on RTL `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing
+- Lane run 44 on the current lane RTL (commit `75821e8`) and the frozen
+  outline reads `SIGNOFF PASS strg_lane: 27 passed` (setup +1.875 ps, hold
+  +8.184 ps, die 10,978.7 um2, DRC, LVS, IR 0.201%), and the project's
+  scan shift, four-state, Gray-bus and SLVT checks pass on it.
+- The top has not been laid out to GDS on the current RTL. Its last layout,
+  run 41 on RTL `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing
   setup (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8
   lane scan input pins, and the structure and constraint checks on five
-  scan chains. Its figures below describe that older RTL.
+  scan chains. Its figures below describe that older RTL. The setup miss
+  came from the lane models, which timed `core_rst_n` through the core
+  reset bypass of shift mode (470.5 ps of the 800 ps bound). The models now
+  leave that bypass out, and top run 45, a trial on lane run 42's rewritten
+  views, meets the bound by 463.41 ps at global route, with -50.85 ps setup
+  elsewhere on estimates. Top run 46 on lane run 44's views was started
+  and stopped before detailed route.
 
 ## Targets and results
 
@@ -54,43 +56,41 @@ The table gives every target of the requirements against the latest
 measured figure, and names the run and commit of each. Runs are listed in
 `runs/README.rst`, each with its record.
 
-- Lane figures come from the whole `signoff` run on lane run 38 (flow of
-  commit `9cdb481`, sign-off on `24137b1`, `SIGNOFF PASS`, 27 checks) and
-  lane run 42 (lane RTL of commit `288e2d7`, sign-off on `bfcfeca`,
-  `SIGNOFF FAIL` on the die-area goal), and from the project's checks on run
-  42's final database (`make scan-sim-lane four-state-lane`, `make gray-bus
-  CHECK_GRAY_LEVEL=strg_lane`, `make slvt-share`) (`runs/`, Lane Rebuild on
-  Repaired RTL record).
+- Lane figures come from the whole `signoff` run on lane run 44 (lane RTL
+  and flow of commit `75821e8`, views of `88b935c`, sign-off on `1a4e877`,
+  `SIGNOFF PASS`, 27 checks) and from the project's checks on its final
+  database (`make scan-sim-lane four-state-lane`, `make gray-bus
+  CHECK_GRAY_LEVEL=strg_lane`, `STRG_LEVELS=strg_lane make slvt-share`)
+  (`runs/`, Lane Rebuild on Repaired RTL record).
 - Top layout figures come from the whole `signoff` run on top run 41's
   final database (RTL `9ea54dc`, flow of commit `b7d18f9`) and from the
   project's checks on the same database (`runs/`, Top Planned Tree Route
   record). They predate the RTL repairs.
-- Function figures come from CI on commit `21d8daf` (21.8 minutes, exit 0),
-  the last commit that changed RTL, benches or tests; CI also passed on
-  `1a364d6` (27.4 minutes).
+- Function figures come from CI on commit `1dbd88d` (22.8 minutes, exit 0),
+  the last commit that changed RTL, benches or tests.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +9.52 ps (sign-off of run 42, func at SS) | -83.3 ps (sign-off of run 41, RTL `9ea54dc`, `core_rst_n` into lane 0's `core_rst_n` against the 800 ps reset bound, 117 endpoints) | lane met, top open |
-| Hold at FF | WNS at least 0 | +10.27 ps (sign-off of run 42) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 42) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
-| Die outline | frozen outline of each level | 11,074 um2 against 10,979 um2 (sign-off of run 42; run 38 met it) | met on run 41 | lane open |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `21d8daf`) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `21d8daf`; a held SKP lookalike adds at most 5 lane cycles, budget 32, not yet measured) | met |
+| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 44, func at SS) | -83.3 ps (sign-off of run 41, RTL `9ea54dc`, `core_rst_n` into lane 0's `core_rst_n` against the 800 ps reset bound, 117 endpoints) | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 44, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 44) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
+| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 44) | met on run 41 | met |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `1dbd88d`) | met |
+| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `1dbd88d`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `1dbd88d`; budget 32) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `21d8daf`) | 26, 18 (CI on `21d8daf`) | met |
-| Coverage, lines and branches | 90% | 99.2%, 97.9% (CI on `21d8daf`) | 99.4%, 98.3% (CI on `21d8daf`) | met |
-| SLVT share | at most 28% | 11.0% at final, at most 17.0% at any stage (run 42, `make slvt-share`) | 6.3% at final (run 41) | met |
-| Cells at synthesis | the size limit of each level | 42,183 (limit 72,000, run 42) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `1dbd88d`, and sign-off of run 44) | 26, 18 (CI on `1dbd88d`) | met |
+| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 44) | 99.4%, 98.3% (CI on `1dbd88d`) | met |
+| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 44, `make slvt-share`) | 6.3% at final (run 41) | met |
+| Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 44) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 36.0 ps (sign-off of run 42) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 213.3 ps (sign-off of run 42) | 561.0 ps flat (run 41, `make clock-skew`) | met |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 121.9 ps and 38.7 ps spread (run 42, `make gray-bus`) | 16 buses, at most 95.8 ps and 22.1 ps (run 41) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 44) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 44) | 561.0 ps flat (run 41, `make clock-skew`) | met |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 44, `make gray-bus`) | 16 buses, at most 95.8 ps and 22.1 ps (run 41) | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 41: func at SS `CORE_CLK` setup -60.2 ps, func at FF hold -6.7 ps, shift hold at the lane reset synchronisers' first stage -36.3 ps at FF | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.214% VDD, 0.185% VSS (sign-off of run 42) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
-| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 42: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 41: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (8 lane scan input pins over the slew limit) | lane met, top open |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 463 cycles, run 42) | run 41: four-state pass; scan shift fails on 5 of 124 chains that its ECO stage broke | lane met, top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 44) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
+| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 44: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 41: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (8 lane scan input pins over the slew limit) | lane met, top open |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 44) | run 41: four-state pass; scan shift fails on 5 of 124 chains that its ECO stage broke | lane met, top open |
 
 ## Status
 
@@ -107,38 +107,44 @@ What is closed:
   recovery test of 8 GT/s edges with a sample inside the hysteresis band,
   elastic-buffer and lane-offset tests with up to 800 ps on the phase buses
   or a synchroniser a cycle late, a whole-lane test of mode-changing loads,
-  SKP lookalikes and re-alignment, and deskew start-up tests with members
-  that gain lock at different moments; both benches with mutants and
-  coverage in CI; 44 deskew runs outside CI (`make deskew-sim`).
-- Lane run 42 on the repaired lane RTL, which passes every sign-off group
-  but the die-area goal, and its scan shift, four-state, Gray-bus and SLVT
-  checks. Lane run 38 on the earlier RTL passed a whole `signoff` run.
+  SKP lookalikes, every decision point of a held SKP head with its write
+  cycle, and re-alignment, a test of the line conditions of the interface,
+  and deskew start-up tests with members that gain lock at different
+  moments; both benches with mutants and coverage in CI, the top bench with
+  a trigger-latency run on held SKP heads; 44 deskew runs outside CI (`make
+  deskew-sim`).
+- Lane run 44 on the current lane RTL and the frozen outline, signed off
+  (`SIGNOFF PASS strg_lane`, 27 checks), with its scan shift, four-state,
+  Gray-bus and SLVT checks.
 - The top to GDS in run 41 on RTL `9ea54dc` with a whole `signoff` run on
   it, which passes 24 checks, DRC, routing and LVS among them, and the
   layout maps of both levels (`make layout-maps-lane`,
   `make layout-maps-top`).
 - A planned `CORE_CLK` tree (commits `ec1cefa` and `f5c106c`) and lane
   timing models that carry both modes' arcs and the library's port limits
-  (commit `b0728b7`).
+  (commit `b0728b7`), with the core reset bypass left out of `core_rst_n`'s
+  arcs (commit `88b935c`).
 - The hand-off package (`make handoff`, `make handoff-check`), the Gray
   pointer bus report (`make gray-bus-report`) and the comparison of the
   timing models with flat timing (`make abstract-timing`).
 
 What is open, each in `signoff/pending` with its figure:
 
-- The lane on its frozen outline: run 42's die is 11,074 um2 against the
-  10,979 um2 goal. The floorplan is fixed and the lane must be laid out and
-  signed off again, with the block-lock fix of commit `955d449`.
-- The top on the current RTL (`top_layout_current_rtl`), and with it every
-  top layout item of run 41: setup (-83.3 ps, the 800 ps functional reset
-  bound from `core_rst_n` across the die), hold at FF (-6.7 ps), `CORE_CLK`
-  skew (186.1 ps flat) and port skew (60.6 ps), flat timing, the timing
-  models against flat timing (`timing_models`), and the five scan chains
-  and 8 lane scan input pins that run 41's ECO stage left, which the flow's
+- The top on the current RTL (`top_layout_current_rtl`): detailed route,
+  the ECO stages, GDS and sign-off on lane run 44's views, and with them
+  every top layout item of run 41: setup (run 41's -83.3 ps on the reset
+  bound, which run 45 meets at global route, and -50.85 ps there from the
+  timebase into the far lane port), hold at FF (-6.7 ps), `CORE_CLK` skew
+  (186.1 ps flat) and port skew (60.6 ps), flat timing, the timing models
+  against flat timing (`timing_models`), and the five scan chains and 8
+  lane scan input pins that run 41's ECO stage left, which the flow's
   second repair stage mends.
 - The lane models' modes (`lane_mode_models`, a fault of the sign-off tool:
   a macro takes one model a corner, so flat timing stands in for shift
-  mode).
+  mode, the core reset bypass included).
+- The pipeline figure of the specification (`lane_pipeline_figure`): 13.5
+  lane cycles from the pins to the buffer write, where the lane-lock test
+  sees about 12.55.
 - Three cases of a bit slip right beside a held SKP head in mode 3, found
   by reasoning and not yet tested or fixed (`block_lock_held_head_realign`).
 - The lane's highest line rate (11.95 bits a lane cycle with offset,
