@@ -655,28 +655,31 @@ in ``signoff/pending`` where it stands there.
                                   10% derate, and every SRAM figure is an estimate.
    Lane timing models             Sign-off takes one model a corner for a macro and none for a mode  ``lane_mode_models``
                                   (``signoff`` 1.6d), so each lane model carries the arcs of both
-                                  modes with ``scan_en`` and ``test_mode`` free. Flat timing across
-                                  the hierarchy (``make flat-timing``, both modes at SS and FF)
-                                  stands in for the top's shift-mode paths into the lanes.
+                                  modes with ``scan_en`` and ``test_mode`` free, except that
+                                  ``core_rst_n`` keeps only its arc to the core reset
+                                  synchroniser. Flat timing across the hierarchy (``make
+                                  flat-timing``, both modes at SS and FF) stands in for the top's
+                                  shift-mode paths into the lanes, the core reset bypass
+                                  included.
    Top timing models              The models of run 41 are written with ``scan_en`` and              --
                                   ``test_mode`` free, so they carry both modes' arcs, and they
                                   describe RTL ``9ea54dc`` (section 8).
    Surviving top mutants          The top bench catches 26 of 30 mutants and 18 of 20 control        ``top_mutant_survivors``
-                                  mutants on commit ``21d8daf``. Mutant 10
+                                  mutants on commit ``1dbd88d``. Mutant 10
                                   (``u_ahb.hold_data_q[17]`` stuck at 1) sets ``hrdata[17]`` only
                                   after the data phase of a core read has ended, and mutant 15
                                   changes the slicer times of slots beyond the bit count, which no
-                                  later stage reads. Mutants 4 and 13 and control mutants 104 and
-                                  108 are not analysed.
+                                  later stage reads. Mutants 4 and 13 and control mutants 105 and
+                                  107 are not analysed.
    Surviving lane mutants         The lane bench catches 26 of 30 and 20 of 20 on commit             ``lane_mutant_survivors``
-                                  ``21d8daf``. Mutants 4 (gearbox count reset constant) and 23
+                                  ``1dbd88d``. Mutants 4 (gearbox count reset constant) and 24
                                   (descrambler valid reset) change nothing at the ports, by
                                   reasoning on the RTL. Mutant 9
                                   (bit 3 of a gain-shifted CDR slot error stuck at 0) moves the
                                   phase by 2^-22 UI an update only with ``cfg_kp`` of 12 or more.
                                   The bit-exact unit test of the loop filter fails on it, but the
                                   mutants check runs the lane bench alone, which compares
-                                  ``eb_time`` within 14 units. Mutant 19 (the hold flag's reset
+                                  ``eb_time`` within 14 units. Mutant 20 (the hold flag's reset
                                   value in block lock) acts like a restart one cycle longer at a
                                   mode change, for which the interface gives no latency.
    ============================== ================================================================== ============================
@@ -686,10 +689,10 @@ in ``signoff/pending`` where it stands there.
 
 The RTL was repaired after top run 41 in block lock, the crossing search,
 the elastic buffer's clear handshake, the lane port's offset measurement
-and the deskew. The lane was laid out again on the repaired lane RTL as run
-42, whose sign-off passes every group but the die-area goal (11,074 um2
-against the frozen 10,979 um2). The top has not been laid out on the
-current RTL, so its figures below are those of run 41. Top run 41 (RTL ``9ea54dc``,
+and the deskew. Lane run 44 on the current lane RTL and the frozen outline
+is signed off (``SIGNOFF PASS strg_lane``, setup +1.875 ps, hold +8.184
+ps). The top has not been laid out to GDS on the current RTL, so its
+figures below are those of run 41. Top run 41 (RTL ``9ea54dc``,
 flow of commit ``b7d18f9``, lane views of run 38) has a final database and
 GDS, and a whole sign-off run on it passes lock, size, design, bench,
 equivalence (6 of 6), placement, crossings, coverage, parasitics,
@@ -705,14 +708,15 @@ below stand open in ``signoff/pending`` with their figures.
    ============================== ================================================================== ============================
    Item                           Figure and run                                                     Key
    ============================== ================================================================== ============================
-   Top on the current RTL         No top layout of the repaired RTL yet. Every top figure below is   ``top_layout_current_rtl``
-                                  of run 41 on RTL ``9ea54dc``.
-   Lane die outline               Run 42's die is 11,074 um2 against the 10,979 um2 goal, because    ``lane_die_outline``
-                                  its floorplan sized the die from the grown cell area. The
-                                  floorplan now takes the frozen outline, not yet run.
+   Top on the current RTL         No top layout of the repaired RTL to GDS yet. Every top figure     ``top_layout_current_rtl``
+                                  below is of run 41 on RTL ``9ea54dc``. Run 45, on lane run 42's
+                                  views without the core reset bypass, reads -50.85 ps setup and
+                                  -60.61 ps hold at global route *(estimates)*.
    Top setup at SS                -83.3 ps on 117 endpoints at sign-off of run 41, from              ``top_signoff``,
                                   ``core_rst_n`` into lane 0's ``core_rst_n`` against the 800 ps     ``top_final_timing``
-                                  functional reset bound across the die, then the matcher's
+                                  functional reset bound across the die, through the lane model's
+                                  core reset bypass (now left out; +463.41 ps on run 45 at global
+                                  route *(estimates)*), then the matcher's
                                   ``differ_1_q`` registers
                                   (-49.3 ps). The ECO stage read -25.04 ps on estimates for the nets
                                   that it changed. A second repair by threshold swaps reads -72.14
