@@ -193,8 +193,8 @@ were removed from both top SDC files.
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 41's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are
 reduced to a 64-colour palette by ``make layout-pictures``. The lane's final
-database of run 38 is also drawn by unit, by clock net and by static IR drop
-on each rail (``strg_lane_units.png``, ``strg_lane_clock.png``,
+database of run 44 is also drawn by unit, by clock net and by static IR drop
+on each rail, the drop from run 44's sign-off, (``strg_lane_units.png``, ``strg_lane_clock.png``,
 ``strg_lane_ir_vdd.png`` and ``strg_lane_ir_vss.png``, from
 ``make layout-maps-lane``), and the top's final database of run 41 in the
 same way (``strg_top_units.png``, ``strg_top_clock.png``,
