@@ -123,6 +123,10 @@ it.
    45    strg_top  88b935c  3_place          -276.50   -5,622.46   not run  not run   not run 121,998      --       Top Trial on Functional Reset Models
    45    strg_top  88b935c  4_cts            -24.24    -207.55     -42.36   not run   not run 124,237      --       Top Trial on Functional Reset Models
    45    strg_top  88b935c  5_1_grt          -50.85    -519.89     -60.61   0         not run 124,276      --       Top Trial on Functional Reset Models
+   46    strg_top  1dbd88d  synthesis        --        --          not run  not run   not run 30,772       66,692   Top Trial on Functional Reset Models
+   46    strg_top  1dbd88d  3_place          -268.18   -14,981.80  not run  not run   not run 121,303      --       Top Trial on Functional Reset Models
+   46    strg_top  1dbd88d  4_cts            -72.82    -1,590.37   -71.81   not run   not run 123,221      --       Top Trial on Functional Reset Models
+   46    strg_top  1dbd88d  5_1_grt stopped  -189.40   -32,121.14  -108.76  0         not run 123,225      --       Top Trial on Functional Reset Models
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

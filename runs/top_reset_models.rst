@@ -74,3 +74,30 @@ flow's ECO stages. ``report_clock_skew`` gave 262.7 ps of setup skew on
 routed database and was not run.
 
 Not run: detailed route, the ECO stages, sign-off and the project's checks.
+
+4. Run 46
+=========
+
+Run 46 started the top from synthesis on lane run 44's final views (lane
+RTL of commit ``75821e8``), with ``make top-grt FLOW_THREADS=8``, and was
+stopped at global route to land the lane's results. Global placement took
+79 minutes, most of it in its two timing-driven repair passes.
+
+.. table:: Run 46 by stage, setup at SS and hold at FF on estimates
+
+   ================= ========== =========== ========== ========= ============
+   Stage             WNS (ps)   TNS (ps)    Hold (ps)  Overflow  Area (um2)
+   ================= ========== =========== ========== ========= ============
+   3_1_global_place  -279.34    -22,101.22  not run    --        121,295
+   3_place           -268.18    -14,981.80  not run    --        121,303
+   4_cts             -72.82     -1,590.37   -71.81     --        123,221
+   5_1_grt, routed   -189.40    -32,121.14  -108.76    0         123,225
+   ================= ========== =========== ========== ========= ============
+
+The ``5_1_grt`` row is read on the global route before that stage's own
+repair, which was stopped at its iteration 1,404 with -78.32 ps (the stage
+wrote no database). At placement the worst path is a top scan output (``scan_out[96]``,
+-268.18 ps against ideal clocks) and the reset group's worst is
+``u_deskew.slot_count_q[2]`` at +71.64 ps. After the tree the deskew slot
+clock gates' enables are worst (-73.0 ps). The shift-mode stage put seven
+delay buffers on each lane reset pin, as on run 41.

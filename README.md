@@ -47,8 +47,9 @@ unit or bench test that failed on the RTL before it.
   reset bypass of shift mode (470.5 ps of the 800 ps bound). The models now
   leave that bypass out, and top run 45, a trial on lane run 42's rewritten
   views, meets the bound by 463.41 ps at global route, with -50.85 ps setup
-  elsewhere on estimates. Top run 46 on lane run 44's views was started
-  and stopped before detailed route.
+  elsewhere on estimates. Top run 46 on lane run 44's views reached global
+  route with 0 overflow (-189.40 ps before that stage's repair) and was
+  stopped there.
 
 ## Targets and results
 
