@@ -42,7 +42,11 @@ report_corners
 # ----------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
 repair_design {*}$repair_margins
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The repair is bounded in iterations: on runs 41 and 46 it had reached
+# about -78 ps by its 1,400th iteration, with the worst endpoint a scan
+# output that sizing and repeaters did not move further, and the ECO stages
+# repair on extracted parasitics.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 2500
 # Hold was repaired after the tree. Hold repair on global-route parasitics
 # had not finished 2,470 endpoints after 35 minutes, so the last hold
 # misses are left to the ECO on extracted parasitics.
