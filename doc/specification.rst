@@ -1438,12 +1438,15 @@ whose first symbols rule out every SKP length at 8, 16, 24, 32 or 40 bits
 random. It also sends two heads in a row followed by such data, and SKP
 ordered sets of 162 and 194 bits after data and after a head. The heads end
 at the four even bit positions of a lane cycle, and after a one-bit slip
-before an EIEOS at the four odd ones. Besides its content, type and
-``eb_time``, every block must be written into the buffer at the lane edge 13
-cycles after the sample line that carries the centre of its last bit, where
-the last bit of a held head is that of its deciding symbol. An ordered set at
-a new offset that ends in the lane cycle of the block before it is written
-one edge later. The edge is read at the buffer's write port.
+before an EIEOS at the four odd ones.
+
+In all five cases every block that is written must also reach the buffer's
+write port at the 13th lane edge after the sample line that carries the
+centre of its last bit (section 4.1). The last bit of a held head is that of
+its deciding symbol. An ordered set at a new offset that ends in the lane
+cycle of the block before it is written one edge later. The test counts the
+blocks so timed in each mode, which covers 64b/66b in modes 1 and 2 and
+128b/130b in mode 3.
 
 Every lane clock of the top bench has its own random phase to the core
 clock. Lane clocks that a run no longer checks are held, and HCLK is held

@@ -43,8 +43,7 @@ HUNT_END_BLOCKS = 66
 # No EIEOS or SKP for 900 ns after a change to mode 3
 SILENT_BLOCKS = 56
 
-BLOCK_HEADER = "each line: block[129:0], type, marker, gap, eb_time, role, group, tag"
-WRITE_HEADER = "each line: block[129:0], type, marker, gap, eb_time, role, group, tag, write lane cycle"
+LINE_HEADER = "each line: block[129:0], type, marker, gap, eb_time, role, group, tag, sample line of the last bit"
 LOAD_HEADER = "load lines: load, sample line at whose lane edge cfg_load toggles, new cfg_mode"
 
 
@@ -64,7 +63,7 @@ def config_for(mode, marker=0):
     return LaneConfig(mode=mode, rate=int(RATE * 65536), seed=LANE_SEEDS[LANE], marker=marker)
 
 
-def write_case(directory, name, config, channel, bits, blocks, loads=(), write_cycles=False):
+def write_case(directory, name, config, channel, bits, blocks, loads=()):
     words = int(len(bits) / RATE) - 2
     samples = sample_nrz(bits, RATE, words, delay_ns=DELAY_NS)
 
@@ -86,11 +85,10 @@ def write_case(directory, name, config, channel, bits, blocks, loads=(), write_c
         line = "{:033x} {} {} {} {:07x} {} {} {}".format(entry["block"], entry["type"], entry["marker"], entry["gap"],
                                                          entry["time"] & mask(26), entry["role"], entry["group"],
                                                          entry["tag"])
-        if write_cycles:
-            line += " {}".format(entry.get("write_cycle", -1))
+        line += " {}".format(entry.get("last_line", -1))
         lines.append(line)
     write(os.path.join(directory, name + "_blocks.txt"),
-          [vectors.config_line(config), LOAD_HEADER, WRITE_HEADER if write_cycles else BLOCK_HEADER], lines)
+          [vectors.config_line(config), LOAD_HEADER, LINE_HEADER], lines)
     return samples
 
 
@@ -128,7 +126,7 @@ class ReloadLine:
                 role = MAY
         self.blocks.append({"start": start, "end": start + length, "block": block, "type": block_type, "marker": marker, "gap": 0,
                             "time": bit_time(start), "end_time": bit_time(start + length), "role": role,
-                            "group": self.group, "tag": tag})
+                            "group": self.group, "tag": tag, "last_line": bit_line(start + length - 0.5)})
 
     def load(self, mode):
         # The load toggles while the first bit of the next block is on the pins
@@ -348,6 +346,7 @@ def lookalike_entries(config, line, group, loss=True):
                         "time": block.time_units, "end_time": block.time_units + 130 * 128,
                         "role": LOCK if block.gap else MUST, "group": group, "tag": tag,
                         "write_cycle": block.write_cycle})
+    set_last_lines(line, entries)
     if not loss:
         return entries
 
@@ -544,13 +543,14 @@ HEAD_ROUNDS = 4
 SLIP_BITS = 1
 
 
-def set_write_cycles(line, entries):
-    # The buffer takes a block 13 lane cycles after the line that carries
-    # the centre of its last bit, and a held head's last bit is that of the
-    # symbol that rules it out. The model's nominal cycle rounds the centre
-    # to a sample, and may be one cycle later where a centre falls between
-    # the last sample of a line and the first of the next.
+def set_last_lines(line, entries):
+    # The sample line that carries the centre of each block's last bit, where
+    # a held head's last bit is that of the symbol that rules it out. The
+    # model's nominal write cycle rounds the centre to a sample, so it may be
+    # one cycle later where a centre falls between two lines.
     for entry in entries:
+        if "write_cycle" not in entry:
+            continue
         start = int(round((entry["time"] / UNITS_PER_NS - DELAY_NS) * RATE))
         window = sum(bit << index for index, bit in enumerate(line.bits[start:start + 194]))
         span = 130
@@ -558,17 +558,11 @@ def set_write_cycles(line, entries):
             span = coding_pcie.skp_length(window, len(line.bits) - start)
         elif entry["type"] == TYPE_ORDERED_SET and coding_pcie.is_skp_head(window & mask(130)):
             span += coding_pcie.skp_head_hold(window)
-        cycle = bit_line(start + span - 0.5) + WRITE_LATENCY_CYCLES
-        if cycle not in (entry["write_cycle"] - 1, entry["write_cycle"]):
-            raise SystemExit("{} is written in lane cycle {}, the model's nominal one is {}".format(
-                entry["tag"], cycle, entry["write_cycle"]))
-        entry["write_cycle"] = cycle
-
-    # An ordered set found at a new offset that ends in the lane cycle of a
-    # block at the old boundary is written one lane cycle after it
-    for previous, entry in zip(entries, entries[1:]):
-        if entry["write_cycle"] <= previous["write_cycle"]:
-            entry["write_cycle"] = previous["write_cycle"] + 1
+        last_line = bit_line(start + span - 0.5)
+        if last_line + WRITE_LATENCY_CYCLES not in (entry["write_cycle"] - 1, entry["write_cycle"]):
+            raise SystemExit("{} ends in sample line {}, the model writes it in lane cycle {}".format(
+                entry["tag"], last_line, entry["write_cycle"]))
+        entry["last_line"] = last_line
 
 
 def head_decisions_case(directory):
@@ -623,7 +617,6 @@ def head_decisions_case(directory):
     line.data(20)
 
     entries = lookalike_entries(config, line, "head_decisions", loss=False)
-    set_write_cycles(line, entries)
 
     # Every head is written as sent after the hold its symbols set, data
     # as sent, every SKP as a SKP of its length cut to 130 bits
@@ -662,7 +655,7 @@ def head_decisions_case(directory):
                "and 194 bits after data and after a head; four rounds with the heads ending at the four even bit "
                "positions of a lane cycle, a {}-bit slip before an EIEOS, and four rounds at the odd positions"
                ).format(LANE, DELAY_NS, SLIP_BITS)
-    write_case(directory, "lane_head_decisions", config, channel, line.bits, entries, write_cycles=True)
+    write_case(directory, "lane_head_decisions", config, channel, line.bits, entries)
 
 
 def main(directory):

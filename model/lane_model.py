@@ -29,7 +29,8 @@ TYPE_INVALID = 7
 UNITS_PER_CYCLE = 1024
 UNITS_PER_SAMPLE = 64
 
-# From the last sample of a block at the pins to its elastic-buffer write
+# Lane edges from the sample line of a block's last bit to its elastic-buffer
+# write
 WRITE_LATENCY_CYCLES = 13
 
 # The lane's lock status changes this many lane cycles before the write of

@@ -27,6 +27,12 @@ module strg_lane_lock_tb;
   // Lane cycle 0 lies within a few edges of the release seen at the port
   localparam int  ORIGIN_SEARCH   = 4;
 
+  // Sample line of a block's last bit to its buffer write
+  localparam int  PIPELINE_EDGES  = 13;
+
+  // Each sample line reaches the pins this long after its lane edge
+  localparam real LINE_DELAY      = 0.45;
+
   localparam int  MASKED_PAYLOAD  = 58;
   localparam int  SHOWN_FAILURES  = 4;
 
@@ -141,7 +147,7 @@ module strg_lane_lock_tb;
   byte          expected_role   [$];
   string        expected_group  [$];
   string        expected_tag    [$];
-  int           expected_write  [$];
+  int           expected_line   [$];
 
   int           load_line [$];
   int           load_mode [$];
@@ -174,7 +180,7 @@ module strg_lane_lock_tb;
     string        role;
     string        group;
     string        tag;
-    int           write_cycle;
+    int           last_line;
     int           fields;
     int           at_line;
     int           new_mode;
@@ -194,12 +200,8 @@ module strg_lane_lock_tb;
         end
       end else if (line.substr(0, 1) != "//") begin
         fields = $sscanf(line, "%h %d %d %d %h %s %s %s %d", block, block_type, block_marker, gap, start, role,
-                         group, tag, write_cycle);
-        if (fields != 9) begin
-          fields = $sscanf(line, "%h %d %d %d %h %s %s %s", block, block_type, block_marker, gap, start, role,
-                           group, tag);
-        end
-        if (fields >= 8) begin
+                         group, tag, last_line);
+        if (fields == 9) begin
           expected_block.push_back(block);
           expected_type.push_back(3'(block_type));
           expected_marker.push_back(block_marker[0]);
@@ -207,7 +209,7 @@ module strg_lane_lock_tb;
           expected_role.push_back(role[0]);
           expected_group.push_back(group);
           expected_tag.push_back(tag);
-          expected_write.push_back(fields == 9 ? write_cycle : -1);
+          expected_line.push_back(last_line);
         end
       end
     end
@@ -218,8 +220,8 @@ module strg_lane_lock_tb;
   // Clocks and samples
   // ==========================================================================
 
-  // Line n of the sample file is launched by lane edge n, 450 ps after it,
-  // inside the window of the falling-edge capture
+  // Line n of the sample file is launched by lane edge n and reaches the
+  // pins inside the window of the falling-edge capture
   int lane_edge = -1;
 
   initial begin
@@ -227,9 +229,9 @@ module strg_lane_lock_tb;
       #(0.5 * LANE_PERIOD);
       lane_clk = 1'b1;
       lane_edge++;
-      #(0.45 * LANE_PERIOD);
+      #(LINE_DELAY * LANE_PERIOD);
       lane_sample = (lane_edge < words.size()) ? words[lane_edge] : {16{8'h30}};
-      #(0.05 * LANE_PERIOD);
+      #((0.5 - LINE_DELAY) * LANE_PERIOD);
       lane_clk = 1'b0;
     end
   end
@@ -372,11 +374,9 @@ module strg_lane_lock_tb;
   // Buffer writes
   // ==========================================================================
 
-  // Each write by the lane edge that takes it, for cases that give the
-  // write lane cycle
+  // Each write by the lane edge that takes it
   int          write_edge [$];
   logic [25:0] write_time [$];
-  int          timed = 0;
 
   always @(negedge lane_clk) begin
     if (dut.u_elastic_buffer.wr_write === 1'b1) begin
@@ -385,10 +385,30 @@ module strg_lane_lock_tb;
     end
   end
 
+  // Blocks written PIPELINE_EDGES after their last bit, by mode, and
+  // ordered sets written one edge after the block before them
+  int pipeline_blocks [4] = '{default: 0};
+  int later_blocks = 0;
+  int previous_edge = -1;
+
+  // A block takes the mode of the last load before the line of its last bit
+  function automatic int block_mode(int index);
+    int block_mode_value;
+    block_mode_value = mode;
+    foreach (load_line[k]) begin
+      if (load_line[k] < expected_line[index]) begin
+        block_mode_value = load_mode[k];
+      end
+    end
+    return block_mode_value;
+  endfunction
+
   // The presented block is the oldest write with its start time, and
   // writes before it were dropped at a full buffer
-  function automatic void check_write_cycle(int index, string group);
+  function automatic void check_pipeline(int index, string group);
     int taken;
+    int edges;
+    int wanted;
     taken = -1;
     while (write_time.size() > 0 && taken < 0) begin
       if (write_time[0] == eb_time) begin
@@ -397,16 +417,30 @@ module strg_lane_lock_tb;
       void'(write_time.pop_front());
       void'(write_edge.pop_front());
     end
-    if (expected_write[index] < 0) begin
+    if (expected_line[index] < 0) begin
       return;
     end
     if (taken < 0) begin
-      fail(group, "write_cycle", $sformatf("%s presented with no buffer write at its eb_time", describe(index)));
-    end else if (taken != expected_write[index]) begin
-      fail(group, "write_cycle", $sformatf("%s written at lane edge %0d, expected %0d", describe(index), taken,
-                                           expected_write[index]));
+      fail(group, "pipeline_edges", $sformatf("%s presented with no buffer write at its eb_time", describe(index)));
+      return;
+    end
+
+    // An ordered set at a new offset that ends in the lane cycle of the
+    // block before it is written one edge after that block
+    edges  = taken - expected_line[index];
+    wanted = PIPELINE_EDGES;
+    if (previous_edge >= 0 && expected_line[index] + PIPELINE_EDGES <= previous_edge) begin
+      wanted = previous_edge + 1 - expected_line[index];
+    end
+    previous_edge = expected_line[index] + wanted;
+
+    if (edges != wanted) begin
+      fail(group, "pipeline_edges", $sformatf("%s written at lane edge %0d, %0d edges after sample line %0d of its last bit, expected %0d",
+                                              describe(index), taken, edges, expected_line[index], wanted));
+    end else if (wanted == PIPELINE_EDGES) begin
+      pipeline_blocks[block_mode(index)]++;
     end else begin
-      timed++;
+      later_blocks++;
     end
   endfunction
 
@@ -500,7 +534,7 @@ module strg_lane_lock_tb;
       end
     end
 
-    check_write_cycle(index, group);
+    check_pipeline(index, group);
 
     gap_wanted = (expected_role[index] == "L") || (index != last_index + 1) || (last_index < 0);
     if (eb_gap !== gap_wanted) begin
@@ -583,9 +617,21 @@ module strg_lane_lock_tb;
     if (expected_block.size() == 0 || words.size() == 0) begin
       fail(case_name, "setup", "empty case");
     end
+    if (pipeline_blocks.sum() == 0) begin
+      fail(case_name, "pipeline_edges", "no block written at a known lane edge");
+    end
 
-    $display("strg_lane_lock_tb %s: %0d blocks presented, %0d matched, %0d written in their lane cycle, %0d in the line",
-             case_name, presented, matched, timed, expected_block.size());
+    $display("strg_lane_lock_tb %s: %0d blocks presented, %0d matched, %0d in the line", case_name, presented,
+             matched, expected_block.size());
+    foreach (pipeline_blocks[m]) begin
+      if (pipeline_blocks[m] > 0) begin
+        $display("mode %0d: %0d blocks written %0d lane edges after the sample line of their last bit, %0.2f lane cycles from the pins",
+                 m, pipeline_blocks[m], PIPELINE_EDGES, real'(PIPELINE_EDGES) - LINE_DELAY);
+      end
+    end
+    if (later_blocks > 0) begin
+      $display("ordered sets written one edge after the block before them: %0d", later_blocks);
+    end
     foreach (failure_count[name]) begin
       $display("FAIL %s: %0d times", name, failure_count[name]);
     end
