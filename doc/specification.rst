@@ -298,29 +298,53 @@ read of the core-domain status or history ends with ERROR.
 ------------
 
 The lane pipeline is listed below. It sets both the trigger latency and the
-CDR loop delay.
+CDR loop delay. The cycles of a stage are those that a block's last bit spends
+in it, counted in lane edges from the rising edge that launches the sample
+line carrying the bit.
 
 .. table:: Lane pipeline
 
    ======= ======================== ================================================================ ========
    Stage   Module                   Work                                                             Cycles
    ======= ======================== ================================================================ ========
-   1       ``strg_lane_capture``    Input register on the falling edge, retimed to the rising edge   1.5
+   1       ``strg_lane_capture``    Input register on the falling edge, retimed to the rising edge   1
    2       ``strg_crossing``        Threshold and hysteresis compare on 17 samples, crossing flags   1
    3, 4    ``strg_interp``          Sub-sample time of each crossing, reciprocal table and multiply  2
-   5, 6    ``strg_cdr``             Phase error, PI loop filter, phase accumulator update            2
-   7       ``strg_slicer``          0 to 12 decisions at the recovered bit centres                   1
+   5, 6    ``strg_cdr``             Phase error, PI loop filter, phase accumulator update, with the  1
+                                    word's decisions in one register
+   7       ``strg_slicer``          First bit edge from the phase, then 0 to 12 decisions at the     2
+                                    recovered bit centres
    8       ``strg_gearbox``         Fill count and insert of up to 12 bits into the block window     1
    9       ``strg_block_lock``      Header statistics on 66 offsets, ordered-set search on 130       2
                                     offsets, block extract, alignment-marker match on the raw block
    10      ``strg_descramble``      x^58 self-synchronous or per-lane additive LFSR                  1
    11      ``strg_block_decode``    Block type, marker flag, status                                  1
    12      ``strg_elastic_buffer``  Write side, Gray write pointer                                   1
+   Total                                                                                             13
    ======= ======================== ================================================================ ========
 
-The total from the pins to the buffer write is 13.5 lane cycles. The phase
-accumulator update in stage 6 and the gearbox fill count in stage 8 are
-single-cycle recurrences. Both are kept narrow. The phase is a 25-bit
+The capture takes the word on the falling edge, half a cycle after its
+launching edge, and the retime register takes it on the next rising edge
+(section 4.2), so stage 1 counts one cycle. The crossing times need both CDR
+stages to reach the phase (section 4.4), while the decisions of the same word
+pass the CDR in one register. The slicer's first stage turns the phase into
+the first bit edge and holds the decisions, and its second stage slices them.
+The path is the same in 64b/66b and 128b/130b. A bit whose edge lies in one
+line and whose centre falls in samples 0 to 2 of the next is sliced with the
+first line, so it is written 12 edges after the line of its centre.
+
+A sample line can reach the pins from 50 ps after its launching edge and is
+valid from 450 ps, so the buffer write of a block's last bit comes 12.55 to
+12.95 lane cycles after that bit is at the pins. The lane lock unit test,
+which runs the whole lane, checks the 13 edges on every block that it writes
+in modes 1, 2 and 3, with its lines at the pins 450 ps after their edge, which
+is 12.55 cycles (section 10.3). A block held as the head of a long SKP ordered
+set counts from the last bit of the symbol that decides its write, and an
+ordered set that ends in the lane cycle of the block before it is written one
+edge later (section 4.5).
+
+The phase accumulator update in stage 6 and the gearbox fill count in stage 8
+are single-cycle recurrences. Both are kept narrow. The phase is a 25-bit
 fraction of a unit interval, and the bit count is the integer part of the same
 add. The fill count is at most 8 bits, reduced
 modulo the block length by one compare and subtract. The bit count of each
@@ -1033,8 +1057,8 @@ cycle are served write first.
 corner, with 400 ps output delay and 30 ps hold on ``CORE_CLK``.
 ``trig_fine`` spans 64 cycles. The largest value in normal operation is the
 duration of the longest block, a 194-bit SKP ordered set at 8 GT/s
-(24.25 cycles), plus the latency budget of section 6 (27 cycles), about
-51 cycles, so the saturation at FFFFh is reached only under contention. The
+(24.25 cycles), plus the latency budget of section 6 (26 cycles), about
+50 cycles, so the saturation at FFFFh is reached only under contention. The
 offset error of section 5.5 makes converted times late, so it only shortens
 ``trig_fine``.
 
@@ -1050,7 +1074,7 @@ without contention. The budget is given below.
    ================================================================= ========
    Step                                                              Cycles
    ================================================================= ========
-   Lane pipeline, pins to buffer write (section 4.1)                 13.5
+   Lane pipeline, pins to buffer write (section 4.1)                 12.95
    Write-pointer synchroniser, two late pointer registers, phase     5
    Buffer read                                                       1
    Lane port register                                                1
@@ -1059,18 +1083,20 @@ without contention. The budget is given below.
    Matcher, two stages                                               2
    Sequencer                                                         1
    Output register                                                   1
-   Total, rounded up                                                 27
+   Total, rounded up                                                 26
    ================================================================= ========
 
-A block that is written when it ends leaves 5 cycles against the limit. A
-128b/130b block held as the head of a long SKP ordered set that it turns out
-not to be (section 4.5) is written when the symbol that rules out every SKP
-length ends. That symbol ends at most 40 bit times after the block, which is
-5 lane cycles at 8 GT/s, so the budget of such a block is 27 cycles plus at
-most 5 lane cycles, 32 cycles in all. It meets the limit with no margin, so a
-further transport stage would break it. Only a corrupted SKP ordered set
-gives such a block. The top bench reports the measured latency as
-``FIGURE trigger_latency_cycles``.
+The lane pipeline is counted from the earliest time at which a sample line
+can be at the pins, 50 ps after its launching edge. A block that is written
+when it ends leaves 6 cycles against the limit. A 128b/130b block held as the
+head of a long SKP ordered set that it turns out not to be (section 4.5) is
+written when the symbol that rules out every SKP length ends. That symbol ends
+at most 40 bit times after the block, which is 5 lane cycles at 8 GT/s, so the
+budget of such a block is 26 cycles plus at most 5 lane cycles, 31 cycles in
+all. It meets the limit with one cycle of margin, which the second transport
+stage of section 5.1 would take. Any stage beyond that would break the limit.
+Only a corrupted SKP ordered set gives such a block. The top bench reports
+the measured latency as ``FIGURE trigger_latency_cycles``.
 
 7. Memories
 ===========

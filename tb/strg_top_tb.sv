@@ -2352,8 +2352,8 @@ module strg_top_tb;
 
   // The first block that each lane records after a core reset follows the
   // clear handshake, so it carries eb_gap and was not written before the
-  // reset. The lane writes a block 13.5 cycles after its last bit, and 16 ns
-  // are allowed.
+  // reset. The lane writes a block 13 lane cycles after the sample line of
+  // its last bit, and 16 ns are allowed.
   task automatic check_first_after_core_reset();
     bit [31:0] pointer;
     bit [31:0] word0;

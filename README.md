@@ -77,7 +77,7 @@ measured figure, and names the run and commit of each. Runs are listed in
 | Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 44) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
 | Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 44) | met on run 41 | met |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `1dbd88d`) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `1dbd88d`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `1dbd88d`; budget 32) | met |
+| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `1dbd88d`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `1dbd88d`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `1dbd88d`, and sign-off of run 44) | 26, 18 (CI on `1dbd88d`) | met |
@@ -143,9 +143,6 @@ What is open, each in `signoff/pending` with its figure:
 - The lane models' modes (`lane_mode_models`, a fault of the sign-off tool:
   a macro takes one model a corner, so flat timing stands in for shift
   mode, the core reset bypass included).
-- The pipeline figure of the specification (`lane_pipeline_figure`): 13.5
-  lane cycles from the pins to the buffer write, where the lane-lock test
-  sees about 12.55.
 - Three cases of a bit slip right beside a held SKP head in mode 3, found
   by reasoning and not yet tested or fixed (`block_lock_held_head_realign`).
 - The lane's highest line rate (11.95 bits a lane cycle with offset,
