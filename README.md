@@ -108,12 +108,13 @@ What is closed:
   recovery test of 8 GT/s edges with a sample inside the hysteresis band,
   elastic-buffer and lane-offset tests with up to 800 ps on the phase buses
   or a synchroniser a cycle late, a whole-lane test of mode-changing loads,
-  SKP lookalikes, every decision point of a held SKP head with its write
-  cycle, and re-alignment, a test of the line conditions of the interface,
-  and deskew start-up tests with members that gain lock at different
-  moments; both benches with mutants and coverage in CI, the top bench with
-  a trigger-latency run on held SKP heads; 44 deskew runs outside CI (`make
-  deskew-sim`).
+  SKP lookalikes, every decision point of a held SKP head, and
+  re-alignment, which holds every buffer write to 13 lane edges after the
+  sample line of the block's last bit in modes 1 to 3, a test of the line
+  conditions of the interface, and deskew start-up tests with members that
+  gain lock at different moments; both benches with mutants and coverage
+  in CI, the top bench with a trigger-latency run on held SKP heads; 44
+  deskew runs outside CI (`make deskew-sim`).
 - Lane run 44 on the current lane RTL and the frozen outline, signed off
   (`SIGNOFF PASS strg_lane`, 27 checks), with its scan shift, four-state,
   Gray-bus and SLVT checks.
