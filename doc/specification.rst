@@ -1421,7 +1421,8 @@ The runs of both testbenches are listed below.
                             position of the lane cycle on six lanes, EIEOS every 9 rows
                             after slips of 1 to 20 bits, scrambler restarts at SKP, long
                             and near SKP heads on lanes 2 and 7 with a SKP of every length
-                            straight after a long head, all 256 entries read
+                            straight after a long head and two data blocks after each
+                            EIEOS, all 256 entries read
    top     ``rates``        64b/66b lanes at 4.5 to 11.9 Gb/s, levels near the threshold,
                             window boundary, an idle line drops CDR lock, and the end of
                             a window of 8000h blocks on one lane

@@ -1932,14 +1932,19 @@ module strg_top_tb;
   localparam bit [15:0] SLIP_SKP_ROWS = 16'b0000_0001_1100_1100;
 
   // Lanes 2 and 7 replace rows 0, 1, 3, 7 and 8 with SKP lookalikes, and
-  // row 1 always carries the long head, so their rows run L, H, SKP, L,
-  // EIEOS, data, SKP, L, L. A SKP then follows a long head in every 9 rows,
-  // and a long head follows a long head where row 0 takes its turn. All 256
-  // entries of these lanes are read. Every kind of lookalike, and a SKP of
-  // every length straight after a long head, must come back on each of them.
+  // row 1 always carries the long head. Row 6 is data, so their rows run L,
+  // H, SKP, L, EIEOS, data, data, L, L. A SKP then follows a long head in
+  // every 9 rows, and a long head follows a long head where row 0 takes its
+  // turn. All 256 entries of these lanes are read. Every kind of lookalike,
+  // and a SKP of every length straight after a long head, must come back on
+  // each of them.
   localparam bit [7:0]  LOOKALIKE_LANES = 8'h84;
   localparam bit [15:0] LOOKALIKE_ROWS  = 16'b0000_0001_1000_1011;
   localparam bit [15:0] LONG_HEAD_ROWS  = 16'b0000_0000_0000_0010;
+
+  // Without the SKP in row 6, the second data block after each EIEOS is the
+  // only one on these lanes that is descrambled with an advanced LFSR.
+  localparam bit [15:0] LOOKALIKE_SKP_ROWS = 16'b0000_0001_1000_1100;
 
   task automatic run_pcie_slips();
     int         id;
@@ -1949,7 +1954,7 @@ module strg_top_tb;
     lengths = '{66, 98, 130, 162, 194};
     for (int lane = 0; lane < 8; lane++) begin
       id = add_group(CODING_PCIE, '{lane}, 0, 0, SLIP_EVERY, lengths);
-      groups[id].skp_rows = SLIP_SKP_ROWS;
+      groups[id].skp_rows = LOOKALIKE_LANES[lane] ? LOOKALIKE_SKP_ROWS : SLIP_SKP_ROWS;
       for (int k = 0; k < 10; k++)
         groups[id].eieos_slips.push_back(SLIP_BITS[(k + lane) % 10]);
       groups[id].lfsr_jumps  = 1;
