@@ -1395,7 +1395,9 @@ The runs of both testbenches are listed below.
    top     ``deskew40g``    Four-lane 40GBASE-R link on lanes 4 to 7, deskew and
                             descrambling at the top
    top     ``two_links``    128b/130b x4 link on lanes 0, 1, 4 and 6 and four other lanes,
-                            256 blocks read back per lane, a trigger beyond core cycle 65,536
+                            256 blocks read back per lane, a trigger beyond core cycle 65,536,
+                            then a link of lanes 0 and 4 that hunts over a row in which lane
+                            0 sends data in place of a SKP and aligns on the EIEOS after it
    top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, offsets held
                             to core time by a trigger on the latest lane, and beyond it
                             flagged

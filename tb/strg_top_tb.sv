@@ -1508,7 +1508,8 @@ module strg_top_tb;
   // A four-lane 128b/130b link on lanes 0, 1, 4 and 6, deskewed at the top
   // with lane 4 the latest, and a 40GBASE-R link at 10.3125 Gb/s on the
   // other lanes outside it, whose lanes pass blocks as they arrive. Every
-  // lane's 256 entries are read back.
+  // lane's 256 entries are read back. A SKP ordered set comes every 20 rows
+  // and every second one is followed by an EIEOS.
   task automatic run_two_links();
     int  pcie [$];
     int  other [$];
@@ -1525,7 +1526,7 @@ module strg_top_tb;
       other_starts.push_back(random_real() * 4.0);
     end
     detail_stride = 8;
-    stream_pcie(pcie, starts, 20, 60, lengths);
+    stream_pcie(pcie, starts, 20, 40, lengths);
     stream_40g(other, other_starts, 0, 64);
     for (int m = 0; m < 4; m++) begin
       write_lane(pcie[m], MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[pcie[m]]), 24'h0);
@@ -1584,6 +1585,50 @@ module strg_top_tb;
     wait_special(b_id, 2000.0);
     expect_trigger(1, b_id, 2000.0);
     trigger_allowed = 0;
+    hunt_on_two_kinds();
+  endtask
+
+  // A link of lanes 0 and 4 hunts over a row in which lane 0 sends data in
+  // place of the SKP ordered set that the EIEOS follows. Lane 0 holds that
+  // EIEOS before the SKP of lane 4, about two blocks later, reaches the
+  // deskew. The SKP, held last and without eb_gap, is dropped, and the link
+  // aligns on the EIEOS without a skew beyond the range. Slots of the old
+  // link that are still on their way to the matcher at the apply are
+  // recorded ahead of the new link's slot 0.
+  task automatic hunt_on_two_kinds();
+    int        group;
+    int        row;
+    int        entry;
+    bit [31:0] pointer;
+    bit [31:0] word4;
+    group = lane_group[0];
+    row   = groups[group].rows + 20;
+    row  += (59 - row % 40) % 40;
+    groups[group].no_skp_row   = row;
+    groups[group].no_skp_lanes = 8'h01;
+
+    // Apply about ten rows ahead, long after both lanes passed the SKP
+    // twenty rows before
+    while (groups[group].rows < row - 12)
+      #(16.25);
+    ahb.align();
+    write_link(8'h11, 2);
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
+    apply_ok();
+    wait_aligned(8'h11, 2000.0);
+    reg_expect(REG_LINK_STAT, 32'h1101, 32'hFF03, "LINK_STAT after a hunt over markers of two kinds");
+    for (int lane = 0; lane < 8; lane += 4) begin
+      core_read(reg_hist_ptr(lane), pointer);
+      entry = 0;
+      word4 = '1;
+      while (entry < int'(pointer[7:0]) && entry < 4 && word4[31:16] != 0) begin
+        core_read(reg_history(lane, entry, 4), word4);
+        entry += 1;
+      end
+      if (word4[31:16] != 0 || word4[5:2] != {1'b1, KIND_EIEOS})
+        fail($sformatf("lane %0d: link slot 0 is not the EIEOS after row %0d, HIST_PTR %05h, entry %0d word 4 %08h",
+                       lane, row, pointer, entry - 1, word4));
+    end
   endtask
 
   // ==========================================================================

@@ -78,6 +78,8 @@ package top_model_pkg;
     bit [31:0]   lookalike_rows;
     bit [31:0]   long_head_rows;
     int          lookalike_turn [8];
+    int          no_skp_row;
+    bit [7:0]    no_skp_lanes;
   } group_t;
 
   // ==========================================================================
@@ -227,6 +229,8 @@ package top_model_pkg;
     g.lookalike_rows = '0;
     g.long_head_rows = '0;
     g.lookalike_turn = '{default: 0};
+    g.no_skp_row     = -1;
+    g.no_skp_lanes   = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       g.lfsr[lane]       = 23'(random64()) | 23'h1;
       g.parity[lane]     = 0;
@@ -439,6 +443,7 @@ package top_model_pkg;
     block_t    row_blocks [LANES];
     bit        marker_row;
     bit        eieos_row;
+    bit        skp_here;
     int        skp_length;
 
     row = groups[id].rows;
@@ -504,14 +509,15 @@ package top_model_pkg;
         end
         default: begin
           // An EIEOS row takes precedence over a random SKP, so that EIEOS
-          // keep their spacing
+          // keep their spacing. A lane can send data in place of one SKP.
+          skp_here = marker_row && !(row == groups[id].no_skp_row && groups[id].no_skp_lanes[lane]);
           if (eieos_row) begin
             b = pcie_eieos(lane, id);
           end else if (groups[id].lookalike_rows != 0 && groups[id].lookalike_rows[row % groups[id].eieos_every]) begin
             b = pcie_lookalike(lane, id, groups[id].long_head_rows[row % groups[id].eieos_every]);
-          end else if (marker_row && groups[id].skp_rows != 0) begin
+          end else if (skp_here && groups[id].skp_rows != 0) begin
             b = pcie_skp(lane, id, skp_length_at(lane, id));
-          end else if (marker_row) begin
+          end else if (skp_here) begin
             b = pcie_skp(lane, id, skp_length);
           end else begin
             forced  = take_special(lane, special);
