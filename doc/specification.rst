@@ -1406,7 +1406,8 @@ The runs of both testbenches are listed below.
                             realignment and descrambling after it
    top     ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
    top     ``core_reset``   Core reset alone, applied values kept, offsets measured again,
-                            no block presented after core resets with the lane clocks held
+                            no block presented after core resets with the lane clocks held,
+                            and ``eb_gap`` on the first block recorded after each of them
    top     ``hreset``       Reset values, bus errors, access in the first cycle after
                             ``hresetn``, then ``held_head`` on one lane
    top     ``held_head``    One 128b/130b lane with the others off, a long SKP head

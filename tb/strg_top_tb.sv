@@ -2335,7 +2335,7 @@ module strg_top_tb;
     if (status[3:0] != 4'b0001)
       fail($sformatf("TRIG_STAT %08h after a core reset, expected armed and A seen cleared",
                      status));
-    check_first_after_core_reset();
+    check_first_after_core_reset(core_reset_ns);
     new_id = request_special(new_lane, new_value);
     wait_special(new_id, 2000.0);
     wait_ns(100.0);
@@ -2368,12 +2368,14 @@ module strg_top_tb;
   // start lands just after a block is written and before the read side has
   // taken it. No write side can see the reset and clear, so no block may be
   // presented after the reset, and the armed sequencer records nothing. The
-  // clocks then resume and the handshake runs.
+  // clocks then resume and the handshake runs, after which the first block
+  // that each lane records must carry eb_gap.
   localparam int HELD_STEPS = 5;
 
   task automatic held_core_resets();
     real       block_ns;
     real       start_ns;
+    real       line_ns;
     bit [31:0] pointer;
     block_ns = 66.0 * bit_ns[0];
     resume_lanes();
@@ -2395,16 +2397,23 @@ module strg_top_tb;
         if (pointer[16:0] != 0)
           fail($sformatf("lane %0d HIST_PTR %05h after a core reset with the lane clocks held", lane, pointer));
       end
+
+      // The line resumes where it stopped, so the reset moves on with it
+      line_ns = line_start[0];
       resume_lanes();
       wait_ns(100.0);
+      lanes_stopped = 1;
+      check_first_after_core_reset(core_reset_ns + line_start[0] - line_ns);
+      resume_lanes();
     end
   endtask
 
   // The first block that each lane records after a core reset follows the
   // clear handshake, so it carries eb_gap and was not written before the
   // reset. The lane writes a block 13 lane cycles after the sample line of
-  // its last bit, and 16 ns are allowed.
-  task automatic check_first_after_core_reset();
+  // its last bit, and 16 ns are allowed. The reset time is given on the
+  // lines' time scale.
+  task automatic check_first_after_core_reset(real reset_ns);
     bit [31:0] pointer;
     bit [31:0] word0;
     bit [31:0] word4;
@@ -2421,7 +2430,7 @@ module strg_top_tb;
       if (!word4[6])
         fail($sformatf("lane %0d: first block after the core reset without eb_gap", lane));
       index = search_block(lane, word0);
-      if (index >= 0 && end_ns(lane, index) + 16.0 < core_reset_ns)
+      if (index >= 0 && end_ns(lane, index) + 16.0 < reset_ns)
         fail($sformatf("lane %0d: block %0d written before the core reset recorded after it", lane, index));
     end
   endtask
