@@ -664,13 +664,20 @@ in ``signoff/pending`` where it stands there.
    Top timing models              The models of run 41 are written with ``scan_en`` and              --
                                   ``test_mode`` free, so they carry both modes' arcs, and they
                                   describe RTL ``9ea54dc`` (section 8).
-   Surviving top mutants          The top bench catches 26 of 30 mutants and 18 of 20 control        ``top_mutant_survivors``
-                                  mutants on commit ``1dbd88d``. Mutant 10
+   Surviving top mutants          The top bench catches 28 of 30 mutants and 19 of 20 control        ``top_mutant_survivors``
+                                  mutants on commit ``b986dec``. Mutant 10
                                   (``u_ahb.hold_data_q[17]`` stuck at 1) sets ``hrdata[17]`` only
-                                  after the data phase of a core read has ended, and mutant 15
-                                  changes the slicer times of slots beyond the bit count, which no
-                                  later stage reads. Mutants 4 and 13 and control mutants 105 and
-                                  107 are not analysed.
+                                  outside the data phase of a read, where neither AHB-Lite nor
+                                  the interface gives its value. Mutant 15 changes the slicer
+                                  time of slot 2 only in cycles with fewer than three bits, and
+                                  block lock reads slot 2 only when three or more bits are
+                                  counted. Control mutant 107 holds the restart of lane 6's block
+                                  lock for one lane cycle in place of three at a mode change. The
+                                  top bench changes a mode in traffic only between off and
+                                  64b/66b, where the mutant can at most let lock come one block
+                                  earlier, as a load seen two lane cycles earlier would. Whether
+                                  the ports can tell it apart at a change to mode 3 is not
+                                  analysed.
    Surviving lane mutants         The lane bench catches 26 of 30 and 20 of 20 on commit             ``lane_mutant_survivors``
                                   ``1dbd88d``. Mutants 4 (gearbox count reset constant) and 24
                                   (descrambler valid reset) change nothing at the ports, by

@@ -80,7 +80,7 @@ measured figure, and names the run and commit of each. Runs are listed in
 | Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `1dbd88d`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `1dbd88d`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `1dbd88d`, and sign-off of run 44) | 26, 18 (CI on `1dbd88d`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `1dbd88d`, and sign-off of run 44) | 28, 19 (function checks on `b986dec`) | met |
 | Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 44) | 99.4%, 98.3% (CI on `1dbd88d`) | met |
 | SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 44, `make slvt-share`) | 6.3% at final (run 41) | met |
 | Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 44) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
