@@ -46,7 +46,16 @@ global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 
 # ----------------------------------------------------------------------------
-# 2. Repair
+# 2. Clock balance
+# ----------------------------------------------------------------------------
+# The constraints are read again, because the port budgets follow the mean
+# register arrival.
+balance_clock_sinks clock_balance 60.0 $spef
+read_constraints
+report_fix "after clock balance"
+
+# ----------------------------------------------------------------------------
+# 3. Repair
 # ----------------------------------------------------------------------------
 repair_design {*}$repair_margins
 report_fix "after electrical repair"
@@ -106,7 +115,7 @@ report_fix "extraction read again for nets whose wires stay"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
 # ----------------------------------------------------------------------------
-# 3. Legalization, global route and wires of the changed nets
+# 4. Legalization, global route and wires of the changed nets
 # ----------------------------------------------------------------------------
 legalize_and_release $cells_before $pins_before $build/eco_nets.txt $build/logs/congestion_eco.rpt
 

@@ -98,7 +98,14 @@ read_route_extraction
 report_fix "repeaters turned round"
 
 # ----------------------------------------------------------------------------
-# 3. Threshold swaps for setup
+# 3. Clock balance on the ECO route
+# ----------------------------------------------------------------------------
+balance_clock_sinks clock_trim 60.0 $spef
+read_constraints
+report_fix "after clock balance"
+
+# ----------------------------------------------------------------------------
+# 4. Threshold swaps for setup
 # ----------------------------------------------------------------------------
 # Flavours of one cell share their layout, so a swap keeps every wire.
 # Repair estimates the nets of each cell that it swaps, so the extraction
@@ -112,13 +119,16 @@ foreach pass {1 2} {
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        continue
+    }
     if {[lindex [dict get $cells_before $name] 0] ne [lindex [cell_state $inst] 0]} {
         error "threshold swaps changed the footprint of $name"
     }
 }
 
 # ----------------------------------------------------------------------------
-# 4. Slew repeaters and hold buffers
+# 5. Slew repeaters and hold buffers
 # ----------------------------------------------------------------------------
 insert_slew_repeaters fix_repeater
 global_connect
@@ -135,7 +145,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
 # ----------------------------------------------------------------------------
-# 5. Legalization, global route and wires of the changed nets
+# 6. Legalization, global route and wires of the changed nets
 # ----------------------------------------------------------------------------
 legalize_and_release $cells_before $pins_before $build/eco_fix_nets.txt $build/logs/congestion_eco_fix.rpt
 

@@ -283,3 +283,240 @@ proc legalize_and_release {cells_before pins_before nets_file congestion_file} {
     close $file
 
 }
+
+# ----------------------------------------------------------------------------
+# CORE_CLK balance on routed clock nets
+# ----------------------------------------------------------------------------
+# The tree stage balances CORE_CLK on placement estimates with its clock
+# wires on M5. Run 41's route read 186.1 ps of flat skew on the tree that
+# the stage had estimated at 92.9 ps. The sinks are taken here as the flat
+# skew check takes them: each top register's clock pin, each lane's
+# core_clk pin plus the lane's own insertion from its SS model, and each
+# SRAM's clock pin, on the rising and the falling edge, without the
+# on-chip variation derate. Registers and lane pins more than SPREAD ahead
+# of the latest sink get BUFx2 delay stages on their own pins, shared by
+# the early pins of one net, as long as no sink becomes the latest. The
+# SRAM clock pins count as register clock pins in the skew check, and the
+# tree stage sets them about 40 ps ahead for the hold of their inputs, so
+# they are allowed 15 ps more than SPREAD and keep part of that lead. The
+# caller reads the constraints again afterwards, which restores the
+# derates.
+
+proc lane_model_insertion {} {
+    set file [open $::build/../strg_lane/strg_lane.lib]
+    set text [read $file]
+    close $file
+    set insertion [dict create]
+    foreach kind {min max} {
+        foreach edge {rise fall} {
+            set pattern [string map [list KIND $kind EDGE $edge] {pin\("core_clk"\).*?KIND_clock_tree_path.*?cell_EDGE\(scalar\)\s*.\s*values\("([0-9.]+)"\)}]
+            if {![regexp $pattern $text -> value]} {
+                error "no ${kind}_clock_tree_path $edge on core_clk in the lane model"
+            }
+            dict set insertion $kind,$edge $value
+        }
+    }
+    return $insertion
+}
+
+# clock_edges PIN: early and late arrival of the rising and the falling
+# clock edge at PIN at SS, {rise_early rise_late fall_early fall_late}. The
+# session holds both corners, and a pin's own min and max arrivals would
+# mix them, so the slow scene's report is read.
+proc clock_edges {pin} {
+    sta::redirect_string_begin
+    report_arrival -scene slow $pin
+    set report [sta::redirect_string_end]
+    set edges {}
+    foreach {pattern} {{\(CORE_CLK \^\) r ([-0-9.]+):([-0-9.]+)} {\(CORE_CLK v\) r ---:--- f ([-0-9.]+):([-0-9.]+)}} {
+        if {![regexp $pattern $report -> early late]} {
+            error "no CORE_CLK arrival at [get_full_name $pin]: $report"
+        }
+        lappend edges $early $late
+    }
+    return $edges
+}
+
+# clock_sinks: one entry a sink, {term kind rise_early rise_late
+# fall_early fall_late}, the falling arrivals counted from the falling edge.
+proc clock_sinks {} {
+    set half [expr {[get_property [get_clocks CORE_CLK] period] / 2.0}]
+    set lane [lane_model_insertion]
+    set sinks {}
+    foreach pin [get_pins -of_objects [all_registers -clock CORE_CLK -edge_triggered] -filter "is_clock==1"] {
+        set term [sta::sta_to_db_pin $pin]
+        if {[[[$term getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [clock_edges $pin] rise_early rise_late fall_early fall_late
+        lappend sinks [list $term register $rise_early $rise_late \
+            [expr {$fall_early - $half}] [expr {$fall_late - $half}]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "strg_lane"} {
+            set term [$inst findITerm core_clk]
+            lassign [clock_edges [get_pins [$inst getName]/core_clk]] rise_early rise_late fall_early fall_late
+            lappend sinks [list $term lane \
+                [expr {$rise_early + [dict get $lane min,rise]}] [expr {$rise_late + [dict get $lane max,rise]}] \
+                [expr {$fall_early - $half + [dict get $lane min,fall]}] [expr {$fall_late - $half + [dict get $lane max,fall]}]]
+        } elseif {$master eq "fakeram7_256x256"} {
+            set term [$inst findITerm clk]
+            lassign [clock_edges [get_pins [$inst getName]/clk]] rise_early rise_late fall_early fall_late
+            lappend sinks [list $term sram $rise_early $rise_late \
+                [expr {$fall_early - $half}] [expr {$fall_late - $half}]]
+        }
+    }
+    return $sinks
+}
+
+proc clock_spread {sinks} {
+    set bounds {1e9 -1e9 1e9 -1e9}
+    foreach sink $sinks {
+        lassign $sink term kind rise_early rise_late fall_early fall_late
+        set bounds [list [expr {min([lindex $bounds 0], $rise_early)}] [expr {max([lindex $bounds 1], $rise_late)}] \
+                         [expr {min([lindex $bounds 2], $fall_early)}] [expr {max([lindex $bounds 3], $fall_late)}]]
+    }
+    return $bounds
+}
+
+proc report_clock_spread {title sinks} {
+    lassign [clock_spread $sinks] rise_low rise_high fall_low fall_high
+    puts [format "%-32s rising %6.1f to %6.1f ps (%5.1f), falling %6.1f to %6.1f ps (%5.1f)" $title \
+        $rise_low $rise_high [expr {$rise_high - $rise_low}] \
+        $fall_low $fall_high [expr {$fall_high - $fall_low}]]
+}
+
+proc balance_clock_sinks {prefix spread spef} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    set stage_delay 18.0
+    set added 0
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+    set sinks [clock_sinks]
+    report_clock_spread "CORE_CLK before balance" $sinks
+
+    # The latest arrivals are taken once, so that no round chases a sink
+    # that an earlier round made late.
+    lassign [clock_spread $sinks] - rise_high - fall_high
+    for {set round 0} {$round < 2} {incr round} {
+        set groups [dict create]
+        foreach sink $sinks {
+            lassign $sink term kind rise_early rise_late fall_early fall_late
+            set allowed [expr {$kind eq "sram" ? $spread + 15.0 : $spread}]
+            set need [expr {max($rise_high - $allowed - $rise_early, $fall_high - $allowed - $fall_early)}]
+            set room [expr {min($rise_high - $rise_late, $fall_high - $fall_late)}]
+            set delay [expr {min($need, $room)}]
+            set stages [expr {int(floor($delay / $stage_delay + 0.25))}]
+            if {$need < $stage_delay / 2.0 || $stages < 1} {
+                continue
+            }
+            dict lappend groups [list [[$term getNet] getName] $stages] $term
+        }
+
+        # A stage drives at most eight pins within a 15 um square, so that
+        # its own wire adds little.
+        set square [expr {15 * $dbu}]
+        set chunks [dict create]
+        dict for {key terms} $groups {
+            set cells [dict create]
+            foreach term $terms {
+                set box [$term getBBox]
+                dict lappend cells [list [expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]] $term
+            }
+            dict for {cell members} $cells {
+                set index 0
+                foreach term $members {
+                    dict lappend chunks [list {*}$key {*}$cell [expr {$index / 8}]] $term
+                    incr index
+                }
+            }
+        }
+        set groups $chunks
+        if {[dict size $groups] == 0} {
+            break
+        }
+
+        dict for {key terms} $groups {
+            lassign $key net_name stages
+            set net [[lindex $terms 0] getNet]
+            set sx 0.0
+            set sy 0.0
+            foreach term $terms {
+                set box [$term getBBox]
+                set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            set x [expr {round($sx / [llength $terms])}]
+            set y [expr {round($sy / [llength $terms])}]
+
+            # The stage next to the pins drives them all.
+            set last [expr {[llength $terms] <= 4 ? "BUFx2_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+            if {[[[[lindex $terms 0] getInst] getMaster] isBlock]} {
+                set last BUFx12f_ASAP7_75t_L
+            }
+            # The tree stage keeps its trunk, tap and pad nets from repair,
+            # and the delay stages' nets are kept alike.
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            set new_nets {}
+            set head ""
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set name ${prefix}_$added
+                while {[$block findInst $name] ne "NULL"} {
+                    incr added
+                    set name ${prefix}_$added
+                }
+                set master [expr {$stage == 0 ? $last : "BUFx2_ASAP7_75t_L"}]
+                set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set out [odb::dbNet_create $block ${name}_net]
+                $out setSigType CLOCK
+                lappend new_nets $out
+                [$buffer findITerm Y] connect $out
+                if {$head eq ""} {
+                    foreach term $terms {
+                        $term disconnect
+                        $term connect $out
+                    }
+                } else {
+                    $head connect $out
+                }
+                set head [$buffer findITerm A]
+                incr added
+            }
+            $head connect $net
+            foreach kept_net [concat $net $new_nets] {
+                $kept_net setDoNotTouch $kept
+            }
+        }
+        puts "round $round: [dict size $groups] groups of early clock pins delayed"
+
+        estimate_parasitics -placement
+        if {$spef ne ""} {
+            read_spef -corner slow $spef
+            read_spef -corner fast $spef
+        }
+        set_timing_derate -early 1.0
+        set_timing_derate -late  1.0
+        set sinks [clock_sinks]
+        report_clock_spread "CORE_CLK after round $round" $sinks
+        set late 0
+        foreach sink $sinks {
+            lassign $sink term kind - rise_late - fall_late
+            if {$rise_late > $rise_high + 5.0 || $fall_late > $fall_high + 5.0} {
+                if {[incr late] <= 10} {
+                    puts [format "  %s/%s %s now latest at %.1f ps rising, %.1f ps falling" \
+                        [[$term getInst] getName] [[$term getMTerm] getName] $kind $rise_late $fall_late]
+                }
+            }
+        }
+        puts "$late clock pins more than 5 ps past the latest arrival before the balance"
+    }
+    puts "$added clock delay stages inserted"
+    flush stdout
+    return $added
+}
