@@ -410,7 +410,10 @@ type held last is dropped, unless one of its markers carries ``eb_gap``, in
 which case the type held before is dropped.
 
 While hunting, blocks that are not markers are discarded. No link block
-reaches the matcher until the link is aligned.
+reaches the matcher until the link is aligned. A slot of the old link that is
+already on its way to the matcher when an apply changes ``LINK`` is still
+matched and recorded, so after an apply that also arms the sequencer, the
+history can hold such a slot ahead of the new link's first slot.
 
 In a 40GBASE-R link the top descrambles the payload of every non-marker block,
 using the last 58 scrambled payload bits of the preceding non-marker block in
