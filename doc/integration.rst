@@ -665,7 +665,7 @@ in ``signoff/pending`` where it stands there.
                                   ``test_mode`` free, so they carry both modes' arcs, and they
                                   describe RTL ``9ea54dc`` (section 8).
    Surviving top mutants          The top bench catches 28 of 30 mutants and 19 of 20 control        ``top_mutant_survivors``
-                                  mutants on commit ``b986dec``. Mutant 10
+                                  mutants in CI on commit ``16023f4``. Mutant 10
                                   (``u_ahb.hold_data_q[17]`` stuck at 1) sets ``hrdata[17]`` only
                                   outside the data phase of a read, where neither AHB-Lite nor
                                   the interface gives its value. Mutant 15 changes the slicer

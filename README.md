@@ -67,7 +67,7 @@ measured figure, and names the run and commit of each. Runs are listed in
   final database (RTL `9ea54dc`, flow of commit `b7d18f9`) and from the
   project's checks on the same database (`runs/`, Top Planned Tree Route
   record). They predate the RTL repairs.
-- Function figures come from CI on commit `1dbd88d` (22.8 minutes, exit 0),
+- Function figures come from CI on commit `16023f4` (27.3 minutes, exit 0),
   the last commit that changed RTL, benches or tests.
 
 | Target | Limit | Lane | Top | State |
@@ -76,12 +76,12 @@ measured figure, and names the run and commit of each. Runs are listed in
 | Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 44, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
 | Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 44) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
 | Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 44) | met on run 41 | met |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `1dbd88d`) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `1dbd88d`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `1dbd88d`; budget 31) | met |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `16023f4`) | met |
+| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `16023f4`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `16023f4`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `1dbd88d`, and sign-off of run 44) | 28, 19 (function checks on `b986dec`) | met |
-| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 44) | 99.4%, 98.3% (CI on `1dbd88d`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `16023f4`, and sign-off of run 44) | 28, 19 (CI on `16023f4`) | met |
+| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 44) | 99.4%, 98.6% (CI on `16023f4`) | met |
 | SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 44, `make slvt-share`) | 6.3% at final (run 41) | met |
 | Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 44) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
