@@ -127,6 +127,8 @@ it.
    46    strg_top  1dbd88d  3_place          -268.18   -14,981.80  not run  not run   not run 121,303      --       Top Trial on Functional Reset Models
    46    strg_top  1dbd88d  4_cts            -72.82    -1,590.37   -71.81   not run   not run 123,221      --       Top Trial on Functional Reset Models
    46    strg_top  1dbd88d  5_1_grt stopped  -189.40   -32,121.14  -108.76  0         not run 123,225      --       Top Trial on Functional Reset Models
+   46    strg_top  1dbd88d  5_1_grt          -99.43    -10,473.94  -108.76  0         not run 123,270      --       Top Route on Repaired RTL
+   46    strg_top  1dbd88d  5_2_route        --        --          --       0         0       123,270      --       Top Route on Repaired RTL
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -193,6 +195,7 @@ were removed from both top SDC files.
 - Top Planned Tree Route
 - Lane Rebuild on Repaired RTL
 - Top Trial on Functional Reset Models
+- Top Route on Repaired RTL
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 41's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are

@@ -1,0 +1,87 @@
+..
+   ============================================================================
+   top_route_repaired.rst  Top run 46 from global route on
+   ============================================================================
+
+==========================
+Top Route on Repaired RTL
+==========================
+
+1. Changes
+==========
+
+Run 46 placed the top on lane run 44's final views (top RTL of commit
+``1dbd88d``) and was stopped in its global-route stage (Top Trial on
+Functional Reset Models, section 4). It goes on here from its saved
+``4_1_shift_hold.odb``, with two changes to the flow.
+
+- The global-route stage bounds its setup repair at 2,500 iterations
+  (commit ``c7c9a7c``). Runs 41 and 46 had reached about -78 ps by the
+  1,400th iteration, the worst endpoint then a lane scan output, and run
+  46's repair had not ended 15 minutes later.
+- Both ECO stages balance ``CORE_CLK`` on the routed clock nets before
+  repair (commit ``dbf84fd``). Run 41's route read 186.1 ps of flat skew
+  on a tree that its stage had estimated at 92.9 ps.
+
+2. Global Route
+===============
+
+The stage ran at eight threads in 33.7 minutes and ended with no overflow
+(14.13% of the routing resource used, 1,704,915 um of wire). Its setup
+repair stopped at the bound with -78.32 ps on its own estimate, the worst
+endpoint ``scan_out[62]``, and 20 of 620 endpoints still failing. The
+report after the incremental route reads as follows.
+
+.. table:: Run 46 global route, SS setup and FF hold on global-route parasitics (ps)
+
+   ========================== ========== ============ ==========
+   Step                       Setup WNS  Setup TNS    Hold WNS
+   ========================== ========== ============ ==========
+   Routed, before repair      -189.40    -32,121.14   -108.76
+   After repair               -99.43     -10,473.94   -108.76
+   ========================== ========== ============ ==========
+
+Hold is left to the ECO stage, as before. Lane scan inputs and the port
+buffers ahead of them stay over the 320 ps slew limit (up to 687.9 ps at
+``gen_lane[3].u_lane/scan_in[4]``), since their nets are kept from repair
+at this stage; the ECO stage's slew repeaters take them. The cell area is
+123,270 um2 (47%).
+
+3. Clock Balance Trial
+======================
+
+The balance step was first run on the tree stage's output
+(``4_1_shift_hold.odb``) with placement estimates and clock wires on M5,
+and measured with ``make -f flow/checks.mk clock-arrivals
+CHECK_PARASITICS=estimated``. Each sink is taken at SS from the slow
+scene's early and late arrival, since with both corners loaded a pin's
+own minimum comes from the fast corner. A first version that read the late
+arrival alone balanced to 65.9 ps by its own measure, while the arrival
+report still read 86.8 ps; the early arrivals at SS lie up to 22 ps below
+the late ones at the same pin.
+
+.. table:: CORE_CLK on run 46's tree, placement estimates (ps)
+
+   =========================== ================ =============== ======= ============= ============
+   Sinks                       Earliest before  Earliest after  Latest  Spread before Spread after
+   =========================== ================ =============== ======= ============= ============
+   Top registers, rising edge  425.8            468.7           542.6   116.8         73.9
+   Top registers, falling edge 456.5            504.5           578.4   121.9         73.8
+   Port registers              460.5            495.4           528.9   68.3          33.5
+   =========================== ================ =============== ======= ============= ============
+
+The step put in 1,196 delay stages. The latest sink stays where it was, so
+the insertion is unchanged. The flat skew of the arrival report fell from
+121.9 ps to 73.9 ps. A version without the 15 um bound put each chunk of
+eight pins on one stage wherever the pins lay, and a stage that drove the
+eight lane ``core_clk`` pins across the die added about 100 ps to every
+lane; the bound keeps each stage beside its pins.
+
+4. Detailed Route
+=================
+
+The detailed route started with no overflow and -99.43 ps of setup on
+global-route estimates. It went from 26,533 violations after its first
+pass over the whole top (46 minutes) to 3,701, 1,964, 18 and 0, in 122.4
+minutes at ten threads, with CI running beside it for 27 of them. It left
+1,525,902 um of wire and 1,010,633 vias, at a peak of 26.7 GB.
