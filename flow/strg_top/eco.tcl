@@ -50,7 +50,7 @@ set_placement_padding -global -left 1 -right 1
 # ----------------------------------------------------------------------------
 # The constraints are read again, because the port budgets follow the mean
 # register arrival.
-balance_clock_sinks clock_balance 60.0 $spef
+balance_clock_sinks clock_balance 75.0 $spef
 read_constraints
 report_fix "after clock balance"
 

@@ -100,7 +100,7 @@ report_fix "repeaters turned round"
 # ----------------------------------------------------------------------------
 # 3. Clock balance on the ECO route
 # ----------------------------------------------------------------------------
-balance_clock_sinks clock_trim 60.0 $spef
+balance_clock_sinks clock_trim 75.0 $spef
 read_constraints
 report_fix "after clock balance"
 

@@ -293,9 +293,8 @@ proc legalize_and_release {cells_before pins_before nets_file congestion_file} {
 # skew check takes them: each top register's clock pin, each lane's
 # core_clk pin plus the lane's own insertion from its SS model, and each
 # SRAM's clock pin, on the rising and the falling edge, without the
-# on-chip variation derate. Registers and lane pins more than SPREAD ahead
-# of the latest sink get BUFx2 delay stages on their own pins, shared by
-# the early pins of one net, as long as no sink becomes the latest. The
+# on-chip variation derate. Sinks more than SPREAD ahead of the latest one
+# are delayed by BUFx2 stages, as long as no sink becomes the latest. The
 # SRAM clock pins count as register clock pins in the skew check, and the
 # tree stage sets them about 40 ps ahead for the hold of their inputs, so
 # they are allowed 15 ps more than SPREAD and keep part of that lead. The
@@ -387,12 +386,96 @@ proc report_clock_spread {title sinks} {
         $fall_low $fall_high [expr {$fall_high - $fall_low}]]
 }
 
-proc balance_clock_sinks {prefix spread spef} {
+# clock_input TERM: the clock input of the buffer, inverter or clock gate
+# that drives TERM's net, or "" at the clock port or any other driver.
+proc clock_input {term} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set inst [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            return [$inst findITerm A]
+        }
+    }
+    return ""
+}
+
+# delay_chain PREFIX TERMS STAGES LAST: STAGES delay buffers between the
+# net of TERMS and TERMS, the one next to the pins of master LAST, placed
+# at the pins' centre. Returns the number of buffers put in.
+proc delay_chain {prefix terms stages last} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set dbu [[$db getTech] getDbUnitsPerMicron]
-    set stage_delay 18.0
+    set net [[lindex $terms 0] getNet]
+    set sx 0.0
+    set sy 0.0
+    foreach term $terms {
+        set box [$term getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round($sx / [llength $terms])}]
+    set y [expr {round($sy / [llength $terms])}]
+
+    # The tree stage keeps its trunk, tap and pad nets from repair, and
+    # the delay stages' nets are kept alike.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set new_nets {}
+    set head ""
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name ${prefix}_$::clock_delay_count
+        while {[$block findInst $name] ne "NULL"} {
+            incr ::clock_delay_count
+            set name ${prefix}_$::clock_delay_count
+        }
+        incr ::clock_delay_count
+        set master [expr {$stage == 0 ? $last : "BUFx2_ASAP7_75t_L"}]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        lappend new_nets $out
+        [$buffer findITerm Y] connect $out
+        if {$head eq ""} {
+            foreach term $terms {
+                $term disconnect
+                $term connect $out
+            }
+        } else {
+            $head connect $out
+        }
+        set head [$buffer findITerm A]
+    }
+    $head connect $net
+    foreach kept_net [concat $net $new_nets] {
+        $kept_net setDoNotTouch $kept
+    }
+    return $stages
+}
+
+# Delay goes in as high up the tree as every sink below a point can take
+# it, from the trunk's taps down to the clock gates and leaf buffers, so
+# that a branch that is early as a whole takes one chain. What is left
+# goes ahead of the early pins of each leaf net.
+proc balance_clock_sinks {prefix spread spef} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    # A BUFx2 that drives one clock input adds about 15 ps at SS. Each
+    # round counts that much a stage and rounds down, and the next round
+    # takes what is still missing.
+    set stage_delay 15.0
     set added 0
+    set ::clock_delay_count 0
     set_timing_derate -early 1.0
     set_timing_derate -late  1.0
     set sinks [clock_sinks]
@@ -401,99 +484,95 @@ proc balance_clock_sinks {prefix spread spef} {
     # The latest arrivals are taken once, so that no round chases a sink
     # that an earlier round made late.
     lassign [clock_spread $sinks] - rise_high - fall_high
-    for {set round 0} {$round < 2} {incr round} {
-        set groups [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+
+        # Delay that each sink still lacks, within its room to the latest
+        set remaining {}
         foreach sink $sinks {
             lassign $sink term kind rise_early rise_late fall_early fall_late
             set allowed [expr {$kind eq "sram" ? $spread + 15.0 : $spread}]
             set need [expr {max($rise_high - $allowed - $rise_early, $fall_high - $allowed - $fall_early)}]
             set room [expr {min($rise_high - $rise_late, $fall_high - $fall_late)}]
-            set delay [expr {min($need, $room)}]
-            set stages [expr {int(floor($delay / $stage_delay + 0.25))}]
-            if {$need < $stage_delay / 2.0 || $stages < 1} {
+            lappend remaining [expr {$need < $stage_delay / 2.0 ? 0.0 : max(0.0, min($need, $room))}]
+        }
+
+        # Tree points above each sink, from the root down
+        set below [dict create]
+        set point_term [dict create]
+        set depth [dict create]
+        set index 0
+        foreach sink $sinks {
+            set path {}
+            set term [lindex $sink 0]
+            while {[set input [clock_input $term]] ne ""} {
+                set key "[[$input getInst] getName]/[[$input getMTerm] getName]"
+                set path [linsert $path 0 $key]
+                dict set point_term $key $input
+                set term $input
+                if {[llength $path] > 64} {
+                    error "clock tree above [[[lindex $sink 0] getInst] getName] is deeper than 64"
+                }
+            }
+            set level 0
+            foreach key $path {
+                dict lappend below $key $index
+                dict set depth $key $level
+                incr level
+            }
+            incr index
+        }
+
+        set points 0
+        foreach key [lsort -command [list apply {{depth a b} {
+                expr {[dict get $depth $a] - [dict get $depth $b]}}} $depth] [dict keys $below]] {
+            set least 1e9
+            foreach member [dict get $below $key] {
+                set least [expr {min($least, [lindex $remaining $member])}]
+            }
+            set stages [expr {int(floor($least / $stage_delay + 0.25))}]
+            if {$stages < 1} {
                 continue
             }
-            dict lappend groups [list [[$term getNet] getName] $stages] $term
+            incr added [delay_chain $prefix [list [dict get $point_term $key]] $stages BUFx2_ASAP7_75t_L]
+            incr points
+            foreach member [dict get $below $key] {
+                lset remaining $member [expr {[lindex $remaining $member] - $stages * $stage_delay}]
+            }
         }
 
-        # A stage drives at most eight pins within a 15 um square, so that
-        # its own wire adds little.
+        # Early pins of each leaf net, at most eight a stage within a 15 um
+        # square, so that the stage's own wire adds little
         set square [expr {15 * $dbu}]
-        set chunks [dict create]
-        dict for {key terms} $groups {
-            set cells [dict create]
-            foreach term $terms {
-                set box [$term getBBox]
-                dict lappend cells [list [expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]] $term
+        set groups [dict create]
+        set index 0
+        foreach sink $sinks {
+            set term [lindex $sink 0]
+            set stages [expr {int(floor([lindex $remaining $index] / $stage_delay + 0.25))}]
+            incr index
+            if {$stages < 1} {
+                continue
             }
-            dict for {cell members} $cells {
-                set index 0
-                foreach term $members {
-                    dict lappend chunks [list {*}$key {*}$cell [expr {$index / 8}]] $term
-                    incr index
+            set box [$term getBBox]
+            dict lappend groups [list [[$term getNet] getName] $stages \
+                [expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]] $term
+        }
+        set leaves 0
+        dict for {key terms} $groups {
+            set stages [lindex $key 1]
+            for {set first 0} {$first < [llength $terms]} {incr first 8} {
+                set chunk [lrange $terms $first [expr {$first + 7}]]
+                set last [expr {[llength $chunk] <= 4 ? "BUFx2_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+                if {[[[[lindex $chunk 0] getInst] getMaster] isBlock]} {
+                    set last BUFx12f_ASAP7_75t_L
                 }
+                incr added [delay_chain $prefix $chunk $stages $last]
+                incr leaves
             }
         }
-        set groups $chunks
-        if {[dict size $groups] == 0} {
+        puts "round $round: delay at $points tree points and $leaves groups of leaf pins"
+        if {$points == 0 && $leaves == 0} {
             break
         }
-
-        dict for {key terms} $groups {
-            lassign $key net_name stages
-            set net [[lindex $terms 0] getNet]
-            set sx 0.0
-            set sy 0.0
-            foreach term $terms {
-                set box [$term getBBox]
-                set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-                set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-            }
-            set x [expr {round($sx / [llength $terms])}]
-            set y [expr {round($sy / [llength $terms])}]
-
-            # The stage next to the pins drives them all.
-            set last [expr {[llength $terms] <= 4 ? "BUFx2_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
-            if {[[[[lindex $terms 0] getInst] getMaster] isBlock]} {
-                set last BUFx12f_ASAP7_75t_L
-            }
-            # The tree stage keeps its trunk, tap and pad nets from repair,
-            # and the delay stages' nets are kept alike.
-            set kept [$net isDoNotTouch]
-            $net setDoNotTouch 0
-            set new_nets {}
-            set head ""
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                set name ${prefix}_$added
-                while {[$block findInst $name] ne "NULL"} {
-                    incr added
-                    set name ${prefix}_$added
-                }
-                set master [expr {$stage == 0 ? $last : "BUFx2_ASAP7_75t_L"}]
-                set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                set out [odb::dbNet_create $block ${name}_net]
-                $out setSigType CLOCK
-                lappend new_nets $out
-                [$buffer findITerm Y] connect $out
-                if {$head eq ""} {
-                    foreach term $terms {
-                        $term disconnect
-                        $term connect $out
-                    }
-                } else {
-                    $head connect $out
-                }
-                set head [$buffer findITerm A]
-                incr added
-            }
-            $head connect $net
-            foreach kept_net [concat $net $new_nets] {
-                $kept_net setDoNotTouch $kept
-            }
-        }
-        puts "round $round: [dict size $groups] groups of early clock pins delayed"
 
         estimate_parasitics -placement
         if {$spef ne ""} {
