@@ -85,3 +85,44 @@ global-route estimates. It went from 26,533 violations after its first
 pass over the whole top (46 minutes) to 3,701, 1,964, 18 and 0, in 122.4
 minutes at ten threads, with CI running beside it for 27 of them. It left
 1,525,902 um of wire and 1,010,633 vias, at a peak of 26.7 GB.
+
+5. ECO Stage
+============
+
+The route's extraction (``5_3_extract``) read 188.5 ps of flat ``CORE_CLK``
+skew on the rising edge and 206.9 ps on the falling one, with an insertion
+of 650.3 ps (``make -f flow/checks.mk clock-arrivals`` on the route and its
+SPEF). The latest register, ``u_deskew.g_slot[4].block_q[113]``, hangs with
+``block_q[114]`` on a leaf split buffer placed beside them at x = 214 um,
+118 um from the slot's other leaf buffers, and is clocked 96 ps after its
+slot's mean. The lanes follow at up to 583.4 ps (rising) on the model's
+insertion, lanes 0 to 3 about 40 ps later than lanes 4 to 7 on their pins.
+
+The first version of the balance, by leaf pins alone, was stopped in the
+stage after it had put in 13,786 delay stages, since the late split lifted
+nearly every register. The version by tree points (commit ``af64b64``)
+took the skew to 86.2 ps on both edges in three rounds with 1,333 stages,
+against 75 ps asked, and left the latest sink where it was.
+
+.. table:: Run 46 ECO stage, SS setup and hold at both corners (ps)
+
+   ====================================== ========== ============ ========= ========= ===========
+   Step                                   Setup WNS  Setup TNS    Hold, SS  Hold, FF  Failing
+   ====================================== ========== ============ ========= ========= ===========
+   Routed and extracted                   -148.46    -21,090.43   -105.41   -111.01   561, 2,226
+   Clock balance                          -148.46    -22,778.02   -39.71    -91.07    588, 3,014
+   Electrical repair (150 buffers)        -124.30    -13,200.17   -39.71    -91.07    413, 3,020
+   55 slew repeaters                      -92.85     -4,217.78    -39.71    -91.07    165, 3,018
+   Setup repair by sizing                 -83.51     -2,905.37    -39.71    -91.07    122, 3,020
+   Hold repair (4,774 buffers)            -83.51     -2,906.48    +10.01    +10.00    125, 0
+   Extraction read again                  -84.61     -1,089.63    +10.01    -14.15    57, 40
+   ====================================== ========== ============ ========= ========= ===========
+
+Failing endpoints are given as setup, hold. The worst setup endpoints are
+the enables of the deskew slot clock gates (``u_deskew.g_slot[3]`` -84.61
+ps, ``g_slot[4]`` -67.80 ps, ``g_slot[0]`` -54.91 ps) and the lane ports'
+offset registers (``gen_port[6].u_port.port_offset[14]`` -51.12 ps). The
+slots' late leaves keep the balance's delay below their clock gates, so
+the gates are clocked as before while the registers that drive their
+enables were delayed. Hold repair took 4,774 buffers, where run 41's ECO
+stage took 285, because the balance delayed the early capture registers.

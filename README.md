@@ -47,9 +47,13 @@ unit or bench test that failed on the RTL before it.
   reset bypass of shift mode (470.5 ps of the 800 ps bound). The models now
   leave that bypass out, and top run 45, a trial on lane run 42's rewritten
   views, meets the bound by 463.41 ps at global route, with -50.85 ps setup
-  elsewhere on estimates. Top run 46 on lane run 44's views reached global
-  route with 0 overflow (-189.40 ps before that stage's repair) and was
-  stopped there.
+  elsewhere on estimates. Top run 46 on lane run 44's views is routed
+  (0 overflow, 0 violations) and has been through its first ECO stage,
+  which balances `CORE_CLK` on the routed clock nets (flat skew 206.9 ps
+  on the route, 86.2 ps after 1,333 delay stages) and repairs on the
+  extraction (-84.61 ps setup at SS and -14.15 ps hold at FF with the
+  extraction read again, the deskew slot clock-gate enables worst). The
+  route of its changes, the second repair, GDS and sign-off remain.
 
 ## Targets and results
 
@@ -85,8 +89,8 @@ measured figure, and names the run and commit of each. Runs are listed in
 | SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 44, `make slvt-share`) | 6.3% at final (run 41) | met |
 | Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 44) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 44) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 44) | 561.0 ps flat (run 41, `make clock-skew`) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 44) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps; run 46's route 206.9 ps, 86.2 ps after its ECO stage's balance on the route's extraction (arrival report and stage log) | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 44) | 561.0 ps flat (run 41, `make clock-skew`); run 46's route 650.3 ps on the falling edge and 606.5 ps on the rising one (arrival report, `make -f flow/checks.mk clock-arrivals`) | lane met, top open |
 | Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 44, `make gray-bus`) | 16 buses, at most 95.8 ps and 22.1 ps (run 41) | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 41: func at SS `CORE_CLK` setup -60.2 ps, func at FF hold -6.7 ps, shift hold at the lane reset synchronisers' first stage -36.3 ps at FF | top open |
 | Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 44) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
