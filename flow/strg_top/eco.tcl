@@ -50,6 +50,10 @@ set_placement_padding -global -left 1 -right 1
 # ----------------------------------------------------------------------------
 # The constraints are read again, because the port budgets follow the mean
 # register arrival.
+redrive_late_leaves 15.0
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 balance_clock_sinks clock_balance 75.0 $spef
 read_constraints
 report_fix "after clock balance"

@@ -100,6 +100,10 @@ report_fix "repeaters turned round"
 # ----------------------------------------------------------------------------
 # 3. Clock balance on the ECO route
 # ----------------------------------------------------------------------------
+redrive_late_leaves 15.0
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 balance_clock_sinks clock_trim 75.0 $spef
 read_constraints
 report_fix "after clock balance"

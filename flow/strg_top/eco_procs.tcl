@@ -599,3 +599,76 @@ proc balance_clock_sinks {prefix spread spef} {
     flush stdout
     return $added
 }
+
+# redrive_late_leaves MARGIN: a register clocked more than MARGIN after
+# the 99.5th percentile of the top's registers hangs on a leaf buffer far
+# from the rest of its leaf tree (run 46: two deskew slot registers on a
+# split buffer 118 um from its driver, 96 ps after their slot's mean). Such
+# a leaf buffer is fed from the highest net of its own branch below the
+# first clock gate up the tree, so that it keeps its gate. Returns the
+# number of leaf buffers moved.
+proc redrive_late_leaves {margin} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+    set sinks [clock_sinks]
+    set lates {}
+    foreach sink $sinks {
+        if {[lindex $sink 1] eq "register"} {
+            lappend lates [lindex $sink 3]
+        }
+    }
+    set lates [lsort -real $lates]
+    set limit [expr {[lindex $lates [expr {int(0.995 * [llength $lates])}]] + $margin}]
+
+    set moved [dict create]
+    foreach sink $sinks {
+        lassign $sink term kind - rise_late
+        if {$kind ne "register" || $rise_late <= $limit} {
+            continue
+        }
+        set input [clock_input $term]
+        if {$input eq "" || [dict exists $moved [[$input getInst] getName]]} {
+            continue
+        }
+
+        # Up the branch, as far as the net of the first buffer below a clock
+        # gate or below the trunk
+        set top_net ""
+        set point $input
+        while {1} {
+            set driver ""
+            foreach other [[$point getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] ||
+                [regexp {^(core_clk_|clock_balance|clock_trim)} [$driver getName]]} {
+                break
+            }
+            set feeder ""
+            foreach other [[[$driver findITerm A] getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set feeder [$other getInst]
+                }
+            }
+            if {$feeder eq "" || ![regexp {^(BUF|HB)} [[$feeder getMaster] getName]] ||
+                [regexp {^(core_clk_|clock_balance|clock_trim)} [$feeder getName]]} {
+                break
+            }
+            set point [$driver findITerm A]
+            set top_net [$point getNet]
+        }
+        if {$top_net eq "" || $top_net eq [$input getNet] || [$top_net isDoNotTouch]} {
+            continue
+        }
+        set leaf [$input getInst]
+        puts [format "  %s (%.1f ps at %s) fed from %s in place of %s" [$leaf getName] $rise_late \
+            [[$term getInst] getName] [$top_net getName] [[$input getNet] getName]]
+        $input disconnect
+        $input connect $top_net
+        dict set moved [$leaf getName] 1
+    }
+    puts [format "%d late leaf buffers fed higher up their branch (registers after %.1f ps)" [dict size $moved] $limit]
+    return [dict size $moved]
+}
