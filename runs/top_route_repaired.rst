@@ -126,3 +126,27 @@ slots' late leaves keep the balance's delay below their clock gates, so
 the gates are clocked as before while the registers that drive their
 enables were delayed. Hold repair took 4,774 buffers, where run 41's ECO
 stage took 285, because the balance delayed the early capture registers.
+
+The stage legalized 17,483 new cells with the 90,426 unchanged ones held
+(14% more half-perimeter wire), then spent over 45 minutes at one thread in
+the incremental global route that closes it, and was stopped there at 76
+minutes to run it again with the change of section 6, so it saved no
+database. The figures above come from its log.
+
+6. Late Leaves
+==============
+
+The late end of the route's tree is a placement fault of the tree stage's
+leaf splits, which a delay anywhere else can only follow. A leaf buffer
+whose registers are clocked more than 15 ps after the 99.5th percentile of
+the top's registers is now fed from the net of the first buffer below its
+clock gate, so that it keeps its gate (commit ``d0ac99c``). In a session
+on the route and its extraction, two passes moved four leaf buffers
+(``clock_split_14`` and ``clock_split_13`` of slot 4, then
+``clock_split_8`` of slot 3 and a leaf of slot 4), and the latest sink fell
+from 606.5 ps to the lanes' 583.4 ps on the rising edge and from 650.3 ps
+to 615.1 ps on the falling one. Lanes 0 to 3 are then the late end: their
+``core_clk`` pins are clocked about 40 ps after those of lanes 4 to 7, and
+with the lane model's insertion their registers reach 615.1 ps on the
+falling edge, over the 600 ps insertion limit, which the balance cannot
+lower. The ECO stage was started again with both changes.

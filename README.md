@@ -48,12 +48,14 @@ unit or bench test that failed on the RTL before it.
   leave that bypass out, and top run 45, a trial on lane run 42's rewritten
   views, meets the bound by 463.41 ps at global route, with -50.85 ps setup
   elsewhere on estimates. Top run 46 on lane run 44's views is routed
-  (0 overflow, 0 violations) and has been through its first ECO stage,
-  which balances `CORE_CLK` on the routed clock nets (flat skew 206.9 ps
-  on the route, 86.2 ps after 1,333 delay stages) and repairs on the
-  extraction (-84.61 ps setup at SS and -14.15 ps hold at FF with the
-  extraction read again, the deskew slot clock-gate enables worst). The
-  route of its changes, the second repair, GDS and sign-off remain.
+  (0 overflow, 0 violations). Its first ECO stage balanced `CORE_CLK` on
+  the routed clock nets (flat skew 206.9 ps on the route, 86.2 ps after
+  1,333 delay stages) and repaired on the extraction (-84.61 ps setup at
+  SS and -14.15 ps hold at FF with the extraction read again, the deskew
+  slot clock-gate enables worst), and was stopped in its closing global
+  route to run again with late leaf buffers fed from higher up their
+  branch. The ECO stage, the route of its changes, the second repair, GDS
+  and sign-off remain.
 
 ## Targets and results
 
