@@ -150,3 +150,32 @@ to 615.1 ps on the falling one. Lanes 0 to 3 are then the late end: their
 with the lane model's insertion their registers reach 615.1 ps on the
 falling edge, over the 600 ps insertion limit, which the balance cannot
 lower. The ECO stage was started again with both changes.
+
+7. ECO Stage Again
+==================
+
+Run again with the late leaves fed from higher up (one pass, two leaf
+buffers of slot 4), the stage measured 201.4 ps on the rising edge from
+382.0 ps (the moved registers, now early) to 583.4 ps, and its balance
+took that to 86.2 ps on both edges in four rounds with 1,265 stages.
+
+.. table:: Run 46 ECO stage, second start, SS setup and hold at both corners (ps)
+
+   ====================================== ========== ============ ========= ========= ===========
+   Step                                   Setup WNS  Setup TNS    Hold, SS  Hold, FF  Failing
+   ====================================== ========== ============ ========= ========= ===========
+   Routed and extracted                   -148.46    -21,090.43   -105.41   -111.01   561, 2,226
+   Clock balance                          -148.46    -22,113.59   -36.84    -58.65    581, 2,957
+   Electrical repair (150 buffers)        -124.30    -12,850.92   -36.84    -58.65    401, 2,961
+   55 slew repeaters                      -80.14     -3,678.97    -36.84    -58.65    146, 2,959
+   Setup repair by sizing                 -46.64     -180.99      -36.84    -58.65    7, 2,959
+   Hold repair (2,394 buffers)            -46.61     -181.11      +10.18    +10.00    8, 0
+   Extraction read again                  -49.71     -719.02      +10.18    -13.99    51, 22
+   ====================================== ========== ============ ========= ========= ===========
+
+Against the first start, setup is 34.9 ps better and the hold buffers are
+half as many, since the balance lifted the bulk of the registers about
+23 ps less. The worst setup endpoints left are ``status_data_q[8]``
+(-49.71 ps), the deskew slot clock-gate enables (``g_slot[3]`` -47.73 ps,
+``g_slot[0]`` -40.00 ps) and, against the 800 ps bound, the offset
+registers of ``gen_port[7]`` (-31.47 ps).

@@ -54,8 +54,10 @@ unit or bench test that failed on the RTL before it.
   SS and -14.15 ps hold at FF with the extraction read again, the deskew
   slot clock-gate enables worst), and was stopped in its closing global
   route to run again with late leaf buffers fed from higher up their
-  branch. The ECO stage, the route of its changes, the second repair, GDS
-  and sign-off remain.
+  branch. Run again, it reads 86.2 ps of skew with 1,265 stages, and
+  -49.71 ps setup at SS and -13.99 ps hold at FF with the extraction read
+  again (2,394 hold buffers). The route of its changes, the second repair,
+  GDS and sign-off remain.
 
 ## Targets and results
 
