@@ -179,3 +179,14 @@ half as many, since the balance lifted the bulk of the registers about
 (-49.71 ps), the deskew slot clock-gate enables (``g_slot[3]`` -47.73 ps,
 ``g_slot[0]`` -40.00 ps) and, against the 800 ps bound, the offset
 registers of ``gen_port[7]`` (-31.47 ps).
+
+The second start legalized 14,480 new cells (9% more half-perimeter wire)
+and was stopped after 42 minutes in the same single-threaded incremental
+global route, at the end of the session, so it too saved no database.
+The stage adds about 10,600 cells more than its repairs and delay stages
+report (14,480 against 3,864), on both starts; which cells they are has
+not been traced, and they may be what slows that route.
+
+Not run: the ECO route, the second repair and its route, GDS, views,
+sign-off and the project's checks on this run.
+

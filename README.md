@@ -56,8 +56,10 @@ unit or bench test that failed on the RTL before it.
   route to run again with late leaf buffers fed from higher up their
   branch. Run again, it reads 86.2 ps of skew with 1,265 stages, and
   -49.71 ps setup at SS and -13.99 ps hold at FF with the extraction read
-  again (2,394 hold buffers). The route of its changes, the second repair,
-  GDS and sign-off remain.
+  again (2,394 hold buffers), and was stopped again in its closing global
+  route at the end of the session, so no ECO database is saved. The ECO
+  stage's save, the route of its changes, the second repair, GDS and
+  sign-off remain.
 
 ## Targets and results
 
