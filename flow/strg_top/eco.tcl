@@ -42,7 +42,6 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
-global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 
 # ----------------------------------------------------------------------------
@@ -71,10 +70,8 @@ insert_slew_repeaters slew_repeater
 global_connect
 check_repeater_drivers slew_repeater_*
 
-# Setup repair reads the repeaters' nets from the global router, which
-# stopped with GRT-0703 while their routes still ended at the old pins. The
-# repeaters are legalized with every other cell held, since a midpoint can
-# fall inside a lane, and the router takes their nets up before repair.
+# The repeaters are legalized with every other cell held, since a midpoint
+# can fall inside a lane.
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_repeater_* [$inst getName]]} {
@@ -86,15 +83,13 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
-global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_fix "after slew repeaters"
-# Setup repair with buffering stopped with GRT-0703 in its first pass,
-# with and without the repeaters' nets routed again, so setup is repaired
-# here by sizing and threshold swaps alone, which keep every net.
+# Setup repair with buffering stopped with GRT-0703 in its first pass
+# while the global router followed the stage's changes, so setup is
+# repaired here by sizing and threshold swaps alone, which keep every net.
 repair_timing -setup -setup_margin 5 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_fix "after setup repair by sizing"
@@ -121,7 +116,13 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 # ----------------------------------------------------------------------------
 # 4. Legalization, global route and wires of the changed nets
 # ----------------------------------------------------------------------------
-legalize_and_release $cells_before $pins_before $build/eco_nets.txt $build/logs/congestion_eco.rpt
+# The stage follows no change in the global router. Run 46's closing
+# incremental route, on about 14,500 new cells in a session that had not
+# routed the top itself, had not ended after 42 minutes on one thread,
+# where the top's whole global route takes about 8 minutes. The next stage
+# takes up every wire and routes from the guides, so every net is routed
+# globally again here.
+legalize_and_release $cells_before $pins_before $build/eco_nets.txt $build/logs/congestion_eco.rpt full
 
 report_design_area
 save_stage

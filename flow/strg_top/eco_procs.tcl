@@ -22,6 +22,7 @@ proc report_fix {title} {
         hold [sta::endpoint_violation_count min]"
     puts "electrical          slew [sta::max_slew_violation_count]\
         capacitance [sta::max_capacitance_violation_count]"
+    puts "instances           [llength [[ord::get_db_block] getInsts]]"
 }
 
 # cell_state INST: footprint, origin and orientation, which a threshold
@@ -200,11 +201,13 @@ proc check_repeater_drivers {pattern} {
     }
 }
 
-# legalize_and_release CELLS_BEFORE PINS_BEFORE NETS_FILE CONGESTION_FILE:
-# legalizes new and resized cells with every unchanged cell held, closes
-# the incremental global route, takes up the wires of every net whose pins
-# changed or moved, and lists those nets in NETS_FILE.
-proc legalize_and_release {cells_before pins_before nets_file congestion_file} {
+# legalize_and_release CELLS_BEFORE PINS_BEFORE NETS_FILE CONGESTION_FILE
+# ?ROUTE?: legalizes new and resized cells with every unchanged cell held,
+# counts the new cells by name and master, closes the incremental global
+# route (ROUTE incremental) or routes every net globally again (ROUTE
+# full), takes up the wires of every net whose pins changed or moved, and
+# lists those nets in NETS_FILE.
+proc legalize_and_release {cells_before pins_before nets_file congestion_file {route incremental}} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
@@ -238,8 +241,30 @@ proc legalize_and_release {cells_before pins_before nets_file congestion_file} {
         }
     }
     puts "$new_cells cells new, $moved_cells resized or moved"
+    # New cells by name with their numbers taken out, and by master
+    set by_name [dict create]
+    set by_master [dict create]
+    foreach inst $changed_cells {
+        if {![dict exists $cells_before [$inst getName]]} {
+            regsub -all {[0-9]+} [$inst getName] {N} key
+            dict incr by_name $key
+            dict incr by_master [[$inst getMaster] getName]
+        }
+    }
+    foreach {title counts} [list "new cells by name" $by_name "new cells by master" $by_master] {
+        puts $title
+        foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+            puts [format "  %7d  %s" $count $key]
+        }
+    }
+    flush stdout
 
-    global_route -end_incremental -congestion_report_file $congestion_file
+    if {$route eq "full"} {
+        pin_access
+        global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion_file
+    } else {
+        global_route -end_incremental -congestion_report_file $congestion_file
+    }
 
     set pins_after [net_pins]
     set changed_nets [dict create]
