@@ -59,10 +59,11 @@ module strg_lane_tb;
   localparam int  LAG_MIN             = 1;
   localparam int  LAG_MAX             = 5;
 
-  // Pins to buffer write is 12.5 lane cycles and the write is presented
-  // within six core cycles. Two cycles are added because the model's
-  // decision instant and the recovered one differ.
-  localparam real PRESENT_LIMIT       = 12.5 + 6.0 + 2.0;
+  // Pins to buffer write is 12.55 lane cycles for a line at the pins 450 ps
+  // after its edge (Arenite-STRG Specification, section 4.1), and the write
+  // is presented within six core cycles. Two cycles are added because the
+  // model's decision instant and the recovered one differ.
+  localparam real PRESENT_LIMIT       = 12.55 + 6.0 + 2.0;
 
   // The model's write cycle is nominal, so write-time comparisons allow this
   localparam int  WRITE_TOLERANCE     = 3;
