@@ -49,6 +49,10 @@ set_placement_padding -global -left 1 -right 1
 # ----------------------------------------------------------------------------
 # The constraints are read again, because the port budgets follow the mean
 # register arrival.
+shorten_lane_trunk 600.0 15.0
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 redrive_late_leaves 15.0
 estimate_parasitics -placement
 read_spef -corner slow $spef

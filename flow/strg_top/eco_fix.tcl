@@ -100,6 +100,10 @@ report_fix "repeaters turned round"
 # ----------------------------------------------------------------------------
 # 3. Clock balance on the ECO route
 # ----------------------------------------------------------------------------
+shorten_lane_trunk 600.0 15.0
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 redrive_late_leaves 15.0
 estimate_parasitics -placement
 read_spef -corner slow $spef

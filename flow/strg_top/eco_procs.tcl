@@ -260,6 +260,18 @@ proc legalize_and_release {cells_before pins_before nets_file congestion_file {r
     flush stdout
 
     if {$route eq "full"} {
+        # The global router keeps the route of every net that has wires:
+        # run 46's stage, with the wires still in place, routed only the
+        # 14,480 new nets and left the changed nets on their old guides.
+        # Every wire is taken up first, as the next stage would.
+        set taken_up 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken_up
+            }
+        }
+        puts "wires of $taken_up nets taken up before the global route"
         pin_access
         global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion_file
     } else {
@@ -307,6 +319,106 @@ proc legalize_and_release {cells_before pins_before nets_file congestion_file {r
     puts $file [join [lsort [dict keys $changed_nets]] "\n"]
     close $file
 
+}
+
+# ----------------------------------------------------------------------------
+# Lane trunk delay
+# ----------------------------------------------------------------------------
+# shorten_lane_trunk LIMIT MARGIN: the tree stage starts the lanes' trunk
+# with a line of BUFx2 delay stages at the clock port (lane_trunk_delay*),
+# sized on placement estimates so that the lanes' registers meet the top's.
+# On run 46's route the lanes are the latest sinks, at 583.4 ps rising and
+# 615.1 ps falling with their model insertion, over the 600 ps insertion
+# limit, lanes 0 to 3 about 40 ps after lanes 4 to 7 on their longer trunk
+# arm. Stages are taken out of that line until the latest lane register
+# is MARGIN inside LIMIT, each worth the line's mean stage delay on the
+# falling edge. Returns the number of stages taken out.
+proc shorten_lane_trunk {limit margin} {
+    set block [ord::get_db_block]
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+    set latest -1e9
+    foreach sink [clock_sinks] {
+        lassign $sink term kind - rise_late - fall_late
+        if {$kind eq "lane"} {
+            set latest [expr {max($latest, $rise_late, $fall_late)}]
+        }
+    }
+    set excess [expr {$latest - ($limit - $margin)}]
+
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^lane_trunk_delay[0-9]+$} [$inst getName]]} {
+            lappend stages $inst
+        }
+    }
+    if {[llength $stages] == 0} {
+        error "no lane trunk delay stages"
+    }
+    set launch [$block findInst lane_trunk_launch]
+    if {$launch eq "NULL"} {
+        error "no lane_trunk_launch buffer"
+    }
+    # The line runs from the port's net to the launch buffer.
+    set first ""
+    foreach inst $stages {
+        set driver ""
+        foreach other [[[$inst findITerm A] getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            set first $inst
+        }
+    }
+    if {$first eq ""} {
+        error "lane trunk delay line has no first stage on the clock port's net"
+    }
+    lassign [clock_edges [get_pins [$first getName]/A]] - - - fall_in
+    lassign [clock_edges [get_pins lane_trunk_launch/A]] - - - fall_out
+    set stage_delay [expr {($fall_out - $fall_in) / [llength $stages]}]
+    puts [format "lane trunk: latest lane register %.1f ps, %d delay stages of %.1f ps" \
+        $latest [llength $stages] $stage_delay]
+    if {$excess <= 0.0} {
+        return 0
+    }
+    set count [expr {int(ceil($excess / $stage_delay))}]
+    if {$count > [llength $stages] - 1} {
+        error [format "lane trunk: %.1f ps over, more than the line's %d stages can give" $excess [llength $stages]]
+    }
+
+    # Each stage taken out hands its loads to its input net.
+    set removed 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stages] {
+        if {$removed == $count} {
+            break
+        }
+        set in [[$inst findITerm A] getNet]
+        set out [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach term [$out getITerms] {
+            if {[$term getInst] ne $inst} {
+                lappend loads $term
+            }
+        }
+        if {[llength [$out getBTerms]] > 0 || [llength $loads] == 0} {
+            error "lane trunk stage [$inst getName] drives a port or nothing"
+        }
+        puts "  [$inst getName] taken out: [llength $loads] loads of [$out getName] onto [$in getName]"
+        foreach term $loads {
+            $term disconnect
+            $term connect $in
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+    }
+    puts [format "lane trunk: %d of %d delay stages taken out for %.1f ps over %.1f ps" \
+        $removed [llength $stages] $excess [expr {$limit - $margin}]]
+    return $removed
 }
 
 # ----------------------------------------------------------------------------
