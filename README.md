@@ -154,8 +154,6 @@ What is open, each in `signoff/pending` with its figure:
 - The lane models' modes (`lane_mode_models`, a fault of the sign-off tool:
   a macro takes one model a corner, so flat timing stands in for shift
   mode, the core reset bypass included).
-- Three cases of a bit slip right beside a held SKP head in mode 3, found
-  by reasoning and not yet tested or fixed (`block_lock_held_head_realign`).
 - The lane's highest line rate (11.95 bits a lane cycle with offset,
   against a legal `cfg_rate` up to 12).
 - The mutants that survive (`top_mutant_survivors`,
