@@ -208,8 +208,11 @@ $(LANE)/place_gate.ok: $(LANE)/place_gate.hash
 
 # Abstract and timing models for the top. CI writes them from the stitched
 # global placement (LANE_VIEW_STAGE=3_2_scan_stitch), so early-top need not
-# wait for repair. The top is placed on views from the lane's tree and
-# routed on views from its final database.
+# wait for repair. The top is placed and routed on views from the lane's
+# final database: its floorplan reads the abstract into its database, which
+# keeps it to the end, and the lane's route puts M3 wires up to 41 nm west
+# of the core's edge, where an abstract written before the route leaves the
+# lane open to the top's wires.
 LANE_VIEW_STAGE ?= final
 LANE_VIEW_DB    := $(LANE)/$(LANE_VIEW_STAGE).odb
 
