@@ -406,14 +406,26 @@ proc shorten_lane_trunk {limit margin} {
             error "lane trunk stage [$inst getName] drives a port or nothing"
         }
         puts "  [$inst getName] taken out: [llength $loads] loads of [$out getName] onto [$in getName]"
+        # The tree stage keeps every trunk net from repair, and ODB refuses
+        # to change a kept net's connections, so the keep is lifted for the
+        # edit and set again on the net that takes the loads.
+        set kept_in [$in isDoNotTouch]
+        $in setDoNotTouch 0
+        $out setDoNotTouch 0
+        $inst setDoNotTouch 0
         foreach term $loads {
+            set load [$term getInst]
+            set kept_load [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $term disconnect
             $term connect $in
+            $load setDoNotTouch $kept_load
         }
         [$inst findITerm A] disconnect
         [$inst findITerm Y] disconnect
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out
+        $in setDoNotTouch $kept_in
         incr removed
     }
     puts [format "lane trunk: %d of %d delay stages taken out for %.1f ps over %.1f ps" \
