@@ -23,43 +23,30 @@ and history logic between them, and the notch at the north-east corner.
 The clock nets and static drop of the same database are drawn beside it in
 `runs/`, and the plain outline in `runs/strg_top.png`.
 
-The lane is signed off and the top is not. The RTL was repaired after run
-41: block lock restarts when a load changes `cfg_mode`, a 128b/130b block
-that begins like a SKP ordered set is written as received, and one that
-holds the head of a long SKP is written at the first symbol that rules out
-every SKP length, the crossing search times edges with a sample inside the
-hysteresis band, the elastic buffer's clear handshake has a second core
-cycle of margin, the lane port measures the lane offset on the buffer's
-first new count after a reset, and the deskew keeps its held markers while
-a member waits for lock (commits `288e2d7` to `75821e8`). Each repair has a
-unit or bench test that failed on the RTL before it.
+The lane is signed off and the top is not. Every RTL repair of the
+current RTL has a unit or bench test that failed on the RTL before it
+(commits `288e2d7` to `75821e8`).
 
-- Lane run 44 on the current lane RTL (commit `75821e8`) and the frozen
-  outline reads `SIGNOFF PASS strg_lane: 27 passed` (setup +1.875 ps, hold
-  +8.184 ps, die 10,978.7 um2, DRC, LVS, IR 0.201%), and the project's
-  scan shift, four-state, Gray-bus and SLVT checks pass on it.
-- The top has not been laid out to GDS on the current RTL. Its last layout,
-  run 41 on RTL `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing
-  setup (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8
-  lane scan input pins, and the structure and constraint checks on five
-  scan chains. Its figures below describe that older RTL. The setup miss
-  came from the lane models, which timed `core_rst_n` through the core
-  reset bypass of shift mode (470.5 ps of the 800 ps bound). The models now
-  leave that bypass out, and top run 45, a trial on lane run 42's rewritten
-  views, meets the bound by 463.41 ps at global route, with -50.85 ps setup
-  elsewhere on estimates. Top run 46 on lane run 44's views is routed
-  (0 overflow, 0 violations). Its first ECO stage balanced `CORE_CLK` on
-  the routed clock nets (flat skew 206.9 ps on the route, 86.2 ps after
-  1,333 delay stages) and repaired on the extraction (-84.61 ps setup at
-  SS and -14.15 ps hold at FF with the extraction read again, the deskew
-  slot clock-gate enables worst), and was stopped in its closing global
-  route to run again with late leaf buffers fed from higher up their
-  branch. Run again, it reads 86.2 ps of skew with 1,265 stages, and
-  -49.71 ps setup at SS and -13.99 ps hold at FF with the extraction read
-  again (2,394 hold buffers), and was stopped again in its closing global
-  route at the end of the session, so no ECO database is saved. The ECO
-  stage's save, the route of its changes, the second repair, GDS and
-  sign-off remain.
+- Lane run 47, built from synthesis on the current lane RTL (commit
+  `75821e8`) and the frozen outline, repeats lane run 44 exactly and reads
+  `SIGNOFF PASS strg_lane: 27 passed` (setup +1.875 ps, hold +8.184 ps,
+  die 10,978.7 um2, DRC, LVS, IR 0.201%). The project's scan shift,
+  four-state, Gray-bus and SLVT checks pass on it.
+- Top run 48, on the current RTL (commit `1dbd88d`) and lane run 47's
+  views, is placed, routed (0 overflow, 0 violations) and repeats top run
+  46 to the wire. Its ECO stage shortened the lane trunk by two delay
+  stages, balanced `CORE_CLK` from 186.0 ps to 86.2 ps of skew on the
+  routed clock nets (latest sink 599.4 ps) and repaired on the extraction
+  (-51.51 ps setup at SS and -9.58 ps hold at FF with the extraction read
+  again), but its 12,455 hold buffers left a global route that had not
+  shed its overflow after 56 minutes, so the stage was stopped and saved
+  no database. Its ECO route, second repair, GDS and sign-off remain
+  (`runs/`, Lane Run 47 and Top Run 48 Rebuilt record).
+- The top has no GDS on the current RTL. Its last layout, run 41 on RTL
+  `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing setup
+  (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8 lane
+  scan input pins, and the structure and constraint checks on five scan
+  chains. The top's sign-off figures below describe that older RTL.
 
 ## Targets and results
 
@@ -67,12 +54,13 @@ The table gives every target of the requirements against the latest
 measured figure, and names the run and commit of each. Runs are listed in
 `runs/README.rst`, each with its record.
 
-- Lane figures come from the whole `signoff` run on lane run 44 (lane RTL
-  and flow of commit `75821e8`, views of `88b935c`, sign-off on `1a4e877`,
+- Lane figures come from the whole `signoff` run on lane run 47 (lane RTL
+  and flow of commit `75821e8`, built and signed off on commit `be63210`,
   `SIGNOFF PASS`, 27 checks) and from the project's checks on its final
   database (`make scan-sim-lane four-state-lane`, `make gray-bus
   CHECK_GRAY_LEVEL=strg_lane`, `STRG_LEVELS=strg_lane make slvt-share`)
-  (`runs/`, Lane Rebuild on Repaired RTL record).
+  (`runs/`, Lane Run 47 and Top Run 48 Rebuilt record). Run 47 is a
+  rebuild of run 44 from the same inputs and gives the same figures.
 - Top layout figures come from the whole `signoff` run on top run 41's
   final database (RTL `9ea54dc`, flow of commit `b7d18f9`) and from the
   project's checks on the same database (`runs/`, Top Planned Tree Route
@@ -82,26 +70,26 @@ measured figure, and names the run and commit of each. Runs are listed in
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 44, func at SS) | -83.3 ps (sign-off of run 41, RTL `9ea54dc`, `core_rst_n` into lane 0's `core_rst_n` against the 800 ps reset bound, 117 endpoints) | lane met, top open |
-| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 44, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 44) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
-| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 44) | met on run 41 | met |
+| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 47, func at SS) | -83.3 ps (sign-off of run 41, RTL `9ea54dc`, `core_rst_n` into lane 0's `core_rst_n` against the 800 ps reset bound, 117 endpoints) | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 47, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 47) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
+| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 47) | met on run 41 | met |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `16023f4`) | met |
 | Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `16023f4`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `16023f4`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `16023f4`, and sign-off of run 44) | 28, 19 (CI on `16023f4`) | met |
-| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 44) | 99.4%, 98.6% (CI on `16023f4`) | met |
-| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 44, `make slvt-share`) | 6.3% at final (run 41) | met |
-| Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 44) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `16023f4`, and sign-off of run 47) | 28, 19 (CI on `16023f4`) | met |
+| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 47) | 99.4%, 98.6% (CI on `16023f4`) | met |
+| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 47, `make slvt-share`) | 6.3% at final (run 41) | met |
+| Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 47) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 44) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps; run 46's route 206.9 ps, 86.2 ps after its ECO stage's balance on the route's extraction (arrival report and stage log) | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 44) | 561.0 ps flat (run 41, `make clock-skew`); run 46's route 650.3 ps on the falling edge and 606.5 ps on the rising one (arrival report, `make -f flow/checks.mk clock-arrivals`) | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 44, `make gray-bus`) | 16 buses, at most 95.8 ps and 22.1 ps (run 41) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 47) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps; run 46's route (and run 48's, the same) 206.9 ps; 86.2 ps after run 48's ECO stage balance on the route's extraction, stage log, no database saved | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 47) | 561.0 ps flat (run 41, `make clock-skew`); run 46's route 650.3 ps on the falling edge and 606.5 ps on the rising one (arrival report, `make -f flow/checks.mk clock-arrivals`); 599.4 ps on the falling edge in run 48's ECO stage after two lane trunk stages were taken out (stage log, no database saved) | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 47, `make gray-bus`) | 16 buses, at most 95.8 ps and 22.1 ps (run 41) | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 41: func at SS `CORE_CLK` setup -60.2 ps, func at FF hold -6.7 ps, shift hold at the lane reset synchronisers' first stage -36.3 ps at FF | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 44) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
-| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 44: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 41: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (8 lane scan input pins over the slew limit) | lane met, top open |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 44) | run 41: four-state pass; scan shift fails on 5 of 124 chains that its ECO stage broke | lane met, top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 47) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
+| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 47: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 41: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (8 lane scan input pins over the slew limit) | lane met, top open |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 47) | run 41: four-state pass; scan shift fails on 5 of 124 chains that its ECO stage broke | lane met, top open |
 
 ## Status
 
@@ -125,7 +113,7 @@ What is closed:
   gain lock at different moments; both benches with mutants and coverage
   in CI, the top bench with a trigger-latency run on held SKP heads; 44
   deskew runs outside CI (`make deskew-sim`).
-- Lane run 44 on the current lane RTL and the frozen outline, signed off
+- Lane run 47 on the current lane RTL and the frozen outline, signed off
   (`SIGNOFF PASS strg_lane`, 27 checks), with its scan shift, four-state,
   Gray-bus and SLVT checks.
 - The top to GDS in run 41 on RTL `9ea54dc` with a whole `signoff` run on
@@ -142,8 +130,10 @@ What is closed:
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top on the current RTL (`top_layout_current_rtl`): detailed route,
-  the ECO stages, GDS and sign-off on lane run 44's views, and with them
+- The top on the current RTL (`top_layout_current_rtl`): run 48 is routed
+  on lane run 47's views; its ECO stage (stopped in a global route that
+  its 12,455 hold buffers crowd), the ECO route, the second repair, GDS
+  and sign-off remain, and with them
   every top layout item of run 41: setup (run 41's -83.3 ps on the reset
   bound, which run 45 meets at global route, and -50.85 ps there from the
   timebase into the far lane port), hold at FF (-6.7 ps), `CORE_CLK` skew
