@@ -106,8 +106,8 @@ The stage's instance count rose from 112,053 to 124,508. By name and
 master, the new cells are 12,455 hold buffers (``holdN``, all
 BUFx2_ASAP7_75t_R), 803 balance stages, 144 ``wireN`` and 6 ``load_slewN``
 buffers of the electrical repair and 55 slew repeaters. Hold repair
-reports ``Inserted 2490 hold buffers``, which counts its own passes, not
-the cells. The hold buffers are the cells that the earlier starts left
+reports ``Inserted 2490 hold buffers``, a fifth of the cells that it
+adds; what that message counts was not traced. The hold buffers are the cells that the earlier starts left
 untraced.
 
 Legalized with every unchanged cell held, the new cells raised the
