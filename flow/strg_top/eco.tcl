@@ -99,7 +99,11 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 \
 report_fix "after setup repair by sizing"
 # After the tree over 5,000 endpoints miss hold at FF, the SRAM write
 # data by up to 167 ps, which is more than a 2% buffer budget can cover.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# With BUFx2 alone, run 48's stage put in 12,455 hold buffers for 2,879
+# endpoints after the balance, and its global route then overflowed. The
+# library's RVT hold delay cells, which the flow's exclusions bar, are
+# freed for this repair alone (see hold_repair_with_delay_cells).
+hold_repair_with_delay_cells {-hold_margin 10 -max_buffer_percent 10}
 report_fix "after hold repair, changed nets estimated"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end

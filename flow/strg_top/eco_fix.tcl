@@ -145,7 +145,7 @@ estimate_parasitics -placement
 read_route_extraction
 report_fix "after slew repeaters"
 
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+hold_repair_with_delay_cells {-hold_margin 10 -max_buffer_percent 2}
 report_fix "after hold repair, changed nets estimated"
 read_route_extraction
 report_fix "after hold repair, extraction read again"

@@ -821,3 +821,30 @@ proc redrive_late_leaves {margin} {
     puts [format "%d late leaf buffers fed higher up their branch (registers after %.1f ps)" [dict size $moved] $limit]
     return [dict size $moved]
 }
+
+# hold_repair_with_delay_cells ARGS: repair_timing -hold ARGS with the
+# library's RVT hold delay cells (HB1xp67 to HB4xp67) freed, and barred
+# again afterwards, so that no other repair uses them. Hold repair takes
+# the buffer with the most hold delay for its area among the least leaky
+# threshold's buffers: BUFx2_ASAP7_75t_R with the flow's exclusions,
+# HB4xp67_ASAP7_75t_R with the delay cells freed. The chosen cell is
+# printed, and the stage stops if it is not a delay cell.
+proc hold_repair_with_delay_cells {arguments} {
+    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+    if {[llength $delay_cells] == 0} {
+        error "no RVT hold delay cells in the libraries"
+    }
+    unset_dont_use $delay_cells
+    sta::redirect_string_begin
+    report_buffers
+    set report [sta::redirect_string_end]
+    if {![regexp {(\S+) is the buffer chosen for hold fixing} $report -> chosen]} {
+        error "report_buffers names no hold buffer"
+    }
+    puts "hold repair buffer: $chosen"
+    if {![string match HB*xp67_ASAP7_75t_R $chosen]} {
+        error "hold repair would use $chosen, not a hold delay cell"
+    }
+    repair_timing -hold {*}$arguments
+    set_dont_use $delay_cells
+}
