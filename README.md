@@ -46,7 +46,12 @@ current RTL has a unit or bench test that failed on the RTL before it
   `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing setup
   (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8 lane
   scan input pins, and the structure and constraint checks on five scan
-  chains. The top's sign-off figures below describe that older RTL.
+  chains. The top's sign-off figures below describe that older RTL. Its
+  GDS keeps three faults that the current RTL mends: a lane's offset is
+  read wrong after a core reset alone (commit `ba78416`), and a 128b/130b
+  link whose members gain lock at different moments can align an EIEOS on
+  some members with a SKP on others and set `LINK_STAT` bits 1 and 2
+  within the deskew range (commits `f556492` and `2d54ecc`).
 
 ## Targets and results
 
@@ -98,7 +103,8 @@ What is closed:
 - The specification, interface, integration notes, deskew simulation
   report, Gray pointer bus report and review tables (`doc/`), the reference
   model and its vectors, and the range analysis.
-- The full RTL of both levels at full size, with the repairs listed above.
+- The full RTL of both levels at full size, with the repairs of commits
+  `288e2d7` to `75821e8`.
   The die outlines are goals on `die_area_um2` in both sign-off
   configurations, and the restated limits put the top's cell limit at
   130,000.
