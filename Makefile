@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
 
-.PHONY: all ci ci-checks lock units model bench-lane bench-top early-lane early-top clean \
+.PHONY: all ci ci-checks lock units flow-units model bench-lane bench-top early-lane early-top clean \
         signoff signoff-lane signoff-top deskew-sim
 
 all: ci
@@ -25,13 +25,16 @@ ci:
 	$(MAKE) ci-checks LANE_VIEW_STAGE=3_2_scan_stitch
 
 ci-checks: lane-place early-lane floorplan-check top-synth early-top \
-           lock units model bench-lane bench-top
+           lock units flow-units model bench-lane bench-top
 
 lock:
 	$(SIGNOFF) lock
 
 units:
 	tests/unit/run_all.sh
+
+flow-units:
+	tests/flow/run_all.sh
 
 model:
 	$(PYTHON) -m model.selftest

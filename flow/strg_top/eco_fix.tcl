@@ -116,12 +116,11 @@ report_fix "after clock balance"
 # 4. Threshold swaps for setup
 # ----------------------------------------------------------------------------
 # Flavours of one cell share their layout, so a swap keeps every wire.
+# The hold delay cells of the ECO stage are kept (see threshold_swap_pass).
 # Repair estimates the nets of each cell that it swaps, so the extraction
 # is read again after each pass and the next pass starts from it.
 foreach pass {1 2} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
-        -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-        -skip_buffer_removal -skip_last_gasp
+    threshold_swap_pass
     read_route_extraction
     report_fix "threshold swaps, pass $pass, extraction read again"
 }

@@ -822,6 +822,41 @@ proc redrive_late_leaves {margin} {
     return [dict size $moved]
 }
 
+# threshold_swap_pass: one setup repair by threshold swaps alone. The
+# resizer takes a cell's flavours from the unbarred cells of the same area
+# and function at the other thresholds, the closest name first. Every
+# flavour of a barred cell is barred too, so a hold delay cell would take
+# another cell's layout, with its pins elsewhere (HB4xp67_R becomes
+# BUFx4_SL). Instances of barred cells are kept out of the pass for that
+# reason. Returns the number kept.
+proc threshold_swap_pass {} {
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        foreach pattern $::dont_use {
+            if {[string match $pattern $master]} {
+                lappend kept $inst
+                break
+            }
+        }
+    }
+    puts "[llength $kept] instances of barred cells kept from threshold swaps"
+
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
+        -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+        -skip_buffer_removal -skip_last_gasp
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    return [llength $kept]
+}
+
 # hold_repair_with_delay_cells ARGS: repair_timing -hold ARGS with the
 # library's RVT hold delay cells (HB1xp67 to HB4xp67) freed, and barred
 # again afterwards, so that no other repair uses them. Hold repair takes

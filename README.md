@@ -165,7 +165,7 @@ command, which CI runs, is:
     make -j3 ci NUM_CORES=8
 
 It runs the locked-limit comparison, the unit tests (`tests/unit`), the
-model's self-test and range analysis, both benches with mutants and
+tests of the flow's own procedures (`tests/flow`), the model's self-test and range analysis, both benches with mutants and
 coverage, the lane flow through global placement and scan stitching with
 its place gate and floorplan and scan check, the lane views written from
 that database, the top's synthesis, and `signoff run --early` on both
@@ -188,7 +188,7 @@ static IR drop from its final database and sign-off run into `runs/`.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Lane and top benches, self-checking against the model |
-| `tests/` | Unit tests (`tests/unit`), generated vectors and bad inputs (`tests/cases`) |
+| `tests/` | Unit tests (`tests/unit`), flow procedure tests (`tests/flow`), generated vectors and bad inputs (`tests/cases`) |
 | `model/` | Reference model, vector generators and the range analysis |
 | `constraints/` | SDC of both levels in `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the own OpenROAD stages and the check targets |
