@@ -1594,7 +1594,8 @@ module strg_top_tb;
   // deskew. The SKP, held last and without eb_gap, is dropped, and the link
   // aligns on the EIEOS without a skew beyond the range. Slots of the old
   // link that are still on their way to the matcher at the apply are
-  // recorded ahead of the new link's slot 0.
+  // recorded ahead of the new link's slot 0. The old link is aligned when
+  // LINK changes, so the new link's first alignment is not a realignment.
   task automatic hunt_on_two_kinds();
     int        group;
     int        row;
@@ -1606,6 +1607,8 @@ module strg_top_tb;
     row  += (59 - row % 40) % 40;
     groups[group].no_skp_row   = row;
     groups[group].no_skp_lanes = 8'h01;
+    ahb.align();
+    reg_expect(REG_LINK_STAT, 32'h5301, 32'hFF01, "LINK_STAT before the LINK change");
 
     // Apply about ten rows ahead, long after both lanes passed the SKP
     // twenty rows before
@@ -1616,7 +1619,7 @@ module strg_top_tb;
     write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
     apply_ok();
     wait_aligned(8'h11, 2000.0);
-    reg_expect(REG_LINK_STAT, 32'h1101, 32'hFF03, "LINK_STAT after a hunt over markers of two kinds");
+    reg_expect(REG_LINK_STAT, 32'h1101, 32'hFF07, "LINK_STAT after a hunt over markers of two kinds");
     for (int lane = 0; lane < 8; lane += 4) begin
       core_read(reg_hist_ptr(lane), pointer);
       entry = 0;
@@ -1790,7 +1793,8 @@ module strg_top_tb;
   // reset alone, which takes the link out of alignment. It realigns, and the
   // link slots and descrambling are right after it. The members lie within
   // a third of a block, lane 3 the latest. Lanes 6 and 7 are not used, and
-  // their clocks are held.
+  // their clocks are held. The configuration is applied a second time
+  // before any lane has lock, so the first alignment is not a realignment.
   task automatic run_realign();
     int        members [$];
     real       starts [$];
@@ -1807,9 +1811,11 @@ module strg_top_tb;
     write_link(8'h0F, 1);
     write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
     apply_ok();
+    apply_ok();
     lanes_held = 8'hC0;
     wait_lanes_ready(8'h3F, 3000.0);
     wait_aligned(8'h0F, 2000.0);
+    reg_expect(REG_LINK_STAT, 32'h0F01, 32'hFF07, "LINK_STAT at the first alignment");
     core_resets_at_marker();
     wait_lanes_ready(8'h3F, 3000.0);
 

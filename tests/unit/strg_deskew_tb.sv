@@ -227,6 +227,9 @@ module strg_deskew_tb;
         check((slot_valid & member_mask) == member_mask, "slot with some members missing");
         check(link_aligned, "link slot passed while not aligned");
         for (int lane = 1; lane < LINK_LANES; lane++) begin
+          if (!member_mask[lane]) begin
+            continue;
+          end
           check(int'(slot_block[lane][15:0]) == k,
                 $sformatf("slot %0d: lane %0d carries block %0d, lane 0 block %0d",
                           slots, lane, slot_block[lane][15:0], k));
@@ -274,6 +277,7 @@ module strg_deskew_tb;
     check((slot_discard & ~member_mask) == '0, "block discarded outside the link");
     for (int lane = 0; lane < LANES; lane++) begin
       if (!member_mask[lane]) begin
+        left_last[lane] = -1;
         continue;
       end
       if (!rst_n || !port_ready[lane]) begin
@@ -352,10 +356,22 @@ module strg_deskew_tb;
     reg_write <= 1'b0;
     @(posedge hclk);
     check(deskew_reg_rdata == 32'(value), "LINK register reads back");
-    @(posedge clk);
+
+    // The pulse changes at the falling edge, like the lane inputs. Changed
+    // at the rising edge, it reached the flops at that edge and the slot
+    // register's clock gates only at the next.
+    @(negedge clk);
     core_load_pulse <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     core_load_pulse <= 1'b0;
+  endtask
+
+  // The monitors take the new members one cycle after the load, because
+  // the slot register still holds the old link's choice in that cycle
+  task automatic apply_link(input logic [9:0] value);
+    write_link(value);
+    @(posedge clk);
+    member_mask = value[7:0];
   endtask
 
   task automatic start_run(input int skew0, input int skew1, input int skew2, input int skew3);
@@ -643,6 +659,49 @@ module strg_deskew_tb;
     check(aligned, "no realignment after a missing marker");
     core_cycles(2);
     check(alignments == alignments_before + 1, "one realignment after a missing marker");
+
+    // LINK change on an aligned link
+    run_aligned(0, scaled(2), scaled(1), scaled(3));
+    apply_link({2'd1, 8'h07});
+    check(!link_aligned, "LINK change did not leave alignment");
+    wait_aligned(2 * MARKER_PERIOD * BLOCK_CYCLES, aligned);
+    check(aligned, "no alignment of the new link after a LINK change");
+    check(!link_realigned, "first alignment of the new link flagged as a realignment (LINK_STAT bit 2)");
+    gap_next[1] = 1'b1;
+    wait_left(20 * BLOCK_CYCLES, left);
+    check(left, "gap on a member of the new link did not leave alignment");
+    wait_aligned(2 * MARKER_PERIOD * BLOCK_CYCLES, aligned);
+    check(aligned, "no realignment of the new link after a gap");
+    check(link_realigned, "realignment of the new link not flagged (LINK_STAT bit 2)");
+
+    // Apply while hunting, LINK unchanged. Lane 3 joins again at the first
+    // apply, and the second apply comes before any alignment since then.
+    port_ready[2] = 1'b0;
+    running[2] = 1'b0;
+    clear_lane(2);
+    wait_left(3, left);
+    check(left, "member not ready did not leave alignment");
+    apply_link({2'd1, 8'h0F});
+    check(!link_realigned, "LINK_STAT bit 2 not cleared by an apply");
+    core_cycles(30);
+    apply_link({2'd1, 8'h0F});
+    core_cycles(30);
+    port_ready[2] = 1'b1;
+    running[2] = 1'b1;
+    wait_aligned(2 * MARKER_PERIOD * BLOCK_CYCLES, aligned);
+    check(aligned, "no alignment after an apply made while hunting");
+    check(!link_realigned, "first alignment after an apply while hunting flagged as a realignment (LINK_STAT bit 2)");
+
+    // Apply while aligned, LINK unchanged
+    core_cycles(MARKER_PERIOD * BLOCK_CYCLES);
+    apply_link({2'd1, 8'h0F});
+    check(link_aligned, "apply without a LINK change left alignment");
+    gap_next[3] = 1'b1;
+    wait_left(20 * BLOCK_CYCLES, left);
+    check(left, "gap on a member did not leave alignment after an apply");
+    wait_aligned(2 * MARKER_PERIOD * BLOCK_CYCLES, aligned);
+    check(aligned, "no realignment after a gap following an apply");
+    check(link_realigned, "realignment after an apply made while aligned not flagged (LINK_STAT bit 2)");
 
     // Members gain lock at their EIEOS of row 161, lane 1 the latest, so
     // the earlier members present their EIEOS before lane 1 has lock. The
