@@ -1397,12 +1397,14 @@ The runs of both testbenches are listed below.
    top     ``two_links``    128b/130b x4 link on lanes 0, 1, 4 and 6 and four other lanes,
                             256 blocks read back per lane, a trigger beyond core cycle 65,536,
                             then a link of lanes 0 and 4 that hunts over a row in which lane
-                            0 sends data in place of a SKP and aligns on the EIEOS after it
+                            0 sends data in place of a SKP and aligns on the EIEOS after it,
+                            ``LINK_STAT`` bit 2 clear at that first alignment
    top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, offsets held
                             to core time by a trigger on the latest lane, and beyond it
                             flagged
-   top     ``realign``      Core resets around the last member's marker with the
-                            descrambler state cleared, then a member lane reset,
+   top     ``realign``      A second apply before lock, ``LINK_STAT`` bit 2 clear at the
+                            first alignment, core resets around the last member's marker
+                            with the descrambler state cleared, then a member lane reset,
                             realignment and descrambling after it
    top     ``lane_reset``   Lane reset alone, offsets, timestamps and ``trig_fine``
    top     ``core_reset``   Core reset alone, applied values kept, offsets measured again,

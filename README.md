@@ -70,7 +70,7 @@ measured figure, and names the run and commit of each. Runs are listed in
   final database (RTL `9ea54dc`, flow of commit `b7d18f9`) and from the
   project's checks on the same database (`runs/`, Top Planned Tree Route
   record). They predate the RTL repairs.
-- Function figures come from CI on commit `16023f4` (27.3 minutes, exit 0),
+- Function figures come from CI on commit `2059cf1` (`.ci/run` on a clean clone with an empty HOME, 16.3 minutes, exit 0),
   the last commit that changed RTL, benches or tests.
 
 | Target | Limit | Lane | Top | State |
@@ -79,12 +79,12 @@ measured figure, and names the run and commit of each. Runs are listed in
 | Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 47, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
 | Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 47) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
 | Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 47) | met on run 41 | met |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `16023f4`) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `16023f4`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `16023f4`; budget 31) | met |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `2059cf1`) | met |
+| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `2059cf1`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `2059cf1`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `16023f4`, and sign-off of run 47) | 28, 19 (CI on `16023f4`) | met |
-| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 47) | 99.4%, 98.6% (CI on `16023f4`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `2059cf1`, and sign-off of run 47) | 28, 19 (CI on `2059cf1`) | met |
+| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 47) | 99.4%, 98.6% (CI on `2059cf1`) | met |
 | SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 47, `make slvt-share`) | 6.3% at final (run 41) | met |
 | Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 47) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
@@ -115,8 +115,11 @@ What is closed:
   SKP lookalikes, every decision point of a held SKP head, and
   re-alignment, which holds every buffer write to 13 lane edges after the
   sample line of the block's last bit in modes 1 to 3, a test of the line
-  conditions of the interface, and deskew start-up tests with members that
-  gain lock at different moments; both benches with mutants and coverage
+  conditions of the interface, deskew start-up tests with members that
+  gain lock at different moments, and deskew tests of `LINK_STAT` bit 2
+  (realigned since apply) at the first alignment after a `LINK` change and
+  after an apply while hunting, in the unit test and in the top bench's
+  `realign` and `two_links` runs; both benches with mutants and coverage
   in CI, the top bench with a trigger-latency run on held SKP heads; 44
   deskew runs outside CI (`make deskew-sim`).
 - Lane run 47 on the current lane RTL and the frozen outline, signed off
