@@ -140,6 +140,18 @@ it.
    48    strg_top  1dbd88d  5_1_grt          -99.43    -10,473.94  -108.76  0         not run 123,270      --       Lane Run 47 and Top Run 48 Rebuilt
    48    strg_top  1dbd88d  5_2_route        --        --          --       0         0       123,270      --       Lane Run 47 and Top Run 48 Rebuilt
    48    strg_top  7b4db8d  5_4_eco stopped  -51.51    -1,029.69   -9.58    --        --      --           --       Lane Run 47 and Top Run 48 Rebuilt
+   49    strg_lane 75821e8  synthesis        --        --          not run  not run   not run 5,336.1      42,402   Lane Run 49 and Top Run 50
+   49    strg_lane 75821e8  4_cts            +4.37     0           +11.24   not run   not run 6,077        --       Lane Run 49 and Top Run 50
+   49    strg_lane 75821e8  5_1_grt          +3.89     0           +12.00   0         not run 6,083        --       Lane Run 49 and Top Run 50
+   49    strg_lane 75821e8  final            +1.87     0           +9.94    0         0       6,121        44,171   Lane Run 49 and Top Run 50
+   50    strg_top  1dbd88d  synthesis        --        --          not run  not run   not run 30,772       66,692   Lane Run 49 and Top Run 50
+   50    strg_top  1dbd88d  3_place          -268.18   -14,981.80  not run  not run   not run 121,303      --       Lane Run 49 and Top Run 50
+   50    strg_top  1dbd88d  4_cts            -72.82    -1,590.37   -71.81   not run   not run 123,221      --       Lane Run 49 and Top Run 50
+   50    strg_top  1dbd88d  5_1_grt          -99.43    -10,473.94  -108.76  0         not run 123,270      --       Lane Run 49 and Top Run 50
+   50    strg_top  1dbd88d  5_2_route        --        --          --       0         0       123,270      --       Lane Run 49 and Top Run 50
+   50    strg_top  f13957b  5_4_eco          -51.51    -1,137.38   -11.90   0         --      123,963      --       Lane Run 49 and Top Run 50
+   50    strg_top  f13957b  5_6_eco_fix      -160.21   -10,314.95  +1.73    --        --      124,374      --       Lane Run 49 and Top Run 50
+   50    strg_top  f13957b  final            -195.12   -18,769.30  -61.09   --        0       124,374      --       Lane Run 49 and Top Run 50
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were

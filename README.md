@@ -32,17 +32,18 @@ current RTL has a unit or bench test that failed on the RTL before it
   `SIGNOFF PASS strg_lane: 27 passed` (setup +1.875 ps, hold +8.184 ps,
   die 10,978.7 um2, DRC, LVS, IR 0.201%). The project's scan shift,
   four-state, Gray-bus and SLVT checks pass on it.
-- Top run 48, on the current RTL (commit `1dbd88d`) and lane run 47's
-  views, is placed, routed (0 overflow, 0 violations) and repeats top run
-  46 to the wire. Its ECO stage shortened the lane trunk by two delay
-  stages, balanced `CORE_CLK` from 186.0 ps to 86.2 ps of skew on the
-  routed clock nets (latest sink 599.4 ps) and repaired on the extraction
-  (-51.51 ps setup at SS and -9.58 ps hold at FF with the extraction read
-  again), but its 12,455 hold buffers left a global route that had not
-  shed its overflow after 56 minutes, so the stage was stopped and saved
-  no database. Its ECO route, second repair, GDS and sign-off remain
-  (`runs/`, Lane Run 47 and Top Run 48 Rebuilt record).
-- The top has no GDS on the current RTL. Its last layout, run 41 on RTL
+- Lane run 49, rebuilt from synthesis on flow `f13957b`, repeats run 47
+  and reads `SIGNOFF PASS strg_lane: 27 passed` with the same figures.
+- Top run 50, on the current RTL (commit `1dbd88d`), flow `f13957b` and
+  lane run 49's views, runs `make top-final` to GDS with status 0: its ECO
+  stage takes 5,680 hold delay cells (against run 48's 12,455 BUFx2) and
+  routes globally without overflow, and the ECO route, the second repair
+  (threshold swaps with the hold delay cells kept, footprint check
+  passed) and its route end with 0 violations. The final stage reads
+  -195.12 ps setup and -61.09 ps hold, both misses. Its views, sign-off
+  and the project's top checks were not run (`runs/`, Lane Run 49 and
+  Top Run 50 record).
+- The top has no sign-off on the current RTL. Its last signed-off layout, run 41 on RTL
   `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing setup
   (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8 lane
   scan input pins, and the structure and constraint checks on five scan
@@ -139,10 +140,9 @@ What is closed:
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top on the current RTL (`top_layout_current_rtl`): run 48 is routed
-  on lane run 47's views; its ECO stage (stopped in a global route that
-  its 12,455 hold buffers crowd), the ECO route, the second repair, GDS
-  and sign-off remain, and with them
+- The top on the current RTL (`top_layout_current_rtl`): run 50 reaches
+  GDS (final stage -195.12 ps setup, -61.09 ps hold); its views, sign-off
+  and the project's top checks remain, and with them
   every top layout item of run 41: setup (run 41's -83.3 ps on the reset
   bound, which run 45 meets at global route, and -50.85 ps there from the
   timebase into the far lane port), hold at FF (-6.7 ps), `CORE_CLK` skew
