@@ -376,11 +376,34 @@ $(TOP)/5_7_fix_route.odb: $(TOP)/5_7_fix_route.hash
 	export STRG_TAKE_UP_ALL=0; \
 	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_6_eco_fix.odb,$@,5_7_fix_route)
 
-$(TOP)/final.hash: $(TOP)/5_7_fix_route.odb flow/common/finish.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+# A third repair on the second route's own extraction, with every clock
+# net left as routed: setup by sizing, slew repeaters and hold delay cells,
+# and a route of the nets that it changes
+$(TOP)/5_8_extract.hash: $(TOP)/5_7_fix_route.odb flow/strg_top/extract.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_8_extract.spef: $(TOP)/5_8_extract.hash
+	$(call run_stage,strg_top,flow/strg_top/extract.tcl,$(TOP)/5_7_fix_route.odb,$@,5_8_extract)
+
+$(TOP)/5_8_eco_hold.hash: $(TOP)/5_7_fix_route.odb $(TOP)/5_8_extract.spef flow/strg_top/eco_hold.tcl flow/strg_top/eco_hold_procs.tcl flow/strg_top/eco_procs.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_8_eco_hold.odb: $(TOP)/5_8_eco_hold.hash
+	export STRG_SPEF=$(CURDIR)/$(TOP)/5_8_extract.spef; \
+	$(call run_stage,strg_top,flow/strg_top/eco_hold.tcl,$(TOP)/5_7_fix_route.odb,$@,5_8_eco_hold)
+
+$(TOP)/5_9_hold_route.hash: $(TOP)/5_8_eco_hold.odb flow/strg_top/eco_route.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
+	$(content_hash)
+
+$(TOP)/5_9_hold_route.odb: $(TOP)/5_9_hold_route.hash
+	export STRG_TAKE_UP_ALL=0; \
+	$(call run_stage,strg_top,flow/strg_top/eco_route.tcl,$(TOP)/5_8_eco_hold.odb,$@,5_9_hold_route)
+
+$(TOP)/final.hash: $(TOP)/5_9_hold_route.odb flow/common/finish.tcl $(TOP_LANE_MODELS) $(FLOW_POST) $(TOP_SDC) FORCE
 	$(content_hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_7_fix_route.odb,$@,6_finish)
+	$(call run_stage,strg_top,flow/common/finish.tcl,$(TOP)/5_9_hold_route.odb,$@,6_finish)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(STREAM_DEF)
 	$(call stream_gds,strg_top,$(ASAP7_DIR)/lef/fakeram7_256x256.lef $(CURDIR)/$(LANE)/strg_lane.lef,$(CURDIR)/$(LANE)/final.gds)

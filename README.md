@@ -25,7 +25,7 @@ The clock nets and static drop of the same database are drawn beside it in
 
 The lane is signed off and the top is not. Every RTL repair of the
 current RTL has a unit or bench test that failed on the RTL before it
-(commits `288e2d7` to `75821e8`).
+(commits `ba78416`, `f556492` and `288e2d7` to `75821e8`).
 
 - Lane run 47, built from synthesis on the current lane RTL (commit
   `75821e8`) and the frozen outline, repeats lane run 44 exactly and reads
@@ -51,8 +51,9 @@ current RTL has a unit or bench test that failed on the RTL before it
   GDS keeps three faults that the current RTL mends: a lane's offset is
   read wrong after a core reset alone (commit `ba78416`), and a 128b/130b
   link whose members gain lock at different moments can align an EIEOS on
-  some members with a SKP on others and set `LINK_STAT` bits 1 and 2
-  within the deskew range (commits `f556492` and `2d54ecc`).
+  some members with a SKP on others, and such a link, or a 40GBASE-R link
+  whose later member locks just before its first marker, sets `LINK_STAT`
+  bits 1 and 2 within the deskew range (commits `f556492` and `2d54ecc`).
 
 ## Targets and results
 
@@ -105,7 +106,7 @@ What is closed:
   report, Gray pointer bus report and review tables (`doc/`), the reference
   model and its vectors, and the range analysis.
 - The full RTL of both levels at full size, with the repairs of commits
-  `288e2d7` to `75821e8`.
+  `ba78416`, `f556492` and `288e2d7` to `75821e8`.
   The die outlines are goals on `die_area_um2` in both sign-off
   configurations, and the restated limits put the top's cell limit at
   130,000.
