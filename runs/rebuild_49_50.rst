@@ -109,19 +109,23 @@ of slots 3, 0 and 4 (-121.69, -95.55 and -92.91 ps) in ``CORE_CLK``.
 
 Its route (``5_7_fix_route``) ended with 0 violations, 1,563,100 um of wire
 and 1,102,657 vias. The final stage reads -195.12 ps setup (TNS
--18,769.30 ps) and -61.09 ps hold, with 124,374 um2 of cells; which
-corner and endpoints give that hold figure, and why it differs from the
-second repair's +1.73 ps, was not traced. Its report lists pins over the
-320 ps slew limit, the worst ``place22512/A`` at 354.61 ps, and two lane
-scan inputs (``gen_lane[1].u_lane/scan_in[7]`` at 328.21 ps).
+-18,769.30 ps) and -61.09 ps hold, with 124,374 um2 of cells. The hold
+figure is that of SS (sign-off reads -61.09 ps at SS, -33.66 ps at TT and
+-31.41 ps at FF), at ``u_matcher.g_shadow[0].one_q[104]``'s scan input
+from ``u_deskew.g_slot[3].block_q[111]``. The second repair's clock
+balance (1,648 delay stages, 86.2 ps of spread on its estimates) had put
+its new clock nets on placement estimates; on the routed final database
+``CORE_CLK`` spreads over 180.4 ps with the latest register at 748.0 ps
+(``make -f flow/checks.mk clock-arrivals``, extracted, SS), so the balance
+did not survive its route. Its report lists pins over the 320 ps slew
+limit, the worst ``place22512/A`` at 354.61 ps, and two lane scan inputs
+(``gen_lane[1].u_lane/scan_in[7]`` at 328.21 ps).
 
-6. GDS and What Was Not Run
-===========================
+6. GDS
+======
 
 ``make top-final`` ended with status 0: the top's GDS was streamed with the
 lane's GDS merged (``No orphan cells in the final layout``), 3 hours 40
 minutes after the top's floorplan started. The top's views, its sign-off
-and the project's checks on the top were not run before this record was
-written, so ``make signoff`` on this flow has reached the top's GDS and
-not yet its sign-off; the top's setup (-195.12 ps) and hold (-61.09 ps)
-at the final stage are misses on their own.
+and the project's checks on this database are given in the Top Run 50
+Sign-off and Run 51 record.
