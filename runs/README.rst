@@ -152,6 +152,9 @@ it.
    50    strg_top  f13957b  5_4_eco          -51.51    -1,137.38   -11.90   0         --      123,963      --       Lane Run 49 and Top Run 50
    50    strg_top  f13957b  5_6_eco_fix      -160.21   -10,314.95  +1.73    --        --      124,374      --       Lane Run 49 and Top Run 50
    50    strg_top  f13957b  final            -195.12   -18,769.30  -61.09   --        0       124,374      --       Lane Run 49 and Top Run 50
+   50    strg_top  f13957b  sign-off         -195.12   --          -31.41   --        0       --           --       Top Run 50 Sign-off and Run 51
+   51    strg_top  83c5574  5_8_eco_hold     -168.69   -8,864.42   +6.40    --        --      124,543      --       Top Run 50 Sign-off and Run 51
+   51    strg_top  83c5574  final            -163.74   -8,032.43   +5.00    --        0       124,543      --       Top Run 50 Sign-off and Run 51
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -220,6 +223,8 @@ were removed from both top SDC files.
 - Top Trial on Functional Reset Models
 - Top Route on Repaired RTL
 - Lane Run 47 and Top Run 48 Rebuilt
+- Lane Run 49 and Top Run 50
+- Top Run 50 Sign-off and Run 51
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 41's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are

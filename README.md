@@ -35,15 +35,24 @@ current RTL has a unit or bench test that failed on the RTL before it
 - Lane run 49, rebuilt from synthesis on flow `f13957b`, repeats run 47
   and reads `SIGNOFF PASS strg_lane: 27 passed` with the same figures.
 - Top run 50, on the current RTL (commit `1dbd88d`), flow `f13957b` and
-  lane run 49's views, runs `make top-final` to GDS with status 0: its ECO
-  stage takes 5,680 hold delay cells (against run 48's 12,455 BUFx2) and
-  routes globally without overflow, and the ECO route, the second repair
-  (threshold swaps with the hold delay cells kept, footprint check
-  passed) and its route end with 0 violations. The final stage reads
-  -195.12 ps setup and -61.09 ps hold, both misses. Its views, sign-off
-  and the project's top checks were not run (`runs/`, Lane Run 49 and
-  Top Run 50 record).
-- The top has no sign-off on the current RTL. Its last signed-off layout, run 41 on RTL
+  lane run 49's views, runs `make top-final` to GDS, its views and a
+  whole sign-off with `--record`: `SIGNOFF FAIL strg_top: 26 passed`,
+  failing setup at SS (-195.12 ps), hold at SS, TT and FF (-61.09 ps at
+  SS), clock-pin slew at TT (96.6 ps against 60 ps) and slew on 9 pins at
+  SS; DRC, LVS, equivalence, gate simulation, IR drop (1.05%) and
+  `CORE_CLK` port skew (37.6 ps) pass. `runs/signoff.csv` holds its
+  figures. The project's checks on it: scan shift of all 124 chains,
+  four-state and Gray buses pass; flat `CORE_CLK` skew (180.4 ps, insertion
+  748.0 ps) and flat timing fail (`runs/`, Top Run 50 Sign-off and Run 51
+  record).
+- Top run 51 is run 50 with the third repair stage of commit `83c5574`,
+  which leaves every clock net as routed: its final stage reads -163.74 ps
+  setup and +5.00 ps hold, 0 route violations. Its views are written; its
+  sign-off, unfinished when this was written, had read setup -154.05 ps at
+  SS, hold met at every corner, clock-pin slew 98.0 ps at TT and 4 pins
+  over the slew limit, with LVS and equivalence passing (`runs/`, Top Run
+  50 Sign-off and Run 51 record).
+- The top has no passing sign-off. Its sign-off before the current RTL, run 41 on RTL
   `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing setup
   (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8 lane
   scan input pins, and the structure and constraint checks on five scan
@@ -68,35 +77,37 @@ measured figure, and names the run and commit of each. Runs are listed in
   CHECK_GRAY_LEVEL=strg_lane`, `STRG_LEVELS=strg_lane make slvt-share`)
   (`runs/`, Lane Run 47 and Top Run 48 Rebuilt record). Run 47 is a
   rebuild of run 44 from the same inputs and gives the same figures.
-- Top layout figures come from the whole `signoff` run on top run 41's
-  final database (RTL `9ea54dc`, flow of commit `b7d18f9`) and from the
-  project's checks on the same database (`runs/`, Top Planned Tree Route
-  record). They predate the RTL repairs.
+- Top layout figures come from the whole `signoff` run on top run 50's
+  final database (current RTL `1dbd88d`, flow `f13957b`, signed off on
+  commit `83c5574`) and from the project's checks on the same database
+  (`make -k checks`), where a cell names no other run (`runs/`, Top Run 50
+  Sign-off and Run 51 record). Run 51's final-stage figures are named as
+  such.
 - Function figures come from CI on commit `2059cf1` (`.ci/run` on a clean clone with an empty HOME, 16.3 minutes, exit 0),
   the last commit that changed RTL, benches or tests.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 47, func at SS) | -83.3 ps (sign-off of run 41, RTL `9ea54dc`, `core_rst_n` into lane 0's `core_rst_n` against the 800 ps reset bound, 117 endpoints) | lane met, top open |
-| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 47, shift at FF) | -6.7 ps (sign-off of run 41, 3 endpoints) | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 47) | run 41: 0 overflow, 0 violations; routing 6 of 6 and DRC 3 of 3 on 555 windows | met |
-| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 47) | met on run 41 | met |
+| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 47, func at SS) | -195.12 ps (143 endpoints, deskew slot clock-gate enables); run 51's final stage -163.74 ps | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 47, shift at FF) | -31.41 ps at FF, -61.09 ps at SS; run 51's final stage +5.00 ps | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 47) | 0 violations; routing 6 of 6 and DRC 3 of 3; run 51's route 0 violations | met |
+| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 47) | 267,365 um2, goals 4 of 4 | met |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `2059cf1`) | met |
 | Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `2059cf1`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `2059cf1`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `2059cf1`, and sign-off of run 47) | 28, 19 (CI on `2059cf1`) | met |
 | Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 47) | 99.4%, 98.6% (CI on `2059cf1`) | met |
-| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 47, `make slvt-share`) | 6.3% at final (run 41) | met |
+| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 47, `make slvt-share`) | 6.3% at final (run 41); not measured on run 50 | lane met, top not measured on the current RTL |
 | Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 47) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 47) | flat `CORE_CLK` 186.1 ps (run 41, `make clock-skew`); port skew 60.6 ps against 50 ps; run 46's route (and run 48's, the same) 206.9 ps; 86.2 ps after run 48's ECO stage balance on the route's extraction, stage log, no database saved | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 47) | 561.0 ps flat (run 41, `make clock-skew`); run 46's route 650.3 ps on the falling edge and 606.5 ps on the rising one (arrival report, `make -f flow/checks.mk clock-arrivals`); 599.4 ps on the falling edge in run 48's ECO stage after two lane trunk stages were taken out (stage log, no database saved) | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 47, `make gray-bus`) | 16 buses, at most 95.8 ps and 22.1 ps (run 41) | met |
-| Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | run 41: func at SS `CORE_CLK` setup -60.2 ps, func at FF hold -6.7 ps, shift hold at the lane reset synchronisers' first stage -36.3 ps at FF | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 47) | 1.02% on VSS, 1.01% on VDD (sign-off of run 41) | met |
-| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 47: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | run 41: LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (8 lane scan input pins over the slew limit) | lane met, top open |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 47) | run 41: four-state pass; scan shift fails on 5 of 124 chains that its ECO stage broke | lane met, top open |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 47) | flat `CORE_CLK` 180.4 ps (`make clock-skew`); port skew 37.6 ps against 50 ps; clock-pin slew 96.6 ps at TT against 60 ps | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 47) | 748.0 ps flat on the falling edge, 703.2 ps on the rising one (`make clock-skew`, `make -f flow/checks.mk clock-arrivals`) | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 47, `make gray-bus`) | 32 buses, at most 127.6 ps and 44.2 ps spread (`make gray-bus`) | met |
+| Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | func at SS setup -195.1 ps, hold -61.1 ps; func at FF hold -31.4 ps; shift hold -23.6 ps at SS and -28.0 ps at FF (lane reset synchronisers) | top open |
+| Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 47) | 1.05% | met |
+| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 47: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (9 pins over the slew limit at SS, worst 354.6 ps; 4 in run 51's final stage) | lane met, top open |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 47) | pass: 124 chains, longest 548 cycles; control outputs known for 400 core cycles | met |
 
 ## Status
 
@@ -127,10 +138,11 @@ What is closed:
 - Lane run 47 on the current lane RTL and the frozen outline, signed off
   (`SIGNOFF PASS strg_lane`, 27 checks), with its scan shift, four-state,
   Gray-bus and SLVT checks.
-- The top to GDS in run 41 on RTL `9ea54dc` with a whole `signoff` run on
-  it, which passes 24 checks, DRC, routing and LVS among them, and the
-  layout maps of both levels (`make layout-maps-lane`,
-  `make layout-maps-top`).
+- The top to GDS on the current RTL in run 50 with its views and a whole
+  `signoff` run on it, which passes 26 checks, DRC, routing, LVS,
+  equivalence and IR drop among them, and the project's scan shift,
+  four-state and Gray-bus checks on it; the layout maps of both levels
+  (`make layout-maps-lane`, `make layout-maps-top`, the top's of run 41).
 - A planned `CORE_CLK` tree (commits `ec1cefa` and `f5c106c`) and lane
   timing models that carry both modes' arcs and the library's port limits
   (commit `b0728b7`), with the core reset bypass left out of `core_rst_n`'s
@@ -141,16 +153,19 @@ What is closed:
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top on the current RTL (`top_layout_current_rtl`): run 50 reaches
-  GDS (final stage -195.12 ps setup, -61.09 ps hold); its views, sign-off
-  and the project's top checks remain, and with them
-  every top layout item of run 41: setup (run 41's -83.3 ps on the reset
-  bound, which run 45 meets at global route, and -50.85 ps there from the
-  timebase into the far lane port), hold at FF (-6.7 ps), `CORE_CLK` skew
-  (186.1 ps flat) and port skew (60.6 ps), flat timing, the timing models
-  against flat timing (`timing_models`), and the five scan chains and 8
-  lane scan input pins that run 41's ECO stage left, which the flow's
-  second repair stage mends.
+- The top on the current RTL (`top_layout_current_rtl`): run 50's
+  sign-off fails setup at SS (-195.12 ps, `strg_top:slack:setup/func/SS`),
+  output setup at SS on a lane scan output (-64.3 ps), hold (-61.09 ps at
+  SS), clock-pin slew at TT (96.6 ps, `strg_top:clocks:slew/*`) and slew
+  on 9 pins (`strg_top:electrical:slew/*`); flat `CORE_CLK` skew 180.4 ps
+  and insertion 748.0 ps (`clock_skew_insertion`) and flat timing
+  (`flat_timing`) fail. Run 51's final stage reads -163.74 ps setup and
+  +5.00 ps hold; its sign-off and checks remain. The timing models against
+  flat timing (`timing_models`) are of older runs.
+- `make signoff` runs through the top's sign-off only where that sign-off
+  ends `SIGNOFF OPEN` or `PASS`: with a `SIGNOFF FAIL` it stops before the
+  project's checks, and with a failing check `make -k checks` ends with
+  status 2.
 - The lane models' modes (`lane_mode_models`, a fault of the sign-off tool:
   a macro takes one model a corner, so flat timing stands in for shift
   mode, the core reset bypass included).
