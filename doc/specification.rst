@@ -794,9 +794,9 @@ are cleared by the core reset, except the read register, which has no reset.
    ==================== ====== ==================================================================
 
 Block lock reaches the deskew only through ``lock_q``. The lock takes part in
-the enables of the deskew's slot clock gates, and a path from a lane's status
-output across the band into those enables in one cycle does not meet setup at
-SS (section 10.4). Like ``valid_q`` and ``measured_q``, ``lock_q`` starts that
+the deskew's slot decision, and a path from a lane's status output across the
+band into that decision in one cycle does not meet setup at SS (section
+10.4). Like ``valid_q`` and ``measured_q``, ``lock_q`` starts that
 path beside the lane, at the cost of one core cycle in the deskew's answer to
 a lock change.
 
@@ -894,6 +894,17 @@ apart.
 
 No block of a link reaches the matcher or the history while the link is
 hunting. Lanes outside the link pass every block as it arrives.
+
+Each lane's slot register (161 flops) sits behind a clock gate that opens
+while the lane's hold register holds a block, and the slot decision of the
+cycle selects the load at the registers' data inputs, so the register loads
+the held block exactly when the decision takes it. The gate is clocked ahead
+of its registers by the tree below it, so an enable decided in the same
+cycle would get only what is left of the cycle after that; the hold
+register's flag is a register output. The decision reads each count's
+compare from a register decided together with the count one cycle ahead:
+the discard count at the deskew range, the hunt's cycle count at 16,383,
+and that count at the lock wait of each coding.
 ``LINK_STAT`` bit 2 is set when the link aligns again after having been
 aligned since the last apply.
 
@@ -1504,9 +1515,16 @@ across the band into the enables of the deskew's slot clock gates in one
 cycle, and three repair rounds on the routed top did not remove them. The
 freeze now stands at commit ``9ea54dc``.
 
-The deskew was changed after that freeze at commit ``f556492`` for failing
-deskew runs of the top bench, whose 128b/130b links flagged skew within the
-range (section 5.2). No layout of that RTL has been made yet.
+The deskew was changed after that freeze at commits ``f556492`` and
+``2d54ecc`` for failing deskew runs of the top bench, whose 128b/130b links
+flagged skew within the range and whose links set ``LINK_STAT`` bits 1 and
+2 within the range (section 5.2). Those changes lengthened the slot
+decision, and the sign-off of the top on that RTL failed setup at SS into
+the enables of the deskew's slot clock gates (-195.12 ps). The slot
+register was then changed to the structure of section 5.2, in which the
+decision selects the load at the registers' data inputs and the counts'
+compares come from registers; the slot registers load the same blocks in
+the same cycles as before.
 
 The die outlines are frozen with the RTL. Each is set in one place, the
 floorplan stage of its level, and its bounding box is a goal on

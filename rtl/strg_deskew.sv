@@ -167,12 +167,18 @@ module strg_deskew
   logic             discard_gap;
   logic             skew_over;
   logic             timed_out;
+  logic             timed_out_q;
   logic             lock_wait_q;
   logic             lock_wait_over;
+  logic             wait_past_40g_q;
+  logic             wait_past_pcie_q;
+  logic             wait_clear;
   logic             kind_q;
 
   logic [LANES-1:0]         new_lock_q;
   logic [LANES-1:0]         count_over;
+  logic [LANES-1:0]         skew_full_q;
+  logic                     skew_clear;
 
   logic [LANES-1:0][3:0]    skew_count_q;
   logic [TIMEOUT_BITS-1:0]  wait_count_q;
@@ -188,15 +194,14 @@ module strg_deskew
 
   assign slot_markers_mixed = |(present & hold_marker_q) && !(&(~member | hold_marker_q));
   assign slot_gap_seen      = |(present & hold_gap_q);
-  assign timed_out          = &wait_count_q;
+  assign timed_out          = timed_out_q;
 
   // Gap outside a member's first blocks after lock
   assign discard_gap = |(discard & hold_gap_q & ~new_lock_q);
 
   // Markers held while a member has no lock wait for its lock block for
   // SKEW_LIMIT + 1 blocks at most, so that no held member's buffer fills.
-  assign lock_wait_over = lock_wait_q &&
-                          (wait_count_q >= TIMEOUT_BITS'(link_coding == 2'd2 ? LOCK_WAIT_PCIE : LOCK_WAIT_40G));
+  assign lock_wait_over = lock_wait_q && (link_coding == 2'd2 ? wait_past_pcie_q : wait_past_40g_q);
 
   // Marker kinds
   logic [LANES-1:0] held_kind;
@@ -218,7 +223,7 @@ module strg_deskew
   assign kind_drop   = !kinds_mixed ? '0 : (keep_other ? (held & ~other_kind) : other_kind);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_over
-    assign count_over[lane] = any_held && discard[lane] && skew_count_q[lane] == 4'(SKEW_LIMIT);
+    assign count_over[lane] = any_held && discard[lane] && skew_full_q[lane];
   end
 
   // A member that has held no marker since it gained lock may have locked
@@ -283,13 +288,21 @@ module strg_deskew
     end
   end
 
+  // The slot decision reads each count's compares from registers that are
+  // decided with the count, one cycle ahead of their use: skew_full_q is
+  // skew_count_q == SKEW_LIMIT, timed_out_q is &wait_count_q, and
+  // wait_past_*_q is wait_count_q >= the lock wait of each coding.
+  assign skew_clear = !any_held || link_take_all || (kinds_mixed && keep_other);
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !any_held || link_take_all || (kinds_mixed && keep_other)) begin
+    if (!rst_n || skew_clear) begin
       skew_count_q <= '0;
+      skew_full_q  <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (discard[lane]) begin
           skew_count_q[lane] <= skew_count_q[lane] + 4'd1;
+          skew_full_q[lane]  <= skew_count_q[lane] == 4'(SKEW_LIMIT - 1);
         end
       end
     end
@@ -297,13 +310,20 @@ module strg_deskew
 
   // A block held longer than 2^14 cycles is dropped. This bounds the age of
   // every block that reaches the matcher, which the 26-bit times rely on.
+  assign wait_clear = present == '0 || link_take_all || (kinds_mixed && keep_other) ||
+                      (!aligned_q && !any_held);
+
   always_ff @(posedge clk) begin
-    if (!rst_n || present == '0 || link_take_all || (kinds_mixed && keep_other)) begin
-      wait_count_q <= '0;
-    end else if (!aligned_q && !any_held) begin
-      wait_count_q <= '0;
+    if (!rst_n || wait_clear) begin
+      wait_count_q     <= '0;
+      timed_out_q      <= 1'b0;
+      wait_past_40g_q  <= 1'b0;
+      wait_past_pcie_q <= 1'b0;
     end else begin
-      wait_count_q <= wait_count_q + 1'b1;
+      wait_count_q     <= wait_count_q + 1'b1;
+      timed_out_q      <= wait_count_q == {{(TIMEOUT_BITS-1){1'b1}}, 1'b0};
+      wait_past_40g_q  <= !(&wait_count_q) && wait_count_q >= TIMEOUT_BITS'(LOCK_WAIT_40G - 1);
+      wait_past_pcie_q <= !(&wait_count_q) && wait_count_q >= TIMEOUT_BITS'(LOCK_WAIT_PCIE - 1);
     end
   end
 
@@ -389,13 +409,16 @@ module strg_deskew
   end
 
   // Discarded blocks are loaded too, without slot_valid, because the link
-  // descrambler needs the last member's block before its marker.
+  // descrambler needs the last member's block before its marker. The slot
+  // clock gate opens on a held block, which every take has, and take
+  // selects the load at the registers' data inputs: the gate's clock is
+  // early, and its enable gets only what is left of the cycle after that.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
     logic slot_clk;
 
     strg_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (take[lane]),
+      .enable    (hold_valid_q[lane]),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -407,11 +430,13 @@ module strg_deskew
     logic [TIME_BITS-1:0]  time_q;
 
     always_ff @(posedge slot_clk) begin
-      block_q  <= hold_block_q[lane];
-      type_q   <= hold_type_q[lane];
-      marker_q <= hold_marker_q[lane];
-      gap_q    <= hold_gap_q[lane];
-      time_q   <= hold_time_q[lane];
+      if (take[lane]) begin
+        block_q  <= hold_block_q[lane];
+        type_q   <= hold_type_q[lane];
+        marker_q <= hold_marker_q[lane];
+        gap_q    <= hold_gap_q[lane];
+        time_q   <= hold_time_q[lane];
+      end
     end
 
     assign slot_block[lane]  = block_q;
