@@ -1409,7 +1409,13 @@ The runs of both testbenches are listed below.
                             256 blocks read back per lane, a trigger beyond core cycle 65,536,
                             then a link of lanes 0 and 4 that hunts over a row in which lane
                             0 sends data in place of a SKP and aligns on the EIEOS after it,
-                            ``LINK_STAT`` bit 2 clear at that first alignment
+                            ``LINK_STAT`` bit 2 clear at that first alignment, then
+                            ``lock_wait`` on lanes 0, 1, 4 and 6 after their lane resets
+   top     ``lock_wait``    128b/130b x4 link whose latest member, 2.5 to 3 blocks late,
+                            sends data in place of the first SKP and gains lock at the
+                            EIEOS after it while the others hold their copy, alignment
+                            on that EIEOS in slot 0 of every member with ``LINK_STAT``
+                            bits 1 and 2 clear
    top     ``deskew_range`` Skew of ``EB_DEPTH - 4`` blocks with no block lost, offsets held
                             to core time by a trigger on the latest lane, and beyond it
                             flagged

@@ -1509,7 +1509,8 @@ module strg_top_tb;
   // with lane 4 the latest, and a 40GBASE-R link at 10.3125 Gb/s on the
   // other lanes outside it, whose lanes pass blocks as they arrive. Every
   // lane's 256 entries are read back. A SKP ordered set comes every 20 rows
-  // and every second one is followed by an EIEOS.
+  // and every second one is followed by an EIEOS. The run ends with
+  // lock_wait on lanes 0, 1, 4 and 6 after their lane resets.
   task automatic run_two_links();
     int  pcie [$];
     int  other [$];
@@ -1586,6 +1587,17 @@ module strg_top_tb;
     expect_trigger(1, b_id, 2000.0);
     trigger_allowed = 0;
     hunt_on_two_kinds();
+
+    // The same lanes as a new link from their resets, with a lock wait
+    clear_streams();
+    fork
+      pulse_lane_reset(0, LANE_RESET_CYCLES);
+      pulse_lane_reset(1, LANE_RESET_CYCLES);
+      pulse_lane_reset(4, LANE_RESET_CYCLES);
+      pulse_lane_reset(6, LANE_RESET_CYCLES);
+    join
+    ahb.align();
+    lock_wait_link($realtime + LINK_START_NS);
   endtask
 
   // A link of lanes 0 and 4 hunts over a row in which lane 0 sends data in
@@ -3221,6 +3233,95 @@ module strg_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: lock_wait
+  // ==========================================================================
+
+  // A four-lane 128b/130b link on lanes 0, 1, 4 and 6 whose latest member
+  // starts its line 2.5 to 3 blocks after the others, which start within
+  // half a block of start_ns. The latest member sends data in place of the
+  // first SKP ordered set, so it has no block lock while the others hold
+  // that SKP, and the hunt starts again after the lock wait without a skew
+  // beyond the range. Its first marker is the EIEOS that follows, where it
+  // gains lock 2 to 3 blocks after the others hold their copy, within the
+  // lock wait. The link must align on that EIEOS with LINK_STAT bits 1 and 2
+  // clear, and slot 0 must hold it on every member. The lanes must have no
+  // lock when the task starts.
+  localparam int  LOCK_WAIT_SKP_EVERY   = 20;
+  localparam int  LOCK_WAIT_EIEOS_EVERY = 60;
+  localparam real LOCK_WAIT_SKEW        = 2.5;
+  localparam int  LOCK_WAIT_ROWS_AFTER  = 32;
+
+  task automatic lock_wait_link(real start_ns);
+    int        members [$];
+    real       starts [$];
+    int        lengths [$];
+    bit [7:0]  linked;
+    int        late;
+    int        group;
+    real       earliest;
+    int        eieos_row;
+    int        entries;
+    int        index;
+    int        found;
+    bit [31:0] word0;
+    bit [31:0] word4;
+    members   = '{0, 1, 4, 6};
+    lengths   = '{130, 162, 98, 194, 66};
+    late      = random_below(members.size());
+    eieos_row = LOCK_WAIT_EIEOS_EVERY / 2;
+    linked    = '0;
+    earliest  = 1.0e9;
+    foreach (members[m]) begin
+      linked[members[m]] = 1'b1;
+      if (m == late)
+        starts.push_back(start_ns + (LOCK_WAIT_SKEW + 0.5 * random_real()) * 16.25);
+      else
+        starts.push_back(start_ns + 0.5 * random_real() * 16.25);
+      if (m != late && starts[m] < earliest)
+        earliest = starts[m];
+    end
+    stream_pcie(members, starts, LOCK_WAIT_SKP_EVERY, LOCK_WAIT_EIEOS_EVERY, lengths);
+    group = lane_group[members[0]];
+    groups[group].no_skp_row   = LOCK_WAIT_SKP_EVERY - 1;
+    groups[group].no_skp_lanes = 8'(1 << members[late]);
+    foreach (members[m])
+      write_lane(members[m], MODE_PCIE, RATE_PCIE, 23'(PCIE_SEED[members[m]]), 24'h0);
+    write_link(linked, 2);
+    write_sequencer(4'b0000, 4'b0000, 1'b0, 1'b1, 0, 0);
+    apply_ok();
+    lanes_held = ~linked;
+    if ($realtime > start_ns)
+      fail($sformatf("apply ended %0.1f ns after the lines start", $realtime - start_ns));
+    note($sformatf("lock wait on lane %0d, %0.2f blocks after the earliest member, phases %s", members[late],
+                   (starts[late] - earliest) / 16.25, phase_text()));
+
+    wait_lanes_ready(linked, 3000.0);
+    wait_aligned(linked, 2000.0);
+    reg_expect(REG_LINK_STAT, {16'd0, linked, 8'h01}, 32'hFF07, "LINK_STAT at the alignment after a lock wait");
+    wait_ns(16.25 * real'(LOCK_WAIT_ROWS_AFTER));
+    reg_expect(REG_LINK_STAT, {16'd0, linked, 8'h01}, 32'hFF07, "LINK_STAT after the lock wait run");
+
+    // Slot 0 holds the EIEOS and slot 1 the row after it
+    lanes_stopped = 1;
+    short_allowed = 1;
+    check_from_alignment(linked, entries);
+    foreach (members[m]) begin
+      core_read(reg_history(members[m], 0, 4), word4);
+      core_read(reg_history(members[m], 1, 0), word0);
+      index = row_block(members[m], eieos_row + 1);
+      found = search_block(members[m], word0);
+      if (word4[4:2] != KIND_EIEOS || index < 0 || found != index)
+        fail($sformatf("lane %0d: link slot 0 is not the EIEOS of row %0d, entry 0 type %0d, entry 1 row %0d",
+                       members[m], eieos_row, word4[4:2], found >= 0 ? blocks[members[m]][found].row : -1));
+    end
+    check_histories(linked, ENTRIES, ENTRIES);
+  endtask
+
+  task automatic run_lock_wait();
+    lock_wait_link(LINK_START_NS);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3238,6 +3339,7 @@ module strg_top_tb;
       "deskew_sweep":  limit_ns = 1500000.0;
       "deskew_beyond": limit_ns = 1500000.0;
       "deskew_lock_loss": limit_ns = 1500000.0;
+      "lock_wait": limit_ns = 60000.0;
       default:     limit_ns = 80000.0;
     endcase
     note($sformatf("run %s, seed %0d", test_name, seed));
@@ -3260,6 +3362,7 @@ module strg_top_tb;
       "deskew_sweep": run_deskew_sweep();
       "deskew_beyond": run_deskew_beyond();
       "deskew_lock_loss": run_deskew_lock_loss();
+      "lock_wait": run_lock_wait();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     note($sformatf("%0d history entries and %0d start times checked, worst error %0d units", entries_read,
