@@ -34,6 +34,7 @@ proc macro_only {net} {
 
 set port_row_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.5}]
 set by_hand 0
+set pin_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {![macro_only $net]} {
@@ -60,8 +61,50 @@ foreach bterm [$block getBTerms] {
         }
     }
     incr by_hand
+
+    # A scan port's wire runs up the channel to the lane's north edge. A
+    # buffer beside the lane pin drives it, so that the lane's scan output
+    # does not carry the wire (run 50: -64.3 ps output setup at scan_out[37])
+    # and a lane scan input is not reached at the end of it (run 51: 331.8
+    # ps slew at a lane scan_in pin).
+    if {![string match scan_* [$bterm getName]]} {
+        continue
+    }
+    set lane_pins {}
+    foreach term [$buffer getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} {
+                lappend lane_pins $other
+            }
+        }
+    }
+    if {[llength $lane_pins] != 1 || [llength [[[lindex $lane_pins 0] getNet] getITerms]] != 2} {
+        error "port [$bterm getName] has no single lane pin beside its buffer"
+    }
+    set lane_pin [lindex $lane_pins 0]
+    set lane_net [$lane_pin getNet]
+    set box [$lane_pin getBBox]
+    $lane_net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$lane_net getName]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]] \
+        -buffer_name lane_pin_buffer_$pin_buffers -net_name lane_pin_buffer_${pin_buffers}_net
+    foreach term [[$lane_pin getNet] getITerms] {
+        if {![[[$term getInst] getMaster] isBlock]} {
+            set pin_buffer [$term getInst]
+        }
+    }
+    foreach term [$pin_buffer getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+            [$term getNet] setDoNotTouch 1
+        }
+    }
+    incr pin_buffers
 }
-puts "$by_hand lane ports buffered under the lanes"
+puts "$by_hand lane ports buffered under the lanes, $pin_buffers scan ports beside their lane pins"
 
 buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
