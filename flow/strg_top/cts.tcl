@@ -35,6 +35,7 @@ proc macro_only {net} {
 set port_row_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.5}]
 set by_hand 0
 set pin_buffers 0
+set channel_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {![macro_only $net]} {
@@ -103,8 +104,49 @@ foreach bterm [$block getBTerms] {
         }
     }
     incr pin_buffers
+
+    # The channel wire, along the lane's north edge and down the channel to
+    # the port row, is up to 215 um long, and run 53 read 147 ps and 441 ps
+    # of slew on one at global route. A repeater halves it.
+    set channel_net ""
+    foreach term [$pin_buffer getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ne [$lane_pin getNet]} {
+            set channel_net $net
+        }
+    }
+    set pin_box  [$pin_buffer getBBox]
+    set port_box [$buffer getBBox]
+    set pin_x  [expr {[$pin_box xMin] / double($dbu)}]
+    set pin_y  [expr {[$pin_box yMin] / double($dbu)}]
+    set port_x [expr {[$port_box xMin] / double($dbu)}]
+    set port_y [expr {[$port_box yMin] / double($dbu)}]
+    set across [expr {abs($pin_x - $port_x)}]
+    set half   [expr {($across + $pin_y - $port_y) / 2.0}]
+    if {$across >= $half} {
+        set mid_x [expr {$pin_x + ($port_x > $pin_x ? $half : -$half)}]
+        set mid_y $pin_y
+    } else {
+        set mid_x $port_x
+        set mid_y [expr {$pin_y - ($half - $across)}]
+    }
+    $channel_net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$channel_net getName]] \
+        -location [list $mid_x $mid_y] \
+        -buffer_name channel_buffer_$channel_buffers -net_name channel_buffer_${channel_buffers}_net
+    foreach term [$pin_buffer getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+            [$term getNet] setDoNotTouch 1
+        }
+    }
+    foreach term [$buffer getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+            [$term getNet] setDoNotTouch 1
+        }
+    }
+    incr channel_buffers
 }
-puts "$by_hand lane ports buffered under the lanes, $pin_buffers scan ports beside their lane pins"
+puts "$by_hand lane ports buffered under the lanes, $pin_buffers scan ports beside their lane pins and in their channels"
 
 buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
