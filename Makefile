@@ -69,20 +69,27 @@ early-top: top-synth lane-views
 # ----------------------------------------------------------------------------
 # The lane is hardened first and the top is placed and routed on the lane's
 # final views. signoff's lane run must stand under build/signoff before the
-# top's levels check reads it.
+# top's levels check reads it. A failing sign-off does not stop the later
+# steps, so that every level's verdict and the project's checks are read in
+# one run, and the target fails at the end if any of them failed. Both
+# sign-off runs write their figures to runs/signoff.csv.
 signoff:
 	$(MAKE) lane-final
 	$(MAKE) lane-views LANE_VIEW_STAGE=final
-	$(MAKE) signoff-lane
-	$(MAKE) top-final top-views
-	$(MAKE) signoff-top
-	$(MAKE) -k checks
+	status=0; \
+	$(MAKE) signoff-lane SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) top-final top-views || exit 1; \
+	$(MAKE) signoff-top SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+SIGNOFF_RECORD ?=
 
 signoff-lane:
-	$(SIGNOFF) run signoff/strg_lane.toml -j $(NUM_CORES) --out build/signoff/strg_lane
+	$(SIGNOFF) run signoff/strg_lane.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/strg_lane
 
 signoff-top:
-	$(SIGNOFF) run signoff/strg_top.toml -j $(NUM_CORES) --out build/signoff/strg_top
+	$(SIGNOFF) run signoff/strg_top.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff/strg_top
 
 clean:
 	rm -rf build/*
