@@ -18,18 +18,12 @@ delivered views contain.
 The lane figures come from lane run 38 (flow of commit ``9cdb481``), whose
 whole sign-off on commit ``24137b1`` reads ``SIGNOFF PASS`` with 27 checks.
 Its timing models were written again from its final database on commit
-``b0728b7``. The top's routed and signed-off figures come from top run 37
-(commit ``c0ad084``), the last top with a final database, which was built
-on the lane views of run 21. Top run 41 (RTL ``9ea54dc``, flow of commits
-``f5c106c`` and ``b0728b7``) takes run 39's placement through the planned
-``CORE_CLK`` tree, the lane models of run 38 and the lane reset delay
-lines to a final database and GDS (flow of commit ``b7d18f9``), on which a
-whole sign-off run does not pass: setup at SS, hold at FF, port skew and
-slew on eight lane scan inputs fail, and five scan chains are broken.
-Its tree-stage figures are estimates and are marked so; its routed clock
-figures are given in section 2.1. The port budgets and pin maps below are
-still those of run 37. The top is not signed off, and section 11 lists
-what is open.
+``b0728b7``. Lane runs 44, 47, 49 and 52 on the current lane RTL read
+``SIGNOFF PASS`` as well. The port budgets and pin maps below are those of
+top run 37 (commit ``c0ad084``, lane views of run 21), and the clock and
+power figures those of top run 41 (RTL ``9ea54dc``), where a section names
+no other run. The top is not signed off, and section 11 gives the top
+layouts of the current RTL and what is open.
 
 1. Physical View
 ================
@@ -665,13 +659,13 @@ in ``signoff/pending`` where it stands there.
                                   ``test_mode`` free, so they carry both modes' arcs, and they
                                   describe RTL ``9ea54dc`` (section 8).
    Surviving top mutants          The top bench catches 28 of 30 mutants and 19 of 20 control        ``top_mutant_survivors``
-                                  mutants in CI on commit ``16023f4``. Mutant 10
+                                  mutants on commit ``4414a69``. Mutant 10
                                   (``u_ahb.hold_data_q[17]`` stuck at 1) sets ``hrdata[17]`` only
                                   outside the data phase of a read, where neither AHB-Lite nor
                                   the interface gives its value. Mutant 15 changes the slicer
                                   time of slot 2 only in cycles with fewer than three bits, and
                                   block lock reads slot 2 only when three or more bits are
-                                  counted. Control mutant 107 holds the restart of lane 6's block
+                                  counted. Control mutant 108 holds the restart of lane 6's block
                                   lock for one lane cycle in place of three at a mode change. The
                                   top bench changes a mode in traffic only between off and
                                   64b/66b, where the mutant can at most let lock come one block
@@ -694,85 +688,55 @@ in ``signoff/pending`` where it stands there.
 11. Open Items
 ==============
 
-The RTL was repaired after top run 41 in block lock, the crossing search,
-the elastic buffer's clear handshake, the lane port's offset measurement
-and the deskew. Lane run 44 on the current lane RTL and the frozen outline
-is signed off (``SIGNOFF PASS strg_lane``, setup +1.875 ps, hold +8.184
-ps). The top has not been laid out to GDS on the current RTL, so its
-figures below are those of run 41. Top run 41 (RTL ``9ea54dc``,
-flow of commit ``b7d18f9``, lane views of run 38) has a final database and
-GDS, and a whole sign-off run on it passes lock, size, design, bench,
-equivalence (6 of 6), placement, crossings, coverage, parasitics,
-electrical corners, gate simulation (24 of 24), power (12 of 12), grid,
-RTL, IR drop (2 of 2), macros, exceptions, SDC, mutants, LVS (7 of 7),
-routing (6 of 6), DRC (3 of 3 on 555 windows), levels and goals. The
-port budgets, pin maps and timing-model comparison below are still those
-of run 37 (flow of commit ``c0ad084``, lane views of run 21). The items
-below stand open in ``signoff/pending`` with their figures.
+The current RTL is lane ``75821e8`` and top ``1dc0a62``. The last top
+layout with a whole sign-off is run 50 (RTL ``1dbd88d``, flow ``f13957b``,
+lane run 49's views), which reads ``SIGNOFF FAIL strg_top`` with 26 checks
+passed, DRC, LVS, equivalence, gate simulation and IR drop among them. Its
+GDS carries every repair since RTL ``9ea54dc`` except the deskew slot
+register of commit ``1dc0a62``. Run 51 (flow ``83c5574``) adds a third
+repair to run 50 and has a GDS and views, but its sign-off was stopped
+before its verdict. Run 53 lays out RTL ``1dc0a62`` with flow ``fa83ea7``.
+It was stopped in its second repair's route (``5_7_fix_route``) with no GDS or
+sign-off. The items below stand open in ``signoff/pending`` with
+their figures.
 
 .. table:: Open items
 
    ============================== ================================================================== ============================
    Item                           Figure and run                                                     Key
    ============================== ================================================================== ============================
-   Top on the current RTL         No top layout of the repaired RTL to GDS yet. Every top figure     ``top_layout_current_rtl``
-                                  below is of run 41 on RTL ``9ea54dc``. Run 45, on lane run 42's
-                                  views without the core reset bypass, reads -50.85 ps setup and
-                                  -60.61 ps hold at global route *(estimates)*.
-   Top setup at SS                -83.3 ps on 117 endpoints at sign-off of run 41, from              ``top_signoff``,
-                                  ``core_rst_n`` into lane 0's ``core_rst_n`` against the 800 ps     ``top_final_timing``
-                                  functional reset bound across the die, through the lane model's
-                                  core reset bypass (now left out; +463.41 ps on run 45 at global
-                                  route *(estimates)*), then the matcher's
-                                  ``differ_1_q`` registers
-                                  (-49.3 ps). The ECO stage read -25.04 ps on estimates for the nets
-                                  that it changed. A second repair by threshold swaps reads -72.14
-                                  ps on the route's extraction, not yet routed. Run 37 read -49.4
-                                  ps.
-   Top hold at FF                 -6.7 ps on 3 endpoints at sign-off of run 41 (a history scan       ``top_signoff``,
-                                  input, both modes). The second repair's 137 hold buffers read      ``top_final_timing``
-                                  +1.69 ps, their nets estimated. Run 37 read -5.6 ps.
-   ``CORE_CLK`` port skew         60.6 ps against 50 ps on 17 of 86 port registers (sign-off of run  ``top_signoff``
-                                  41, ``core_scan_q[20]`` at 390.3 ps, mean 450.8 ps). Clock-pin
-                                  slew at TT passes.
-   ``CORE_CLK`` skew              186.1 ps against 100 ps flat at SS on run 41 (``make               ``clock_skew_insertion``
-                                  clock-skew``), with insertion within the 600 ps limit (561.0 ps);
-                                  92.9 ps and 532.0 ps at its tree stage *(estimates)*; 271.4 ps and
-                                  672.1 ps on run 37. Every lane clock meets its targets (55.3 ps,
-                                  263.9 ps).
-   Flat timing                    On run 41 (``make flat-timing``), ``func`` at SS fails             ``flat_timing``
-                                  ``CORE_CLK`` setup at -60.2 ps with every lane clock met, and
-                                  ``func`` at FF ``CORE_CLK`` hold at -6.7 ps. Shift mode meets
-                                  setup and fails hold at the first stage of each lane's reset
-                                  synchroniser (-30.0 ps at SS, -36.3 ps at FF), a check that the
-                                  lane's models leave out, and on ``SCAN_CLK_CORE`` (-20.7 ps at
-                                  FF). Run 37 read -56.3 ps, the lane scan inputs at -89.2 ps and
-                                  the lane reset pins at -178.9 ps.
-   Reset hold in shift mode       With the budgets of section 4.1, the path from ``core_rst_n`` into ``shift_reset_budget``
-                                  the lanes meets setup at SS by 5850.9 ps flat on run 37. Hold and
-                                  removal from the lane reset pins fail there, -178.9 ps at SS and
-                                  -110.4 ps at FF at the ``u_lane_reset`` flops and -44.3 ps at SS
-                                  behind the bypass, and -204.3 ps at SS against the lane models'
-                                  earlier 183.4 ps hold arc in the top's sign-off sessions. On run
-                                  41 the delay lines give the lane reset pins +20.4 ps of hold
-                                  against the models of commit ``b0728b7`` *(placement estimates)*.
-   Slew at lane inputs            Flat on run 34, 273 lane input pins read over 320 ps at SS (worst  ``lane_input_slew``
-                                  ``test_mode`` at lane 7 with 1977 ps), and ``scan_in[63]`` reached
-                                  lane 5 with 824 ps. The lane models of run 38 carry the library's
-                                  320 ps ``max_transition`` on every input and its
-                                  ``max_capacitance`` on every output, so the top repairs and checks
-                                  the lane pins. Run 39's ECO stage put repeaters on the 63 lane
-                                  pins that its route left over the limit (up to 838 ps). Run 41 is
-                                  the first top built on the models with the limits.
-   Scan chains and slew of run 41 Five scan chains are broken by the ECO stage's repeaters on        ``top_signoff``
-                                  lane scan outputs (structure, constrained and scan shift fail),
-                                  and 8 lane scan input pins are over the slew limit (382.0 ps
-                                  against 320 ps). The ECO stage is fixed, and the second repair
-                                  turns the repeaters round and adds repeaters for the pins, not
-                                  yet routed.
-   Levels and size                The levels check was open on run 37 while the lane's verdict of    ``top_signoff``
-                                  run 21 was open. The lane passes on run 38. The size check is open
-                                  on the cell count.
+   Top on the current RTL         No top layout of RTL ``1dc0a62`` has a GDS or a sign-off yet. Run  ``top_layout_current_rtl``
+                                  53 was stopped in its second repair's route (``5_7_fix_route``).
+                                  On its first ECO route's extraction, in ``func`` mode, it reads
+                                  -103.02 ps setup at SS and -46.48 ps hold at FF, and its second
+                                  repair -59.81 ps and -19.66 ps with its changed nets estimated.
+   Top setup at SS                -195.12 ps on 143 endpoints at sign-off of run 50, into the        ``strg_top:slack:setup/func/SS``,
+                                  enables of the deskew slot clock gates, which RTL ``1dc0a62``      ``top_final_timing``
+                                  takes off the slot decision; run 51's final stage -163.74 ps. Run
+                                  41 (RTL ``9ea54dc``) read -83.3 ps.
+   Top output setup at SS         -64.3 ps at sign-off of run 50, lane 3's ``scan_out[1]`` driving   ``strg_top:slack:output_setup/func/SS``
+                                  its channel wire to the port ``scan_out[37]``. Flow ``c21dcfa``
+                                  buffers each such wire at the lane pin and half way along it.
+   Top hold                       -61.09 ps at SS, -33.66 ps at TT and -31.41 ps at FF at sign-off   ``top_signoff``,
+                                  of run 50, made by its second repair's clock balance; met at every ``top_final_timing``
+                                  corner in run 51's sign-off, which was stopped before its verdict.
+   Clock-pin and pin slew         96.6 ps of clock-pin slew at TT against 60 ps behind               ``strg_top:clocks:slew/*``,
+                                  ``u_deskew.g_slot[3].u_slot_gate`` and 9 pins over 320 ps at SS at ``strg_top:electrical:slew/*``
+                                  sign-off of run 50 (run 51: 98.0 ps and 4 pins).
+   ``CORE_CLK`` skew and          Flat at SS on run 50: 180.4 ps of skew against 100 ps and 748.0    ``clock_skew_insertion``
+   insertion                      ps of insertion against 600 ps (``make clock-skew``); run 51:
+                                  180.3 ps and 747.9 ps. Run 41 read 186.1 ps and 561.0 ps.
+   Flat timing                    On run 50 (``make flat-timing``), ``func`` at SS fails setup at    ``flat_timing``
+                                  -195.1 ps and hold at -61.1 ps, ``func`` at FF hold at -31.4 ps,
+                                  and shift mode fails hold at the lanes' reset synchronisers (-7.2
+                                  to -12.5 ps at SS, -25.4 to -28.0 ps at FF); run 51 read -154.1 ps
+                                  setup at SS and -12.3 ps hold at FF in ``func``.
+   Reset hold in shift mode       Hold and removal from the lane reset pins in shift mode, which the ``shift_reset_budget``
+                                  lane models leave out (section 4.1); flat on run 50 -7.2 to -28.0
+                                  ps at the lanes' reset synchronisers.
+   Slew at lane inputs            The lane models carry the library's 320 ps ``max_transition`` on   ``lane_input_slew``
+                                  every input, so the top repairs and checks the lane pins; run 51's
+                                  final stage left ``gen_lane[1].u_lane/scan_in[6]`` at 331.8 ps.
    Timing model accuracy          Optimistic by up to 707.1 ps on bounded reset paths and 150.2 ps   ``timing_models``
                                   on clocked paths against flat timing, on top run 37 and lane run
                                   21 (section 9)

@@ -155,6 +155,17 @@ it.
    50    strg_top  f13957b  sign-off         -195.12   --          -31.41   --        0       --           --       Top Run 50 Sign-off and Run 51
    51    strg_top  83c5574  5_8_eco_hold     -168.69   -8,864.42   +6.40    --        --      124,543      --       Top Run 50 Sign-off and Run 51
    51    strg_top  83c5574  final            -163.74   -8,032.43   +5.00    --        0       124,543      --       Top Run 50 Sign-off and Run 51
+   52    strg_lane 75821e8  synthesis        --        --          not run  not run   not run 5,336.1      42,402   Lane Run 52 and Top Run 53
+   52    strg_lane 75821e8  4_cts            +4.37     0           +11.24   not run   not run 6,077        --       Lane Run 52 and Top Run 53
+   52    strg_lane 75821e8  5_1_grt          +3.89     0           +12.00   0         not run 6,083        --       Lane Run 52 and Top Run 53
+   52    strg_lane 75821e8  final            +1.87     0           +9.94    0         0       6,121        44,171   Lane Run 52 and Top Run 53
+   53    strg_top  1dc0a62  synthesis        --        --          not run  not run   not run 30,890       67,247   Lane Run 52 and Top Run 53
+   53    strg_top  1dc0a62  3_place          -271.32   -14,939.98  not run  not run   not run 121,380      --       Lane Run 52 and Top Run 53
+   53    strg_top  fa83ea7  4_cts            -26.28    -142.67     -10.07   not run   not run 123,445      --       Lane Run 52 and Top Run 53
+   53    strg_top  fa83ea7  5_1_grt          -47.27    -193.54     -34.81   0         not run 123,475      --       Lane Run 52 and Top Run 53
+   53    strg_top  fa83ea7  5_2_route        --        --          --       0         0       123,475      --       Lane Run 52 and Top Run 53
+   53    strg_top  fa83ea7  5_4_eco          -36.94    -625.45     -17.47   --        --      124,095      --       Lane Run 52 and Top Run 53
+   53t   strg_top  c21dcfa  5_1_grt (trial)  -44.59    -721.55     -34.24   0         not run 123,516      --       Lane Run 52 and Top Run 53
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 
 The RTL column counts the lane RTL snapshots in the order they were
@@ -225,6 +236,7 @@ were removed from both top SDC files.
 - Lane Run 47 and Top Run 48 Rebuilt
 - Lane Run 49 and Top Run 50
 - Top Run 50 Sign-off and Run 51
+- Lane Run 52 and Top Run 53
 
 The placed lane of run 38 is pictured in ``strg_lane.png``, and the top of
 run 41's final database in ``strg_top.png`` (macros only, at that scale). Both pictures are

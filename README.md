@@ -25,44 +25,49 @@ The clock nets and static drop of the same database are drawn beside it in
 
 The lane is signed off and the top is not. Every RTL repair of the
 current RTL has a unit or bench test that failed on the RTL before it
-(commits `ba78416`, `f556492` and `288e2d7` to `75821e8`).
+(commits `ba78416`, `f556492`, `2d54ecc` and `288e2d7` to `75821e8`), and
+the deskew's slot register of commit `1dc0a62` takes the slot decision off
+the slot clock-gate enables, which failed setup at SS in the top's
+sign-off, and loads the same blocks in the same cycles.
 
-- Lane run 47, built from synthesis on the current lane RTL (commit
-  `75821e8`) and the frozen outline, repeats lane run 44 exactly and reads
-  `SIGNOFF PASS strg_lane: 27 passed` (setup +1.875 ps, hold +8.184 ps,
-  die 10,978.7 um2, DRC, LVS, IR 0.201%). The project's scan shift,
-  four-state, Gray-bus and SLVT checks pass on it.
-- Lane run 49, rebuilt from synthesis on flow `f13957b`, repeats run 47
-  and reads `SIGNOFF PASS strg_lane: 27 passed` with the same figures.
-- Top run 50, on the current RTL (commit `1dbd88d`), flow `f13957b` and
-  lane run 49's views, runs `make top-final` to GDS, its views and a
-  whole sign-off with `--record`: `SIGNOFF FAIL strg_top: 26 passed`,
-  failing setup at SS (-195.12 ps), hold at SS, TT and FF (-61.09 ps at
-  SS), clock-pin slew at TT (96.6 ps against 60 ps) and slew on 9 pins at
-  SS; DRC, LVS, equivalence, gate simulation, IR drop (1.05%) and
-  `CORE_CLK` port skew (37.6 ps) pass. `runs/signoff.csv` holds its
-  figures. The project's checks on it: scan shift of all 124 chains,
-  four-state and Gray buses pass; flat `CORE_CLK` skew (180.4 ps, insertion
-  748.0 ps) and flat timing fail (`runs/`, Top Run 50 Sign-off and Run 51
-  record).
-- Top run 51 is run 50 with the third repair stage of commit `83c5574`,
-  which leaves every clock net as routed: its final stage reads -163.74 ps
-  setup and +5.00 ps hold, 0 route violations. Its views are written; its
-  sign-off, unfinished when this was written, had read setup -154.05 ps at
-  SS, hold met at every corner, clock-pin slew 98.0 ps at TT and 4 pins
-  over the slew limit, with LVS and equivalence passing (`runs/`, Top Run
-  50 Sign-off and Run 51 record).
-- The top has no passing sign-off. Its sign-off before the current RTL, run 41 on RTL
-  `9ea54dc`, read `SIGNOFF FAIL strg_top: 24 passed`, failing setup
-  (-83.3 ps), hold at FF (-6.7 ps), `CORE_CLK` port skew, slew on 8 lane
-  scan input pins, and the structure and constraint checks on five scan
-  chains. The top's sign-off figures below describe that older RTL. Its
-  GDS keeps three faults that the current RTL mends: a lane's offset is
-  read wrong after a core reset alone (commit `ba78416`), and a 128b/130b
-  link whose members gain lock at different moments can align an EIEOS on
-  some members with a SKP on others, and such a link, or a 40GBASE-R link
-  whose later member locks just before its first marker, sets `LINK_STAT`
-  bits 1 and 2 within the deskew range (commits `f556492` and `2d54ecc`).
+- Lane run 52, built from synthesis on the current lane RTL (commit
+  `75821e8`) and flow `f13957b`, repeats lane runs 44, 47 and 49 exactly
+  and reads `SIGNOFF PASS strg_lane: 28 passed` (setup +1.875 ps, hold
+  +8.184 ps, die 10,978.7 um2, DRC, LVS, IR 0.201%). The project's scan
+  shift (12 chains, longest 471 cycles), four-state, Gray-bus and SLVT
+  (12.8% at final) checks pass on it.
+- The last top layout with a whole sign-off is run 50 (RTL `1dbd88d`,
+  flow `f13957b`, lane run 49's views): `SIGNOFF FAIL strg_top: 26
+  passed`, failing setup at SS (-195.12 ps, into the deskew slot
+  clock-gate enables), hold at SS, TT and FF (-61.09 ps at SS), clock-pin
+  slew at TT (96.6 ps against 60 ps) and slew on 9 pins at SS; DRC, LVS,
+  equivalence, gate simulation, IR drop (1.05%) and `CORE_CLK` port skew
+  (37.6 ps) pass. `runs/signoff.csv` holds its figures. Its GDS carries
+  the repairs of commits `ba78416`, `f556492`, `2d54ecc` and `288e2d7` to
+  `75821e8`, but not the slot register of `1dc0a62`. The project's checks
+  on it: scan shift of all 124 chains, four-state and Gray buses pass;
+  flat `CORE_CLK` skew (180.4 ps, insertion 748.0 ps) and flat timing
+  fail (`runs/`, Top Run 50 Sign-off and Run 51 record).
+- Top run 51 is run 50 with the third repair stage of flow `83c5574`:
+  GDS and views, a final stage at -163.74 ps setup and +5.00 ps hold, and
+  a sign-off that was stopped before its verdict (setup -154.05 ps at SS,
+  hold met at every corner, clock-pin slew 98.0 ps at TT, 4 pins over the
+  slew limit).
+- Top run 53 lays out the current RTL (`1dc0a62`) on lane run 52's views
+  with flow `fa83ea7`. It was stopped in its second repair's route (`5_7_fix_route`) when this was
+  written, with no GDS, views or sign-off. After the tree it reads -26.28
+  ps setup at SS against run 50's -72.82 ps, with no slot clock-gate
+  enable among its worst endpoints. On its first ECO route's extraction,
+  with `scan_en` and `test_mode` held at 0 as sign-off holds them, it reads
+  -103.02 ps setup at SS and -46.48 ps hold at FF: the routed `CORE_CLK`
+  tree captures some deskew slot and matcher registers 120 to 160 ps ahead
+  of the registers that launch into them. Its second repair reads -59.81
+  ps and -19.66 ps with its changed nets estimated (`runs/`, Lane Run 52
+  and Top Run 53 record).
+- Flow `c21dcfa` adds a repeater half way along each lane scan port's
+  channel wire. Judged at global route on run 53's placement, every
+  `scan_out` port then meets output setup and the stage's slew misses fall
+  from 53 to 1; no top has been routed with it yet.
 
 ## Targets and results
 
@@ -70,44 +75,46 @@ The table gives every target of the requirements against the latest
 measured figure, and names the run and commit of each. Runs are listed in
 `runs/README.rst`, each with its record.
 
-- Lane figures come from the whole `signoff` run on lane run 47 (lane RTL
-  and flow of commit `75821e8`, built and signed off on commit `be63210`,
-  `SIGNOFF PASS`, 27 checks) and from the project's checks on its final
-  database (`make scan-sim-lane four-state-lane`, `make gray-bus
+- Lane figures come from the whole `signoff` run on lane run 52 (lane RTL
+  `75821e8`, flow `f13957b`, signed off on commit `1dc0a62`, `SIGNOFF
+  PASS`, 28 checks) and from the project's checks on its final database
+  (`make scan-sim-lane four-state-lane`, `make gray-bus
   CHECK_GRAY_LEVEL=strg_lane`, `STRG_LEVELS=strg_lane make slvt-share`)
-  (`runs/`, Lane Run 47 and Top Run 48 Rebuilt record). Run 47 is a
-  rebuild of run 44 from the same inputs and gives the same figures.
+  (`runs/`, Lane Run 52 and Top Run 53 record). Runs 44, 47, 49 and 52 are
+  builds from the same inputs and give the same figures.
 - Top layout figures come from the whole `signoff` run on top run 50's
-  final database (current RTL `1dbd88d`, flow `f13957b`, signed off on
-  commit `83c5574`) and from the project's checks on the same database
-  (`make -k checks`), where a cell names no other run (`runs/`, Top Run 50
-  Sign-off and Run 51 record). Run 51's final-stage figures are named as
-  such.
-- Function figures come from CI on commit `2059cf1` (`.ci/run` on a clean clone with an empty HOME, 16.3 minutes, exit 0),
-  the last commit that changed RTL, benches or tests.
+  final database (RTL `1dbd88d`, flow `f13957b`, signed off on commit
+  `83c5574`), the last top layout with a whole sign-off, and from the
+  project's checks on the same database (`make -k checks`), where a cell
+  names no other run (`runs/`, Top Run 50 Sign-off and Run 51 record).
+  Figures of runs 51 and 53 are named as such; run 53 is on the current
+  RTL and has no sign-off.
+- Function figures come from CI on commit `c21dcfa` (`.ci/run` on a clean
+  clone with an empty HOME, 15.5 minutes, exit 0), after the last change
+  to RTL, benches or tests.
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 47, func at SS) | -195.12 ps (143 endpoints, deskew slot clock-gate enables); run 51's final stage -163.74 ps | lane met, top open |
-| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 47, shift at FF) | -31.41 ps at FF, -61.09 ps at SS; run 51's final stage +5.00 ps | lane met, top open |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 47) | 0 violations; routing 6 of 6 and DRC 3 of 3; run 51's route 0 violations | met |
-| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 47) | 267,365 um2, goals 4 of 4 | met |
-| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `2059cf1`) | met |
-| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `2059cf1`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `2059cf1`; budget 31) | met |
+| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 52, func at SS) | -195.12 ps (143 endpoints, deskew slot clock-gate enables); run 51's final stage -163.74 ps; run 53 (current RTL, no sign-off) -103.02 ps on its first ECO route, -59.81 ps after its second repair (estimates) | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 52, shift at FF) | -31.41 ps at FF, -61.09 ps at SS; run 51's final stage +5.00 ps; run 53 -46.48 ps on its first ECO route, -19.66 ps after its second repair (estimates) | lane met, top open |
+| Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 52) | 0 violations; routing 6 of 6 and DRC 3 of 3; runs 51 and 53 routed with 0 violations | met |
+| Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 52) | 267,365 um2, goals 4 of 4 | met |
+| Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `c21dcfa`) | met |
+| Trigger latency | at most 32 core cycles | -- | 23.81 (CI on `c21dcfa`); a held long SKP head 25.18 to 25.94 (`hreset` run, CI on `2059cf1`; budget 31) | met |
 | CDR loop, capture to updated phase | at most 6 lane cycles | 5.5 (`scripts/cdr_loop.py`) | -- | met |
 | Interpolator error | 1/64 sample | 0.0137 sample (`model/range_analysis.py`) | -- | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `2059cf1`, and sign-off of run 47) | 28, 19 (CI on `2059cf1`) | met |
-| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 47) | 99.4%, 98.6% (CI on `2059cf1`) | met |
-| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 47, `make slvt-share`) | 6.3% at final (run 41); not measured on run 50 | lane met, top not measured on the current RTL |
-| Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 47) | 65,320 (limit 130,000, `signoff` size group on `230b3bd`) | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 20 (CI on `c21dcfa`, and sign-off of run 52) | 28, 19 (CI on `c21dcfa`) | met |
+| Coverage, lines and branches | 90% | 99.2%, 97.9% (sign-off of run 52) | 99.4%, 98.6% (CI on `c21dcfa`) | met |
+| SLVT share | at most 28% | 12.8% at final, at most 18.9% at any stage (run 52, `make slvt-share`) | at most 15.8% up to the tree stage of run 53 (current RTL, `make slvt-share`); 6.3% at final (run 41); not measured after the tree on the current RTL | lane met, top open after the tree |
+| Cells at synthesis | the size limit of each level | 42,402 (limit 72,000, run 52) | 67,247 (limit 130,000, run 53) | met |
 | Utilization over the L | at most 0.70 | -- | 0.536 at placement (run 39, `make floorplan-check-top`) | met |
-| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 47) | flat `CORE_CLK` 180.4 ps (`make clock-skew`); port skew 37.6 ps against 50 ps; clock-pin slew 96.6 ps at TT against 60 ps | lane met, top open |
-| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 47) | 748.0 ps flat on the falling edge, 703.2 ps on the rising one (`make clock-skew`, `make -f flow/checks.mk clock-arrivals`) | lane met, top open |
-| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 47, `make gray-bus`) | 32 buses, at most 127.6 ps and 44.2 ps spread (`make gray-bus`) | met |
+| Clock skew | 80 ps lane, 100 ps `CORE_CLK` | 33.3 ps (sign-off of run 52) | flat `CORE_CLK` 180.4 ps (`make clock-skew`); port skew 37.6 ps against 50 ps; clock-pin slew 96.6 ps at TT against 60 ps | lane met, top open |
+| Insertion delay | 350 ps lane, 600 ps `CORE_CLK` | 212.0 ps (sign-off of run 52) | 748.0 ps flat on the falling edge, 703.2 ps on the rising one (`make clock-skew`, `make -f flow/checks.mk clock-arrivals`) | lane met, top open |
+| Gray pointer buses | spread under 200 ps, at most 800 ps | 4 buses with the phase buses, at most 127.6 ps and 44.2 ps spread (run 52, `make gray-bus`) | 32 buses, at most 127.6 ps and 44.2 ps spread (`make gray-bus`) | met |
 | Flat timing across the hierarchy | setup and hold met at SS and FF in both modes | -- | func at SS setup -195.1 ps, hold -61.1 ps; func at FF hold -31.4 ps; shift hold -23.6 ps at SS and -28.0 ps at FF (lane reset synchronisers) | top open |
-| Static IR drop | 0.3% lane, 1.7% top | 0.180% VDD, 0.201% VSS (sign-off of run 47) | 1.05% | met |
-| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 47: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (9 pins over the slew limit at SS, worst 354.6 ps; 4 in run 51's final stage) | lane met, top open |
-| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 47) | pass: 124 chains, longest 548 cycles; control outputs known for 400 core cycles | met |
+| Static IR drop | 0.3% lane, 1.7% top | 0.201% (sign-off of run 52) | 1.05% | met |
+| DRC, LVS, equivalence, gate simulation, electrical | signoff | pass (sign-off of run 52: DRC 3 of 3, LVS 7 of 7, equivalence 5 of 5, gate simulation 24 of 24, electrical 13 of 13) | DRC 3 of 3, LVS 7 of 7, equivalence 6 of 6, gate simulation 24 of 24; electrical 7 of 13 (9 pins over the slew limit at SS, worst 354.6 ps; 4 in run 51's final stage) | lane met, top open |
+| Scan shift and four-state simulation | every chain shifts, no control output unknown | pass (12 chains, longest 471 cycles, run 52) | pass: 124 chains, longest 548 cycles; control outputs known for 400 core cycles | met |
 
 ## Status
 
@@ -132,13 +139,15 @@ What is closed:
   gain lock at different moments, and deskew tests of `LINK_STAT` bit 2
   (realigned since apply) at the first alignment after a `LINK` change and
   after an apply while hunting, in the unit test and in the top bench's
-  `realign` and `two_links` runs; both benches with mutants and coverage
+  `realign` and `two_links` runs, and a top bench step (`lock_wait`, at
+  the end of `two_links`) in which a 128b/130b member gains lock within
+  the lock wait; both benches with mutants and coverage
   in CI, the top bench with a trigger-latency run on held SKP heads; 44
   deskew runs outside CI (`make deskew-sim`).
-- Lane run 47 on the current lane RTL and the frozen outline, signed off
-  (`SIGNOFF PASS strg_lane`, 27 checks), with its scan shift, four-state,
+- Lane run 52 on the current lane RTL and the frozen outline, signed off
+  (`SIGNOFF PASS strg_lane`, 28 checks), with its scan shift, four-state,
   Gray-bus and SLVT checks.
-- The top to GDS on the current RTL in run 50 with its views and a whole
+- The top to GDS on RTL `1dbd88d` in run 50 with its views and a whole
   `signoff` run on it, which passes 26 checks, DRC, routing, LVS,
   equivalence and IR drop among them, and the project's scan shift,
   four-state and Gray-bus checks on it; the layout maps of both levels
@@ -153,19 +162,24 @@ What is closed:
 
 What is open, each in `signoff/pending` with its figure:
 
-- The top on the current RTL (`top_layout_current_rtl`): run 50's
-  sign-off fails setup at SS (-195.12 ps, `strg_top:slack:setup/func/SS`),
-  output setup at SS on a lane scan output (-64.3 ps), hold (-61.09 ps at
-  SS), clock-pin slew at TT (96.6 ps, `strg_top:clocks:slew/*`) and slew
-  on 9 pins (`strg_top:electrical:slew/*`); flat `CORE_CLK` skew 180.4 ps
-  and insertion 748.0 ps (`clock_skew_insertion`) and flat timing
-  (`flat_timing`) fail. Run 51's final stage reads -163.74 ps setup and
-  +5.00 ps hold; its sign-off and checks remain. The timing models against
-  flat timing (`timing_models`) are of older runs.
-- `make signoff` runs through the top's sign-off only where that sign-off
-  ends `SIGNOFF OPEN` or `PASS`: with a `SIGNOFF FAIL` it stops before the
-  project's checks, and with a failing check `make -k checks` ends with
-  status 2.
+- The top on the current RTL (`top_layout_current_rtl`): run 53 has no
+  GDS, views or sign-off (stopped in its second repair's route (`5_7_fix_route`)). The last sign-off, run 50's on RTL
+  `1dbd88d`, fails setup at SS (-195.12 ps,
+  `strg_top:slack:setup/func/SS`), output setup at SS on a lane scan
+  output (-64.3 ps, `strg_top:slack:output_setup/func/SS`), hold (-61.09
+  ps at SS), clock-pin slew at TT (96.6 ps, `strg_top:clocks:slew/*`) and
+  slew on 9 pins (`strg_top:electrical:slew/*`); flat `CORE_CLK` skew
+  180.4 ps and insertion 748.0 ps (`clock_skew_insertion`) and flat timing
+  (`flat_timing`) fail there. The timing models against flat timing
+  (`timing_models`) are of older runs.
+- `make signoff` now runs the lane's sign-off, the top to GDS and its
+  views, the top's sign-off and the project's checks even where a
+  sign-off fails, records both sign-offs in `runs/signoff.csv`, and fails
+  at the end if any step failed. It has not been run whole on the current
+  RTL. From an empty build folder it takes about eight hours on this
+  machine: the lane about an hour to GDS (run 52), the top about five
+  hours from floorplan to GDS (run 50), and the top's sign-off 76 minutes
+  at eight cores (run 50).
 - The lane models' modes (`lane_mode_models`, a fault of the sign-off tool:
   a macro takes one model a corner, so flat timing stands in for shift
   mode, the core reset bypass included).
