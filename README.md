@@ -205,7 +205,8 @@ that database, the top's synthesis, and `signoff run --early` on both
 levels. Outside CI, `make deskew-sim` runs the deskew runs of the top bench,
 and `make signoff` hardens the lane to GDS, writes its views,
 runs `signoff` on it, carries the top to GDS and sign-off, and runs the
-project's own checks (`make checks`).
+project's own checks (`make checks`), whatever each sign-off returns, and
+records both sign-offs in `runs/signoff.csv`.
 
 The hand-off views of both levels (GDS, LEF, timing models, netlist, SPEF,
 constraints of both modes and the power assumptions) are packaged from the
