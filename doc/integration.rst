@@ -696,7 +696,7 @@ GDS carries every repair since RTL ``9ea54dc`` except the deskew slot
 register of commit ``1dc0a62``. Run 51 (flow ``83c5574``) adds a third
 repair to run 50 and has a GDS and views, but its sign-off was stopped
 before its verdict. Run 53 lays out RTL ``1dc0a62`` with flow ``fa83ea7``.
-It was stopped in its second repair's route (``5_7_fix_route``) with no GDS or
+It was stopped in its third repair's route (``5_9_hold_route``) with no GDS or
 sign-off. The items below stand open in ``signoff/pending`` with
 their figures.
 
@@ -706,7 +706,7 @@ their figures.
    Item                           Figure and run                                                     Key
    ============================== ================================================================== ============================
    Top on the current RTL         No top layout of RTL ``1dc0a62`` has a GDS or a sign-off yet. Run  ``top_layout_current_rtl``
-                                  53 was stopped in its second repair's route (``5_7_fix_route``).
+                                  53 was stopped in its third repair's route (``5_9_hold_route``).
                                   On its first ECO route's extraction, in ``func`` mode, it reads
                                   -103.02 ps setup at SS and -46.48 ps hold at FF, and its second
                                   repair -59.81 ps and -19.66 ps with its changed nets estimated.

@@ -165,6 +165,8 @@ it.
    53    strg_top  fa83ea7  5_1_grt          -47.27    -193.54     -34.81   0         not run 123,475      --       Lane Run 52 and Top Run 53
    53    strg_top  fa83ea7  5_2_route        --        --          --       0         0       123,475      --       Lane Run 52 and Top Run 53
    53    strg_top  fa83ea7  5_4_eco          -36.94    -625.45     -17.47   --        --      124,095      --       Lane Run 52 and Top Run 53
+   53    strg_top  fa83ea7  5_6_eco_fix      -59.81    -1,653.38   -19.66   --        --      124,457      --       Lane Run 52 and Top Run 53
+   53    strg_top  fa83ea7  5_8_eco_hold     -60.82    -1,333.08   +7.78    --        --      124,587      --       Lane Run 52 and Top Run 53
    53t   strg_top  c21dcfa  5_1_grt (trial)  -44.59    -721.55     -34.24   0         not run 123,516      --       Lane Run 52 and Top Run 53
    ===== ========= ======== ================ ========= =========== ======== ========= ======= ============ ======== ============================
 

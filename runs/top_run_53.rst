@@ -172,15 +172,44 @@ already past the 600 ps insertion limit.
    Extraction read again                  -59.81     -1,653.38    +11.89    -19.66
    ====================================== ========== ============ ========= =========
 
-Its route (``5_7_fix_route``, the changed nets only) was still running
-when this record was written, and the run was stopped there. Run 53 has
-no third repair, final database, GDS, views or sign-off.
+Its route (``5_7_fix_route``, the changed nets only) ended with 0
+violations, 1,562,962 um of wire and 1,117,214 vias in 38 minutes. On its
+extraction, in ``func`` mode with ``scan_en`` and ``test_mode`` held at 0,
+the top reads -62.23 ps setup at SS (``status_data_q[8]``, then the
+sequencer's ``pair_time_q`` at -60.15 ps and ``u_matcher.differ_1_q[140]``
+at -55.87 ps) and -25.93 ps hold at FF (-37.76 ps at SS), with 4 pins over
+the slew limit; every bounded path meets there (the lane reset pins by
+29.7 ps), and ``gen_port[7].u_port.port_offset[1]`` meets by 248.8 ps.
+
+The third repair (``5_8_eco_hold``) held the 7,173 barred cells during
+sizing, resized 164 cells, put in 4 slew repeaters and HB4xp67 hold cells,
+and left the barred cells unchanged. With its changed nets estimated and
+every other net extracted, it reads +7.78 ps hold at FF and +11.40 ps at
+SS, no slew or capacitance miss, and -60.82 ps setup at SS on the flow's
+constraints, where ``test_mode`` is free; that worst endpoint is the
+reset bound into ``gen_port[7].u_port.port_offset[1]`` through the test
+bypass, and the worst ``CORE_CLK`` endpoint reads -9.23 ps
+(``gen_port[6].u_port.port_offset[15]``).
+
+.. table:: Run 53 second route and third repair, SS setup and hold at both corners (ps)
+
+   ====================================== ========== ============ ========= =========
+   Step                                   Setup WNS  Setup TNS    Hold, SS  Hold, FF
+   ====================================== ========== ============ ========= =========
+   Second repair's route, extracted       -62.23     -2,929.33    -37.76    -25.93
+   Sizing, barred cells held              -60.82     -1,333.08    -37.76    -25.93
+   Hold repair, extraction read again     -60.82     -1,333.08    +11.40    +7.78
+   ====================================== ========== ============ ========= =========
+
+Its route (``5_9_hold_route``) was still running when this record was
+written, and the run was stopped there. Run 53 has no final database,
+GDS, views or sign-off.
 
 6. Not Run
 ==========
 
-Nothing of run 53 after its second repair was run: its route, the third
-repair and its route, the final stage and GDS, the views, ``signoff run``
+Nothing of run 53 after its third repair was run: that repair's route,
+the final stage and GDS, the views, ``signoff run``
 and ``make -k checks`` (flat timing, ``CORE_CLK`` skew and insertion, scan
 shift, four-state and Gray buses at the top). Clock-pin slew was read at
 SS only, on the detailed route's extraction (74.7 ps at worst, at

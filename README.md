@@ -54,16 +54,17 @@ sign-off, and loads the same blocks in the same cycles.
   hold met at every corner, clock-pin slew 98.0 ps at TT, 4 pins over the
   slew limit).
 - Top run 53 lays out the current RTL (`1dc0a62`) on lane run 52's views
-  with flow `fa83ea7`. It was stopped in its second repair's route (`5_7_fix_route`) when this was
+  with flow `fa83ea7`. It was stopped in its third repair's route (`5_9_hold_route`) when this was
   written, with no GDS, views or sign-off. After the tree it reads -26.28
   ps setup at SS against run 50's -72.82 ps, with no slot clock-gate
   enable among its worst endpoints. On its first ECO route's extraction,
   with `scan_en` and `test_mode` held at 0 as sign-off holds them, it reads
   -103.02 ps setup at SS and -46.48 ps hold at FF: the routed `CORE_CLK`
   tree captures some deskew slot and matcher registers 120 to 160 ps ahead
-  of the registers that launch into them. Its second repair reads -59.81
-  ps and -19.66 ps with its changed nets estimated (`runs/`, Lane Run 52
-  and Top Run 53 record).
+  of the registers that launch into them. Its second route reads -62.23 ps
+  and -25.93 ps the same way, and its third repair, with its changed nets
+  estimated, -9.23 ps on `CORE_CLK` paths and +7.78 ps hold at FF (`runs/`,
+  Lane Run 52 and Top Run 53 record).
 - Flow `c21dcfa` adds a repeater half way along each lane scan port's
   channel wire. Judged at global route on run 53's placement, every
   `scan_out` port then meets output setup and the stage's slew misses fall
@@ -95,8 +96,8 @@ measured figure, and names the run and commit of each. Runs are listed in
 
 | Target | Limit | Lane | Top | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 52, func at SS) | -195.12 ps (143 endpoints, deskew slot clock-gate enables); run 51's final stage -163.74 ps; run 53 (current RTL, no sign-off) -103.02 ps on its first ECO route, -59.81 ps after its second repair (estimates) | lane met, top open |
-| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 52, shift at FF) | -31.41 ps at FF, -61.09 ps at SS; run 51's final stage +5.00 ps; run 53 -46.48 ps on its first ECO route, -19.66 ps after its second repair (estimates) | lane met, top open |
+| Setup at SS | WNS at least 0 | +1.875 ps (sign-off of run 52, func at SS) | -195.12 ps (143 endpoints, deskew slot clock-gate enables); run 51's final stage -163.74 ps; run 53 (current RTL, no sign-off) -62.23 ps on its second route in func mode, -9.23 ps on `CORE_CLK` paths after its third repair (estimates) | lane met, top open |
+| Hold at FF | WNS at least 0 | +8.184 ps (sign-off of run 52, shift at FF) | -31.41 ps at FF, -61.09 ps at SS; run 51's final stage +5.00 ps; run 53 -25.93 ps on its second route, +7.78 ps after its third repair (estimates) | lane met, top open |
 | Routing | no overflow, no DRC marker | 0 overflow, 0 violations, routing 6 of 6, DRC 3 of 3 (sign-off of run 52) | 0 violations; routing 6 of 6 and DRC 3 of 3; runs 51 and 53 routed with 0 violations | met |
 | Die outline | frozen outline of each level | 10,978.7 um2 against 10,979 um2 (sign-off of run 52) | 267,365 um2, goals 4 of 4 | met |
 | Line rate, 64b/66b | at least 10.30 Gb/s | 10.313 | 10.312 (lowest lane, CI on `c21dcfa`) | met |
@@ -163,7 +164,7 @@ What is closed:
 What is open, each in `signoff/pending` with its figure:
 
 - The top on the current RTL (`top_layout_current_rtl`): run 53 has no
-  GDS, views or sign-off (stopped in its second repair's route (`5_7_fix_route`)). The last sign-off, run 50's on RTL
+  GDS, views or sign-off (stopped in its third repair's route (`5_9_hold_route`)). The last sign-off, run 50's on RTL
   `1dbd88d`, fails setup at SS (-195.12 ps,
   `strg_top:slack:setup/func/SS`), output setup at SS on a lane scan
   output (-64.3 ps, `strg_top:slack:output_setup/func/SS`), hold (-61.09
